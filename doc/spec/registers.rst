@@ -1,0 +1,183 @@
+Registers
+=========
+
+Registers are 32 bits wide at 16-bit word addresses. The register bus runs in
+the eth domain, and each clock domain has one bridge that carries an access
+across and back. Unused bits read as zero and are ignored on write. An address
+that no register decodes completes with status 3.
+
+Register bus
+------------
+
+.. list-table:: Bus signals (eth domain)
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``bus_request``
+     - 1
+     - one-cycle strobe that starts an access
+   * - ``bus_write``
+     - 1
+     - write when set, read when clear
+   * - ``bus_address``
+     - 16
+     - word address
+   * - ``bus_write_data``
+     - 32
+     - write data
+   * - ``bus_done``
+     - 1
+     - one-cycle strobe that ends the access
+   * - ``bus_read_data``
+     - 32
+     - read data, valid with ``bus_done``
+   * - ``bus_status``
+     - 2
+     - 0 done, 1 target domain in reset, 2 bridge time-out, 3 no such address
+
+One access is outstanding at a time. A bridge whose target domain is in reset
+completes at once with status 1 and does not forward the access. A bridge that
+has no answer within 256 eth cycles completes with status 2. An access that is
+forwarded when the target domain enters reset may complete with status 1 or 2,
+never with status 0.
+
+Register map
+------------
+
+.. list-table:: Core domain
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x0000
+     - ``identity``
+     - R
+     - 0x4C310000 + variant
+     - bit 0 is the variant (0 for E, 1 for N)
+   * - 0x0001
+     - ``control``
+     - W
+     - 0
+     - bit 0 ``epoch_clear``: forget the stored lane arrivals and realign; bit 1 ``map_swap``: swap the map banks at the next image boundary
+   * - 0x0002
+     - ``core_status``
+     - R
+     - 0
+     - bit 0 epoch aligned, bit 1 map swap pending, bits 4:2 pattern position, bits 31:16 image number
+   * - 0x0010
+     - ``seed_threshold``
+     - RW
+     - 200
+     - bits 12:0
+   * - 0x0011
+     - ``time_window``
+     - RW
+     - 1
+     - bits 2:0
+   * - 0x0012
+     - ``strip_limit``
+     - RW
+     - 4
+     - bits 2:0
+   * - 0x0013
+     - ``pair_threshold``
+     - RW
+     - 1000
+     - bits 15:0
+   * - 0x0014
+     - ``readout_threshold``
+     - RW
+     - 5000
+     - bits 15:0
+   * - 0x0015
+     - ``release_point``
+     - RW
+     - 16
+     - bits 6:0, R of the release (0 to 119)
+   * - 0x0016
+     - ``epoch_lanes``
+     - RW
+     - 0xFFFFFFFF
+     - lanes that may align the epoch
+   * - 0x0017
+     - ``arrival_tolerance``
+     - RW
+     - 2
+     - bits 3:0, core cycles
+   * - 0x0020
+     - ``late_writes``
+     - R
+     - 0
+     - writes that reached a column store after their row was presented
+   * - 0x0021
+     - ``arrival_errors``
+     - R
+     - 0
+     - lane arrivals that moved by more than ``arrival_tolerance``
+   * - 0x0100 + l
+     - ``lane_status``
+     - R
+     - 0
+     - lane l: bit 0 aligned, bit 1 dead in the last image, bits 14:8 stored arrival (epoch cycle), bit 15 arrival stored
+   * - 0x0140 + l
+     - ``lane_code_errors``
+     - R
+     - 0
+     - lane l: code and disparity errors, saturating
+   * - 0x0180 + l
+     - ``lane_crc_errors``
+     - R
+     - 0
+     - lane l: frames that failed their CRC, saturating
+   * - 0x01C0 + l
+     - ``lane_realigns``
+     - R
+     - 0
+     - lane l: times the lane lost alignment, saturating
+   * - 0x1000 + 64 l + j
+     - ``map_entry``
+     - RW
+     - 0
+     - lane l, slot j (0 to 63) of the idle bank, bits 17:0 as in the map entry
+
+.. list-table:: Transmit domain
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x2000
+     - ``tx_word_offset``
+     - RW
+     - 18
+     - bits 5:0, W of the output word grid, applied when the pattern starts
+
+Counters are 16 bits wide, saturate at 65535 and clear when read.
+
+Where accesses meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write to a register applied at an image boundary, in the cycle of the boundary
+     - The new value takes effect at the following boundary. A write that completes in any earlier cycle of the period takes effect at this boundary.
+   * - ``map_swap`` written while a swap is pending
+     - No effect. One swap happens.
+   * - A map write while a swap is pending
+     - Refused with status 3 and not written, so a write can never land in a bank that is about to go live. Software polls ``core_status`` bit 1.
+   * - A map read
+     - Returns the idle bank.
+   * - A counter read in the cycle of an increment
+     - The order is free. The increment is either in the value read or kept for the next read, never lost.
+   * - A write of ``epoch_clear`` while aligned
+     - The epoch stops at once, every lane is dead until the next alignment, and the image in flight is not sent.

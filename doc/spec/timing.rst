@@ -1,0 +1,78 @@
+Image timing
+============
+
+The reference is 250 MHz and the core runs at 93.75 MHz, three-eighths of it.
+An image period of 1.28 us is 320 reference cycles, 120 core cycles, 192 cycles
+at 150 MHz and 38.4 lane words. Five periods (600 core cycles, 192 words) make
+one repeat of the pattern of the lane link.
+
+Core epoch
+----------
+
+The core keeps an epoch: a cycle count from 0 to 119, a pattern position from 0
+to 4 that advances when the count wraps, and a 16-bit image number that
+advances with it. Every schedule in the core is a fixed epoch cycle, and none
+depends on the pattern position.
+
+The epoch is aligned only on an image at pattern position 0. The lane monitor
+keeps, for each lane, its arrival: the epoch cycle at which that lane's
+position-0 SOI word reaches the core. Alignment then runs as follows.
+
+1. After a core reset or a relock the epoch is stopped and every lane is dead.
+2. With no stored arrivals (the first alignment after power-up or after
+   ``epoch_clear``), the core waits for a position-0 SOI from every live lane in
+   the ``epoch_lanes`` set within 8 core cycles of the first one, and starts
+   the epoch so that the latest of them arrives at epoch cycle 0. At least one
+   lane of the set must be live.
+3. With stored arrivals, the first position-0 SOI from any live lane of the set
+   starts the epoch so that this lane arrives at its stored epoch cycle. The
+   slowest lane need not be live, so a lane that is down during a relock
+   neither blocks the core nor moves the epoch.
+4. The stored arrivals are written at every aligned position-0 image from the
+   lanes that are live, and a lane whose arrival moves by more than
+   ``arrival_tolerance`` core cycles is counted as an arrival error.
+
+The image number is loaded with the SOI's image number bits in its low five
+bits at alignment and zero above them, and it advances by one each period.
+
+Release
+-------
+
+The elastic buffers release the data words of all lanes in lockstep. Slot j
+(0 to 33) of the image at pattern position q is released at epoch cycle
+
+   c(j) = R + ceil(25 j / 8)
+
+counted from the start of epoch period q, where R is the ``release_point``
+register (0 to 119, applied at an image boundary). A release may run into the
+next period, since c(33) = R + 104. The release does not follow the five-image
+pattern: the slowest lane's words at pattern position 3 are 2.5 core cycles
+later than at position 0, and R is set past the latest of them. The output link
+runs on the same word grid as the lanes, so the latency stays the same for
+every image, and the cost is at most 0.8 word (26.7 ns) against a release that
+follows the pattern. This departs from the architecture plan, because a fixed
+schedule leaves no position-dependent release for a reset to misalign.
+
+At the slot-0 release of each image the core checks every lane's word-0 mark,
+and the rules of the receive section decide which lanes are dead for the image.
+
+Row schedule
+------------
+
+With the standard channel map, row e is complete at slot s(e) = max(2e + 1,
+e + 4), and row 29 at slot 33. Each row is presented to the cluster processors
+once its last crystal has been written to the column stores, at a fixed epoch
+cycle after c(s(e)). Five zero rows, 30 to 34, follow row 29 on the next five
+cycles, because a cluster at row e is decided only when row e + 5 has been
+presented (see cluster processing). A write that reaches a column store after
+its row has been presented is a late write: it is counted and flagged, and the
+image is processed without it.
+
+Output pattern
+--------------
+
+The transmit domain starts its own pattern counter (192 cycles per image, 960
+per pattern) when the core epoch passes pattern position 0, cycle 0, and from
+then on runs free. The output frame of each image starts on a fixed word of
+that pattern, ``tx_word_offset`` words after the image's place on the word
+grid, so every output frame keeps the lanes' 39, 38, 39, 38, 38 word rhythm.
