@@ -1,0 +1,490 @@
+Clocks and resets
+=================
+
+Every clock of the design comes from one of five pins: the 250 MHz accelerator
+reference, the 125 MHz board oscillator, the two 300 MHz forwarded clocks of
+the receive sides and the 125 MHz RGMII receive clock of the PHY. Three PLLs
+are used and the upper-right PLL is spare. The clock network
+(``clock_network``) contains the PLLs, the edge clock cells and the global
+buffers, and the clock and reset controller (``clock_reset``), which runs in
+the eth domain from the oscillator and owns every reset.
+
+Clock domains
+-------------
+
+.. list-table:: Clock domains
+   :header-rows: 1
+
+   * - Domain
+     - Frequency
+     - Source
+     - Primitives
+     - Placement
+   * - ``core_clk``
+     - 93.75 MHz
+     - reference
+     - DCCA, EHXPLLL, DCCA
+     - reference through the clock tree into the lower-right PLL
+   * - ``rx_left_clk``
+     - 150 MHz
+     - left forwarded clock
+     - ECLKSYNCB, CLKDIVF, DCCA
+     - PCLKT6_0, bank 6 edge clock 0, left CLKDIV0
+   * - ``rx_right_clk``
+     - 150 MHz
+     - right forwarded clock
+     - ECLKSYNCB, CLKDIVF, DCCA
+     - PCLKT3_0, bank 3 edge clock 0, right CLKDIV0
+   * - ``tx_clk``
+     - 150 MHz
+     - reference, or oscillator while the reference is missing
+     - two EHXPLLL, ECLKBRIDGECS, ECLKSYNCB, CLKDIVF, DCCA
+     - lower-left and upper-left PLLs, left bridge, bank 7 edge clock 1, left CLKDIV1
+   * - ``eth_clk``
+     - 125 MHz
+     - oscillator
+     - DCCA
+     - PCLKT0_0 into the clock tree
+   * - ``rgmii_rx_clk``
+     - 125 MHz
+     - PHY receive clock
+     - DCCA
+     - PCLKT1_0 into the clock tree
+
+The edge clocks ``rx_left_eclk``, ``rx_right_eclk`` and ``tx_eclk`` run at
+300 MHz and reach only the I/O registers of their bank and their divider. Each
+divided clock is the receive or transmit domain of its side, so a port that
+meets an edge clock at the I/O registers always takes that side's divided
+clock.
+
+PLLs
+----
+
+Each PLL feeds back internally (``FEEDBK_PATH`` is ``INT_OP``), so no general
+routing is inside a loop. The output frequency is the input frequency times
+``CLKFB_DIV / CLKI_DIV``, and the VCO runs at the output frequency times
+``CLKOP_DIV``.
+
+.. list-table:: PLL settings
+   :header-rows: 1
+
+   * - PLL
+     - Site
+     - Input
+     - CLKI_DIV
+     - CLKFB_DIV
+     - CLKOP_DIV
+     - VCO
+     - Output
+   * - core
+     - EHXPLL_LR
+     - reference, through a DCCA
+     - 8
+     - 3
+     - 8
+     - 750 MHz
+     - 93.75 MHz
+   * - transmit on the reference
+     - EHXPLL_LL
+     - reference, dedicated input LLC_GPLL0
+     - 5
+     - 6
+     - 2
+     - 600 MHz
+     - 300 MHz
+   * - transmit on the oscillator
+     - EHXPLL_UL
+     - oscillator, dedicated input from PCLKT0_0
+     - 5
+     - 12
+     - 2
+     - 600 MHz
+     - 300 MHz
+
+The core PLL and the transmit PLL cannot share one VCO, since 93.75 MHz and
+300 MHz have no common multiple between 400 and 800 MHz. A reference pin feeds
+only one PLL directly, so the core PLL takes the reference from the clock tree
+through a DCCA, and the first leg from the pin to that DCCA is general routing.
+The two PLLs on the reference are reset by the controller (``PLLRST_ENA`` is
+enabled) and the oscillator PLL is never reset.
+
+Edge clocks and the bridge
+--------------------------
+
+The output link sits in bank 7 on the left side, next to the left receive
+lanes. Only the left PLLs reach the left edge clock selectors, and the left
+ECLKBRIDGECS takes its two inputs from the ECLKI1 selectors of banks 7 and 6
+and drives edge clock 1 through its own ECLKSYNCB. Bridge input 0 is the
+transmit PLL on the reference and input 1 the transmit PLL on the oscillator.
+The transmit divider is left CLKDIV1. The left receive side then uses edge
+clock 0 of bank 6 and left CLKDIV0, and the right side edge clock 0 of bank 3
+and right CLKDIV0.
+
+The architecture plan put the output link in bank 2 with the right bridge. The
+right bridge drives edge clock 0 and takes both right ECLKI0 selectors, so the
+right forwarded clock would have to use edge clock 1 and CLKDIV1 of bank 3. The
+silicon allows that, but nextpnr gives each bank the first free edge clock and
+offers no constraint to choose another, so the right lanes took edge clock 0
+and packing failed on the shared CLKDIV0. The left-side plan is the mirror
+image with the numbering that nextpnr chooses by itself, and the pin-plan build
+(``make pinplan``) routes it and packs it into a bitstream. The same build
+shows that the three clock inputs on C/D pairs (both forwarded clocks and the
+reference) take the LVDS input standard with its termination, which answers
+design review finding DR-11 with the left-side plan in place of the right-side
+one.
+
+The ECLKSYNCB of an edge clock is stopped whenever its divider is reset or the
+bridge select moves, so no runt pulse reaches the I/O registers and the
+divided clock always starts on an edge clock edge. The controller runs this
+sequence in the eth domain for each edge clock, with each step held for
+``STEP_CYCLES`` eth cycles (8, so 64 ns).
+
+.. list-table:: Edge clock start
+   :header-rows: 1
+
+   * - Step
+     - ECLKSYNCB STOP
+     - CLKDIVF and I/O register reset
+     - Domain reset
+   * - waiting for the source
+     - 0, so that the monitor sees the clock return
+     - 0
+     - held
+   * - stop
+     - 1
+     - 0
+     - held
+   * - divider reset (the bridge select moves here)
+     - 1
+     - 1
+     - held
+   * - divider release
+     - 1
+     - 0
+     - held
+   * - start
+     - 0
+     - 0
+     - held
+   * - run
+     - 0
+     - 0
+     - released on the domain clock
+
+A receive side starts when its forwarded clock is present. The transmit side
+starts when the PLL that the supervisor asks for is locked, and a request for
+the other PLL while running goes back to the stop step.
+
+Resets
+------
+
+The board reset (``board_reset_n``, active low) resets the eth domain through
+a two-flop synchronizer. The board is assumed to assert it at power-up, and
+every flip-flop also takes its reset value at configuration. Each other domain
+has one hold register in the eth domain, and a ``reset_sync`` in the domain
+asserts the domain reset as soon as the hold register is set, with or without
+a clock, and releases it on the second clock edge after the hold register
+clears. The hold registers are set by the board reset, so the board reset
+resets every domain.
+
+.. list-table:: Domain resets
+   :header-rows: 1
+
+   * - Domain reset
+     - Held while
+     - What a reset of this domain alone does
+   * - ``eth_reset``
+     - board reset
+     - every domain is reset, since every hold register is in the eth domain
+   * - ``core_reset``
+     - the reference is not running (supervisor not in run), the core PLL is unlocked, or ``reset_request[0]``
+     - the epoch stops and every lane is dead until the epoch is aligned again (see image timing); bridges to the core answer with status 1
+   * - ``rx_left_reset``, ``rx_right_reset``
+     - that side's forwarded clock is missing, its edge clock is starting, or ``reset_request[1]`` or ``[2]``
+     - the lanes of that side are dead until each rejoins (see the receive section); the other side and the core keep running
+   * - ``tx_reset``
+     - the requested transmit PLL is unlocked, the transmit edge clock is starting or switching, or ``reset_request[3]``
+     - the output link restarts and waits for the next pattern start from the core; bridges to the transmit domain answer with status 1
+   * - ``rgmii_rx_reset``
+     - the RGMII receive clock is missing, or ``reset_request[4]``
+     - the receive side of the Ethernet MAC restarts; no other domain is touched
+
+``reset_request`` is a level input in the eth domain, one bit per domain, that
+holds the domain in reset while it is set. The top level ties it to zero, since
+the register map has no reset register.
+
+Clock monitors
+--------------
+
+Four monitors in the eth domain watch the reference (after its DCCA), both
+divided receive clocks and the RGMII receive clock. In each monitored domain a
+4-bit counter runs from a reset that only the board reset asserts, so it
+counts again as soon as its clock returns. Its top bit crosses into the eth
+domain through a two-flop synchronizer, and its rising edges are counted over
+a window of 2^``WINDOW_BITS`` eth cycles (1024, so 8.192 us). A window is good
+when its count lies between seven eighths and nine eighths of the expected
+count (plus one). A clock is present after two good windows in a row and
+missing after one window that is not good.
+
+.. list-table:: Monitor thresholds (``WINDOW_BITS`` = 10)
+   :header-rows: 1
+
+   * - Clock
+     - Expected count
+     - Good counts
+     - Good frequencies
+   * - reference
+     - 128
+     - 112 to 145
+     - 219 to 283 MHz
+   * - ``rx_left_clk``, ``rx_right_clk``
+     - 76.8 (taken as 76)
+     - 66 to 86
+     - 129 to 168 MHz
+   * - ``rgmii_rx_clk``
+     - 64
+     - 56 to 73
+     - 109 to 143 MHz
+
+A clock that stops is therefore seen missing within two windows (16.4 us), and
+a clock that returns is seen present after two to three windows (16.4 to
+24.6 us).
+
+PLL locks
+---------
+
+The three LOCK outputs cross into the eth domain through a two-flop
+synchronizer. A lock counts after ``LOCK_FILTER_CYCLES`` (64) eth cycles of
+continuous high level, and a low level drops it at once.
+
+Stopped forwarded clock
+-----------------------
+
+When a forwarded clock stops, its monitor reports it missing within two
+windows, and that side's domain reset is asserted without a clock edge. The
+edge clock is left running (not stopped) so that its divided clock reaches the
+monitor when the forwarded clock returns. After two good windows the edge
+clock start runs (32 eth cycles) and the domain reset is released two divided
+clock edges later. The other receive side, the core and the output link are
+not touched, and the lanes of the stopped side are dead for the core until
+they rejoin.
+
+Lost reference
+--------------
+
+A supervisor in the eth domain watches the reference monitor and the locks of
+both PLLs on the reference. The reference is good when it is present and both
+locks count. The supervisor starts in the lost state at power-up, so the
+output link starts on the oscillator and sends idle until the reference is
+good.
+
+.. list-table:: Lost-reference sequence (``WINDOW_BITS`` = 10, eth cycles of 8 ns)
+   :header-rows: 1
+
+   * - State
+     - Entered when
+     - What happens
+     - Time
+   * - lost
+     - the reference stops being good, or power-up
+     - core reset asserted; transmit idle requested; both reference PLLs held in reset; the transmit edge clock is stopped, switched to the oscillator PLL and restarted, and the transmit domain runs again, sending idle words
+     - within two monitor windows of the loss (16.4 us), or sooner if a lock drops; the switch takes 32 eth cycles
+   * - PLL reset
+     - the reference monitor reports the reference present
+     - both reference PLLs stay in reset for ``PLL_RESET_CYCLES``
+     - 1 us, after 16.4 to 24.6 us of monitoring
+   * - relock
+     - the PLL reset ends
+     - the reference PLLs lock; the state waits for ``LOCK_HOLDOFF_CYCLES`` of continuous good reference; after ``RELOCK_TIMEOUT_CYCLES`` without that it goes back to PLL reset
+     - PLL lock time, then 1 ms; retry after 20 ms
+   * - switch back
+     - the hold-off has passed
+     - the transmit edge clock is stopped, switched to the reference PLL and restarted
+     - 32 eth cycles
+   * - run
+     - the transmit domain runs on the reference PLL
+     - core reset released; transmit idle released; the core aligns its epoch and starts the transmit pattern again (see image timing)
+     - core reset free two core cycles later
+
+The transmit domain is out of reset on the oscillator PLL during the whole
+loss, so the output link sends idle words at the nominal rate. Between the loss
+and its detection (at most 16.4 us plus the switch) the link still runs on the
+reference PLL, whose VCO drifts without its reference. ``tx_idle`` crosses into
+the transmit domain through a two-flop synchronizer whose reset value is 1, so
+the link is idle in its first cycles after every transmit reset. The
+relock timeout of 20 ms is set above the PLL lock time, which is assumed here
+to be at most 15 ms.
+
+Relock phase
+------------
+
+The core PLL compares its feedback with the reference once every 8 reference
+cycles (3 core cycles), so after each lock the core clock can take any of
+eight phases, 4/3 ns apart, against the reference and so against the image
+grid. The transmit PLL compares once every 5 reference cycles and its edge
+clock can take any of five phases, and the transmit divider starts on either
+of two edge clock edges, so the transmit clock can take any of ten phases
+2/3 ns apart. The epoch is aligned to the lane arrivals in whole core cycles
+and the transmit pattern starts from the epoch through a two-flop crossing, so
+the latency can change from one relock to the next by up to about one core
+cycle plus one transmit cycle (17.3 ns).
+
+This is an open problem. The design does not measure the phases and does not
+restart a PLL until a stored phase comes back, because no logic in the design
+can resolve the phase of a 300 MHz edge clock against the reference. The
+clock testbench shows the effect with the PLL model, whose lock phase can be
+chosen per lock: in its run the core clock moved from place 1 to place 2 of 8
+and the transmit clock from place 4 to place 9 of 10 across one relock.
+
+Clock crossings
+---------------
+
+The crossings of the clock network and of the controller are listed below.
+The crossings of the data path are listed in their own sections.
+
+.. list-table:: Clock crossings of the clock network
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Kind
+   * - ``board_reset_n``
+     - pin
+     - eth
+     - ``reset_sync``
+   * - PLL LOCK outputs (3)
+     - PLLs
+     - eth
+     - ``sync_level``, then the lock filter
+   * - monitor counter top bits (4)
+     - reference, ``rx_left_clk``, ``rx_right_clk``, ``rgmii_rx_clk``
+     - eth
+     - ``sync_level``, then an edge count; the counters are slower than a quarter of the eth clock
+   * - ``eth_reset`` to the monitor counters
+     - eth
+     - each monitored clock
+     - ``reset_sync``
+   * - domain hold registers (5)
+     - eth
+     - core, ``rx_left``, ``rx_right``, tx, ``rgmii_rx``
+     - ``reset_sync``: asserted at once, released on the domain clock
+   * - transmit idle request
+     - eth
+     - tx
+     - ``sync_level`` with reset value 1
+   * - ECLKSYNCB STOP (3)
+     - eth
+     - edge clocks
+     - the ECLKSYNCB synchronizes STOP itself; STOP is held for 8 eth cycles around every other change
+   * - CLKDIVF, IDDRX2F and ODDRX2F resets (3)
+     - eth
+     - edge and divided clocks
+     - asynchronous reset, applied and released only while the edge clock is stopped
+   * - bridge select
+     - eth
+     - transmit edge clock
+     - changed only while the transmit ECLKSYNCB is stopped
+   * - PLL resets (2)
+     - eth
+     - reference PLLs
+     - asynchronous reset of the PLL
+
+The status outputs (``clock_present``, ``clock_counts``, ``pll_locked``,
+``tx_on_oscillator`` and ``reference_lost``) are eth-domain registers for the
+register bus and the LEDs.
+
+Controller parameters
+---------------------
+
+.. list-table:: ``clock_network`` and ``clock_reset`` parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``WINDOW_BITS``
+     - 10
+     - monitor window of 2^``WINDOW_BITS`` eth cycles
+   * - ``STEP_CYCLES``
+     - 8
+     - eth cycles per step of the edge clock start
+   * - ``LOCK_FILTER_CYCLES``
+     - 64
+     - eth cycles of continuous lock before a lock counts
+   * - ``PLL_RESET_CYCLES``
+     - 125
+     - eth cycles of PLL reset once the reference is back
+   * - ``LOCK_HOLDOFF_CYCLES``
+     - 125000
+     - eth cycles of continuous good reference before the switch back
+   * - ``RELOCK_TIMEOUT_CYCLES``
+     - 2500000
+     - eth cycles of relock before the reference PLLs are reset again
+
+The clock testbench (``tb/unit/clocks``) runs with a window of 128 eth cycles,
+steps of 4, a lock filter of 16, a PLL reset of 16, a hold-off of 200 and a
+relock timeout of 20000, and the PLL model locks in 2 us.
+
+Ports
+-----
+
+.. list-table:: ``clock_network`` ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Domain
+     - Meaning
+   * - ``ref_clk``, ``osc_clk``, ``rx_left_fwd_clk``, ``rx_right_fwd_clk``, ``rgmii_rxc``
+     - in
+     - pins
+     - clock pins
+   * - ``board_reset_n``
+     - in
+     - pin
+     - board reset, active low
+   * - ``reset_request[4:0]``
+     - in
+     - eth
+     - hold core, ``rx_left``, ``rx_right``, tx, ``rgmii_rx`` in reset while set
+   * - ``core_clk``, ``rx_left_clk``, ``rx_right_clk``, ``tx_clk``, ``eth_clk``, ``rgmii_rx_clk``
+     - out
+     -
+     - global clocks
+   * - ``rx_left_eclk``, ``rx_right_eclk``, ``tx_eclk``
+     - out
+     -
+     - edge clocks for the I/O registers
+   * - ``eth_reset``, ``core_reset``, ``rx_left_reset``, ``rx_right_reset``, ``tx_reset``, ``rgmii_rx_reset``
+     - out
+     - own domain
+     - domain resets, active high
+   * - ``rx_left_gear_reset``, ``rx_right_gear_reset``, ``tx_gear_reset``
+     - out
+     - eth
+     - resets of the IDDRX2F and ODDRX2F cells, equal to their divider's reset
+   * - ``tx_idle``
+     - out
+     - tx
+     - the output link must send idle words only
+   * - ``clock_present[3:0]``
+     - out
+     - eth
+     - RGMII receive, right, left and reference clocks present (bit 3 to bit 0)
+   * - ``clock_counts[3:0]``
+     - out
+     - eth
+     - last window count of each monitor, in the order of ``clock_present``
+   * - ``pll_locked[2:0]``
+     - out
+     - eth
+     - oscillator PLL, transmit reference PLL and core PLL locks after the filter (bit 2 to bit 0)
+   * - ``tx_on_oscillator``
+     - out
+     - eth
+     - the bridge selects the oscillator PLL
+   * - ``reference_lost``
+     - out
+     - eth
+     - the supervisor is not in run, so the core is held and the link sends idle

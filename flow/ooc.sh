@@ -1,0 +1,26 @@
+#!/usr/bin/env bash
+# out-of-context exploration of one module; timing failures are reported, not fatal
+source "$(dirname "$0")/common.sh"
+need yosys yosys-config nextpnr-ecp5
+
+[ -n "${UNIT:-}" ] || die "set UNIT=<module>"
+[ -n "${FREQ:-}" ] || die "set FREQ=<MHz>"
+value=$(variant_value)
+library=$(cell_library)
+mapfile -t files < <(rtl_files)
+key=$(content_key "ooc $UNIT $FREQ VARIANT=$value seed=$SEED $(yosys -V) $(nextpnr-ecp5 --version 2>&1)" \
+    "${files[@]}" "$library" "$0" "$ROOT/flow/reports.py")
+
+ooc_body() {
+    yosys -q -l synth.log -p "
+        read_slang $library ${files[*]} --top $UNIT;
+        synth_ecp5 -nowidelut -top $UNIT -json $UNIT.json;
+        tee -q -o utilization.json stat -json" >/dev/null || return 1
+    "$PYTHON" "$ROOT/flow/reports.py" yosys utilization.json "$UNIT" | tee summary.txt
+    nextpnr-ecp5 $DEVICE --json "$UNIT.json" --out-of-context --freq "$FREQ" --placer static --seed "$SEED" \
+        --report report.json --timing-allow-fail -l pnr.log -q || return 1
+    "$PYTHON" "$ROOT/flow/reports.py" nextpnr report.json | tee -a summary.txt
+}
+
+run_stage "$BUILD/ooc/$UNIT/${FREQ}MHz" "$key" ooc_body
+cat "$BUILD/ooc/$UNIT/${FREQ}MHz/latest/summary.txt"

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import re
+import sys
+
+
+class ReportError(Exception):
+    pass
+
+
+def section(data, *path):
+    node = data
+    for key in path:
+        if not isinstance(node, dict) or key not in node:
+            raise ReportError(f"report has no section {'/'.join(path)}")
+        node = node[key]
+    return node
+
+
+def yosys_utilization(args):
+    with open(args.report) as handle:
+        data = json.load(handle)
+    cells = section(data, "design", "num_cells_by_type")
+    luts = cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0)
+    distributed = cells.get("TRELLIS_DPR16X4", 0)
+    rows = [
+        ("LUT4 (logic, carry halves counted)", luts),
+        ("distributed RAM (TRELLIS_DPR16X4)", distributed),
+        ("flip-flops (TRELLIS_FF)", cells.get("TRELLIS_FF", 0)),
+        ("block RAM (DP16KD)", cells.get("DP16KD", 0) + cells.get("PDPW16KD", 0)),
+        ("multipliers (MULT18X18D)", cells.get("MULT18X18D", 0)),
+        ("PLLs (EHXPLLL)", cells.get("EHXPLLL", 0)),
+    ]
+    print(f"synthesis of {args.top}")
+    for name, count in rows:
+        print(f"  {name:40s} {count:7d}")
+    unknown = sorted(name for name in cells if name.startswith("$") and name != "$_TBUF_")
+    if unknown:
+        raise ReportError(f"unmapped cells left after synthesis: {', '.join(unknown)}")
+
+
+def nextpnr_utilization(args):
+    with open(args.report) as handle:
+        data = json.load(handle)
+    used = section(data, "utilization")
+    print("placement")
+    for bel in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "EHXPLLL", "DCCA",
+                "ECLKSYNCB", "CLKDIVF", "ECLKBRIDGECS", "TRELLIS_IO", "IOLOGIC", "SIOLOGIC"):
+        if bel in used:
+            entry = used[bel]
+            print(f"  {bel:16s} {entry['used']:7d} / {entry['available']:7d}")
+    fmax = section(data, "fmax")
+    print("clocks")
+    for name in sorted(fmax):
+        entry = fmax[name]
+        print(f"  {name:32s} achieved {entry['achieved']:8.2f} MHz, constraint {entry['constraint']:8.2f} MHz")
+
+
+def check_clocks(args):
+    with open(args.report) as handle:
+        data = json.load(handle)
+    fmax = section(data, "fmax")
+    with open(args.clocks, newline="") as handle:
+        clocks = list(csv.DictReader(handle))
+    if not clocks or "timed" not in clocks[0]:
+        raise ReportError(f"{args.clocks} has no 'timed' column")
+    failures = []
+    checked = 0
+    for row in clocks:
+        if row["timed"] != "yes":
+            continue
+        names = [row["clock"], "$glbnet$" + row["clock"]]
+        found = [fmax[name] for name in names if name in fmax]
+        if not found:
+            failures.append(f"clock {row['clock']} is not in the timing report, so its constraint was not applied")
+            continue
+        entry = found[0]
+        checked += 1
+        if entry["achieved"] < float(row["mhz"]):
+            failures.append(f"clock {row['clock']} reaches {entry['achieved']:.2f} MHz, needs {row['mhz']} MHz")
+    for failure in failures:
+        print(f"reports: error: {failure}", file=sys.stderr)
+    if failures:
+        raise ReportError(f"{len(failures)} clock checks failed")
+    print(f"reports: {checked} clocks meet their constraints")
+
+
+def nextpnr_log(args):
+    with open(args.log) as handle:
+        text = handle.read()
+    match = re.search(r"Device utilisation:\n((?:Info:\s+\S+:\s+\d+/\s*\d+.*\n)+)", text)
+    if not match:
+        raise ReportError(f"{args.log} has no device utilisation section")
+    print("packing")
+    for line in match.group(1).splitlines():
+        fields = re.match(r"Info:\s+(\S+):\s+(\d+)/\s*(\d+)", line)
+        if fields and int(fields.group(2)):
+            print(f"  {fields.group(1):16s} {int(fields.group(2)):7d} / {int(fields.group(3)):7d}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="read the reports of the flow tools")
+    commands = parser.add_subparsers(dest="command", required=True)
+    command = commands.add_parser("yosys")
+    command.add_argument("report")
+    command.add_argument("top")
+    command.set_defaults(handler=yosys_utilization)
+    command = commands.add_parser("nextpnr")
+    command.add_argument("report")
+    command.set_defaults(handler=nextpnr_utilization)
+    command = commands.add_parser("clocks")
+    command.add_argument("report")
+    command.add_argument("clocks")
+    command.set_defaults(handler=check_clocks)
+    command = commands.add_parser("packlog")
+    command.add_argument("log")
+    command.set_defaults(handler=nextpnr_log)
+    args = parser.parse_args()
+    try:
+        args.handler(args)
+    except (ReportError, OSError, KeyError, ValueError) as failure:
+        print(f"reports: error: {failure}", file=sys.stderr)
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,102 @@
+// edge clock start-up and source switch, in the eth domain: the ECLKSYNCB is
+// stopped before the divider is reset or the bridge select moves, and started
+// again only after the divider is released, so the edge clock and its divided
+// clock always start together and no runt pulse reaches the I/O registers
+module edge_clock_control #(
+    parameter int STEP_CYCLES = 8
+) (
+    input  logic eth_clk,
+    input  logic eth_reset,
+    input  logic source_ok,
+    input  logic select_request,
+    output logic eclk_stop,
+    output logic divider_reset,
+    output logic select,
+    output logic domain_hold,
+    output logic running
+);
+
+    typedef enum logic [2:0] {
+        WAIT_SOURCE,
+        STOP,
+        DIVIDER_RESET,
+        DIVIDER_RELEASE,
+        START,
+        RUN
+    } state_t;
+
+    localparam int STEP_BITS = $clog2(STEP_CYCLES + 1);
+
+    state_t state;
+    logic [STEP_BITS-1:0] step;
+    logic step_done;
+
+    assign step_done = step == STEP_BITS'(STEP_CYCLES - 1);
+
+    always_ff @(posedge eth_clk or posedge eth_reset) begin
+        if (eth_reset) begin
+            state <= WAIT_SOURCE;
+            step <= '0;
+            select <= 1'b0;
+            eclk_stop <= 1'b0;
+            divider_reset <= 1'b0;
+            domain_hold <= 1'b1;
+        end else begin
+            step <= step_done || state == WAIT_SOURCE || state == RUN ? '0 : step + 1'b1;
+            case (state)
+                WAIT_SOURCE: begin
+                    // the clock keeps running here, so that its monitor can see it return
+                    eclk_stop <= 1'b0;
+                    divider_reset <= 1'b0;
+                    domain_hold <= 1'b1;
+                    if (source_ok) begin
+                        state <= STOP;
+                        eclk_stop <= 1'b1;
+                    end
+                end
+                STOP: begin
+                    if (step_done) begin
+                        state <= DIVIDER_RESET;
+                        divider_reset <= 1'b1;
+                    end
+                end
+                DIVIDER_RESET: begin
+                    select <= select_request;
+                    if (step_done) begin
+                        state <= DIVIDER_RELEASE;
+                        divider_reset <= 1'b0;
+                    end
+                end
+                DIVIDER_RELEASE: begin
+                    if (step_done) begin
+                        state <= START;
+                        eclk_stop <= 1'b0;
+                    end
+                end
+                START: begin
+                    if (!source_ok) begin
+                        state <= WAIT_SOURCE;
+                    end else if (step_done) begin
+                        state <= RUN;
+                        domain_hold <= 1'b0;
+                    end
+                end
+                RUN: begin
+                    if (!source_ok || select_request != select) begin
+                        domain_hold <= 1'b1;
+                        if (source_ok) begin
+                            state <= STOP;
+                            eclk_stop <= 1'b1;
+                        end else begin
+                            state <= WAIT_SOURCE;
+                        end
+                    end
+                end
+                default: state <= WAIT_SOURCE;
+            endcase
+        end
+    end
+
+    assign running = state == RUN;
+
+endmodule

@@ -1,0 +1,13 @@
+`timescale 1ns / 1ps
+
+// a plain select; the user stops the edge clock behind it while SEL changes
+module ECLKBRIDGECS (
+    input  wire CLK0,
+    input  wire CLK1,
+    input  wire SEL,
+    output wire ECSOUT
+);
+
+    assign ECSOUT = SEL ? CLK1 : CLK0;
+
+endmodule

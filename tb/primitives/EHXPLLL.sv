@@ -1,0 +1,179 @@
+`timescale 1ns / 1ps
+
+// behavioural PLL: output edges start a chosen number of reference periods
+// after lock, so a testbench can choose the phase that each relock lands on
+//   +pll_lock_ns=<n>              lock time of every PLL (default 2000 ns)
+//   +<instance path>.lock<k>=<p>  phase of lock number k of one instance, in reference periods
+// a testbench may also write lock_phase before a relock
+module EHXPLLL #(
+    parameter int    CLKI_DIV = 1,
+    parameter int    CLKFB_DIV = 1,
+    parameter int    CLKOP_DIV = 8,
+    parameter int    CLKOS_DIV = 8,
+    parameter int    CLKOS2_DIV = 8,
+    parameter int    CLKOS3_DIV = 8,
+    parameter        CLKOP_ENABLE = "ENABLED",
+    parameter        CLKOS_ENABLE = "DISABLED",
+    parameter        CLKOS2_ENABLE = "DISABLED",
+    parameter        CLKOS3_ENABLE = "DISABLED",
+    parameter int    CLKOP_CPHASE = 0,
+    parameter int    CLKOS_CPHASE = 0,
+    parameter int    CLKOS2_CPHASE = 0,
+    parameter int    CLKOS3_CPHASE = 0,
+    parameter int    CLKOP_FPHASE = 0,
+    parameter int    CLKOS_FPHASE = 0,
+    parameter int    CLKOS2_FPHASE = 0,
+    parameter int    CLKOS3_FPHASE = 0,
+    parameter        FEEDBK_PATH = "CLKOP",
+    parameter        CLKOP_TRIM_POL = "RISING",
+    parameter int    CLKOP_TRIM_DELAY = 0,
+    parameter        CLKOS_TRIM_POL = "RISING",
+    parameter int    CLKOS_TRIM_DELAY = 0,
+    parameter        OUTDIVIDER_MUXA = "DIVA",
+    parameter        OUTDIVIDER_MUXB = "DIVB",
+    parameter        OUTDIVIDER_MUXC = "DIVC",
+    parameter        OUTDIVIDER_MUXD = "DIVD",
+    parameter int    PLL_LOCK_MODE = 0,
+    parameter int    PLL_LOCK_DELAY = 200,
+    parameter        STDBY_ENABLE = "DISABLED",
+    parameter        REFIN_RESET = "DISABLED",
+    parameter        SYNC_ENABLE = "DISABLED",
+    parameter        INT_LOCK_STICKY = "ENABLED",
+    parameter        DPHASE_SOURCE = "DISABLED",
+    parameter        PLLRST_ENA = "DISABLED",
+    parameter        INTFB_WAKE = "DISABLED"
+) (
+    input  wire CLKI,
+    input  wire CLKFB,
+    input  wire PHASESEL1,
+    input  wire PHASESEL0,
+    input  wire PHASEDIR,
+    input  wire PHASESTEP,
+    input  wire PHASELOADREG,
+    input  wire STDBY,
+    input  wire PLLWAKESYNC,
+    input  wire RST,
+    input  wire ENCLKOP,
+    input  wire ENCLKOS,
+    input  wire ENCLKOS2,
+    input  wire ENCLKOS3,
+    output logic CLKOP,
+    output logic CLKOS,
+    output logic CLKOS2,
+    output logic CLKOS3,
+    output logic LOCK,
+    output logic INTLOCK,
+    output logic REFCLK,
+    output logic CLKINTFB
+);
+
+    int  lock_phase = 0;
+    int  lock_count = 0;
+    int  lock_time_ns = 2000;
+    real reference_period = 0.0;
+    real last_edge = -1.0;
+    int  stable_edges = 0;
+    bit  running = 1'b0;
+    int  generation = 0;
+
+    wire pll_reset = RST && PLLRST_ENA == "ENABLED";
+
+    initial begin
+        CLKOP = 1'b0;
+        CLKOS = 1'b0;
+        CLKOS2 = 1'b0;
+        CLKOS3 = 1'b0;
+        LOCK = 1'b0;
+        INTLOCK = 1'b0;
+        if ($value$plusargs("pll_lock_ns=%d", lock_time_ns)) begin
+        end
+    end
+
+    assign REFCLK = CLKI;
+
+    // reference period and loss of reference
+    always @(posedge CLKI) begin
+        real now;
+        now = $realtime;
+        if (last_edge >= 0.0) begin
+            if (reference_period > 0.0 && (now - last_edge > 1.1 * reference_period || now - last_edge < 0.9 * reference_period))
+                stable_edges = 0;
+            else
+                stable_edges = stable_edges + 1;
+            reference_period = now - last_edge;
+        end
+        last_edge = now;
+    end
+
+    // lock: a reference that has not moved for the lock time; outputs stop while the loop acquires
+    initial begin
+        forever begin
+            real acquire_start;
+            string key;
+            wait (!pll_reset && stable_edges > 4);
+            @(posedge CLKI);
+            if (!pll_reset && stable_edges > 4) begin
+                acquire_start = $realtime;
+                running = 1'b0;
+                while (!pll_reset && stable_edges > 4 && $realtime - acquire_start < real'(lock_time_ns))
+                    @(posedge CLKI);
+                if (!pll_reset && stable_edges > 4) begin
+                    key = $sformatf("%m.lock%0d=%%d", lock_count);
+                    if ($value$plusargs(key, lock_phase)) begin
+                    end
+                    #(real'(lock_phase) * reference_period);
+                    generation = generation + 1;
+                    running = 1'b1;
+                    LOCK = 1'b1;
+                    INTLOCK = 1'b1;
+                    lock_count = lock_count + 1;
+                    while (!pll_reset && stable_edges > 4 && $realtime - last_edge <= 2.0 * reference_period)
+                        #(reference_period);
+                    LOCK = 1'b0;
+                    INTLOCK = 1'b0;
+                end
+            end
+        end
+    end
+
+    // a lost reference leaves the outputs running at the last frequency, as the VCO drifts
+    always @(posedge pll_reset) running = 1'b0;
+
+    // edges are placed against the start time, so rounding to the time precision never accumulates
+    task automatic output_clock(input int divider, input bit enabled, input int which);
+        real    half;
+        real    start;
+        longint edge_count;
+        int     mine;
+        forever begin
+            wait (running);
+            mine = generation;
+            half = reference_period * real'(CLKI_DIV) / real'(CLKFB_DIV) * real'(divider) / real'(CLKOP_DIV) / 2.0;
+            start = $realtime;
+            edge_count = 0;
+            while (running && mine == generation) begin
+                set_output(which, enabled && edge_count % 2 == 0);
+                edge_count = edge_count + 1;
+                #(start + real'(edge_count) * half - $realtime);
+            end
+            set_output(which, 1'b0);
+        end
+    endtask
+
+    task automatic set_output(input int which, input bit value);
+        case (which)
+            0: CLKOP = value;
+            1: CLKOS = value;
+            2: CLKOS2 = value;
+            default: CLKOS3 = value;
+        endcase
+    endtask
+
+    initial output_clock(CLKOP_DIV, CLKOP_ENABLE == "ENABLED", 0);
+    initial output_clock(CLKOS_DIV, CLKOS_ENABLE == "ENABLED", 1);
+    initial output_clock(CLKOS2_DIV, CLKOS2_ENABLE == "ENABLED", 2);
+    initial output_clock(CLKOS3_DIV, CLKOS3_ENABLE == "ENABLED", 3);
+
+    assign CLKINTFB = CLKOP;
+
+endmodule
