@@ -165,10 +165,11 @@ Ec (1 to 19) and N the numerator.
 1. Normalize. When n >= 10, E' = Ec >> (n - 10) and N' = N >> (n - 10), both
    rounded toward minus infinity. When n < 10, E' = Ec << (10 - n) and
    N' = N << (10 - n). E' lies in 512 to 1023 and N' in -5120 to 5120.
-2. Look up R(E') = floor((2^18 + floor(E' / 2)) / E'), which lies in 257 to 512.
+2. Look up R(E') = floor((2^18 + floor(E' / 2)) / E'), which lies in 256 to 512.
 3. The offset is floor((N' R(E') + 2^13) / 2^14).
 
-The eta position is 16 e plus the eta offset, limited to 0 to 464. The phi
+The eta position is 16 e plus the eta offset, and it always lies in 0 to
+464, because rows outside the image are zero. The phi
 position is 16 p plus the phi offset, modulo 576, so a cluster across the seam
 has a position near 0 or near 575.
 

@@ -59,7 +59,7 @@ and the rules of the receive section decide which lanes are dead for the image.
 Row schedule
 ------------
 
-With the standard channel map, row e is complete at slot s(e) = max(2e + 1,
+With the standard channel map, row e is complete at slot s(e) = min(2e + 1,
 e + 4), and row 29 at slot 33. Each row is presented to the cluster processors
 once its last crystal has been written to the column stores, at a fixed epoch
 cycle after c(s(e)). Five zero rows, 30 to 34, follow row 29 on the next five

@@ -1,0 +1,38 @@
+===========================
+hollyford-l1calo interfaces
+===========================
+
+This document gives what is seen at the board's ports and registers: every
+top-level port with its pin, bank and I/O standard, the lane and output link
+formats, the Ethernet protocol, and the register map. Wherever two requests can
+meet on one address or resource, the outcome is stated, or it is stated that the
+order is free.
+
+.. include:: spec/pins.rst
+
+.. include:: spec/link.rst
+
+.. include:: spec/registers.rst
+
+.. include:: spec/register_protocol.rst
+
+Where requests meet elsewhere
+=============================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A register write to ``seed_threshold``, ``time_window``, ``strip_limit``, ``pair_threshold`` or ``release_point`` while an image is in flight
+     - The image in flight keeps the values it started with. The new value takes effect at the next image boundary, as in the register section.
+   * - A map bank swap against the release of slot 0
+     - The swap takes effect exactly at a slot-0 release, so every slot of one image is mapped by one bank.
+   * - A lane that rejoins while another lane is realigning
+     - Each lane rejoins on its own at a slot-0 release. The order in which lanes rejoin is free and does not change any other lane's words.
+   * - The readout buffer is full when an image is selected for readout
+     - The image is not read out and the drop counter advances. The trigger path never stalls.
+   * - Two register requests overlap
+     - As stated by the register protocol: a request is not decoded while an earlier one is between decode and completion.
+   * - A register access to a domain in reset
+     - Completes at once with status 1, as in the register section.
