@@ -12,7 +12,7 @@ all: test
 
 include flow/flow.mk
 -include tb/sim.mk
--include formal/model.mk
+include formal/model.mk
 
 pytest:
 	PYTHONPATH=model $(PYTHON) -m pytest -q model/tests
