@@ -3,6 +3,12 @@
 // loads DEL_VALUE and the up direction; each falling edge of MOVE steps one tap
 // in the DIRECTION sampled at that edge (0 up, 1 down) and stops at the ends.
 // the delay is transport, kept as a queue because a tap can exceed a bit time.
+/* verilator lint_off BLKSEQ */
+// the tap and the delay queue are updated in event order, as the primitive does
+/* verilator lint_off UNUSEDPARAM */
+// DEL_MODE belongs to the primitive's interface; only USER_DEFINED is modelled
+/* verilator lint_off ZERODLY */
+// a queued transition can be due at once
 module DELAYF (A, LOADN, MOVE, DIRECTION, Z, CFLAG);
     parameter DEL_MODE = "USER_DEFINED";
     parameter DEL_VALUE = 0;

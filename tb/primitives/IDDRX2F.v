@@ -1,6 +1,9 @@
 `timescale 1ps/1ps
 // behavioural model: D is sampled on both ECLK edges, and each SCLK rising edge
 // presents the last four samples, Q0 the earliest. ALIGNWD is not modelled.
+/* verilator lint_off UNUSEDPARAM */
+/* verilator lint_off UNUSEDSIGNAL */
+// GSR and ALIGNWD belong to the primitive's interface and are not modelled
 module IDDRX2F (D, SCLK, ECLK, RST, ALIGNWD, Q3, Q2, Q1, Q0);
     parameter GSR = "ENABLED";
     input  D;

@@ -1,6 +1,10 @@
 `timescale 1ps/1ps
 // behavioural model: each SCLK rising edge takes D0 to D3, which leave on the
 // next four ECLK edges from the following falling edge, D0 first
+/* verilator lint_off BLKSEQ */
+// the word taken from SCLK is handed over in event order on the next ECLK edge
+/* verilator lint_off UNUSEDPARAM */
+// GSR belongs to the primitive's interface and is not modelled
 module ODDRX2F (SCLK, ECLK, RST, D3, D2, D1, D0, Q);
     parameter GSR = "ENABLED";
     input  SCLK;

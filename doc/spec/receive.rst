@@ -1,0 +1,613 @@
+Receive lanes and transmit link
+===============================
+
+Each lane has an IO wrapper ``rx_lane_io`` and a lane ``rx_lane``. The wrapper
+delays the pad input in a DELAYF and deserializes it in an IDDRX2F, which gives
+four bits a receive cycle, ``rx_bits[0]`` the earliest. The lane trains the delay
+on idle words, finds the word boundary from the K28.5 comma, decodes the 8b/10b
+symbols, checks each frame and writes its 34 data words into an elastic buffer.
+The core releases the buffers of all lanes in lockstep, and each release returns
+one slot of one image, or a dead slot.
+
+The output formatter writes the header, the eight records and the trailer of each
+image into a frame buffer, and the transmit link sends them on pairs A and B on
+the word grid of the output link.
+
+Lane states
+-----------
+
+.. list-table:: Lane states (receive domain)
+   :header-rows: 1
+
+   * - State
+     - Work
+     - Next state
+   * - Train
+     - sweeps the delay over every tap and measures each one
+     - Centre when the widest run of passing taps has at least 8 taps, else Train again
+   * - Centre
+     - loads the delay and steps it to the middle of that run
+     - Hunt
+   * - Hunt
+     - waits for a comma at any bit offset
+     - Search on a comma, Train after 512 cycles without one
+   * - Search
+     - decodes words on the locked boundary and waits for a start of image (SOI)
+     - Aligned on a valid SOI, Train after 4 code errors within one window of 39 words
+   * - Aligned
+     - checks frames and writes data words into the buffer
+     - Train on a loss of alignment
+
+A receive reset puts the lane into Train. Only the Aligned state drives ``aligned``
+high, and code errors are counted only in it.
+
+Delay training
+--------------
+
+The DELAYF is used with ``DEL_VALUE`` 0. ``delay_load`` loads it (LOADN is its
+inverse), and a pulse on ``delay_move`` steps it one tap, on the falling edge of
+MOVE. Only upward steps are used, so ``delay_direction`` is always 0. The design
+takes the typical tap of 25 ps from the data sheet, so the 128 taps span 3.2 ns,
+about 1.9 bit periods, and always contain one whole eye.
+
+For every tap from 0 upwards the lane moves the delay (4 cycles), waits 17 cycles,
+unlocking the word boundary after 8 of them, and then measures for 512 cycles,
+which hold at least two idle gaps of a running link. A tap passes when a comma
+locked a boundary, another idle word was decoded on it, and no decoded word had a
+code error. The sweep ends after tap 127, or earlier when ``delay_limit`` (CFLAG)
+rises. The lane keeps the longest run of passing taps and its start, and sets the
+delay to start + floor(length / 2) by a reload and upward steps.
+
+A sweep takes 8 + 128 x 533 - 4 = 68,228 cycles, and choosing and centring 26 to
+534 cycles more, so the delay is set 455 us to 459 us after a reset or a loss at
+150 MHz. Alignment follows at the next idle word and the next SOI, within two more
+image periods. The receive testbench measures 455 us to 457 us from a loss to
+``aligned``.
+
+Word alignment and decoding
+---------------------------
+
+The lane looks for K28.5 in either disparity at every bit offset. The comma sets
+the word boundary, since K28.5 is only sent as the first symbol of an idle word,
+and its disparity gives the running disparity, since an idle word keeps it. The
+idle word that sets the lock is not decoded.
+
+The decoder follows the tables of IEEE 802.3 clause 36. A symbol is a code error
+when it is an invalid code group, when a sub-block comes from the other disparity
+column, or when it is a control symbol other than K28.5 and K27.7. After an invalid
+group the running disparity takes the sign of the group's own disparity and is kept
+when the group is balanced, as in the reference model, so one injected neutral
+group costs exactly one word.
+
+Framing
+-------
+
+A word counts at most one code error. A word also counts one when the frame
+position does not allow it, as below.
+
+.. list-table:: Words of an aligned lane, counted from the SOI of position q
+   :header-rows: 1
+
+   * - Word
+     - Expected
+     - Otherwise
+   * - 0
+     - SOI: K27.7, then position q (0 to 4) and image number i
+     -
+   * - 1 to 34
+     - data word, slots 0 to 33
+     - code error, and the slot is written with its error flag
+   * - 35
+     - CRC word
+     - code error, and the frame fails its CRC
+   * - 36 up to the next SOI
+     - idle word
+     - code error
+   * - 39 for q = 0 and 2, 38 for q = 1, 3 and 4
+     - SOI with position (q + 1) mod 5 and image (i + 1) mod 32
+     - loss of alignment
+
+A frame fails its CRC when its CRC word differs from the CRC of the received SOI
+data byte and data words, or when any of its words from the SOI to the CRC word
+had a code error. ``crc_done`` pulses for every CRC word of an aligned lane, with
+``crc_error`` set when the frame failed.
+
+Loss of alignment
+-----------------
+
+.. list-table:: Loss rules (Aligned state)
+   :header-rows: 1
+
+   * - Rule
+     - Number
+   * - code errors counted since the last SOI
+     - 4 or more
+   * - SOI missing at its word, or with a wrong position or image number
+     - 1
+   * - K27.7 as the first symbol of any other word
+     - 1
+   * - frames in a row that failed their CRC
+     - 3
+
+On a loss the lane writes nothing more, drops ``aligned``, pulses
+``realign_event`` and trains again. The word that completes a loss is not written.
+
+Elastic buffer
+--------------
+
+The buffer has 16 entries of 18 bits in LUT RAM: bit 17 is the word-0 mark, bit
+16 the error flag and bits 15:0 the payload. The receive side writes the data
+words of a frame only when the frame's SOI found the buffer ready, that is with no
+flush in progress, so after a flush the first entry written is always a marked
+word 0. Both pointers are 5 bits and cross in Gray code.
+
+A word that finds the buffer full, 16 entries by the receive side's own view of
+the read pointer, is dropped and sets the overflow flag, which makes the core side
+dead and flushes the buffer. Slot j of an image is released at c(j) = R +
+ceil(25 j / 8), and the word of slot j arrives every 3.125 core cycles, so the
+occupancy stays at the lead of the lane's word 0 over its slot-0 release, which
+must stay below 15 words.
+
+Release, dead slots and rejoin
+------------------------------
+
+Every ``release_strobe`` gives ``slot_valid`` on the next core cycle. A live slot
+carries its payload, or zero with ``slot_error`` for a word with a code error. A
+dead slot has ``slot_dead`` set, ``slot_word`` zero and ``slot_error`` clear. No
+release is accepted while ``core_reset`` is asserted.
+
+.. list-table:: Core-side states of a lane
+   :header-rows: 1
+
+   * - State
+     - A release
+     - Leaves
+   * - Flush
+     - dead
+     - to Flush end when the acknowledge is seen
+   * - Flush end
+     - dead
+     - to Dead when the acknowledge has fallen
+   * - Dead
+     - dead, except a slot-0 release that finds a marked word 0 at the head of a
+       non-empty buffer while ``aligned`` is high, which is taken and makes the lane live
+     - to Live on that release, to Flush on a fault or an unmarked head
+   * - Live
+     - takes the head, which must be marked at slot 0 and unmarked at other slots
+     - to Flush on a fault, or on a release that finds the buffer empty or the mark misplaced
+
+A fault is a receive reset not yet flushed, or an overflow. A lane that leaves Live
+is dead for the rest of that image, and a lane that is not live at a slot-0 release
+is dead for the whole image. A core reset starts in Flush.
+
+A lane that loses alignment writes nothing more. Words already written are still
+released, and the first release that finds the buffer empty makes the lane dead
+for the rest of the image, so the dead point is the first slot whose word did not
+arrive. Because nothing is written while ``aligned`` is low, the slots of a lane
+that is not aligned are dead. The dead point depends only on the words received,
+never on the phase of the synchronizer that carries ``aligned``, so a model can
+predict it exactly.
+
+Reset handshake
+---------------
+
+The core side flushes both pointers through a four-phase handshake. It raises
+``request`` and holds its read pointer at zero. The receive side sees the request
+through two flops, sets its write pointer to zero, clears its fresh and overflow
+flags, stops writing and raises ``acknowledge``, which follows the synchronized
+request. The core side drops the request when it sees the acknowledge, and enters
+Dead when the acknowledge has fallen. The receive side writes again from the next
+SOI.
+
+``request`` is set by a core reset, so a core reset is always followed by a flush.
+The fresh flag is set by a receive reset and is a fault for the core side, so a
+receive reset is always followed by one too. Each side resets its own pointer to
+zero, and a pointer crosses through three flops while the flag that announces a
+reset of its side (``request`` or fresh) crosses through two. A pointer moved by a
+reset therefore never reaches the other side before its flag, and no pointer is
+used while the other side is in reset. A side keeps writing or releasing for at
+most the two-flop delay after the other side's reset is asserted, and everything
+in the buffer then is discarded by the flush.
+
+.. list-table:: A reset of one side alone
+   :header-rows: 1
+
+   * - Reset
+     - Receive side
+     - Core side
+   * - ``rx_reset``
+     - trains again, writes from the first SOI after alignment and flush
+     - dead from the slot at which the fault is seen, flushes, rejoins at the first
+       marked word 0 at a slot-0 release
+   * - ``core_reset``
+     - stays aligned, stops writing at the request, writes again from the next SOI
+     - no release accepted in reset, dead until the rejoin, normally two images later
+
+The toggle crossings of the events can give one false pulse after a reset of either
+side. The events are delayed one core cycle and dropped while the fresh flag is
+seen, which comes no later than such a pulse, and for 8 cycles after a core reset,
+so an event in those windows is lost.
+
+Transmit link
+-------------
+
+The formatter keeps four frames of 16 entries of 64 bits in block RAM, the frame
+of image n in frame n mod 4. Entry 0 is the header, entries 1 to 8 the records and
+entry 9 the trailer, as in the output frame of the output link. The header and the
+trailer are built from the formatter's inputs and its ``VARIANT`` parameter.
+
+A frame is written in order: ``header_valid``, then the records with
+``record_valid`` and increasing ``record_index``, then ``results_done`` on a later
+cycle. The formatter then writes zero records up to record 7 and the trailer, one
+entry a cycle. ``crc_mask_valid`` must come between the header and the trailer.
+Inputs out of this order, a header for an image other than the next, or a missing
+CRC mask pulse ``format_error``.
+
+The formatter publishes its progress as an 8-bit Gray count: the image number's low
+four bits times 16 plus the entries written. The count moves one step a cycle
+towards that value and passes entries 10 to 15 of each frame on the way, so it
+changes one bit at a time. It starts at the first ``pattern_start`` after
+``epoch_running`` rises, and a stopped epoch abandons the frame in progress.
+
+The core pulses ``pattern_start`` whenever the epoch passes pattern position 0,
+cycle 0, with ``pattern_image`` holding the image number's low four bits. The
+transmit link starts at the first pulse it sees while stopped, latches
+``tx_word_offset`` as W, and from then on runs free, 192 words of 5 cycles a
+pattern. It ignores the later pulses, so its phase never moves within an epoch. It
+stops when the synchronized ``epoch_running`` falls, and after a transmit reset it
+ignores pulses for 8 cycles and starts at the next one, at most one pattern later.
+
+The frame of an image starts on pattern word (g + W) mod 192, g being the image's
+place on the word grid (0, 39, 77, 116, 154). A frame word's entry is sent only
+when the progress count shows it written. A header that is not written in time
+makes the image send no frame, a later entry that is not written is sent as zeros,
+and each case pulses ``tx_underrun`` once. ``tx_underrun`` never pulses in normal
+operation, and the RTL reports it as a simulation error when ``CHECK_UNDERRUN`` is
+set. While ``tx_idle`` is high, or while the link is stopped, only idle words are
+sent, and a frame in progress is cut off. Each pair keeps its own running
+disparity, and both start negative after a transmit reset.
+
+The next word is prepared during the present one: its frame word in cycle 4 of the
+word before, the buffer read in cycles 0 and 1, the symbols in cycle 2 and the two
+symbols in cycles 3 and 4. The first bit of a frame's SOI leaves the ODDRX2F model
+3.9 words (130 ns) after the image's place on the core epoch's word grid plus W
+words, as measured in the transmit testbench. An epoch start at another phase of
+the core clock against the transmit clock can move this by one transmit cycle. When the link starts, the word on the line is cut short. It is always an
+idle word, because no frame is sent before the start.
+
+The clock pair sends 1010 at 600 Mb/s from its own ODDRX2F, so its edges line up
+with the data bit boundaries.
+
+Clock crossings
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Kind
+   * - lane write pointer (5 bits)
+     - receive, core
+     - Gray code, two flops and one more
+   * - lane read pointer (5 bits)
+     - core, receive
+     - Gray code, two flops and one more
+   * - buffer entries
+     - receive, core
+     - LUT RAM read only behind the synchronized write pointer
+   * - ``request``
+     - core, receive
+     - two-flop level
+   * - ``acknowledge``, fresh, overflow
+     - receive, core
+     - two-flop level
+   * - ``aligned``
+     - receive, core
+     - two-flop level
+   * - SOI event with position and image
+     - receive, core
+     - toggle, with data held in the receive domain until the next SOI
+   * - CRC event with the CRC result
+     - receive, core
+     - toggle, with data held until the next CRC word
+   * - code error event, loss event
+     - receive, core
+     - toggle, events at least 5 receive cycles apart
+   * - ``epoch_running``
+     - core, transmit
+     - two-flop level
+   * - ``pattern_start`` with ``pattern_image``
+     - core, transmit
+     - toggle, with the image held in the core domain until the next start
+   * - formatter progress (8 bits)
+     - core, transmit
+     - Gray code, two flops and one more
+   * - frame buffer entries
+     - core, transmit
+     - block RAM read only behind the synchronized progress
+
+The Gray-coded buses and the held data need a routed delay of at most one period of
+the receiving clock between their bits, which the timing constraints of the design
+must state. The toggle crossings need their source pulses at least three target
+cycles apart. The closest are the code error events, one word (3.125 core cycles)
+apart.
+
+Latency of the lane
+-------------------
+
+Counted from the RTL, the last bit of a word reaches the buffer 7 receive cycles
+after it leaves the IDDRX2F, which adds one more: IDDRX2F, word register, symbol,
+table look-up, disparity column of the second symbol, frame check, buffer write.
+The core side sees the word after the write pointer's three flops, 3 to 4 core
+cycles. ``soi_seen`` comes about 2 core cycles before the SOI's word 0 can be
+released, so a release point set from the latest lane's position-0 arrival needs
+at least 2 cycles more than that arrival, plus the pattern lateness of 2.5 cycles.
+
+Ports
+-----
+
+.. list-table:: ``rx_lane`` (parameters ``TAPS`` 128, ``DWELL`` 512, ``SETTLE`` 16, ``MIN_EYE`` 8)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Domain
+     - Meaning
+   * - ``rx_clk``, ``rx_reset``
+     - in
+     - 1
+     - receive
+     - side's 150 MHz clock and its reset
+   * - ``rx_bits``
+     - in
+     - 4
+     - receive
+     - from the IDDRX2F, bit 0 the earliest
+   * - ``delay_load``
+     - out
+     - 1
+     - receive
+     - loads DEL_VALUE into the DELAYF (LOADN low)
+   * - ``delay_move``
+     - out
+     - 1
+     - receive
+     - one tap on its falling edge
+   * - ``delay_direction``
+     - out
+     - 1
+     - receive
+     - always 0, up
+   * - ``delay_limit``
+     - in
+     - 1
+     - receive
+     - CFLAG of the DELAYF
+   * - ``core_clk``, ``core_reset``
+     - in
+     - 1
+     - core
+     - core clock and its reset
+   * - ``release_strobe``
+     - in
+     - 1
+     - core
+     - release one slot, all lanes in lockstep
+   * - ``release_slot0``
+     - in
+     - 1
+     - core
+     - with ``release_strobe``: this is slot 0 of an image
+   * - ``slot_valid``
+     - out
+     - 1
+     - core
+     - one cycle after each accepted release
+   * - ``slot_word``
+     - out
+     - 16
+     - core
+     - payload, zero for a dead slot or a code error
+   * - ``slot_error``, ``slot_dead``
+     - out
+     - 1
+     - core
+     - with ``slot_valid``
+   * - ``soi_seen``
+     - out
+     - 1
+     - core
+     - pulse for each SOI of an aligned lane
+   * - ``soi_position``, ``soi_image``
+     - out
+     - 3, 5
+     - core
+     - fields of that SOI, valid with the pulse and held
+   * - ``crc_done``, ``crc_error``
+     - out
+     - 1
+     - core
+     - pulse at each CRC word of an aligned lane, and its result
+   * - ``aligned``
+     - out
+     - 1
+     - core
+     - synchronized level of the Aligned state
+   * - ``code_error_event``, ``realign_event``
+     - out
+     - 1
+     - core
+     - pulse per word with a code error, pulse per loss of alignment
+
+.. list-table:: ``rx_lane_io``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``pad``
+     - in
+     - lane input from the LVDS buffer
+   * - ``rx_eclk``, ``rx_clk``
+     - in
+     - 300 MHz edge clock and 150 MHz receive clock of the side
+   * - ``gear_reset``
+     - in
+     - RST of the IDDRX2F, from the clock and reset controller's start sequence
+   * - ``delay_load``, ``delay_move``, ``delay_direction``
+     - in
+     - from ``rx_lane``
+   * - ``delay_limit``
+     - out
+     - CFLAG
+   * - ``rx_bits``
+     - out
+     - Q0 to Q3 of the IDDRX2F, Q0 the earliest
+
+.. list-table:: ``output_formatter`` (parameter ``VARIANT``, 0 for E and 1 for N)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``core_clk``, ``core_reset``
+     - in
+     - 1
+     - core clock and reset
+   * - ``epoch_running``
+     - in
+     - 1
+     - the epoch is aligned and running
+   * - ``pattern_start``, ``pattern_image``
+     - in
+     - 1, 4
+     - epoch passes position 0, cycle 0, and the image number bits 3:0 there
+   * - ``header_valid``
+     - in
+     - 1
+     - with ``image_number`` (16), ``pattern_position`` (3), ``dead_lane_mask`` (32)
+   * - ``crc_mask_valid``
+     - in
+     - 1
+     - with ``crc_error_mask`` (32)
+   * - ``result_start``
+     - in
+     - 1
+     - results of an image begin
+   * - ``record_valid``
+     - in
+     - 1
+     - with ``record_index`` (3) and ``record`` (64), in sort order
+   * - ``results_done``
+     - in
+     - 1
+     - after the last record, with ``record_count`` (4), ``found_count`` (8), ``pair_count`` (8)
+   * - ``format_error``
+     - out
+     - 1
+     - pulse for an input out of order
+   * - ``progress_gray``
+     - out
+     - 8
+     - Gray progress count, to ``tx_link``
+   * - ``tx_clk``, ``frame_read_address``
+     - in
+     - 1, 6
+     - transmit read port: frame (image mod 4) and entry
+   * - ``frame_read_data``
+     - out
+     - 64
+     - entry, two transmit cycles after its address
+
+.. list-table:: ``tx_link`` (parameter ``CHECK_UNDERRUN``, simulation only)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Domain
+     - Meaning
+   * - ``tx_clk``, ``tx_reset``
+     - in
+     - 1
+     - transmit
+     - 150 MHz transmit clock and its reset
+   * - ``core_clk``, ``core_reset``
+     - in
+     - 1
+     - core
+     - for the start crossing
+   * - ``epoch_running``, ``pattern_start``, ``pattern_image``
+     - in
+     - 1, 1, 4
+     - core
+     - as at the formatter
+   * - ``progress_gray``
+     - in
+     - 8
+     - core
+     - from the formatter
+   * - ``tx_word_offset``
+     - in
+     - 6
+     - transmit
+     - W, taken at the start
+   * - ``tx_idle``
+     - in
+     - 1
+     - transmit
+     - send idle words only (lost reference), synchronized by the caller
+   * - ``frame_read_address``, ``frame_read_data``
+     - out, in
+     - 6, 64
+     - transmit
+     - frame buffer read port
+   * - ``pair_a_bits``, ``pair_b_bits``, ``clock_bits``
+     - out
+     - 4
+     - transmit
+     - to the ODDRX2F, bit 0 first
+   * - ``tx_underrun``
+     - out
+     - 1
+     - transmit
+     - pulse for a frame or an entry not written in time
+
+.. list-table:: ``tx_link_io``
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Meaning
+   * - ``tx_clk``, ``tx_eclk``
+     - in
+     - 150 MHz transmit clock and 300 MHz edge clock
+   * - ``gear_reset``
+     - in
+     - RST of the three ODDRX2F
+   * - ``pair_a_bits``, ``pair_b_bits``, ``clock_bits``
+     - in
+     - from ``tx_link``
+   * - ``pair_a_pad``, ``pair_b_pad``, ``clock_pad``
+     - out
+     - to the LVDS output buffers
+
+Verification
+------------
+
+``tb/unit/rx/run.sh`` checks the decoder and encoder against every code group of
+the reference model, then runs one lane with its IO wrapper and the primitive
+models on a jittered stream (plus or minus 150 ps) from an arbitrary phase and bit
+offset. It checks the trained sampling point, every released slot, the dead rules
+and the events through code errors, one CRC error, a missing SOI, a loss at word
+23, a receive reset and a core reset in mid-traffic each with a release in the
+first cycle after it, a release stopped after slot 29, an overflow and three CRC
+errors in a row. ``tb/unit/tx/run.sh`` decodes both output pairs and checks every
+frame, its CRC, its timing and the clock pair through a late record, a missing
+header, ``tx_idle``, and a transmit reset and a core reset in mid-frame. Both run
+under Verilator and, with ``FOUR_STATE=1``, under Icarus. The DELAYF, IDDRX2F and
+ODDRX2F models are behavioural: ALIGNWD of the IDDRX2F is not modelled, and the
+DELAYF has no insertion delay.
