@@ -1,0 +1,192 @@
+// candidates are found one row behind the newest row, survivors three rows behind
+module seed_finder #(
+    parameter int COLUMNS = 36
+) (
+    input  logic                       clk,
+    input  logic                       reset,
+
+    input  logic                       row_valid,
+    input  logic [5:0]                 row_index,
+    input  logic [COLUMNS-1:0][12:0]   row_energy,
+    input  logic [COLUMNS-1:0]         row_seed_ok,
+
+    output logic                       seed_valid,
+    output logic [5:0]                 seed_index,
+    output logic [COLUMNS-1:0]         seed_row
+);
+
+    localparam int DEPTH = 5;
+
+    function automatic int ring(input int column);
+        return (column % COLUMNS + COLUMNS) % COLUMNS;
+    endfunction
+
+    // newest comparisons, row r against row r - 1 and within row r
+    logic [COLUMNS-1:0][12:0] last_energy;
+    logic [COLUMNS-1:0]       last_seed_ok;
+    logic [COLUMNS-1:0][2:0]  down_greater, down_less;
+    logic [COLUMNS-1:0]       side_greater, side_less;
+    logic [2:0][COLUMNS-1:0]  last_up_greater;
+    logic [COLUMNS-1:0]       last_side_greater, last_side_less;
+    logic [COLUMNS-1:0]       candidate;
+
+    always_comb begin
+        for (int q = 0; q < COLUMNS; q++) begin
+            for (int d = 0; d < 3; d++) begin
+                down_greater[q][d] = last_energy[q] > row_energy[ring(q + d - 1)];
+                down_less[q][d]    = last_energy[q] < row_energy[ring(q + d - 1)];
+            end
+            side_greater[q] = row_energy[q] > row_energy[ring(q + 1)];
+            side_less[q]    = row_energy[q] < row_energy[ring(q + 1)];
+        end
+    end
+
+    // candidate of row r - 1: no neighbor higher
+    always_comb begin
+        for (int q = 0; q < COLUMNS; q++) begin
+            candidate[q] = last_seed_ok[q]
+                && !last_up_greater[2][ring(q - 1)] && !last_up_greater[1][q] && !last_up_greater[0][ring(q + 1)]
+                && !last_side_greater[ring(q - 1)] && !last_side_less[q]
+                && !down_less[q][0] && !down_less[q][1] && !down_less[q][2];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (row_valid) begin
+            last_energy  <= row_energy;
+            last_seed_ok <= row_seed_ok;
+            // row -1 is never higher than row 0
+            for (int q = 0; q < COLUMNS; q++)
+                for (int d = 0; d < 3; d++)
+                    last_up_greater[d][q] <= down_greater[q][d] && row_index != 6'd0;
+            last_side_greater <= side_greater;
+            last_side_less    <= side_less;
+        end
+    end
+
+    // comparison and candidate history, slot s holds row r - 1 - s
+    logic                            merge_valid;
+    logic [5:0]                      merge_index;
+    logic [DEPTH-1:0][COLUMNS-1:0]   cand;
+    logic [DEPTH-1:0][COLUMNS-1:0]   row_greater, row_less;
+    logic [DEPTH-1:0][2:0][COLUMNS-1:0] col_greater, col_less;
+    logic [COLUMNS-1:0]              new_side_greater, new_side_less;
+    logic [2:0][COLUMNS-1:0]         new_down_greater, new_down_less;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            merge_valid <= 1'b0;
+            merge_index <= '0;
+        end else begin
+            merge_valid <= row_valid;
+            if (row_valid)
+                merge_index <= row_index;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (row_valid) begin
+            cand[0] <= (row_index == 6'd0) ? '0 : candidate;
+            for (int s = 1; s < DEPTH; s++)
+                cand[s] <= cand[s - 1];
+            new_side_greater <= side_greater;
+            new_side_less    <= side_less;
+            for (int d = 0; d < 3; d++)
+                for (int q = 0; q < COLUMNS; q++) begin
+                    new_down_greater[d][q] <= down_greater[q][d];
+                    new_down_less[d][q]    <= down_less[q][d];
+                end
+        end
+    end
+
+    // the merge stage shifts its own copy so that a row arriving on the next cycle cannot disturb it
+    always_ff @(posedge clk) begin
+        if (merge_valid) begin
+            row_greater[0] <= new_side_greater;
+            row_less[0]    <= new_side_less;
+            col_greater[0] <= new_down_greater;
+            col_less[0]    <= new_down_less;
+            for (int s = 1; s < DEPTH; s++) begin
+                row_greater[s] <= row_greater[s - 1];
+                row_less[s]    <= row_less[s - 1];
+                col_greater[s] <= col_greater[s - 1];
+                col_less[s]    <= col_less[s - 1];
+            end
+        end
+    end
+
+    // slot s is row r - 1 - s; row_greater[s][q]: column q above column q + 1 in that row;
+    // col_greater[s][d][q]: row r - 2 - s at column q above row r - 1 - s at column q + d - 1
+    function automatic logic higher(input int slot_a, input int col_a, input int slot_b, input int col_b);
+        int a, b, d;
+        a = ring(col_a);
+        b = ring(col_b);
+        if (slot_a == slot_b) begin
+            if (b == ring(a + 1))
+                return row_greater[slot_a][a];
+            return row_less[slot_a][b];
+        end
+        if (slot_b == slot_a - 1) begin
+            d = ring(b - a + 1);
+            return col_greater[slot_a - 1][d][a];
+        end
+        d = ring(a - b + 1);
+        return col_less[slot_b - 1][d][b];
+    endfunction
+
+    function automatic logic column_above(input int q, input int k);
+        return ring(q + k) > q;
+    endfunction
+
+    // link and key test of the candidate at (r - 3, q), slot 2, against each candidate within two crystals
+    function automatic logic beaten(input int q);
+        logic result, tie_c, tie_b, later;
+        int h, k, i, j, first_i, last_i, first_j, last_j;
+        result = 1'b0;
+        for (h = -2; h <= 2; h++) begin
+            for (k = -2; k <= 2; k++) begin
+                if (h != 0 || k != 0) begin
+                    later = (h > 0) || (h == 0 && column_above(q, k));
+                    if (h >= -1 && h <= 1 && k >= -1 && k <= 1) begin
+                        result = result | (cand[2 - h][ring(q + k)] & later);
+                    end else begin
+                        // crystals between: M(2) = {1}, M(1) = {0, 1}, M(0) = {0}
+                        first_i = (h == 2) ? 1 : (h == -2) ? -1 : (h == 1) ? 0 : (h == -1) ? -1 : 0;
+                        last_i  = (h == 2) ? 1 : (h == -2) ? -1 : (h == 1) ? 1 : (h == -1) ? 0 : 0;
+                        first_j = (k == 2) ? 1 : (k == -2) ? -1 : (k == 1) ? 0 : (k == -1) ? -1 : 0;
+                        last_j  = (k == 2) ? 1 : (k == -2) ? -1 : (k == 1) ? 1 : (k == -1) ? 0 : 0;
+                        tie_c = 1'b1;
+                        tie_b = 1'b1;
+                        for (i = first_i; i <= last_i; i++) begin
+                            for (j = first_j; j <= last_j; j++) begin
+                                tie_c = tie_c & ~higher(2, q, 2 - i, q + j);
+                                tie_b = tie_b & ~higher(2 - h, q + k, 2 - i, q + j);
+                            end
+                        end
+                        result = result | (cand[2 - h][ring(q + k)] & tie_c & (~tie_b | later));
+                    end
+                end
+            end
+        end
+        return result;
+    endfunction
+
+    // survivors of row r - 3
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            seed_valid <= 1'b0;
+            seed_index <= '0;
+        end else begin
+            seed_valid <= merge_valid;
+            if (merge_valid)
+                seed_index <= merge_index;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (merge_valid)
+            for (int q = 0; q < COLUMNS; q++)
+                seed_row[q] <= cand[2][q] & ~beaten(q);
+    end
+
+endmodule
