@@ -1,0 +1,463 @@
+module eth_tx #(
+    parameter logic [15:0] REGISTER_PORT = 16'd50001,
+    parameter logic [15:0] READOUT_PORT = 16'd50002
+) (
+    input  logic        clk,
+    input  logic        reset,
+
+    input  logic [47:0] board_mac,
+    input  logic [31:0] board_ip,
+
+    input  logic        arp_valid,
+    input  logic [47:0] arp_mac,
+    input  logic [47:0] arp_sender_mac,
+    input  logic [31:0] arp_sender_ip,
+    output logic        arp_take,
+
+    input  logic        response_valid,
+    input  logic [47:0] response_mac,
+    input  logic [31:0] response_ip,
+    input  logic [15:0] response_port,
+    input  logic [7:0]  response_opcode,
+    input  logic [6:0]  response_count,
+    input  logic [31:0] response_tag,
+    input  logic [31:0] response_sequence,
+    input  logic [31:0] response_expected,
+    input  logic [7:0]  response_status,
+    input  logic        response_index,
+    output logic        response_take,
+
+    input  logic        echo_valid,
+    input  logic [47:0] echo_mac,
+    input  logic [31:0] echo_ip,
+    input  logic [10:0] echo_length,
+    input  logic [15:0] echo_checksum,
+    output logic        echo_take,
+    output logic        echo_reading,
+
+    // second UDP source; the readout builder attaches here
+    input  logic        readout_valid,
+    input  logic [47:0] readout_mac,
+    input  logic [31:0] readout_ip,
+    input  logic [15:0] readout_port,
+    input  logic [10:0] readout_length,
+    output logic        readout_take,
+    output logic        readout_reading,
+
+    output logic [8:0]  read_address,
+    input  logic [31:0] response_read_data,
+    input  logic [31:0] echo_read_data,
+    input  logic [31:0] readout_read_data,
+
+    output logic        byte_valid,
+    output logic [7:0]  byte_data
+);
+
+    localparam int PREAMBLE_BYTES = 8;
+    localparam int MINIMUM_DATA = 60;
+    localparam int GAP_BYTES = 12;
+    localparam int RESPONSE_HEADER_WORDS = 5;
+
+    typedef enum logic [1:0] {KIND_ARP, KIND_RESPONSE, KIND_ECHO, KIND_READOUT} kind_t;
+    typedef enum logic [2:0] {IDLE, PREAMBLE, HEADER, PAYLOAD, PAD, FCS, GAP} state_t;
+
+    state_t      state;
+    kind_t       kind;
+    logic [10:0] offset;
+    logic [10:0] header_last;
+    logic [10:0] data_last;
+    logic        has_payload;
+    logic        needs_pad;
+    logic [10:0] data_last_previous;
+    logic        header_ending, data_ending, pad_ending;
+    logic [3:0]  count;
+
+    logic [47:0] destination_mac;
+    logic [47:0] target_mac;
+    logic [31:0] destination_ip;
+    logic [15:0] source_port, destination_port;
+    logic [15:0] ip_length, udp_length;
+    logic [10:0] payload_length, data_base, ip_base;
+    logic [16:0] sum_fixed, sum_source, sum_target;
+    logic [7:0]  protocol;
+    logic [15:0] ip_checksum;
+    logic [19:0] ip_sum;
+    logic [2:0]  setup_step;
+    logic [31:0] header_words [0:RESPONSE_HEADER_WORDS-1];
+
+    logic [23:0] payload_word;
+    logic [1:0]  lane;
+    logic [2:0]  header_left;
+    logic        from_header;
+
+    // a frame starts in the cycle after the last gap byte. The source is granted
+    // a cycle ahead, from registered requests, because the register engine
+    // completes in the cycle of its take; a source holds its request until taken.
+    logic start, ready_next;
+    logic grant_arp, grant_response, grant_echo, grant_readout;
+
+    assign start = grant_arp || grant_response || grant_echo || grant_readout;
+    assign ready_next = !start && (state == IDLE || (state == GAP && count >= 4'(GAP_BYTES - 2)));
+    assign arp_take = grant_arp;
+    assign response_take = grant_response;
+    assign echo_take = grant_echo;
+    assign readout_take = grant_readout;
+    assign echo_reading = kind == KIND_ECHO && state != IDLE;
+    assign readout_reading = kind == KIND_READOUT && state != IDLE;
+
+    // header bytes of the frame, looked up a byte ahead of their turn
+    logic [7:0] header_byte, header_byte_ahead;
+    logic [5:0] ahead;
+
+    // ARP or IPv4 with don't-fragment, identification 0 and TTL 64; UDP checksum 0
+    logic arp;
+
+    assign arp = kind == KIND_ARP;
+
+    always_comb begin
+        case (ahead)
+            6'd0: header_byte_ahead = destination_mac[47:40];
+            6'd1: header_byte_ahead = destination_mac[39:32];
+            6'd2: header_byte_ahead = destination_mac[31:24];
+            6'd3: header_byte_ahead = destination_mac[23:16];
+            6'd4: header_byte_ahead = destination_mac[15:8];
+            6'd5: header_byte_ahead = destination_mac[7:0];
+            6'd6: header_byte_ahead = board_mac[47:40];
+            6'd7: header_byte_ahead = board_mac[39:32];
+            6'd8: header_byte_ahead = board_mac[31:24];
+            6'd9: header_byte_ahead = board_mac[23:16];
+            6'd10: header_byte_ahead = board_mac[15:8];
+            6'd11: header_byte_ahead = board_mac[7:0];
+            6'd12: header_byte_ahead = 8'h08;
+            6'd13: header_byte_ahead = arp ? 8'h06 : 8'h00;
+            6'd14: header_byte_ahead = arp ? 8'h00 : 8'h45;
+            6'd15: header_byte_ahead = arp ? 8'h01 : 8'h00;
+            6'd16: header_byte_ahead = arp ? 8'h08 : ip_length[15:8];
+            6'd17: header_byte_ahead = arp ? 8'h00 : ip_length[7:0];
+            6'd18: header_byte_ahead = arp ? 8'h06 : 8'h00;
+            6'd19: header_byte_ahead = arp ? 8'h04 : 8'h00;
+            6'd20: header_byte_ahead = arp ? 8'h00 : 8'h40;
+            6'd21: header_byte_ahead = arp ? 8'h02 : 8'h00;
+            6'd22: header_byte_ahead = arp ? board_mac[47:40] : 8'h40;
+            6'd23: header_byte_ahead = arp ? board_mac[39:32] : protocol;
+            6'd24: header_byte_ahead = arp ? board_mac[31:24] : ip_checksum[15:8];
+            6'd25: header_byte_ahead = arp ? board_mac[23:16] : ip_checksum[7:0];
+            6'd26: header_byte_ahead = arp ? board_mac[15:8] : board_ip[31:24];
+            6'd27: header_byte_ahead = arp ? board_mac[7:0] : board_ip[23:16];
+            6'd28: header_byte_ahead = arp ? board_ip[31:24] : board_ip[15:8];
+            6'd29: header_byte_ahead = arp ? board_ip[23:16] : board_ip[7:0];
+            6'd30: header_byte_ahead = arp ? board_ip[15:8] : destination_ip[31:24];
+            6'd31: header_byte_ahead = arp ? board_ip[7:0] : destination_ip[23:16];
+            6'd32: header_byte_ahead = arp ? target_mac[47:40] : destination_ip[15:8];
+            6'd33: header_byte_ahead = arp ? target_mac[39:32] : destination_ip[7:0];
+            6'd34: header_byte_ahead = arp ? target_mac[31:24] : source_port[15:8];
+            6'd35: header_byte_ahead = arp ? target_mac[23:16] : source_port[7:0];
+            6'd36: header_byte_ahead = arp ? target_mac[15:8] : destination_port[15:8];
+            6'd37: header_byte_ahead = arp ? target_mac[7:0] : destination_port[7:0];
+            6'd38: header_byte_ahead = arp ? destination_ip[31:24] : udp_length[15:8];
+            6'd39: header_byte_ahead = arp ? destination_ip[23:16] : udp_length[7:0];
+            6'd40: header_byte_ahead = arp ? destination_ip[15:8] : 8'h00;
+            6'd41: header_byte_ahead = arp ? destination_ip[7:0] : 8'h00;
+            default: header_byte_ahead = 8'h00;
+        endcase
+    end
+
+    // payload words: the response header from registers, then a buffer. The read
+    // address runs a word ahead, so a word is ready when the previous one is sent.
+    logic [31:0] next_word;
+
+    always_comb begin
+        case (kind)
+            KIND_RESPONSE: next_word = response_read_data;
+            KIND_ECHO:     next_word = echo_read_data;
+            default:       next_word = readout_read_data;
+        endcase
+        if (from_header)
+            next_word = header_words[0];
+    end
+
+    // frame sequencing
+    logic [7:0] frame_byte;
+    logic       frame_byte_valid;
+    logic       frame_byte_in_crc;
+    logic [1:0] fcs_byte;
+    logic       fcs_slot;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            state            <= IDLE;
+            kind             <= KIND_ARP;
+            offset           <= '0;
+            header_last      <= '0;
+            data_last        <= '0;
+            has_payload      <= 1'b0;
+            needs_pad        <= 1'b0;
+            data_last_previous <= '0;
+            header_ending    <= 1'b0;
+            data_ending      <= 1'b0;
+            pad_ending       <= 1'b0;
+            grant_arp        <= 1'b0;
+            grant_response   <= 1'b0;
+            grant_echo       <= 1'b0;
+            grant_readout    <= 1'b0;
+            ahead            <= '0;
+            header_byte      <= '0;
+            count            <= '0;
+            destination_mac  <= '0;
+            target_mac       <= '0;
+            destination_ip   <= '0;
+            source_port      <= '0;
+            destination_port <= '0;
+            ip_length        <= '0;
+            udp_length       <= '0;
+            payload_length   <= '0;
+            data_base        <= '0;
+            ip_base          <= '0;
+            sum_fixed        <= '0;
+            sum_source       <= '0;
+            sum_target       <= '0;
+            protocol         <= '0;
+            ip_checksum      <= '0;
+            ip_sum           <= '0;
+            setup_step       <= '0;
+            for (int word_number = 0; word_number < RESPONSE_HEADER_WORDS; word_number++)
+                header_words[word_number] <= '0;
+            payload_word     <= '0;
+            lane             <= '0;
+            header_left      <= '0;
+            from_header      <= 1'b0;
+            read_address     <= '0;
+            frame_byte       <= '0;
+            frame_byte_valid <= 1'b0;
+            frame_byte_in_crc <= 1'b0;
+            fcs_byte         <= '0;
+            fcs_slot         <= 1'b0;
+        end else begin
+            frame_byte_valid  <= 1'b0;
+            frame_byte_in_crc <= 1'b0;
+            fcs_slot          <= 1'b0;
+
+            grant_arp      <= ready_next && arp_valid;
+            grant_response <= ready_next && !arp_valid && response_valid;
+            grant_echo     <= ready_next && !arp_valid && !response_valid && echo_valid;
+            grant_readout  <= ready_next && !arp_valid && !response_valid && !echo_valid && readout_valid;
+            header_byte <= header_byte_ahead;
+
+            // the last byte of each part is flagged a cycle ahead
+            header_ending <= {5'd0, ahead} == header_last;
+            data_ending   <= offset == data_last_previous;
+            pad_ending    <= offset == 11'(MINIMUM_DATA - 2);
+
+            // lengths and the IP header checksum, worked out during the preamble
+            case (setup_step)
+                3'd1: begin
+                    data_last   <= data_base + payload_length;
+                    ip_length   <= {5'd0, ip_base + payload_length};
+                    udp_length  <= {5'd0, payload_length + 11'd8};
+                    setup_step  <= 3'd2;
+                end
+                3'd2: begin
+                    needs_pad   <= data_last < 11'(MINIMUM_DATA - 1);
+                    data_last_previous <= data_last - 11'd1;
+                    sum_fixed   <= {1'b0, ip_length} + {9'd0, protocol} + 17'h0C500;
+                    sum_source  <= {1'b0, board_ip[31:16]} + {1'b0, board_ip[15:0]};
+                    sum_target  <= {1'b0, destination_ip[31:16]} + {1'b0, destination_ip[15:0]};
+                    setup_step  <= 3'd3;
+                end
+                3'd3: begin
+                    ip_sum     <= {3'd0, sum_fixed} + {3'd0, sum_source} + {3'd0, sum_target};
+                    setup_step <= 3'd4;
+                end
+                3'd4: begin
+                    ip_sum     <= {4'd0, ip_sum[15:0]} + {16'd0, ip_sum[19:16]};
+                    setup_step <= 3'd5;
+                end
+                3'd5: begin
+                    ip_checksum <= ~(ip_sum[15:0] + {15'd0, ip_sum[16]});
+                    setup_step  <= 3'd0;
+                end
+                default: ;
+            endcase
+
+            case (state)
+                PREAMBLE: begin
+                    frame_byte_valid <= 1'b1;
+                    frame_byte       <= count == 4'(PREAMBLE_BYTES - 1) ? 8'hD5 : 8'h55;
+                    count            <= count + 4'd1;
+                    if (count == 4'(PREAMBLE_BYTES - 1)) begin
+                        state <= HEADER;
+                        ahead <= 6'd1;
+                    end
+                end
+
+                HEADER: begin
+                    frame_byte_valid  <= 1'b1;
+                    frame_byte_in_crc <= 1'b1;
+                    frame_byte        <= header_byte;
+                    offset            <= offset + 11'd1;
+                    ahead             <= ahead + 6'd1;
+                    count             <= '0;
+                    if (header_ending) begin
+                        if (has_payload)
+                            state <= PAYLOAD;
+                        else if (needs_pad)
+                            state <= PAD;
+                        else
+                            state <= FCS;
+                    end
+                end
+
+                PAYLOAD: begin
+                    frame_byte_valid  <= 1'b1;
+                    frame_byte_in_crc <= 1'b1;
+                    offset            <= offset + 11'd1;
+                    lane              <= lane + 2'd1;
+                    if (lane == 2'd0) begin
+                        frame_byte   <= next_word[31:24];
+                        payload_word <= next_word[23:0];
+                        if (!from_header)
+                            read_address <= read_address + 9'd1;
+                        // header words are shifted out from word 0
+                        if (from_header) begin
+                            header_left <= header_left - 3'd1;
+                            from_header <= header_left != 3'd1;
+                            for (int word_number = 0; word_number < RESPONSE_HEADER_WORDS - 1; word_number++)
+                                header_words[word_number] <= header_words[word_number + 1];
+                        end
+                    end else begin
+                        frame_byte <= lane == 2'd1 ? payload_word[23:16]
+                                    : lane == 2'd2 ? payload_word[15:8] : payload_word[7:0];
+                    end
+                    if (data_ending) begin
+                        if (needs_pad)
+                            state <= PAD;
+                        else
+                            state <= FCS;
+                    end
+                    count <= '0;
+                end
+
+                PAD: begin
+                    frame_byte_valid  <= 1'b1;
+                    frame_byte_in_crc <= 1'b1;
+                    frame_byte        <= 8'd0;
+                    offset            <= offset + 11'd1;
+                    if (pad_ending)
+                        state <= FCS;
+                    count <= '0;
+                end
+
+                FCS: begin
+                    frame_byte_valid <= 1'b1;
+                    fcs_slot         <= 1'b1;
+                    fcs_byte         <= count[1:0];
+                    count            <= count + 4'd1;
+                    if (count == 4'd3) begin
+                        state <= GAP;
+                        count <= '0;
+                    end
+                end
+
+                GAP: begin
+                    count <= count + 4'd1;
+                    if (count == 4'(GAP_BYTES - 1))
+                        state <= IDLE;
+                end
+
+                default: ;
+            endcase
+
+            // a new frame is taken in the last gap cycle or when idle
+            if (start) begin
+                state         <= PREAMBLE;
+                count         <= '0;
+                offset        <= '0;
+                ahead         <= '0;
+                lane          <= '0;
+                header_left   <= '0;
+                setup_step    <= 3'd1;
+                source_port   <= REGISTER_PORT;
+                header_last   <= 11'd41;
+                data_base     <= 11'd41;
+                ip_base       <= 11'd28;
+                has_payload   <= 1'b1;
+                if (grant_arp) begin
+                    kind            <= KIND_ARP;
+                    destination_mac <= arp_mac;
+                    target_mac      <= arp_sender_mac;
+                    destination_ip  <= arp_sender_ip;
+                    payload_length  <= '0;
+                    has_payload     <= 1'b0;
+                end else if (grant_response) begin
+                    kind             <= KIND_RESPONSE;
+                    destination_mac  <= response_mac;
+                    destination_ip   <= response_ip;
+                    destination_port <= response_port;
+                    protocol         <= 8'd17;
+                    payload_length   <= {1'b0, response_count, 3'd0} + 11'd20;
+                    header_words[0]  <= {8'd1, response_opcode, 9'd0, response_count};
+                    header_words[1]  <= response_tag;
+                    header_words[2]  <= response_sequence;
+                    header_words[3]  <= response_expected;
+                    header_words[4]  <= {response_status, 24'd0};
+                    header_left      <= 3'(RESPONSE_HEADER_WORDS);
+                    from_header      <= 1'b1;
+                    read_address     <= {1'b0, response_index, 7'd0};
+                end else if (grant_echo) begin
+                    kind            <= KIND_ECHO;
+                    destination_mac <= echo_mac;
+                    destination_ip  <= echo_ip;
+                    protocol        <= 8'd1;
+                    payload_length  <= echo_length;
+                    header_last     <= 11'd33;
+                    data_base       <= 11'd33;
+                    ip_base         <= 11'd20;
+                    header_words[0] <= {16'd0, echo_checksum};
+                    header_left     <= 3'd1;
+                    from_header     <= 1'b1;
+                    read_address    <= 9'd1;
+                end else begin
+                    kind             <= KIND_READOUT;
+                    destination_mac  <= readout_mac;
+                    destination_ip   <= readout_ip;
+                    destination_port <= readout_port;
+                    source_port      <= READOUT_PORT;
+                    protocol         <= 8'd17;
+                    payload_length   <= readout_length;
+                    has_payload      <= readout_length != 11'd0;
+                    from_header      <= 1'b0;
+                    read_address     <= 9'd0;
+                end
+            end
+        end
+    end
+
+    // crc over the frame bytes, then its complement, low byte first
+    logic [31:0] crc, crc_next;
+
+    eth_crc32 u_crc (.crc_in(crc), .data(frame_byte), .crc_out(crc_next));
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            crc        <= 32'hFFFFFFFF;
+            byte_valid <= 1'b0;
+            byte_data  <= '0;
+        end else begin
+            byte_valid <= frame_byte_valid;
+            byte_data  <= frame_byte;
+            if (frame_byte_in_crc)
+                crc <= crc_next;
+            else if (!fcs_slot && !frame_byte_valid)
+                crc <= 32'hFFFFFFFF;
+            if (fcs_slot) begin
+                case (fcs_byte)
+                    2'd0: byte_data <= ~crc[7:0];
+                    2'd1: byte_data <= ~crc[15:8];
+                    2'd2: byte_data <= ~crc[23:16];
+                    default: byte_data <= ~crc[31:24];
+                endcase
+            end
+        end
+    end
+
+endmodule

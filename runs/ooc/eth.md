@@ -1,0 +1,98 @@
+# Ethernet interface, out of context at 165 MHz
+
+`eth_interface` was synthesized alone and placed and routed out of context with
+both of its clocks at 165 MHz, a third above the 125 MHz of `eth_clk` and
+`rgmii_rx_clk`, so that the block keeps margin once it sits in the full design.
+This is an exploration run (`--out-of-context --timing-allow-fail`), not
+sign-off.
+
+```
+tb/unit/eth/ooc.sh [build directory]      # FREQ=165 and SEED=1 by default
+  yosys: read_slang rtl/common/{sync_level,reset_sync}.sv rtl/eth/eth_*.sv --top eth_interface
+         synth_ecp5 -nowidelut
+  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context
+         --pre-pack clocks.py (eth_clk and rgmii_rx_clk at 165 MHz)
+         --placer static --timing-allow-fail --seed N
+```
+
+## First run
+
+The first version reached 120 MHz on `eth_clk`:
+
+```
+Info: Max frequency for clock 'rgmii_rx_clk': 225.84 MHz (PASS at 165.02 MHz)
+Warning: Max frequency for clock      'eth_clk': 120.02 MHz (FAIL at 165.02 MHz)
+```
+
+The receive domain was never a problem. The eth domain had three kinds of long
+path. The parser judged a frame in one cycle from wide comparisons (IP length
+against frame length, the request length against its count, checksum folds)
+and its byte decode compared the 11-bit position with dozens of constants in
+the same cycle as the data. The block RAM outputs of the three buffers fed the
+transmitter's byte multiplexer directly, and an unregistered DP16KD output
+alone takes 4.26 ns from the clock. The register engine compared the request
+with S, E and the stored header and picked the outcome in the same cycle, and
+the transmitter's take fed the engine's completion logic combinationally.
+
+## Fixes
+
+Each change kept the cycle at which the protocol acts. The decode still reads
+the tables in one cycle, in the cycle after completion at the earliest, and the
+completion is still the cycle of the take.
+
+| Step | Change | `eth_clk` (seed 1 unless noted) |
+|---|---|---|
+| 1 | first version | 120.0 MHz |
+| 2 | verdict over three cycles, payload flags one byte ahead, response set up in the cycle after the decode | 128.5 MHz |
+| 3 | two cycles of block RAM read latency | 139.6 MHz |
+| 4 | transmitter part ends compared with registered limits | 134.3 MHz |
+| 5 | parser checksum terms and expected bytes from the position counter, transmit header looked up a byte ahead, lengths and IP checksum spread over the preamble, take and E + 1 registered | 166.9 MHz |
+| 6 | parser capture enables from the position counter, transmit source chosen a cycle ahead, one flat header table, header words shifted out | 161.3 to 163.5 MHz |
+| 7 | decode outcome picked from registered comparisons | 166.6 MHz |
+| 8 | remaining parser checks and transmitter part ends a cycle ahead, reply addresses kept by slot | 160.1 to 171.9 MHz (seeds 1 and 2) |
+| 9 | malformed-request terms registered separately | 173.4 MHz, seed 2 170.2 MHz |
+
+Step 4 moved the worst path elsewhere, so its figure is below that of step 3.
+Near 165 MHz the figures moved by up to 5 % from seed to seed, so from step 8
+on each change was run on seeds 1 and 2.
+
+## Result
+
+All four seeds meet 165 MHz on both clocks:
+
+| Seed | `eth_clk` | `rgmii_rx_clk` |
+|---|---|---|
+| 1 | 173.40 MHz | 257.40 MHz |
+| 2 | 170.21 MHz | 289.02 MHz |
+| 3 | 172.95 MHz | 236.52 MHz |
+| 4 | 174.25 MHz | 280.50 MHz |
+
+The worst path of seed 2 is five LUTs in the transmitter with 4.58 ns of
+routing in 5.87 ns. The largest routed delay of the FIFO pointer crossings is
+1.39 ns in either direction. nextpnr treats the two clocks as related because
+no constraint says otherwise, so these figures only show that the crossings
+are short, not that they are timed correctly.
+
+| Resource | `eth_interface` | Customer's estimate (readout builder, MAC, register bus) |
+|---|---|---|
+| LUTs (`TRELLIS_COMB` after packing) | 3,770 | 4,500 |
+| LUT4 and CCU2C in synthesis | 2,452 and 436 | |
+| LUT RAM (`TRELLIS_DPR16X4`) | 27 | |
+| Flip-flops | 2,720 | |
+| Block RAMs (DP16KD) | 3 | 12 |
+
+`eth_tx` is the largest part (1,301 LUT4 before flattening), then
+`eth_rx_parser` (775) and `eth_register_engine` (520).
+
+## Open points
+
+- The MAC and the register engine use 3,770 of the 4,500 LUTs that the
+  customer's estimate gives to the readout builder, the MAC and the register
+  bus together. That leaves about 730 LUTs for the readout builder, which has not
+  been built, and the register bridges and router of the shell are counted
+  elsewhere. The RAM budget is far from used (3 of 12).
+- Out-of-context figures contain no I/O timing and no placement constraint.
+  The block is not yet placed in the floorplan region that the full design
+  will give it.
+- The crossings were not constrained as asynchronous and their routed delays
+  were not bounded against a limit. That belongs to the top-level constraints.
