@@ -1,10 +1,11 @@
 Receive lanes and transmit link
 ===============================
 
-Each lane has an IO wrapper ``rx_lane_io`` and a lane ``rx_lane``. The wrapper
-delays the pad input in a DELAYF and deserializes it in an IDDRX2F, which gives
-four bits a receive cycle, ``rx_bits[0]`` the earliest. The lane trains the delay
-on idle words, finds the word boundary from the K28.5 comma, decodes the 8b/10b
+Each lane has an IO wrapper ``rx_lane_io`` and a lane ``rx_lane_core``. The
+wrapper delays the pad input in a DELAYF and deserializes it in an IDDRX2F, which
+gives four bits a receive cycle, ``rx_bits[0]`` the earliest. The training engine
+of the side, ``rx_training_shared``, sets each lane's delay on idle words, one lane
+at a time. The lane finds the word boundary from the K28.5 comma, decodes the 8b/10b
 symbols, checks each frame and writes its 34 data words into an elastic buffer.
 The core releases the buffers of all lanes in lockstep, and each release returns
 one slot of one image, or a dead slot.
@@ -22,24 +23,25 @@ Lane states
    * - State
      - Work
      - Next state
+   * - Wait
+     - requests the training engine and holds its delay
+     - Train when granted
    * - Train
-     - sweeps the delay over every tap and measures each one
-     - Centre when the widest run of passing taps has at least 8 taps, else Train again
-   * - Centre
-     - loads the delay and steps it to the middle of that run
-     - Hunt
+     - the engine sweeps the delay over every tap, measures each one, and steps it
+       to the middle of the widest run of passing taps
+     - Hunt when that run has at least 8 taps, else Wait
    * - Hunt
      - waits for a comma at any bit offset
-     - Search on a comma, Train after 512 cycles without one
+     - Search on a comma, Wait at the second hunt tick without one
    * - Search
      - decodes words on the locked boundary and waits for a start of image (SOI)
-     - Aligned on a valid SOI, Train after 4 code errors within one window of 39 words
+     - Aligned on a valid SOI, Wait after 4 code errors within one window of 39 words
    * - Aligned
      - checks frames and writes data words into the buffer
-     - Train on a loss of alignment
+     - on a loss of alignment, Hunt when a retry is allowed, else Wait
 
-A receive reset puts the lane into Train. Only the Aligned state drives ``aligned``
-high, and code errors are counted only in it.
+A receive reset puts every lane of the side into Wait. Only the Aligned state drives
+``aligned`` high, and code errors are counted only in it.
 
 Delay training
 --------------
@@ -50,19 +52,65 @@ MOVE. Only upward steps are used, so ``delay_direction`` is always 0. The design
 takes the typical tap of 25 ps from the data sheet, so the 128 taps span 3.2 ns,
 about 1.9 bit periods, and always contain one whole eye.
 
-For every tap from 0 upwards the lane moves the delay (4 cycles), waits 17 cycles,
+The engine serves the lanes of its side in turn. It grants the next lane in
+round-robin order that is in Wait, and only the granted lane's delay is loaded or
+moved, so every other lane keeps its delay and its images. A lane whose sweep found
+no eye wide enough returns to Wait behind the others.
+
+For every tap from 0 upwards the engine moves the delay (4 cycles), waits 17 cycles,
 unlocking the word boundary after 8 of them, and then measures for 512 cycles,
 which hold at least two idle gaps of a running link. A tap passes when a comma
 locked a boundary, another idle word was decoded on it, and no decoded word had a
-code error. The sweep ends after tap 127, or earlier when ``delay_limit`` (CFLAG)
-rises. The lane keeps the longest run of passing taps and its start, and sets the
-delay to start + floor(length / 2) by a reload and upward steps.
+code error. The lane reports these three conditions while it is in Train, and the
+engine registers them for one cycle. The sweep ends after tap 127, or earlier when
+the granted lane's ``delay_limit`` (CFLAG) rises. The engine keeps the longest run
+of passing taps and its start, and sets the delay to start + floor(length / 2) by a
+reload and upward steps.
 
-A sweep takes 8 + 128 x 533 - 4 = 68,228 cycles, and choosing and centring 26 to
-534 cycles more, so the delay is set 455 us to 459 us after a reset or a loss at
-150 MHz. Alignment follows at the next idle word and the next SOI, within two more
-image periods. The receive testbench measures 455 us to 457 us from a loss to
-``aligned``.
+A sweep takes 8 + 128 x 533 - 4 = 68,228 cycles, and the grant, choosing, centring
+and the hand-back 29 to 552 cycles more, so the delay of a lane that finds the
+engine free is set 455 us to 459 us after a reset or a loss at 150 MHz. A lane that
+finds the engine busy waits for the lanes ahead of it. After a receive reset the
+sixteen lanes of a side are trained one after another, so the last one has its
+delay after at most 16 x 459 us = 7.4 ms. Alignment follows at the next idle word
+and the next SOI, within two more image periods.
+
+The engine also keeps the side's timebase, a 16-bit count of receive cycles. It
+gives a hunt tick every 512 cycles and a hold tick every 65,536 cycles (437 us). A
+lane in Hunt goes to Wait at its second hunt tick, 513 to 1,024 cycles after it
+entered Hunt.
+
+Retry of word lock
+------------------
+
+A full training costs about 456 us, or 355 images. A lane that loses alignment
+therefore first tries to lock again at its present delay, when a retry is allowed:
+it unlocks the gearbox and goes to Hunt instead of Wait, and it is aligned again at
+the next idle word and the next SOI, one or two images later. A retry that meets no
+comma before the second hunt tick, or that meets 4 code errors in Search, ends in
+Wait.
+
+A retry is allowed after a training that found an eye, and after the lane has been
+aligned at two hold ticks in a row. Every loss of alignment and every failure in
+Search uses it up. A lane that loses alignment again before it has been aligned for
+437 us to 874 us is therefore trained again, which moves a drifting eye back to the
+middle.
+
+.. list-table:: Measured by the receive testbench (default seed, Verilator and Icarus) from ``aligned`` falling to ``aligned`` rising
+   :header-rows: 1
+
+   * - Case
+     - Core cycles
+   * - retry after a missing SOI
+     - 118 to 119 (1.3 us)
+   * - retry after three CRC errors in a row
+     - 8 to 12
+   * - training, engine free
+     - 42,709 to 42,881 (455 us to 457 us)
+   * - training after a retry that met seven silent images
+     - 43,200 to 43,319 (460 us to 462 us)
+   * - training behind the other lane of the testbench
+     - 82,185 to 86,041 (876 us to 917 us)
 
 Word alignment and decoding
 ---------------------------
@@ -130,7 +178,8 @@ Loss of alignment
      - 3
 
 On a loss the lane writes nothing more, drops ``aligned``, pulses
-``realign_event`` and trains again. The word that completes a loss is not written.
+``realign_event`` and retries word lock or trains again. The word that completes a
+loss is not written.
 
 Elastic buffer
 --------------
@@ -347,7 +396,7 @@ at least 2 cycles more than that arrival, plus the pattern lateness of 2.5 cycle
 Ports
 -----
 
-.. list-table:: ``rx_lane`` (parameters ``TAPS`` 128, ``DWELL`` 512, ``SETTLE`` 16, ``MIN_EYE`` 8)
+.. list-table:: ``rx_lane_core``
    :header-rows: 1
 
    * - Port
@@ -365,26 +414,31 @@ Ports
      - 4
      - receive
      - from the IDDRX2F, bit 0 the earliest
-   * - ``delay_load``
+   * - ``train_request``
      - out
      - 1
      - receive
-     - loads DEL_VALUE into the DELAYF (LOADN low)
-   * - ``delay_move``
-     - out
-     - 1
-     - receive
-     - one tap on its falling edge
-   * - ``delay_direction``
-     - out
-     - 1
-     - receive
-     - always 0, up
-   * - ``delay_limit``
+     - the lane is in Wait
+   * - ``train_grant``
      - in
      - 1
      - receive
-     - CFLAG of the DELAYF
+     - the engine serves this lane
+   * - ``train_unlock``, ``train_done``, ``train_passed``
+     - in
+     - 1
+     - receive
+     - from the engine to every lane of the side, used only by the lane in Train
+   * - ``measure_locked``, ``measure_idle``, ``measure_error``
+     - out
+     - 1
+     - receive
+     - in Train: gearbox locked, an idle word decoded, a word with a code error
+   * - ``hunt_tick``, ``hold_tick``
+     - in
+     - 1
+     - receive
+     - side timebase
    * - ``core_clk``, ``core_reset``
      - in
      - 1
@@ -441,6 +495,56 @@ Ports
      - core
      - pulse per word with a code error, pulse per loss of alignment
 
+.. list-table:: ``rx_training_shared`` (parameters ``LANES`` 16, ``TAPS`` 128, ``DWELL`` 512, ``SETTLE`` 16, ``MIN_EYE`` 8)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``reset``
+     - in
+     - 1
+     - side's receive clock and its reset
+   * - ``train_request``
+     - in
+     - LANES
+     - lanes in Wait
+   * - ``train_grant``
+     - out
+     - LANES
+     - one-hot, the lane being trained
+   * - ``train_unlock``
+     - out
+     - 1
+     - pulse half way through each settling wait
+   * - ``train_done``, ``train_passed``
+     - out
+     - 1
+     - pulse at the end of a training, and whether an eye was found
+   * - ``measure_locked``, ``measure_idle``, ``measure_error``
+     - in
+     - LANES
+     - from each lane
+   * - ``hunt_tick``, ``hold_tick``
+     - out
+     - 1
+     - pulse every 512 and every 65,536 cycles
+   * - ``delay_load``, ``delay_move``, ``delay_direction``
+     - out
+     - LANES
+     - to each lane's ``rx_lane_io``. ``delay_load`` is high in reset, the other two low
+   * - ``delay_limit``
+     - in
+     - LANES
+     - CFLAG of each lane's DELAYF
+
+``rx_lane`` (parameters ``TAPS``, ``DWELL``, ``SETTLE``, ``MIN_EYE``) joins one
+``rx_lane_core`` with an engine of its own (``LANES`` 1). It has the ports of
+``rx_lane_core`` with ``delay_load``, ``delay_move``, ``delay_direction`` (out) and
+``delay_limit`` (in) in place of the training ports, and serves builds that do not
+share the engine.
+
 .. list-table:: ``rx_lane_io``
    :header-rows: 1
 
@@ -458,7 +562,7 @@ Ports
      - RST of the IDDRX2F, from the clock and reset controller's start sequence
    * - ``delay_load``, ``delay_move``, ``delay_direction``
      - in
-     - from ``rx_lane``
+     - from the side's ``rx_training_shared``, or from ``rx_lane``
    * - ``delay_limit``
      - out
      - CFLAG
@@ -599,13 +703,19 @@ Verification
 ------------
 
 ``tb/unit/rx/run.sh`` checks the decoder and encoder against every code group of
-the reference model, then runs one lane with its IO wrapper and the primitive
-models on a jittered stream (plus or minus 150 ps) from an arbitrary phase and bit
-offset. It checks the trained sampling point, every released slot, the dead rules
-and the events through code errors, one CRC error, a missing SOI, a loss at word
-23, a receive reset and a core reset in mid-traffic each with a release in the
-first cycle after it, a release stopped after slot 29, an overflow and three CRC
-errors in a row. ``tb/unit/tx/run.sh`` decodes both output pairs and checks every
+the reference model. It then runs two lanes that share one training engine, each
+with its IO wrapper and the primitive models, on a jittered stream (plus or minus
+150 ps) from an arbitrary phase and bit offset, the second lane 700 ps later. It
+checks every released slot of lane 0, the dead rules and the events through code
+errors, one CRC error, a missing SOI (retry), a loss at word 23 (training), seven
+silent images (a retry that times out, then training), a receive reset and a core
+reset in mid-traffic each with a release in the first cycle after it, a release
+stopped after slot 29, an overflow and three CRC errors in a row (retry). Every
+alignment is checked to come from a retry or a training as the rules above say,
+with the trained sampling point within 250 ps of the eye's middle. No two lanes may
+drive their delay controls at once, and both lanes must end aligned at the middle of
+their own eyes. The same testbench runs once more on one ``rx_lane``.
+``tb/unit/tx/run.sh`` decodes both output pairs and checks every
 frame, its CRC, its timing and the clock pair through a late record, a missing
 header, ``tx_idle``, and a transmit reset and a core reset in mid-frame. Both run
 under Verilator and, with ``FOUR_STATE=1``, under Icarus. The DELAYF, IDDRX2F and

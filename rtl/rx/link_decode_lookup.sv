@@ -2,7 +2,7 @@
 // code[0] is bit a, the first on the wire.
 module link_decode_lookup (
     input  logic [9:0]  code,
-    output logic [25:0] lookup
+    output logic [24:0] lookup
 );
 
     localparam logic [9:0] K28_5_NEG = 10'h17C;
@@ -16,49 +16,77 @@ module link_decode_lookup (
     assign six  = {code[0], code[1], code[2], code[3], code[4], code[5]};
     assign four = {code[6], code[7], code[8], code[9]};
 
-    logic [4:0] x;
-    logic       six_known;
+    // each six-block with its value and the disparity columns that hold it
+    localparam logic [1:0] NO_COLUMN       = 2'b00;
+    localparam logic [1:0] NEGATIVE_COLUMN = 2'b01;
+    localparam logic [1:0] POSITIVE_COLUMN = 2'b10;
+    localparam logic [1:0] BOTH_COLUMNS    = 2'b11;
+
+    logic [6:0] six_entry;
     always_comb begin
-        six_known = 1'b1;
         case (six)
-            6'b100111, 6'b011000: x = 5'd0;
-            6'b011101, 6'b100010: x = 5'd1;
-            6'b101101, 6'b010010: x = 5'd2;
-            6'b110001:            x = 5'd3;
-            6'b110101, 6'b001010: x = 5'd4;
-            6'b101001:            x = 5'd5;
-            6'b011001:            x = 5'd6;
-            6'b111000, 6'b000111: x = 5'd7;
-            6'b111001, 6'b000110: x = 5'd8;
-            6'b100101:            x = 5'd9;
-            6'b010101:            x = 5'd10;
-            6'b110100:            x = 5'd11;
-            6'b001101:            x = 5'd12;
-            6'b101100:            x = 5'd13;
-            6'b011100:            x = 5'd14;
-            6'b010111, 6'b101000: x = 5'd15;
-            6'b011011, 6'b100100: x = 5'd16;
-            6'b100011:            x = 5'd17;
-            6'b010011:            x = 5'd18;
-            6'b110010:            x = 5'd19;
-            6'b001011:            x = 5'd20;
-            6'b101010:            x = 5'd21;
-            6'b011010:            x = 5'd22;
-            6'b111010, 6'b000101: x = 5'd23;
-            6'b110011, 6'b001100: x = 5'd24;
-            6'b100110:            x = 5'd25;
-            6'b010110:            x = 5'd26;
-            6'b110110, 6'b001001: x = 5'd27;
-            6'b001110:            x = 5'd28;
-            6'b101110, 6'b010001: x = 5'd29;
-            6'b011110, 6'b100001: x = 5'd30;
-            6'b101011, 6'b010100: x = 5'd31;
-            default: begin
-                x = 5'd0;
-                six_known = 1'b0;
-            end
+            6'b100111: six_entry = {5'd0, NEGATIVE_COLUMN};
+            6'b011000: six_entry = {5'd0, POSITIVE_COLUMN};
+            6'b011101: six_entry = {5'd1, NEGATIVE_COLUMN};
+            6'b100010: six_entry = {5'd1, POSITIVE_COLUMN};
+            6'b101101: six_entry = {5'd2, NEGATIVE_COLUMN};
+            6'b010010: six_entry = {5'd2, POSITIVE_COLUMN};
+            6'b110001: six_entry = {5'd3, BOTH_COLUMNS};
+            6'b110101: six_entry = {5'd4, NEGATIVE_COLUMN};
+            6'b001010: six_entry = {5'd4, POSITIVE_COLUMN};
+            6'b101001: six_entry = {5'd5, BOTH_COLUMNS};
+            6'b011001: six_entry = {5'd6, BOTH_COLUMNS};
+            6'b111000: six_entry = {5'd7, NEGATIVE_COLUMN};
+            6'b000111: six_entry = {5'd7, POSITIVE_COLUMN};
+            6'b111001: six_entry = {5'd8, NEGATIVE_COLUMN};
+            6'b000110: six_entry = {5'd8, POSITIVE_COLUMN};
+            6'b100101: six_entry = {5'd9, BOTH_COLUMNS};
+            6'b010101: six_entry = {5'd10, BOTH_COLUMNS};
+            6'b110100: six_entry = {5'd11, BOTH_COLUMNS};
+            6'b001101: six_entry = {5'd12, BOTH_COLUMNS};
+            6'b101100: six_entry = {5'd13, BOTH_COLUMNS};
+            6'b011100: six_entry = {5'd14, BOTH_COLUMNS};
+            6'b010111: six_entry = {5'd15, NEGATIVE_COLUMN};
+            6'b101000: six_entry = {5'd15, POSITIVE_COLUMN};
+            6'b011011: six_entry = {5'd16, NEGATIVE_COLUMN};
+            6'b100100: six_entry = {5'd16, POSITIVE_COLUMN};
+            6'b100011: six_entry = {5'd17, BOTH_COLUMNS};
+            6'b010011: six_entry = {5'd18, BOTH_COLUMNS};
+            6'b110010: six_entry = {5'd19, BOTH_COLUMNS};
+            6'b001011: six_entry = {5'd20, BOTH_COLUMNS};
+            6'b101010: six_entry = {5'd21, BOTH_COLUMNS};
+            6'b011010: six_entry = {5'd22, BOTH_COLUMNS};
+            6'b111010: six_entry = {5'd23, NEGATIVE_COLUMN};
+            6'b000101: six_entry = {5'd23, POSITIVE_COLUMN};
+            6'b110011: six_entry = {5'd24, NEGATIVE_COLUMN};
+            6'b001100: six_entry = {5'd24, POSITIVE_COLUMN};
+            6'b100110: six_entry = {5'd25, BOTH_COLUMNS};
+            6'b010110: six_entry = {5'd26, BOTH_COLUMNS};
+            6'b110110: six_entry = {5'd27, NEGATIVE_COLUMN};
+            6'b001001: six_entry = {5'd27, POSITIVE_COLUMN};
+            6'b001110: six_entry = {5'd28, BOTH_COLUMNS};
+            6'b101110: six_entry = {5'd29, NEGATIVE_COLUMN};
+            6'b010001: six_entry = {5'd29, POSITIVE_COLUMN};
+            6'b011110: six_entry = {5'd30, NEGATIVE_COLUMN};
+            6'b100001: six_entry = {5'd30, POSITIVE_COLUMN};
+            6'b101011: six_entry = {5'd31, NEGATIVE_COLUMN};
+            6'b010100: six_entry = {5'd31, POSITIVE_COLUMN};
+            default: six_entry = {5'd0, NO_COLUMN};
         endcase
     end
+
+    logic [4:0] x;
+    logic       six_negative, six_positive;
+    assign {x, six_positive, six_negative} = six_entry;
+
+    // a one-column block flips the disparity, except D.7, which keeps it
+    logic six_flip;
+    assign six_flip = six_negative != six_positive && x != 5'd7;
+
+    // x.7 takes the alternate A7 after x = 17, 18, 20 (RD-) and x = 11, 13, 14 (RD+)
+    logic alternate_negative, alternate_positive;
+    assign alternate_negative = six == 6'b100011 || six == 6'b010011 || six == 6'b001011;
+    assign alternate_positive = six == 6'b110100 || six == 6'b101100 || six == 6'b011100;
 
     logic [2:0] y;
     logic       four_known;
@@ -94,24 +122,13 @@ module link_decode_lookup (
     end
 
     // a sub-block from the other disparity column is a disparity error
-    logic six_wrong_negative, six_wrong_positive, six_force_positive, six_force_negative;
-    assign six_wrong_negative = !six_known || six_ones < 3'd3 || six == 6'b000111;
-    assign six_wrong_positive = !six_known || six_ones > 3'd3 || six == 6'b111000;
-    assign six_force_positive = six_ones > 3'd3 || six == 6'b000111;
-    assign six_force_negative = six_ones < 3'd3 || six == 6'b111000;
-
     logic four_wrong_negative, four_wrong_positive;
     assign four_wrong_negative = !four_known || four_ones < 3'd2 || four == 4'b0011;
     assign four_wrong_positive = !four_known || four_ones > 3'd2 || four == 4'b1100;
 
-    // x.7 takes the alternate A7 after x = 17, 18, 20 (RD-) and x = 11, 13, 14 (RD+)
-    logic alternate_negative, alternate_positive;
-    assign alternate_negative = x == 5'd17 || x == 5'd18 || x == 5'd20;
-    assign alternate_positive = x == 5'd11 || x == 5'd13 || x == 5'd14;
-
     assign lookup = {
         y, x,
-        six_wrong_negative, six_wrong_positive, six_force_positive, six_force_negative,
+        six_negative, six_positive, six_flip,
         four_wrong_negative, four_wrong_positive,
         alternate_negative, alternate_positive,
         four == 4'b0111, four == 4'b1000, four == 4'b1110, four == 4'b0001,

@@ -1,3 +1,4 @@
+// a lane with a training engine of its own, for builds that do not share one
 module rx_lane #(
     parameter int TAPS    = 128,
     parameter int DWELL   = 512,
@@ -30,58 +31,12 @@ module rx_lane #(
     output logic        realign_event
 );
 
-    // rx domain
+    logic train_request, train_grant, train_unlock, train_done, train_passed;
+    logic measure_locked, measure_idle, measure_error;
+    logic hunt_tick, hold_tick;
 
-    logic       unlock;
-    logic       locked;
-    logic       symbol_strobe;
-    logic       first_symbol;
-    logic [9:0] symbol;
-    logic       first_word;
-    logic       lock_rd;
-
-    rx_gearbox u_gearbox (
-        .clk           (rx_clk),
-        .reset         (rx_reset),
-        .bits          (rx_bits),
-        .unlock        (unlock),
-        .locked        (locked),
-        .symbol_strobe (symbol_strobe),
-        .first_symbol  (first_symbol),
-        .symbol        (symbol),
-        .first_word    (first_word),
-        .lock_rd       (lock_rd)
-    );
-
-    logic       decoded_strobe;
-    logic [7:0] byte0;
-    logic [7:0] byte1;
-    logic       comma0, soi0, error0, error1, control1, idle1, position1;
-
-    rx_word_decoder u_decoder (
-        .clk            (rx_clk),
-        .reset          (rx_reset),
-        .symbol_strobe  (symbol_strobe),
-        .first_symbol   (first_symbol),
-        .symbol         (symbol),
-        .first_word     (first_word),
-        .lock_rd        (lock_rd),
-        .decoded_strobe (decoded_strobe),
-        .byte0          (byte0),
-        .byte1          (byte1),
-        .comma0         (comma0),
-        .soi0           (soi0),
-        .error0         (error0),
-        .error1         (error1),
-        .control1       (control1),
-        .idle1          (idle1),
-        .position1      (position1)
-    );
-
-    logic drop;
-    logic word_locked;
-
-    rx_training #(
+    rx_training_shared #(
+        .LANES   (1),
         .TAPS    (TAPS),
         .DWELL   (DWELL),
         .SETTLE  (SETTLE),
@@ -89,164 +44,52 @@ module rx_lane #(
     ) u_training (
         .clk             (rx_clk),
         .reset           (rx_reset),
+        .train_request   (train_request),
+        .train_grant     (train_grant),
+        .train_unlock    (train_unlock),
+        .train_done      (train_done),
+        .train_passed    (train_passed),
+        .measure_locked  (measure_locked),
+        .measure_idle    (measure_idle),
+        .measure_error   (measure_error),
+        .hunt_tick       (hunt_tick),
+        .hold_tick       (hold_tick),
         .delay_load      (delay_load),
         .delay_move      (delay_move),
         .delay_direction (delay_direction),
-        .delay_limit     (delay_limit),
-        .unlock          (unlock),
-        .locked          (locked),
-        .decoded_strobe  (decoded_strobe),
-        .word_idle       (comma0 && !error1 && !control1 && idle1),
-        .word_error      (error0 || error1),
-        .drop            (drop),
-        .word_locked     (word_locked)
+        .delay_limit     (delay_limit)
     );
 
-    logic        rx_aligned;
-    logic        lost;
-    logic        frame_start;
-    logic        soi_event;
-    logic [2:0]  rx_soi_position;
-    logic [4:0]  rx_soi_image;
-    logic        crc_event;
-    logic        crc_bad;
-    logic        code_error;
-    logic        write_strobe;
-    logic [17:0] write_entry;
-
-    rx_framer u_framer (
-        .clk            (rx_clk),
-        .reset          (rx_reset),
-        .word_locked    (word_locked),
-        .decoded_strobe (decoded_strobe),
-        .byte0          (byte0),
-        .byte1          (byte1),
-        .comma0         (comma0),
-        .soi0           (soi0),
-        .error0         (error0),
-        .error1         (error1),
-        .control1       (control1),
-        .idle1          (idle1),
-        .position1      (position1),
-        .aligned        (rx_aligned),
-        .drop           (drop),
-        .lost           (lost),
-        .frame_start    (frame_start),
-        .soi_event      (soi_event),
-        .soi_position   (rx_soi_position),
-        .soi_image      (rx_soi_image),
-        .crc_event      (crc_event),
-        .crc_bad        (crc_bad),
-        .code_error     (code_error),
-        .write_strobe   (write_strobe),
-        .write_entry    (write_entry)
+    rx_lane_core u_lane (
+        .rx_clk           (rx_clk),
+        .rx_reset         (rx_reset),
+        .rx_bits          (rx_bits),
+        .train_request    (train_request),
+        .train_grant      (train_grant),
+        .train_unlock     (train_unlock),
+        .train_done       (train_done),
+        .train_passed     (train_passed),
+        .measure_locked   (measure_locked),
+        .measure_idle     (measure_idle),
+        .measure_error    (measure_error),
+        .hunt_tick        (hunt_tick),
+        .hold_tick        (hold_tick),
+        .core_clk         (core_clk),
+        .core_reset       (core_reset),
+        .release_strobe   (release_strobe),
+        .release_slot0    (release_slot0),
+        .slot_valid       (slot_valid),
+        .slot_word        (slot_word),
+        .slot_error       (slot_error),
+        .slot_dead        (slot_dead),
+        .soi_seen         (soi_seen),
+        .soi_position     (soi_position),
+        .soi_image        (soi_image),
+        .crc_done         (crc_done),
+        .crc_error        (crc_error),
+        .aligned          (aligned),
+        .code_error_event (code_error_event),
+        .realign_event    (realign_event)
     );
-
-    // elastic buffer, written in the rx domain and released in the core domain
-
-    logic fresh_synced;
-
-    rx_elastic_buffer u_buffer (
-        .rx_clk          (rx_clk),
-        .rx_reset        (rx_reset),
-        .frame_start     (frame_start),
-        .write_strobe    (write_strobe),
-        .write_entry     (write_entry),
-        .core_clk        (core_clk),
-        .core_reset      (core_reset),
-        .aligned_synced  (aligned),
-        .release_slot    (release_strobe),
-        .release_slot0   (release_slot0),
-        .slot_valid      (slot_valid),
-        .slot_word       (slot_word),
-        .slot_error      (slot_error),
-        .slot_dead       (slot_dead),
-        .fresh_synced    (fresh_synced)
-    );
-
-    sync_level #(.WIDTH(1)) u_aligned_sync (
-        .clk       (core_clk),
-        .reset     (core_reset),
-        .level_in  (rx_aligned),
-        .level_out (aligned)
-    );
-
-    // event crossings
-
-    logic [3:0] events_raw;
-    logic [3:0] events_late;
-
-    sync_pulse u_soi_crossing (
-        .source_clk   (rx_clk),
-        .source_reset (rx_reset),
-        .pulse_in     (soi_event),
-        .target_clk   (core_clk),
-        .target_reset (core_reset),
-        .pulse_out    (events_raw[0])
-    );
-
-    sync_pulse u_crc_crossing (
-        .source_clk   (rx_clk),
-        .source_reset (rx_reset),
-        .pulse_in     (crc_event),
-        .target_clk   (core_clk),
-        .target_reset (core_reset),
-        .pulse_out    (events_raw[1])
-    );
-
-    sync_pulse u_code_error_crossing (
-        .source_clk   (rx_clk),
-        .source_reset (rx_reset),
-        .pulse_in     (code_error),
-        .target_clk   (core_clk),
-        .target_reset (core_reset),
-        .pulse_out    (events_raw[2])
-    );
-
-    sync_pulse u_lost_crossing (
-        .source_clk   (rx_clk),
-        .source_reset (rx_reset),
-        .pulse_in     (lost),
-        .target_clk   (core_clk),
-        .target_reset (core_reset),
-        .pulse_out    (events_raw[3])
-    );
-
-    // a reset of either side can make a toggle crossing give one false pulse. the
-    // pulses are delayed one cycle and dropped while the rx side is fresh from its
-    // reset, which is seen no later than the false pulse, or for eight cycles after
-    // a core reset.
-    logic [2:0] settle;
-    logic       mask;
-    assign mask = fresh_synced || settle != 3'd0;
-
-    always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset) begin
-            settle           <= 3'd7;
-            events_late      <= '0;
-            soi_seen         <= 1'b0;
-            soi_position     <= '0;
-            soi_image        <= '0;
-            crc_done         <= 1'b0;
-            crc_error        <= 1'b0;
-            code_error_event <= 1'b0;
-            realign_event    <= 1'b0;
-        end else begin
-            if (settle != 3'd0)
-                settle <= settle - 3'd1;
-            events_late      <= events_raw;
-            soi_seen         <= events_late[0] && !mask;
-            crc_done         <= events_late[1] && !mask;
-            code_error_event <= events_late[2] && !mask;
-            realign_event    <= events_late[3] && !mask;
-            // held in the rx domain until the next event, so stable here
-            if (events_late[0]) begin
-                soi_position <= rx_soi_position;
-                soi_image    <= rx_soi_image;
-            end
-            if (events_late[1])
-                crc_error <= crc_bad;
-        end
-    end
 
 endmodule

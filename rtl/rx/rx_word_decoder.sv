@@ -25,8 +25,8 @@ module rx_word_decoder (
     logic        column_first;
     logic        restart;
     logic        rd;
-    logic [25:0] looked_up;
-    logic [25:0] lookup;
+    logic [24:0] looked_up;
+    logic [24:0] lookup;
 
     link_decode_lookup u_lookup (
         .code   (symbol),

@@ -1,7 +1,8 @@
 #!/bin/sh
-# receive lane unit tests: codec against the reference model, then one lane
-# with its IO wrapper and the primitive models. usage: run.sh [build directory]
-# SEED=n varies the phase, bit offset and data; FOUR_STATE=1 adds an Icarus run.
+# receive lane unit tests: codec against the reference model, then two lanes
+# sharing one training engine, and one lane with an engine of its own, each with
+# its IO wrapper and the primitive models. usage: run.sh [build directory]
+# SEED=n varies the phase, bit offset and data; FOUR_STATE=1 adds Icarus runs.
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -15,12 +16,15 @@ rtl="$root/rtl/common/sync_level.sv $root/rtl/common/sync_pulse.sv
      $root/rtl/rx/link_decode_lookup.sv $root/rtl/rx/link_decode_column.sv
      $root/rtl/rx/link_crc16.sv
      $root/rtl/rx/rx_gearbox.sv $root/rtl/rx/rx_word_decoder.sv
-     $root/rtl/rx/rx_training.sv $root/rtl/rx/rx_framer.sv
-     $root/rtl/rx/rx_elastic_buffer.sv $root/rtl/rx/rx_lane.sv"
+     $root/rtl/rx/rx_lane_control.sv $root/rtl/rx/rx_framer.sv
+     $root/rtl/rx/rx_elastic_buffer.sv $root/rtl/rx/rx_lane_core.sv
+     $root/rtl/rx/rx_training_shared.sv $root/rtl/rx/rx_lane.sv"
+io="$root/rtl/rx/rx_lane_io.sv $root/tb/primitives/DELAYF.v $root/tb/primitives/IDDRX2F.v"
 
+verilator --lint-only -Wall $rtl --top-module rx_lane_core
 verilator --lint-only -Wall $rtl --top-module rx_lane
-verilator --lint-only -Wall --timing --timescale 1ps/1ps $root/rtl/rx/rx_lane_io.sv \
-    $root/tb/primitives/DELAYF.v $root/tb/primitives/IDDRX2F.v --top-module rx_lane_io
+verilator --lint-only -Wall -GLANES=16 $root/rtl/rx/rx_training_shared.sv --top-module rx_training_shared
+verilator --lint-only -Wall --timing --timescale 1ps/1ps $io --top-module rx_lane_io
 
 verilator --binary --timing -j 2 -Mdir "$build/codec" \
     $root/rtl/rx/link_decode_lookup.sv $root/rtl/rx/link_decode_column.sv \
@@ -30,18 +34,26 @@ verilator --binary --timing -j 2 -Mdir "$build/codec" \
 "$build/codec/tb_codec" +tables="$build" | tee "$build/codec.out"
 grep -q "^PASS" "$build/codec.out"
 
-verilator --binary --timing -j 2 -O3 --timescale 1ps/1ps -Mdir "$build/lane" \
-    $rtl $root/rtl/rx/rx_lane_io.sv \
-    $root/tb/primitives/DELAYF.v $root/tb/primitives/IDDRX2F.v \
-    $root/tb/unit/rx/tb_rx_lane.sv \
-    --top-module tb_rx_lane -o tb_rx_lane >"$build/lane.log" 2>&1 || { cat "$build/lane.log"; exit 1; }
-"$build/lane/tb_rx_lane" +tables="$build" ${SEED:++verilator+seed+$SEED} | tee "$build/lane.out"
-grep -q "^PASS" "$build/lane.out"
+# lanes sharing an engine (lane), and rx_lane with an engine of its own (single)
+for build_kind in lane single; do
+    define=
+    [ "$build_kind" = single ] && define=+define+SINGLE_LANE
+    verilator --binary --timing -j 2 -O3 --timescale 1ps/1ps -Mdir "$build/$build_kind" $define \
+        $rtl $io $root/tb/unit/rx/tb_rx_lane.sv \
+        --top-module tb_rx_lane -o tb_rx_lane >"$build/$build_kind.log" 2>&1 \
+        || { cat "$build/$build_kind.log"; exit 1; }
+    "$build/$build_kind/tb_rx_lane" +tables="$build" ${SEED:++verilator+seed+$SEED} | tee "$build/$build_kind.out"
+    grep -q "^PASS" "$build/$build_kind.out"
+done
 
-# four-state run of the same testbench, about a minute
+# four-state runs of the same testbench
 if [ "${FOUR_STATE:-0}" = 1 ]; then
-    iverilog -g2012 -o "$build/lane_icarus.vvp" -s tb_rx_lane $rtl $root/rtl/rx/rx_lane_io.sv \
-        $root/tb/primitives/DELAYF.v $root/tb/primitives/IDDRX2F.v $root/tb/unit/rx/tb_rx_lane.sv
-    vvp -n "$build/lane_icarus.vvp" +tables="$build" | tee "$build/lane_icarus.out"
-    grep -q "^PASS" "$build/lane_icarus.out"
+    for build_kind in lane single; do
+        define=
+        [ "$build_kind" = single ] && define=-DSINGLE_LANE
+        iverilog -g2012 $define -o "$build/${build_kind}_icarus.vvp" -s tb_rx_lane $rtl $io \
+            $root/tb/unit/rx/tb_rx_lane.sv
+        vvp -n "$build/${build_kind}_icarus.vvp" +tables="$build" | tee "$build/${build_kind}_icarus.out"
+        grep -q "^PASS" "$build/${build_kind}_icarus.out"
+    done
 fi

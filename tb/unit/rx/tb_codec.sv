@@ -10,7 +10,7 @@ module tb_codec;
     logic       comma, soi, error, rd_out;
 
     // both stages of the lane's decoder, without the register between them
-    logic [25:0] lookup;
+    logic [24:0] lookup;
 
     link_decode_lookup u_lookup (
         .code   (code),

@@ -11,6 +11,13 @@ module tb_rx_lane;
     localparam int MAX_IMAGES   = 4096;
     localparam int TRAIN_CYCLES = 72000;
     localparam int UNSET        = 1 << 30;
+`ifdef SINGLE_LANE
+    localparam int LANES        = 1;
+`else
+    localparam int LANES        = 2;
+`endif
+    // lane 1 sees the stream later, so it trains to another tap
+    localparam int SKEW         = 700;
 
     // clocks and resets
 
@@ -46,60 +53,142 @@ module tb_rx_lane;
         forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
     end
 
-    // lane under test
+    // lanes under test: lane 0 is checked in full, lane 1 shares its training engine
 
-    logic        pad = 1'b0;
-    logic [3:0]  rx_bits;
-    logic        delay_load, delay_move, delay_direction, delay_limit;
-    logic        release_strobe = 1'b0;
-    logic        release_slot0 = 1'b0;
-    logic        slot_valid;
-    logic [15:0] slot_word;
-    logic        slot_error, slot_dead;
-    logic        soi_seen;
-    logic [2:0]  soi_position;
-    logic [4:0]  soi_image;
-    logic        crc_done, crc_error;
-    logic        aligned;
-    logic        code_error_event, realign_event;
+    logic             pad = 1'b0;
+    logic [LANES-1:0] lane_pad;
+    logic [3:0]       rx_bits [0:LANES-1];
+    logic [LANES-1:0] delay_load, delay_move, delay_direction, delay_limit;
+    logic             release_strobe = 1'b0;
+    logic             release_slot0 = 1'b0;
+    logic [LANES-1:0] slot_valid_all, slot_error_all, slot_dead_all;
+    logic [15:0]      slot_word_all [0:LANES-1];
+    logic [LANES-1:0] soi_seen_all, crc_done_all, crc_error_all;
+    logic [2:0]       soi_position_all [0:LANES-1];
+    logic [4:0]       soi_image_all [0:LANES-1];
+    logic [LANES-1:0] aligned_all, code_error_all, realign_all;
 
-    rx_lane_io u_io (
-        .pad             (pad),
-        .rx_eclk         (rx_eclk),
-        .rx_clk          (rx_clk),
-        .gear_reset      (gear_reset),
-        .delay_load      (delay_load),
-        .delay_move      (delay_move),
-        .delay_direction (delay_direction),
-        .delay_limit     (delay_limit),
-        .rx_bits         (rx_bits)
-    );
+    assign lane_pad[0] = pad;
 
+    for (genvar l = 0; l < LANES; l++) begin : g_io
+        rx_lane_io u_io (
+            .pad             (lane_pad[l]),
+            .rx_eclk         (rx_eclk),
+            .rx_clk          (rx_clk),
+            .gear_reset      (gear_reset),
+            .delay_load      (delay_load[l]),
+            .delay_move      (delay_move[l]),
+            .delay_direction (delay_direction[l]),
+            .delay_limit     (delay_limit[l]),
+            .rx_bits         (rx_bits[l])
+        );
+    end
+
+`ifdef SINGLE_LANE
     rx_lane u_lane (
         .rx_clk           (rx_clk),
         .rx_reset         (rx_reset),
-        .rx_bits          (rx_bits),
-        .delay_load       (delay_load),
-        .delay_move       (delay_move),
-        .delay_direction  (delay_direction),
-        .delay_limit      (delay_limit),
+        .rx_bits          (rx_bits[0]),
+        .delay_load       (delay_load[0]),
+        .delay_move       (delay_move[0]),
+        .delay_direction  (delay_direction[0]),
+        .delay_limit      (delay_limit[0]),
         .core_clk         (core_clk),
         .core_reset       (core_reset),
         .release_strobe   (release_strobe),
         .release_slot0    (release_slot0),
-        .slot_valid       (slot_valid),
-        .slot_word        (slot_word),
-        .slot_error       (slot_error),
-        .slot_dead        (slot_dead),
-        .soi_seen         (soi_seen),
-        .soi_position     (soi_position),
-        .soi_image        (soi_image),
-        .crc_done         (crc_done),
-        .crc_error        (crc_error),
-        .aligned          (aligned),
-        .code_error_event (code_error_event),
-        .realign_event    (realign_event)
+        .slot_valid       (slot_valid_all[0]),
+        .slot_word        (slot_word_all[0]),
+        .slot_error       (slot_error_all[0]),
+        .slot_dead        (slot_dead_all[0]),
+        .soi_seen         (soi_seen_all[0]),
+        .soi_position     (soi_position_all[0]),
+        .soi_image        (soi_image_all[0]),
+        .crc_done         (crc_done_all[0]),
+        .crc_error        (crc_error_all[0]),
+        .aligned          (aligned_all[0]),
+        .code_error_event (code_error_all[0]),
+        .realign_event    (realign_all[0])
     );
+`else
+    always @(pad)
+        lane_pad[1] <= #(SKEW) pad;
+
+    logic [LANES-1:0] train_request, train_grant, measure_locked, measure_idle, measure_error;
+    logic             train_unlock, train_done, train_passed, hunt_tick, hold_tick;
+
+    rx_training_shared #(.LANES(LANES)) u_training (
+        .clk             (rx_clk),
+        .reset           (rx_reset),
+        .train_request   (train_request),
+        .train_grant     (train_grant),
+        .train_unlock    (train_unlock),
+        .train_done      (train_done),
+        .train_passed    (train_passed),
+        .measure_locked  (measure_locked),
+        .measure_idle    (measure_idle),
+        .measure_error   (measure_error),
+        .hunt_tick       (hunt_tick),
+        .hold_tick       (hold_tick),
+        .delay_load      (delay_load),
+        .delay_move      (delay_move),
+        .delay_direction (delay_direction),
+        .delay_limit     (delay_limit)
+    );
+
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+        rx_lane_core u_lane (
+            .rx_clk           (rx_clk),
+            .rx_reset         (rx_reset),
+            .rx_bits          (rx_bits[l]),
+            .train_request    (train_request[l]),
+            .train_grant      (train_grant[l]),
+            .train_unlock     (train_unlock),
+            .train_done       (train_done),
+            .train_passed     (train_passed),
+            .measure_locked   (measure_locked[l]),
+            .measure_idle     (measure_idle[l]),
+            .measure_error    (measure_error[l]),
+            .hunt_tick        (hunt_tick),
+            .hold_tick        (hold_tick),
+            .core_clk         (core_clk),
+            .core_reset       (core_reset),
+            .release_strobe   (release_strobe),
+            .release_slot0    (release_slot0),
+            .slot_valid       (slot_valid_all[l]),
+            .slot_word        (slot_word_all[l]),
+            .slot_error       (slot_error_all[l]),
+            .slot_dead        (slot_dead_all[l]),
+            .soi_seen         (soi_seen_all[l]),
+            .soi_position     (soi_position_all[l]),
+            .soi_image        (soi_image_all[l]),
+            .crc_done         (crc_done_all[l]),
+            .crc_error        (crc_error_all[l]),
+            .aligned          (aligned_all[l]),
+            .code_error_event (code_error_all[l]),
+            .realign_event    (realign_all[l])
+        );
+    end
+`endif
+
+    logic        slot_valid, slot_error, slot_dead, soi_seen, crc_done, crc_error;
+    logic        aligned, code_error_event, realign_event;
+    logic [15:0] slot_word;
+    logic [2:0]  soi_position;
+    logic [4:0]  soi_image;
+
+    assign slot_valid       = slot_valid_all[0];
+    assign slot_word        = slot_word_all[0];
+    assign slot_error       = slot_error_all[0];
+    assign slot_dead        = slot_dead_all[0];
+    assign soi_seen         = soi_seen_all[0];
+    assign soi_position     = soi_position_all[0];
+    assign soi_image        = soi_image_all[0];
+    assign crc_done         = crc_done_all[0];
+    assign crc_error        = crc_error_all[0];
+    assign aligned          = aligned_all[0];
+    assign code_error_event = code_error_all[0];
+    assign realign_event    = realign_all[0];
 
     // failures
 
@@ -129,6 +218,7 @@ module tb_rx_lane;
     logic [33:0] error_slots [0:MAX_IMAGES-1];
     logic        bad_crc [0:MAX_IMAGES-1];
     logic        no_soi [0:MAX_IMAGES-1];
+    logic        silent [0:MAX_IMAGES-1];
 
     int  word_index = 0;
     int  sending_image = 0;
@@ -163,7 +253,9 @@ module tb_rx_lane;
         word_index++;
         kind = k;
 
-        if (k == 0 && !no_soi[n]) begin
+        if (silent[n]) begin
+            bits = '0;
+        end else if (k == 0 && !no_soi[n]) begin
             logic [7:0] soi_data;
             for (int j = 0; j < 34; j++)
                 slot_data[n][j] = 16'($urandom);
@@ -229,6 +321,7 @@ module tb_rx_lane;
             error_slots[n] = '0;
             bad_crc[n]     = 1'b0;
             no_soi[n]      = 1'b0;
+            silent[n]      = 1'b0;
         end
 
         // arbitrary phase and bit offset
@@ -250,25 +343,45 @@ module tb_rx_lane;
         end
     end
 
-    // delay tap as the lane drives it
+    // delay taps as the lanes drive them
 
-    int tap = 0;
-    int loads = 0;
+    int tap [0:LANES-1];
+    int loads [0:LANES-1];
 
-    always @(posedge delay_load) begin
-        tap = 0;
-        loads++;
+    for (genvar l = 0; l < LANES; l++) begin : g_tap
+        initial begin
+            tap[l]   = 0;
+            loads[l] = 0;
+        end
+
+        always @(posedge delay_load[l]) begin
+            tap[l] = 0;
+            loads[l]++;
+        end
+
+        always @(negedge delay_move[l]) begin
+            if (!delay_direction[l] && tap[l] < 127)
+                tap[l]++;
+        end
     end
 
-    always @(negedge delay_move) begin
-        if (!delay_direction && tap < 127)
-            tap++;
+    // one lane of a side at a time moves its delay, the others hold theirs
+    int rx_cycles_out_of_reset = 0;
+
+    always @(posedge rx_clk) begin
+        if (rx_reset)
+            rx_cycles_out_of_reset <= 0;
+        else if (rx_cycles_out_of_reset < 4)
+            rx_cycles_out_of_reset <= rx_cycles_out_of_reset + 1;
+        if (!rx_reset && rx_cycles_out_of_reset >= 2 && ($countones(delay_load) > 1 || $countones(delay_move) > 1
+                                            || (delay_load & delay_move) != '0))
+            fail($sformatf("delay controls of two lanes at once: load %b move %b", delay_load, delay_move));
     end
 
     // sampling phase after the previous bit boundary, centre of the eye at UI / 2
-    function automatic int sampling_phase(input int at_tap);
+    function automatic int sampling_phase(input int lane);
         longint phase;
-        phase = -(start_time + longint'(channel_delay) + longint'(at_tap * 25));
+        phase = -(start_time + longint'(channel_delay) + longint'(lane * SKEW) + longint'(tap[lane] * 25));
         phase = phase % longint'(UI);
         if (phase < 0)
             phase += longint'(UI);
@@ -418,8 +531,8 @@ module tb_rx_lane;
         if (core_reset)
             reset_applied <= 1'b1;
         // a reduction, because Icarus 13 gets $isunknown of a concatenation wrong
-        if (reset_applied && (^{slot_valid, slot_dead, slot_error, soi_seen, crc_done,
-                                aligned, code_error_event, realign_event}) === 1'bx)
+        if (reset_applied && (^{slot_valid_all, slot_dead_all, slot_error_all, soi_seen_all, crc_done_all,
+                                aligned_all, code_error_all, realign_all}) === 1'bx)
             fail("unknown control output on the core side");
     end
 
@@ -479,26 +592,36 @@ module tb_rx_lane;
         wait (sending_image >= target);
     endtask
 
-    task automatic wait_aligned(input string what);
+    // a retry keeps the delay; training loads it again and may wait for the other lanes
+    int loads_mark = 0;
+
+    task automatic wait_aligned(input string what, input bit training);
         int start;
+        int limit;
         start = cycle;
+        limit = training ? LANES * (TRAIN_CYCLES * 2 / 3) + 400 : 600;
         while (aligned !== 1'b1) begin
             @(posedge core_clk);
-            if (cycle - start > TRAIN_CYCLES * 2 / 3 + 200) begin
+            if (cycle - start > limit) begin
                 fail({"no alignment after ", what});
                 $display("FAIL: rx lane, %0d failures", failures);
                 $finish;
             end
         end
-        $display("aligned after %s in %0d core cycles (%0d us), tap %0d, sampling phase %0d ps of %0d",
-                 what, cycle - start, (cycle - start) * CORE_PERIOD / 1000000, tap, sampling_phase(tap), UI);
-        if (sampling_phase(tap) < UI / 2 - 250 || sampling_phase(tap) > UI / 2 + 250)
-            fail($sformatf("tap %0d samples %0d ps after the bit boundary, not near %0d", tap,
-                           sampling_phase(tap), UI / 2));
+        $display("aligned after %s in %0d core cycles (%0d us) by %s, tap %0d, sampling phase %0d ps of %0d",
+                 what, cycle - start, (cycle - start) * CORE_PERIOD / 1000000,
+                 loads[0] != loads_mark ? "training" : "retry", tap[0], sampling_phase(0), UI);
+        if (training && loads[0] == loads_mark)
+            fail({"lane retried instead of training after ", what});
+        if (!training && loads[0] != loads_mark)
+            fail({"lane trained instead of retrying after ", what});
+        if (sampling_phase(0) < UI / 2 - 250 || sampling_phase(0) > UI / 2 + 250)
+            fail($sformatf("tap %0d samples %0d ps after the bit boundary, not near %0d", tap[0],
+                           sampling_phase(0), UI / 2));
     endtask
 
-    task automatic wait_healthy(input string what);
-        wait_aligned(what);
+    task automatic wait_healthy(input string what, input bit training);
+        wait_aligned(what, training);
         healthy_from  = sending_image + 2;
         healthy_until = UNSET;
         wait (epoch_cycle != UNSET);
@@ -508,6 +631,7 @@ module tb_rx_lane;
     task automatic wait_lost(input string what);
         int start;
         start = cycle;
+        loads_mark = loads[0];
         while (aligned !== 1'b0) begin
             @(posedge core_clk);
             if (cycle - start > 2000) begin
@@ -539,7 +663,7 @@ module tb_rx_lane;
         core_reset = 1'b0;
 
         // first alignment from an arbitrary phase and bit offset
-        wait_healthy("power-up");
+        wait_healthy("power-up", 1'b1);
 
         // two code errors: zero words with the error flag, and a failed crc
         fault_image = sending_image + 3;
@@ -557,7 +681,7 @@ module tb_rx_lane;
         no_soi[fault_image] = 1'b1;
         healthy_until = fault_image;
         wait_lost("missing soi");
-        wait_healthy("missing soi");
+        wait_healthy("missing soi", 1'b0);
 
         // lost at word 23: slots 20 to 22 flagged, slot 23 on dead, nothing shifted
         fault_image = sending_image + 3;
@@ -569,7 +693,15 @@ module tb_rx_lane;
         wait (releasing_image > fault_image);
         if (dead_from[fault_image] != 23)
             fail($sformatf("image lost at word 23 went dead at slot %0d", dead_from[fault_image]));
-        wait_healthy("four code errors");
+        wait_healthy("four code errors", 1'b1);
+
+        // seven silent images: the retry finds no comma, and the lane trains again
+        fault_image = sending_image + 3;
+        for (int n = fault_image; n < fault_image + 7; n++)
+            silent[n] = 1'b1;
+        healthy_until = fault_image;
+        wait_lost("silence");
+        wait_healthy("silence", 1'b1);
 
         // rx reset alone in mid-traffic, ending just before a release
         wait_release(17);
@@ -578,15 +710,16 @@ module tb_rx_lane;
         healthy_until = reset_image;
         #(CORE_PERIOD / 3);
         rx_reset = 1'b1;
+        loads_mark = loads[0];
         repeat (9) @(posedge rx_clk);
         wait_release(21);
         @(posedge rx_clk);
         #10;
         rx_reset = 1'b0;
-        wait_healthy("rx reset");
+        wait_healthy("rx reset", 1'b1);
 
         // core reset alone in mid-traffic, the first cycle after it carries a release
-        loads_before = loads;
+        loads_before = loads[0];
         wait_release(23);
         reset_image = releasing_image;
         partial_slots[reset_image] = 23;
@@ -601,7 +734,7 @@ module tb_rx_lane;
         healthy_from  = reset_image + 2;
         healthy_until = UNSET;
         wait (releasing_image >= healthy_from + 2);
-        if (loads != loads_before)
+        if (loads[0] != loads_before)
             fail("core reset made the rx side retrain");
         if (expect_first_after_reset)
             fail("no release checked in the first cycle after the core reset");
@@ -643,14 +776,29 @@ module tb_rx_lane;
             bad_crc[n] = 1'b1;
         healthy_until = fault_image + 3;
         wait_lost("three crc errors");
-        wait_healthy("three crc errors");
+        wait_healthy("three crc errors", 1'b0);
         wait_images(4);
 
+        // every lane of the side ends aligned at the centre of its own eye
+        for (int l = 1; l < LANES; l++) begin
+            int start;
+            start = cycle;
+            while (aligned_all[l] !== 1'b1 && cycle - start < LANES * TRAIN_CYCLES)
+                @(posedge core_clk);
+            $display("lane %0d: aligned %b, tap %0d, %0d loads, sampling phase %0d ps of %0d",
+                     l, aligned_all[l], tap[l], loads[l], sampling_phase(l), UI);
+            if (aligned_all[l] !== 1'b1)
+                fail($sformatf("lane %0d not aligned at the end", l));
+            if (sampling_phase(l) < UI / 2 - 250 || sampling_phase(l) > UI / 2 + 250)
+                fail($sformatf("lane %0d tap %0d samples %0d ps after the bit boundary", l, tap[l],
+                               sampling_phase(l)));
+        end
+
         // totals
-        if (code_errors_seen != 6)
-            fail($sformatf("%0d code error events, expected 6", code_errors_seen));
-        if (realigns_seen != 3)
-            fail($sformatf("%0d realign events, expected 3", realigns_seen));
+        if (code_errors_seen != 7)
+            fail($sformatf("%0d code error events, expected 7", code_errors_seen));
+        if (realigns_seen != 4)
+            fail($sformatf("%0d realign events, expected 4", realigns_seen));
         if (crc_errors_seen != 5)
             fail($sformatf("%0d crc errors, expected 5", crc_errors_seen));
         if (first_cycle_checks != 1)
@@ -668,7 +816,7 @@ module tb_rx_lane;
     end
 
     initial begin
-        #(64'd4_000_000_000);
+        #(64'd12_000_000_000);
         $display("FAIL: time-out");
         $finish;
     end

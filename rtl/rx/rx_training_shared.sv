@@ -1,28 +1,38 @@
-module rx_training #(
-    parameter int TAPS     = 128,
-    parameter int DWELL    = 512,
-    parameter int SETTLE   = 16,
-    parameter int MIN_EYE  = 8
+// one delay-training engine for the lanes of a side. it sweeps and centres one
+// granted lane at a time, while every other lane holds its delay.
+module rx_training_shared #(
+    parameter int LANES   = 16,
+    parameter int TAPS    = 128,
+    parameter int DWELL   = 512,
+    parameter int SETTLE  = 16,
+    parameter int MIN_EYE = 8
 ) (
-    input  logic clk,
-    input  logic reset,
+    input  logic             clk,
+    input  logic             reset,
 
-    output logic delay_load,
-    output logic delay_move,
-    output logic delay_direction,
-    input  logic delay_limit,
+    input  logic [LANES-1:0] train_request,
+    output logic [LANES-1:0] train_grant,
+    output logic             train_unlock,
+    output logic             train_done,
+    output logic             train_passed,
+    input  logic [LANES-1:0] measure_locked,
+    input  logic [LANES-1:0] measure_idle,
+    input  logic [LANES-1:0] measure_error,
+    output logic             hunt_tick,
+    output logic             hold_tick,
 
-    output logic unlock,
-    input  logic locked,
-    input  logic decoded_strobe,
-    input  logic word_idle,
-    input  logic word_error,
-
-    input  logic drop,
-    output logic word_locked
+    output logic [LANES-1:0] delay_load,
+    output logic [LANES-1:0] delay_move,
+    output logic [LANES-1:0] delay_direction,
+    input  logic [LANES-1:0] delay_limit
 );
 
+    localparam int INDEX_BITS = LANES > 1 ? $clog2(LANES) : 1;
+    localparam int COUNT_BITS = $clog2(DWELL);
+    localparam int HOLD_BITS  = 16;
+
     typedef enum logic [3:0] {
+        IDLE,
         SWEEP_LOAD,
         SWEEP_SETTLE,
         SWEEP_MEASURE,
@@ -31,13 +41,47 @@ module rx_training #(
         CENTRE_LOAD,
         CENTRE_MOVE,
         CENTRE_SETTLE,
-        HUNT,
-        LOCKED
+        FINISH
     } state_t;
 
     state_t state;
 
-    localparam int COUNT_BITS = $clog2(DWELL + 1);
+    // side timebase: a hunt tick every DWELL cycles and a hold tick every 2^16
+    logic [HOLD_BITS-1:0] timebase;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            timebase  <= '0;
+            hunt_tick <= 1'b0;
+            hold_tick <= 1'b0;
+        end else begin
+            timebase  <= timebase + 1'b1;
+            hunt_tick <= timebase[COUNT_BITS-1:0] == '1;
+            hold_tick <= timebase == '1;
+        end
+    end
+
+    // granted lane's measurement, registered. only a lane in Train reports, so the
+    // measurements need no grant
+    logic locked, word_idle, word_error, limit;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            locked     <= 1'b0;
+            word_idle  <= 1'b0;
+            word_error <= 1'b0;
+            limit      <= 1'b0;
+        end else begin
+            locked     <= |measure_locked;
+            word_idle  <= |measure_idle;
+            word_error <= |measure_error;
+            limit      <= |(delay_limit & train_grant);
+        end
+    end
+
+    logic [INDEX_BITS-1:0] pointer;
+    logic [INDEX_BITS-1:0] pointer_next;
+    assign pointer_next = pointer == INDEX_BITS'(LANES - 1) ? '0 : pointer + 1'b1;
 
     logic [COUNT_BITS-1:0] count;
     logic [6:0] tap;
@@ -58,10 +102,9 @@ module rx_training #(
     assign eye_wide = best_length >= 8'(MIN_EYE);
 
     logic sweep_end;
-    assign sweep_end = tap == 7'(TAPS - 1) || delay_limit;
+    assign sweep_end = tap == 7'(TAPS - 1) || limit;
 
-    // only upward steps are used, so the direction of the delay never changes
-    assign delay_direction = 1'b0;
+    assign delay_direction = '0;
 
     // each control is assigned once per cycle, so an event simulator sees no glitch on move
     logic load_next, move_next, unlock_next;
@@ -70,33 +113,48 @@ module rx_training #(
     assign count_below_4 = count[COUNT_BITS-1:2] == '0;
     assign load_next   = (state == SWEEP_LOAD || state == CENTRE_LOAD) && count_below_4;
     assign move_next   = (state == SWEEP_MOVE || state == CENTRE_MOVE) && count_below_2;
-    assign unlock_next = ((state == SWEEP_SETTLE || state == CENTRE_SETTLE) && count == COUNT_BITS'(SETTLE / 2))
-                      || (state == LOCKED && drop);
+    assign unlock_next = (state == SWEEP_SETTLE || state == CENTRE_SETTLE) && count == COUNT_BITS'(SETTLE / 2);
 
     // the gearbox is unlocked half way through settling, once the window holds
     // only bits of the new tap
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            state       <= SWEEP_LOAD;
-            count       <= '0;
-            tap         <= '0;
-            target      <= '0;
-            run_start   <= '0;
-            run_length  <= '0;
-            best_start  <= '0;
-            best_length <= '0;
-            idle_seen   <= 1'b0;
-            error_seen  <= 1'b0;
-            delay_load  <= 1'b1;
-            delay_move  <= 1'b0;
-            unlock      <= 1'b1;
-            word_locked <= 1'b0;
+            state        <= IDLE;
+            pointer      <= '0;
+            train_grant  <= '0;
+            train_unlock <= 1'b0;
+            train_done   <= 1'b0;
+            train_passed <= 1'b0;
+            count        <= '0;
+            tap          <= '0;
+            target       <= '0;
+            run_start    <= '0;
+            run_length   <= '0;
+            best_start   <= '0;
+            best_length  <= '0;
+            idle_seen    <= 1'b0;
+            error_seen   <= 1'b0;
+            delay_load   <= '1;
+            delay_move   <= '0;
         end else begin
-            delay_load <= load_next;
-            delay_move <= move_next;
-            unlock     <= unlock_next;
+            delay_load   <= {LANES{load_next}} & train_grant;
+            delay_move   <= {LANES{move_next}} & train_grant;
+            train_unlock <= unlock_next;
+            train_done   <= 1'b0;
 
             case (state)
+                // round robin over the requesting lanes
+                IDLE: begin
+                    count <= '0;
+                    if (train_request[pointer]) begin
+                        train_grant          <= '0;
+                        train_grant[pointer] <= 1'b1;
+                        state                <= SWEEP_LOAD;
+                    end else begin
+                        pointer <= pointer_next;
+                    end
+                end
+
                 SWEEP_LOAD: begin
                     tap         <= '0;
                     run_length  <= '0;
@@ -121,12 +179,10 @@ module rx_training #(
                 end
 
                 SWEEP_MEASURE: begin
-                    if (locked && decoded_strobe) begin
-                        if (word_error)
-                            error_seen <= 1'b1;
-                        else if (word_idle)
-                            idle_seen <= 1'b1;
-                    end
+                    if (word_error)
+                        error_seen <= 1'b1;
+                    if (word_idle)
+                        idle_seen <= 1'b1;
                     if (count == COUNT_BITS'(DWELL - 1)) begin
                         count <= '0;
                         if (tap_good) begin
@@ -161,17 +217,16 @@ module rx_training #(
                 end
 
                 CHOOSE: begin
-                    count <= '0;
-                    if (!eye_wide) begin
-                        state <= SWEEP_LOAD;
-                    end else begin
-                        target <= best_start + 7'(best_length >> 1);
-                        state  <= CENTRE_LOAD;
-                    end
+                    count  <= '0;
+                    target <= best_start + 7'(best_length >> 1);
+                    if (eye_wide)
+                        state <= CENTRE_LOAD;
+                    else
+                        state <= FINISH;
                 end
 
                 CENTRE_LOAD: begin
-                    tap        <= '0;
+                    tap <= '0;
                     if (count == COUNT_BITS'(7)) begin
                         count <= '0;
                         if (tap == target)
@@ -196,35 +251,23 @@ module rx_training #(
 
                 CENTRE_SETTLE: begin
                     if (count == COUNT_BITS'(SETTLE)) begin
-                        count  <= '0;
-                        state  <= HUNT;
-                    end else begin
-                        count <= count + 1'b1;
-                    end
-                end
-
-                HUNT: begin
-                    if (locked) begin
-                        count       <= '0;
-                        word_locked <= 1'b1;
-                        state       <= LOCKED;
-                    end else if (count == COUNT_BITS'(DWELL - 1)) begin
                         count <= '0;
-                        state <= SWEEP_LOAD;
+                        state <= FINISH;
                     end else begin
                         count <= count + 1'b1;
                     end
                 end
 
-                LOCKED: begin
-                    if (drop) begin
-                        word_locked <= 1'b0;
-                        count       <= '0;
-                        state       <= SWEEP_LOAD;
-                    end
+                // a lane without a wide enough eye asks again behind the others
+                FINISH: begin
+                    train_done   <= 1'b1;
+                    train_passed <= eye_wide;
+                    train_grant  <= '0;
+                    pointer      <= pointer_next;
+                    state        <= IDLE;
                 end
 
-                default: state <= SWEEP_LOAD;
+                default: state <= IDLE;
             endcase
         end
     end

@@ -1,13 +1,15 @@
 # Out-of-context runs: receive lane, formatter and transmit link
 
-These runs explore size and timing of one `rx_lane`, and of `output_formatter`
+These runs explore size and timing of one `rx_lane_core`, of the training engine
+`rx_training_shared` that the 16 lanes of a side share, and of `output_formatter`
 with `tx_link`, alone on the LFE5U-85F-8BG756. They use `--out-of-context` and
 `--timing-allow-fail`, so they are not sign-off. The receive and transmit clocks
 were asked for 200 MHz and the core clock for 125 MHz, against 150 MHz and
 93.75 MHz in the design.
 
 ```
-tb/unit/rx/ooc.sh    # yosys synth_ecp5 -nowidelut, nextpnr-ecp5 --placer static, SEED=1..3
+tb/unit/rx/ooc.sh    # yosys synth_ecp5 -nowidelut, nextpnr-ecp5 --placer static, SEED=1..3,
+                     # rx_lane_core, then rx_training_shared with LANES=16
 tb/unit/tx/ooc.sh    # the same for tb/unit/tx/tx_ooc_top.sv, formatter and link joined
 ```
 
@@ -15,30 +17,68 @@ tb/unit/tx/ooc.sh    # the same for tb/unit/tx/tx_ooc_top.sv, formatter and link
 
 | Unit | LUT4 | CCU2C | TRELLIS_COMB | FF | RAM | rx or tx clock (MHz) | core clock (MHz) |
 |---|---|---|---|---|---|---|---|
-| rx_lane | 558 | 46 | 738 | 429 | 5 DPR16X4 | 194.4, 176.7, 191.5 | 167.7, 180.7, 194.7 |
+| rx_lane_core | 438 | 23 | 548 | 368 | 5 DPR16X4 | 208.7, 211.5, 200.4 | 192.5, 183.4, 173.5 |
+| rx_training_shared, 16 lanes | 210 | 31 | 302 | 142 | | 214.9, 217.1, 233.9 | |
 | output_formatter + tx_link | 666 | 19 | 726 | 422 | 2 DP16KD | 166.0, 171.1, 158.9 | 225.0, 232.0, 246.1 |
 
 ```
-Info:         TRELLIS_COMB:     738/  83640     0%
+Info:         TRELLIS_COMB:     548/  83640     0%
 Info:         TRELLIS_RAMW:       5/  10455     0%
-Warning: Max frequency for clock   'rx_clk': 194.44 MHz (FAIL at 200.00 MHz)
-Info: Max frequency for clock 'core_clk': 167.67 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock   'rx_clk': 208.68 MHz (PASS at 200.00 MHz)
+Info: Max frequency for clock 'core_clk': 192.49 MHz (PASS at 125.00 MHz)
+Info:         TRELLIS_COMB:     302/  83640     0%
+Info: Max frequency for clock 'clk': 214.92 MHz (PASS at 200.00 MHz)
 Warning: Max frequency for clock   'tx_clk': 158.88 MHz (FAIL at 200.00 MHz)
 ```
 
-Against the customer's estimates the receive lane is over: 738 TRELLIS_COMB (558
-LUT4 and 46 carry cells) against 420 LUTs, so 32 lanes take about 23,600 instead of
-13,440. The 8b/10b look-up alone is 117 LUT4, because it must flag exactly the code
-groups that the reference model rejects and follow its running disparity after an
-invalid group. Counting a carry cell as two LUTs, delay training is about 160, the
-framer with its CRC about 170, the gearbox 62 and the elastic buffer with its
-handshake about 105. The formatter and transmit link
-take 726 of the 3,900 LUTs and 2 of the 4 RAMs estimated for the cluster sort and
-output link together.
+Against the customer's estimates the receive lane is still over. A lane is 548
+TRELLIS_COMB and its sixteenth of the side's engine 19 more, so about 567 against
+420 LUTs, and 32 lanes with two engines take 32 x 548 + 2 x 302 = 18,140 instead of
+13,440.
+The 8b/10b look-up is now 95 LUT4, the framer with its CRC about 170, the gearbox 62,
+the elastic buffer with its handshake about 105 and the lane's own training control
+27. The formatter and transmit link take 726 of the 3,900 LUTs and 2 of the 4 RAMs
+estimated for the cluster sort and output link together.
 
-Neither the receive nor the transmit clock reaches the 200 MHz asked for. Both
-exceed the 150 MHz they run at, the receive lane by 18% or more and the transmit
-link by only 6% on its worst seed.
+The receive clock and the shared engine reach 200 MHz on all three seeds, the
+receive lane with only 0.2% to spare on seed 3. The transmit clock reaches it on
+none, and exceeds the 150 MHz it runs at by only 6% on its worst seed.
+
+## Receive lane area pass
+
+Every lane carried its own delay-training engine of about 160 LUTs, although a
+side's lanes are trained rarely and never need to be trained together. The engine
+now lives once per side in `rx_training_shared` and trains one granted lane at a
+time, in round-robin order, while the other lanes hold their delay. Each lane keeps
+only `rx_lane_control`: its request, the Hunt time-out counted in ticks of the
+engine's timebase, and the retry of word lock. A lane that loses alignment first
+locks again at its present delay, which takes one or two images instead of the 355
+of a training. `rx_lane` keeps the former ports, with an engine of its own, for
+builds that do not share one, and the lane without its training is `rx_lane_core`.
+
+The 6b/5b look-up used to derive its column flags from a population count of the
+six-block and from the decoded value x. The table now gives each six-block its
+value and the disparity columns that hold it, and the disparity flip after the
+block follows from those. The look-up went from 117 to 95 LUT4 and from six levels
+to five, and the codec testbench still matches all 2,048 decodes of the reference
+model. A comma compare on the sign-folded group and a split compare were both tried
+in the gearbox and gave 68 and 62 LUT4 against 62, so the gearbox was left as it was.
+
+| receive lane run, seed 1 | LUT4 | CCU2C | TRELLIS_COMB | FF | rx clock | core clock |
+|---|---|---|---|---|---|---|
+| before | 558 | 46 | 738 | 429 | 194.4 MHz | 167.7 MHz |
+| shared training and retry | 466 | 23 | 576 | 369 | 184.9 MHz | 189.2 MHz |
+| and the six-block table | 433 | 20 | 533 | 368 | 189.9 MHz | 178.8 MHz |
+| last, as `rx_lane_core` | 438 | 23 | 548 | 368 | 208.7 MHz | 192.5 MHz |
+
+The last row differs from the one before it only by the lane's renaming and by one
+state assignment in `rx_lane_control` written as an if-else for Icarus, so its 15
+more cells and its faster clock come from a different mapping by ABC and placement,
+not from the design. The receive figures of seeds 2 and 3 in the row above were
+205.9 and 204.1 MHz. The worst receive path on such runs goes from the gearbox's
+symbol register through the look-up to its output register, six LUTs deep after
+placement. A register inside the look-up would remove it at the cost of one receive
+cycle of latency, and it was not added.
 
 ## What changed between the first and the last run
 
@@ -63,10 +103,15 @@ takes its symbols from registers. The output latency grew by one word.
 
 ## Not met or not checked
 
-- 200 MHz out of context is met by neither clock. The transmit link has the least
-  margin; splitting its encoder as the decoder was split is the next step.
-- 420 LUTs per lane is not met. Sharing one delay-training engine among the 16
-  lanes of a side would save about 130 LUTs a lane and is not done.
+- 200 MHz out of context is not met by the transmit clock on any seed. Splitting
+  its encoder as the decoder was split is the next step. The receive lane meets it
+  on all three seeds but with little margin.
+- 420 LUTs per lane is not met: about 567 with the shared engine. The framer with
+  its CRC and the elastic buffer were not reworked.
+- `rx_lane`, the lane with an engine of its own, was simulated but neither
+  synthesized nor placed here. Its engine is that of the table with one lane.
+- The shared engine has been run with two lanes in the receive testbench, not with
+  sixteen. Its 16-lane build was only synthesized and placed out of context.
 - The IO wrappers were synthesized alone to check their primitives (one DELAYF, one
   IDDRX2F and one LUT per lane, three ODDRX2F), but they were not placed, because
   their pins belong to the top level. read_slang needs the ECP5 `cells_bb.v` from
