@@ -6,16 +6,56 @@ SEED    ?= 1
 
 export TMPDIR := /tmp
 
-.PHONY: all test lint pytest cases sim synth pack pnr ooc model release clean
+.PHONY: all test lint pytest cases docs unit sim synth pack pnr ooc model release clean
+.PHONY: unit-rx unit-tx unit-clocks unit-shell unit-core unit-eth test-checks synth-e
 
 all: test
 
 include flow/flow.mk
--include tb/sim.mk
+include tb/sim.mk
 include formal/model.mk
+include tests/mutants/mutants.mk
+
+# the command that continuous integration runs; synthesis takes longest, so it
+# runs beside the testbenches, and packing follows it
+test:
+	$(MAKE) lint
+	$(MAKE) -j8 test-checks
+	bash flow/check.sh pack:E $(MAKE) pack VARIANT=E
+
+test-checks: pytest cases docs unit sim-short synth-e mutants
+
+synth-e:
+	$(MAKE) synth VARIANT=E
 
 pytest:
-	PYTHONPATH=model $(PYTHON) -m pytest -q model/tests
+	PYTHONPATH=model $(PYTHON) -m pytest -q model/tests constraints/tests tests/mutants
+
+docs:
+	$(PYTHON) doc/check_docs.py
+
+# unit testbenches, each with its own build folder
+CORE_IMAGES ?= 60
+
+unit: unit-rx unit-tx unit-clocks unit-shell unit-core unit-eth
+
+unit-rx:
+	sh tb/unit/rx/run.sh $(abspath $(BUILD))/unit/rx
+
+unit-tx:
+	sh tb/unit/tx/run.sh $(abspath $(BUILD))/unit/tx
+
+unit-clocks:
+	BUILD=$(abspath $(BUILD)) bash tb/unit/clocks/run.sh
+
+unit-shell:
+	BUILD=$(abspath $(BUILD)) sh tb/unit/shell/run.sh
+
+unit-core:
+	bash tb/unit/core/run.sh $(CORE_IMAGES) 1
+
+unit-eth:
+	sh tb/unit/eth/run.sh $(abspath $(BUILD))/unit/eth
 
 # regenerate the cases and compare, so a stale case file or a model change is seen
 cases:

@@ -4,7 +4,9 @@ Design review
 
 The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. A second review of the plan added
-five more cases (R2-1 to R2-5). Each row gives the failing case, its severity,
+five more cases (R2-1 to R2-5). The move of the output link to the left side
+(DR-11) changed the architecture after both reviews and has not been reviewed
+independently. Each row gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it.
 Whether each test or run passes is in the known issues of the README.
 
@@ -70,8 +72,8 @@ Whether each test or run passes is in the known issues of the README.
    * - DR-11
      - The right side has one edge clock bridge, and the three clock inputs are on C/D pairs.
      - minor
-     - The transmit clock uses the bridge on right edge clock 0; rx_right uses edge clock 1 of bank 3; an early pin-plan build shows the C/D inputs take LVDS.
-     - Pin-plan build (``make pinplan``).
+     - The early pin-plan build showed the planned fix unbuildable: nextpnr gives each bank the first free edge clock, so the right lanes cannot take edge clock 1 of bank 3 while the bridge holds edge clock 0. The output link and the reference moved to the left side (bank 7, the left bridge on edge clock 1; reference on LLC_GPLL0), and the oscillator to PCLKT0_0. The C/D clock inputs take LVDS with 100 ohm termination.
+     - Pin-plan build (``make pinplan``, record in runs/pinplan).
    * - DR-12
      - A saturated input loses its flag at a gain below one.
      - minor

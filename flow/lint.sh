@@ -7,7 +7,8 @@ library=$(cell_library)
 mapfile -t files < <(rtl_files)
 mkdir -p "$BUILD/lint"
 
-for VARIANT in E N; do
+# variant N has no cluster core yet, so only the built variants are linted
+for VARIANT in ${BUILT_VARIANTS:-E}; do
     value=$(variant_value)
     verilator --lint-only -Wall --timescale 1ns/1ps "$ROOT/flow/lint.vlt" "${files[@]}" -v "$library" \
         --top-module "$TOP" -GVARIANT="$value" >"$BUILD/lint/lint_$VARIANT.log" 2>&1 || {
@@ -16,3 +17,4 @@ for VARIANT in E N; do
     }
     echo "flow: lint of variant $VARIANT is clean"
 done
+[ "${BUILT_VARIANTS:-E}" = "E" ] && echo "flow: variant N is not built and was not linted"

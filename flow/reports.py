@@ -94,10 +94,17 @@ def nextpnr_log(args):
     if not match:
         raise ReportError(f"{args.log} has no device utilisation section")
     print("packing")
+    over = []
     for line in match.group(1).splitlines():
         fields = re.match(r"Info:\s+(\S+):\s+(\d+)/\s*(\d+)", line)
         if fields and int(fields.group(2)):
-            print(f"  {fields.group(1):16s} {int(fields.group(2)):7d} / {int(fields.group(3)):7d}")
+            used, available = int(fields.group(2)), int(fields.group(3))
+            print(f"  {fields.group(1):16s} {used:7d} / {available:7d}")
+            if used > available:
+                over.append(f"{fields.group(1)} {used} of {available}")
+    # the packer goes on past a full device, so the fit is judged here
+    if over:
+        raise ReportError("the design does not fit the device: " + ", ".join(over))
 
 
 def main():

@@ -1,10 +1,6 @@
-// the shell, cluster core, output link and Ethernet MAC attach to this top;
-// until they do, the variant, the RGMII inputs, the lane outputs and the status
-// are unused, and every output rests at its idle level
-/* verilator lint_off UNUSEDPARAM */
-/* verilator lint_off UNUSEDSIGNAL */
 module l1calo_top #(
-    parameter int VARIANT = 0
+    parameter int VARIANT = 0,
+    parameter int LOCK_HOLDOFF_CYCLES = 125000
 ) (
     input  logic [15:0] rx_left_lane,
     input  logic        rx_left_fwd_clk,
@@ -40,7 +36,7 @@ module l1calo_top #(
     logic             tx_on_oscillator;
     logic             reference_lost;
 
-    clock_network u_clocks (
+    clock_network #(.LOCK_HOLDOFF_CYCLES(LOCK_HOLDOFF_CYCLES)) u_clocks (
         .ref_clk, .osc_clk, .rx_left_fwd_clk, .rx_right_fwd_clk, .rgmii_rxc, .board_reset_n,
         .reset_request(5'd0),
         .core_clk, .rx_left_clk, .rx_right_clk, .tx_clk, .eth_clk, .rgmii_rx_clk,
@@ -50,48 +46,94 @@ module l1calo_top #(
         .tx_idle, .clock_present, .clock_counts, .pll_locked, .tx_on_oscillator, .reference_lost
     );
 
-    // receive lanes: 0 to 15 on the left, 16 to 31 on the right
-    logic [31:0]       lane_pad;
-    logic [31:0]       slot_valid, slot_error, slot_dead;
-    logic [31:0][15:0] slot_word;
-    logic [31:0]       soi_seen;
-    logic [31:0][2:0]  soi_position;
-    logic [31:0][4:0]  soi_image;
-    logic [31:0]       crc_done, crc_error, aligned, code_error_event, realign_event;
-    logic              slot_release, slot_release0;
+    // receive io cells: lanes 0 to 15 on the left, 16 to 31 on the right
+    logic [31:0]      lane_pad;
+    logic [31:0][3:0] rx_bits;
+    logic [31:0]      delay_load, delay_move, delay_direction, delay_limit;
 
     assign lane_pad = {rx_right_lane, rx_left_lane};
 
     for (genvar lane = 0; lane < 32; lane++) begin : g_lane
         localparam bit RIGHT = lane >= 16;
 
-        logic       lane_clk, lane_eclk, lane_reset, gear_reset;
-        logic       delay_load, delay_move, delay_direction, delay_limit;
-        logic [3:0] rx_bits;
-
-        assign lane_clk = RIGHT ? rx_right_clk : rx_left_clk;
-        assign lane_eclk = RIGHT ? rx_right_eclk : rx_left_eclk;
-        assign lane_reset = RIGHT ? rx_right_reset : rx_left_reset;
-        assign gear_reset = RIGHT ? rx_right_gear_reset : rx_left_gear_reset;
-
         rx_lane_io u_io (
-            .pad(lane_pad[lane]), .rx_eclk(lane_eclk), .rx_clk(lane_clk), .gear_reset,
-            .delay_load, .delay_move, .delay_direction, .delay_limit, .rx_bits
-        );
-
-        rx_lane u_lane (
-            .rx_clk(lane_clk), .rx_reset(lane_reset), .rx_bits,
-            .delay_load, .delay_move, .delay_direction, .delay_limit,
-            .core_clk, .core_reset,
-            .release_strobe(slot_release), .release_slot0(slot_release0),
-            .slot_valid(slot_valid[lane]), .slot_word(slot_word[lane]), .slot_error(slot_error[lane]),
-            .slot_dead(slot_dead[lane]), .soi_seen(soi_seen[lane]), .soi_position(soi_position[lane]),
-            .soi_image(soi_image[lane]), .crc_done(crc_done[lane]), .crc_error(crc_error[lane]),
-            .aligned(aligned[lane]), .code_error_event(code_error_event[lane]), .realign_event(realign_event[lane])
+            .pad             (lane_pad[lane]),
+            .rx_eclk         (RIGHT ? rx_right_eclk : rx_left_eclk),
+            .rx_clk          (RIGHT ? rx_right_clk : rx_left_clk),
+            .gear_reset      (RIGHT ? rx_right_gear_reset : rx_left_gear_reset),
+            .delay_load      (delay_load[lane]),
+            .delay_move      (delay_move[lane]),
+            .delay_direction (delay_direction[lane]),
+            .delay_limit     (delay_limit[lane]),
+            .rx_bits         (rx_bits[lane])
         );
     end
 
-    // status LEDs: reference present, transmit on the reference, both sides' forwarded clocks present
+    // rgmii io cells; the phy inserts the clock delays
+    logic [7:0] rgmii_rx_data, rgmii_tx_data;
+    logic [1:0] rgmii_rx_ctl_bits, rgmii_tx_ctl_bits;
+
+    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_rgmii
+        IDDRX1F u_rxd (.D(rgmii_rxd[bit_index]), .SCLK(rgmii_rx_clk), .RST(1'b0),
+                       .Q0(rgmii_rx_data[bit_index]), .Q1(rgmii_rx_data[bit_index + 4]));
+        ODDRX1F u_txd (.SCLK(eth_clk), .RST(1'b0), .D0(rgmii_tx_data[bit_index]),
+                       .D1(rgmii_tx_data[bit_index + 4]), .Q(rgmii_txd[bit_index]));
+    end
+
+    IDDRX1F u_rx_ctl (.D(rgmii_rx_ctl), .SCLK(rgmii_rx_clk), .RST(1'b0), .Q0(rgmii_rx_ctl_bits[0]), .Q1(rgmii_rx_ctl_bits[1]));
+    ODDRX1F u_tx_ctl (.SCLK(eth_clk), .RST(1'b0), .D0(rgmii_tx_ctl_bits[0]), .D1(rgmii_tx_ctl_bits[1]), .Q(rgmii_tx_ctl));
+    ODDRX1F u_txc (.SCLK(eth_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
+
+    // shell
+    logic              image_start, row_valid;
+    logic [5:0]        row_index;
+    logic [36*18-1:0]  row_entries, readout_data;
+    logic [12:0]       seed_threshold;
+    logic [2:0]        time_window, strip_limit;
+    logic [15:0]       pair_threshold;
+    logic              result_start, record_valid, results_done;
+    logic [2:0]        record_index;
+    logic [63:0]       record;
+    logic [3:0]        record_count;
+    logic [7:0]        found_count, pair_count;
+    logic [3:0]        pair_a_bits, pair_b_bits, clock_bits;
+    logic              tx_underrun, format_error;
+
+    l1calo_shell u_shell (
+        .core_clk, .core_reset, .rx_left_clk, .rx_left_reset, .rx_right_clk, .rx_right_reset,
+        .tx_clk, .tx_reset, .eth_clk, .eth_reset, .rgmii_rx_clk, .rgmii_rx_reset,
+        .variant(1'(VARIANT)), .reference_lost, .tx_idle, .board_number(6'd0),
+        .rx_bits, .delay_load, .delay_move, .delay_direction, .delay_limit,
+        .image_start, .row_valid, .row_index, .row_entries,
+        .seed_threshold, .time_window, .strip_limit, .pair_threshold,
+        .result_start, .record_valid, .record_index, .record, .results_done,
+        .record_count, .found_count, .pair_count,
+        .pair_a_bits, .pair_b_bits, .clock_bits, .tx_underrun, .format_error,
+        .rgmii_rx_data, .rgmii_rx_ctl(rgmii_rx_ctl_bits), .rgmii_tx_data, .rgmii_tx_ctl(rgmii_tx_ctl_bits),
+        .readout_address(10'd0), .readout_data
+    );
+
+    // cluster core of the variant
+    if (VARIANT == 0) begin : g_core_e
+        cluster_core_e u_core (
+            .clk(core_clk), .reset(core_reset),
+            .image_start, .row_valid, .row_index, .row_entries,
+            .seed_threshold, .time_window, .strip_limit, .pair_threshold,
+            .result_start, .record_valid, .record_index, .record, .results_done,
+            .record_count, .found_count, .pair_count
+        );
+    end else begin : g_core_n
+        $error("the variant N cluster core is not built");
+    end
+
+    // output link io cells
+    tx_link_io u_tx_io (
+        .tx_clk, .tx_eclk, .gear_reset(tx_gear_reset),
+        .pair_a_bits, .pair_b_bits, .clock_bits,
+        .pair_a_pad(tx_data[0]), .pair_b_pad(tx_data[1]), .clock_pad(tx_fwd_clk)
+    );
+
+    // status leds: reference present, transmit on the reference, both sides' forwarded clocks present
     always_ff @(posedge eth_clk or posedge eth_reset) begin
         if (eth_reset)
             led <= '0;
@@ -100,17 +142,12 @@ module l1calo_top #(
     end
 
     assign phy_reset_n = !eth_reset;
-
-    // idle levels
-    assign slot_release = 1'b0;
-    assign slot_release0 = 1'b0;
-    assign tx_data = 2'b00;
-    assign tx_fwd_clk = 1'b0;
-    assign rgmii_txc = 1'b0;
-    assign rgmii_txd = 4'd0;
-    assign rgmii_tx_ctl = 1'b0;
     assign mdc = 1'b0;
 
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_top;
+    assign unused_top = ^clock_counts ^ clock_present[3] ^ pll_locked[0] ^ pll_locked[2] ^ tx_underrun ^ format_error
+                        ^ ^readout_data ^ mdio;
+    /* verilator lint_on UNUSEDSIGNAL */
+
 endmodule
-/* verilator lint_on UNUSEDSIGNAL */
-/* verilator lint_on UNUSEDPARAM */

@@ -1,6 +1,5 @@
-module output_formatter #(
-    parameter logic VARIANT = 1'b0
-) (
+module output_formatter (
+    input  logic        variant,
     input  logic        core_clk,
     input  logic        core_reset,
     input  logic        epoch_running,
@@ -88,7 +87,7 @@ module output_formatter #(
             WAIT_HEADER: begin
                 write         = synced && header_valid;
                 write_address = {header_slot, 4'd0};
-                write_data    = {image_number, pattern_position, VARIANT, 12'd0, dead_lane_mask};
+                write_data    = {image_number, pattern_position, variant, 12'd0, dead_lane_mask};
             end
             RECORDS: begin
                 write         = record_valid;
@@ -100,7 +99,7 @@ module output_formatter #(
             end
             TRAILER_WRITE: begin
                 write      = 1'b1;
-                write_data = {sent_count, VARIANT ? pairs : 8'd0, found, 12'd0, crc_mask};
+                write_data = {sent_count, variant ? pairs : 8'd0, found, 12'd0, crc_mask};
             end
             default: ;
         endcase

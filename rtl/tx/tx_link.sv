@@ -105,6 +105,7 @@ module tx_link #(
     // grid_word is the place on the image grid of the word being prepared, its
     // pattern word less the offset W, modulo 192
     logic       frame_due;
+    logic       framing;
     logic [7:0] start_grid;
 
     assign start_grid = tx_word_offset == 6'd0 ? 8'd0 : 8'd192 - {2'd0, tx_word_offset};
@@ -185,6 +186,7 @@ module tx_link #(
     always_ff @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
             started            <= 1'b0;
+            framing            <= 1'b0;
             cycle              <= '0;
             grid_word          <= '0;
             next_image         <= '0;
@@ -235,6 +237,7 @@ module tx_link #(
             // is cut short; it is always an idle word, because no frame is sent before
             if (accept) begin
                 started    <= 1'b1;
+                framing    <= 1'b0;
                 cycle      <= 3'd0;
                 grid_word  <= start_grid;
                 next_image <= start_image_held;
@@ -317,7 +320,10 @@ module tx_link #(
 
                 // second symbols, and the frame word of the word after next
                 3'd4: begin
-                    if (started && frame_due) begin
+                    // with an offset above 38 words the first places on the grid after the
+                    // start belong to images before the pattern start, which are not sent
+                    if (started && frame_due && (framing || grid_word == 8'd0)) begin
+                        framing     <= 1'b1;
                         next_image  <= next_image + 4'd1;
                         frame_image <= next_image;
                         active      <= !tx_idle;
@@ -356,7 +362,7 @@ module tx_link #(
     // never in normal operation: every entry is written before it is sent
     always @(posedge tx_clk) begin
         if (CHECK_UNDERRUN && tx_underrun)
-            $error("tx_link: frame entry not ready in time");
+            $error("tx_link: frame entry not ready in time (image %0d entry %0d progress %0h needed %0h)", frame_image, entry, progress, needed);
     end
 `endif
 

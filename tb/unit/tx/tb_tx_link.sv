@@ -60,7 +60,8 @@ module tb_tx_link;
     logic        tx_underrun;
     logic        pair_a_pad, pair_b_pad, clock_pad;
 
-    output_formatter #(.VARIANT(1'b1)) u_formatter (
+    output_formatter u_formatter (
+        .variant(1'b1),
         .core_clk           (core_clk),
         .core_reset         (core_reset),
         .epoch_running      (epoch_running),

@@ -34,7 +34,8 @@ module tx_ooc_top (
     logic [5:0]  frame_read_address;
     logic [63:0] frame_read_data;
 
-    output_formatter #(.VARIANT(1'b1)) u_formatter (
+    output_formatter u_formatter (
+        .variant(1'b1),
         .core_clk           (core_clk),
         .core_reset         (core_reset),
         .epoch_running      (epoch_running),

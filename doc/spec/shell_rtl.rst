@@ -1,0 +1,509 @@
+Shell core path
+===============
+
+The shell module ``l1calo_shell`` holds the 32 receive lanes, ``shell_core``,
+the Ethernet interface with the register bus master, the output formatter and
+the transmit link. ``shell_core`` does everything else on the lane data in the
+core domain: the epoch and the release, 32 channel maps with their gain
+multipliers, the write switch and 36 column stores, the row reader, the lane
+monitor, the core registers and the register bridges to the core and transmit
+domains. ``l1calo_shell`` carries the
+``keep_hierarchy`` attribute so that its cells keep their names in both variant
+builds. The attribute takes effect only when ``read_slang`` keeps the hierarchy
+(``--keep-hierarchy`` or ``--best-effort-hierarchy``), because it flattens by
+default. The variant enters as the input ``variant``, never as a parameter, so
+the shell netlist is the same for both variants.
+
+The register bus of the shell is driven by the Ethernet register engine through
+``register_master`` (instance ``u_register_master``), which passes the engine's
+requests on. A testbench can drive the bus without Ethernet frames by forcing
+the four outputs ``bus_request``, ``bus_write``, ``bus_address`` and
+``bus_write_data`` of that instance.
+
+Image sequence
+--------------
+
+Every image is handled by one sequence of 120 core cycles that starts with the
+release of its slot 0. In the tables below, k counts core cycles from that
+release (k = 0). The cycle before it, k = -1, is the image boundary. It is also
+the last cycle, k = 119, of the previous sequence when the release point does
+not change.
+
+.. list-table:: Fixed cycles of the image sequence
+   :header-rows: 1
+
+   * - k
+     - Event
+   * - -1
+     - image boundary: map bank swap, register values latched; the columns exchange their written-mask copies one cycle later
+   * - c(j) = 3j + ceil(j / 8)
+     - ``release_strobe`` for slot j (0 to 33), with ``release_slot0`` at j = 0
+   * - c(j) + 1
+     - lane word of slot j (``slot_valid``) and its map entry
+   * - c(j) + 4 + p
+     - write request of lane l on the bus of its target column, p = (l mod 16) mod 3
+   * - c(j) + 5 + p
+     - store write
+   * - 1
+     - ``image_start``
+   * - c(s(e)) + 8
+     - read of row e (0 to 29) from the processor copies
+   * - c(s(e)) + 9
+     - ``row_valid`` for row e, and the readout copy write of that row
+   * - 114 to 118
+     - ``row_valid`` for the flush rows 30 to 34
+   * - 107
+     - ``header_valid``, not for an aborted image
+   * - 119
+     - ``crc_valid``, not for an aborted image
+
+The read of each image row follows from s(e), the last slot that writes row e
+with the standard map.
+
+.. list-table:: Row schedule
+   :header-rows: 1
+
+   * - Row e
+     - s(e)
+     - c(s(e))
+     - ``row_valid`` at k
+   * - 0, 1, 2, 3
+     - 1, 3, 5, 7
+     - 4, 10, 16, 22
+     - 13, 19, 25, 31
+   * - 4 to 12
+     - e + 4
+     - 25, 29, 32, 35, 38, 41, 44, 47, 50
+     - 34, 38, 41, 44, 47, 50, 53, 56, 59
+   * - 13 to 20
+     - e + 4
+     - 54, 57, 60, 63, 66, 69, 72, 75
+     - 63, 66, 69, 72, 75, 78, 81, 84
+   * - 21 to 29
+     - e + 4
+     - 79, 82, 85, 88, 91, 94, 97, 100, 104
+     - 88, 91, 94, 97, 100, 103, 106, 109, 113
+
+With the standard map s(e) = min(2e + 1, e + 4). The image timing section gives
+the maximum of the two terms, which would place row 29 at slot 59. The minimum
+is what the standard map generator checks, and it is the form used here.
+
+The write of slot j ends at c(j) + 7 at the latest, and the read of a row whose
+last slot is j comes at c(j) + 8, so no write of the standard map, and no write
+of any map to a slot at or before s(e), is late. From the release of slot 33 to
+row 29 is 9 core cycles.
+
+The sequence starts at epoch cycle R of each period, where R is the release
+point. A new sequence may start in the last cycle of the previous one, which is
+what happens when R is unchanged. A lower R would start a sequence while the
+previous one still runs, so after any decrease of R that start is dropped and
+one image is not released. Its lanes are then dead for it and possibly for the
+next image, so R is best changed before an alignment. The release point can only be set from 0 to
+119; a larger write is held at 119.
+
+Epoch and alignment
+-------------------
+
+``epoch_control`` keeps the epoch cycle (0 to 119), the pattern position and
+the 16-bit image number. The SOI inputs of the lanes are registered once. A
+lane's arrival is the epoch cycle of the cycle in which its registered
+position-0 SOI is seen, so a lane that arrives at epoch cycle 0 has its SOI
+pulse one cycle earlier. A lane counts as live for the alignment while its
+``aligned`` output is high.
+
+Without stored arrivals (after a core reset or ``epoch_clear``), the first
+position-0 SOI of a live lane of ``epoch_lanes`` opens a collection that takes
+SOIs at offsets 0 to 8 from it. The collection is found complete one cycle after
+its last SOI, from the registered set of lanes seen, so the decision can come
+up to offset 9. The epoch is then aligned with the latest of them at epoch
+cycle 0. When the window closes first, the collection is dropped and the next
+position-0 image is tried. With stored arrivals for any lane of the set, the
+first position-0 SOI of a live lane of the set that has a stored arrival aligns
+the epoch so that this lane is at its stored cycle. An alignment is decided in
+one cycle, the stored arrival is read from the table in the next, and the epoch
+registers are loaded in the third with the values of the cycle after it. An
+arrival at epoch cycle 60 or later belongs to the period before position 0, so
+the epoch starts at position 4 with the image number one below the SOI's.
+
+A new arrival waits beside the arrival table until a scan, one lane per cycle,
+takes it. In the next cycle it is written to the table and its distance to the
+stored value is formed, and in the cycle after that the distance is compared. A lane whose arrival moves
+by more than ``arrival_tolerance`` cycles, counted modulo 120, raises one
+arrival error. The table values sit in distributed RAM with one read port,
+taken in this order by an alignment, by a ``lane_status`` read and by the scan.
+A full scan takes 32 cycles, far less than the 600 cycles between two
+position-0 SOIs of a lane.
+
+``reference_lost`` stops the epoch like ``epoch_clear`` but keeps the stored
+arrivals, so the epoch realigns from them when the input falls. The top level
+drives it while the core clock has no reference. A stop aborts the sequence in
+flight. Its remaining releases are not made, its remaining rows are presented
+as zero rows on their schedule so that the cluster core still sees a whole
+image, and it gets neither ``header_valid`` nor ``crc_valid``. The output
+formatter drops its results because the epoch has stopped. No alignment is made
+for 240 cycles after a stop, so those results have left the core before the
+formatter starts again.
+
+``pattern_start`` is asserted in every cycle in which the running epoch is at
+position 0, cycle 0, and ``epoch_image`` holds the image number for the whole
+period after it. The transmit link starts on the first pulse and ignores the
+later ones. Images are released only from the first pattern start after an
+alignment on, so the first header after it is for the image that the output
+formatter expects first. After a step-2 alignment the pattern start falls one
+cycle after the slowest lane's position-0 SOI pulse.
+
+Channel map and gain
+--------------------
+
+Each lane's map is one DP16KD, of which 128 entries are used at address
+{bank, slot}. The live bank is read by the release index at ``release_strobe``,
+and the idle bank is read and written by the register port. Neither port ever
+reads an address in the cycle that the other writes it, so the RAMs are
+inferred with ``no_rw_check`` and need no bypass logic.
+
+.. list-table:: Channel map pipeline (lane word of slot j in cycle c(j) + 1)
+   :header-rows: 1
+
+   * - Stage, registered at the end of
+     - Work
+   * - c(j) + 1
+     - lane word, error and dead flags, map entry
+   * - c(j) + 2
+     - 13 x 10 bit product (one MULT18X18D), target check
+   * - c(j) + 2 + p
+     - delay of p cycles, p = (side lane mod 3)
+   * - c(j) + 3 + p
+     - rounding, saturation, dead entry, and the write on the bus of the target column
+
+An entry writes nowhere when it is not valid, when its eta is above 29, when
+its window column is 3, or when the column lies beyond the side (only lane 15
+of a side, whose window starts at column 17). A word with an error and every
+slot of a dead lane are written as the dead entry, energy 0, time 0, dead flag
+set and saturation flag clear.
+
+Write switch and column stores
+------------------------------
+
+The lanes whose windows reach a column are two or three consecutive lanes of one
+side, so their phases p differ and their writes reach the column on different
+cycles. A lane drives one bus per window column, held at zero unless it writes
+that column, and a column store merges its lanes' buses with an OR and
+registers the result. Writes that meet at one column in one slot, which only a
+wrong map can cause, are therefore serialized by the phases, and the last of
+them lands at c(j) + 7. A column that sees two of its lanes write in one cycle
+stops a simulation with an error.
+
+Each column store has two RAMs of 1024 x 18 at address {image slot, row}. The
+processor copy is written by the switch and read by the row reader. The readout
+copy is written by the row reader with each row exactly as it was presented,
+and it is read by the readout port. Rows 30 and 31 of every image slot are never
+written. They are initialized to zero and to the dead entry, and the readers
+select them by address instead of multiplexing data.
+
+The written mask records which rows a column received in the current image.
+It is kept twice, in two 32 x 1 distributed RAMs that take turns at the image
+boundaries. While one copy collects the writes of an image, the row reader
+clears the other, one row a cycle, for the 32 cycles after the boundary and
+after a reset. When a row is read, a row without its mask bit is read from row
+31, so it arrives as the dead entry whatever the RAM holds from 32 images
+before. A write whose row has already been read, or is read in the same cycle,
+is late. It is dropped, so the processors and the readout see the same dead
+entry, and it is counted in ``late_writes``.
+
+The row reader's controls (read strobe and row, rows read, readout write, mask
+clear and image boundary) fan out to all 36 columns. The row reader sends them
+one cycle early and each column registers them once more, so the fan-out does
+not follow the row reader's logic in the same cycle. The cycle numbers above are
+those seen in the columns. Synthesis may share these registers among the
+columns.
+
+The readout copy holds a whole image once its rows have been presented. A
+readout read of the image in progress returns the dead entry for every row that
+has not yet been written to the readout copy. The read takes two cycles,
+because the address is registered once before it reaches the 36 columns.
+
+Lane monitor
+------------
+
+Code errors, CRC errors and realigns are counted per lane in three RAMs. Each
+lane has a 4-bit pending count for each kind of event. A round robin visits one
+lane a cycle, takes its whole pending count, adds it to the RAM value with
+saturation at 65535 and writes the sum back. A lane can have an event at most
+every third core cycle, because the lane's pulses cross from the receive
+domain, so at most 11 events wait between two visits. A counter read takes the
+counter out of turn, returns the sum and writes zero. An event in the cycle of
+the read is either in the sum or left pending, never lost. After a reset the
+RAMs are cleared in 32 cycles, and a read waits until that is done.
+``late_writes`` and ``arrival_errors`` are flip-flop counters that add the
+number of events of each cycle.
+
+Registers and bridges
+---------------------
+
+The router of the register bus sends addresses 0x0000 to 0x1FFF to the core
+bridge and 0x2000 to 0x3FFF to the transmit bridge. Any other address completes
+in the next cycle with status 3. Within its range, the target answers status 3
+for an address that no register decodes and for a map write refused while a
+swap is pending.
+
+A bridge holds the request fields in the eth domain without reset and raises a
+forward level. The target synchronizes the level, takes the fields on its
+rising edge, makes the access, holds the answer without reset, and raises an
+acknowledge level while the forward level is still high. The eth side takes the
+answer when the synchronized acknowledge rises, and both levels return to low.
+A new access is forwarded only when the acknowledge is seen low.
+
+Each target domain has a ready flip-flop, cleared by its reset and set in the
+first clock after it. The eth side looks at its synchronized copy five cycles
+after the request, when it shows the target's state at the time of the request,
+and completes at once with status 1 when the target is in reset. An access in
+the first eth cycle after a target reset ends therefore completes normally.
+While an access is forwarded, a target reset also completes it with status 1.
+The target's forward synchronizer and its edge detector reset high, so a
+forward level still raised when the target leaves reset is never taken as a new
+access. With no answer 256 eth cycles after the request, the access completes
+with status 2. A target whose clock stops without a reset of its domain can
+still take a withdrawn request when the clock returns. The clock and reset plan
+must hold a domain in reset while its clock is not running.
+
+.. list-table:: Clock crossings of the shell core path
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Kind
+   * - forward level
+     - eth to core, eth to transmit
+     - two-flop level synchronizer, reset high
+   * - request fields (write, address, data)
+     - eth to core, eth to transmit
+     - held stable from before the forward level rises until the answer
+   * - acknowledge level
+     - core to eth, transmit to eth
+     - two-flop level synchronizer, reset high
+   * - answer (read data, status)
+     - core to eth, transmit to eth
+     - held stable from before the acknowledge rises until the next access
+   * - target ready
+     - core to eth, transmit to eth
+     - two-flop level synchronizer, reset low
+
+The register ``tx_word_offset`` lives in the transmit domain behind its bridge
+and leaves the shell as ``tx_word_offset``. The register values that the core
+uses are latched by the row reader at the image boundary, and
+``readout_threshold`` leaves the shell as it is written.
+
+Header and CRC fields
+---------------------
+
+The dead-lane mask is the OR of the lanes' ``slot_dead`` over the 34 slots of
+the image. The CRC-error mask is the OR of the lanes' failed CRC results over
+the image's sequence up to k = 118. A frame's CRC word arrives one word after
+its slot 33, which must be in the buffer at c(33) = 104, and after the lane's
+position-0 SOI by 35 words, so its result falls inside the sequence of its own
+image for every release point below 99. The buffer depth keeps the release
+point far lower. A CRC result of a lane that missed its slot 33 can land in the
+next image's mask, and that lane is then marked dead in its own image.
+
+Ports
+-----
+
+.. list-table:: Ports of ``l1calo_shell``
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Domain
+     - Meaning
+   * - ``core_clk``, ``core_reset``
+     - 1
+     - in
+     - core
+     - core clock and its reset
+   * - ``rx_left_clk``, ``rx_left_reset``
+     - 1
+     - in
+     - rx left
+     - clock and reset of lanes 0 to 15
+   * - ``rx_right_clk``, ``rx_right_reset``
+     - 1
+     - in
+     - rx right
+     - clock and reset of lanes 16 to 31
+   * - ``tx_clk``, ``tx_reset``
+     - 1
+     - in
+     - transmit
+     - transmit link and ``tx_word_offset``
+   * - ``eth_clk``, ``eth_reset``
+     - 1
+     - in
+     - eth
+     - Ethernet interface and register bus
+   * - ``rgmii_rx_clk``, ``rgmii_rx_reset``
+     - 1
+     - in
+     - rgmii rx
+     - PHY receive clock and its reset
+   * - ``variant``
+     - 1
+     - in
+     - constant
+     - 0 for E, 1 for N, read in ``identity`` and sent in the header
+   * - ``reference_lost``
+     - 1
+     - in
+     - core
+     - level; stops the epoch and keeps the stored arrivals
+   * - ``tx_idle``
+     - 1
+     - in
+     - transmit
+     - the output link sends only idle words
+   * - ``board_number``
+     - 6
+     - in
+     - static
+     - board number of the Ethernet addresses
+   * - ``rx_bits``
+     - 32 x 4
+     - in
+     - rx
+     - lane l bits from its IDDRX2F, bit 0 earliest
+   * - ``delay_load``, ``delay_move``, ``delay_direction``
+     - 32
+     - out
+     - rx
+     - DELAYF controls of each lane
+   * - ``delay_limit``
+     - 32
+     - in
+     - rx
+     - DELAYF CFLAG of each lane
+   * - ``image_start``
+     - 1
+     - out
+     - core
+     - pulse at k = 1
+   * - ``row_valid``, ``row_index``
+     - 1, 6
+     - out
+     - core
+     - one row a pulse, rows 0 to 34 on the row schedule
+   * - ``row_entries``
+     - 648
+     - out
+     - core
+     - column p in bits 18p + 17 to 18p, store entry format
+   * - ``seed_threshold``, ``time_window``, ``strip_limit``, ``pair_threshold``
+     - 13, 3, 3, 16
+     - out
+     - core
+     - register values latched at the image boundary, changed only there
+   * - ``result_start``, ``record_valid``, ``record_index``, ``record``, ``results_done``, ``record_count``, ``found_count``, ``pair_count``
+     - 1, 1, 3, 64, 1, 4, 8, 8
+     - in
+     - core
+     - results of the cluster core, to the output formatter
+   * - ``pair_a_bits``, ``pair_b_bits``, ``clock_bits``
+     - 4
+     - out
+     - transmit
+     - bits of the output link for the ODDRX2F cells
+   * - ``tx_underrun``, ``format_error``
+     - 1
+     - out
+     - transmit, core
+     - transmit link and output formatter errors
+   * - ``rgmii_rx_data``, ``rgmii_rx_ctl``
+     - 8, 2
+     - in
+     - rgmii rx
+     - RGMII receive bits of one cycle from the IDDRX1F cells
+   * - ``rgmii_tx_data``, ``rgmii_tx_ctl``
+     - 8, 2
+     - out
+     - eth
+     - RGMII transmit bits of one cycle for the ODDRX1F cells
+   * - ``readout_address``
+     - 10
+     - in
+     - core
+     - {image slot, row} of a row of the readout copies
+   * - ``readout_data``
+     - 648
+     - out
+     - core
+     - that row of all 36 columns, two cycles later
+
+.. list-table:: ``shell_core`` outputs to the output formatter and transmit link
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``epoch_running``
+     - 1
+     - the epoch is aligned and running
+   * - ``pattern_start``, ``epoch_image``
+     - 1, 16
+     - pulse at position 0, cycle 0, and the epoch's image number
+   * - ``header_valid``
+     - 1
+     - pulse at k = 107 of every image that is not aborted
+   * - ``image_number``, ``pattern_position``, ``dead_lane_mask``
+     - 16, 3, 32
+     - header fields, valid from ``header_valid`` until the next one
+   * - ``crc_valid``, ``crc_error_mask``
+     - 1, 32
+     - pulse at k = 119 and the trailer's CRC-error mask, held until the next one
+   * - ``tx_word_offset``
+     - 6
+     - register value, in the transmit domain
+   * - ``readout_threshold``
+     - 16
+     - register value as written, for the readout builder
+
+.. list-table:: Receive lane connection (core side, each lane)
+   :header-rows: 1
+
+   * - Signal
+     - Direction from the lane
+     - Use
+   * - ``release_strobe``, ``release_slot0``
+     - in
+     - shared by all lanes
+   * - ``slot_valid``, ``slot_word``, ``slot_error``, ``slot_dead``
+     - out
+     - one cycle after each release; into the lane's channel map and the dead-lane mask
+   * - ``soi_seen``, ``soi_position``, ``soi_image``, ``aligned``
+     - out
+     - alignment, arrivals and ``lane_status``
+   * - ``crc_done``, ``crc_error``
+     - out
+     - CRC-error mask and CRC error counter
+   * - ``code_error_event``, ``realign_event``
+     - out
+     - counters
+
+Verification
+------------
+
+The testbenches in ``tb/unit/shell`` run under Verilator with ``run.sh``. One
+drives two channel maps with every raw energy at 64 gains, error and dead words
+and invalid entries, and checks each bus output against the gain formula.
+The other runs ``shell_core`` with 32 behavioural lanes, which model the core
+side of ``rx_lane`` on a word grid with per-lane skew, and checks every release
+cycle, every row against the lanes' words and the map, the flush rows, the
+header and CRC fields and random readout reads. Its tests are the schedule and
+register decoding, the map swap at a boundary with a write during a pending
+swap and writes placed in a boundary cycle, a hot crystal cleared from the map
+over 40 images, core resets at each of the five pattern positions with the
+release and the pattern start checked against the slowest lane's SOI, a relock
+from stored arrivals with the slowest lane down, an ``epoch_clear``, resets of
+the core, transmit and eth
+domains alone with accesses during them and in the first cycle after them, a
+bridge time-out, and a dead lane, CRC and code errors, late and queued writes
+and a moved arrival. The whole ``l1calo_shell`` with the real receive lanes is
+checked by the top-level testbench, not here.

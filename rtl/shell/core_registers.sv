@@ -1,0 +1,207 @@
+module core_registers (
+    input  logic        clk,
+    input  logic        reset,
+    input  logic        variant,
+
+    input  logic        access_request,
+    input  logic        access_write,
+    input  logic [15:0] access_address,
+    input  logic [31:0] access_write_data,
+    output logic        access_done,
+    output logic [31:0] access_read_data,
+    output logic [1:0]  access_status,
+
+    input  logic        image_boundary,
+    input  logic        epoch_running,
+    input  logic [2:0]  epoch_position,
+    input  logic [15:0] epoch_image,
+
+    output logic        epoch_clear,
+    output logic        live_bank,
+    output logic [12:0] seed_threshold,
+    output logic [2:0]  time_window,
+    output logic [2:0]  strip_limit,
+    output logic [15:0] pair_threshold,
+    output logic [15:0] readout_threshold,
+    output logic [6:0]  release_point,
+    output logic [31:0] epoch_lanes,
+    output logic [3:0]  arrival_tolerance,
+
+    output logic [31:0] map_write,
+    output logic [5:0]  map_slot,
+    output logic [17:0] map_write_data,
+    input  logic [31:0][17:0] map_read_data,
+
+    output logic        monitor_request,
+    output logic [15:0] monitor_address,
+    input  logic        monitor_done,
+    input  logic [31:0] monitor_data
+);
+
+    localparam logic [1:0] STATUS_DONE = 2'd0;
+    localparam logic [1:0] STATUS_NO_ADDRESS = 2'd3;
+
+    logic swap_pending;
+
+    typedef enum logic [1:0] {IDLE, MAP_READ, MONITOR} state_t;
+    state_t      state;
+    logic [1:0]  wait_count;
+    logic [4:0]  map_lane;
+
+    logic is_map;
+    logic is_monitor;
+    logic map_swap_request;
+
+    assign is_map = access_address[15:11] == 5'b00010;
+    assign is_monitor = access_address == 16'h0020 || access_address == 16'h0021
+        || (access_address[15:8] == 8'h01 && access_address[5] == 1'b0);
+    assign map_swap_request = access_request && access_write && access_address == 16'h0001
+        && access_write_data[1];
+
+    // bank swap at the image boundary; the boundary cycle sees the pending state before any write in it
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            live_bank    <= 1'b0;
+            swap_pending <= 1'b0;
+        end else if (image_boundary) begin
+            if (swap_pending)
+                live_bank <= ~live_bank;
+            swap_pending <= !swap_pending && map_swap_request;
+        end else if (map_swap_request) begin
+            swap_pending <= 1'b1;
+        end
+    end
+
+    // map read data, gathered from the 32 lanes in two registered steps
+    logic [3:0][17:0] map_group_data;
+
+    always_ff @(posedge clk) begin
+        for (int g = 0; g < 4; g++)
+            map_group_data[g] <= map_read_data[{2'(g), map_lane[2:0]}];
+    end
+
+    // accesses
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            state             <= IDLE;
+            wait_count        <= '0;
+            map_lane          <= '0;
+            access_done       <= 1'b0;
+            access_read_data  <= '0;
+            access_status     <= STATUS_DONE;
+            epoch_clear       <= 1'b0;
+            seed_threshold    <= 13'd200;
+            time_window       <= 3'd1;
+            strip_limit       <= 3'd4;
+            pair_threshold    <= 16'd1000;
+            readout_threshold <= 16'd5000;
+            release_point     <= 7'd16;
+            epoch_lanes       <= 32'hFFFF_FFFF;
+            arrival_tolerance <= 4'd2;
+            map_write         <= '0;
+            map_slot          <= '0;
+            map_write_data    <= '0;
+            monitor_request   <= 1'b0;
+            monitor_address   <= '0;
+        end else begin
+            access_done     <= 1'b0;
+            epoch_clear     <= 1'b0;
+            map_write       <= '0;
+            monitor_request <= 1'b0;
+
+            case (state)
+                IDLE: if (access_request) begin
+                    access_status    <= STATUS_DONE;
+                    access_read_data <= '0;
+                    if (is_map) begin
+                        map_lane       <= access_address[10:6];
+                        map_slot       <= access_address[5:0];
+                        map_write_data <= access_write_data[17:0];
+                        if (access_write) begin
+                            // a write never goes to a bank that is about to go live
+                            access_done <= 1'b1;
+                            if (swap_pending)
+                                access_status <= STATUS_NO_ADDRESS;
+                            else
+                                map_write[access_address[10:6]] <= 1'b1;
+                        end else begin
+                            state      <= MAP_READ;
+                            wait_count <= '0;
+                        end
+                    end else if (is_monitor) begin
+                        if (access_write) begin
+                            access_done <= 1'b1;
+                        end else begin
+                            monitor_request <= 1'b1;
+                            monitor_address <= access_address;
+                            state           <= MONITOR;
+                        end
+                    end else begin
+                        access_done <= 1'b1;
+                        case (access_address)
+                            16'h0000: access_read_data <= 32'h4C31_0000 | {31'd0, variant};
+                            16'h0001: if (access_write) epoch_clear <= access_write_data[0];
+                            16'h0002: access_read_data <= {epoch_image, 11'd0, epoch_position, swap_pending,
+                                                           epoch_running};
+                            16'h0010: begin
+                                if (access_write) seed_threshold <= access_write_data[12:0];
+                                access_read_data <= {19'd0, seed_threshold};
+                            end
+                            16'h0011: begin
+                                if (access_write) time_window <= access_write_data[2:0];
+                                access_read_data <= {29'd0, time_window};
+                            end
+                            16'h0012: begin
+                                if (access_write) strip_limit <= access_write_data[2:0];
+                                access_read_data <= {29'd0, strip_limit};
+                            end
+                            16'h0013: begin
+                                if (access_write) pair_threshold <= access_write_data[15:0];
+                                access_read_data <= {16'd0, pair_threshold};
+                            end
+                            16'h0014: begin
+                                if (access_write) readout_threshold <= access_write_data[15:0];
+                                access_read_data <= {16'd0, readout_threshold};
+                            end
+                            16'h0015: begin
+                                // values past the last epoch cycle are held at 119
+                                if (access_write)
+                                    release_point <= (access_write_data[6:0] > 7'd119) ? 7'd119
+                                                                                      : access_write_data[6:0];
+                                access_read_data <= {25'd0, release_point};
+                            end
+                            16'h0016: begin
+                                if (access_write) epoch_lanes <= access_write_data;
+                                access_read_data <= epoch_lanes;
+                            end
+                            16'h0017: begin
+                                if (access_write) arrival_tolerance <= access_write_data[3:0];
+                                access_read_data <= {28'd0, arrival_tolerance};
+                            end
+                            default: access_status <= STATUS_NO_ADDRESS;
+                        endcase
+                    end
+                end
+
+                // slot to the ram, ram read, lane group, lane
+                MAP_READ: begin
+                    wait_count <= wait_count + 2'd1;
+                    if (wait_count == 2'd2) begin
+                        access_done      <= 1'b1;
+                        access_read_data <= {14'd0, map_group_data[map_lane[4:3]]};
+                        state            <= IDLE;
+                    end
+                end
+
+                MONITOR: if (monitor_done) begin
+                    access_done      <= 1'b1;
+                    access_read_data <= monitor_data;
+                    state            <= IDLE;
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+endmodule

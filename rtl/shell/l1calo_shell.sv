@@ -1,0 +1,297 @@
+// kept as its own hierarchy so that its cells have the same names in both variant builds
+(* keep_hierarchy *)
+module l1calo_shell (
+    input  logic              core_clk,
+    input  logic              core_reset,
+    input  logic              rx_left_clk,
+    input  logic              rx_left_reset,
+    input  logic              rx_right_clk,
+    input  logic              rx_right_reset,
+    input  logic              tx_clk,
+    input  logic              tx_reset,
+    input  logic              eth_clk,
+    input  logic              eth_reset,
+    input  logic              rgmii_rx_clk,
+    input  logic              rgmii_rx_reset,
+
+    input  logic              variant,
+    input  logic              reference_lost,
+    input  logic              tx_idle,
+    input  logic [5:0]        board_number,
+
+    // receive pads, through the io cells of the top level
+    input  logic [31:0][3:0]  rx_bits,
+    output logic [31:0]       delay_load,
+    output logic [31:0]       delay_move,
+    output logic [31:0]       delay_direction,
+    input  logic [31:0]       delay_limit,
+
+    // cluster core
+    output logic              image_start,
+    output logic              row_valid,
+    output logic [5:0]        row_index,
+    output logic [36*18-1:0]  row_entries,
+    output logic [12:0]       seed_threshold,
+    output logic [2:0]        time_window,
+    output logic [2:0]        strip_limit,
+    output logic [15:0]       pair_threshold,
+    input  logic              result_start,
+    input  logic              record_valid,
+    input  logic [2:0]        record_index,
+    input  logic [63:0]       record,
+    input  logic              results_done,
+    input  logic [3:0]        record_count,
+    input  logic [7:0]        found_count,
+    input  logic [7:0]        pair_count,
+
+    // output link, through the io cells of the top level
+    output logic [3:0]        pair_a_bits,
+    output logic [3:0]        pair_b_bits,
+    output logic [3:0]        clock_bits,
+    output logic              tx_underrun,
+    output logic              format_error,
+
+    // rgmii, through the io cells of the top level
+    input  logic [7:0]        rgmii_rx_data,
+    input  logic [1:0]        rgmii_rx_ctl,
+    output logic [7:0]        rgmii_tx_data,
+    output logic [1:0]        rgmii_tx_ctl,
+
+    // readout copy
+    input  logic [9:0]        readout_address,
+    output logic [36*18-1:0]  readout_data
+);
+
+    // receive lanes
+    logic              release_strobe;
+    logic              release_slot0;
+    logic [31:0]       slot_valid;
+    logic [31:0][15:0] slot_word;
+    logic [31:0]       slot_error;
+    logic [31:0]       slot_dead;
+    logic [31:0]       soi_seen;
+    logic [31:0][2:0]  soi_position;
+    logic [31:0][4:0]  soi_image;
+    logic [31:0]       crc_done;
+    logic [31:0]       crc_error;
+    logic [31:0]       aligned;
+    logic [31:0]       code_error_event;
+    logic [31:0]       realign_event;
+
+    for (genvar l = 0; l < 32; l++) begin : g_lane
+        logic lane_clk;
+        logic lane_reset;
+        assign lane_clk = (l < 16) ? rx_left_clk : rx_right_clk;
+        assign lane_reset = (l < 16) ? rx_left_reset : rx_right_reset;
+        rx_lane u_rx_lane (
+            .rx_clk           (lane_clk),
+            .rx_reset         (lane_reset),
+            .rx_bits          (rx_bits[l]),
+            .delay_load       (delay_load[l]),
+            .delay_move       (delay_move[l]),
+            .delay_direction  (delay_direction[l]),
+            .delay_limit      (delay_limit[l]),
+            .core_clk         (core_clk),
+            .core_reset       (core_reset),
+            .release_strobe   (release_strobe),
+            .release_slot0    (release_slot0),
+            .slot_valid       (slot_valid[l]),
+            .slot_word        (slot_word[l]),
+            .slot_error       (slot_error[l]),
+            .slot_dead        (slot_dead[l]),
+            .soi_seen         (soi_seen[l]),
+            .soi_position     (soi_position[l]),
+            .soi_image        (soi_image[l]),
+            .crc_done         (crc_done[l]),
+            .crc_error        (crc_error[l]),
+            .aligned          (aligned[l]),
+            .code_error_event (code_error_event[l]),
+            .realign_event    (realign_event[l])
+        );
+    end
+
+    // register access over ethernet
+    logic        bus_request;
+    logic        bus_write;
+    logic [15:0] bus_address;
+    logic [31:0] bus_write_data;
+    logic        bus_done;
+    logic [31:0] bus_read_data;
+    logic [1:0]  bus_status;
+    logic        engine_request;
+    logic        engine_write;
+    logic [15:0] engine_address;
+    logic [31:0] engine_write_data;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    eth_interface u_eth (
+        .eth_clk            (eth_clk),
+        .eth_reset          (eth_reset),
+        .rgmii_rx_clk       (rgmii_rx_clk),
+        .rgmii_rx_reset     (rgmii_rx_reset),
+        .rx_data            (rgmii_rx_data),
+        .rx_ctl             (rgmii_rx_ctl),
+        .tx_data            (rgmii_tx_data),
+        .tx_ctl             (rgmii_tx_ctl),
+        .board_number       (board_number),
+        .bus_request        (engine_request),
+        .bus_write          (engine_write),
+        .bus_address        (engine_address),
+        .bus_write_data     (engine_write_data),
+        .bus_done           (bus_done),
+        .bus_read_data      (bus_read_data),
+        .bus_status         (bus_status),
+        .frames_received    (),
+        .frames_dropped     (),
+        .fcs_errors         (),
+        .echo_dropped       (),
+        .requests_dropped   (),
+        .register_requests  (),
+        .session_errors     (),
+        .sequence_errors    (),
+        .malformed_requests (),
+        .expected_number    (),
+        .session_bound      ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    register_master u_register_master (
+        .clk               (eth_clk),
+        .reset             (eth_reset),
+        .engine_request    (engine_request),
+        .engine_write      (engine_write),
+        .engine_address    (engine_address),
+        .engine_write_data (engine_write_data),
+        .bus_request       (bus_request),
+        .bus_write         (bus_write),
+        .bus_address       (bus_address),
+        .bus_write_data    (bus_write_data),
+        .bus_done          (bus_done),
+        .bus_read_data     (bus_read_data),
+        .bus_status        (bus_status)
+    );
+
+    // header and frame fields toward the output link
+    logic              header_valid;
+    logic [15:0]       image_number;
+    logic [2:0]        pattern_position;
+    logic [31:0]       dead_lane_mask;
+    logic              crc_valid;
+    logic [31:0]       crc_error_mask;
+    logic              pattern_start;
+    logic [5:0]        tx_word_offset;
+    logic [15:0]       readout_threshold;
+    logic              epoch_running;
+    logic [15:0]       epoch_image;
+
+    shell_core u_shell_core (
+        .core_clk          (core_clk),
+        .core_reset        (core_reset),
+        .eth_clk           (eth_clk),
+        .eth_reset         (eth_reset),
+        .tx_clk            (tx_clk),
+        .tx_reset          (tx_reset),
+        .variant           (variant),
+        .reference_lost    (reference_lost),
+        .release_strobe    (release_strobe),
+        .release_slot0     (release_slot0),
+        .slot_valid        (slot_valid),
+        .slot_word         (slot_word),
+        .slot_error        (slot_error),
+        .slot_dead         (slot_dead),
+        .soi_seen          (soi_seen),
+        .soi_position      (soi_position),
+        .soi_image         (soi_image),
+        .crc_done          (crc_done),
+        .crc_error         (crc_error),
+        .aligned           (aligned),
+        .code_error_event  (code_error_event),
+        .realign_event     (realign_event),
+        .bus_request       (bus_request),
+        .bus_write         (bus_write),
+        .bus_address       (bus_address),
+        .bus_write_data    (bus_write_data),
+        .bus_done          (bus_done),
+        .bus_read_data     (bus_read_data),
+        .bus_status        (bus_status),
+        .tx_word_offset    (tx_word_offset),
+        .image_start       (image_start),
+        .row_valid         (row_valid),
+        .row_index         (row_index),
+        .row_entries       (row_entries),
+        .seed_threshold    (seed_threshold),
+        .time_window       (time_window),
+        .strip_limit       (strip_limit),
+        .pair_threshold    (pair_threshold),
+        .readout_threshold (readout_threshold),
+        .header_valid      (header_valid),
+        .image_number      (image_number),
+        .pattern_position  (pattern_position),
+        .dead_lane_mask    (dead_lane_mask),
+        .crc_valid         (crc_valid),
+        .crc_error_mask    (crc_error_mask),
+        .pattern_start     (pattern_start),
+        .epoch_running     (epoch_running),
+        .epoch_image       (epoch_image),
+        .readout_address   (readout_address),
+        .readout_data      (readout_data)
+    );
+
+    // output link
+    logic [7:0]  progress_gray;
+    logic [5:0]  frame_read_address;
+    logic [63:0] frame_read_data;
+
+    output_formatter u_formatter (
+        .variant            (variant),
+        .core_clk           (core_clk),
+        .core_reset         (core_reset),
+        .epoch_running      (epoch_running),
+        .pattern_start      (pattern_start),
+        .pattern_image      (epoch_image[3:0]),
+        .header_valid       (header_valid),
+        .image_number       (image_number),
+        .pattern_position   (pattern_position),
+        .dead_lane_mask     (dead_lane_mask),
+        .crc_mask_valid     (crc_valid),
+        .crc_error_mask     (crc_error_mask),
+        .result_start       (result_start),
+        .record_valid       (record_valid),
+        .record_index       (record_index),
+        .record             (record),
+        .results_done       (results_done),
+        .record_count       (record_count),
+        .found_count        (found_count),
+        .pair_count         (pair_count),
+        .format_error       (format_error),
+        .progress_gray      (progress_gray),
+        .tx_clk             (tx_clk),
+        .frame_read_address (frame_read_address),
+        .frame_read_data    (frame_read_data)
+    );
+
+    tx_link u_tx_link (
+        .tx_clk             (tx_clk),
+        .tx_reset           (tx_reset),
+        .core_clk           (core_clk),
+        .core_reset         (core_reset),
+        .epoch_running      (epoch_running),
+        .pattern_start      (pattern_start),
+        .pattern_image      (epoch_image[3:0]),
+        .progress_gray      (progress_gray),
+        .tx_word_offset     (tx_word_offset),
+        .tx_idle            (tx_idle),
+        .frame_read_address (frame_read_address),
+        .frame_read_data    (frame_read_data),
+        .pair_a_bits        (pair_a_bits),
+        .pair_b_bits        (pair_b_bits),
+        .clock_bits         (clock_bits),
+        .tx_underrun        (tx_underrun)
+    );
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_shell;
+    assign unused_shell = ^readout_threshold ^ ^epoch_image[15:4];
+    /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

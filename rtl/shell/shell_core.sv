@@ -1,0 +1,392 @@
+module shell_core (
+    input  logic              core_clk,
+    input  logic              core_reset,
+    input  logic              eth_clk,
+    input  logic              eth_reset,
+    input  logic              tx_clk,
+    input  logic              tx_reset,
+
+    input  logic              variant,
+    input  logic              reference_lost,
+
+    // receive lanes, core side
+    output logic              release_strobe,
+    output logic              release_slot0,
+    input  logic [31:0]       slot_valid,
+    input  logic [31:0][15:0] slot_word,
+    input  logic [31:0]       slot_error,
+    input  logic [31:0]       slot_dead,
+    input  logic [31:0]       soi_seen,
+    input  logic [31:0][2:0]  soi_position,
+    input  logic [31:0][4:0]  soi_image,
+    input  logic [31:0]       crc_done,
+    input  logic [31:0]       crc_error,
+    input  logic [31:0]       aligned,
+    input  logic [31:0]       code_error_event,
+    input  logic [31:0]       realign_event,
+
+    // register bus
+    input  logic              bus_request,
+    input  logic              bus_write,
+    input  logic [15:0]       bus_address,
+    input  logic [31:0]       bus_write_data,
+    output logic              bus_done,
+    output logic [31:0]       bus_read_data,
+    output logic [1:0]        bus_status,
+    output logic [5:0]        tx_word_offset,
+
+    // cluster core
+    output logic              image_start,
+    output logic              row_valid,
+    output logic [5:0]        row_index,
+    output logic [36*18-1:0]  row_entries,
+    output logic [12:0]       seed_threshold,
+    output logic [2:0]        time_window,
+    output logic [2:0]        strip_limit,
+    output logic [15:0]       pair_threshold,
+    output logic [15:0]       readout_threshold,
+
+    // output formatter and transmit link
+    output logic              header_valid,
+    output logic [15:0]       image_number,
+    output logic [2:0]        pattern_position,
+    output logic [31:0]       dead_lane_mask,
+    output logic              crc_valid,
+    output logic [31:0]       crc_error_mask,
+    output logic              pattern_start,
+    output logic              epoch_running,
+    output logic [15:0]       epoch_image,
+
+    // readout copy
+    input  logic [9:0]        readout_address,
+    output logic [36*18-1:0]  readout_data
+);
+
+    // epoch and release
+    logic        image_boundary;
+    logic        sequence_active;
+    logic [6:0]  sequence_cycle;
+    logic        sequence_abort;
+    logic [4:0]  image_slot;
+    logic [5:0]  release_index;
+    logic [2:0]  epoch_position;
+    logic        status_request;
+    logic [4:0]  status_lane;
+    logic        status_granted;
+    logic [6:0]  arrival_value;
+    logic [31:0] arrival_stored;
+    logic [31:0] arrival_error;
+
+    logic        epoch_clear;
+    logic [6:0]  release_point;
+    logic [31:0] epoch_lanes;
+    logic [3:0]  arrival_tolerance;
+
+    epoch_control u_epoch_control (
+        .clk               (core_clk),
+        .reset             (core_reset),
+        .soi_seen          (soi_seen),
+        .soi_position      (soi_position),
+        .soi_image         (soi_image),
+        .lane_aligned      (aligned),
+        .slot_valid        (slot_valid),
+        .slot_dead         (slot_dead),
+        .crc_done          (crc_done),
+        .crc_error         (crc_error),
+        .release_point     (release_point),
+        .epoch_lanes       (epoch_lanes),
+        .arrival_tolerance (arrival_tolerance),
+        .epoch_clear       (epoch_clear),
+        .reference_lost    (reference_lost),
+        .release_strobe           (release_strobe),
+        .release_slot0     (release_slot0),
+        .release_index      (release_index),
+        .image_boundary    (image_boundary),
+        .sequence_active   (sequence_active),
+        .sequence_cycle    (sequence_cycle),
+        .sequence_abort    (sequence_abort),
+        .image_slot        (image_slot),
+        .epoch_running     (epoch_running),
+        .epoch_position    (epoch_position),
+        .epoch_image       (epoch_image),
+        .pattern_start     (pattern_start),
+        .header_valid      (header_valid),
+        .image_number      (image_number),
+        .pattern_position  (pattern_position),
+        .dead_lane_mask    (dead_lane_mask),
+        .crc_valid         (crc_valid),
+        .crc_error_mask    (crc_error_mask),
+        .status_request    (status_request),
+        .status_lane       (status_lane),
+        .status_granted    (status_granted),
+        .arrival_value     (arrival_value),
+        .arrival_stored    (arrival_stored),
+        .arrival_error     (arrival_error)
+    );
+
+    // channel maps
+    logic              live_bank;
+    logic [31:0]       map_write;
+    logic [5:0]        map_slot;
+    logic [17:0]       map_write_data;
+    logic [31:0][17:0] map_read_data;
+
+    logic [31:0][2:0]       window_valid;
+    logic [31:0][2:0][4:0]  window_eta;
+    logic [31:0][2:0][17:0] window_entry;
+
+    for (genvar l = 0; l < 32; l++) begin : g_lane
+        channel_map #(.LANE(l)) u_channel_map (
+            .clk            (core_clk),
+            .reset          (core_reset),
+            .release_strobe        (release_strobe),
+            .release_index   (release_index),
+            .live_bank      (live_bank),
+            .slot_valid     (slot_valid[l]),
+            .slot_word      (slot_word[l]),
+            .slot_error     (slot_error[l]),
+            .slot_dead      (slot_dead[l]),
+            .map_write      (map_write[l]),
+            .map_slot       (map_slot),
+            .map_write_data (map_write_data),
+            .map_read_data  (map_read_data[l]),
+            .window_valid   (window_valid[l]),
+            .window_eta     (window_eta[l]),
+            .window_entry   (window_entry[l])
+        );
+    end
+
+    // write switch and column stores
+    logic        row_read;
+    logic [4:0]  row_read_index;
+    logic [4:0]  rows_read;
+    logic        clear_enable;
+    logic [4:0]  clear_row;
+    logic        readout_write;
+    logic [9:0]  readout_write_address;
+    logic [9:0]  readout_store_address;
+    logic [35:0] late_write;
+
+    for (genvar p = 0; p < 36; p++) begin : g_column
+        column_store #(.COLUMN(p)) u_column_store (
+            .clk                   (core_clk),
+            .reset                 (core_reset),
+            .window_valid          (window_valid),
+            .window_eta            (window_eta),
+            .window_entry          (window_entry),
+            .image_slot            (image_slot),
+            .image_boundary_early  (image_boundary),
+            .clear_enable_early    (clear_enable),
+            .clear_row_early       (clear_row),
+            .row_read_early        (row_read),
+            .row_read_index_early  (row_read_index),
+            .rows_read_early       (rows_read),
+            .row_entry             (row_entries[18*p +: 18]),
+            .readout_write_early   (readout_write),
+            .readout_write_address_early (readout_write_address),
+            .readout_address       (readout_store_address),
+            .readout_data          (readout_data[18*p +: 18]),
+            .late_write            (late_write[p])
+        );
+    end
+
+    // row reader
+    logic [12:0] next_seed_threshold;
+    logic [2:0]  next_time_window;
+    logic [2:0]  next_strip_limit;
+    logic [15:0] next_pair_threshold;
+
+    row_reader u_row_reader (
+        .clk                   (core_clk),
+        .reset                 (core_reset),
+        .image_boundary        (image_boundary),
+        .sequence_active       (sequence_active),
+        .sequence_cycle        (sequence_cycle),
+        .sequence_abort        (sequence_abort),
+        .image_slot            (image_slot),
+        .next_seed_threshold   (next_seed_threshold),
+        .next_time_window      (next_time_window),
+        .next_strip_limit      (next_strip_limit),
+        .next_pair_threshold   (next_pair_threshold),
+        .row_read              (row_read),
+        .row_read_index        (row_read_index),
+        .rows_read             (rows_read),
+        .clear_enable          (clear_enable),
+        .clear_row             (clear_row),
+        .readout_write         (readout_write),
+        .readout_write_address (readout_write_address),
+        .readout_request       (readout_address),
+        .readout_address       (readout_store_address),
+        .image_start           (image_start),
+        .row_valid             (row_valid),
+        .row_index             (row_index),
+        .seed_threshold        (seed_threshold),
+        .time_window           (time_window),
+        .strip_limit           (strip_limit),
+        .pair_threshold        (pair_threshold)
+    );
+
+    // lane monitor
+    logic        monitor_request;
+    logic [15:0] monitor_address;
+    logic        monitor_done;
+    logic [31:0] monitor_data;
+
+    lane_monitor u_lane_monitor (
+        .clk              (core_clk),
+        .reset            (core_reset),
+        .lane_aligned     (aligned),
+        .code_error_event (code_error_event),
+        .crc_done         (crc_done),
+        .crc_error        (crc_error),
+        .realign_event    (realign_event),
+        .header_valid     (header_valid),
+        .dead_lane_mask   (dead_lane_mask),
+        .late_write       (late_write),
+        .arrival_error    (arrival_error),
+        .status_request   (status_request),
+        .status_lane      (status_lane),
+        .status_granted   (status_granted),
+        .arrival_value    (arrival_value),
+        .arrival_stored   (arrival_stored),
+        .read_request     (monitor_request),
+        .read_address     (monitor_address),
+        .read_done        (monitor_done),
+        .read_data        (monitor_data)
+    );
+
+    // registers and bridges
+    logic        core_request;
+    logic        core_done;
+    logic [31:0] core_read_data;
+    logic [1:0]  core_status;
+    logic        tx_request;
+    logic        tx_done;
+    logic [31:0] tx_read_data;
+    logic [1:0]  tx_status;
+
+    register_router u_register_router (
+        .clk            (eth_clk),
+        .reset          (eth_reset),
+        .bus_request    (bus_request),
+        .bus_page       (bus_address[15:13]),
+        .bus_done       (bus_done),
+        .bus_read_data  (bus_read_data),
+        .bus_status     (bus_status),
+        .core_request   (core_request),
+        .core_done      (core_done),
+        .core_read_data (core_read_data),
+        .core_status    (core_status),
+        .tx_request     (tx_request),
+        .tx_done        (tx_done),
+        .tx_read_data   (tx_read_data),
+        .tx_status      (tx_status)
+    );
+
+    logic        core_access_request;
+    logic        core_access_write;
+    logic [15:0] core_access_address;
+    logic [31:0] core_access_write_data;
+    logic        core_access_done;
+    logic [31:0] core_access_read_data;
+    logic [1:0]  core_access_status;
+
+    register_bridge u_core_bridge (
+        .eth_clk           (eth_clk),
+        .eth_reset         (eth_reset),
+        .request           (core_request),
+        .write             (bus_write),
+        .address           (bus_address),
+        .write_data        (bus_write_data),
+        .done              (core_done),
+        .read_data         (core_read_data),
+        .status            (core_status),
+        .target_clk        (core_clk),
+        .target_reset      (core_reset),
+        .access_request    (core_access_request),
+        .access_write      (core_access_write),
+        .access_address    (core_access_address),
+        .access_write_data (core_access_write_data),
+        .access_done       (core_access_done),
+        .access_read_data  (core_access_read_data),
+        .access_status     (core_access_status)
+    );
+
+    core_registers u_core_registers (
+        .clk               (core_clk),
+        .reset             (core_reset),
+        .variant           (variant),
+        .access_request    (core_access_request),
+        .access_write      (core_access_write),
+        .access_address    (core_access_address),
+        .access_write_data (core_access_write_data),
+        .access_done       (core_access_done),
+        .access_read_data  (core_access_read_data),
+        .access_status     (core_access_status),
+        .image_boundary    (image_boundary),
+        .epoch_running     (epoch_running),
+        .epoch_position    (epoch_position),
+        .epoch_image       (epoch_image),
+        .epoch_clear       (epoch_clear),
+        .live_bank         (live_bank),
+        .seed_threshold    (next_seed_threshold),
+        .time_window       (next_time_window),
+        .strip_limit       (next_strip_limit),
+        .pair_threshold    (next_pair_threshold),
+        .readout_threshold (readout_threshold),
+        .release_point     (release_point),
+        .epoch_lanes       (epoch_lanes),
+        .arrival_tolerance (arrival_tolerance),
+        .map_write         (map_write),
+        .map_slot          (map_slot),
+        .map_write_data    (map_write_data),
+        .map_read_data     (map_read_data),
+        .monitor_request   (monitor_request),
+        .monitor_address   (monitor_address),
+        .monitor_done      (monitor_done),
+        .monitor_data      (monitor_data)
+    );
+
+    logic        tx_access_request;
+    logic        tx_access_write;
+    logic [15:0] tx_access_address;
+    logic [31:0] tx_access_write_data;
+    logic        tx_access_done;
+    logic [31:0] tx_access_read_data;
+    logic [1:0]  tx_access_status;
+
+    register_bridge u_tx_bridge (
+        .eth_clk           (eth_clk),
+        .eth_reset         (eth_reset),
+        .request           (tx_request),
+        .write             (bus_write),
+        .address           (bus_address),
+        .write_data        (bus_write_data),
+        .done              (tx_done),
+        .read_data         (tx_read_data),
+        .status            (tx_status),
+        .target_clk        (tx_clk),
+        .target_reset      (tx_reset),
+        .access_request    (tx_access_request),
+        .access_write      (tx_access_write),
+        .access_address    (tx_access_address),
+        .access_write_data (tx_access_write_data),
+        .access_done       (tx_access_done),
+        .access_read_data  (tx_access_read_data),
+        .access_status     (tx_access_status)
+    );
+
+    tx_registers u_tx_registers (
+        .clk               (tx_clk),
+        .reset             (tx_reset),
+        .access_request    (tx_access_request),
+        .access_write      (tx_access_write),
+        .access_address    (tx_access_address),
+        .access_write_data (tx_access_write_data),
+        .access_done       (tx_access_done),
+        .access_read_data  (tx_access_read_data),
+        .access_status     (tx_access_status),
+        .tx_word_offset    (tx_word_offset)
+    );
+
+endmodule

@@ -1,0 +1,41 @@
+module tx_registers (
+    input  logic        clk,
+    input  logic        reset,
+
+    input  logic        access_request,
+    input  logic        access_write,
+    input  logic [15:0] access_address,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // one register of six bits behind a 32-bit access port
+    input  logic [31:0] access_write_data,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic        access_done,
+    output logic [31:0] access_read_data,
+    output logic [1:0]  access_status,
+
+    output logic [5:0]  tx_word_offset
+);
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            access_done      <= 1'b0;
+            access_read_data <= '0;
+            access_status    <= '0;
+            tx_word_offset   <= 6'd40;
+        end else begin
+            access_done <= access_request;
+            if (access_request) begin
+                access_read_data <= '0;
+                access_status    <= 2'd0;
+                if (access_address == 16'h2000) begin
+                    if (access_write)
+                        tx_word_offset <= access_write_data[5:0];
+                    access_read_data <= {26'd0, access_write ? access_write_data[5:0] : tx_word_offset};
+                end else begin
+                    access_status <= 2'd3;
+                end
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,17 @@
+# top-level testbench; each run ends with one "N passed, M failed" line
+SIM_SHORT := images lost_lane rx_resets fwd_clock_stop board_reset ref_loss
+SIM_LONG  := $(SIM_SHORT) random_long
+
+.PHONY: sim-short sim-long sim-selftest
+
+sim: sim-short
+
+sim-short:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) bash tb/top/run.sh $(VARIANT) selftest $(SIM_SHORT)
+
+sim-long:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) SIM_TIMEOUT=14400 bash tb/top/run.sh E selftest $(SIM_LONG)
+	BUILD=$(BUILD) PYTHON=$(PYTHON) SIM_TIMEOUT=14400 bash tb/top/run.sh N $(SIM_LONG)
+
+sim-selftest:
+	BUILD=$(BUILD) PYTHON=$(PYTHON) bash tb/top/run.sh $(VARIANT) selftest

@@ -1,0 +1,773 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from l1calo import gain, link, stdmap  # noqa: E402
+from l1calo.cluster import Registers, image_result  # noqa: E402
+from l1calo.frame import output_frame  # noqa: E402
+from l1calo.image import ETA_ROWS, PHI_COLUMNS, ENERGY_MAX, Image  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+
+# time in picoseconds
+BIT_PS = 5000.0 / 3.0
+WORD_PS = 20 * BIT_PS
+IMAGE_PS = 1_280_000
+LATENCY_LIMIT_PS = 700_000
+LANES = 32
+SIDE_LANES = 16
+SLOTS = 34
+ALL_LANES = (1 << LANES) - 1
+SIDE_MASK = ((1 << SIDE_LANES) - 1, ((1 << SIDE_LANES) - 1) << SIDE_LANES)
+DOMAINS = ("core", "tx", "rx_left", "rx_right", "eth", "rgmii_rx")
+
+# register map
+SEED_THRESHOLD = 0x0010
+TIME_WINDOW = 0x0011
+STRIP_LIMIT = 0x0012
+PAIR_THRESHOLD = 0x0013
+CONTROL = 0x0001
+MAP_SWAP = 0x2
+MAP_BASE = 0x1000
+RESET_REGISTERS = Registers(seed_threshold=200, time_window=1, strip_limit=4, pair_threshold=1000)
+
+# figures of the clock and reset and receive sections, with the testbench's hold-off and PLL lock time
+MONITOR_RETURN_PS = 24_600_000
+PLL_RESET_PS = 1_000_000
+PLL_LOCK_PS = 2_000_000
+HOLDOFF_CYCLES = 500
+HOLDOFF_PS = HOLDOFF_CYCLES * 8_000
+CORE_UP_PS = MONITOR_RETURN_PS + PLL_RESET_PS + PLL_LOCK_PS + HOLDOFF_PS + 1_000_000
+RELOCK_PS = CORE_UP_PS + 1_000_000
+RX_TRAINING_PS = 459_000_000 + 3 * IMAGE_PS + 2_000_000
+
+# assumed register access time; the testbench fails when the setup is late
+ACCESS_PS = 160_000
+MAP_WRITES = LANES * SLOTS
+# lanes trained, then up to five images to a position-0 alignment and one more for the swap
+ALIGN_PS = max(MONITOR_RETURN_PS + RX_TRAINING_PS, CORE_UP_PS + (MAP_WRITES + 8) * ACCESS_PS) + 6 * IMAGE_PS
+SECOND_BANK_PS = ALIGN_PS + 2 * IMAGE_PS + (MAP_WRITES + 8) * ACCESS_PS
+
+MISS_NEVER, MISS_ALLOWED, MISS_BEFORE_FIRST = 0, 1, 2
+
+
+class ImageSpec:
+    def __init__(self, raw, regs, label):
+        self.raw = raw
+        self.regs = regs
+        self.label = label
+        self.modes = {}
+        self.code_errors = set()
+        self.crc_errors = set()
+        self.dead_required = 0
+        self.dead_allowed = 0
+        self.crc_allowed = 0
+        self.miss = MISS_NEVER
+        self.restart = False
+        self.crc_required = 0
+        self.case = None
+
+
+class Scenario:
+    def __init__(self, name, variant, seed, first_image):
+        self.name = name
+        self.variant = variant
+        self.rng = random.Random(seed)
+        self.first_image = first_image
+        self.lead_words = 30
+        self.stream_start_ps = 50_000.0
+        self.board_reset_release_ps = 300_000
+        self.ref_phase_ps = 500 + self.rng.randrange(3500)
+        self.osc_phase_ps = 1000 + self.rng.randrange(7000)
+        self.rgmii_phase_ps = 1000 + self.rng.randrange(7000)
+        self.skew_bits = [0.0] * LANES
+        self.drift_amplitude_ps = (0.0, 0.0)
+        self.drift_period_ps = (60_000_000.0, 45_000_000.0)
+        self.drift_phase = (0.0, 0.0)
+        self.events = []
+        self.quiet = []
+        self.idle_checks = []
+        self.timed_writes = []
+        self.second_bank = False
+        self.plain_registers = False
+        self.images = []
+        self.warmup = math.ceil(ALIGN_PS / IMAGE_PS) + 2
+        for _ in range(self.warmup):
+            spec = ImageSpec(Image(), None, "warm-up")
+            spec.dead_allowed = ALL_LANES
+            spec.miss = MISS_BEFORE_FIRST
+            spec.restart = True
+            self.images.append(spec)
+        self.test_start = len(self.images)
+
+    # word grid
+
+    @property
+    def grid_origin_ps(self):
+        first_word = link.word_grid(self.first_image) - self.lead_words
+        return self.stream_start_ps - first_word * WORD_PS
+
+    def soi_ps(self, index):
+        return self.grid_origin_ps + link.word_grid(self.first_image + index) * WORD_PS
+
+    def position(self, index):
+        return (self.first_image + index) % 5
+
+    def first_index_after(self, time_ps, position=None):
+        index = 0
+        while self.soi_ps(index) < time_ps or (position is not None and self.position(index) != position):
+            index += 1
+        return index
+
+    @property
+    def test_count(self):
+        return len(self.images) - self.test_start
+
+    # content
+
+    def add(self, raw, regs, label):
+        if self.plain_registers:
+            regs = RESET_REGISTERS
+        spec = ImageSpec(raw, regs, label)
+        self.images.append(spec)
+        return spec
+
+    def add_random(self, count, registers=True):
+        for _ in range(count):
+            self.add(shower_image(self.rng), random_registers(self.rng) if registers else None,
+                     f"random {self.test_count}")
+
+    def fill_until(self, index, registers=True):
+        while len(self.images) <= index:
+            self.add_random(1, registers)
+
+    def lane_skew(self, spread_bits, diverse=False):
+        # two sampling phases a side keep the lane edges on few distinct times, which the
+        # simulator needs; a diverse run gives every lane its own phase
+        phases = [[self.rng.uniform(0.05, 0.95) for _ in range(2)] for _ in range(2)]
+        skew = []
+        for lane in range(LANES):
+            fraction = self.rng.uniform(0.05, 0.95) if diverse else phases[lane // SIDE_LANES][lane % 2]
+            skew.append(round(self.rng.randrange(spread_bits) + fraction, 3))
+        self.skew_bits = skew
+
+    def drift_ps(self, side, time_ps):
+        amplitude = self.drift_amplitude_ps[side]
+        if amplitude == 0.0:
+            return 0.0
+        return amplitude * math.sin(2.0 * math.pi * time_ps / self.drift_period_ps[side] + self.drift_phase[side])
+
+    # disturbances
+
+    def mark(self, first_ps, last_ps, miss=False, restart=False, dead=0):
+        for index, spec in enumerate(self.images):
+            if index >= self.test_start and first_ps <= self.soi_ps(index) <= last_ps:
+                if miss:
+                    spec.miss = MISS_ALLOWED
+                if restart and self.position(index) == 0:
+                    spec.restart = True
+                spec.dead_allowed |= dead
+
+    def reset(self, domain, start_ps, length_ps=250_000):
+        self.events.append(("reset", DOMAINS.index(domain), int(start_ps), int(start_ps + length_ps)))
+        return start_ps + length_ps
+
+    def core_outage(self, start_ps, end_ps, extra_ps=0):
+        """Frames may be lost until the epoch realigns on a position-0 image; the lanes rejoin
+        up to two images later (receive section, a reset of one side alone)."""
+        realign = self.first_index_after(end_ps + extra_ps + 200_000, position=0)
+        self.fill_until(realign + 3, registers=not self.plain_registers)
+        self.mark(start_ps - 2 * IMAGE_PS - LATENCY_LIMIT_PS, self.soi_ps(realign) - 1, miss=True, restart=True)
+        self.images[realign].restart = True
+        # the transmit link stops with the epoch and cuts the word on the line when it starts again
+        self.quiet.append((int(start_ps), int(self.soi_ps(realign) + 2_000_000)))
+        for index in range(realign, realign + 3):
+            self.images[index].dead_allowed = ALL_LANES
+        return realign
+
+    def side_outage(self, mask, start_ps, end_ps, recover_ps):
+        """Dead for a frame cut by the outage, perhaps dead until the lanes have trained again."""
+        last = self.first_index_after(end_ps + recover_ps)
+        self.fill_until(last + 1)
+        self.mark(start_ps - IMAGE_PS - 200_000, end_ps + recover_ps, dead=mask)
+        for index, spec in enumerate(self.images):
+            frame_start = self.soi_ps(index)
+            frame_end = frame_start + 36 * WORD_PS
+            if start_ps < frame_end - 200_000 and end_ps > frame_start + 200_000:
+                spec.dead_required |= mask
+                spec.dead_allowed |= mask
+        return last
+
+    def safe_content(self):
+        # an image whose dead lanes are uncertain has clusters only where those lanes cannot reach
+        for spec in self.images[self.test_start:]:
+            uncertain = spec.dead_allowed & ~spec.dead_required
+            if uncertain:
+                columns = safe_columns(uncertain)
+                spec.raw = shower_image(self.rng, columns=columns) if columns else Image()
+                spec.label = "safe " + spec.label
+
+
+def load_case(name):
+    path = os.path.join(CASES, name + ".json")
+    if not os.path.exists(path):
+        raise SystemExit(f"test case {name} not found in {CASES}: run the case generator first")
+    with open(path) as handle:
+        case = json.load(handle)
+    lanes = case["lanes"]
+    raw = case["image"] if lanes["raw_image"] == "image" else lanes["raw_image"]
+    registers = Registers(**case["registers"])
+    return case, Image.from_list(raw), registers, lanes
+
+
+def case_names(variant, standard_only=True):
+    names = []
+    for file_name in sorted(os.listdir(CASES)):
+        if not file_name.endswith(".json"):
+            continue
+        with open(os.path.join(CASES, file_name)) as handle:
+            case = json.load(handle)
+        if case["variant"] != variant:
+            continue
+        lanes = case["lanes"]
+        if standard_only and (lanes["dead_lane_mask"] or lanes["code_errors"]):
+            continue
+        names.append(case["name"])
+    return names
+
+
+# images
+
+def lane_columns(lanes_mask):
+    entries = stdmap.standard_map()
+    columns = set()
+    for lane in range(LANES):
+        if (lanes_mask >> lane) & 1:
+            for entry in entries[lane]:
+                target = stdmap.map_target(lane, entry)
+                if target is not None:
+                    columns.add(target[1])
+    return columns
+
+
+def column_distance(a, b):
+    d = abs(a - b) % PHI_COLUMNS
+    return min(d, PHI_COLUMNS - d)
+
+
+def safe_columns(avoid_lanes):
+    # a window reaches six columns from its seed and the isolation square two
+    avoid = lane_columns(avoid_lanes)
+    return [p for p in range(PHI_COLUMNS) if all(column_distance(p, c) >= 8 for c in avoid)]
+
+
+def shower_image(rng, showers=None, columns=None, saturate=False):
+    columns = columns if columns is not None else list(range(PHI_COLUMNS))
+    energy = {}
+    times = {}
+    count = showers if showers is not None else rng.randint(1, 9)
+    for _ in range(count):
+        e0 = rng.randrange(ETA_ROWS)
+        p0 = rng.choice(columns)
+        peak = rng.randint(150, 8191)
+        time = rng.randrange(8)
+        for de in (-2, -1, 0, 1, 2):
+            for dp in (-2, -1, 0, 1, 2):
+                e = e0 + de
+                if not 0 <= e < ETA_ROWS:
+                    continue
+                p = (p0 + dp) % PHI_COLUMNS
+                if p not in columns:
+                    continue
+                share = peak * (0.28 ** max(abs(de), abs(dp))) * rng.uniform(0.6, 1.2)
+                value = min(ENERGY_MAX, energy.get((e, p), 0) + int(share))
+                if value == 0:
+                    continue
+                energy[(e, p)] = value
+                if (e, p) not in times or rng.random() < 0.2:
+                    times[(e, p)] = (time + rng.choice((0, 0, 0, 1, -1))) % 8
+    if saturate and energy:
+        energy[rng.choice(sorted(energy))] = ENERGY_MAX
+    crystals = []
+    for (e, p), value in sorted(energy.items()):
+        crystals.append((e, p, value, times[(e, p)], 0, int(value == ENERGY_MAX)))
+    return Image.from_crystals(crystals)
+
+
+def random_registers(rng):
+    return Registers(seed_threshold=rng.choice([60, 100, 150, 200, 400]), time_window=rng.randrange(8),
+                     strip_limit=rng.randrange(8), pair_threshold=rng.choice([0, 500, 1000, 3000]))
+
+
+# scenarios
+
+def images(variant):
+    """Every standard case of the variant, code and CRC errors, and a lane that goes silent."""
+    scenario = Scenario("images", variant, 11, 3)
+    scenario.lane_skew(24)
+    scenario.drift_amplitude_ps = (120.0, 90.0)
+    scenario.drift_phase = (0.3, 2.1)
+    for name in case_names(variant):
+        case, raw, regs, _ = load_case(name)
+        scenario.add(raw, regs, name).case = case
+
+    case, raw, regs, lanes = load_case("code_errors")
+    spec = scenario.add(raw, regs, case["name"])
+    spec.case = case
+    spec.code_errors = {tuple(item) for item in lanes["code_errors"]}
+    spec = scenario.add(shower_image(scenario.rng), regs, "CRC error on lane 9")
+    spec.crc_errors = {9}
+    spec = scenario.add(shower_image(scenario.rng), regs, "code errors on lanes 2 and 27, CRC error on lane 30")
+    spec.code_errors = {(2, 11), (27, 30)}
+    spec.crc_errors = {30}
+    scenario.add_random(3)
+
+    # the lane stops sending for good, so it is dead from its first silent frame
+    case, raw, regs, lanes = load_case("dead_lane_" + variant.lower())
+    silent = scenario.add(raw, regs, case["name"])
+    silent.case = case
+    scenario.add_random(3)
+    first = scenario.images.index(silent)
+    for spec in scenario.images[first:]:
+        for lane in range(LANES):
+            if (lanes["dead_lane_mask"] >> lane) & 1:
+                spec.modes[lane] = "silent"
+    return scenario
+
+
+def lost_lane(variant):
+    """A lane lost for two images realigns on its own while the others keep their images;
+    meanwhile core resets inside an image at each pattern position (DR-2), then the
+    transmit and RGMII receive resets."""
+    lost = 7
+    scenario = Scenario("lost_lane", variant, 41, 0)
+    scenario.plain_registers = True
+    scenario.second_bank = True
+    scenario.lane_skew(20)
+    scenario.drift_amplitude_ps = (100.0, 100.0)
+    scenario.add_random(2)
+    garbage = [scenario.test_start + 2, scenario.test_start + 3]
+    scenario.add_random(2)
+    for index in garbage:
+        spec = scenario.images[index]
+        spec.modes[lost] = "garbage"
+        spec.label += f", lane {lost} garbage"
+        spec.raw = shower_image(scenario.rng, columns=sorted(lane_columns(1 << lost)), showers=2)
+    back_ps = scenario.soi_ps(garbage[0]) + RX_TRAINING_PS
+
+    index = scenario.first_index_after(SECOND_BANK_PS)
+    for position in range(5):
+        index = scenario.first_index_after(scenario.soi_ps(index), position=position)
+        start = scenario.soi_ps(index) + 400_000 + scenario.rng.randrange(400_000)
+        scenario.fill_until(index + 1)
+        realign = scenario.core_outage(start, scenario.reset("core", start, 300_000))
+        scenario.fill_until(realign + 10)
+        for check in range(realign, realign + 10):
+            scenario.images[check].label += f", after the reset at position {position}"
+        index = realign + 10
+
+    start = scenario.soi_ps(index) + 500_000
+    end = scenario.reset("tx", start)
+    restart = scenario.first_index_after(end + 200_000, position=0)
+    scenario.fill_until(restart + 4)
+    scenario.mark(start - 2 * IMAGE_PS - LATENCY_LIMIT_PS, scenario.soi_ps(restart) + IMAGE_PS, miss=True)
+    scenario.quiet.append((int(start), int(scenario.soi_ps(restart) + 2_000_000)))
+    index = restart + 4
+    scenario.reset("rgmii_rx", scenario.soi_ps(index) + 700_000)
+    scenario.fill_until(index + 3)
+
+    last = scenario.first_index_after(back_ps)
+    scenario.fill_until(last + 6)
+    for spec in scenario.images[garbage[-1] + 1:last + 1]:
+        spec.dead_allowed |= 1 << lost
+    scenario.safe_content()
+    return scenario
+
+
+def rx_resets(variant):
+    """Each receive domain's reset alone in mid-traffic; both sides train again."""
+    scenario = Scenario("rx_resets", variant, 61, 9)
+    scenario.lane_skew(20)
+    scenario.drift_amplitude_ps = (70.0, 110.0)
+    scenario.add_random(3)
+    start = scenario.soi_ps(scenario.test_start + 2) + 500_000
+    end = scenario.reset("rx_left", start)
+    scenario.side_outage(SIDE_MASK[0], start, end, RX_TRAINING_PS)
+    start = scenario.soi_ps(scenario.test_start + 4) + 700_000
+    end = scenario.reset("rx_right", start)
+    last = scenario.side_outage(SIDE_MASK[1], start, end, RX_TRAINING_PS)
+    scenario.fill_until(last + 6)
+    scenario.safe_content()
+    return scenario
+
+
+def fwd_clock_stop(variant):
+    """The right side's forwarded clock stops for 5 us; the left side keeps its images."""
+    scenario = Scenario("fwd_clock_stop", variant, 71, 4)
+    scenario.lane_skew(20)
+    scenario.drift_amplitude_ps = (90.0, 90.0)
+    scenario.add_random(3)
+    start = scenario.soi_ps(scenario.test_start + 2) + 500_000
+    end = start + 5_000_000
+    scenario.events.append(("fwdstop", 1, int(start), int(end)))
+    last = scenario.side_outage(SIDE_MASK[1], start, end, MONITOR_RETURN_PS + 300_000 + RX_TRAINING_PS)
+    scenario.fill_until(last + 6)
+    scenario.safe_content()
+    return scenario
+
+
+def board_reset(variant):
+    """The eth domain's reset holds every other domain, so the whole board restarts."""
+    scenario = Scenario("board_reset", variant, 81, 12)
+    scenario.plain_registers = True
+    scenario.second_bank = True
+    scenario.lane_skew(20)
+    scenario.drift_amplitude_ps = (60.0, 140.0)
+    index = scenario.first_index_after(SECOND_BANK_PS)
+    scenario.fill_until(index + 1)
+    start = scenario.soi_ps(index) + 400_000
+    end = scenario.reset("eth", start)
+    recover = MONITOR_RETURN_PS + RX_TRAINING_PS
+    realign = scenario.core_outage(start, end, recover)
+    scenario.mark(start - IMAGE_PS, end + recover, dead=ALL_LANES)
+    scenario.fill_until(realign + 8)
+    scenario.safe_content()
+    return scenario
+
+
+def ref_loss(variant):
+    """The reference stops for 30 us: idle on the oscillator, then relock and realign."""
+    scenario = Scenario("ref_loss", variant, 91, 6)
+    scenario.plain_registers = True
+    scenario.second_bank = True
+    scenario.lane_skew(20)
+    index = scenario.first_index_after(SECOND_BANK_PS)
+    scenario.fill_until(index + 1)
+    start = scenario.soi_ps(index) + 600_000
+    end = start + 30_000_000
+    scenario.events.append(("refstop", 0, int(start), int(end)))
+    realign = scenario.core_outage(start, end, RELOCK_PS)
+    # after the switch to the oscillator the link carries idle words
+    idle_from = start + 16_400_000 + 1_000_000
+    scenario.idle_checks.append((int(idle_from), int(end), int(0.5 * (end - idle_from) / WORD_PS)))
+    scenario.fill_until(realign + 10)
+    scenario.safe_content()
+    return scenario
+
+
+def random_long(variant, count=300):
+    """Hundreds of random images, every lane on its own sampling phase."""
+    scenario = Scenario("random_long", variant, 101 if variant == "E" else 102, 1)
+    scenario.lane_skew(24, diverse=True)
+    scenario.drift_amplitude_ps = (150.0, 130.0)
+    scenario.drift_phase = (1.0, 4.0)
+    for k in range(count):
+        scenario.add(shower_image(scenario.rng, saturate=scenario.rng.random() < 0.1),
+                     random_registers(scenario.rng), f"random {k}")
+    return scenario
+
+
+SCENARIOS = {
+    "images": images,
+    "lost_lane": lost_lane,
+    "rx_resets": rx_resets,
+    "fwd_clock_stop": fwd_clock_stop,
+    "board_reset": board_reset,
+    "ref_loss": ref_loss,
+    "random_long": random_long,
+}
+
+
+# build
+
+def finish(scenario):
+    """Add the tail, apply the register writes and work out every expectation."""
+    tail_from = len(scenario.images)
+    scenario.tests = tail_from - scenario.test_start
+    # the output clock moves to the reference PLL at power-up, and the link cuts a word when it starts
+    scenario.quiet.append((0, int(scenario.soi_ps(scenario.test_start) + 2_000_000)))
+    last_test_soi = scenario.soi_ps(tail_from - 1)
+    scenario.end_ps = int(last_test_soi + 36 * WORD_PS + LATENCY_LIMIT_PS + 22 * WORD_PS + 1_500_000)
+    last = scenario.images[-1]
+    while scenario.soi_ps(len(scenario.images) - 1) < scenario.end_ps:
+        spec = ImageSpec(Image(), None, "tail")
+        spec.miss = MISS_ALLOWED
+        spec.modes = dict(last.modes)
+        spec.dead_allowed = last.dead_allowed
+        scenario.images.append(spec)
+
+    # registers change one image ahead, in the middle of the image before, away from both boundaries
+    current = scenario.images[scenario.test_start].regs or RESET_REGISTERS
+    for index, spec in enumerate(scenario.images):
+        if spec.regs is None:
+            spec.regs = current
+            continue
+        if spec.regs != current:
+            when = int(scenario.soi_ps(index - 1) + 500_000)
+            for address, field in ((SEED_THRESHOLD, "seed_threshold"), (TIME_WINDOW, "time_window"),
+                                   (STRIP_LIMIT, "strip_limit"), (PAIR_THRESHOLD, "pair_threshold")):
+                if getattr(spec.regs, field) != getattr(current, field):
+                    scenario.timed_writes.append((when, address, getattr(spec.regs, field)))
+            current = spec.regs
+
+    # a frame with a code error fails its CRC (receive section, framing); a dead lane's CRC
+    # result is not specified, so it may go either way
+    for spec in scenario.images:
+        for lane, _ in spec.code_errors:
+            spec.crc_required |= 1 << lane
+        for lane in spec.crc_errors:
+            spec.crc_required |= 1 << lane
+
+    for index, spec in enumerate(scenario.images):
+        words = link.lane_slot_words(spec.raw)
+        for lane, slot in spec.code_errors:
+            words[lane][slot] = None
+        for lane, mode in spec.modes.items():
+            if mode in ("silent", "garbage"):
+                spec.dead_required |= 1 << lane
+        spec.dead_allowed |= spec.dead_required
+        spec.crc_allowed |= spec.dead_allowed | spec.crc_required
+        low = image_result(gain.apply_map(words, lane_dead=spec.dead_required), scenario.variant, spec.regs)
+        high = image_result(gain.apply_map(words, lane_dead=spec.dead_allowed), scenario.variant, spec.regs)
+        if (low.records, low.count, low.found, low.pair_count) != (high.records, high.count, high.found,
+                                                                  high.pair_count):
+            raise SystemExit(f"{scenario.name}: image {index} ({spec.label}) depends on lanes whose state "
+                             "is not known")
+        spec.result = low
+        spec.slot_words = link.lane_slot_words(spec.raw)
+
+        # a test case must give through the lanes exactly the result stored with it
+        case = spec.case
+        if case is not None and case["variant"] == scenario.variant:
+            stored = case["expected"]
+            if ([int(record, 16) for record in stored["records"]], stored["count"], stored["found"]) != (
+                    low.records, low.count, low.found):
+                raise SystemExit(f"{scenario.name}: case {case['name']} gives another result through the lanes")
+
+
+def lane_codes(scenario):
+    """Code groups of every lane from the stream start, and the code index of each CRC word."""
+    codes = [[] for _ in range(LANES)]
+    disparity = [-1] * LANES
+    garbage = random.Random(scenario.rng.random())
+    idle_codes = {}
+
+    def idle(lane, count):
+        for _ in range(count):
+            key = disparity[lane]
+            if key not in idle_codes:
+                idle_codes[key] = link.encode_words([link.idle_word()], key)
+            more, disparity[lane] = idle_codes[key]
+            codes[lane] += more
+
+    for lane in range(LANES):
+        idle(lane, scenario.lead_words)
+
+    crc_code = []
+    for index, spec in enumerate(scenario.images):
+        n = scenario.first_image + index
+        period = link.word_grid(n + 1) - link.word_grid(n)
+        crc_code.append(len(codes[0]) + 2 * (link.FRAME_WORDS - 1))
+        for lane in range(LANES):
+            mode = spec.modes.get(lane)
+            if mode == "silent":
+                codes[lane] += [0] * (2 * period)
+                continue
+            if mode == "garbage":
+                codes[lane] += [garbage.getrandbits(10) for _ in range(2 * period)]
+                continue
+            words = link.lane_frame_words(spec.slot_words[lane], n % 32, n % 5)
+            if lane in spec.crc_errors:
+                words[-1] = link.data_word(link.word_value(words[-1]) ^ 0x8001)
+            rd = disparity[lane]
+            for position, word in enumerate(words):
+                if 1 <= position <= SLOTS and (lane, position - 1) in spec.code_errors:
+                    codes[lane].append(link.INVALID_CODE)
+                    code, rd = link.encode_8b10b(word[1][0], word[1][1], rd)
+                    codes[lane].append(code)
+                    continue
+                more, rd = link.encode_words([word], rd)
+                codes[lane] += more
+            disparity[lane] = rd
+            idle(lane, period - link.FRAME_WORDS)
+    return codes, crc_code
+
+
+def decode_table():
+    entries = []
+    for rd in (-1, 1):
+        for code in range(1024):
+            byte, is_k, rd_after, error = link.decode_8b10b(code, rd)
+            entries.append((int(error) << 10) | (int(is_k) << 9) | (int(rd_after > 0) << 8) | byte)
+    return entries
+
+
+def header_number(scenario, index, restart_index):
+    n = scenario.first_image + index
+    base = scenario.first_image + restart_index
+    return ((base % 32) + (n - base)) & 0xFFFF
+
+
+def write_playback(scenario, directory, corrupt):
+    """Output stream of an ideal board, used to check the checker itself."""
+    first = next(i for i in range(len(scenario.images)) if i >= 2 and scenario.position(i) == 0)
+    # frame n starts on word ceil(38.4 n) + 10, about 600 ns after the slowest CRC word
+    offset_ps = 600_000 + 22 * WORD_PS + max(scenario.skew_bits) * BIT_PS
+    drop = scenario.test_start + 2 if corrupt else -1
+    flip = scenario.test_start + 1 if corrupt else -1
+    first_word = link.word_grid(scenario.first_image + first)
+    word = first_word
+    rd = [-1, -1]
+    codes = ([], [])
+    for index in range(first, len(scenario.images)):
+        n = scenario.first_image + index
+        while word < link.word_grid(n) + 10:
+            for pair in (0, 1):
+                more, rd[pair] = link.encode_words([link.idle_word()], rd[pair])
+                codes[pair].extend(more)
+            word += 1
+        spec = scenario.images[index]
+        if index == drop or scenario.soi_ps(index) > scenario.end_ps - 3 * IMAGE_PS:
+            continue
+        result = spec.result
+        if index == flip:
+            records = list(result.records)
+            records[0] ^= 1 << 37
+            result = type(result)(**{**result.__dict__, "records": records})
+        pair_words = output_frame(result, {"image_number": header_number(scenario, index, first),
+                                           "pattern_position": n % 5, "dead_lane_mask": spec.dead_required},
+                                  {"crc_error_mask": spec.crc_required})
+        for pair in (0, 1):
+            more, rd[pair] = link.encode_words(pair_words[pair], rd[pair])
+            codes[pair].extend(more)
+        word += len(pair_words[0])
+    with open(os.path.join(directory, "playback.mem"), "w") as out:
+        for a, b in zip(*codes):
+            out.write(f"{(a << 10) | b:05x}\n")
+    return scenario.grid_origin_ps + first_word * WORD_PS + offset_ps, len(codes[0])
+
+
+def write_scenario(scenario, directory, playback=False, corrupt=False):
+    os.makedirs(directory, exist_ok=True)
+    finish(scenario)
+    codes, crc_code = lane_codes(scenario)
+    length = len(codes[0])
+    if any(len(lane) != length for lane in codes):
+        raise SystemExit("lanes of unequal length")
+
+    with open(os.path.join(directory, "lanes.mem"), "w") as out:
+        for index in range(length):
+            out.write(" ".join(f"{codes[lane][index]:03x}" for lane in range(LANES)) + "\n")
+    with open(os.path.join(directory, "decode.mem"), "w") as out:
+        out.write("\n".join(f"{entry:03x}" for entry in decode_table()) + "\n")
+
+    first_test_soi = min(scenario.soi_ps(scenario.test_start) + skew * BIT_PS for skew in scenario.skew_bits)
+    first_event = min([event[2] for event in scenario.events] + [scenario.end_ps])
+    lines = [
+        f"variant {0 if scenario.variant == 'E' else 1}",
+        f"codes {length}",
+        f"stream_start_ps {scenario.stream_start_ps:.3f}",
+        f"ref_phase_ps {scenario.ref_phase_ps}",
+        f"osc_phase_ps {scenario.osc_phase_ps}",
+        f"rgmii_phase_ps {scenario.rgmii_phase_ps}",
+        f"board_reset_release_ps {scenario.board_reset_release_ps}",
+        f"end_ps {scenario.end_ps}",
+        f"ready_deadline_ps {int(first_test_soi)}",
+        f"loaded_deadline_ps {int(first_event)}",
+        f"latency_limit_ps {LATENCY_LIMIT_PS}",
+    ]
+    swing = max(2.0 * amplitude for amplitude in scenario.drift_amplitude_ps)
+    lines.append(f"latency_tolerance_ps {int(math.ceil(swing)) + 2}")
+    for lane in range(LANES):
+        lines.append(f"skew {lane} {scenario.skew_bits[lane]:.4f}")
+    step = IMAGE_PS // 4
+    lines.append(f"drift_step_ps {step}")
+    for side in (0, 1):
+        for point in range(scenario.end_ps // step + 2):
+            lines.append(f"drift {side} {scenario.drift_ps(side, point * step):.3f}")
+
+    for index, spec in enumerate(scenario.images):
+        n = scenario.first_image + index
+        sending = ALL_LANES
+        for lane in spec.modes:
+            sending &= ~(1 << lane)
+        crc_required = spec.crc_required
+        result = spec.result
+        records = " ".join(f"{record:016x}" for record in result.records)
+        pairs = result.pair_count if scenario.variant == "N" else 0
+        lines.append(f"image {n} {crc_code[index]} {sending:08x} {spec.dead_required:08x} "
+                     f"{spec.dead_allowed:08x} {crc_required:08x} {spec.crc_allowed:08x} {spec.miss} "
+                     f"{int(spec.restart)} {result.count} {result.found} {pairs} {records}")
+
+    # setup: thresholds, one map bank, swap, then the other bank behind the test images
+    first_regs = scenario.images[scenario.test_start].regs
+    for address, value in ((SEED_THRESHOLD, first_regs.seed_threshold), (TIME_WINDOW, first_regs.time_window),
+                           (STRIP_LIMIT, first_regs.strip_limit), (PAIR_THRESHOLD, first_regs.pair_threshold)):
+        lines.append(f"write {address:04x} {value:08x}")
+    entries = stdmap.standard_map()
+    bank = [(MAP_BASE + 64 * lane + slot, entries[lane][slot].word) for lane in range(LANES) for slot in range(SLOTS)]
+    lines += [f"write {address:04x} {value:08x}" for address, value in bank]
+    lines.append(f"write {CONTROL:04x} {MAP_SWAP:08x}")
+    lines.append("swapwait")
+    lines.append("ready")
+    if scenario.second_bank:
+        lines += [f"write {address:04x} {value:08x}" for address, value in bank]
+    lines.append("loaded")
+    for when, address, value in sorted(scenario.timed_writes):
+        lines.append(f"timed {when} {address:04x} {value:08x}")
+    for kind, argument, start, end in scenario.events:
+        lines.append(f"{kind} {argument} {start} {end}")
+    for start, end in scenario.quiet:
+        lines.append(f"quiet {start} {end}")
+    for start, end, words in scenario.idle_checks:
+        lines.append(f"idle {start} {end} {words}")
+
+    if playback:
+        start_ps, count = write_playback(scenario, directory, corrupt)
+        lines.append(f"playback {start_ps:.3f} {count}")
+    lines.append("end")
+    with open(os.path.join(directory, "scenario.txt"), "w") as out:
+        out.write("\n".join(lines) + "\n")
+
+    with open(os.path.join(directory, "images.txt"), "w") as out:
+        for index, spec in enumerate(scenario.images):
+            n = scenario.first_image + index
+            out.write(f"{n} position {n % 5} {spec.label}\n")
+    return length
+
+
+def main():
+    global CASES
+    parser = argparse.ArgumentParser(description="Write the stimulus and expectations of one top-level scenario.")
+    parser.add_argument("scenario", nargs="?", help="scenario name")
+    parser.add_argument("--variant", choices=("E", "N"), default="E")
+    parser.add_argument("--out", help="output folder (default build/tb/<variant>/<scenario>)")
+    parser.add_argument("--cases", default=CASES, help="folder of the test cases (default tests/cases)")
+    parser.add_argument("--list", action="store_true", help="print the scenario names")
+    parser.add_argument("--playback", action="store_true", help="also write an ideal output stream")
+    parser.add_argument("--corrupt", action="store_true", help="with --playback, flip one record bit and drop one frame")
+    args = parser.parse_args()
+    if args.list:
+        print(" ".join(SCENARIOS))
+        return 0
+    if args.scenario not in SCENARIOS:
+        parser.error(f"unknown scenario {args.scenario!r}; known: {', '.join(SCENARIOS)}")
+    CASES = args.cases
+    scenario = SCENARIOS[args.scenario](args.variant)
+    directory = args.out or os.path.join(ROOT, "build", "tb", scenario.variant, args.scenario)
+    length = write_scenario(scenario, directory, args.playback, args.corrupt)
+    print(f"{args.scenario}: {len(scenario.images)} images ({scenario.warmup} warm-up, "
+          f"{scenario.tests} test), {length} code groups a lane, {scenario.end_ps / 1e6:.1f} us, in {directory}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

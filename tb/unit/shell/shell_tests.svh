@@ -1,0 +1,519 @@
+// test sequences of tb_shell
+
+// crystal watched by the hot-crystal test
+int     watch_row = -1;
+int     watch_column = -1;
+int     watch_dead = 0;
+int     watch_live = 0;
+logic [31:0] dead_masks_seen = '0;
+logic [31:0] crc_masks_seen = '0;
+logic [31:0] last_dead_mask = '0;
+
+// cycle of the last pattern start, and of the slowest lane's last position-0 soi before it
+longint pattern_start_cycle = -1;
+longint pattern_soi_cycle = -1;
+
+always @(posedge core_clk) begin
+    if (pattern_start) begin
+        pattern_start_cycle = now;
+        pattern_soi_cycle = soi_arrival[SLOWEST];
+    end
+    if (row_valid && int'(row_index) == watch_row) begin
+        if (row_entries[18*watch_column +: 18] == DEAD_ENTRY)
+            watch_dead++;
+        else
+            watch_live++;
+    end
+    if (header_valid) begin
+        dead_masks_seen |= dead_lane_mask;
+        last_dead_mask = dead_lane_mask;
+    end
+    if (crc_valid)
+        crc_masks_seen |= crc_error_mask;
+end
+
+// core cycle of the last core-side register access
+longint core_access_cycle = -1;
+always @(posedge core_clk)
+    if (dut.core_access_request)
+        core_access_cycle = now;
+
+longint boundary_cycle = -1;
+always @(posedge core_clk)
+    if (dut.image_boundary)
+        boundary_cycle = now;
+
+// bank and seed threshold of every image, by the cycle of its slot-0 release
+typedef struct {
+    longint      start;
+    logic        bank;
+    logic [12:0] seed;
+} image_log_t;
+image_log_t image_log [$];
+
+always @(posedge core_clk)
+    if (image_start && sequence_number >= 0)
+        image_log.push_back('{images[sequence_number & 3].start, images[sequence_number & 3].bank, seed_threshold});
+
+function automatic int logged_image(input longint start);
+    for (int i = image_log.size() - 1; i >= 0; i--)
+        if (image_log[i].start == start)
+            return i;
+    return -1;
+endfunction
+
+longint landed_boundary = -1;
+
+task automatic expect_read(input logic [15:0] address, input logic [31:0] value, input string name);
+    logic [31:0] data;
+    read_register(address, data);
+    check(data == value, $sformatf("%s reads %08x, expected %08x", name, data, value));
+endtask
+
+task automatic expect_status(input logic write, input logic [15:0] address, input logic [1:0] want,
+                             input string name);
+    logic [31:0] data;
+    logic [1:0] status;
+    bus_access(write, address, 32'd0, data, status);
+    check(status == want, $sformatf("%s: status %0d, expected %0d", name, status, want));
+endtask
+
+// wait for a fresh image, then for the given number of core cycles into it
+task automatic wait_image_offset(input int offset);
+    int seen;
+    seen = sequence_number;
+    while (sequence_number == seen || sequence_number < 0)
+        wait_core(1);
+    wait_core(offset);
+endtask
+
+// issue a write so that it reaches the core registers in an image-boundary cycle
+task automatic write_in_boundary(input logic [15:0] address, input logic [31:0] data, input logic [31:0] restore,
+                                 output bit landed);
+    int lead;
+    longint predicted;
+    lead = 12;
+    landed = 0;
+    for (int attempt = 0; attempt < 40 && !landed; attempt++) begin
+        wait_image_offset(60);
+        predicted = images[sequence_number & 3].start + PERIOD - 1;
+        while (now < predicted - longint'(lead))
+            wait_core(1);
+        write_register(address, data);
+        if (core_access_cycle == predicted && boundary_cycle == predicted) begin
+            landed = 1;
+            landed_boundary = predicted;
+        end else begin
+            if (core_access_cycle > predicted)
+                lead++;
+            else
+                lead--;
+            // a swap that missed the boundary is let through ahead of the next attempt
+            if (address == 16'h0001) begin
+                logic [31:0] status_word;
+                do begin
+                    wait_core(20);
+                    read_register(16'h0002, status_word);
+                end while (status_word[1]);
+            end else begin
+                write_register(address, restore);
+            end
+        end
+    end
+endtask
+
+task automatic test_schedule();
+    logic [31:0] data;
+    wait_images(6);
+
+    // reset values and decoding
+    expect_read(16'h0000, 32'h4C31_0001, "identity");
+    expect_read(16'h0010, 32'd200, "seed_threshold");
+    expect_read(16'h0011, 32'd1, "time_window");
+    expect_read(16'h0012, 32'd4, "strip_limit");
+    expect_read(16'h0013, 32'd1000, "pair_threshold");
+    expect_read(16'h0014, 32'd5000, "readout_threshold");
+    expect_read(16'h0015, 32'd16, "release_point");
+    expect_read(16'h0016, 32'hFFFF_FFFF, "epoch_lanes");
+    expect_read(16'h0017, 32'd2, "arrival_tolerance");
+    expect_read(16'h0020, 32'd0, "late_writes");
+    expect_read(16'h0021, 32'd0, "arrival_errors");
+    expect_read(16'h2000, TX_WORD_OFFSET_RESET, "tx_word_offset");
+    read_register(16'h0002, data);
+    check(data[0] == 1'b1 && data[1] == 1'b0, "core_status: aligned, no swap pending");
+    expect_status(1'b0, 16'h0003, 2'd3, "undecoded core address");
+    expect_status(1'b0, 16'h0120, 2'd3, "lane 32 status");
+    expect_status(1'b0, 16'h2001, 2'd3, "undecoded transmit address");
+    expect_status(1'b0, 16'h4000, 2'd3, "address of no domain");
+    expect_status(1'b0, 16'h1800, 2'd3, "map of lane 32");
+    for (int l = 0; l < LANES; l += 7) begin
+        read_register(16'h0100 + 16'(l), data);
+        check(data[0] == 1'b1 && data[1] == 1'b0 && data[15] == 1'b1, $sformatf("lane %0d status %08x", l, data));
+    end
+
+    // register values reach the core at the next image boundary
+    write_register(16'h0010, 32'd345);
+    write_register(16'h0013, 32'd777);
+    write_register(16'h2000, 32'd9);
+    check(tx_word_offset == 6'd9, "tx_word_offset output");
+    wait_image_offset(2);
+    check(seed_threshold == 13'd345 && pair_threshold == 16'd777, "register values latched at the boundary");
+    wait_images(4);
+endtask
+
+task automatic test_swap();
+    logic [17:0] changed [LANES][SLOTS];
+    logic [31:0] data;
+    logic [1:0]  status;
+    int          swaps_before;
+    bit          landed;
+
+    wait_images(2);
+    changed = standard;
+    for (int j = 0; j < SLOTS; j++)
+        if (changed[3][j][17])
+            changed[3][j][9:0] = 10'd230;
+    changed[20][5][9:0] = 10'd1023;
+    changed[8][2] = standard[8][3];
+    changed[8][3] = standard[8][2];
+    load_map(changed);
+
+    // swap, a second swap and a map write while pending
+    wait_image_offset(3);
+    swaps_before = swaps_seen;
+    write_register(16'h0001, 32'd2);
+    write_register(16'h0001, 32'd2);
+    write_map(0, 0, 18'd0, status);
+    check(status == 2'd3, $sformatf("map write while a swap is pending: status %0d", status));
+    read_register(16'h0002, data);
+    check(data[1] == 1'b1, "core_status shows the pending swap");
+    do begin
+        wait_core(10);
+        read_register(16'h0002, data);
+    end while (data[1]);
+    wait_images(3);
+    check(swaps_seen == swaps_before + 1, $sformatf("%0d swaps for two map_swap writes", swaps_seen - swaps_before));
+
+    // a map read returns the idle bank, which is the old live one
+    read_register(16'h1000 + 16'(64 * 3 + 0), data);
+    check(data[17:0] == standard[3][0], "map read returns the idle bank");
+    read_register(16'h1000 + 16'(64 * 8 + 2), data);
+    check(data[17:0] == standard[8][2], "map read of a changed slot");
+
+    // a swap written in the boundary cycle takes effect at the following boundary
+    load_map(changed);
+    write_in_boundary(16'h0001, 32'd2, 32'd0, landed);
+    check(landed, "map_swap write placed in a boundary cycle");
+    if (landed) begin
+        int at;
+        wait_images(3);
+        at = logged_image(landed_boundary + 1);
+        check(at > 0, "image at the boundary of the write");
+        if (at > 0) begin
+            check(image_log[at].bank == image_log[at - 1].bank, "no swap at the boundary of the write");
+            check(image_log[at + 1].bank != image_log[at].bank, "swap at the following boundary");
+        end
+    end
+
+    // a register write in the boundary cycle, too
+    write_in_boundary(16'h0010, 32'd1234, 32'd200, landed);
+    check(landed, "seed_threshold write placed in a boundary cycle");
+    if (landed) begin
+        int at;
+        wait_images(3);
+        at = logged_image(landed_boundary + 1);
+        check(at > 0, "image at the boundary of the write");
+        if (at > 0) begin
+            check(image_log[at].seed != 13'd1234, "seed_threshold not applied at the boundary of the write");
+            check(image_log[at + 1].seed == 13'd1234, "seed_threshold applied at the following boundary");
+        end
+    end
+endtask
+
+task automatic test_hot();
+    logic [17:0] cleared [LANES][SLOTS];
+    int eta, column;
+    int images_before;
+
+    entry_target(5, standard[5][10], eta, column);
+    watch_row = eta;
+    watch_column = column;
+    wait_images(4);
+    check(watch_live > 0 && watch_dead == 0, "hot crystal shows its energy ahead of the map change");
+
+    cleared = standard;
+    cleared[5][10] = 18'd0;
+    load_map(cleared);
+    swap_and_wait();
+    wait_image_offset(130);
+    watch_dead = 0;
+    watch_live = 0;
+    images_before = images_checked;
+    wait_images(40);
+    check(watch_live == 0, $sformatf("cleared crystal read %0d times with energy", watch_live));
+    check(watch_dead >= 40, $sformatf("cleared crystal read dead only %0d times", watch_dead));
+    check(images_checked - images_before >= 33, "every image slot reused");
+endtask
+
+task automatic test_align();
+    longint reference_phase;
+    longint phase;
+    int phases_before;
+
+    wait_images(6);
+    check(position0_phase.size() > 0, "a position-0 image was released");
+    reference_phase = phase_of_last();
+    // the soi pulse is registered once, and that cycle is epoch cycle 0
+    check(reference_phase == longint'(release_point_now + 1),
+          $sformatf("slot 0 released %0d cycles after the slowest position-0 soi", reference_phase));
+    for (int q = 0; q < 5; q++) begin
+        while (!(epoch_position() == q && int'(dut.u_epoch_control.epoch_cycle) == 60))
+            wait_core(1);
+        core_reset_pulse(4);
+        phases_before = position0_phase.size();
+        wait_images(7);
+        check(position0_phase.size() > phases_before, $sformatf("no position-0 image after a reset at position %0d", q));
+        phase = phase_of_last();
+        check(phase == reference_phase,
+              $sformatf("reset at position %0d: slot 0 released %0d cycles after the slowest soi, %0d phases_before", q,
+                        phase, reference_phase));
+        check(last_dead_mask == '0, $sformatf("lanes %08x dead after the reset at position %0d", last_dead_mask, q));
+        check(pattern_start_cycle - pattern_soi_cycle == 17,
+              $sformatf("pattern start %0d cycles after the slowest position-0 soi", pattern_start_cycle - pattern_soi_cycle));
+    end
+endtask
+
+task automatic test_relock();
+    longint reference_phase;
+    longint phase;
+    int phases_before;
+    logic [31:0] data;
+
+    phase_lane = 0;
+    wait_images(6);
+    reference_phase = phase_of_last();
+
+    // the slowest lane is down while the reference returns
+    wait_image_offset(40);
+    reference_lost = 1'b1;
+    link_up[SLOWEST] = 1'b0;
+    wait_core(300);
+    reference_lost = 1'b0;
+    phases_before = position0_phase.size();
+    wait_images(7);
+    check(position0_phase.size() > phases_before, "no position-0 image after the relock");
+    phase = phase_of_last();
+    check(phase == reference_phase, $sformatf("relock: slot 0 released %0d cycles after the soi of lane 0, %0d phases_before",
+                                              phase, reference_phase));
+    check(last_dead_mask == (32'd1 << SLOWEST), $sformatf("dead mask %08x with the slowest lane down", last_dead_mask));
+
+    link_up[SLOWEST] = 1'b1;
+    wait_images(7);
+    check(last_dead_mask == '0, "slowest lane rejoined");
+    expect_read(16'h0021, 32'd0, "arrival_errors after the relock");
+    read_register(16'h0100 + 16'(SLOWEST), data);
+    check(data[0] && !data[1], $sformatf("slowest lane status %08x", data));
+
+    // epoch_clear forgets the arrivals and realigns with the slowest lane at cycle 0
+    phase_lane = SLOWEST;
+    wait_image_offset(30);
+    write_register(16'h0001, 32'd1);
+    read_register(16'h0002, data);
+    check(!data[0], "epoch stopped by epoch_clear");
+    read_register(16'h0100 + 16'(SLOWEST), data);
+    check(!data[15], "arrival forgotten by epoch_clear");
+    phases_before = position0_phase.size();
+    wait_images(7);
+    check(position0_phase.size() > phases_before, "no position-0 image after epoch_clear");
+    check(phase_of_last() == longint'(release_point_now + 1),
+          $sformatf("after epoch_clear, slot 0 released %0d cycles after the slowest soi", phase_of_last()));
+endtask
+
+task automatic test_reset();
+    logic [31:0] data;
+    logic [1:0]  status;
+    int          cycles;
+    time         start_time;
+
+    wait_images(3);
+    write_register(16'h0010, 32'd999);
+
+    // core reset alone in mid-traffic
+    wait_image_offset(50);
+    core_reset = 1'b1;
+    wait_core(2);
+    @(posedge eth_clk);
+    #1;
+    start_time = $time;
+    bus_access(1'b0, 16'h0000, 32'd0, data, status);
+    cycles = int'(($time - start_time) / (2 * ETH_HALF)) - 1;
+    check(status == 2'd1, $sformatf("access during the core reset: status %0d", status));
+    check(cycles <= 8, $sformatf("access during the core reset took %0d cycles", cycles));
+    wait_core(30);
+    @(posedge core_clk);
+    #1;
+    core_reset = 1'b0;
+    @(posedge eth_clk);
+    #1;
+    bus_access(1'b0, 16'h0000, 32'd0, data, status);
+    check(status == 2'd0 && data == 32'h4C31_0001,
+          $sformatf("access in the first cycle after the core reset: status %0d data %08x", status, data));
+    expect_read(16'h0010, 32'd200, "seed_threshold after the core reset");
+    wait_images(8);
+    check(last_dead_mask == '0, "lanes live again after the core reset");
+
+    // core reset while an access is forwarded
+    wait_image_offset(20);
+    fork
+        begin
+            bus_access(1'b0, 16'h0140, 32'd0, data, status);
+        end
+        begin
+            repeat (7) @(posedge eth_clk);
+            core_reset = 1'b1;
+            wait_core(6);
+            core_reset = 1'b0;
+        end
+    join
+    check(status != 2'd0, $sformatf("access cut by a core reset: status %0d", status));
+    expect_read(16'h0000, 32'h4C31_0001, "identity after the cut access");
+    wait_images(8);
+
+    // transmit reset alone
+    write_register(16'h2000, 32'd5);
+    tx_reset = 1'b1;
+    repeat (3) @(posedge tx_clk);
+    #1;
+    bus_access(1'b0, 16'h2000, 32'd0, data, status);
+    check(status == 2'd1, $sformatf("access during the transmit reset: status %0d", status));
+    repeat (5) @(posedge tx_clk);
+    #1;
+    tx_reset = 1'b0;
+    @(posedge eth_clk);
+    #1;
+    bus_access(1'b0, 16'h2000, 32'd0, data, status);
+    check(status == 2'd0 && data == TX_WORD_OFFSET_RESET,
+          $sformatf("access in the first cycle after the transmit reset: status %0d data %0d", status, data));
+
+    // eth reset alone, in the middle of an access
+    fork
+        begin
+            bus_request = 1'b1;
+            bus_write = 1'b0;
+            bus_address = 16'h0010;
+            @(posedge eth_clk);
+            #1;
+            bus_request = 1'b0;
+        end
+        begin
+            repeat (4) @(posedge eth_clk);
+            #1;
+            eth_reset = 1'b1;
+            repeat (4) @(posedge eth_clk);
+            #1;
+            eth_reset = 1'b0;
+        end
+    join
+    bus_access(1'b0, 16'h0000, 32'd0, data, status);
+    check(status == 2'd0 && data == 32'h4C31_0001,
+          $sformatf("access in the first cycle after the eth reset: status %0d data %08x", status, data));
+    wait_images(3);
+endtask
+
+task automatic test_timeout();
+    logic [31:0] data;
+    logic [1:0]  status;
+    int          cycles;
+    time         start_time;
+
+    wait_images(3);
+    core_clock_run = 1'b0;
+    repeat (10) @(posedge eth_clk);
+    #1;
+    start_time = $time;
+    bus_access(1'b0, 16'h0000, 32'd0, data, status);
+    cycles = int'(($time - start_time) / (2 * ETH_HALF)) - 1;
+    check(status == 2'd2, $sformatf("access to a stopped core: status %0d", status));
+    check(cycles >= 250 && cycles <= 260, $sformatf("time-out after %0d eth cycles", cycles));
+    repeat (20) @(posedge eth_clk);
+    core_clock_run = 1'b1;
+    wait_core(10);
+    bus_access(1'b0, 16'h0000, 32'd0, data, status);
+    check(status == 2'd0 && data == 32'h4C31_0001, $sformatf("access after the time-out: status %0d", status));
+    wait_images(3);
+endtask
+
+task automatic test_errors();
+    logic [17:0] wrong [LANES][SLOTS];
+    logic [31:0] data;
+    int          image_now;
+    int          late_before;
+    int          eta, column;
+    int          stored_before;
+
+    wait_images(3);
+    for (int bank = 1; bank < 4; bank++)
+        for (int l = 0; l < LANES; l++)
+            read_register(16'h0100 + 16'(64 * bank + l), data);
+    read_register(16'h0020, data);
+
+    // a lane down for a few images
+    link_up[9] = 1'b0;
+    wait_images(2);
+    read_register(16'h0100 + 16'd9, data);
+    check(!data[0] && data[1], $sformatf("status of a lane that is down: %08x", data));
+    link_up[9] = 1'b1;
+    wait_images(4);
+    check(dead_masks_seen[9], "dead lane in the header");
+    check(last_dead_mask == '0, "lane 9 rejoined");
+    expect_read(16'h01C0 + 16'd9, 32'd1, "realigns of lane 9");
+    expect_read(16'h01C0 + 16'd9, 32'd0, "realigns of lane 9, read again");
+
+    // crc and code errors
+    image_now = g_lane[12].u_lane.image;
+    crc_bad_image[12] = image_now + 3;
+    error_image[14] = image_now + 3;
+    error_slot[14] = 5;
+    wait_images(6);
+    check(crc_masks_seen[12], "crc error of lane 12 in the mask");
+    expect_read(16'h0180 + 16'd12, 32'd1, "crc errors of lane 12");
+    expect_read(16'h0140 + 16'd14, 32'd1, "code errors of lane 14");
+    expect_read(16'h0140 + 16'd14, 32'd0, "code errors of lane 14, read again");
+
+    // a late write and three writes that meet in one column and slot
+    wrong = standard;
+    wrong[2][33] = {1'b1, 2'd0, 5'd0, 10'd256};
+    for (int l = 0; l < 3; l++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+            entry_target(l, standard[l][j], eta, column);
+            if (column == 2 && eta >= 26 && eta <= 28)
+                wrong[l][j] = '0;
+        end
+        wrong[l][20] = {1'b1, 2'(2 - window_start(l)), 5'(26 + l), 10'd300};
+    end
+    load_map(wrong);
+    read_register(16'h0020, data);
+    late_before = late_total;
+    swap_and_wait();
+    watch_row = 27;
+    watch_column = 2;
+    wait_images(5);
+    read_register(16'h0020, data);
+    check(late_total > late_before, "late writes expected");
+    check(int'(data) == late_total - late_before,
+          $sformatf("late_writes %0d, expected %0d", data, late_total - late_before));
+    check(watch_live >= 5 && watch_dead == 0, "queued write shows in the store");
+
+    // a lane whose arrival moves by four cycles
+    read_register(16'h0100 + 16'd17, data);
+    stored_before = int'(data[14:8]);
+    link_up[17] = 1'b0;
+    skew_eighths[17] += 32;
+    wait_images(1);
+    link_up[17] = 1'b1;
+    wait_images(8);
+    expect_read(16'h0021, 32'd1, "arrival_errors");
+    read_register(16'h0100 + 16'd17, data);
+    check(int'(data[14:8]) == (stored_before + 4) % PERIOD,
+          $sformatf("stored arrival of lane 17: %0d, phases_before %0d", data[14:8], stored_before));
+endtask

@@ -1,0 +1,103 @@
+# Top-level testbench
+
+The testbench drives `l1calo_top` at its pins and judges every output frame
+against the reference model. A Python generator (`make_stimulus.py`) turns a
+scenario into lane bit streams, a timing schedule, register writes and the
+expected frame of every image. The SystemVerilog testbench (`tb_l1calo.sv`)
+plays the lanes and clocks, loads the registers, captures both output pairs,
+decodes them and compares each frame. `run.sh` builds the testbench with
+Verilator, runs the scenarios in parallel and adds up the results.
+
+```
+make sim-short                  # CI: checker self-test and the short scenarios, VARIANT=E
+make sim-short VARIANT=N
+make sim-long                   # release: short scenarios and random_long, both variants
+bash tb/top/run.sh E images     # one scenario; results in build/tb/E/images/sim.log
+python3 tb/top/make_stimulus.py --list
+```
+
+Every run ends with one line `N passed, M failed` and exits non-zero on any
+failure. A scenario that crashes, times out (`SIM_TIMEOUT`, 1800 s) or prints
+no result line counts as failed. `SIM_JOBS` sets the number of scenarios run at
+once (2, or 6 when `CI=true`).
+
+## Stimulus
+
+Each lane sends the model's lane frames on the shared word grid, image n on
+word ceil(38.4 n) with idle words between frames. Lanes carry a fixed skew of
+0 to 24 whole bits plus a fraction, and each side's forwarded clock and lanes
+share a slow sinusoidal phase drift of up to 150 ps. In the short scenarios the
+fractions take two values a side, because every distinct edge time costs the
+simulator a full evaluation of the design; `random_long` gives every lane its
+own sampling phase. The reference (250 MHz), the oscillator and the RGMII
+receive clock (125 MHz) start at random phases, and `board_reset_n` is released
+after 300 ns.
+
+The register bus is driven by forcing the outputs of the `register_master`
+stub. The testbench writes the thresholds of the first test image, the standard
+map into the idle bank, sets `map_swap`, polls `core_status` until the swap is
+done, and in the scenarios with resets writes the standard map into the other
+bank too. Register values that change from image to image are written in the
+middle of the image before. Scenarios with core or board resets use the reset
+values of the registers throughout, since a reset restores them.
+
+Images are zero until the setup is done (warm-up), so their frames are known
+whatever the map and the thresholds. Frames may be missing only before the
+first frame, and every frame from then on must come. The first frame must be
+an image at pattern position 0 whose header carries the image number's low five
+bits.
+
+## Checks
+
+| Check | Rule |
+| --- | --- |
+| frame | SOI equal on both pairs and in step; CRC of each pair; header image number continuous, or reloaded at a position-0 image after a disturbance; header position and number agree with the SOI; variant bit; zero fields; all eight records and the trailer counts equal to the model's |
+| dead-lane and CRC-error masks | contain the lanes that must be set and no lane outside those that may be set |
+| latency | first bit of the slowest sending lane's CRC word at the pins to the first bit of output word 3 at the pins, printed per image; at most 700 ns, and within the input drift swing (peak to peak, plus 2 ps) of the first frame |
+| missing frames | every image whose frame may not be missing |
+| output link | only idle words between frames, no code error, outside the windows where a disturbance allows them |
+| setup | map live before the first test image, second bank written before the first disturbance, every register write between images answered with status 0 |
+| accesses | around each domain reset: status 1 during the reset of the core and transmit domains, and in the first eth cycle after the domain reset ends either status 0 with the right data or status 1 (core, transmit and eth only) |
+| idle | while the reference is missing, at least half the expected number of idle words |
+
+The dead lanes of an image are often known only within bounds, for example
+while a lane trains again. Such an image carries clusters only in columns that
+the uncertain lanes cannot reach (eight columns away, beyond the widest window
+and the isolation square), so its records do not depend on them, and the
+generator refuses an image whose expectation does depend on them.
+
+## Scenarios
+
+| Scenario | Content |
+| --- | --- |
+| `images` | every standard test case of the variant with its own registers, the code-error case, a CRC error, code and CRC errors together, then the dead-lane case with that lane silent to the end |
+| `lost_lane` | lane 7 sends garbage for two images and trains again (about 460 us) while the other lanes keep their images; meanwhile a core reset inside an image at each of the five pattern positions, each followed by ten images at the same latency, then transmit and RGMII receive resets |
+| `rx_resets` | each receive domain's reset alone in mid-traffic; both sides train again |
+| `fwd_clock_stop` | the right forwarded clock stops for 5 us; the left side keeps its images |
+| `board_reset` | the eth domain's reset, which holds every other domain, so the board restarts |
+| `ref_loss` | the reference stops for 30 us: idle on the oscillator, then relock and realignment |
+| `random_long` | 300 random images with random registers (release) |
+
+The figures the windows rest on are those of the clock and reset section
+(monitor return within 24.6 us, PLL reset 1 us) and of the receive section
+(delay training 455 to 459 us, alignment within two images, rejoin up to two
+images after a core reset). The testbench runs the PLL model with a 2 us lock
+time and the design with `LOCK_HOLDOFF_CYCLES` = 500 (4 us) instead of 1 ms.
+The register access time is taken as at most 160 ns for the warm-up length
+(128 ns was measured).
+
+## Checker self-test
+
+`run.sh E selftest` replaces the design by an ideal output stream written by
+the generator (`--playback`). The clean stream must pass, and a stream with one
+record bit flipped and one frame dropped (`--corrupt`) must fail with exactly
+those two findings.
+
+## Hooks into the design
+
+`l1calo_top` must have a `LOCK_HOLDOFF_CYCLES` parameter passed to its clock
+network. `run.sh` finds the instance paths of the `register_master` stub and of
+`clock_reset` from the RTL, and a domain reset alone is made by forcing that
+domain's hold register in `clock_reset`; the eth domain's reset is the board
+reset. A scenario whose parts are missing (shell, core of the variant, output
+formatter, transmit link, the parameter or the instances) fails as not built.
