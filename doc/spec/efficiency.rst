@@ -90,7 +90,7 @@ Samples
 Results
 -------
 
-Run at commit <commit> with
+Run with the model of commit 39e1768 (the model has not changed since) with
 ``PYTHONPATH=model python3 -m l1calo.efficiency`` (about three minutes on one
 core). Each sample has 2,000 events.
 

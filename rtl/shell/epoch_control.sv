@@ -314,11 +314,8 @@ module epoch_control (
         end
     end
 
-    // every pass of position 0, cycle 16; the image number stays for the whole period
-    // after it. cycle 16 comes after any alignment decision (at most ten cycles into
-    // position 0), so the image that aligned the epoch is the first one framed and no
-    // earlier image is in flight when the output starts
-    assign pattern_start = epoch_running && epoch_position == 3'd0 && epoch_cycle == 7'd16;
+    // every pass of position 0, cycle 0; the image number stays for the whole period after it
+    assign pattern_start = epoch_running && epoch_position == 3'd0 && epoch_cycle == 7'd0;
 
     // arrivals: values in distributed ram behind one read port, shared in this
     // order by an alignment, a register read and the scan; a new arrival waits

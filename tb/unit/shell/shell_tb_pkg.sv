@@ -10,7 +10,7 @@ package shell_tb_pkg;
     localparam int IMAGE_BASE = 11;
     localparam logic [17:0] DEAD_ENTRY = 18'h10000;
     // reset value of tx_word_offset in the register map
-    localparam logic [31:0] TX_WORD_OFFSET_RESET = 32'd40;
+    localparam logic [31:0] TX_WORD_OFFSET_RESET = 32'd45;
 
     // fixed cycle numbers of the schedule, counted from the slot-0 release
     localparam int WRITE_FIRST = 5;   // plus (side lane mod 3)

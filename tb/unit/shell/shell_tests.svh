@@ -278,7 +278,7 @@ task automatic test_align();
               $sformatf("reset at position %0d: slot 0 released %0d cycles after the slowest soi, %0d phases_before", q,
                         phase, reference_phase));
         check(last_dead_mask == '0, $sformatf("lanes %08x dead after the reset at position %0d", last_dead_mask, q));
-        check(pattern_start_cycle - pattern_soi_cycle == 17,
+        check(pattern_start_cycle - pattern_soi_cycle == 1,
               $sformatf("pattern start %0d cycles after the slowest position-0 soi", pattern_start_cycle - pattern_soi_cycle));
     end
 endtask

@@ -374,9 +374,9 @@ module tb_shell;
                 check(crc_error_mask == want, $sformatf("crc_error_mask %08x, expected %08x", crc_error_mask, want));
             end
 
-            // pattern start at every pass of position 0, cycle 16
+            // pattern start at every pass of position 0, cycle 0
             check(pattern_start == (epoch_running && dut.u_epoch_control.epoch_position == 3'd0
-                                    && dut.u_epoch_control.epoch_cycle == 7'd16), "pattern_start");
+                                    && dut.u_epoch_control.epoch_cycle == 7'd0), "pattern_start");
         end
     end
 

@@ -103,3 +103,30 @@ strip rather than per crystal.
 The whole core was not placed, so the seam, the claim links between builders
 and the in-context clock are untimed. The sort misses 125 MHz. Hold was not
 examined.
+
+## Area experiment, not adopted
+
+A second version of the core was built to cut its area, keeping it bit-exact
+(its unit testbench gave 21,325 passed, 0 failed, with 400 random images and a
+four-state Icarus run). It was not adopted, because each step bought area with
+latency: 29 core cycles from row 34 to the first record instead of 15. With
+the top-level testbench's measured latency of the committed core about 680 ns,
+14 more cycles (149 ns) would break the 700 ns requirement. The core in the
+repository is the first one. The steps and their figures, each a whole-core
+synthesis with LUT4 counted with two per carry cell:
+
+| Step | LUT4 | FF | Latency (cycles) |
+|---|---|---|---|
+| first core (the committed one) | 65,533 | 44,825 | 15 |
+| own flush rows two cycles apart, one divider after the merge, cluster fields in tables | 62,626 | 43,708 | 26 |
+| one adder tree per column pair, used on both cycles of a row | 53,198 | 38,471 | 26 |
+| comparisons written as subtractions | 52,306 | 38,471 | 26 |
+| one builder per four columns, pairs in turn | 45,582 | 32,366 | 27 |
+| five sort lists of four pairs, numerators formed after the merge | 41,855 | 30,640 | 29 |
+| seed select kept out of the mask path, loops as generate blocks | 41,443 | 30,874 | 29 |
+
+Out of context at 125 MHz that version gave the sort 140.0 MHz, the claim
+slice 153.2 MHz and the finder with a four-column builder 115.4 MHz. The steps
+that cost no latency of their own (the comparisons as subtractions, and the
+shared adder tree once rows are two cycles apart) are the ones to take first.
+Even at 41,443 LUT4 the core does not fit beside the shell.
