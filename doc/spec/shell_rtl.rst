@@ -152,6 +152,15 @@ alignment on, so the first header after it is for the image that the output
 formatter expects first. After a step-2 alignment the pattern start falls one
 cycle after the slowest lane's position-0 SOI pulse.
 
+Because the epoch is loaded three cycles after the decision, it passes position
+0, cycle 0 of the aligned image only when the aligning lane's arrival is epoch
+cycle 60 to 117. This happens in a step-3 alignment from a lane that arrives
+well before the slowest one. After any other alignment, and so after every
+step-2 alignment, the first pattern start is that of the next position-0
+image. The five images from the aligned one on are then not released and send
+no frame, and the first frame is for the aligned image plus five, with the
+aligned image's five number bits plus five as its image number.
+
 Channel map and gain
 --------------------
 

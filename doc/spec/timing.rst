@@ -34,6 +34,10 @@ position-0 SOI word reaches the core. Alignment then runs as follows.
 
 The image number is loaded with the SOI's image number bits in its low five
 bits at alignment and zero above them, and it advances by one each period.
+Images are released from the first time the running epoch passes pattern
+position 0, cycle 0. That is the aligned image only when the epoch starts in the
+period before it. Otherwise, and always after a collection in step 2, it is the
+next position-0 image, five images later (see the shell core path).
 
 Release
 -------

@@ -69,6 +69,7 @@ class ImageSpec:
         self.crc_errors = set()
         self.dead_required = 0
         self.dead_allowed = 0
+        self.cut = 0
         self.crc_allowed = 0
         self.miss = MISS_NEVER
         self.restart = False
@@ -181,20 +182,26 @@ class Scenario:
         return start_ps + length_ps
 
     def core_outage(self, start_ps, end_ps, extra_ps=0):
-        """Frames may be lost until the epoch realigns on a position-0 image; the lanes rejoin
-        up to two images later (receive section, a reset of one side alone)."""
+        """Frames may be lost until the epoch realigns on a position-0 image. Images are released
+        from the first pattern start after the alignment, which is that image when the epoch starts
+        in the period before it and otherwise the next position-0 image (shell core path, epoch and
+        alignment). The lanes rejoin up to two images after the first release."""
         realign = self.first_index_after(end_ps + extra_ps + 200_000, position=0)
-        self.fill_until(realign + 3, registers=not self.plain_registers)
-        self.mark(start_ps - 2 * IMAGE_PS - LATENCY_LIMIT_PS, self.soi_ps(realign) - 1, miss=True, restart=True)
-        self.images[realign].restart = True
+        first_release = realign + 5
+        self.fill_until(first_release + 3, registers=not self.plain_registers)
+        self.mark(start_ps - 2 * IMAGE_PS - LATENCY_LIMIT_PS, self.soi_ps(first_release) - 1, miss=True, restart=True)
+        self.images[first_release].restart = True
         # the transmit link stops with the epoch and cuts the word on the line when it starts again
-        self.quiet.append((int(start_ps), int(self.soi_ps(realign) + 2_000_000)))
-        for index in range(realign, realign + 3):
-            self.images[index].dead_allowed = ALL_LANES
+        self.quiet.append((int(start_ps), int(self.soi_ps(first_release) + 2_000_000)))
+        for first in (realign, first_release):
+            for index in range(first, first + 3):
+                self.images[index].dead_allowed = ALL_LANES
         return realign
 
     def side_outage(self, mask, start_ps, end_ps, recover_ps):
-        """Dead for a frame cut by the outage, perhaps dead until the lanes have trained again."""
+        """Dead for a frame cut by the outage, perhaps dead until the lanes have trained again.
+        A cut frame's slots before the dead point are live (receive section, release, dead slots
+        and rejoin), so its lanes are flagged but its records must not depend on them."""
         last = self.first_index_after(end_ps + recover_ps)
         self.fill_until(last + 1)
         self.mark(start_ps - IMAGE_PS - 200_000, end_ps + recover_ps, dead=mask)
@@ -204,12 +211,13 @@ class Scenario:
             if start_ps < frame_end - 200_000 and end_ps > frame_start + 200_000:
                 spec.dead_required |= mask
                 spec.dead_allowed |= mask
+                spec.cut |= mask
         return last
 
     def safe_content(self):
         # an image whose dead lanes are uncertain has clusters only where those lanes cannot reach
         for spec in self.images[self.test_start:]:
-            uncertain = spec.dead_allowed & ~spec.dead_required
+            uncertain = (spec.dead_allowed & ~spec.dead_required) | spec.cut
             if uncertain:
                 columns = safe_columns(uncertain)
                 spec.raw = shower_image(self.rng, columns=columns) if columns else Image()
@@ -369,17 +377,19 @@ def lost_lane(variant):
         start = scenario.soi_ps(index) + 400_000 + scenario.rng.randrange(400_000)
         scenario.fill_until(index + 1)
         realign = scenario.core_outage(start, scenario.reset("core", start, 300_000))
-        scenario.fill_until(realign + 10)
-        for check in range(realign, realign + 10):
+        first_release = realign + 5
+        scenario.fill_until(first_release + 10)
+        for check in range(first_release, first_release + 10):
             scenario.images[check].label += f", after the reset at position {position}"
-        index = realign + 10
+        index = first_release + 10
 
     start = scenario.soi_ps(index) + 500_000
     end = scenario.reset("tx", start)
     restart = scenario.first_index_after(end + 200_000, position=0)
     scenario.fill_until(restart + 4)
     scenario.mark(start - 2 * IMAGE_PS - LATENCY_LIMIT_PS, scenario.soi_ps(restart) + IMAGE_PS, miss=True)
-    scenario.quiet.append((int(start), int(scenario.soi_ps(restart) + 2_000_000)))
+    # the reset cuts the word on the line
+    scenario.quiet.append((int(start - WORD_PS), int(scenario.soi_ps(restart) + 2_000_000)))
     index = restart + 4
     scenario.reset("rgmii_rx", scenario.soi_ps(index) + 700_000)
     scenario.fill_until(index + 3)
@@ -535,7 +545,8 @@ def finish(scenario):
                 spec.dead_required |= 1 << lane
         spec.dead_allowed |= spec.dead_required
         spec.crc_allowed |= spec.dead_allowed | spec.crc_required
-        low = image_result(gain.apply_map(words, lane_dead=spec.dead_required), scenario.variant, spec.regs)
+        low = image_result(gain.apply_map(words, lane_dead=spec.dead_required & ~spec.cut), scenario.variant,
+                           spec.regs)
         high = image_result(gain.apply_map(words, lane_dead=spec.dead_allowed), scenario.variant, spec.regs)
         if (low.records, low.count, low.found, low.pair_count) != (high.records, high.count, high.found,
                                                                   high.pair_count):

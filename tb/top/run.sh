@@ -111,7 +111,8 @@ done
 
 finish_selftest() {
     if [ -n "$selftest_pid" ]; then
-        wait "$selftest_pid"
+        # the wait for the scenarios may have reaped it already; the result file decides
+        wait "$selftest_pid" 2>/dev/null
         cat "$build/selftest/run.log"
         local line
         line=$(cat "$build/selftest/result" 2>/dev/null)

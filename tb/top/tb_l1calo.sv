@@ -50,6 +50,7 @@ module tb_l1calo;
     localparam logic [15:0] CORE_STATUS = 16'h0002;
     localparam logic [15:0] LANE_STATUS = 16'h0100;
     localparam logic [15:0] TX_WORD_OFFSET = 16'h2000;
+    localparam logic [31:0] TX_WORD_OFFSET_RESET = 32'd45;
 
     // pins
     logic [15:0] rx_left_lane, rx_right_lane;
@@ -717,7 +718,7 @@ module tb_l1calo;
         may_be_held = domain == DOMAIN_CORE || domain == DOMAIN_ETH;
         if (domain == DOMAIN_TX) begin
             address = TX_WORD_OFFSET;
-            expected = 32'd18;
+            expected = TX_WORD_OFFSET_RESET;
             may_be_held = 1'b1;
         end else if (domain == DOMAIN_RX_LEFT || domain == DOMAIN_RX_RIGHT) begin
             address = domain == DOMAIN_RX_LEFT ? LANE_STATUS : LANE_STATUS + 16'd16;
@@ -738,11 +739,12 @@ module tb_l1calo;
 
     task automatic run_reset(input int index);
         int     domain;
-        bit     ok, all_ok;
+        bit     ok, all_ok, bridged;
         string  note;
 
         domain = event_argument[index];
         all_ok = 1'b1;
+        bridged = domain == DOMAIN_CORE || domain == DOMAIN_TX || domain == DOMAIN_ETH;
         if (event_start[index] - 2000000 > $time)
             #(event_start[index] - 2000000 - $time);
         if (loaded_time < 0) begin
@@ -750,7 +752,8 @@ module tb_l1calo;
                                  event_start[index] / 1.0e6));
             return;
         end
-        acquire_bus();
+        if (bridged)
+            acquire_bus();
         if ($time < event_start[index])
             #(event_start[index] - $time);
         $display("event %0.3f us: %s reset asserted", $realtime / 1.0e6, domain_name(domain));
@@ -765,6 +768,16 @@ module tb_l1calo;
         end
         if ($time < event_end[index])
             #(event_end[index] - $time);
+
+        // A reset that no bridge sees takes the bus only for the access after it, so the register
+        // writes due around it are not held up. The reset then ends once the writes in progress
+        // are done, which can stretch it by one burst of writes.
+        if (!bridged) begin
+            acquire_bus();
+            if ($time > event_end[index])
+                $display("event %0.3f us: %s reset held %0.3f us longer for the register writes", $realtime / 1.0e6,
+                         domain_name(domain), ($time - event_end[index]) / 1.0e6);
+        end
         hold_domain(domain, 1'b0);
 
         // an access in the first eth cycle after the domain reset ends
@@ -974,6 +987,12 @@ module tb_l1calo;
                 frame_words[1][first_word], frame_words[1][first_word + 1]};
     endfunction
 
+    // the epoch loads the aligned image's five number bits, and its first frame is that image or the
+    // next position-0 image, depending on the period in which the epoch starts
+    function automatic logic [15:0] aligned_number(input int image, input int since_alignment);
+        return 16'((image - since_alignment) % 32 + since_alignment);
+    endfunction
+
     // the first missing frames are named, the rest only counted
     int missing_frames = 0;
 
@@ -1040,10 +1059,13 @@ module tb_l1calo;
         header = quantity(1);
         header_number = header[63:48];
         if (last_image < 0 || header_number != last_header_number + 16'(image_number[image] - image_number[last_image])) begin
-            if (!(restart_allowed[image] && position == 0 && header_number == 16'(image_number[image] % 32))) begin
+            if (!(restart_allowed[image] && position == 0 && (header_number == aligned_number(image_number[image], 0)
+                                                              || header_number == aligned_number(image_number[image], 5)))) begin
                 errors++;
                 $display("  %s: header image number %0d, expected %s", where, header_number,
-                         choose(last_image < 0, $sformatf("%0d after alignment at position 0", image_number[image] % 32),
+                         choose(last_image < 0, $sformatf("%0d or %0d after alignment at position 0",
+                                                          aligned_number(image_number[image], 0),
+                                                          aligned_number(image_number[image], 5)),
                                 $sformatf("%0d", 16'(last_header_number + 16'(image_number[image] - image_number[last_image])))));
             end
         end

@@ -41,17 +41,29 @@ bank too. Register values that change from image to image are written in the
 middle of the image before. Scenarios with core or board resets use the reset
 values of the registers throughout, since a reset restores them.
 
+A reset of the core, transmit or eth domain holds the bus from 2 us before it
+until the access after it. A receive or RGMII receive reset takes the bus only
+for the access after it, so the register writes of the image are not held up.
+Such a reset is released once the writes in progress are done, which can
+stretch it by one burst of four writes (about 0.5 us).
+
 Images are zero until the setup is done (warm-up), so their frames are known
 whatever the map and the thresholds. Frames may be missing only before the
 first frame, and every frame from then on must come. The first frame must be
-an image at pattern position 0 whose header carries the image number's low five
-bits.
+an image at pattern position 0. The epoch loads the five number bits of the
+image it aligns on, and its first frame is that image or, when the epoch
+starts inside the aligned image's period, the next position-0 image (image
+timing, and the shell core path under epoch and alignment). The header of the
+first frame of image n must therefore carry n mod 32 or ((n - 5) mod 32) + 5.
+The same holds after a core reset or a relock, where the frames of the
+position-0 image after the disturbance and of the four images after it may be
+missing.
 
 ## Checks
 
 | Check | Rule |
 | --- | --- |
-| frame | SOI equal on both pairs and in step; CRC of each pair; header image number continuous, or reloaded at a position-0 image after a disturbance; header position and number agree with the SOI; variant bit; zero fields; all eight records and the trailer counts equal to the model's |
+| frame | SOI equal on both pairs and in step; CRC of each pair; header image number continuous, or reloaded as above at a position-0 image after a disturbance; header position and number agree with the SOI; variant bit; zero fields; all eight records and the trailer counts equal to the model's |
 | dead-lane and CRC-error masks | contain the lanes that must be set and no lane outside those that may be set |
 | latency | first bit of the slowest sending lane's CRC word at the pins to the first bit of output word 3 at the pins, printed per image; at most 700 ns, and within the input drift swing (peak to peak, plus 2 ps) of the first frame |
 | missing frames | every image whose frame may not be missing |
@@ -61,8 +73,11 @@ bits.
 | idle | while the reference is missing, at least half the expected number of idle words |
 
 The dead lanes of an image are often known only within bounds, for example
-while a lane trains again. Such an image carries clusters only in columns that
-the uncertain lanes cannot reach (eight columns away, beyond the widest window
+while a lane trains again. A lane that dies inside an image (a receive reset
+or a stopped forwarded clock in the middle of its frame) is set in the mask,
+but its slots before the dead point carry their words, as the receive section
+specifies. Such an image carries clusters only in columns that the uncertain
+and the cut lanes cannot reach (eight columns away, beyond the widest window
 and the isolation square), so its records do not depend on them, and the
 generator refuses an image whose expectation does depend on them.
 
@@ -71,7 +86,7 @@ generator refuses an image whose expectation does depend on them.
 | Scenario | Content |
 | --- | --- |
 | `images` | every standard test case of the variant with its own registers, the code-error case, a CRC error, code and CRC errors together, then the dead-lane case with that lane silent to the end |
-| `lost_lane` | lane 7 sends garbage for two images and trains again (about 460 us) while the other lanes keep their images; meanwhile a core reset inside an image at each of the five pattern positions, each followed by ten images at the same latency, then transmit and RGMII receive resets |
+| `lost_lane` | lane 7 sends garbage for two images and trains again (about 460 us) while the other lanes keep their images; meanwhile a core reset inside an image at each of the five pattern positions, each followed by ten frames at the same latency, then transmit and RGMII receive resets |
 | `rx_resets` | each receive domain's reset alone in mid-traffic; both sides train again |
 | `fwd_clock_stop` | the right forwarded clock stops for 5 us; the left side keeps its images |
 | `board_reset` | the eth domain's reset, which holds every other domain, so the board restarts |
