@@ -69,7 +69,7 @@ here with their causes.
 | Register protocol | both Murphi models pass and nine broken rule sets fail as expected (`make model`, `runs/model/summary.md`) |
 | Unit testbenches | receive lane, transmit link, clocks and resets, shell, cluster core E (bit-exact on every case and 60 random images in CI, 400 in its full run), Ethernet: all pass |
 | Top-level testbench, scenario `images` | every frame matches the model; latency 684.8 ns for every image (684.6 to 684.8 ns over the run) |
-| Top-level testbench, other scenarios | five fail and are listed below |
+| Top-level testbench, other scenarios | `lost_lane`, `rx_resets` and `fwd_clock_stop` pass (commit `ce51e9d`); `board_reset` and `ref_loss` fail on the latency after a relock |
 | Synthesis of variant E | 98,812 LUT4 (carry halves counted), 71,556 flip-flops, 81 block RAMs, 68 multipliers |
 | Packing of variant E | does not fit: 110,486 of 83,640 logic cells |
 | Place and route of variant E | attempted; cannot converge on an over-full device (`runs/pnr/`) |
@@ -95,14 +95,18 @@ fails, and stops the run if it passes while still listed.
   and route, placement picture or timing figure of the real design exists yet.
 - Out of context at a third above its clock, the first cluster core's sort
   reaches 94.1 MHz (target 125 MHz), and the core-domain shell 121.3 MHz.
-- Top-level scenarios `lost_lane`, `rx_resets` and `fwd_clock_stop` fail on
-  behaviour around resets and a stopped clock, and `board_reset` and `ref_loss`
-  fail because the latency after a relock differs by 1.5 to 2.7 ns from before
-  it. The reasons per scenario are in `tests/known_misses.txt`.
+- Top-level scenarios `board_reset` and `ref_loss` fail because the latency
+  after a relock differs by 1.3 to 2.7 ns from before it (672.6 to 674.0 ns and
+  680.6 to 683.3 ns over the runs of commit `89d05f0`).
 - The latency can change from one relock to the next, because the core and
   transmit clocks relock at any of several phases against the image grid
   (design review R2-5). No phase measurement or PLL restart is built.
-- The latency margin is 15 ns: 684.8 ns against 700 ns.
+- The latency margin is 15 ns: 684.8 ns against 700 ns in scenario `images`.
+  The latency differs between scenarios (681.7 to 684.8 ns) because each
+  scenario gives the lanes other skews.
+- After a core reset or a relock the output resumes five images after the
+  aligning image, because images are released only from the first pattern start
+  after an alignment.
 - Variant N: no cluster core, so it is neither linted, simulated nor
   synthesized. Its lint and synthesis targets stop with "not built".
 - The readout builder is not built; the readout copies of the column stores
