@@ -334,6 +334,7 @@ task automatic test_reset();
     logic [1:0]  status;
     int          cycles;
     time         start_time;
+    longint      reset_end;
 
     wait_images(3);
     write_register(16'h0010, 32'd999);
@@ -353,12 +354,19 @@ task automatic test_reset();
     @(posedge core_clk);
     #1;
     core_reset = 1'b0;
+    reset_end = now;
     @(posedge eth_clk);
     #1;
     bus_access(1'b0, 16'h0000, 32'd0, data, status);
     check(status == 2'd0 && data == 32'h4C31_0001,
           $sformatf("access in the first cycle after the core reset: status %0d data %08x", status, data));
     expect_read(16'h0010, 32'd200, "seed_threshold after the core reset");
+
+    // image register outputs keep their reset values up to the first boundary
+    check(boundary_cycle < reset_end, "boundary before the image register check");
+    check(seed_threshold == 13'd200 && time_window == 3'd1 && strip_limit == 3'd4 && pair_threshold == 16'd1000,
+          $sformatf("image registers after the core reset: %0d %0d %0d %0d", seed_threshold, time_window,
+                    strip_limit, pair_threshold));
     wait_images(8);
     check(last_dead_mask == '0, "lanes live again after the core reset");
 
