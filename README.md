@@ -119,5 +119,11 @@ fails, and stops the run if it passes while still listed.
   coverage, the netlist smoke test, the four-state Icarus run of the whole
   design, and the bitstream. The top-level testbench compiles with Icarus but
   was not run there on the full design.
+- The column store's written mask is correct only if no image boundary comes
+  within 33 core cycles of a core reset, while the row reader clears the mask
+  copy not in use. The epoch control keeps the first boundary at least 240
+  cycles after a reset, but nothing asserts the rule.
+- Planted-bug row M003 is listed as equivalent on an argument from the RTL and
+  simulation probes; the formal check of it did not finish.
 - `make test` takes about 30 minutes on this machine, above the 20 minutes
   aimed at; synthesis alone takes about 19 minutes.
