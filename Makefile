@@ -15,6 +15,7 @@ include flow/flow.mk
 include tb/sim.mk
 include formal/model.mk
 include tests/mutants/mutants.mk
+include flow/floorplan.mk
 
 # the command that continuous integration runs; synthesis takes longest, so it
 # runs beside the testbenches, and packing follows it
@@ -23,7 +24,7 @@ test:
 	$(MAKE) -j8 test-checks
 	bash flow/check.sh pack:E $(MAKE) pack VARIANT=E
 
-test-checks: pytest cases docs unit sim-short synth-e mutants
+test-checks: pytest floorplan-test cases docs unit sim-short synth-e mutants
 
 synth-e:
 	$(MAKE) synth VARIANT=E

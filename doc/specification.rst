@@ -43,7 +43,12 @@ cluster builder.
 .. include:: spec/registers.rst
 .. include:: spec/register_protocol.rst
 .. include:: spec/latency.rst
+.. include:: spec/resources.rst
+.. include:: spec/floorplan.rst
 .. include:: spec/efficiency.rst
+.. include:: spec/shell_rtl.rst
+.. include:: spec/core_rtl.rst
+.. include:: spec/ethernet_rtl.rst
 
 Sources
 -------

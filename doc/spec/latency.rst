@@ -61,7 +61,22 @@ one the top-level testbench measures for every image.
      -
      - 528
 
-The margin to 700 ns is about 170 ns. The flush rows are the cost of the
+The margin to 700 ns in this budget is about 170 ns. The flush rows are the cost of the
 decision row of the cluster rules (a cluster at row e needs row e + 5). Without
 the eta ordering of the lanes (row e complete at slot e + 4 or earlier) the 30
 rows would add about 320 ns.
+
+Measured
+--------
+
+The top-level testbench measures 684.8 ns in scenario ``images`` (681.7 to
+684.8 ns across the scenarios, whose lane skews differ), so the built design
+spends about 157 ns more than the budget. The stages known to exceed it are
+the receive lane (7 receive cycles to the buffer write, not 6), the release
+point (``release_point`` 16 is set with margin), the path from the slot-33
+release to row 29 (9 core cycles, not 7), and the output word offset. The
+offset ``tx_word_offset`` is 45 words because the header, whose dead-lane mask
+is complete only at the end of the image's release (epoch cycle R + 107), must
+be in the frame buffer before output word 1; with 40 words the header arrived
+late. The first record is ready a few cycles before it is needed, so the
+header, not the cluster core, sets the latency of the built design.

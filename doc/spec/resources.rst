@@ -1,0 +1,47 @@
+Resources
+=========
+
+The customer's estimates per unit and the figures measured so far. LUT counts
+are Yosys's LUT4 count after ``synth_ecp5 -nowidelut`` with each carry cell
+counted as two, unless the run record says otherwise. Out-of-context runs time
+one unit alone and are not sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimate (LUTs, RAMs, multipliers)
+     - Measured
+     - Run record
+   * - Receive lane, 32
+     - 13,440, 0, 0
+     - about 18,100 (548 cells a lane with a shared training engine, 302 per 16 lanes); the lanes as built keep a one-lane engine each
+     - runs/ooc/links.md
+   * - Channel map and gain, 32
+     - 5,760, 32, 32
+     - 1,672, 32, 32
+     - runs/ooc/shell.md
+   * - Column store and write switch, 36
+     - 2,160, 72, 0
+     - 2,040, 72, 0, and 144 distributed RAMs
+     - runs/ooc/shell.md
+   * - Cluster processors, 36
+     - 21,600, 0, 72
+     - about 54,000 (seed finders, builders, claim arbiters and accumulators of the variant E core)
+     - runs/ooc/core.md
+   * - Cluster sort and output link
+     - 3,900, 4, 0
+     - 11,454 for the sort with nine dividers, 5 block RAMs, 36 multipliers; 726 and 2 block RAMs for the formatter and link
+     - runs/ooc/core.md, runs/ooc/links.md
+   * - Readout builder, Ethernet MAC, register bus
+     - 4,500, 12, 0
+     - 3,770 and 3 block RAMs for the MAC and register engine; the readout builder is not built
+     - runs/ooc/eth.md
+   * - Lane monitoring and control
+     - 1,800, 4, 0
+     - 3,706, 3, 0
+     - runs/ooc/shell.md
+   * - Whole variant E design
+     - 53,160 of 83,640
+     - 99,138 LUT4; 110,766 of 83,640 logic cells after packing, so it does not fit
+     - runs/pnr/variant-e.md

@@ -1,0 +1,102 @@
+import pytest
+
+import hold
+
+SDF = """(DELAYFILE
+  (SDFVERSION "3.0")
+  (DESIGN "top")
+  (VENDOR "nextpnr")
+  (PROGRAM "nextpnr")
+  (DIVIDER /)
+  (TIMESCALE 1ps)
+  (CELL
+    (CELLTYPE "top")
+    (INSTANCE )
+    (DELAY
+      (ABSOLUTE
+        (INTERCONNECT \\$gbuf\\$clk/CLKO a/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \\$gbuf\\$clk/CLKO b/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT \\$gbuf\\$other/CLKO c/CLK (0:0:0) (0:0:0))
+        (INTERCONNECT a/Q l\\[1\\]/A (ROUTE_A) (ROUTE_A))
+        (INTERCONNECT l\\[1\\]/F b/DI (50:60:70) (50:60:70))
+        (INTERCONNECT a/Q c/DI (0:0:0) (0:0:0))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE a)
+    (DELAY
+      (ABSOLUTE
+        (IOPATH CLK Q (300:350:400) (300:350:400))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_COMB")
+    (INSTANCE l\\[1\\])
+    (DELAY
+      (ABSOLUTE
+        (IOPATH A F (100:120:140) (110:130:150))
+      )
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE b)
+    (TIMINGCHECK
+      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))
+      (SETUPHOLD (negedge DI) (posedge CLK) (0:0:0) (213:222:232))
+    )
+  )
+  (CELL
+    (CELLTYPE "TRELLIS_FF")
+    (INSTANCE c)
+    (TIMINGCHECK
+      (SETUPHOLD (posedge DI) (posedge CLK) (0:0:0) (213:222:232))
+    )
+  )
+)
+"""
+
+
+def write(tmp_path, route):
+    path = tmp_path / "design.sdf"
+    path.write_text(SDF.replace("ROUTE_A", route))
+    return str(path)
+
+
+def test_same_clock_path(tmp_path):
+    worst = hold.hold_slack(write(tmp_path, "20:30:40"))
+    # 300 clock to Q, 20 route, 100 logic, 50 route, against a 232 hold
+    slack, violations, endpoints, pin = worst[("$gbuf$clk", "CLKO")]
+    assert slack == pytest.approx(300 + 20 + 100 + 50 - 232)
+    assert violations == 0 and endpoints == 1 and pin == ("b", "DI")
+
+
+def test_crossing_is_not_a_hold_path(tmp_path):
+    # c is clocked by another net, so the zero-delay path from a is not checked
+    worst = hold.hold_slack(write(tmp_path, "20:30:40"))
+    assert ("$gbuf$other", "CLKO") not in worst
+
+
+def test_violation_is_counted(tmp_path):
+    text = SDF.replace("ROUTE_A", "0:0:0").replace("(300:350:400) (300:350:400)", "(10:10:10) (10:10:10)")
+    path = tmp_path / "fast.sdf"
+    path.write_text(text)
+    slack, violations, _, _ = hold.hold_slack(str(path))[("$gbuf$clk", "CLKO")]
+    assert slack < 0 and violations == 1
+
+
+def test_unknown_line_fails(tmp_path):
+    path = tmp_path / "bad.sdf"
+    path.write_text(SDF.replace("ROUTE_A", "1:1:1").replace("(IOPATH A F", "(COND X (IOPATH A F"))
+    with pytest.raises(hold.SdfError):
+        hold.hold_slack(str(path))
+
+
+def test_no_checks_fails(tmp_path):
+    path = tmp_path / "empty.sdf"
+    path.write_text("(DELAYFILE\n  (TIMESCALE 1ps)\n)\n")
+    with pytest.raises(hold.SdfError):
+        hold.hold_slack(str(path))
