@@ -130,5 +130,6 @@ fails, and stops the run if it passes while still listed.
   cycles after a reset, but nothing asserts the rule.
 - Planted-bug row M003 is listed as equivalent on an argument from the RTL and
   simulation probes; the formal check of it did not finish.
-- `make test` takes about 30 minutes on this machine, above the 20 minutes
-  aimed at; synthesis alone takes about 19 minutes.
+- `make test` took 22 to 30 minutes in clean-clone runs on this machine, above
+  the 20 minutes aimed at; synthesis alone takes 18 to 26 minutes and runs
+  beside the testbenches.
