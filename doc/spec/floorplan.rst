@@ -239,16 +239,21 @@ Regions
    * - ``column0`` to ``column35``
      - the column slab in its strip
      - the seed finder cells and row registers of that column
+   * - ``top``
+     - X 2 to 124, Y 2 to 13
+     - the logic of the top level outside the shell and the core (the clock and reset controller)
    * - ``outside``
      - every logic, multiplier and block RAM site outside the core rectangle
-     - every logic cell of the shell and the top level, and the packer's constant drivers
+     - every logic cell of the shell, and the packer's constant drivers
 
-The processor copy block RAM of each column store is bound to its site before
-placement. The rest of the store logic, write switches included, is placed
-outside the rectangle, so the write address, data and enable of a store RAM in
-the middle columns come from at least 24 tiles away (row 70 or below). The readout
-copies are ordinary shell block RAMs and go outside the rectangle too. I/O cells, PLLs, clock buffers and edge clock cells are placed by
-the pin plan and the clock rules.
+The top band sits next to the oscillator, the Ethernet pins and the upper PLL,
+and keeps the controller together. The processor copy block RAM of each column
+store is bound to its site before placement. The rest of the store logic, write
+switches included, is placed outside the rectangle, so the write address, data
+and enable of a store RAM in the middle columns come from at least 24 tiles
+away (row 70 or below). The readout copies are ordinary shell block RAMs and go
+outside the rectangle too. I/O cells, PLLs, clock buffers and edge clock cells
+are placed by the pin plan and the clock rules.
 
 Cell assignment
 ---------------
@@ -278,7 +283,9 @@ reads, so the rules are by name.
      - the region of the LUT
    * - the ``u_processor_copy`` block RAM under ``g_column[c].u_column_store`` of the shell
      - bound to the site of column c in row 46
-   * - every other logic cell of the shell and the top level
+   * - every other logic cell of the top level
+     - ``top``
+   * - every other logic cell of the shell
      - ``outside``
 
 .. list-table:: Per-column buses (bit i belongs to the column given)
@@ -359,8 +366,9 @@ The release condition holds when every timed clock of
 committed seed and on at least one other seed. The target writes
 ``runs/pnr/<variant>-summary.md`` with all four seeds, and
 ``runs/pnr/<variant>-placement.png`` from the committed seed, and fails when
-the condition does not hold or a run does not finish. A variant whose netlist
-has no core and shell fails as not built.
+the condition does not hold or a run does not finish. A variant that does not
+synthesize, or whose netlist lacks its core, fails as not built, and a netlist
+whose shell is not its own level cannot be floorplanned.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -379,20 +387,24 @@ has no core and shell fails as not built.
      - the share of shell cells with the same name, type and connections in two netlists
 
 ``SEEDS``, ``JOBS`` and ``THREADS`` change the seeds, the number of runs side by
-side and the placer threads.
+side and the placer threads. ``NETLIST`` places another netlist of the same top
+in place of the synthesized one, and ``SHELL_PLACEMENT`` names another lock
+file, which the trials in the place-and-route record use.
 
 Limits
 ------
 
 The static placer ignores regions while it spreads the cells and applies them
 only when it legalizes, so a cell placed far from its region is moved there
-late. Its annealing refinement checks the region of the cell it moves but not
-of the cell it displaces, so ``pre_route.py`` moves any cell left outside its
-region back to the nearest free site inside it before routing, and stops the
-run when a carry chain is affected. The HeAP placer of nextpnr 0.11.1 stops on
-region-constrained cells, and the static placer stalls when the store logic
-has a region of its own or has none (see the place-and-route record), so the
-floorplan is used with the static placer only, and every logic cell has a
-region. The hold check uses nextpnr's delay model, which gives the global
-clock nets no delay, so clock skew is not included. The edge clocks and the
-IDDRX2F and ODDRX2F gearing are not timed by nextpnr.
+late. Cells that belong outside the rectangle but were spread into it are moved
+out one by one, which scatters a small block along the rectangle's edges, and
+the top band exists for that reason. The annealing refinement checks the region
+of the cell it moves but not of the cell it displaces, so ``pre_route.py``
+moves any cell left outside its region back to the nearest free site inside it
+before routing, and stops the run when a carry chain is affected. The HeAP
+placer of nextpnr 0.11.1 stops on region-constrained cells, and the static
+placer stalls when the store logic has a region of its own or has none (see the
+place-and-route record), so the floorplan is used with the static placer only,
+and every logic cell has a region. The hold check uses nextpnr's delay model,
+which gives the global clock nets no delay, so clock skew is not included. The
+edge clocks and the IDDRX2F and ODDRX2F gearing are not timed by nextpnr.

@@ -238,6 +238,8 @@ def classify(path, core_override=None):
             store = STORE.search(cell_name) if in_shell else None
             if store and cell["type"] == "DP16KD" and PROCESSOR_COPY in cell_name:
                 assignment[full + cell_name] = (f"store{int(store.group(1))}", part)
+            elif part == "top":
+                assignment[full + cell_name] = ("top", part)
             else:
                 assignment[full + cell_name] = ("outside", part)
     return {

@@ -19,6 +19,9 @@ MULTIPLIER_COLUMNS = (4, 5, 8, 9, 13, 14, 17, 18, 22, 23, 26, 27, 31, 32, 35, 36
 # core rectangle, inclusive
 CORE = (14, 15, 112, 69)
 
+# the top level's own logic (clock and reset controller) above the rectangle, next to the oscillator
+TOP_BAND = (2, 2, 124, 13)
+
 # ring strips either side of the store row; strip 0 holds columns 0 to 17 from left to right and
 # strip 1 holds columns 35 down to 18, so column 35 sits below column 0
 STORE_ROW = 46

@@ -19,7 +19,7 @@ floorplan_classify() {
     }
     if ! (run_stage "$BUILD/floorplan/classify/$VARIANT" "$key" classify_body) >"$BUILD/floorplan-classify-$VARIANT.log" 2>&1; then
         cat "$BUILD/floorplan-classify-$VARIANT.log" >&2
-        die "variant $VARIANT is not built: its netlist has no core and shell to floorplan (see above)"
+        die "variant $VARIANT cannot be floorplanned (see above): a netlist without its core is not built, and the shell must be its own level (read_slang --best-effort-hierarchy)"
     fi
     FLOORPLAN_ASSIGNMENT=$BUILD/floorplan/classify/$VARIANT/$key/assignment.csv
     export FLOORPLAN_ASSIGNMENT FLOORPLAN_DIR=$FLOORPLAN

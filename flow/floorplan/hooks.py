@@ -196,6 +196,8 @@ def read_lock(path):
 
 
 def region_contains(region, x, y):
+    if region == "top":
+        return floorplan.inside(floorplan.TOP_BAND, x, y)
     if region == "outside":
         return not floorplan.inside(floorplan.CORE, x, y)
     if region.startswith("store"):
@@ -234,6 +236,7 @@ def capacity_report(bels, demand, bound):
         everywhere.update(counts)
     lines = []
     failures = []
+    rectangles = dict(rectangles, top=floorplan.TOP_BAND)
     for region in ["outside"] + list(rectangles):
         if region not in demand:
             continue

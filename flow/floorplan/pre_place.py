@@ -101,6 +101,7 @@ def main(context):
     # regions; the shell and the top level keep out of the core rectangle
     for region, rectangle in floorplan.regions().items():
         context.createRectangularRegion(region, *rectangle)
+    context.createRectangularRegion("top", *floorplan.TOP_BAND)
     context.createRectangularRegion("outside", 0, 0, -1, -1)
     for bel, x, y, kind in bels:
         if not floorplan.inside(floorplan.CORE, x, y):

@@ -17,7 +17,11 @@ RUNS=${RUNS:-$ROOT/runs/pnr}
 if [ -n "${NETLIST:-}" ]; then
     netlist=$NETLIST
 else
-    "$ROOT/flow/synth.sh" >/dev/null
+    if ! "$ROOT/flow/synth.sh" >/dev/null; then
+        partial=$(ls -td "$BUILD/synth/$VARIANT/"*.partial 2>/dev/null | head -1)
+        [ -n "$partial" ] && grep -h "error" "$partial/synth.log" | head -3 >&2
+        die "variant $VARIANT is not built: its synthesis failed"
+    fi
     netlist="$BUILD/synth/$VARIANT/latest/l1calo.json"
 fi
 [ -f "$netlist" ] || die "variant $VARIANT is not built: no netlist at $netlist"

@@ -72,7 +72,7 @@ def test_regions(tmp_path):
     assert assignment["u_shell.u_shell_core.g_column[5].u_column_store.u_readout_copy.memory.0.0"] == ("outside", "shell")
     assert assignment["u_shell.u_shell_core.g_column[5].u_column_store.store_write_LUT4_Z"] == ("outside", "shell")
     assert assignment["u_shell.g_lane[0].u_rx_lane.word_TRELLIS_FF_Q"] == ("outside", "shell")
-    assert assignment["u_clocks.count_TRELLIS_FF_Q"] == ("outside", "top")
+    assert assignment["u_clocks.count_TRELLIS_FF_Q"] == ("top", "top")
 
 
 def test_carry_chain_stays_together(tmp_path):
