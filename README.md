@@ -97,7 +97,9 @@ fails, and stops the run if it passes while still listed.
   (`runs/pnr/record.md`), the design routed but core_clk reached 51.0 MHz
   (a path in the epoch control with 13.9 ns of routing) and the receive clocks
   128 to 130 MHz, against 93.75 and 150 MHz. Timing closure in context has not
-  started, and the locked shell placement has not been made.
+  started, and the locked shell placement has not been made. Synthesis does not
+  yet keep the shell as its own level (read_slang `--best-effort-hierarchy`),
+  which the lock needs for the shell's cell names to match between variants.
 - Out of context at a third above its clock, the first cluster core's sort
   reaches 94.1 MHz (target 125 MHz), and the core-domain shell 121.3 MHz.
 - Top-level scenarios `board_reset` and `ref_loss` fail because the latency
