@@ -1,10 +1,10 @@
 # Floorplan and shell lock trials
 
-The floorplan, the shell lock and the release target were tried on the
-netlists that could be placed. Variant E does not fit the device (see
-`variant-e.md`), and variant N has no core, so neither variant has a release
-summary yet. The trial netlists were built from scratch tops, not committed,
-that copy `l1calo_top`:
+The floorplan was checked on the integrated variant E netlist up to the fill
+check before placement, which it does not pass, and the shell lock and the
+release target were run on smaller netlists that can be placed. Variant N has
+no core, so neither variant has a release summary yet. The smaller netlists
+were built from scratch tops, not committed, that copy `l1calo_top`:
 
 * the variant E core alone (`read_slang rtl/common/*.sv rtl/core/*.sv --top cluster_core_e`),
 * stub E and stub N: the shell with its lane I/O cells, and two different
@@ -44,21 +44,37 @@ constants. The shell netlist changes with every shell edit, so a lock is only
 valid for the netlist it was exported from: a stand-in build made an hour
 after the stub builds matched only 32.5 % of their shell cell names.
 
-## The variant E core does not fit its rectangle
+## Variant E does not fit its regions
 
-The core alone maps to 48,612 LUT4 and 12,492 CCU2C (73,596 LUT4 sites) and
-48,745 flip-flops. The fill check before placement stops the run:
+The integrated variant E top (commit `85a0a5b`) was synthesized with
+`--best-effort-hierarchy` and `delete t:$scopeinfo` in a scratch folder, since
+`flow/synth.sh` does not yet keep the shell. The assignment found the core
+under `g_core_e.u_core.` and the shell under `u_shell.`, and gave every builder
+(about 3,800 cells each), every column (about 300) and every store RAM its
+cells. The fill check before placement then stopped the run:
 
 ```
-floorplan: error: region core needs 81416 TRELLIS_COMB bels and has 40392 free (limit 85 %)
-floorplan: error: region builder0 needs 3771 TRELLIS_COMB bels and has 2288 free (limit 85 %)
-hooks.FloorplanError: 38 regions are over their fill limit, see floorplan.txt
+floorplan: 210 cells moved to the region of their carry chain or LUT
+floorplan: 36 store RAMs placed in row 46
+floorplan: 183029 cells constrained to 57 regions, report in floorplan.txt
+floorplan: error: region outside needs 37872 TRELLIS_COMB bels and has 43248 free (limit 85 %)
+floorplan: error: region core needs 72291 TRELLIS_COMB bels and has 40392 free (limit 85 %)
+floorplan: error: region core needs 44825 TRELLIS_FF bels and has 40392 free (limit 85 %)
+floorplan: error: region builder0 needs 3148 TRELLIS_COMB bels and has 2288 free (limit 85 %)
 ```
 
-Each builder needs about 3,700 LUT sites against 2,288 to 2,640 in its region.
-The assignment was checked on this netlist: every builder and column received
-cells, and all 130,256 packed cells resolved to a region, the carry cells that
-the packer adds included.
+| Region | LUT sites needed | LUT sites free | Fill |
+|---|---|---|---|
+| core rectangle | 72,291 | 40,392 | 179.0 % |
+| a builder with its two columns | 3,058 to 4,899 | 2,288 to 2,640 | 116 to 214 % |
+| a seed finder column | 127 to 147 | 880 to 1,056 | 12 to 17 % |
+| outside (shell) | 37,872 | 43,248 | 87.6 % |
+| top band | 603 | 10,824 | 5.6 % |
+
+Both parts are over their budget (25,500 LUT4 for the core, 27,660 for the
+shell), so neither fits the area its budget gives it. The core alone, from its
+own synthesis of an earlier revision, needed 81,416 LUT sites, and all 130,256
+of its packed cells also resolved to a region.
 
 ## Placer and regions
 
@@ -143,7 +159,7 @@ give that option.)
 ## Not run or not met
 
 The release runs and the shell lock were not run on the project's netlist:
-variant E does not fit the device and variant N is not built, and
+variant E stops at the fill check above and variant N is not built, and
 `make release-pnr VARIANT=N` stops with `variant N is not built: its synthesis
 failed`. `constraints/shell_placement.csv` is therefore not written, and
 `runs/pnr/E-summary.md` and `N-summary.md` do not exist. The project's
