@@ -11,8 +11,10 @@ key=$(content_key "synth $TOP VARIANT=$value $(yosys -V)" "${files[@]}" "$librar
 
 synth_body() {
     yosys -q -l synth.log -p "
-        read_slang $library ${files[*]} --top $TOP -G VARIANT=$value;
-        synth_ecp5 -nowidelut -top $TOP -json l1calo.json;
+        read_slang $library ${files[*]} --top $TOP -G VARIANT=$value --best-effort-hierarchy;
+        synth_ecp5 -nowidelut -top $TOP;
+        delete t:\$scopeinfo;
+        write_json l1calo.json;
         tee -q -o utilization.json stat -json" >/dev/null || return 1
     "$PYTHON" "$ROOT/flow/reports.py" yosys utilization.json "$TOP" | tee utilization.txt
 }

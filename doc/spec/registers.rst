@@ -97,7 +97,7 @@ Register map
    * - 0x0015
      - ``release_point``
      - RW
-     - 16
+     - 10
      - bits 6:0, R of the release (0 to 119)
    * - 0x0016
      - ``epoch_lanes``

@@ -57,6 +57,13 @@ every image, and the cost is at most 0.8 word (26.7 ns) against a release that
 follows the pattern. This departs from the architecture plan, because a fixed
 schedule leaves no position-dependent release for a reset to misalign.
 
+The reset value of R is 10. A lane's SOI is seen (its arrival) about 2 cycles
+before the lane's slot 0 can be released, the pattern lateness adds up to 2.5
+cycles, and an arrival may move by ``arrival_tolerance`` (2 cycles) before it
+is counted as an error. Because arrivals are whole cycles, R must be at least
+8, and the reset value keeps two cycles more for drift that is not yet flagged.
+The top-level scenarios pass with R of 9, 10 and 12.
+
 At the slot-0 release of each image the core checks every lane's word-0 mark,
 and the rules of the receive section decide which lanes are dead for the image.
 

@@ -95,7 +95,7 @@ module core_registers (
             strip_limit       <= 3'd4;
             pair_threshold    <= 16'd1000;
             readout_threshold <= 16'd5000;
-            release_point     <= 7'd16;
+            release_point     <= 7'd10;
             epoch_lanes       <= 32'hFFFF_FFFF;
             arrival_tolerance <= 4'd2;
             map_write         <= '0;

@@ -133,7 +133,7 @@ task automatic test_schedule();
     expect_read(16'h0012, 32'd4, "strip_limit");
     expect_read(16'h0013, 32'd1000, "pair_threshold");
     expect_read(16'h0014, 32'd5000, "readout_threshold");
-    expect_read(16'h0015, 32'd16, "release_point");
+    expect_read(16'h0015, 32'd10, "release_point");
     expect_read(16'h0016, 32'hFFFF_FFFF, "epoch_lanes");
     expect_read(16'h0017, 32'd2, "arrival_tolerance");
     expect_read(16'h0020, 32'd0, "late_writes");

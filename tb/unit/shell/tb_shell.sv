@@ -202,7 +202,7 @@ module tb_shell;
     int          rows_checked = 0;
     int          late_total = 0;
     int          next_row_expected = 0;
-    int          release_point_now = 16;
+    int          release_point_now = 10;
     logic [15:0] last_header_image;
     logic        header_seen = 1'b0;
     longint      position0_phase [$];
