@@ -54,8 +54,8 @@ table.
    * - DR-7
      - Variant E does not fit with a full builder per column (about 110 % of the device).
      - serious
-     - One seed finder per column and one cluster builder per column pair; nine sort lists of eight.
-     - Out-of-context runs of the seed finder with its builder and of the sort, and synthesis of the whole design: not met. The core is 65,533 LUT4 and the design 110,766 logic cells of 83,640 (``runs/ooc/core.md``, ``runs/pnr/``).
+     - One seed finder per column, one cluster builder for every four columns with two cycles a row token, one claim arbiter and accumulator per column pair, five insertion lists and one position divider after the merge; one delay-training engine per side.
+     - Out-of-context runs of the seed finder with its builder and of the sort, synthesis and place and route of the whole design: not met. The core is 33,878 LUT4 and the design packs to 68,652 logic cells of 83,640 (82 %), but neither placer legalizes it (``runs/ooc/core.md``, ``runs/pnr/variant-e.md``).
    * - DR-8
      - With a strict local maximum the merge rule never fires.
      - serious
@@ -65,12 +65,12 @@ table.
      - The latency budget was optimistic by 80 to 220 ns.
      - serious
      - Budget recounted stage by stage; latency measured for every image.
-     - Top-level testbench: latency of every image in every scenario, 684.8 ns in ``images``: passes, with 15 ns of margin.
+     - Top-level testbench: latency of every image in every scenario, 651.3 to 651.5 ns in ``images`` and at most 657.3 ns in the other scenarios: passes, with 42.7 ns of margin.
    * - DR-10
      - A single-cycle 18-way pop of the sort lists does not close at 93.75 MHz.
      - minor
      - A pipelined merge; only the first pop is on the latency path.
-     - Out-of-context run of the sort at 125 MHz: not met, 94.1 MHz (``runs/ooc/core.md``).
+     - Out-of-context run of the sort at 125 MHz: passes, 133.3 MHz (``runs/ooc/core.md``).
    * - DR-11
      - The right side has one edge clock bridge, and the three clock inputs are on C/D pairs.
      - minor
@@ -105,4 +105,4 @@ table.
      - After each relock the core clock can take any of eight phases and the transmit clock any of five against the image grid, so the latency can change by up to about 17 ns from one relock to the next.
      - serious
      - Open. See the known issues.
-     - Top-level scenarios ``board_reset`` and ``ref_loss``: fail on the latency after the relock (listed known misses).
+     - Top-level scenario ``ref_loss``: fails on the latency after the relock (listed known miss). ``board_reset`` passes only because its relock lands on the same phase.

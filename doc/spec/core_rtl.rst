@@ -2,20 +2,22 @@ Cluster core, variant E
 =======================
 
 ``cluster_core_e`` applies the cluster rules to the row stream of the shell and
-sends the sorted records of each image a fixed 15 cycles after row 34. Every
-presented row is a token that moves through a fixed pipeline, one stage a
-cycle. Each stage keeps the rows and the per-row results it needs in its own
-registers, shifted when its token passes, so a stage never sees a later row
-whatever the spacing of the rows. With row r presented, the seeds of row r - 3
-are decided, crystal row r - 4 is granted and the clusters of seed row r - 5 are
-complete, which is the decision row of the cluster rules.
+sends the sorted records of each image a fixed 24 cycles after row 34, which is
+29 cycles after row 29. Every row of an image is a token that moves through a fixed pipeline, one stage a
+cycle. Tokens are at least two cycles apart, and the builders and the sums use
+both cycles of a token. Each stage keeps the rows and the per-row results it
+needs in its own registers, loaded when its token passes, so a stage never sees
+a later row. With row r presented, the seeds of row r - 3 are decided, crystal
+row r - 4 is granted and the clusters of seed row r - 5 are complete, which is
+the decision row of the cluster rules.
 
-The ring has 36 seed finders, one a column, and 18 cluster builders, one a
-column pair (columns 2b and 2b + 1). Each builder has a claim arbiter and an
-accumulator. Nine insertion lists, one a builder pair, each with its own
-position divider, feed the merge that drives the result stream. Column 35
-neighbours column 0 in every stage: the finders compare across the seam, and
-the spans of the builders next to it wrap modulo 36.
+The ring has 36 seed finders, one a column, and nine cluster builders, one for
+every four columns. A builder serves two column pairs in turn. Each column pair
+has a claim arbiter and an accumulator. Five insertion lists, one for every
+four column pairs, feed the merge, and one position divider forms the records
+that leave on the result stream. Column 35 neighbours column 0 in every stage:
+the finders compare across the seam, and the spans of the builders next to it
+wrap modulo 36.
 
 .. list-table:: Modules
    :header-rows: 1
@@ -27,17 +29,18 @@ the spans of the builders next to it wrap modulo 36.
      - 1 (36 columns)
      - neighbour comparisons, candidates, links and survivors
    * - ``cluster_builder``
-     - 18
-     - seed of its column pair, in-time masks, strips, window, claims, key order
+     - 9
+     - seeds of its two column pairs, in-time masks, strips, window, claims, key order
    * - ``claim_arbiter``
      - 18
-     - grants of one crystal row, seed slots, masked rows for the sums
+     - grants of one crystal row, seed slots, the masked row of each sum job
    * - ``cluster_accumulator``
      - 18
-     - cluster energy and the eta and phi numerators
+     - cluster energy, energy of the earlier rows and the position-weighted sum
    * - ``cluster_sort``
      - 1
-     - nine lists, nine ``position_divider``, five ``reciprocal_rom``, merge and result stream
+     - five lists, each with a ``position_prepare``, merge, one ``position_divider`` with one
+       ``reciprocal_rom``, result stream
 
 Ports
 -----
@@ -55,11 +58,11 @@ core. ``clk`` is ``core_clk`` and ``reset`` is ``core_reset``.
    * - ``row_valid``, ``row_index``
      - in
      - 1, 6
-     - one token per row; rows 0 to 34 in order, at least one cycle apart, rows 30 to 34 on consecutive cycles
+     - rows 0 to 29 are tokens; rows 30 to 34 are ignored, see tokens
    * - ``row_entries``
      - in
      - 648
-     - store entries of the row, column p in bits 18p + 17 to 18p; rows 30 to 34 are all zero
+     - store entries of the row, column p in bits 18p + 17 to 18p; not read for rows 30 to 34
    * - ``image_start``
      - in
      - 1
@@ -71,11 +74,11 @@ core. ``clk`` is ``core_clk`` and ``reset`` is ``core_reset``.
    * - ``result_start``
      - out
      - 1
-     - 15 cycles after the row 34 ``row_valid``, with record 0 when there is one
+     - 24 cycles after the row 34 ``row_valid``, with record 0 when there is one
    * - ``record_valid``, ``record_index``, ``record``
      - out
      - 1, 3, 64
-     - records 0 to n - 1 in sort order, four cycles apart
+     - records 0 to n - 1 in sort order, two cycles apart
    * - ``results_done``
      - out
      - 1
@@ -85,10 +88,26 @@ core. ``clk`` is ``core_clk`` and ``reset`` is ``core_reset``.
      - 4, 8, 8
      - valid from ``result_start`` on and held until the next image's; ``pair_count`` is 0 in variant E
 
+Tokens
+------
+
+Rows 0 to 29 enter as tokens in the cycle they are presented. The shell
+presents rows 30 to 34 on the five cycles after row 29, but the core needs two
+cycles for every token, so it ignores them and makes its own five zero tokens,
+2, 4, 6, 8 and 10 cycles after row 29. Token 34 is therefore 5 cycles after the
+presented row 34, and the latency counts from the presented row. The stream
+contract that follows is stated under stream assumptions.
+
+Tokens 33 and 34 carry no new seed, so the second cycle of token 33 is free in the
+arbiters and the accumulators. The core uses it as a closing cycle, in which the
+arbiters take the empty bottom row (row 30) of the seeds of row 29 as their last
+job. Their clusters are then complete one cycle after those of row 28 and a cycle
+before token 34 reaches the arbiters, which finds no seed left.
+
 Pipeline
 --------
 
-Cycle t is the cycle of the row r ``row_valid``. Stage k works in cycle t + k.
+Cycle t is the cycle of a token. Stage k works in cycle t + k.
 
 .. list-table::
    :header-rows: 1
@@ -104,45 +123,51 @@ Cycle t is the cycle of the row r ``row_valid``. Stage k works in cycle t + k.
      - comparisons of row r with row r - 1 and within row r; candidates of row r - 1
    * - 2
      - finder
-     - links and survivors of row r - 3
+     - links and survivors of row r - 3; rows r - 4 to r - 2 loaded for the builders
    * - 3
      - builder
-     - seed select, in-time bounds, masked energies of rows r - 4 to r - 2
+     - pair 0: seed select, in-time bounds, masked energies of rows r - 4 to r - 2
    * - 4
      - builder
-     - in-time column sums of the 12 span columns
+     - pair 1: the same; pair 0: in-time column sums of the 14 span columns
    * - 5
      - builder
-     - strip comparisons and counts, window, claims, dead flag, key order of the new seed
+     - pair 1: column sums; pair 0: strip comparisons, window, claims, dead flag
    * - 6
-     - arbiter
-     - grants of crystal row r - 4, seed slots, masked energies of the two row jobs
+     - builder
+     - pair 1: strips, window, claims, dead flag; key order of both new seeds
    * - 7
-     - accumulator
-     - group sums of four positions
+     - arbiter
+     - grants of crystal row r - 4, seed slots, masked row of the old seed's job
    * - 8
-     - accumulator
-     - row energies, the earlier rows of the old seed added; cluster energy complete
+     - arbiter, accumulator
+     - masked row of the new seed's job; group sums of the old seed's job
    * - 9
-     - sort
-     - insertion of the even builder's cluster, divider start, eta numerator
+     - accumulator
+     - row energy of the old seed's job with its earlier rows, so that the cluster energy is complete; group sums of the new seed's job
    * - 10
-     - sort
-     - insertion of the odd builder's cluster held in the skid; phi numerator
+     - accumulator, sort
+     - cluster held at its list with the position-weighted sum; row energy of the new seed's job
+   * - 11 to 14
+     - accumulator, sort
+     - position weight of the new seed's job; insertions, one a cycle per list, each followed a cycle
+       later by the numerators and the normalization of the division
 
-The finder and the builders use the rows through histories at stages 1, 2, 3, 4
-and 5, each loaded from the one before it as its token passes. The seed slots of
-the arbiter and the accumulator follow the same rule.
+The finder and the builders read the rows from histories loaded at stages 1, 2,
+4 and 6. Each history is read in the two cycles after it is loaded, which a
+later token cannot disturb because tokens are at least two cycles apart. The
+seed slots of the arbiter and the accumulator follow the same rule.
 
 Seed finder
 -----------
 
 Each adjacent pair of crystals is compared once, when the later of its rows
 arrives: row r - 1 against row r at offsets -1, 0 and +1, and each column of row
-r against the next. Both the greater and the less result are kept. A crystal of
-row r - 1 is a candidate when no neighbour is greater and its energy is at least
-max(``seed_threshold``, 1). The greater results from row -1 are cleared with row
-0, so no earlier image can veto a seed of row 0.
+r against the next. Both the greater and the less result are kept, both from
+one subtraction. A crystal of row r - 1 is a candidate when no neighbour is
+greater and its energy is at least max(``seed_threshold``, 1). The greater
+results from row -1 are cleared with row 0, so no earlier image can veto a seed
+of row 0.
 
 The link test needs no energy comparison of its own. Every crystal m between
 two candidates a and b neighbours both, so E(m) is at most min(E(a), E(b)), and
@@ -158,103 +183,185 @@ two crystals outranks it through a link.
 Cluster builders
 ----------------
 
-Builder b spans the 12 columns 2b - 5 to 2b + 6 (positions 0 to 11). Two
-survivors of one row are never adjacent and two of consecutive rows would be, so
-a builder has at most one new seed per token and its seeds are at least two rows
-apart. The seed of row r - 3 sits at position 5 + parity.
+Builder g spans the 14 columns 4g - 5 to 4g + 8 (positions 0 to 13). Its pair
+0 holds columns 4g and 4g + 1 and sees positions 0 to 11, and its pair 1 holds
+columns 4g + 2 and 4g + 3 and sees positions 2 to 13, which are the spans of
+column pairs 2g and 2g + 1. Two survivors of one row are never adjacent and two
+of consecutive rows would be, so a pair has at most one new seed per token and
+its seeds are at least two rows apart. The seed of pair k sits at position
+5 + 2k + parity.
+
+The builder works on pair 0 in the first cycle of a token and on pair 1 in the
+second, with the same masks, column sums, strip logic and key comparators. Only the masks change
+between the two cycles, and the masked energies are registers whose synchronous
+reset clears them, so no multiplexer sits in front of the adders. Pair 1's seed
+and in-time bounds are registered in the first cycle, and the bounds of both
+columns of pair 0 are formed before its seed is known, so that the seed select
+stays short in the path into the masks. The masks do not wait for the seed flag
+either: a pair without a seed has its claims cleared at stage 5 or 6, and
+nothing else of it is used. The results of pair 0 are held a cycle so that both
+pairs present together at stage 7.
 
 The in-time test of a crystal is T >= T(s) - w and T <= T(s) + w with both bounds
-formed once per builder. Masked energies are registers whose synchronous reset
-clears them, so masking costs no LUT. Strip k + 2 of a side is added while its
-column sum is below that of strip k + 1 and k is below ``strip_limit``. The
-result is a thermometer per side, from which the window and the strip counts
-follow without an adder. The claims are the in-time crystals of the window in
-rows 0 to 29, and the dead flag is any dead crystal of the window in those rows.
+formed once per seed and limited to 0 to 7, so each is a 3-bit comparison. The row
+histories are cleared by the reset and every image leaves its five zero flush rows
+in them, so rows -1, 30 and 31 read zero, their claims carry no energy and the
+builder needs no row limits. Strip k + 2 of a side is added while its column sum is
+below that of strip k + 1 and k is below ``strip_limit``. The result is a
+thermometer per side, from which the window and the strip counts follow
+without an adder. The claims are the in-time crystals of the window in rows 0
+to 29, and the dead flag is any dead crystal of the window in those rows.
 
 Keys and grants
 ---------------
 
-The arbiter of builder b grants crystal row r - 4. Its slot a holds the seed of
-row r - 4 and slot b that of row r - 5, at most one of them. The new seed (row
-r - 3) claims the row as its top row, the old seed (slot a or b) as its middle or
-bottom row. Each builder presents, per span position, the higher of its two
-claims, and its presented claim wins when it outranks every other presented
-claim that covers the same crystal, at most five other builders.
+The arbiter of column pair b grants crystal row r - 4. Its slot a holds the
+seed of row r - 4 and slot b that of row r - 5, at most one of them. The new seed
+(row r - 3) claims the row as its top row, the old seed (slot a or b) as its
+middle or bottom row. Each pair presents, per span position, the higher of its
+two claims, and its presented claim wins when it outranks every other
+presented claim that covers the same crystal, at most five other pairs.
 
-Outranking needs the key order of the seeds involved. At stage 5 each builder
-compares its new seed with the new seeds of the five builders above it and with
-the old seeds of the eleven builders from b - 5 to b + 5. A new seed is in a
-later row than any old seed, so it outranks an old seed of equal energy. The
-order of two old seeds is kept from the token where the later of them was new.
-The presented claims are one LUT from registers, and every claim travels from
-its builder to the arbiters of its neighbours through those registers.
+Outranking needs the key order of the seeds involved. Each pair compares its new
+seed with the new seeds of the five pairs above it and with the old seeds of the
+eleven pairs from b - 5 to b + 5. A new seed is in a later row than any old seed,
+so it outranks an old seed of equal energy. The order of two old seeds is kept
+from the token where the later of them was new. A pair never has new seeds on
+two consecutive tokens, so its old seed is always its latest new seed and one
+register a pair holds the old key.
+
+The comparators are shared by the two cycles of a token. In the first cycle the
+builders present the keys of pair 0, in the second those of pair 1, and the old
+keys at an even or odd offset from the pair in turn are presented the same way,
+so one comparator serves both pairs for every old offset and for the new offsets
+2 and 4. The new offsets 1, 3 and 5 compare a key of pair 0, held from the first
+cycle, with one of pair 1 in the second. A builder has 19 key comparators.
+
+For each crystal that two pairs b and b + d (d = 1 to 5) can both claim, the
+lower pair decides once which of the two presented claims outranks the other
+and sends the result to the upper pair, so each of the two arbiters only masks
+it with the other pair's presented claim. The presented claims are one LUT from
+registers, and every claim travels from its pair to the arbiters of its
+neighbours through those registers.
 
 A seed's top row is granted at token y + 3, its middle row at y + 4, where its
 own crystal decides whether it is dropped, and its bottom row at y + 5. A dropped
-seed keeps its claims and gives no cluster.
+seed keeps its claims and gives no cluster. A seed of row 29 takes its bottom row
+at the closing cycle instead of token 34. That row is zero, and the closing job
+presents the top grant of token 33, which is empty, so no crystal is granted and
+the arbiter only moves the seed's fields and its dropped flag to the job.
 
 Cluster sums
 ------------
 
-Each token has two row jobs: the new seed's top row and the old seed's row, both
-masked copies of crystal row r - 4. The accumulator sums each in groups of four
-positions, plain and weighted by position within the group. The old seed's job
-adds, as one more term, the top row of a slot a seed or the top and middle rows
-of a slot b seed, so the cluster energy Ec is complete two cycles after the
-bottom row is granted. The eta numerator is Ec minus the top and middle rows
-minus the top row again. The phi numerator is the position-weighted sum minus
-(5 + parity) Ec. A cluster of seed row 29 completes with its empty bottom row at
-token 34.
+Each token has two row jobs: the old seed's row and the new seed's top row,
+both masked copies of crystal row r - 4. The arbiter presents the old seed's
+masked row in the first cycle of the token and the new seed's in the second,
+and one adder tree in the accumulator sums both. The crystal row is held in its
+history for both cycles, so only the 12-bit grant mask is selected between the
+jobs. The tree forms the sums P(k) of the position pairs 2k and 2k + 1 and the
+groups Q(j) of four positions. With O1 the sum of the odd positions and O2 =
+P(1) + P(3) + P(5), the weighted sum of a row is O1 + 2 O2 + 4 (Q(1) + 2 Q(2)),
+which takes 21 two-input adders for both sums of the row.
+
+Every addition is a two-input carry chain. Yosys merges a tree of plain additions
+into one compressor with a LUT on every bit of every term, so each sum is written
+with an extra low bit, {a, 1} + {b, 0}, whose result bit is not used, and that
+stops the merge. The accumulator went from 657 to 395 LUT4 with it.
+
+The old seed's job adds, as one more term, the sums of the seed's earlier rows,
+so the cluster energy Ec is complete two cycles after the bottom row is granted.
+They wait in one register for the seed that is old at the next token: the top
+row of a new seed, or the top and middle rows of a seed in slot a. A pair never
+has both, and the register is cleared once its seed is done, so the new seed's
+job adds zero. The position weights of the earlier rows are kept the same way.
+
+The accumulator hands the sort three sums with the cluster: Ec, the energy of
+the earlier rows (top, middle and top again) and the position-weighted sum. The
+sort forms the numerators from them when the cluster is inserted: the eta
+numerator is Ec minus the earlier rows, and the phi numerator is the weighted sum
+minus (5 + parity) Ec. A cluster of seed row 29 completes with its empty bottom
+row at the closing cycle.
 
 Sort and result stream
 ----------------------
 
-List L takes the clusters of builders 2L and 2L + 1. When both finish in one
-cycle, the odd one waits a cycle in the skid, and the next cluster of either
-builder is at least two cycles later. Clusters reach a list in crystal index
-order, so the list compares only the output energy, min(Ec, 65535), and an
-equal energy goes behind. An entry holds the energy and a slot number. The
-slot's crystal index and its record fields are in small tables written by slot,
-one half for each image in turn. A cluster that is pushed out of a full list
-leaves its slot to the one that pushed it, whose later table write overwrites
-it.
+List L takes the clusters of column pairs 4L to 4L + 3 (list 4 has two).
+Each pair has a held cluster and a pending flag at its list. The list takes one
+held cluster a cycle, those held before the latest arrival first and then the
+lowest pair, and inserts it in the same cycle. The choice is made a cycle ahead
+from the next state of the pending and older flags and is held as a one-hot
+register, so the insertion starts from registers and a cluster can still be
+inserted in the cycle after it arrives. A pair finishes at most one
+cluster in two tokens, so any two consecutive tokens bring at most four clusters
+to a list. At most two clusters are then left over when the next token's
+clusters arrive, all of the previous token, and every cluster is taken within
+four cycles of its arrival, before its pair can finish another. Clusters therefore reach a list in crystal index order, so the list
+compares only the output energy, min(Ec, 65535), and an equal energy goes
+behind.
 
-Each list has a divider. Its five stages are the normalization and the table
-address, the table read and the eta numerator, the scaling of both numerators by
-a power of two in the multipliers (a numerator is first divided by four when n
->= 12 so that it fits an 18-bit port), the product with R(E'), and rounding with
-the positions. The eta position needs no limit because rows outside the image
-are zero.
+The saturation is kept out of the comparison. Each held cluster carries a flag
+for Ec >= 65536, formed as it arrives, and the list compares the 17-bit value of
+that flag above bits 15 to 0 of Ec with each entry. Every entry has a full flag
+for an energy of 65535, and a full entry is never displaced. This gives the same
+order as the saturated key, which could only tie with a full entry.
 
-After the last insertion of an image the lists are copied and cleared. The merge
-takes the heads of the nine copies, compares every pair of them in one cycle,
-selects the highest in the next, and pops it, four cycles a record. The skid's cluster ends its division in the cycle its
-record is assembled, and a bypass takes it from the divider.
+An entry holds the energy and a slot number. The row of a slot is written into
+a small table by slot as the cluster is inserted. In the next cycle the list's
+``position_prepare`` forms the division up to the table read: the eta numerator
+Ec minus the earlier rows, the phi numerator the weighted sum minus (5 + parity)
+Ec, both divided by four when n >= 12 so that they fit an 18-bit port, the power
+of two that scales them, and the table address E' - 512. E' is Ec times 2^(18 -
+n), and the factor is the leading one of Ec reversed, so a MULT18X18D does the
+shift. These fields, the column within the list and record bits 17 to 7 go into
+a second table by slot. Both tables have one half for each image in turn. A
+cluster that is pushed out of a full list leaves its slot to the one that pushed
+it, whose table writes overwrite it.
 
-.. list-table:: Result timing after the row 34 ``row_valid`` (cycle t)
+In the cycle of the last insertion of an image each list loads its head from
+its first entry after that insertion, the row of a cluster inserted at the head
+bypassing the table. In the next cycle the lists are copied and cleared, and the
+merge compares every pair of heads. In the cycle after that it selects the
+highest, pops it and loads that list's next head from its copy, two cycles a
+record. A full tie of energy and row goes to the lower list, whose columns are
+lower. Each list reads its fields table at its own head, and the winner's fields
+are selected with the winner, and the reciprocal table is read with the
+winner's address in the cycle of the pop. The divider then takes the record in
+three stages: the scaling of both numerators by a power of two in the
+multipliers while the table output is registered, the product with R(E'), and
+rounding with the positions. The block RAM of the table has no output register
+in this flow, so its output is registered before the product. The eta position needs no limit because rows outside the image are
+zero.
+
+.. list-table:: Result timing after token 34 (cycle u, 5 cycles after the row 34 ``row_valid``)
    :header-rows: 1
 
    * - Cycle
      - Event
-   * - t + 9
-     - clusters of seed row 29 inserted (even builders)
-   * - t + 10
-     - insertions from the skids
-   * - t + 11
-     - heads taken from the lists, which are copied and cleared
-   * - t + 12, t + 13
-     - every pair of heads compared, winner
-   * - t + 14
-     - pop, record 0 assembled, divider of the skid's cluster done
-   * - t + 15
+   * - u - 2
+     - token 33
+   * - u + 6
+     - closing cycle at the arbiters
+   * - u + 9
+     - clusters of seed row 29 leave the accumulators
+   * - u + 10 to u + 13
+     - their insertions, at most four a list; heads loaded in u + 13
+   * - u + 14
+     - every pair of heads compared; the lists are copied and cleared
+   * - u + 15
+     - winner and its fields, pop, next head, table read
+   * - u + 16
+     - divider start
+   * - u + 19
      - ``result_start`` and record 0
-   * - t + 15 + 4k
+   * - u + 19 + 2k
      - record k
-   * - t + 15 + 4(n - 1) + 1
+   * - u + 19 + 2(n - 1) + 1
      - ``results_done``
 
 The latency is the same for every image because every stage is a fixed number
-of cycles and rows 30 to 34 come on consecutive cycles.
+of cycles, the core makes its own flush tokens, and the last insertion is
+taken at its worst case.
 
 Image registers
 ---------------
@@ -268,17 +375,26 @@ therefore not needed.
 Stream assumptions
 ------------------
 
-The core takes a row on every cycle. The next image may start on the cycle after
-row 34, because the lists are copied before the merge and the record tables
-alternate between images. Every image must present all 35 rows; an aborted image
-is presented with zero rows, as the shell does, and its results are sent.
+The core relies on the following, which the shell's schedule meets with room
+to spare (rows 0 to 29 at least three cycles apart, and 15 cycles from row 34 to
+the next row 0).
+
+- Rows 0 to 29 come at least two cycles apart.
+- Rows 30 to 34 come on the five cycles after row 29. Their entries are not read.
+- The next image's row 0 comes at least 7 cycles after row 34, after the core's
+  last flush token.
+
+The next image may start while the results of the previous one are being
+merged, because the lists are copied before the merge and the tables
+alternate between images. Every image must present all 35 rows; an aborted
+image is presented with zero rows, as the shell does, and its results are sent.
 
 Resources
 ---------
 
 Yosys ``synth_ecp5 -nowidelut``, counts of LUT4 with each carry cell counted as
-two. A cluster processor in the customer's sense is one seed finder and half of a
-builder, arbiter and accumulator.
+two. A cluster processor in the customer's sense is one seed finder, a quarter
+of a builder and half of an arbiter and an accumulator.
 
 .. list-table::
    :header-rows: 1
@@ -288,57 +404,74 @@ builder, arbiter and accumulator.
      - FF
      - Other
    * - seed finder, 36 columns
-     - 4,045
+     - 3,589
      - 2,174
      -
-   * - cluster builder, one pair
-     - 1,316
-     - 889
+   * - cluster builder, four columns
+     - 1,439
+     - 1,116
      -
    * - claim arbiter, one pair
-     - 334
-     - 404
+     - 265
+     - 253
      -
    * - cluster accumulator, one pair
-     - 1,240
-     - 508
+     - 395
+     - 281
      -
-   * - cluster sort with nine dividers
-     - 11,454
-     - 7,826
-     - 5 DP16KD, 36 MULT18X18D, 117 DPR16X4
+   * - cluster sort with one divider
+     - 5,339
+     - 5,373 with the input registers of its timing wrapper
+     - 1 DP16KD, 9 MULT18X18D, 90 DPR16X4
    * - whole core
-     - 65,533
-     - 44,825
-     - 5 DP16KD, 36 MULT18X18D, 99 DPR16X4
+     - 33,878
+     - 30,580
+     - 1 DP16KD, 9 MULT18X18D, 90 DPR16X4
 
-A cluster processor comes to about 1,560 LUTs against the estimate of 600, and
-the sort to 11,454 against the 3,174 that the output link leaves of the 3,900
-estimated for both. The whole core misses the estimate by a factor of about 2.6
-and does not fit the device beside the shell's estimate. The cause is the worst
-case that the rules allow and that the fixed latency makes the core take at
-full rate: a survivor in every other column of a row, each with its own seed
-time, so that every builder masks and sums its own 36 crystals for the strips
-and 24 for the sums on every token, and every crystal is granted among up to
-twelve claims. The logic is mostly adders, and on a LUT4 fabric an adder shared
-over two cycles costs about as much in input multiplexers as it saves.
+The units were synthesized alone, so the arbiter's figure leaves out logic that
+the whole core shares between neighbours. A cluster processor comes to about 860
+LUTs against the estimate of 600, and the sort to 5,339 against the 3,174 that
+the output link leaves of the 3,900 estimated for both. With the shell, the design packs to 82 % of
+the device's logic cells, which the placers have not legalized. The whole
+core is synthesized flat, and its figure moves by about 100 LUT4 between
+versions that differ in one unit only. The worst
+case that the rules allow sets the size: a survivor in every other column of a
+row, each with its own seed time, so that every column pair masks and sums its
+own crystals for the strips and the sums on every token, and every crystal is
+granted among up to twelve claims. The logic is mostly adders and comparators.
 
-Out of context at 125 MHz, the seed finder with one builder reaches 131 MHz and
-the claim arbiter with its accumulator 139 MHz. The sort reaches 94 MHz, limited
-by the list insertion (source select, saturation, comparison and the enables of
-the eight entries), which is above the 93.75 MHz clock but below the margin
-asked for. The whole core has not been placed.
+Every comparison of two energies or sums is written as the borrow of a
+subtraction. Yosys maps a subtraction to a bare carry chain, but a comparison
+operator to a carry chain with a LUT on most bits, so the finder alone went
+from 4,045 to 3,585 LUTs.
 
 Verification
 ------------
 
 ``tb/unit/core/run.sh`` builds the core and the divider with Verilator. It runs
-the variant E case files and 400 random images drawn by
-``tb/unit/core/make_vectors.py`` under three row schedules: that of the shell,
-one row every cycle with images back to back, and random gaps. It checks every
-record, the three counts, the result stream protocol and that the latency is
-the same for every image. The divider is run alone on 20,000 divisions against
-the model, and one planted wrong record must be reported.
+the variant E case files, 400 random images and two sets of images at the
+limits, all drawn by ``tb/unit/core/make_vectors.py``, under three row schedules: that of the shell,
+rows 0 to 29 every second cycle with images as close as the stream assumptions
+allow, and random gaps of two to five cycles. It checks every record, the
+three counts, the result stream protocol and that the latency is the same for
+every image. The 20 images near the energy limit put many clusters of Ec just
+below, at and above 65535 into one list, so that saturated energies tie with
+each other and with an exact 65535, and a list without the full flags fails every
+one of them. The 10 images of the last row have a seed of
+row 29 in every other column, four clusters at every list, with the highest in
+the pair that its list takes last, behind weaker clusters of the earlier rows.
+A finish one cycle earlier, which misses the last insertion, fails every one of
+them.
+``position_prepare`` and the divider are run together on 20,000 divisions
+against the model.
+A short four-state run under Icarus (``tb/unit/core/tb_core_four_state.sv``)
+presents three images after a reset, one of them with a single cluster, and
+fails on any unknown bit of the result stream from the end of the reset on.
+One planted wrong record must be reported.
+
+Icarus takes only one variable index into a packed array, so the loops over
+columns, positions and offsets are generate loops, and the seed finder's link
+test reads flat copies of its comparison history.
 
 Open issues
 -----------
@@ -348,12 +481,11 @@ Open issues
 
    * - Issue
      - Reason
-   * - The core is about 2.6 times the LUT estimate and does not fit beside the shell
-     - full-rate handling of the densest seed pattern, see resources
-   * - The sort reaches 94 MHz out of context, not 125 MHz
-     - the list insertion path, see resources
-   * - Icarus 13 does not elaborate the core
-     - procedural loops index packed arrays in two or more variable dimensions, which Icarus rejects; they must become generate loops or flat part-selects
+   * - The core takes 33,878 LUT4, about 8,400 more than the estimate, and the whole design packs to 82 % of the logic cells
+     - full-rate handling of the densest seed pattern and the list inputs prepared for the divider, see resources
+   * - Record 0 comes 29 cycles after row 29, nine more than the full-rate core, which sets the output word offset at 44
+     - the core's own flush tokens (8 cycles to token 33), a builder for four columns (1) and up to four clusters of seed row 29 a list (4)
+   * - The seed finder with a builder reaches 114.9 MHz out of context, not 125 MHz
+     - the strip comparisons, the thermometers selected by the seed position and the window in one cycle
    * - The whole core has not been placed
      - only its synthesis was run; the seam and the claim links between builders are untimed
-

@@ -30,8 +30,8 @@ Budget
 
 The derivation runs from the start of the slowest lane's CRC word, which is
 also the end of its last data word (slot 33). Cycle counts of the RTL stages
-are those of the microarchitecture sections, and the figure that counts is the
-one the top-level testbench measures for every image.
+are those of the tables below, and the figure that counts is the one the
+top-level testbench measures for every image.
 
 .. list-table::
    :header-rows: 1
@@ -45,38 +45,210 @@ one the top-level testbench measures for every image.
    * - Gray pointer crossing into the core, release rounding, pattern lateness (2.5 core cycles) and drift margin
      - 8 core
      - 85
-   * - Map RAM read, gain multiply, write switch, store write, row read
+   * - Lane word, gain multiply, write switch, store write, row read
      - 7 core
      - 75
    * - Five flush rows after row 29
      - 5 core
      - 53
    * - Decision, grants, builder sums and division, sort merge to the first record
-     - 15 core
-     - 160
-   * - Formatter, frame buffer crossing into the transmit domain, next word boundary, encoder and serializer
-     - about 12 transmit plus up to one word
-     - 115
+     - 24 core
+     - 256
+   * - Frame buffer write, progress crossing, readiness, symbols, encoder, serializer and ODDRX2F
+     - 7 transmit and one bit, plus up to one word for the offset
+     - 82
    * - Total
      -
-     - 528
+     - 591
 
-The margin to 700 ns in this budget is about 170 ns. The flush rows are the cost of the
-decision row of the cluster rules (a cluster at row e needs row e + 5). Without
-the eta ordering of the lanes (row e complete at slot e + 4 or earlier) the 30
-rows would add about 320 ns.
+The flush rows are the cost of the decision row of the cluster rules (a cluster
+at row e needs row e + 5). Without the eta ordering of the lanes (row e complete
+at slot e + 4 or earlier) the 30 rows would add about 320 ns.
+
+Slot 33 to row 29
+-----------------
+
+Every lane releases slot 33 in sequence cycle c(33) = 104. The map entry of
+each slot is read ahead of its release, so the gain multiplier starts from
+flops in the cycle of the lane word. Lane 14 of each side writes row 29 in slot
+33 and has the largest write phase (p = 2), so its write is the last one that
+row 29 waits for.
+
+.. list-table:: Sequence cycles from the slot-33 release to row 29
+   :header-rows: 1
+
+   * - k
+     - Stage
+   * - 104
+     - ``release_strobe`` for slot 33, entry of slot 33 taken from its read-ahead flop
+   * - 105
+     - lane word and map entry in flops, 13 x 10 bit product
+   * - 106, 107
+     - write phase delay of lane 14 (p = 2)
+   * - 108
+     - rounding and saturation onto the column bus
+   * - 109
+     - column store write
+   * - 110
+     - read of row 29 from the processor copies
+   * - 111
+     - ``row_valid`` for row 29
+
+Row 29 is therefore presented at epoch cycle R + 111, row 34 at R + 116, and
+the first record of the variant E core comes 24 cycles after row 34, in epoch
+cycle R + 140, where R is the release point. An image without clusters has no
+record 0. The core then gives ``results_done`` in that cycle, and the formatter
+writes the zero entry 1 in the cycle after, R + 132. That write is the later of
+the two and sets the offset, in R + 141.
+
+Transmit path
+-------------
+
+A record is written into the frame buffer at the end of the core cycle in which
+``record_valid`` is high, and the published progress count moves on at the same
+edge. The transmit link checks an entry once, at the end of cycle 1 of the word
+before the frame word that carries it, and it prepares every word during the
+word before it. The count of the transmit stages for output word 3 (the first
+word of record 0) is as follows, with e the transmit edge at which the first
+synchronizer flop must take the new count.
+
+.. list-table:: Transmit edges from the progress count to the first bit of word 3
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - e
+     - first flop of the progress synchronizer (cycle 4 of the word two words before word 3)
+   * - e + 1
+     - second flop; the frame buffer is read in this cycle and the next
+   * - e + 2
+     - readiness of the entry, from the synchronized Gray count
+   * - e + 3
+     - symbols of word 3
+   * - e + 4
+     - first symbol of each pair encoded
+   * - e + 5
+     - second symbol encoded, word loaded into the serializer
+   * - e + 6
+     - ODDRX2F takes the first four bits
+   * - e + 6 and one bit
+     - first bit of word 3 at the pin
+
+The write must come before e, so the record path costs between 6 transmit
+cycles and one bit, and 7 transmit cycles and one bit, according to where the
+write falls between two transmit edges. The transmit testbench writes record 0
+of nine images at core cycles on both sides of e and checks that each record is
+sent exactly when its write edge comes before e.
+
+Output word offset
+------------------
+
+The frame of an image is sent ``tx_word_offset`` (W) words after the image's
+place on the grid. W must be large enough that entry 1 (record 0, or the zero
+entry of an image without clusters) is written before the edge e of word 3. Its smallest safe value follows from the stage counts, with
+T the transmit cycle, Tc = 1.6 T the core cycle and a word of 5 T.
+
+Let t0 be the start of the core cycle in which ``pattern_start`` is high. Its
+toggle changes at t0 + Tc, the first transmit edge after that takes it (t0 + Tc
++ f, where f lies between the crossing's routed delay and one transmit cycle
+more), and two more flops
+(the second synchronizer flop and the delayed start pulse) start the link at A
+= t0 + Tc + f + 3T. Pattern word p then takes the transmit cycles 5p to 5p + 4
+after A. Frame word 0 of the image at grid place g is decided in cycle 4 of
+pattern word g + W, and the readiness of frame word 3 is sampled by the first
+synchronizer flop at e = A + (5 (g + W) + 20) T.
+
+The image at pattern position q has its place at t0 + 120 q Tc + 5 L T, where L
+is its lateness (0, 0.6, 0.2, 0.8 or 0.4 word), and its entry 1 is written at
+the end of epoch cycle R + 112 + X of its period at the latest, where X is the
+number of core cycles from row 29 to record 0 (29 for the variant E core) and
+the extra cycle is that of an image without clusters. The margin is then
+
+   e - write = f + (23 + 5 W + 5 L - 1.6 (R + 112 + X)) T
+
+and it is smallest at pattern position 0 (L = 0). The two crossings each take
+their value at the first transmit edge after their source edge plus a routed
+delay of less than one transmit cycle, so one transmit cycle of margin (the
+bracket at least 1) covers every phase of the transmit clock against the core
+clock. A relock moves the core clock against the image grid, which moves the
+epoch, the record and the link start together, so the core-cycle part of the
+relock phase does not enter W. The smallest safe offset is therefore
+
+   W = ceil((8 (R + 112 + X) - 110) / 25)
+
+which gives 44 for the reset values (R = 10, X = 29), the reset value of
+``tx_word_offset``. The bracket is then 1.4, so the margin is f + 1.4 T. A core
+that takes d cycles more needs W to grow by 1.6 d / 5 words, rounded up.
+
+The header does not set W. It is written in sequence cycle 107 and shown by the
+count from cycle 114, 18 cycles before entry 1, and word 0 needs it only three
+words (9.4 core cycles) before word 3 needs entry 1.
 
 Measured
 --------
 
-The top-level testbench measures 684.8 ns in scenario ``images`` (681.7 to
-684.8 ns across the scenarios, whose lane skews differ), so the built design
-spends about 157 ns more than the budget. The stages known to exceed it are
-the receive lane (7 receive cycles to the buffer write, not 6), the release
-point (``release_point`` 16 is set with margin), the path from the slot-33
-release to row 29 (9 core cycles, not 7), and the output word offset. The
-offset ``tx_word_offset`` is 45 words because the header, whose dead-lane mask
-is complete only at the end of the image's release (epoch cycle R + 107), must
-be in the frame buffer before output word 1; with 40 words the header arrived
-late. The first record is ready a few cycles before it is needed, so the
-header, not the cluster core, sets the latency of the built design.
+The top-level testbench measures the latency of every image. With the reset
+values (X = 29, R = 10, W = 44) the short scenarios of ``make sim-short`` give
+the figures below. They differ between scenarios because each gives the lanes
+other skews, and ``ref_loss`` fails because its latency after the relock
+differs from the first image's (the relock phase above).
+
+.. list-table:: Measured latency, reset values
+   :header-rows: 1
+
+   * - Scenario
+     - Latency over the run
+   * - ``images``
+     - 651.3 to 651.5 ns
+   * - ``lost_lane``
+     - 648.4 to 648.6 ns
+   * - ``rx_resets``
+     - 648.5 to 648.7 ns
+   * - ``fwd_clock_stop``
+     - 657.1 to 657.3 ns
+   * - ``board_reset``
+     - 645.9 to 646.0 ns
+   * - ``ref_loss``
+     - 655.3 to 656.6 ns
+
+The derivation was checked on earlier versions of the design, with variant E
+cores of X = 20 and X = 34 and release point 16. With the reset value of
+``tx_word_offset`` then (45), it gave 678.0 to 678.1 ns in scenario ``images``
+and 675.1 to 677.3 ns in ``lost_lane``, ``rx_resets`` and ``fwd_clock_stop``.
+A copy of that design whose offset is taken from a simulation
+argument was run with scenario ``images``, whose first frames are of images
+without clusters. The margin of record 0 of an image with clusters was measured
+in the same runs, and it is 1.6 T larger than that of the zero entry.
+
+.. list-table:: Offset against the derivation (R = 16)
+   :header-rows: 1
+
+   * - Core, W
+     - Derived margin of entry 1 at pattern position 0
+     - Measured margin of record 0
+     - Result
+   * - X = 20, 45
+     - f + 11.2 T
+     - 13.7 T
+     - passes, 678.0 to 678.1 ns
+   * - X = 20, 43
+     - f + 1.2 T
+     - 3.7 T
+     - passes, 611.3 to 611.5 ns
+   * - X = 20, 42
+     - f - 3.8 T
+     -
+     - entry 1 of the first frame not written in time
+   * - X = 34, 48
+     - f + 3.8 T
+     - 6.3 T
+     - no underrun, 778.0 to 778.1 ns, above the requirement
+   * - X = 34, 47
+     - f - 1.2 T
+     -
+     - entry 1 of the first frame not written in time
+
+The simulation's clocks give f = 0.9 T, so every measured margin is the derived
+one to the picosecond, and the margins of the other pattern positions are larger
+by 5 L T. Each word less of offset moves every output frame 33.3 ns earlier and
+leaves the input side unchanged.

@@ -295,7 +295,8 @@ CRC mask pulse ``format_error``.
 The formatter publishes its progress as an 8-bit Gray count: the image number's low
 four bits times 16 plus the entries written. The count moves one step a cycle
 towards that value and passes entries 10 to 15 of each frame on the way, so it
-changes one bit at a time. It starts at the first ``pattern_start`` after
+changes one bit at a time. A write that moves the count on is published at the
+edge that writes it. It starts at the first ``pattern_start`` after
 ``epoch_running`` rises, and a stopped epoch abandons the frame in progress.
 
 The core pulses ``pattern_start`` whenever the epoch passes pattern position 0,
@@ -317,10 +318,12 @@ sent, and a frame in progress is cut off. Each pair keeps its own running
 disparity, and both start negative after a transmit reset.
 
 The next word is prepared during the present one: its frame word in cycle 4 of the
-word before, the buffer read in cycles 0 and 1, the symbols in cycle 2 and the two
-symbols in cycles 3 and 4. The first bit of a frame's SOI leaves the ODDRX2F model
-3.9 words (130 ns) after the image's place on the core epoch's word grid plus W
-words, as measured in the transmit testbench. An epoch start at another phase of
+word before, the buffer read in cycles 0 and 1, its readiness from the
+synchronized count in cycle 1, the symbols in cycle 2 and the two symbols in
+cycles 3 and 4, after which the word enters the serializer. The first bit of a
+frame's SOI leaves the ODDRX2F model 3.2 words (107 ns) after the image's place on
+the core epoch's word grid plus W words in the transmit testbench, and the latency
+section counts the stages. An epoch start at another phase of
 the core clock against the transmit clock can move this by one transmit cycle. When the link starts, the word on the line is cut short. It is always an
 idle word, because no frame is sent before the start.
 
@@ -371,7 +374,7 @@ Clock crossings
      - toggle, with the image held in the core domain until the next start
    * - formatter progress (8 bits)
      - core, transmit
-     - Gray code, two flops and one more
+     - Gray code, two flops
    * - frame buffer entries
      - core, transmit
      - block RAM read only behind the synchronized progress
@@ -390,8 +393,11 @@ after it leaves the IDDRX2F, which adds one more: IDDRX2F, word register, symbol
 table look-up, disparity column of the second symbol, frame check, buffer write.
 The core side sees the word after the write pointer's three flops, 3 to 4 core
 cycles. ``soi_seen`` comes about 2 core cycles before the SOI's word 0 can be
-released, so a release point set from the latest lane's position-0 arrival needs
-at least 2 cycles more than that arrival, plus the pattern lateness of 2.5 cycles.
+released. The pulse passes two registers (the side register and the epoch
+control) before it counts as the lane's arrival, and the lanes are released one
+cycle before the release point, so a release point set from the latest lane's
+position-0 arrival needs at least 2 cycles more than that arrival, plus the
+pattern lateness of 2.5 cycles.
 
 Ports
 -----
@@ -539,11 +545,8 @@ Ports
      - LANES
      - CFLAG of each lane's DELAYF
 
-``rx_lane`` (parameters ``TAPS``, ``DWELL``, ``SETTLE``, ``MIN_EYE``) joins one
-``rx_lane_core`` with an engine of its own (``LANES`` 1). It has the ports of
-``rx_lane_core`` with ``delay_load``, ``delay_move``, ``delay_direction`` (out) and
-``delay_limit`` (in) in place of the training ports, and serves builds that do not
-share the engine.
+``l1calo_shell`` has one engine a side for its 16 lanes. The receive testbench
+also runs a single lane on an engine with ``LANES`` 1.
 
 .. list-table:: ``rx_lane_io``
    :header-rows: 1
@@ -562,7 +565,7 @@ share the engine.
      - RST of the IDDRX2F, from the clock and reset controller's start sequence
    * - ``delay_load``, ``delay_move``, ``delay_direction``
      - in
-     - from the side's ``rx_training_shared``, or from ``rx_lane``
+     - from the side's ``rx_training_shared``
    * - ``delay_limit``
      - out
      - CFLAG
@@ -714,10 +717,26 @@ stopped after slot 29, an overflow and three CRC errors in a row (retry). Every
 alignment is checked to come from a retry or a training as the rules above say,
 with the trained sampling point within 250 ps of the eye's middle. No two lanes may
 drive their delay controls at once, and both lanes must end aligned at the middle of
-their own eyes. The same testbench runs once more on one ``rx_lane``.
+their own eyes. The same testbench runs once more on one lane alone on its
+engine (``LANES`` 1).
 ``tb/unit/tx/run.sh`` decodes both output pairs and checks every
 frame, its CRC, its timing and the clock pair through a late record, a missing
-header, ``tx_idle``, and a transmit reset and a core reset in mid-frame. Both run
+header, ``tx_idle``, and a transmit reset and a core reset in mid-frame. It also
+writes record 0 of nine images at core cycles on both sides of its deadline and
+checks that each is sent exactly when the latency section's stage count says so. Both run
 under Verilator and, with ``FOUR_STATE=1``, under Icarus. The DELAYF, IDDRX2F and
 ODDRX2F models are behavioural: ALIGNWD of the IDDRX2F is not modelled, and the
 DELAYF has no insertion delay.
+
+The top-level testbench sets ``TRAINING_DWELL`` of ``l1calo_top``, which
+``l1calo_shell`` passes to both engines as ``DWELL``, to 32 cycles instead of 512,
+so a side trains its sixteen lanes within 16 x 7,340 cycles (783 us) instead of
+7.4 ms. A tap passes only when its measurement holds a lock on a comma and one more
+decoded idle word. On a running link idle words come once an image period (up to
+39 words, 195 cycles), and the hunt tick comes every 2^ceil(log2 DWELL) cycles, so
+with a dwell below about 200 cycles most taps see no idle word and a hunt can end
+before its comma. The testbench therefore sends only idle words to a lane from its
+reset or loss until the training window has passed, and a comma then comes every
+5 cycles. The dwell must also exceed ``SETTLE``, because the engine's count
+is only as wide as the dwell needs. Training on a running link at the full dwell
+is checked by the receive testbench alone.

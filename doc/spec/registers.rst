@@ -156,7 +156,7 @@ Register map
    * - 0x2000
      - ``tx_word_offset``
      - RW
-     - 45
+     - 44
      - bits 5:0, W of the output word grid, applied when the pattern starts
 
 Counters are 16 bits wide, saturate at 65535 and clear when read.

@@ -4,7 +4,7 @@ Shell core path
 The shell module ``l1calo_shell`` holds the 32 receive lanes, ``shell_core``,
 the Ethernet interface with the register bus master, the output formatter and
 the transmit link. ``shell_core`` does everything else on the lane data in the
-core domain: the epoch and the release, 32 channel maps with their gain
+core domain: the side registers, the epoch and the release, 32 channel maps with their gain
 multipliers, the write switch and 36 column stores, the row reader, the lane
 monitor, the core registers and the register bridges to the core and transmit
 domains. ``l1calo_shell`` carries the
@@ -36,21 +36,21 @@ not change.
      - Event
    * - -1
      - image boundary: map bank swap, register values latched; the columns exchange their written-mask copies one cycle later
+   * - c(j) - 1
+     - ``release_strobe`` of both sides at the lanes for slot j (0 to 33), with ``release_slot0`` at j = 0
    * - c(j) = 3j + ceil(j / 8)
-     - ``release_strobe`` for slot j (0 to 33), with ``release_slot0`` at j = 0
+     - release of slot j at the channel maps
    * - c(j) + 1
-     - lane word of slot j (``slot_valid``) and its map entry
-   * - c(j) + 4 + p
-     - write request of lane l on the bus of its target column, p = (l mod 16) mod 3
-   * - c(j) + 5 + p
-     - store write
+     - lane word of slot j (``slot_valid``) and its map entry, read ahead
+   * - c(j) + 3 + p
+     - write of lane l on the bus of its target column and into the store, p = (l mod 16) mod 3 (slot 0 one cycle later)
    * - 1
      - ``image_start``
-   * - c(s(e)) + 8
+   * - c(s(e)) + 6
      - read of row e (0 to 29) from the processor copies
-   * - c(s(e)) + 9
+   * - c(s(e)) + 7
      - ``row_valid`` for row e, and the readout copy write of that row
-   * - 114 to 118
+   * - 112 to 116
      - ``row_valid`` for the flush rows 30 to 34
    * - 107
      - ``header_valid``, not for an aborted image
@@ -70,28 +70,29 @@ with the standard map.
    * - 0, 1, 2, 3
      - 1, 3, 5, 7
      - 4, 10, 16, 22
-     - 13, 19, 25, 31
+     - 11, 17, 23, 29
    * - 4 to 12
      - e + 4
      - 25, 29, 32, 35, 38, 41, 44, 47, 50
-     - 34, 38, 41, 44, 47, 50, 53, 56, 59
+     - 32, 36, 39, 42, 45, 48, 51, 54, 57
    * - 13 to 20
      - e + 4
      - 54, 57, 60, 63, 66, 69, 72, 75
-     - 63, 66, 69, 72, 75, 78, 81, 84
+     - 61, 64, 67, 70, 73, 76, 79, 82
    * - 21 to 29
      - e + 4
      - 79, 82, 85, 88, 91, 94, 97, 100, 104
-     - 88, 91, 94, 97, 100, 103, 106, 109, 113
+     - 86, 89, 92, 95, 98, 101, 104, 107, 111
 
 With the standard map s(e) = min(2e + 1, e + 4). The image timing section gives
 the maximum of the two terms, which would place row 29 at slot 59. The minimum
 is what the standard map generator checks, and it is the form used here.
 
-The write of slot j ends at c(j) + 7 at the latest, and the read of a row whose
-last slot is j comes at c(j) + 8, so no write of the standard map, and no write
-of any map to a slot at or before s(e), is late. From the release of slot 33 to
-row 29 is 9 core cycles.
+The write of slot j ends at c(j) + 5 at the latest (c(0) + 6 for slot 0, still
+before any row is read), and the read of a row whose last slot is j comes at
+c(j) + 6, so no write of the standard map, and no write of any map to a slot at
+or before s(e), is late. From the release of slot 33 to row 29 is 7 core
+cycles.
 
 The sequence starts at epoch cycle R of each period, where R is the release
 point. A new sequence may start in the last cycle of the previous one, which is
@@ -101,15 +102,41 @@ one image is not released. Its lanes are then dead for it and possibly for the
 next image, so R is best changed before an alignment. The release point can only be set from 0 to
 119; a larger write is held at 119.
 
+The release sequencer runs two cycles ahead of the image sequence. It launches
+an image at epoch cycle R - 3, and its strobes for slot j leave it at c(j) - 2,
+reach the lanes through the side registers at c(j) - 1, and reach the channel
+maps at c(j) through the same registers one cycle later. The image boundary,
+``sequence_active``, ``sequence_cycle``, ``sequence_abort`` and the image slot
+pass a delay of two cycles, so the rest of the shell sees the sequence of the
+tables above.
+
+Side registers
+--------------
+
+The lanes and their buffers sit at the left and right edges of the device and
+the control in the middle. Each side has one ``lane_side_stage`` that registers
+the release strobes, the channel maps' release and slot index on their way out,
+and every lane output on its way in. With the register at the lane and the one
+in the centre, no core-clock path from a lane to the control or back crosses
+half the device in one cycle. The stage only adds registers, apart from one LUT
+a lane that forms the position-0 SOI pulse.
+
+Because the lanes' words come back through the stage, the lanes are released
+one cycle before the channel maps. The SOI pulses pass the same stage, so the
+epoch sits one cycle later against the lanes than without it, and every lane is
+released at the same point against its own words for a given R. The image
+sequence, the rows and the output are one core cycle (10.7 ns) later against
+the lane inputs.
+
 Epoch and alignment
 -------------------
 
 ``epoch_control`` keeps the epoch cycle (0 to 119), the pattern position and
-the 16-bit image number. The SOI inputs of the lanes are registered once. A
-lane's arrival is the epoch cycle of the cycle in which its registered
-position-0 SOI is seen, so a lane that arrives at epoch cycle 0 has its SOI
-pulse one cycle earlier. A lane counts as live for the alignment while its
-``aligned`` output is high.
+the 16-bit image number. The SOI inputs of the lanes are registered twice, in
+the side register and in the epoch control. A lane's arrival is the epoch cycle
+of the cycle in which its registered position-0 SOI is seen, so a lane that
+arrives at epoch cycle 0 has its SOI pulse two cycles earlier. A lane counts as
+live for the alignment while its ``aligned`` output is high.
 
 Without stored arrivals (after a core reset or ``epoch_clear``), the first
 position-0 SOI of a live lane of ``epoch_lanes`` opens a collection that takes
@@ -125,19 +152,26 @@ registers are loaded in the third with the values of the cycle after it. An
 arrival at epoch cycle 60 or later belongs to the period before position 0, so
 the epoch starts at position 4 with the image number one below the SOI's.
 
-A new arrival waits beside the arrival table until a scan, one lane per cycle,
-takes it. In the next cycle it is written to the table and its distance to the
-stored value is formed, and in the cycle after that the distance is compared. A lane whose arrival moves
-by more than ``arrival_tolerance`` cycles, counted modulo 120, raises one
-arrival error. The table values sit in distributed RAM with one read port,
-taken in this order by an alignment, by a ``lane_status`` read and by the scan.
-A full scan takes 32 cycles, far less than the 600 cycles between two
-position-0 SOIs of a lane.
+Only a running epoch records arrivals. The image on which a collection aligns
+stores none, so after a collection the first stored arrivals are those of the
+next position-0 image, 600 cycles later. A new arrival waits beside the arrival
+table until the lane scan visits its lane. The scan, shared with the lane
+monitor, visits one lane a cycle in a fixed order, every lane once in 32
+cycles. A lane keeps only the scan position at its arrival (5 bits). At the
+visit the distance from that position to the visited lane is the arrival's age,
+1 to 32 cycles, and the arrival is the present epoch cycle less the age. A stop
+drops the arrivals not yet taken, so the epoch has run through that age. In the
+next cycle the arrival is written to the table and its difference to the stored
+value is formed, and in the cycle after that the difference is compared. A
+lane whose arrival moves by more than ``arrival_tolerance`` cycles, counted
+modulo 120, raises one arrival error. The table sits in distributed RAM with
+two read ports, one for the scan and one for the alignment.
 
 ``reference_lost`` stops the epoch like ``epoch_clear`` but keeps the stored
 arrivals, so the epoch realigns from them when the input falls. The top level
 drives it while the core clock has no reference. A stop aborts the sequence in
-flight. Its remaining releases are not made, its remaining rows are presented
+flight, and a stop in the two cycles between a launch and its boundary aborts
+the new image, whose slot 0 is already on its way to the lanes. Its remaining releases are not made, its remaining rows are presented
 as zero rows on their schedule so that the cluster core still sees a whole
 image, and it gets neither ``header_valid`` nor ``crc_valid``. The output
 formatter drops its results because the epoch has stopped. No alignment is made
@@ -149,8 +183,8 @@ position 0, cycle 0, and ``epoch_image`` holds the image number for the whole
 period after it. The transmit link starts on the first pulse and ignores the
 later ones. Images are released only from the first pattern start after an
 alignment on, so the first header after it is for the image that the output
-formatter expects first. After a step-2 alignment the pattern start falls one
-cycle after the slowest lane's position-0 SOI pulse.
+formatter expects first. After a step-2 alignment the pattern start falls two
+cycles after the slowest lane's position-0 SOI pulse.
 
 Because the epoch is loaded three cycles after the decision, it passes position
 0, cycle 0 of the aligned image only when the aligning lane's arrival is epoch
@@ -165,23 +199,29 @@ Channel map and gain
 --------------------
 
 Each lane's map is one DP16KD, of which 128 entries are used at address
-{bank, slot}. The live bank is read by the release index at ``release_strobe``,
-and the idle bank is read and written by the register port. Neither port ever
-reads an address in the cycle that the other writes it, so the RAMs are
-inferred with ``no_rw_check`` and need no bypass logic.
+{bank, slot}. The idle bank is read and written by the register port. The live
+port reads each entry ahead of its release, because a block RAM output is too
+slow to feed the multiplier in the same cycle. In the cycle after the release of
+slot j it reads slot j + 1 of the live bank, and the entry waits in a flop for
+the release of slot j + 1, at least three cycles later. Slot 0 follows the bank
+swap at the image boundary, so it is read in the cycle of its own release, and
+its lane word waits one cycle in a flop for it. Slot 0 therefore reaches the
+column stores one cycle after the other slots, which every row read allows.
+Neither port ever reads an address in the cycle that the other writes it, so
+the RAMs are inferred with ``no_rw_check`` and need no bypass logic.
 
 .. list-table:: Channel map pipeline (lane word of slot j in cycle c(j) + 1)
    :header-rows: 1
 
    * - Stage, registered at the end of
      - Work
+   * - c(j)
+     - map entry of slot j in its flop, read ahead (slot 0: at c(0) + 1, with its lane word held)
    * - c(j) + 1
-     - lane word, error and dead flags, map entry
-   * - c(j) + 2
-     - 13 x 10 bit product (one MULT18X18D), target check
-   * - c(j) + 2 + p
+     - 13 x 10 bit product (one MULT18X18D) of the lane word and the entry, error and dead flags, target check (slot 0: c(0) + 2)
+   * - c(j) + 1 + p
      - delay of p cycles, p = (side lane mod 3)
-   * - c(j) + 3 + p
+   * - c(j) + 2 + p
      - rounding, saturation, dead entry, and the write on the bus of the target column
 
 An entry writes nowhere when it is not valid, when its eta is above 29, when
@@ -195,12 +235,12 @@ Write switch and column stores
 
 The lanes whose windows reach a column are two or three consecutive lanes of one
 side, so their phases p differ and their writes reach the column on different
-cycles. A lane drives one bus per window column, held at zero unless it writes
-that column, and a column store merges its lanes' buses with an OR and
-registers the result. Writes that meet at one column in one slot, which only a
-wrong map can cause, are therefore serialized by the phases, and the last of
-them lands at c(j) + 7. A column that sees two of its lanes write in one cycle
-stops a simulation with an error.
+cycles. A lane drives one bus per window column from flops, held at zero unless
+it writes that column, and a column store merges its lanes' buses with an OR and
+writes the result in the same cycle. Writes that meet at one column in one slot,
+which only a wrong map can cause, are therefore serialized by the phases, and
+the last of them lands at c(j) + 5 (c(0) + 6). A column that sees two of its lanes write in
+one cycle stops a simulation with an error.
 
 Each column store has two RAMs of 1024 x 18 at address {image slot, row}. The
 processor copy is written by the switch and read by the row reader. The readout
@@ -216,8 +256,13 @@ clears the other, one row a cycle, for the 32 cycles after the boundary and
 after a reset. When a row is read, a row without its mask bit is read from row
 31, so it arrives as the dead entry whatever the RAM holds from 32 images
 before. A write whose row has already been read, or is read in the same cycle,
-is late. It is dropped, so the processors and the readout see the same dead
-entry, and it is counted in ``late_writes``.
+is late, and it is counted in ``late_writes``. A late write in the cycle that
+reads its row is dropped, so the block RAM never reads and writes one address in
+one cycle. A write to a row read earlier still lands in the processor copy and
+the written mask, where no read of the image looks again: the row has been
+presented, and that mask copy is cleared before it collects again. Only the
+cheap equality with the row being read is therefore on the write enable. The
+processors and the readout see the same entry either way.
 
 The row reader's controls (read strobe and row, rows read, readout write, mask
 clear and image boundary) fan out to all 36 columns. The row reader sends them
@@ -234,17 +279,27 @@ because the address is registered once before it reaches the 36 columns.
 Lane monitor
 ------------
 
-Code errors, CRC errors and realigns are counted per lane in three RAMs. Each
-lane has a 4-bit pending count for each kind of event. A round robin visits one
-lane a cycle, takes its whole pending count, adds it to the RAM value with
-saturation at 65535 and writes the sum back. A lane can have an event at most
-every third core cycle, because the lane's pulses cross from the receive
-domain, so at most 11 events wait between two visits. A counter read takes the
-counter out of turn, returns the sum and writes zero. An event in the cycle of
-the read is either in the sum or left pending, never lost. After a reset the
-RAMs are cleared in 32 cycles, and a read waits until that is done.
-``late_writes`` and ``arrival_errors`` are flip-flop counters that add the
-number of events of each cycle.
+Code errors, CRC errors and realigns are counted per lane in three block RAMs,
+one 16-bit count a lane. Events wait in a pending count per lane and kind (3,
+1 and 2 bits). The lane scan takes every pending count of the visited lane,
+reads the lane's three counts, adds the pending counts with saturation at 65535
+one cycle after the read, and writes the sums back. A lane comes round again 32
+cycles later, long after its write. A lane counts at most 3 code errors at the
+end of one frame and 4 at the start of the next before it loses alignment, and
+it is aligned again only at an SOI a frame later, so at most 7 code errors wait
+between two visits. A frame fails its CRC at most once in 32 cycles, and a lane
+loses alignment at most twice, because its second loss in a row trains again.
+A simulation stops with an error when a pending count would overflow. The first
+round after a reset takes the RAMs as zero.
+
+A counter read or a ``lane_status`` read waits for the visit of its lane, at
+most 32 cycles. A counter read returns the sum and writes zero, so an event in
+the cycle of the read is either in the sum or left pending, never lost. A
+``lane_status`` read takes the lane's ``aligned``, its dead flag of the last
+header and its stored arrival at the visit. ``late_writes`` and
+``arrival_errors`` are flip-flop counters. The first adds the number of late
+writes of each cycle, and the second counts the arrival errors of the scan, at
+most one a cycle.
 
 Registers and bridges
 ---------------------
@@ -305,9 +360,11 @@ uses are latched by the row reader at the image boundary, and
 Header and CRC fields
 ---------------------
 
-The dead-lane mask is the OR of the lanes' ``slot_dead`` over the 34 slots of
-the image. The CRC-error mask is the OR of the lanes' failed CRC results over
-the image's sequence up to k = 118. A frame's CRC word arrives one word after
+The dead-lane mask is the lanes' ``slot_dead`` at slot 33. A lane that dies
+stays dead to the end of its image, so this is the OR of ``slot_dead`` over the
+34 slots. The CRC-error mask is the OR of the lanes' failed CRC results between
+two image boundaries, read with ``crc_valid`` at k = 119, when it holds the
+results up to k = 118. A frame's CRC word arrives one word after
 its slot 33, which must be in the buffer at c(33) = 104, and after the lane's
 position-0 SOI by 35 words, so its result falls inside the sequence of its own
 image for every release point below 99. The buffer depth keeps the release
@@ -463,10 +520,10 @@ Ports
      - pulse at k = 107 of every image that is not aborted
    * - ``image_number``, ``pattern_position``, ``dead_lane_mask``
      - 16, 3, 32
-     - header fields, valid from ``header_valid`` until the next one
+     - header fields, valid with ``header_valid``
    * - ``crc_valid``, ``crc_error_mask``
      - 1, 32
-     - pulse at k = 119 and the trailer's CRC-error mask, held until the next one
+     - pulse at k = 119 and the trailer's CRC-error mask, valid with it
    * - ``tx_word_offset``
      - 6
      - register value, in the transmit domain
@@ -482,10 +539,10 @@ Ports
      - Use
    * - ``release_strobe``, ``release_slot0``
      - in
-     - shared by all lanes
+     - one pair per side from its side register, shared by the side's 16 lanes
    * - ``slot_valid``, ``slot_word``, ``slot_error``, ``slot_dead``
      - out
-     - one cycle after each release; into the lane's channel map and the dead-lane mask
+     - one cycle after each release, through the side register into the lane's channel map and the dead-lane mask
    * - ``soi_seen``, ``soi_position``, ``soi_image``, ``aligned``
      - out
      - alignment, arrivals and ``lane_status``
@@ -501,9 +558,13 @@ Verification
 
 The testbenches in ``tb/unit/shell`` run under Verilator with ``run.sh``. One
 drives two channel maps with every raw energy at 64 gains, error and dead words
-and invalid entries, and checks each bus output against the gain formula.
+and invalid entries, and checks each bus output against the gain formula. Its
+releases come three or four cycles apart as in the image sequence, with noise on
+the lane word outside its cycle, and 400 more images swap the banks at slot 0 of
+every other image while slot 0 of the idle bank is written at every distance
+from the next slot-0 release, the boundary cycle included.
 The other runs ``shell_core`` with 32 behavioural lanes, which model the core
-side of ``rx_lane`` on a word grid with per-lane skew, and checks every release
+side of a receive lane on a word grid with per-lane skew, and checks every release
 cycle, every row against the lanes' words and the map, the flush rows, the
 header and CRC fields and random readout reads. Its tests are the schedule and
 register decoding, the map swap at a boundary with a write during a pending
@@ -515,4 +576,7 @@ the core, transmit and eth
 domains alone with accesses during them and in the first cycle after them, a
 bridge time-out, and a dead lane, CRC and code errors, late and queued writes
 and a moved arrival. The whole ``l1calo_shell`` with the real receive lanes is
-checked by the top-level testbench, not here.
+checked by the top-level testbench, not here. That testbench builds the design with
+``TRAINING_DWELL`` of 32 receive cycles, so both sides train in under a millisecond
+of simulated time, and sends idle words to the lanes while they train, because so
+short a measurement would miss the idle gaps of a running link.

@@ -57,6 +57,15 @@ every image, and the cost is at most 0.8 word (26.7 ns) against a release that
 follows the pattern. This departs from the architecture plan, because a fixed
 schedule leaves no position-dependent release for a reset to misalign.
 
+The release strobes pass a register near each side on their way to the lanes,
+and the lanes' words and SOI pulses pass another on their way back. The lanes'
+buffers therefore release slot j at c(j) - 1, and the channel maps see it at
+c(j) + 1. The SOI pulses, and with them the epoch, are one cycle later against
+the lanes by the same register, so a lane is released at the same point against
+its own words as without these registers, and the figures for R below hold. The
+image sequence, the rows and the output are one core cycle (10.7 ns) later
+against the lane inputs.
+
 The reset value of R is 10. A lane's SOI is seen (its arrival) about 2 cycles
 before the lane's slot 0 can be released, the pattern lateness adds up to 2.5
 cycles, and an arrival may move by ``arrival_tolerance`` (2 cycles) before it

@@ -1,10 +1,14 @@
-// grants crystal row r - 4 at stage 6; slot a holds the seed of row r - 4, slot b that of row r - 5,
-// and a builder never has both because survivors are never adjacent
+// grants crystal row r - 4 at stage 7; slot a holds the seed of row r - 4, slot b that of row r - 5,
+// and a column pair never has both because survivors are never adjacent
 module claim_arbiter (
     input  logic                          clk,
     input  logic                          reset,
 
     input  logic                          valid,
+    // a token of the arbiter alone, in the free second cycle of token 33, which has no new seed:
+    // it takes the empty bottom row (row 30) of the seeds of row 29 as their last job, with no
+    // grant because its job presents the empty top grant of token 33
+    input  logic                          closing,
     input  logic                          new_valid,
     input  logic                          new_parity,
     input  logic [2:0]                    new_time,
@@ -16,28 +20,34 @@ module claim_arbiter (
     input  logic [4:0]                    beats_new,
     input  logic [10:0]                   beats_old,
 
-    // each builder presents its higher claim per crystal; offset d at index d + 5
+    // each column pair presents its higher claim per crystal, and decides against the pairs above
+    // it which claim wins; rank[d - 1][pos] is set when its claim at position pos outranks that
+    // of pair b + d. Offset d at index d + 5 for the claims, at index d - 1 above and at index
+    // -d - 1 below for the rest
     output logic [11:0]                   present,
     output logic [11:0]                   present_new,
+    output logic [4:0][11:0]              rank,
+    // offset 0 is the pair itself and is not read, and the edges of a span cover no crystal
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [10:0][11:0]             near_present,
-    input  logic [10:0][11:0]             near_present_new,
-    input  logic [10:0]                   near_new_valid,
-    input  logic [10:0]                   near_beats_new,
-    input  logic [10:0]                   near_beats_old,
+    input  logic [4:0][11:0]              near_present_new,
+    input  logic [4:0][11:0]              near_rank,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [4:0]                    near_new_valid,
+    input  logic [4:0]                    near_beats_old,
 
     // row r - 4 of the span, {sat, energy}
     input  logic [11:0][13:0]             span,
 
-    // stage 7: the row just granted, once masked for the new seed (its top row) and once for
-    // the old seed (its middle or bottom row); a last job completes slot b
+    // stage 8: the row just granted, masked for the old seed (its middle or bottom row) in the
+    // token's first cycle and for the new seed (its top row) in the next; a last job completes
+    // slot b
     output logic                          token,
-    output logic                          job_new,
-    output logic [11:0][12:0]             new_energy,
-    output logic                          new_sat,
     output logic                          job_old,
+    output logic                          job_new,
+    output logic [11:0][12:0]             job_energy,
+    output logic                          job_sat,
     output logic                          job_last,
-    output logic [11:0][12:0]             old_energy,
-    output logic                          old_sat,
     output logic                          job_dropped,
     output logic                          job_parity,
     output logic [4:0]                    job_row,
@@ -61,7 +71,7 @@ module claim_arbiter (
     logic [4:0]      b_row;
 
     logic [SPAN-1:0] old_claim;
-    logic [10:0]     old_beats;
+    logic [4:0]      old_beats;
 
     // the new seed's top row and the old seed's row of this crystal row
     always_comb begin
@@ -71,56 +81,72 @@ module claim_arbiter (
         end
     end
 
+    // key order of the presented claims of this pair and the pair above it at offset d
     function automatic logic outranks(input logic own_new, input logic their_new, input int d);
         if (own_new && their_new)
-            return (d > 0) ? beats_new[d - 1] : ~near_beats_new[d + 5];
+            return beats_new[d - 1];
         if (own_new)
             return beats_old[d + 5];
         if (their_new)
-            return ~near_beats_old[d + 5];
-        return old_beats[d + 5];
+            return ~near_beats_old[d - 1];
+        return old_beats[d - 1];
     endfunction
 
-    logic [SPAN-1:0] win, grant_new, grant_old;
+    logic [SPAN-1:0]       win, grant_new, grant_old;
+    logic [SPAN-1:0][10:0] beaten;
 
-    always_comb begin
-        for (int pos = 0; pos < SPAN; pos++) begin
-            win[pos] = present[pos];
-            for (int d = -5; d <= 5; d++) begin
-                if (d != 0 && pos - 2 * d >= 0 && pos - 2 * d < SPAN) begin
-                    if (near_present[d + 5][pos - 2 * d]
-                        && !outranks(present_new[pos], near_present_new[d + 5][pos - 2 * d], d))
-                        win[pos] = 1'b0;
-                end
+    // a crystal at position pos is position pos - 2d of the pair at offset d; each pair of
+    // claims is ranked once, by the lower pair
+    for (genvar pos = 0; pos < SPAN; pos++) begin : g_position
+        for (genvar d = 1; d <= 5; d++) begin : g_rank
+            if (pos - 2 * d >= 0) begin : g_cover
+                assign rank[d - 1][pos] = outranks(present_new[pos], near_present_new[d - 1][pos - 2 * d], d);
+            end else begin : g_apart
+                assign rank[d - 1][pos] = 1'b0;
             end
-            grant_new[pos] = win[pos] & present_new[pos];
-            grant_old[pos] = win[pos] & ~present_new[pos];
         end
+
+        for (genvar d = -5; d <= 5; d++) begin : g_near
+            if (d > 0 && pos - 2 * d >= 0) begin : g_above
+                assign beaten[pos][d + 5] = near_present[d + 5][pos - 2 * d] && !rank[d - 1][pos];
+            end else if (d < 0 && pos - 2 * d < SPAN) begin : g_below
+                assign beaten[pos][d + 5] = near_present[d + 5][pos - 2 * d] && near_rank[-d - 1][pos - 2 * d];
+            end else begin : g_apart
+                assign beaten[pos][d + 5] = 1'b0;
+            end
+        end
+
+        assign win[pos]       = present[pos] && !(|beaten[pos]);
+        assign grant_new[pos] = win[pos] & present_new[pos];
+        assign grant_old[pos] = win[pos] & ~present_new[pos];
     end
 
-    // slot and key order updates
-    logic [10:0] next_old_beats;
+    // slot and key order updates; the order of two old seeds is kept from the token where the
+    // later of them was new
+    logic [4:0] next_old_beats;
 
     always_comb begin
         next_old_beats = old_beats;
-        for (int d = -5; d <= 5; d++) begin
-            if (d != 0) begin
-                if (new_valid && near_new_valid[d + 5])
-                    next_old_beats[d + 5] = (d > 0) ? beats_new[d - 1] : ~near_beats_new[d + 5];
-                else if (new_valid)
-                    next_old_beats[d + 5] = beats_old[d + 5];
-                else if (near_new_valid[d + 5])
-                    next_old_beats[d + 5] = ~near_beats_old[d + 5];
-            end
+        for (int d = 1; d <= 5; d++) begin
+            if (new_valid && near_new_valid[d - 1])
+                next_old_beats[d - 1] = beats_new[d - 1];
+            else if (new_valid)
+                next_old_beats[d - 1] = beats_old[d + 5];
+            else if (near_new_valid[d - 1])
+                next_old_beats[d - 1] = ~near_beats_old[d - 1];
         end
     end
+
+    logic advance;
+
+    assign advance = valid || closing;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             a_valid <= 1'b0;
             b_valid <= 1'b0;
             old_claim <= '0;
-        end else if (valid) begin
+        end else if (advance) begin
             a_valid <= new_valid;
             b_valid <= a_valid;
             old_claim <= new_valid ? new_claims[1] : a_valid ? a_claim_bottom : '0;
@@ -128,7 +154,7 @@ module claim_arbiter (
     end
 
     always_ff @(posedge clk) begin
-        if (valid) begin
+        if (advance) begin
             a_parity       <= new_parity;
             a_dead         <= new_dead;
             a_time         <= new_time;
@@ -147,40 +173,48 @@ module claim_arbiter (
         end
     end
 
-    // sum jobs; the energies are cleared through the register's synchronous reset
+    // sum jobs, two cycles a token; the row and the grants are still those of the token in the
+    // second cycle because tokens are at least two cycles apart, and the energies are cleared
+    // through the register's synchronous reset
+    logic [SPAN-1:0] top_grant, job_grant;
+    logic [SPAN-1:0] sat_bits;
+
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             token   <= 1'b0;
-            job_new <= 1'b0;
             job_old <= 1'b0;
+            job_new <= 1'b0;
         end else begin
-            token   <= valid;
-            job_new <= valid && new_valid;
-            job_old <= valid && (a_valid || b_valid);
+            token <= advance;
+            if (advance) begin
+                job_old <= a_valid || b_valid;
+                job_new <= new_valid;
+            end
         end
     end
 
-    logic [SPAN-1:0] sat_bits;
+    assign job_grant = valid ? grant_old : top_grant;
 
-    always_comb
-        for (int pos = 0; pos < SPAN; pos++)
-            sat_bits[pos] = span[pos][13];
+    for (genvar pos = 0; pos < SPAN; pos++) begin : g_job
+        assign sat_bits[pos] = span[pos][13];
+
+        always_ff @(posedge clk)
+            job_energy[pos] <= job_grant[pos] ? span[pos][12:0] : 13'd0;
+    end
 
     always_ff @(posedge clk) begin
-        for (int pos = 0; pos < SPAN; pos++) begin
-            new_energy[pos] <= grant_new[pos] ? span[pos][12:0] : 13'd0;
-            old_energy[pos] <= grant_old[pos] ? span[pos][12:0] : 13'd0;
+        job_sat <= |(job_grant & sat_bits);
+        if (advance) begin
+            top_grant   <= grant_new;
+            job_last    <= ~a_valid;
+            job_dropped <= b_dropped;
+            job_parity  <= b_parity;
+            job_row     <= b_row;
+            job_time    <= b_time;
+            job_low     <= b_low;
+            job_high    <= b_high;
+            job_dead    <= b_dead;
         end
-        new_sat     <= |(grant_new & sat_bits);
-        old_sat     <= |(grant_old & sat_bits);
-        job_last    <= ~a_valid;
-        job_dropped <= b_dropped;
-        job_parity  <= b_parity;
-        job_row     <= b_row;
-        job_time    <= b_time;
-        job_low     <= b_low;
-        job_high    <= b_high;
-        job_dead    <= b_dead;
     end
 
 endmodule

@@ -1,6 +1,6 @@
-// sums the two row jobs of each token: the new seed's top row, and the middle or bottom row of
-// the old seed, to which the sums of its earlier rows are added; a cluster's energy is ready two
-// cycles after its bottom row is granted
+// sums the two row jobs of each token on one adder tree: the middle or bottom row of the old seed
+// in the token's first cycle, to which the sums of its earlier rows are added, and the new seed's
+// top row in the second; a cluster's energy is ready two cycles after its bottom row is granted
 module cluster_accumulator #(
     parameter int PAIR = 0
 ) (
@@ -8,13 +8,11 @@ module cluster_accumulator #(
     input  logic                   reset,
 
     input  logic                   token,
-    input  logic                   job_new,
-    input  logic [11:0][12:0]      new_energy,
-    input  logic                   new_sat,
     input  logic                   job_old,
+    input  logic                   job_new,
+    input  logic [11:0][12:0]      job_energy,
+    input  logic                   job_sat,
     input  logic                   job_last,
-    input  logic [11:0][12:0]      old_energy,
-    input  logic                   old_sat,
     input  logic                   job_dropped,
     input  logic                   job_parity,
     input  logic [4:0]             job_row,
@@ -23,7 +21,8 @@ module cluster_accumulator #(
     input  logic [2:0]             job_high,
     input  logic                   job_dead,
 
-    // stage 9: key and fields; eta is held from stage 10 and phi from stage 11 on
+    // stage 10: key and fields; the position numerators are formed by the sort from the energy of
+    // the earlier rows (top, middle and top again) and the position-weighted sum
     output logic                   cluster_valid,
     output logic [18:0]            cluster_energy,
     output logic [4:0]             cluster_row,
@@ -33,148 +32,153 @@ module cluster_accumulator #(
     output logic                   cluster_dead,
     output logic [2:0]             cluster_low,
     output logic [2:0]             cluster_high,
-    output logic signed [17:0]     cluster_eta,
-    output logic signed [19:0]     cluster_phi
+    output logic [18:0]            cluster_earlier,
+    output logic [20:0]            cluster_weight
 );
 
-    // groups of four positions: plain sum, and weights 0 to 3 within the group
-    function automatic logic [14:0] group_sum(input logic [11:0][12:0] row, input int g);
-        return (15'(row[4 * g]) + 15'(row[4 * g + 1])) + (15'(row[4 * g + 2]) + 15'(row[4 * g + 3]));
+    // a two-input sum on its own carry chain: yosys merges a tree of plain additions into one
+    // compressor with a LUT on every bit of every term, and the unused low bit stops that
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic [21:0] chain(input logic [21:0] a, input logic [21:0] b);
+        logic [22:0] sum;
+        sum = {a, 1'b1} + {b, 1'b0};
+        return sum[22:1];
     endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    function automatic logic [15:0] group_weight(input logic [11:0][12:0] row, input int g);
-        return (16'(row[4 * g + 1]) + 16'(row[4 * g + 3]))
-            + ((16'(row[4 * g + 2]) + 16'(row[4 * g + 3])) << 1);
-    endfunction
-
-    logic             t8, t9;
-    logic             new8, old8, last8, last9, last10, valid9;
-    logic [2:0][14:0] new_sum8, old_sum8;
-    logic [2:0][15:0] new_weight8, old_weight8;
-    logic             new_sat8, old_sat8, dropped8, parity8, dead8;
-    logic [4:0]       row8;
-    logic [2:0]       time8, low8, high8;
-
-    // seed state in step with the arbiter's slots: a is the seed of row r - 4, b of row r - 5
-    logic [18:0]      a_top, b_top, b_energy;
-    logic             a_sat, b_sat;
-    logic [20:0]      a_weight, b_weight;
-
-    logic [18:0]      extra, new_total8, old_total8;
-    logic [18:0]      old_total9, earlier9;
-    logic [20:0]      new_part9, old_part9;
-    logic [17:0]      new_high9, old_high9;
-    logic             sat9, parity9, dead9;
-    logic [4:0]       row9;
-    logic [2:0]       time9, low9, high9;
-    logic [20:0]      new_weight9, old_weight9;
-    logic [20:0]      weight10, seed_term10;
+    // phases: the old seed's job at stage 8 in the token's first cycle, the new seed's a cycle later
+    logic old8, new8, old9, new9;
+    logic has_old8, has_new8, last8, dropped8, has_old9, has_new9, last9, valid9;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            t8     <= 1'b0;
-            t9     <= 1'b0;
+            old8   <= 1'b0;
+            new8   <= 1'b0;
+            old9   <= 1'b0;
+            new9   <= 1'b0;
             valid9 <= 1'b0;
-            last9  <= 1'b0;
-            last10 <= 1'b0;
         end else begin
-            t8     <= token;
-            t9     <= t8;
-            valid9 <= t8 && old8 && last8 && !dropped8;
-            last9  <= t8 && old8 && last8;
-            last10 <= last9;
+            old8   <= token;
+            new8   <= old8;
+            old9   <= old8;
+            new9   <= new8;
+            valid9 <= old8 && has_old8 && last8 && !dropped8;
         end
     end
 
-    // stage 7: groups
-    always_ff @(posedge clk) begin
-        for (int g = 0; g < 3; g++) begin
-            new_sum8[g]    <= group_sum(new_energy, g);
-            old_sum8[g]    <= group_sum(old_energy, g);
-            new_weight8[g] <= group_weight(new_energy, g);
-            old_weight8[g] <= group_weight(old_energy, g);
-        end
-        new8     <= job_new;
-        old8     <= job_old;
-        last8    <= job_last;
-        new_sat8 <= new_sat;
-        old_sat8 <= old_sat;
-        dropped8 <= job_dropped;
-        parity8  <= job_parity;
-        row8     <= job_row;
-        time8    <= job_time;
-        low8     <= job_low;
-        high8    <= job_high;
-        dead8    <= job_dead;
-    end
-
-    // stage 8: row energies, the old seed's earlier rows entering as a fourth term
-    always_comb begin
-        extra      = last8 ? b_energy : a_top;
-        new_total8 = (19'(new_sum8[0]) + 19'(new_sum8[1])) + 19'(new_sum8[2]);
-        old_total8 = (19'(old_sum8[0]) + 19'(old_sum8[1])) + (19'(old_sum8[2]) + (old8 ? extra : 19'd0));
-    end
-
-    always_ff @(posedge clk) begin
-        old_total9 <= old_total8;
-        new_part9  <= (21'(new_weight8[0]) + 21'(new_weight8[1])) + (21'(new_weight8[2]) + (21'(new_sum8[1]) << 2));
-        old_part9  <= (21'(old_weight8[0]) + 21'(old_weight8[1])) + (21'(old_weight8[2]) + (21'(old_sum8[1]) << 2));
-        new_high9  <= 18'(new_sum8[2]) << 3;
-        old_high9  <= 18'(old_sum8[2]) << 3;
-        earlier9   <= b_energy + b_top;
-        sat9       <= old_sat8 | b_sat;
-        parity9    <= parity8;
-        row9       <= row8;
-        time9      <= time8;
-        low9       <= low8;
-        high9      <= high8;
-        dead9      <= dead8;
-    end
-
-    always_ff @(posedge clk) begin
-        if (t8) begin
-            a_top    <= new_total8;
-            a_sat    <= new8 && new_sat8;
-            b_top    <= a_top;
-            b_energy <= old_total8;
-            b_sat    <= a_sat | old_sat8;
-        end
-    end
-
-    // stage 9: position weights of the rows so far
-    always_comb begin
-        new_weight9 = new_part9 + 21'(new_high9);
-        old_weight9 = old_part9 + 21'(old_high9) + (last9 ? b_weight : a_weight);
-    end
-
-    always_ff @(posedge clk) begin
-        if (t9) begin
-            a_weight <= new_weight9;
-            b_weight <= old_weight9;
-        end
-    end
+    // stage 8: pairs, groups of four, odd positions and odd pairs; the row's weighted sum is
+    // odd + 2 odd pairs + 4 (group 1 + 2 group 2)
+    logic [5:0][13:0] pair_sum;
+    logic [2:0][13:0] odd_pair;
+    logic [2:0][14:0] group8;
+    logic [15:0]      odd8, odd_pairs8;
+    logic [13:0]      odd_tail8, last_pair8;
+    logic             sat8, parity8, dead8;
+    logic [4:0]       row8;
+    logic [2:0]       time8, low8, high8;
 
     always_comb begin
-        cluster_valid  = valid9;
-        cluster_energy = old_total9;
-        cluster_row    = row9;
-        cluster_column = 6'(2 * PAIR + int'(parity9));
-        cluster_time   = time9;
-        cluster_sat    = sat9;
-        cluster_dead   = dead9;
-        cluster_low    = low9;
-        cluster_high   = high9;
+        for (int k = 0; k < 6; k++)
+            pair_sum[k] = 14'(chain(22'(job_energy[2 * k]), 22'(job_energy[2 * k + 1])));
+        for (int k = 0; k < 3; k++)
+            odd_pair[k] = 14'(chain(22'(job_energy[4 * k + 1]), 22'(job_energy[4 * k + 3])));
     end
 
-    // eta = bottom - top = energy - (top + middle) - top; phi = weight - (5 + parity) energy
     always_ff @(posedge clk) begin
-        if (last9) begin
-            cluster_eta <= 18'($signed({1'b0, old_total9}) - $signed({1'b0, earlier9}));
-            weight10    <= old_weight9;
-            seed_term10 <= (21'(old_total9) << 2) + (parity9 ? 21'(old_total9) << 1 : 21'(old_total9));
+        for (int g = 0; g < 3; g++)
+            group8[g] <= 15'(chain(22'(pair_sum[2 * g]), 22'(pair_sum[2 * g + 1])));
+        odd8       <= 16'(chain(22'(odd_pair[0]), 22'(odd_pair[1])));
+        odd_tail8  <= odd_pair[2];
+        odd_pairs8 <= 16'(chain(22'(pair_sum[1]), 22'(pair_sum[3])));
+        last_pair8 <= pair_sum[5];
+        sat8       <= job_sat;
+        if (token) begin
+            has_old8 <= job_old;
+            has_new8 <= job_new;
+            last8    <= job_last;
+            dropped8 <= job_dropped;
+            parity8  <= job_parity;
+            row8     <= job_row;
+            time8    <= job_time;
+            low8     <= job_low;
+            high8    <= job_high;
+            dead8    <= job_dead;
         end
-        if (last10)
-            cluster_phi <= 20'($signed({1'b0, weight10}) - $signed({1'b0, seed_term10}));
+    end
+
+    // stage 9: row energy with the old seed's earlier rows. The earlier rows wait in one register
+    // for the seed that is old at the next token: the top row of a new seed, or the top and
+    // middle rows of a seed in slot a. A pair never has both, because they would be adjacent.
+    // The register is cleared once its seed is done, so the new seed's job adds zero
+    logic [18:0] earlier_energy, top_energy;
+    logic        earlier_sat;
+    logic [18:0] total8;
+    logic [17:0] partial9;
+    logic [16:0] turn9;
+    logic [18:0] energy9, earlier9;
+    logic        sat9, parity9, dead9;
+    logic [4:0]  row9;
+    logic [2:0]  time9, low9, high9;
+
+    always_comb
+        total8 = 19'(chain(chain(22'(group8[0]), 22'(group8[1])), chain(22'(group8[2]), 22'(earlier_energy))));
+
+    always_ff @(posedge clk) begin
+        if (old8 && !(has_old8 && !last8)) begin
+            earlier_energy <= '0;
+            earlier_sat    <= 1'b0;
+        end else if (old8 || (new8 && has_new8)) begin
+            earlier_energy <= total8;
+            earlier_sat    <= earlier_sat | sat8;
+        end
+        if (new8 && has_new8)
+            top_energy <= total8;
+    end
+
+    always_ff @(posedge clk) begin
+        partial9 <= 18'(chain(chain(22'(odd8), 22'(odd_tail8)), chain(22'(odd_pairs8), 22'(last_pair8)) << 1));
+        turn9    <= 17'(chain(22'(group8[1]), 22'(group8[2]) << 1));
+        if (old8) begin
+            energy9  <= total8;
+            earlier9 <= 19'(chain(22'(earlier_energy), 22'(top_energy)));
+            sat9     <= sat8 | earlier_sat;
+            parity9  <= parity8;
+            row9     <= row8;
+            time9    <= time8;
+            low9     <= low8;
+            high9    <= high8;
+            dead9    <= dead8;
+            has_old9 <= has_old8;
+            last9    <= last8;
+        end
+        if (new8)
+            has_new9 <= has_new8;
+    end
+
+    // stage 10: position weights of the rows so far, kept like the energies
+    logic [20:0] earlier_weight, weight9;
+
+    assign weight9 = 21'(chain(chain(22'(partial9), 22'(turn9) << 2), 22'(earlier_weight)));
+
+    always_ff @(posedge clk) begin
+        if (old9 && !(has_old9 && !last9))
+            earlier_weight <= '0;
+        else if (old9 || (new9 && has_new9))
+            earlier_weight <= weight9;
+    end
+
+    always_comb begin
+        cluster_valid   = valid9;
+        cluster_energy  = energy9;
+        cluster_row     = row9;
+        cluster_column  = 6'(2 * PAIR + int'(parity9));
+        cluster_time    = time9;
+        cluster_sat     = sat9;
+        cluster_dead    = dead9;
+        cluster_low     = low9;
+        cluster_high    = high9;
+        cluster_earlier = earlier9;
+        cluster_weight  = weight9;
     end
 
 endmodule

@@ -1,102 +1,183 @@
-// one builder per column pair; its span is the 12 columns 2b - 5 to 2b + 6, position 5 + parity
-// is the seed column
+// one builder per four columns, two column pairs that take turns: pair 0 (columns 4g and 4g + 1)
+// in the token's first cycle and pair 1 (columns 4g + 2 and 4g + 3) in the next; the span is the
+// 14 columns 4g - 5 to 4g + 8, and pair k sees positions 2k to 2k + 11 of it
 module cluster_builder #(
-    parameter int PAIR    = 0,
+    parameter int GROUP   = 0,
     parameter int COLUMNS = 36
 ) (
     input  logic                          clk,
     input  logic                          reset,
 
-    // stage 3: survivors of row r - 3 and the window rows r - 4, r - 3, r - 2
+    // stage 3 and the cycle after: survivors of row r - 3 and the window rows r - 4, r - 3, r - 2,
+    // which hold for both cycles because tokens are at least two cycles apart
     input  logic                          valid,
     input  logic [5:0]                    row_index,
-    input  logic [1:0]                    seed_here,
-    input  logic [2:0][11:0][16:0]        span,
+    input  logic [3:0]                    seed_here,
+    input  logic [2:0][13:0][16:0]        span,
     input  logic [2:0]                    time_window,
     input  logic [2:0]                    strip_limit,
 
-    // stage 5: seed keys of this builder and of the ten around it, offset d at index d + 5
-    output logic [12:0]                   key_new_energy,
-    output logic [12:0]                   key_old_energy,
-    input  logic [10:0][12:0]             near_new_energy,
-    input  logic [10:0][12:0]             near_old_energy,
+    // stage 5 and 6: seed keys of this builder and of the builders around it
+    output logic [12:0]                   key_now,
+    output logic [12:0]                   key_first,
+    output logic [12:0]                   old_first,
+    output logic [12:0]                   old_even,
+    output logic [12:0]                   old_odd,
+    input  logic [2:1][12:0]              near_now,
+    input  logic [3:1][12:0]              near_first,
+    input  logic [12:0]                   next_old_first,
+    input  logic [4:0][12:0]              near_old_even,
+    input  logic [5:0][12:0]              near_old_odd,
 
-    // stage 6 view of the new seed
+    // stage 7 view of the new seeds
     output logic                          out_valid,
-    output logic                          new_valid,
-    output logic                          new_parity,
-    output logic [2:0]                    new_time,
+    output logic [1:0]                    new_valid,
+    output logic [1:0]                    new_parity,
+    output logic [1:0][2:0]               new_time,
     output logic [4:0]                    new_row,
-    output logic [2:0]                    new_low,
-    output logic [2:0]                    new_high,
-    output logic                          new_dead,
-    output logic [2:0][11:0]              new_claims,
-    output logic [4:0]                    beats_new,
-    output logic [10:0]                   beats_old
+    output logic [1:0][2:0]               new_low,
+    output logic [1:0][2:0]               new_high,
+    output logic [1:0]                    new_dead,
+    output logic [1:0][2:0][11:0]         new_claims,
+    output logic [1:0][4:0]               beats_new,
+    output logic [1:0][10:0]              beats_old
 );
 
-    localparam int SPAN = 12;
+    localparam int SPAN = 14;
 
-    // stage 3: seed, time window and row limits; the masked energies are cleared through the
-    // register's synchronous reset, which costs no LUT
-    logic              seed_valid;
-    logic              seed_parity;
-    logic [12:0]       seed_energy;
-    logic [2:0]        seed_time;
-    logic [3:0]        earliest, latest;
-    logic [2:0]        row_ok;
+    // a < b from the borrow of a - b; yosys maps a subtraction to a bare carry chain but a
+    // comparison operator to a chain with a LUT on every bit
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic below(input logic [15:0] a, input logic [15:0] b);
+        logic [16:0] difference;
+        difference = {1'b0, a} - {1'b0, b};
+        return difference[16];
+    endfunction
+
+    // a two-input sum on its own carry chain: yosys merges a sum of three terms into a compressor
+    // with a LUT on every bit of every term, and the unused low bit stops that
+    function automatic logic [16:0] chain(input logic [16:0] a, input logic [16:0] b);
+        logic [17:0] sum;
+        sum = {a, 1'b1} + {b, 1'b0};
+        return sum[17:1];
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // stage 3: seed of the pair in turn, time window and row limits; the masked energies are
+    // cleared through the register's synchronous reset, which costs no LUT. Pair 1's seed is
+    // known in the first cycle, and its bounds are registered for the second to keep the seed
+    // select out of the path into the masks
+    logic                 second;
+    logic                 active;
+    logic [1:0]           seed_ok;
+    logic [1:0]           seed_side;
+    logic [1:0][12:0]     side_energy;
+    logic [1:0][2:0]      side_time;
+    logic [1:0][2:0]      side_earliest, side_latest;
+    logic [1:0][1:0][2:0] column_time;
+    logic [1:0][1:0][2:0] column_earliest, column_latest;
+    logic                 second_valid, second_parity;
+    logic [12:0]          second_energy;
+    logic [2:0]           second_time;
+    logic [2:0]           second_earliest, second_latest;
+    logic                 seed_valid;
+    logic [1:0]           seed_place;
+    logic [12:0]          seed_energy;
+    logic [2:0]           seed_time;
+    logic [2:0]           earliest, latest;
     logic [2:0][SPAN-1:0] in_time;
 
-    always_comb begin
-        // seed row r - 3 must lie in 0 to 29
-        seed_valid  = (seed_here[0] | seed_here[1]) && row_index >= 6'd3 && row_index <= 6'd32;
-        seed_parity = seed_here[1];
-        seed_energy = seed_parity ? span[1][6][12:0] : span[1][5][12:0];
-        seed_time   = seed_parity ? span[1][6][15:13] : span[1][5][15:13];
-        // in time: seed time - window <= T <= seed time + window, bounds shared by the span
-        earliest    = ({1'b0, seed_time} > {1'b0, time_window}) ? {1'b0, seed_time} - {1'b0, time_window} : 4'd0;
-        latest      = {1'b0, seed_time} + {1'b0, time_window};
-        row_ok[0]   = row_index >= 6'd4;
-        row_ok[1]   = 1'b1;
-        row_ok[2]   = row_index <= 6'd31;
-        for (int i = 0; i < 3; i++)
-            for (int pos = 0; pos < SPAN; pos++)
-                in_time[i][pos] = seed_valid && row_ok[i] && {1'b0, span[i][pos][15:13]} >= earliest
-                    && {1'b0, span[i][pos][15:13]} <= latest;
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            second <= 1'b0;
+        else
+            second <= valid;
     end
 
-    logic                    s4_valid, s5_valid;
-    logic [2:0][SPAN-1:0][12:0] masked;
-    logic [2:0][SPAN-1:0]    s4_claimable, s5_claimable;
-    logic [SPAN-1:0]         s4_dead_column, s5_dead_column;
-    logic                    s4_seed, s5_seed;
-    logic                    s4_parity, s5_parity;
-    logic [12:0]             s4_energy, s5_energy;
-    logic [2:0]              s4_time, s5_time;
-    logic [4:0]              s4_row, s5_row;
+    // both seeds and their in-time bounds: seed time - window <= T <= seed time + window
+    for (genvar k = 0; k < 2; k++) begin : g_pair
+        // seed row r - 3 must lie in 0 to 29
+        assign seed_ok[k]     = (seed_here[2 * k] | seed_here[2 * k + 1]) && row_index >= 6'd3 && row_index <= 6'd32;
+        assign seed_side[k]   = seed_here[2 * k + 1];
+        assign side_energy[k] = seed_side[k] ? span[1][6 + 2 * k][12:0] : span[1][5 + 2 * k][12:0];
+        assign side_time[k]   = seed_side[k] ? span[1][6 + 2 * k][15:13] : span[1][5 + 2 * k][15:13];
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset) begin
-            s4_valid <= 1'b0;
-            s5_valid <= 1'b0;
-            out_valid <= 1'b0;
-        end else begin
-            s4_valid <= valid;
-            s5_valid <= s4_valid;
-            out_valid <= s5_valid;
+        // bounds of both columns, then the select, which keeps the seed flags late in the path
+        for (genvar c = 0; c < 2; c++) begin : g_column
+            assign column_time[k][c]     = span[1][5 + 2 * k + c][15:13];
+            assign column_earliest[k][c] = (column_time[k][c] > time_window) ? column_time[k][c] - time_window : 3'd0;
+            assign column_latest[k][c]   = ({1'b0, column_time[k][c]} + {1'b0, time_window} > 4'd7)
+                ? 3'd7 : column_time[k][c] + time_window;
         end
+
+        assign side_earliest[k] = seed_side[k] ? column_earliest[k][1] : column_earliest[k][0];
+        assign side_latest[k]   = seed_side[k] ? column_latest[k][1] : column_latest[k][0];
     end
 
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 3; i++)
-            for (int pos = 0; pos < SPAN; pos++)
+        if (valid) begin
+            second_valid    <= seed_ok[1];
+            second_parity   <= seed_side[1];
+            second_energy   <= side_energy[1];
+            second_time     <= side_time[1];
+            second_earliest <= side_earliest[1];
+            second_latest   <= side_latest[1];
+        end
+    end
+
+    // the masks do not wait for the seed flag: a pair without a seed has its claims cleared at
+    // stage 5 or 6, and nothing else of it is used
+    always_comb begin
+        active      = valid || second;
+        seed_valid  = second ? second_valid : valid && seed_ok[0];
+        // the seed sits at position 5 + seed_place
+        seed_place  = second ? {1'b1, second_parity} : {1'b0, seed_side[0]};
+        seed_energy = second ? second_energy : side_energy[0];
+        seed_time   = second ? second_time : side_time[0];
+        earliest    = second ? second_earliest : side_earliest[0];
+        latest      = second ? second_latest : side_latest[0];
+    end
+
+    logic                       s4_active, s5_active;
+    logic                       s4_second, s5_second;
+    logic [2:0][SPAN-1:0][12:0] masked;
+    logic [2:0][SPAN-1:0]       s4_claimable, s5_claimable;
+    logic [SPAN-1:0]            s4_dead_column, s5_dead_column;
+    logic                       s4_seed, s5_seed;
+    logic [1:0]                 s4_place, s5_place;
+    logic [12:0]                s4_energy, s5_energy;
+    logic [2:0]                 s4_time, s5_time;
+    logic [4:0]                 s4_row, s5_row;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            s4_active <= 1'b0;
+            s5_active <= 1'b0;
+            out_valid <= 1'b0;
+        end else begin
+            s4_active <= active;
+            s5_active <= s4_active;
+            out_valid <= s5_active && s5_second;
+        end
+    end
+
+    for (genvar pos = 0; pos < SPAN; pos++) begin : g_position
+        for (genvar i = 0; i < 3; i++) begin : g_row
+            assign in_time[i][pos] = span[i][pos][15:13] >= earliest && span[i][pos][15:13] <= latest;
+
+            always_ff @(posedge clk)
                 masked[i][pos] <= in_time[i][pos] ? span[i][pos][12:0] : 13'd0;
-        for (int pos = 0; pos < SPAN; pos++)
-            s4_dead_column[pos] <= (span[0][pos][16] && row_ok[0]) || span[1][pos][16]
-                || (span[2][pos][16] && row_ok[2]);
+        end
+
+        always_ff @(posedge clk)
+            s4_dead_column[pos] <= span[0][pos][16] || span[1][pos][16] || span[2][pos][16];
+    end
+
+    always_ff @(posedge clk) begin
         s4_claimable <= in_time;
+        s4_second    <= second;
         s4_seed      <= seed_valid;
-        s4_parity    <= seed_parity;
+        s4_place     <= seed_place;
         s4_energy    <= seed_energy;
         s4_time      <= seed_time;
         s4_row       <= 5'(row_index - 6'd3);
@@ -107,102 +188,168 @@ module cluster_builder #(
 
     always_ff @(posedge clk) begin
         for (int pos = 0; pos < SPAN; pos++)
-            column_sum[pos] <= 15'(masked[0][pos]) + 15'(masked[1][pos]) + 15'(masked[2][pos]);
+            column_sum[pos] <= 15'(chain(chain(17'(masked[0][pos]), 17'(masked[1][pos])), 17'(masked[2][pos])));
         s5_claimable   <= s4_claimable;
         s5_dead_column <= s4_dead_column;
+        s5_second      <= s4_second;
         s5_seed        <= s4_seed;
-        s5_parity      <= s4_parity;
+        s5_place       <= s4_place;
         s5_energy      <= s4_energy;
         s5_time        <= s4_time;
         s5_row         <= s4_row;
     end
 
     // stage 5: strips while the strip energy keeps falling; reach[k] is set when strip k + 2 is
-    // added, a thermometer, so that the window needs no adder
-    logic [SPAN-2:0] falls_low, falls_high;
-    logic [3:0]      allowed, low_reach, high_reach;
+    // added, a thermometer, so that the window needs no adder. With the seed at s = 5 + place,
+    // strip k + 2 sits at s - 2 - k on the low side and at s + 2 + k on the high side
+    logic [6:0]      falls_low;
+    logic [12:6]     falls_high;
+    logic [3:0]      allowed, low_step, high_step, low_reach, high_reach;
     logic            low_run, high_run;
     logic [2:0]      low_count, high_count;
     logic [SPAN-1:0] window;
     logic            window_dead;
 
     always_comb begin
-        for (int pos = 0; pos < SPAN - 1; pos++) begin
-            falls_low[pos]  = column_sum[pos] < column_sum[pos + 1];
-            falls_high[pos] = column_sum[pos + 1] < column_sum[pos];
-        end
-        for (int k = 0; k < 4; k++)
+        for (int pos = 0; pos <= 6; pos++)
+            falls_low[pos] = below(16'(column_sum[pos]), 16'(column_sum[pos + 1]));
+        for (int pos = 6; pos <= 12; pos++)
+            falls_high[pos] = below(16'(column_sum[pos + 1]), 16'(column_sum[pos]));
+        for (int k = 0; k < 4; k++) begin
             allowed[k] = strip_limit > 3'(k);
+            case (s5_place)
+                2'd0: begin low_step[k] = falls_low[3 - k]; high_step[k] = falls_high[6 + k]; end
+                2'd1: begin low_step[k] = falls_low[4 - k]; high_step[k] = falls_high[7 + k]; end
+                2'd2: begin low_step[k] = falls_low[5 - k]; high_step[k] = falls_high[8 + k]; end
+                default: begin low_step[k] = falls_low[6 - k]; high_step[k] = falls_high[9 + k]; end
+            endcase
+        end
         low_run  = 1'b1;
         high_run = 1'b1;
         for (int k = 0; k < 4; k++) begin
-            low_run       = low_run && allowed[k] && (s5_parity ? falls_low[4 - k] : falls_low[3 - k]);
-            high_run      = high_run && allowed[k] && (s5_parity ? falls_high[7 + k] : falls_high[6 + k]);
+            low_run       = low_run && allowed[k] && low_step[k];
+            high_run      = high_run && allowed[k] && high_step[k];
             low_reach[k]  = low_run;
             high_reach[k] = high_run;
         end
         low_count  = 3'(low_reach[0]) + 3'(low_reach[1]) + 3'(low_reach[2]) + 3'(low_reach[3]);
         high_count = 3'(high_reach[0]) + 3'(high_reach[1]) + 3'(high_reach[2]) + 3'(high_reach[3]);
-        // seed at position 5 + parity; strip k + 2 of the low side sits at 3 + parity - k, of
-        // the high side at 7 + parity + k
-        window[5] = 1'b1;
-        window[6] = 1'b1;
-        window[4] = !s5_parity || low_reach[0];
-        window[7] = s5_parity || high_reach[0];
-        for (int k = 0; k < 4; k++) begin
-            window[3 - k] = s5_parity ? (k < 3 && low_reach[k + 1]) : low_reach[k];
-            window[8 + k] = s5_parity ? high_reach[k] : (k < 3 && high_reach[k + 1]);
-        end
+        for (int pos = 0; pos < SPAN; pos++)
+            case (s5_place)
+                2'd0:    window[pos] = (pos >= 4 && pos <= 6) || (pos <= 3 && low_reach[3 - pos])
+                             || (pos >= 7 && pos <= 10 && high_reach[pos - 7]);
+                2'd1:    window[pos] = (pos >= 5 && pos <= 7) || (pos >= 1 && pos <= 4 && low_reach[4 - pos])
+                             || (pos >= 8 && pos <= 11 && high_reach[pos - 8]);
+                2'd2:    window[pos] = (pos >= 6 && pos <= 8) || (pos >= 2 && pos <= 5 && low_reach[5 - pos])
+                             || (pos >= 9 && pos <= 12 && high_reach[pos - 9]);
+                default: window[pos] = (pos >= 7 && pos <= 9) || (pos >= 3 && pos <= 6 && low_reach[6 - pos])
+                             || (pos >= 10 && high_reach[pos - 10]);
+            endcase
         window_dead = s5_seed && |(window & s5_dead_column);
     end
 
-    // seed keys: a later row wins ties, so a new seed beats an older one of equal energy
-    logic       old_valid_a;
-    logic [12:0] old_energy_a, old_energy_b;
-
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
-            old_valid_a <= 1'b0;
-        else if (s5_valid)
-            old_valid_a <= s5_seed;
-    end
-
+    // results of pair 0 are held a cycle so that both pairs present together
     always_ff @(posedge clk) begin
-        if (s5_valid) begin
-            old_energy_a <= s5_energy;
-            old_energy_b <= old_energy_a;
+        if (s5_active) begin
+            new_valid[int'(s5_second)]  <= s5_seed;
+            new_parity[int'(s5_second)] <= s5_place[0];
+            new_time[int'(s5_second)]   <= s5_time;
+            new_low[int'(s5_second)]    <= low_count;
+            new_high[int'(s5_second)]   <= high_count;
+            new_dead[int'(s5_second)]   <= window_dead;
+            new_row                     <= s5_row;
         end
     end
 
-    // an invalid key is never looked at: the arbiter only compares seeds that claim
-    assign key_new_energy = s5_energy;
-    assign key_old_energy = old_valid_a ? old_energy_a : old_energy_b;
+    for (genvar i = 0; i < 3; i++) begin : g_claims
+        always_ff @(posedge clk) begin
+            if (s5_active && !s5_second)
+                new_claims[0][i] <= s5_claimable[i][11:0] & window[11:0] & {12{s5_seed}};
+            if (s5_active && s5_second)
+                new_claims[1][i] <= s5_claimable[i][13:2] & window[13:2] & {12{s5_seed}};
+        end
+    end
 
-    logic [4:0]  next_beats_new;
-    logic [10:0] next_beats_old;
+    // seed keys. A pair's old seed is the latest new seed it had, because a pair never has new
+    // seeds on two consecutive tokens, so one register a pair holds the old key. An invalid key
+    // is never looked at: the arbiter only compares seeds that claim
+    logic             key_cycle;
+    logic [1:0][12:0] old_key;
 
-    // two new seeds share a row, so equal energies go to the higher column; a neighbour past
-    // column 35 has wrapped to a lower column whatever the parities
-    always_comb begin
-        for (int d = 1; d <= 5; d++)
-            next_beats_new[d - 1] = s5_energy > near_new_energy[d + 5]
-                || (s5_energy == near_new_energy[d + 5] && PAIR + d >= COLUMNS / 2);
-        for (int d = -5; d <= 5; d++)
-            next_beats_old[d + 5] = s5_energy >= near_old_energy[d + 5];
+    assign key_cycle = s5_active && s5_second;
+
+    always_ff @(posedge clk) begin
+        if (s5_active && !s5_second)
+            key_first <= s5_energy;
+        if (key_cycle) begin
+            if (new_valid[0])
+                old_key[0] <= key_first;
+            if (s5_seed)
+                old_key[1] <= s5_energy;
+        end
+    end
+
+    // the keys are shared by the two cycles of a token: key_now is pair 0's new key in the first
+    // and pair 1's in the second, and so are old_even and old_odd for the old keys at the same
+    // offset from the pair in turn
+    assign key_now     = s5_energy;
+    assign old_first   = old_key[0];
+    assign old_even    = s5_second ? old_key[1] : old_key[0];
+    assign old_odd     = s5_second ? next_old_first : old_key[1];
+
+    // new against old in both cycles, a later row winning ties; offset d is old_even of builder
+    // g + d / 2 for even d and old_odd of builder g + (d - 1) / 2 for odd d
+    logic [10:0] old_order;
+
+    for (genvar d = -5; d <= 5; d++) begin : g_old
+        if (d % 2 == 0) begin : g_even
+            assign old_order[d + 5] = !below(16'(s5_energy), 16'(near_old_even[d / 2 + 2]));
+        end else begin : g_odd
+            assign old_order[d + 5] = !below(16'(s5_energy), 16'(near_old_odd[(d - 1) / 2 + 3]));
+        end
+    end
+
+    // new against new in the same row, equal energies going to the higher column; a neighbour
+    // past column 35 has wrapped to a lower column whatever the parities. Even offsets compare
+    // the keys in turn in both cycles, odd offsets the held key of pair 0 in the second
+    function automatic logic outranks_new(input logic [12:0] own, input logic [12:0] other, input bit wrapped);
+        return wrapped ? !below(16'(own), 16'(other)) : below(16'(other), 16'(own));
+    endfunction
+
+    logic [1:0] same_order;
+    logic [1:0][2:0] cross_order;
+
+    for (genvar h = 1; h <= 2; h++) begin : g_same
+        assign same_order[h - 1] = outranks_new(s5_energy, near_now[h], 2 * GROUP + 2 * h >= COLUMNS / 2);
+    end
+
+    for (genvar h = 0; h < 3; h++) begin : g_cross
+        // pair 0 against pair 1 of builder g + h, pair 1 against pair 0 of builder g + h + 1
+        if (h == 0) begin : g_own
+            assign cross_order[0][h] = outranks_new(key_first, s5_energy, 2 * GROUP + 1 >= COLUMNS / 2);
+        end else begin : g_near
+            assign cross_order[0][h] = outranks_new(key_first, near_now[h], 2 * GROUP + 2 * h + 1 >= COLUMNS / 2);
+        end
+        assign cross_order[1][h] = outranks_new(s5_energy, near_first[h + 1], 2 * GROUP + 2 * h + 2 >= COLUMNS / 2);
     end
 
     always_ff @(posedge clk) begin
-        new_valid  <= s5_seed;
-        new_parity <= s5_parity;
-        new_time   <= s5_time;
-        new_row    <= s5_row;
-        new_low    <= low_count;
-        new_high   <= high_count;
-        new_dead   <= window_dead;
-        for (int i = 0; i < 3; i++)
-            new_claims[i] <= s5_claimable[i] & window;
-        beats_new  <= next_beats_new;
-        beats_old  <= next_beats_old;
+        if (s5_active && !s5_second) begin
+            beats_old[0]    <= old_order;
+            beats_new[0][1] <= same_order[0];
+            beats_new[0][3] <= same_order[1];
+        end
+        if (key_cycle) begin
+            beats_old[1]    <= old_order;
+            beats_new[1][1] <= same_order[0];
+            beats_new[1][3] <= same_order[1];
+            beats_new[0][0] <= cross_order[0][0];
+            beats_new[0][2] <= cross_order[0][1];
+            beats_new[0][4] <= cross_order[0][2];
+            beats_new[1][0] <= cross_order[1][0];
+            beats_new[1][2] <= cross_order[1][1];
+            beats_new[1][4] <= cross_order[1][2];
+        end
     end
 
 endmodule

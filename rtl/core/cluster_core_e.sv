@@ -26,8 +26,10 @@ module cluster_core_e (
     localparam int COLUMNS  = 36;
     localparam int BUILDERS = COLUMNS / 2;
     localparam int SPAN     = 12;
-    // row 34 to the cycle of the image's last insertion
-    localparam int FINISH_DELAY = 10;
+    localparam int GROUPS   = COLUMNS / 4;
+    localparam int GROUP_SPAN = 14;
+    // token 34 to the cycle of the image's last insertion
+    localparam int FINISH_DELAY = 13;
 
     function automatic int ring(input int column);
         return (column % COLUMNS + COLUMNS) % COLUMNS;
@@ -37,11 +39,54 @@ module cluster_core_e (
         return (pair % BUILDERS + BUILDERS) % BUILDERS;
     endfunction
 
+    function automatic int group_ring(input int group);
+        return (group % GROUPS + GROUPS) % GROUPS;
+    endfunction
+
+    // a >= b from the borrow of a - b, which yosys maps to a bare carry chain
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic at_least(input logic [12:0] a, input logic [12:0] b);
+        logic [13:0] difference;
+        difference = {1'b0, a} - {1'b0, b};
+        return !difference[13];
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
     // the core needs no image boundary of its own: rows carry their index and the registers
     // are taken when row 0 passes the stage that uses them
     logic unused_start;
 
     assign unused_start = image_start;
+
+    // flush tokens: rows 30 to 34 are all zero and come on the five cycles after row 29, but the
+    // sums take two cycles a token, so the core makes its own flush tokens every second cycle
+    // after row 29 and ignores the presented ones
+    localparam int FLUSH_STEPS = 10;
+
+    logic [FLUSH_STEPS-1:0] flush_step;
+    logic                   flush_token;
+    logic [5:0]             flush_index;
+    logic                   token_valid;
+    logic [5:0]             token_index;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            flush_step <= '0;
+        else
+            flush_step <= {flush_step[FLUSH_STEPS-2:0], row_valid && row_index == 6'd29};
+    end
+
+    always_comb begin
+        flush_token = 1'b0;
+        flush_index = 6'd30;
+        for (int k = 0; k < 5; k++)
+            if (flush_step[2 * k + 1]) begin
+                flush_token = 1'b1;
+                flush_index = 6'(30 + k);
+            end
+        token_valid = flush_token || (row_valid && row_index < 6'd30);
+        token_index = flush_token ? flush_index : row_index;
+    end
 
     // stage 1: input register
     logic                        s1_valid;
@@ -58,23 +103,23 @@ module cluster_core_e (
             s1_valid <= 1'b0;
             s1_index <= '0;
         end else begin
-            s1_valid <= row_valid;
-            if (row_valid)
-                s1_index <= row_index;
+            s1_valid <= token_valid;
+            if (token_valid)
+                s1_index <= token_index;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (row_valid)
+        if (token_valid)
             for (int q = 0; q < COLUMNS; q++) begin
-                s1_row[q]     <= row_entries[18 * q +: 18];
-                s1_seed_ok[q] <= row_entries[18 * q +: 13] >= lowest_seed;
+                s1_row[q]     <= flush_token ? 18'd0 : row_entries[18 * q +: 18];
+                s1_seed_ok[q] <= !flush_token && at_least(row_entries[18 * q +: 13], lowest_seed);
             end
     end
 
-    always_comb
-        for (int q = 0; q < COLUMNS; q++)
-            s1_energy[q] = s1_row[q][12:0];
+    for (genvar q = 0; q < COLUMNS; q++) begin : g_column
+        assign s1_energy[q] = s1_row[q][12:0];
+    end
 
     // seeds of row r - 3 at stage 3
     logic               s3_valid;
@@ -93,44 +138,61 @@ module cluster_core_e (
         .seed_row    (s3_seeds)
     );
 
-    // row histories; each stage shifts its own copy from the one before, so that a row arriving
-    // on the next cycle never disturbs a stage still working on the previous row
-    logic                                s2_valid, s4_valid, s5_valid;
+    // row histories; each is loaded as a token passes one stage and read in the next two cycles,
+    // which no later token can disturb because tokens are at least two cycles apart. Rows
+    // r - 4, r - 3 and r - 2 are in h3_last, h3_row and h2_last at stages 3 and 4, and crystal row
+    // r - 4 is in h5_row at stages 7 and 8
+    logic                                s2_valid, s4_valid, s5_valid, s6_valid;
     logic [COLUMNS-1:0][17:0]            h1_row, h1_last, h2_row, h2_last, h3_row, h3_last;
-    logic [COLUMNS-1:0][13:0]            h4_row, h5_row, h5_last;
+    logic [COLUMNS-1:0][13:0]            h4_row, h5_row;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             s2_valid <= 1'b0;
             s4_valid <= 1'b0;
             s5_valid <= 1'b0;
+            s6_valid <= 1'b0;
         end else begin
             s2_valid <= s1_valid;
             s4_valid <= s3_valid;
             s5_valid <= s4_valid;
+            s6_valid <= s5_valid;
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (s1_valid) begin
-            h1_row  <= s1_row;
-            h1_last <= h1_row;
+    // the histories start from zero rows after a reset, and every image leaves its five zero flush
+    // rows in them, so row -1 reads zero and the builders need no row limits
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            h1_row  <= '0;
+            h1_last <= '0;
+            h2_row  <= '0;
+            h2_last <= '0;
+            h3_row  <= '0;
+            h3_last <= '0;
+            h5_row  <= '0;
+        end else begin
+            if (s1_valid) begin
+                h1_row  <= s1_row;
+                h1_last <= h1_row;
+            end
+            if (s2_valid) begin
+                h2_row  <= h1_last;
+                h2_last <= h2_row;
+                h3_row  <= h2_last;
+                h3_last <= h3_row;
+            end
+            if (s6_valid)
+                h5_row <= h4_row;
         end
-        if (s2_valid) begin
-            h2_row  <= h1_last;
-            h2_last <= h2_row;
-        end
-        if (s3_valid) begin
-            h3_row  <= h2_last;
-            h3_last <= h3_row;
-        end
-        if (s4_valid)
-            for (int q = 0; q < COLUMNS; q++)
+    end
+
+    for (genvar q = 0; q < COLUMNS; q++) begin : g_history
+        always_ff @(posedge clk or posedge reset)
+            if (reset)
+                h4_row[q] <= '0;
+            else if (s4_valid)
                 h4_row[q] <= {h3_last[q][17], h3_last[q][12:0]};
-        if (s5_valid) begin
-            h5_row  <= h4_row;
-            h5_last <= h5_row;
-        end
     end
 
     // registers taken as row 0 passes
@@ -159,8 +221,10 @@ module cluster_core_e (
 
     assign s10_row0 = row0_delay[9];
 
-    // builders
-    logic [BUILDERS-1:0][12:0]       key_new_energy, key_old_energy;
+    // builders, one per four columns
+    logic [GROUPS-1:0]               group_valid;
+    logic [GROUPS-1:0][4:0]          group_row;
+    logic [GROUPS-1:0][12:0]         key_now, key_first, old_first, old_even, old_odd;
     logic [BUILDERS-1:0]             b_valid, new_valid, new_parity, new_dead;
     logic [BUILDERS-1:0][2:0]        new_time, new_low, new_high;
     logic [BUILDERS-1:0][4:0]        new_row;
@@ -170,78 +234,117 @@ module cluster_core_e (
 
     // arbiters and accumulators
     logic [BUILDERS-1:0][11:0]       present, present_new;
-    logic [BUILDERS-1:0]             token, job_new, job_old, job_last, new_sat, old_sat;
+    logic [BUILDERS-1:0][4:0][11:0]  rank;
+    logic [BUILDERS-1:0]             token, job_old, job_new, job_last, job_sat;
     logic [BUILDERS-1:0]             job_dropped, job_parity, job_dead;
     logic [BUILDERS-1:0][4:0]        job_row;
     logic [BUILDERS-1:0][2:0]        job_time, job_low, job_high;
-    logic [BUILDERS-1:0][11:0][12:0] job_new_energy, job_old_energy;
+    logic [BUILDERS-1:0][11:0][12:0] job_energy;
+    logic                            closing;
 
     logic [BUILDERS-1:0]             cluster_valid, cluster_sat, cluster_dead;
     logic [BUILDERS-1:0][18:0]       cluster_energy;
     logic [BUILDERS-1:0][4:0]        cluster_row;
     logic [BUILDERS-1:0][5:0]        cluster_column;
     logic [BUILDERS-1:0][2:0]        cluster_time, cluster_low, cluster_high;
-    logic [BUILDERS-1:0][17:0]       cluster_eta, cluster_tail;
-    logic [BUILDERS-1:0][19:0]       cluster_phi;
+    logic [BUILDERS-1:0][17:0]       cluster_tail;
+    logic [BUILDERS-1:0][18:0]       cluster_earlier;
+    logic [BUILDERS-1:0][20:0]       cluster_weight;
 
-    for (genvar b = 0; b < BUILDERS; b++) begin : g_builder
-        logic [2:0][SPAN-1:0][16:0]  span;
-        logic [SPAN-1:0][13:0]       grant_span;
-        logic [10:0][12:0]           near_new_energy, near_old_energy;
-        logic [10:0][11:0]           near_present, near_present_new;
-        logic [10:0]                 near_new_valid, near_beats_new, near_beats_old;
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+        logic [2:0][GROUP_SPAN-1:0][16:0] span;
+        logic [2:1][12:0]                 near_now;
+        logic [3:1][12:0]                 near_first;
+        logic [4:0][12:0]                 near_old_even;
+        logic [5:0][12:0]                 near_old_odd;
 
-        // span position pos is column 2b - 5 + pos; rows r - 4, r - 3, r - 2 at stage 3 and
-        // row r - 4 at stage 6
-        always_comb
-            for (int pos = 0; pos < SPAN; pos++) begin
-                span[0][pos] = h3_last[ring(2 * b - 5 + pos)][16:0];
-                span[1][pos] = h3_row[ring(2 * b - 5 + pos)][16:0];
-                span[2][pos] = h2_last[ring(2 * b - 5 + pos)][16:0];
-                grant_span[pos] = h5_last[ring(2 * b - 5 + pos)];
+        // span position pos is column 4g - 5 + pos; rows r - 4, r - 3, r - 2 at stage 3
+        for (genvar pos = 0; pos < GROUP_SPAN; pos++) begin : g_position
+            localparam int COLUMN = ring(4 * g - 5 + pos);
+
+            assign span[0][pos] = h3_last[COLUMN][16:0];
+            assign span[1][pos] = h3_row[COLUMN][16:0];
+            assign span[2][pos] = h2_last[COLUMN][16:0];
+        end
+
+        for (genvar h = 1; h <= 3; h++) begin : g_near
+            if (h < 3) begin : g_now
+                assign near_now[h] = key_now[group_ring(g + h)];
             end
+            assign near_first[h] = key_first[group_ring(g + h)];
+        end
 
-        always_comb
-            for (int d = -5; d <= 5; d++) begin
-                near_new_energy[d + 5]  = key_new_energy[pair_ring(b + d)];
-                near_old_energy[d + 5]  = key_old_energy[pair_ring(b + d)];
-                near_present[d + 5]     = present[pair_ring(b + d)];
-                near_present_new[d + 5] = present_new[pair_ring(b + d)];
-                near_new_valid[d + 5]   = new_valid[pair_ring(b + d)];
-                near_beats_new[d + 5]   = (d < 0) ? beats_new[pair_ring(b + d)][-d - 1] : 1'b0;
-                near_beats_old[d + 5]   = beats_old[pair_ring(b + d)][5 - d];
+        for (genvar h = -3; h <= 2; h++) begin : g_old
+            if (h >= -2) begin : g_even
+                assign near_old_even[h + 2] = old_even[group_ring(g + h)];
             end
+            assign near_old_odd[h + 3] = old_odd[group_ring(g + h)];
+        end
 
-        cluster_builder #(.PAIR(b), .COLUMNS(COLUMNS)) u_builder (
+        cluster_builder #(.GROUP(g), .COLUMNS(COLUMNS)) u_builder (
             .clk             (clk),
             .reset           (reset),
             .valid           (s3_valid),
             .row_index       (s3_index),
-            .seed_here       (s3_seeds[2 * b +: 2]),
+            .seed_here       (s3_seeds[4 * g +: 4]),
             .span            (span),
             .time_window     (window_image),
             .strip_limit     (strips_image),
-            .key_new_energy  (key_new_energy[b]),
-            .key_old_energy  (key_old_energy[b]),
-            .near_new_energy (near_new_energy),
-            .near_old_energy (near_old_energy),
-            .out_valid       (b_valid[b]),
-            .new_valid       (new_valid[b]),
-            .new_parity      (new_parity[b]),
-            .new_time        (new_time[b]),
-            .new_row         (new_row[b]),
-            .new_low         (new_low[b]),
-            .new_high        (new_high[b]),
-            .new_dead        (new_dead[b]),
-            .new_claims      (new_claims[b]),
-            .beats_new       (beats_new[b]),
-            .beats_old       (beats_old[b])
+            .key_now         (key_now[g]),
+            .key_first       (key_first[g]),
+            .old_first       (old_first[g]),
+            .old_even        (old_even[g]),
+            .old_odd         (old_odd[g]),
+            .near_now        (near_now),
+            .near_first      (near_first),
+            .next_old_first  (old_first[group_ring(g + 1)]),
+            .near_old_even   (near_old_even),
+            .near_old_odd    (near_old_odd),
+            .out_valid       (group_valid[g]),
+            .new_valid       (new_valid[2 * g +: 2]),
+            .new_parity      (new_parity[2 * g +: 2]),
+            .new_time        (new_time[2 * g +: 2]),
+            .new_row         (group_row[g]),
+            .new_low         (new_low[2 * g +: 2]),
+            .new_high        (new_high[2 * g +: 2]),
+            .new_dead        (new_dead[2 * g +: 2]),
+            .new_claims      (new_claims[2 * g +: 2]),
+            .beats_new       (beats_new[2 * g +: 2]),
+            .beats_old       (beats_old[2 * g +: 2])
         );
+
+        assign b_valid[2 * g +: 2] = {2{group_valid[g]}};
+        assign new_row[2 * g]      = group_row[g];
+        assign new_row[2 * g + 1]  = group_row[g];
+    end
+
+    for (genvar b = 0; b < BUILDERS; b++) begin : g_builder
+        logic [SPAN-1:0][13:0]       grant_span;
+        logic [10:0][11:0]           near_present;
+        logic [4:0][11:0]            near_present_new, near_rank;
+        logic [4:0]                  near_new_valid, near_beats_old;
+
+        // span position pos is column 2b - 5 + pos; crystal row r - 4 at stage 7
+        for (genvar pos = 0; pos < SPAN; pos++) begin : g_position
+            assign grant_span[pos] = h5_row[ring(2 * b - 5 + pos)];
+        end
+
+        for (genvar d = -5; d <= 5; d++) begin : g_near
+            assign near_present[d + 5] = present[pair_ring(b + d)];
+        end
+
+        for (genvar d = 1; d <= 5; d++) begin : g_order
+            assign near_present_new[d - 1] = present_new[pair_ring(b + d)];
+            assign near_new_valid[d - 1]   = new_valid[pair_ring(b + d)];
+            assign near_beats_old[d - 1]   = beats_old[pair_ring(b + d)][5 - d];
+            assign near_rank[d - 1]        = rank[pair_ring(b - d)][d - 1];
+        end
 
         claim_arbiter u_arbiter (
             .clk              (clk),
             .reset            (reset),
             .valid            (b_valid[b]),
+            .closing          (closing),
             .new_valid        (new_valid[b]),
             .new_parity       (new_parity[b]),
             .new_time         (new_time[b]),
@@ -255,19 +358,18 @@ module cluster_core_e (
             .present          (present[b]),
             .present_new      (present_new[b]),
             .near_present     (near_present),
+            .rank             (rank[b]),
             .near_present_new (near_present_new),
+            .near_rank        (near_rank),
             .near_new_valid   (near_new_valid),
-            .near_beats_new   (near_beats_new),
             .near_beats_old   (near_beats_old),
             .span             (grant_span),
             .token            (token[b]),
-            .job_new          (job_new[b]),
-            .new_energy       (job_new_energy[b]),
-            .new_sat          (new_sat[b]),
             .job_old          (job_old[b]),
+            .job_new          (job_new[b]),
+            .job_energy       (job_energy[b]),
+            .job_sat          (job_sat[b]),
             .job_last         (job_last[b]),
-            .old_energy       (job_old_energy[b]),
-            .old_sat          (old_sat[b]),
             .job_dropped      (job_dropped[b]),
             .job_parity       (job_parity[b]),
             .job_row          (job_row[b]),
@@ -281,13 +383,11 @@ module cluster_core_e (
             .clk            (clk),
             .reset          (reset),
             .token          (token[b]),
-            .job_new        (job_new[b]),
-            .new_energy     (job_new_energy[b]),
-            .new_sat        (new_sat[b]),
             .job_old        (job_old[b]),
+            .job_new        (job_new[b]),
+            .job_energy     (job_energy[b]),
+            .job_sat        (job_sat[b]),
             .job_last       (job_last[b]),
-            .old_energy     (job_old_energy[b]),
-            .old_sat        (old_sat[b]),
             .job_dropped    (job_dropped[b]),
             .job_parity     (job_parity[b]),
             .job_row        (job_row[b]),
@@ -304,8 +404,8 @@ module cluster_core_e (
             .cluster_dead   (cluster_dead[b]),
             .cluster_low    (cluster_low[b]),
             .cluster_high   (cluster_high[b]),
-            .cluster_eta    (cluster_eta[b]),
-            .cluster_phi    (cluster_phi[b])
+            .cluster_earlier (cluster_earlier[b]),
+            .cluster_weight  (cluster_weight[b])
         );
 
         // record bits 17:0
@@ -313,16 +413,20 @@ module cluster_core_e (
                                   cluster_high[b], 7'd0};
     end
 
-    // the clusters of seed row 29 are complete with row 34, so the last insertion, from a skid,
-    // is a fixed 10 cycles after it
+    // the seeds of row 29 take their empty bottom row at the closing cycle, one cycle after
+    // token 33 reaches the arbiters and a cycle before token 34 does; token 34 then finds no
+    // seed left. Their clusters are complete 9 cycles after token 34, and a list may hold up to
+    // four of them, so the last insertion is a fixed 13 cycles after it
     logic [FINISH_DELAY-1:0] finish_delay;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset)
             finish_delay <= '0;
         else
-            finish_delay <= {finish_delay[FINISH_DELAY-2:0], row_valid && row_index == 6'd34};
+            finish_delay <= {finish_delay[FINISH_DELAY-2:0], flush_step[FLUSH_STEPS-1]};
     end
+
+    assign closing = finish_delay[5];
 
     cluster_sort #(.BUILDERS(BUILDERS), .COUNT_PAIRS(1'b0)) u_sort (
         .clk            (clk),
@@ -332,8 +436,8 @@ module cluster_core_e (
         .cluster_row    (cluster_row),
         .cluster_column (cluster_column),
         .cluster_tail   (cluster_tail),
-        .cluster_eta    (cluster_eta),
-        .cluster_phi    (cluster_phi),
+        .cluster_earlier (cluster_earlier),
+        .cluster_weight  (cluster_weight),
         .pair_threshold (pairs_image),
         .finish         (finish_delay[FINISH_DELAY-1]),
         .result_start   (result_start),

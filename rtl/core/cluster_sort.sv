@@ -1,20 +1,25 @@
-// one insertion list of the best eight per builder pair, filled a cluster a cycle through a skid
-// for the odd builder; after the last cluster the lists are copied and merged, best first
+// one insertion list of the best eight per few builders, which orders only the output energy and
+// a slot; the other fields of a cluster wait in small tables by slot, prepared for the division,
+// and one divider after the merge forms the positions of the records
 module cluster_sort #(
     parameter int BUILDERS    = 18,
+    parameter int MEMBERS     = 4,
     parameter bit COUNT_PAIRS = 1'b0
 ) (
     input  logic                          clk,
     input  logic                          reset,
 
-    // from each builder: key and record fields, numerators from the next cycle on
+    // from each builder in the cycle of cluster_valid; the column above bit 0 follows from the
+    // builder and record bits 6:0 are zero
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [BUILDERS-1:0]           cluster_valid,
     input  logic [BUILDERS-1:0][18:0]     cluster_energy,
     input  logic [BUILDERS-1:0][4:0]      cluster_row,
     input  logic [BUILDERS-1:0][5:0]      cluster_column,
     input  logic [BUILDERS-1:0][17:0]     cluster_tail,
-    input  logic [BUILDERS-1:0][17:0]     cluster_eta,
-    input  logic [BUILDERS-1:0][19:0]     cluster_phi,
+    input  logic [BUILDERS-1:0][18:0]     cluster_earlier,
+    input  logic [BUILDERS-1:0][20:0]     cluster_weight,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [15:0]                   pair_threshold,
 
     // the cycle of the image's last insertion; the merge starts on the next
@@ -30,13 +35,14 @@ module cluster_sort #(
     output logic [7:0]                    pair_count
 );
 
-    localparam int LISTS = BUILDERS / 2;
+    localparam int LISTS = (BUILDERS + MEMBERS - 1) / MEMBERS;
     localparam int DEPTH = 8;
-    localparam int TABLES = (LISTS + 1) / 2;
+    localparam int LIST_BITS = $clog2(LISTS);
+    localparam int MEMBER_BITS = $clog2(MEMBERS);
+    // divider start to the cycle of its result
+    localparam int DIVIDE_DELAY = 2;
 
-    // an entry holds the sort energy and the slot of its other fields
     typedef struct packed {
-        logic        valid;
         logic [15:0] energy;
         logic [2:0]  slot;
     } entry_t;
@@ -45,21 +51,50 @@ module cluster_sort #(
         logic        valid;
         logic [15:0] energy;
         logic [4:0]  row;
-        logic [5:0]  column;
         logic [2:0]  slot;
     } head_t;
 
+    // a held cluster: energy and whether it saturates 16 bits, energy of the earlier rows,
+    // position-weighted sum, seed parity, record bits 17:7 and row
+    typedef struct packed {
+        logic [18:0] energy;
+        logic        saturated;
+        logic [18:0] earlier;
+        logic [20:0] weight;
+        logic        parity;
+        logic [10:0] tail;
+        logic [4:0]  row;
+    } held_t;
+
+    // fields kept by slot, ready for the divider: table address, power of two, both numerators,
+    // column within the list, record bits 17:7
+    typedef struct packed {
+        logic [8:0]           address;
+        logic [4:0]           power;
+        logic [17:0]          eta;
+        logic [17:0]          phi;
+        logic [MEMBER_BITS:0] column;
+        logic [10:0]          tail;
+    } fields_t;
+
+    // a > b from the borrow of a subtraction, which yosys maps to a bare carry chain
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic above(input logic [20:0] a, input logic [20:0] b);
+        logic [21:0] difference;
+        difference = {1'b0, b} - {1'b0, a};
+        return difference[21];
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
     function automatic logic [15:0] saturate(input logic [18:0] energy);
-        return (energy > 19'd65535) ? 16'hFFFF : energy[15:0];
+        return (|energy[18:16]) ? 16'hFFFF : energy[15:0];
     endfunction
 
-    // energy first, then the lower crystal index 36 e + p; the slot takes no part in the order
+    // higher energy first, then the lower row; the caller breaks a full tie by the lower list, whose
+    // columns are lower
     /* verilator lint_off UNUSEDSIGNAL */
-    function automatic logic ahead(input head_t a, input head_t b);
-        logic [26:0] key_a, key_b;
-        key_a = {a.energy, ~a.row, ~a.column};
-        key_b = {b.energy, ~b.row, ~b.column};
-        return a.valid && (!b.valid || key_a > key_b);
+    function automatic logic not_behind(input head_t a, input head_t b);
+        return a.valid && (!b.valid || !above({b.energy, ~b.row}, {a.energy, ~a.row}));
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -77,91 +112,103 @@ module cluster_sort #(
         end
     end
 
-    // lists, their dividers and payload tables
-    entry_t [LISTS-1:0][DEPTH-1:0] list_next;
-    entry_t [LISTS-1:0][DEPTH-1:0] merge_entry;
-    entry_t [LISTS-1:0]            list_first;
-    logic [LISTS-1:0][8:0]         table_address;
-    logic [LISTS-1:0][9:0]         table_data;
-    logic [LISTS-1:0][36:0]        payload_read, list_payload;
-    logic [LISTS-1:0]              list_done;
-    logic [LISTS-1:0][3:0]         read_address;
-    logic [LISTS-1:0][10:0]        index_read;
-    logic [LISTS-1:0][3:0]         index_address;
+    // merge side of the lists
+    logic                       read_parity;
+    logic                       pop;
+    logic [LISTS-1:0]           first_q;
+    head_t [LISTS-1:0]          head;
+    fields_t [LISTS-1:0]        fields_read;
 
     for (genvar list = 0; list < LISTS; list++) begin : g_list
-        localparam int EVEN = 2 * list;
-        localparam int ODD  = 2 * list + 1;
+        localparam int FIRST = MEMBERS * list;
+        localparam int COUNT = (BUILDERS - FIRST < MEMBERS) ? BUILDERS - FIRST : MEMBERS;
 
-        entry_t [DEPTH-1:0] entries;
-        logic [DEPTH-1:0]   occupied;
-        logic [3:0]         count;
-        logic               skid;
-        logic [18:0]        skid_energy;
-        logic [4:0]         skid_row;
-        logic [5:0]         skid_column;
-        logic [17:0]        skid_tail;
+        // one held cluster per builder. A builder finishes at most one cluster in two tokens, so
+        // the builders of a list bring at most MEMBERS in four cycles; the list takes one a cycle,
+        // older first and then by builder, which keeps the crystal index order and takes every
+        // cluster before its builder's next arrives
+        logic [COUNT-1:0]         arrive, pending, older, chosen;
+        logic [COUNT-1:0]         pending_next, older_next, chosen_next;
+        held_t [COUNT-1:0]        held;
+        logic                     any_older;
+        logic                     in_valid;
 
-        // the two builders of a list finish together at most once per two cycles
-        always_ff @(posedge clk or posedge reset) begin
-            if (reset)
-                skid <= 1'b0;
-            else
-                skid <= cluster_valid[EVEN] && cluster_valid[ODD];
+        // the choice is made a cycle ahead from the next pending and older flags and registered,
+        // so that the insertion starts from a one-hot register and not from the priority logic
+        always_comb begin
+            arrive       = cluster_valid[FIRST +: COUNT];
+            pending_next = arrive | (pending & ~chosen);
+            older_next   = (|arrive) ? pending & ~chosen & ~arrive : older & ~chosen;
+            any_older    = |(pending_next & older_next);
+            chosen_next  = '0;
+            for (int j = COUNT - 1; j >= 0; j--)
+                if (pending_next[j] && (older_next[j] || !any_older)) begin
+                    chosen_next    = '0;
+                    chosen_next[j] = 1'b1;
+                end
         end
 
-        always_ff @(posedge clk) begin
-            if (cluster_valid[EVEN] && cluster_valid[ODD]) begin
-                skid_energy <= cluster_energy[ODD];
-                skid_row    <= cluster_row[ODD];
-                skid_column <= cluster_column[ODD];
-                skid_tail   <= cluster_tail[ODD];
+        always_ff @(posedge clk or posedge reset) begin
+            if (reset) begin
+                pending  <= '0;
+                older    <= '0;
+                chosen   <= '0;
+                in_valid <= 1'b0;
+            end else begin
+                pending  <= pending_next;
+                older    <= older_next;
+                chosen   <= chosen_next;
+                in_valid <= |chosen_next;
             end
         end
 
-        logic        take;
-        logic        take_odd;
-        logic [18:0] take_energy;
-        logic [4:0]  take_row;
-        logic [5:0]  take_column;
-        logic [17:0] take_tail;
-        entry_t      incoming;
-        logic [DEPTH-1:0] displaces;
-        logic [2:0]  slot;
+        for (genvar j = 0; j < COUNT; j++) begin : g_member
+            always_ff @(posedge clk)
+                if (arrive[j])
+                    held[j] <= {cluster_energy[FIRST + j], |cluster_energy[FIRST + j][18:16],
+                                cluster_earlier[FIRST + j], cluster_weight[FIRST + j],
+                                cluster_column[FIRST + j][0], cluster_tail[FIRST + j][17:7], cluster_row[FIRST + j]};
+        end
+
+        // the chosen cluster is inserted in the cycle it is chosen
+        logic [15:0]            in_key;
+        held_t                  pick;
+        logic [MEMBER_BITS-1:0] pick_member;
 
         always_comb begin
-            take     = cluster_valid[EVEN] || cluster_valid[ODD] || skid;
-            take_odd = !cluster_valid[EVEN];
-            if (cluster_valid[EVEN]) begin
-                take_energy = cluster_energy[EVEN];
-                take_row    = cluster_row[EVEN];
-                take_column = cluster_column[EVEN];
-                take_tail   = cluster_tail[EVEN];
-            end else if (skid) begin
-                take_energy = skid_energy;
-                take_row    = skid_row;
-                take_column = skid_column;
-                take_tail   = skid_tail;
-            end else begin
-                take_energy = cluster_energy[ODD];
-                take_row    = cluster_row[ODD];
-                take_column = cluster_column[ODD];
-                take_tail   = cluster_tail[ODD];
-            end
+            pick        = '0;
+            pick_member = '0;
+            for (int j = 0; j < COUNT; j++)
+                if (chosen[j]) begin
+                    pick        = pick | held[j];
+                    pick_member = pick_member | MEMBER_BITS'(j);
+                end
+            in_key = pick.energy[15:0] | {16{pick.saturated}};
+        end
+
+        // insertion; clusters come in crystal index order, so an equal energy goes behind
+        entry_t [DEPTH-1:0] entries;
+        entry_t [DEPTH-1:0] merge_entry;
+        entry_t [DEPTH-1:0] entries_next;
+        logic [DEPTH-1:0]   occupied, merge_occupied;
+        logic [DEPTH-1:0]   displaces;
+        logic [DEPTH-1:0]   full, full_next;
+        logic [3:0]         count;
+        logic [2:0]         slot;
+
+        // the energy is compared as 17 bits, with its saturation flag above bit 15, which keeps the
+        // saturation out of the path into the carry chain; an entry at 65535 (full) is then never
+        // displaced, as the saturated key would only tie with it
+        always_comb begin
             slot = occupied[DEPTH - 1] ? entries[DEPTH - 1].slot : count[2:0];
-            incoming.valid  = 1'b1;
-            incoming.energy = saturate(take_energy);
-            incoming.slot   = slot;
-            // clusters come in index order, so an equal energy goes behind
             for (int i = 0; i < DEPTH; i++)
-                displaces[i] = take && (!occupied[i] || incoming.energy > entries[i].energy);
-            for (int i = 0; i < DEPTH; i++) begin
-                if (!displaces[i])
-                    list_next[list][i] = {occupied[i], entries[i].energy, entries[i].slot};
-                else if (i > 0 && displaces[i - 1])
-                    list_next[list][i] = {occupied[i - 1], entries[i - 1].energy, entries[i - 1].slot};
-                else
-                    list_next[list][i] = incoming;
+                displaces[i] = in_valid && (!occupied[i]
+                    || (!full[i] && above(21'({pick.saturated, pick.energy[15:0]}), 21'(entries[i].energy))));
+            entries_next[0] = {in_key, slot};
+            full_next[0]    = &in_key;
+            for (int i = 1; i < DEPTH; i++) begin
+                entries_next[i] = displaces[i - 1] ? entries[i - 1] : {in_key, slot};
+                full_next[i]    = displaces[i - 1] ? full[i - 1] : &in_key;
             end
         end
 
@@ -175,86 +222,123 @@ module cluster_sort #(
             end else begin
                 if (displaces[DEPTH - 1] && count != 4'(DEPTH))
                     count <= count + 4'd1;
-                for (int i = 0; i < DEPTH; i++)
-                    occupied[i] <= list_next[list][i].valid;
+                if (in_valid)
+                    occupied <= {occupied[DEPTH-2:0], 1'b1};
             end
         end
 
-        // the valid field of entries is not used; occupied holds it with a reset
         always_ff @(posedge clk) begin
-            for (int i = 0; i < DEPTH; i++) begin
-                if (displaces[i])
-                    entries[i] <= list_next[list][i];
-                if (start)
-                    merge_entry[list][i] <= {occupied[i], entries[i].energy, entries[i].slot};
+            for (int i = 0; i < DEPTH; i++)
+                if (displaces[i]) begin
+                    entries[i] <= entries_next[i];
+                    full[i]    <= full_next[i];
+                end
+            if (start) begin
+                merge_entry    <= entries;
+                merge_occupied <= occupied;
             end
         end
 
-        assign list_first[list] = {occupied[0], entries[0].energy, entries[0].slot};
-
-        // crystal index of every slot, for the merge's ties and the record
-        logic [10:0] index_table [0:15];
+        // tables by slot, one half for each image in turn; a cluster that is pushed out of a full
+        // list leaves its slot to the one that pushed it, whose write overwrites it. The fields
+        // are written a cycle after the insertion, with the numerators and the normalization
+        logic [4:0] row_table [0:15];
+        fields_t    fields_table [0:15];
 
         always_ff @(posedge clk)
             if (displaces[DEPTH - 1])
-                index_table[{image_parity, slot}] <= {take_row, take_column};
+                row_table[{image_parity, slot}] <= pick.row;
 
-        assign index_read[list] = index_table[index_address[list]];
+        logic                   prepared;
+        logic [3:0]             prepared_index;
+        logic [18:0]            prepared_energy, prepared_earlier;
+        logic [20:0]            prepared_weight;
+        logic                   prepared_parity;
+        logic [MEMBER_BITS-1:0] prepared_member;
+        logic [10:0]            prepared_tail;
+        logic [20:0]            seed_term;
+        logic signed [17:0]     eta_numerator;
+        logic signed [19:0]     phi_numerator;
+        fields_t                fields_next;
 
-        // positions of every inserted cluster; an evicted cluster's late write is overwritten by
-        // the cluster that took its slot, which the divider reaches later
-        logic [1:0]  numerator_odd;
-        logic        done;
-        logic [3:0]  done_tag;
-        logic [36:0] done_payload;
-
-        always_ff @(posedge clk)
-            numerator_odd <= {numerator_odd[0], take_odd};
-
-        position_divider u_divider (
-            .clk           (clk),
-            .reset         (reset),
-            .start         (displaces[DEPTH - 1]),
-            .energy        (take_energy),
-            .row           (take_row),
-            .column        (take_column),
-            .payload_in    (take_tail),
-            .tag_in        ({image_parity, slot}),
-            .eta_numerator (numerator_odd[0] ? cluster_eta[ODD] : cluster_eta[EVEN]),
-            .phi_numerator (numerator_odd[1] ? cluster_phi[ODD] : cluster_phi[EVEN]),
-            .table_address (table_address[list]),
-            .table_data    (table_data[list]),
-            .done          (done),
-            .tag           (done_tag),
-            .payload       (done_payload)
-        );
-
-        logic [36:0] payload_table [0:15];
-
-        always_ff @(posedge clk)
-            if (done)
-                payload_table[done_tag] <= done_payload;
-
-        assign payload_read[list] = payload_table[read_address[list]];
-        assign list_done[list]    = done && done_tag == read_address[list];
-        assign list_payload[list] = done_payload;
-    end
-
-    for (genvar t = 0; t < TABLES; t++) begin : g_table
-        localparam int SECOND = (2 * t + 1 < LISTS) ? 2 * t + 1 : 2 * t;
-        logic [9:0] unused_data;
-
-        reciprocal_rom u_table (
-            .clk       (clk),
-            .address_a (table_address[2 * t]),
-            .address_b (table_address[SECOND]),
-            .data_a    (table_data[2 * t]),
-            .data_b    (unused_data)
-        );
-
-        if (SECOND != 2 * t) begin : g_second
-            assign table_data[SECOND] = unused_data;
+        always_ff @(posedge clk or posedge reset) begin
+            if (reset)
+                prepared <= 1'b0;
+            else
+                prepared <= displaces[DEPTH - 1];
         end
+
+        always_ff @(posedge clk) begin
+            prepared_index   <= {image_parity, slot};
+            prepared_energy  <= pick.energy;
+            prepared_earlier <= pick.earlier;
+            prepared_weight  <= pick.weight;
+            prepared_parity  <= pick.parity;
+            prepared_member  <= pick_member;
+            prepared_tail    <= pick.tail;
+        end
+
+        // eta numerator Ec minus the earlier rows, phi numerator the weighted sum minus (5 + parity) Ec
+        always_comb begin
+            eta_numerator = 18'($signed({1'b0, prepared_energy}) - $signed({1'b0, prepared_earlier}));
+            seed_term     = (21'(prepared_energy) << 2)
+                + (prepared_parity ? 21'(prepared_energy) << 1 : 21'(prepared_energy));
+            phi_numerator = 20'($signed({1'b0, prepared_weight}) - $signed({1'b0, seed_term}));
+        end
+
+        position_prepare u_prepare (
+            .clk           (clk),
+            .energy        (pick.energy),
+            .eta_numerator (eta_numerator),
+            .phi_numerator (phi_numerator),
+            .table_address (fields_next.address),
+            .power         (fields_next.power),
+            .eta_start     (fields_next.eta),
+            .phi_start     (fields_next.phi)
+        );
+
+        assign fields_next.column = {prepared_member, prepared_parity};
+        assign fields_next.tail   = prepared_tail;
+
+        always_ff @(posedge clk)
+            if (prepared)
+                fields_table[prepared_index] <= fields_next;
+
+        // head for the merge: at the last insertion it is the list's first entry after that
+        // insertion, whose row bypasses the table; later it is read from the copy
+        logic [3:0] pointer, pointer_next;
+        entry_t     head_entry;
+        logic       head_valid;
+        logic [4:0] head_row;
+
+        assign pointer_next = pointer + 4'd1;
+
+        always_comb begin
+            if (finish) begin
+                head_entry = displaces[0] ? entries_next[0] : entries[0];
+                head_valid = occupied[0] || in_valid;
+                head_row   = displaces[0] ? pick.row : row_table[{image_parity, entries[0].slot}];
+            end else begin
+                head_entry = merge_entry[pointer_next[2:0]];
+                head_valid = !pointer_next[3] && merge_occupied[pointer_next[2:0]];
+                head_row   = row_table[{read_parity, merge_entry[pointer_next[2:0]].slot}];
+            end
+        end
+
+        always_ff @(posedge clk or posedge reset) begin
+            if (reset)
+                pointer <= '0;
+            else if (finish)
+                pointer <= '0;
+            else if (pop && first_q[list])
+                pointer <= pointer_next;
+        end
+
+        always_ff @(posedge clk)
+            if (finish || (pop && first_q[list]))
+                head[list] <= {head_valid, head_entry.energy, head_row, head_entry.slot};
+
+        assign fields_read[list] = fields_table[{read_parity, head[list].slot}];
     end
 
     // clusters found in the image
@@ -290,72 +374,57 @@ module cluster_sort #(
         end
     end
 
-    // merge: four cycles a record: the heads, every pair of heads compared at once, the winner,
-    // then the pop and the record while the next heads are taken
-    logic                  merging;
-    logic [1:0]            phase;
-    logic [3:0]            round;
-    logic [3:0]            wanted;
-    logic                  read_parity;
-    logic [LISTS-1:0][3:0] pointer;
-    head_t [LISTS-1:0]     head_q;
-    logic [LISTS-1:0]      first, first_q;
-    head_t                 best;
-    logic [3:0]            best_list;
-    head_t                 win_q;
-    logic [3:0]            win_list_q;
-    logic                  emit;
-    logic [3:0]            emit_round;
-    logic                  done_next;
+    // merge, two cycles a record: every pair of heads compared at once, then the winner taken and
+    // its list's next head loaded
+    logic                    merging;
+    logic                    phase;
+    logic [3:0]              round;
+    logic [3:0]              wanted, rounds;
+    logic [LISTS-1:0]        first;
+    // only the upper triangle is formed
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [LISTS-1:0][LISTS-1:0] ahead;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    always_comb begin
-        // keys differ, so each pair is compared once and read both ways
-        for (int i = 0; i < LISTS; i++) begin
-            first[i] = head_q[i].valid;
-            for (int j = 0; j < LISTS; j++)
-                if ((j > i && !ahead(head_q[i], head_q[j])) || (j < i && ahead(head_q[j], head_q[i])))
-                    first[i] = 1'b0;
-        end
-        best = '0;
-        best_list = '0;
-        for (int i = 0; i < LISTS; i++)
-            if (first_q[i]) begin
-                best = best | head_q[i];
-                best_list = best_list | 4'(i);
+    // a pair of heads is compared once and read both ways
+    for (genvar i = 0; i < LISTS; i++) begin : g_order
+        logic [LISTS-1:0] behind;
+
+        for (genvar j = 0; j < LISTS; j++) begin : g_other
+            if (j > i) begin : g_later
+                assign ahead[i][j]  = not_behind(head[i], head[j]);
+                assign behind[j]    = !ahead[i][j];
+            end else if (j < i) begin : g_earlier
+                assign ahead[i][j]  = 1'b0;
+                assign behind[j]    = ahead[j][i];
+            end else begin : g_self
+                assign ahead[i][j]  = 1'b0;
+                assign behind[j]    = 1'b0;
             end
-    end
+        end
 
-    logic [3:0] rounds;
+        assign first[i] = head[i].valid && !(|behind);
+    end
 
     assign wanted = (found_image > 8'd8) ? 4'd8 : found_image[3:0];
     assign rounds = (wanted == 4'd0) ? 4'd1 : wanted;
+    assign pop    = merging && phase;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             merging     <= 1'b0;
-            phase       <= '0;
+            phase       <= 1'b0;
             round       <= '0;
             read_parity <= 1'b0;
-            emit        <= 1'b0;
-            emit_round  <= '0;
-            pointer     <= '0;
         end else begin
-            emit <= 1'b0;
             if (finish) begin
                 merging     <= 1'b1;
-                phase       <= '0;
+                phase       <= 1'b0;
                 round       <= '0;
                 read_parity <= image_parity;
-                pointer     <= '0;
             end else if (merging) begin
-                phase <= phase + 2'd1;
-                if (phase == 2'd2) begin
-                    emit       <= 1'b1;
-                    emit_round <= round;
-                end
-                if (phase == 2'd3) begin
-                    if (win_q.valid)
-                        pointer[win_list_q] <= pointer[win_list_q] + 4'd1;
+                phase <= ~phase;
+                if (phase) begin
                     round <= round + 4'd1;
                     if (round + 4'd1 == rounds)
                         merging <= 1'b0;
@@ -364,35 +433,113 @@ module cluster_sort #(
         end
     end
 
-    entry_t [LISTS-1:0] head;
+    always_ff @(posedge clk)
+        if (merging && !phase)
+            first_q <= first;
 
-    always_comb
-        for (int l = 0; l < LISTS; l++) begin
-            // the first heads come from the lists themselves, copied in the same cycle
-            if (start)
-                head[l] = list_first[l];
-            else
-                head[l] = pointer[l][3] ? '0 : merge_entry[l][pointer[l][2:0]];
-            index_address[l] = {read_parity, head[l].slot};
-        end
+    // the winner and its fields, selected from the heads and from each list's table at its head
+    head_t                best;
+    fields_t              best_fields;
+    logic [LIST_BITS-1:0] best_list;
 
-    always_ff @(posedge clk) begin
-        for (int l = 0; l < LISTS; l++)
-            head_q[l] <= {head[l].valid, head[l].energy, index_read[l], head[l].slot};
-        first_q     <= first;
-        win_q       <= best;
-        win_list_q  <= best_list;
+    always_comb begin
+        best        = '0;
+        best_fields = '0;
+        best_list   = '0;
+        for (int i = 0; i < LISTS; i++)
+            if (first_q[i]) begin
+                best        = best | head[i];
+                best_fields = best_fields | fields_read[i];
+                best_list   = best_list | LIST_BITS'(i);
+            end
     end
 
-    always_comb
-        for (int l = 0; l < LISTS; l++)
-            read_address[l] = {read_parity, win_q.slot};
+    // divider input, registered with the pop
+    logic               emit, win_valid;
+    logic [3:0]         emit_round;
+    logic [15:0]        win_energy;
+    logic [4:0]         win_row;
+    logic [5:0]         win_column;
+    logic [4:0]         win_power;
+    logic signed [17:0] win_eta, win_phi;
+    logic [10:0]        win_tail;
 
-    // record layout of the output link
-    logic [36:0] win_payload;
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            emit       <= 1'b0;
+            emit_round <= '0;
+        end else begin
+            emit <= pop;
+            if (pop)
+                emit_round <= round;
+        end
+    end
 
-    // the skid's cluster finishes its division in the cycle its record is assembled
-    assign win_payload = list_done[win_list_q] ? list_payload[win_list_q] : payload_read[win_list_q];
+    always_ff @(posedge clk) begin
+        win_valid   <= best.valid;
+        win_energy  <= best.energy;
+        win_row     <= best.row;
+        win_column  <= 6'(2 * (MEMBERS * int'(best_list) + int'(best_fields.column[MEMBER_BITS:1]))
+                          + int'(best_fields.column[0]));
+        win_power   <= best_fields.power;
+        win_eta     <= best_fields.eta;
+        win_phi     <= best_fields.phi;
+        win_tail    <= best_fields.tail;
+    end
+
+    logic [9:0] table_data, unused_data;
+    logic       divided;
+    logic [3:0] unused_tag;
+    logic [56:0] divided_payload;
+
+    position_divider #(.PAYLOAD(38)) u_divider (
+        .clk           (clk),
+        .reset         (reset),
+        .start         (emit),
+        .power         (win_power),
+        .eta_start     (win_eta),
+        .phi_start     (win_phi),
+        .row           (win_row),
+        .column        (win_column),
+        .payload_in    ({win_energy, win_row, win_column, win_tail}),
+        .tag_in        (4'd0),
+        .table_data    (table_data),
+        .done          (divided),
+        .tag           (unused_tag),
+        .payload       (divided_payload)
+    );
+
+    // the table is read with the winner, a cycle before the divider starts
+    reciprocal_rom u_table (
+        .clk       (clk),
+        .address_a (best_fields.address),
+        .address_b (best_fields.address),
+        .data_a    (table_data),
+        .data_b    (unused_data)
+    );
+
+    // result stream, delayed to the divider's output
+    logic [DIVIDE_DELAY-1:0]      emit_delay;
+    logic [DIVIDE_DELAY-1:0][3:0] round_delay;
+    logic [DIVIDE_DELAY-1:0]      valid_delay;
+    logic                         emit_out;
+    logic [3:0]                   round_out;
+    logic                         done_next;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            emit_delay <= '0;
+        else
+            emit_delay <= {emit_delay[DIVIDE_DELAY-2:0], emit};
+    end
+
+    always_ff @(posedge clk) begin
+        round_delay <= {round_delay[DIVIDE_DELAY-2:0], emit_round};
+        valid_delay <= {valid_delay[DIVIDE_DELAY-2:0], win_valid};
+    end
+
+    assign emit_out  = emit_delay[DIVIDE_DELAY-1];
+    assign round_out = round_delay[DIVIDE_DELAY-1];
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -405,13 +552,13 @@ module cluster_sort #(
             found_count  <= '0;
             pair_count   <= '0;
         end else begin
-            result_start <= emit && emit_round == 4'd0;
-            record_valid <= emit && emit_round < wanted && win_q.valid;
-            results_done <= done_next || (emit && wanted == 4'd0);
-            done_next    <= emit && wanted != 4'd0 && emit_round + 4'd1 == wanted;
-            if (emit)
-                record_index <= emit_round[2:0];
-            if (emit && emit_round == 4'd0) begin
+            result_start <= emit_out && round_out == 4'd0;
+            record_valid <= emit_out && round_out < wanted && valid_delay[DIVIDE_DELAY-1];
+            results_done <= done_next || (emit_out && wanted == 4'd0);
+            done_next    <= emit_out && wanted != 4'd0 && round_out + 4'd1 == wanted;
+            if (emit_out)
+                record_index <= round_out[2:0];
+            if (emit_out && round_out == 4'd0) begin
                 record_count <= wanted;
                 found_count  <= found_image;
                 pair_count   <= pair_image;
@@ -419,8 +566,9 @@ module cluster_sort #(
         end
     end
 
+    // record layout of the output link: energy, eta and phi positions, row, column, bits 17:0
     always_ff @(posedge clk)
-        record <= {win_q.energy, win_payload[36:28], win_payload[27:18], win_q.row, win_q.column,
-                   win_payload[17:0]};
+        if (divided)
+            record <= {divided_payload[37:22], divided_payload[56:38], divided_payload[21:0], 7'd0};
 
 endmodule

@@ -30,35 +30,37 @@ module seed_finder #(
     logic [COLUMNS-1:0]       last_side_greater, last_side_less;
     logic [COLUMNS-1:0]       candidate;
 
-    always_comb begin
-        for (int q = 0; q < COLUMNS; q++) begin
-            for (int d = 0; d < 3; d++) begin
-                down_greater[q][d] = last_energy[q] > row_energy[ring(q + d - 1)];
-                down_less[q][d]    = last_energy[q] < row_energy[ring(q + d - 1)];
-            end
-            side_greater[q] = row_energy[q] > row_energy[ring(q + 1)];
-            side_less[q]    = row_energy[q] < row_energy[ring(q + 1)];
-        end
-    end
+    // both orders from one subtraction: yosys maps it to a bare carry chain, where a comparison
+    // operator costs a LUT on every bit besides
+    function automatic logic [1:0] order(input logic [12:0] a, input logic [12:0] b);
+        logic [13:0] difference;
+        difference = {1'b0, a} - {1'b0, b};
+        return {!difference[13] && difference[12:0] != 13'd0, difference[13]};
+    endfunction
 
-    // candidate of row r - 1: no neighbor higher
-    always_comb begin
-        for (int q = 0; q < COLUMNS; q++) begin
-            candidate[q] = last_seed_ok[q]
-                && !last_up_greater[2][ring(q - 1)] && !last_up_greater[1][q] && !last_up_greater[0][ring(q + 1)]
-                && !last_side_greater[ring(q - 1)] && !last_side_less[q]
-                && !down_less[q][0] && !down_less[q][1] && !down_less[q][2];
+    for (genvar q = 0; q < COLUMNS; q++) begin : g_column
+        for (genvar d = 0; d < 3; d++) begin : g_down
+            assign {down_greater[q][d], down_less[q][d]} = order(last_energy[q], row_energy[ring(q + d - 1)]);
+
+            // row -1 is never higher than row 0
+            always_ff @(posedge clk)
+                if (row_valid)
+                    last_up_greater[d][q] <= down_greater[q][d] && row_index != 6'd0;
         end
+
+        assign {side_greater[q], side_less[q]} = order(row_energy[q], row_energy[ring(q + 1)]);
+
+        // candidate of row r - 1: no neighbor higher
+        assign candidate[q] = last_seed_ok[q]
+            && !last_up_greater[2][ring(q - 1)] && !last_up_greater[1][q] && !last_up_greater[0][ring(q + 1)]
+            && !last_side_greater[ring(q - 1)] && !last_side_less[q]
+            && !down_less[q][0] && !down_less[q][1] && !down_less[q][2];
     end
 
     always_ff @(posedge clk) begin
         if (row_valid) begin
-            last_energy  <= row_energy;
-            last_seed_ok <= row_seed_ok;
-            // row -1 is never higher than row 0
-            for (int q = 0; q < COLUMNS; q++)
-                for (int d = 0; d < 3; d++)
-                    last_up_greater[d][q] <= down_greater[q][d] && row_index != 6'd0;
+            last_energy       <= row_energy;
+            last_seed_ok      <= row_seed_ok;
             last_side_greater <= side_greater;
             last_side_less    <= side_less;
         end
@@ -91,8 +93,13 @@ module seed_finder #(
                 cand[s] <= cand[s - 1];
             new_side_greater <= side_greater;
             new_side_less    <= side_less;
-            for (int d = 0; d < 3; d++)
-                for (int q = 0; q < COLUMNS; q++) begin
+        end
+    end
+
+    for (genvar d = 0; d < 3; d++) begin : g_turn
+        for (genvar q = 0; q < COLUMNS; q++) begin : g_column
+            always_ff @(posedge clk)
+                if (row_valid) begin
                     new_down_greater[d][q] <= down_greater[q][d];
                     new_down_less[d][q]    <= down_less[q][d];
                 end
@@ -116,22 +123,33 @@ module seed_finder #(
     end
 
     // slot s is row r - 1 - s; row_greater[s][q]: column q above column q + 1 in that row;
-    // col_greater[s][d][q]: row r - 2 - s at column q above row r - 1 - s at column q + d - 1
+    // col_greater[s][d][q]: row r - 2 - s at column q above row r - 1 - s at column q + d - 1.
+    // The functions read flat copies, indexed (s * 3 + d) * COLUMNS + q, because Icarus takes only
+    // one variable index into a packed array
+    logic [DEPTH*COLUMNS-1:0]   cand_bits, row_greater_bits, row_less_bits;
+    logic [DEPTH*3*COLUMNS-1:0] col_greater_bits, col_less_bits;
+
+    assign cand_bits        = cand;
+    assign row_greater_bits = row_greater;
+    assign row_less_bits    = row_less;
+    assign col_greater_bits = col_greater;
+    assign col_less_bits    = col_less;
+
     function automatic logic higher(input int slot_a, input int col_a, input int slot_b, input int col_b);
         int a, b, d;
         a = ring(col_a);
         b = ring(col_b);
         if (slot_a == slot_b) begin
             if (b == ring(a + 1))
-                return row_greater[slot_a][a];
-            return row_less[slot_a][b];
+                return row_greater_bits[slot_a * COLUMNS + a];
+            return row_less_bits[slot_a * COLUMNS + b];
         end
         if (slot_b == slot_a - 1) begin
             d = ring(b - a + 1);
-            return col_greater[slot_a - 1][d][a];
+            return col_greater_bits[((slot_a - 1) * 3 + d) * COLUMNS + a];
         end
         d = ring(a - b + 1);
-        return col_less[slot_b - 1][d][b];
+        return col_less_bits[((slot_b - 1) * 3 + d) * COLUMNS + b];
     endfunction
 
     function automatic logic column_above(input int q, input int k);
@@ -148,7 +166,7 @@ module seed_finder #(
                 if (h != 0 || k != 0) begin
                     later = (h > 0) || (h == 0 && column_above(q, k));
                     if (h >= -1 && h <= 1 && k >= -1 && k <= 1) begin
-                        result = result | (cand[2 - h][ring(q + k)] & later);
+                        result = result | (cand_bits[(2 - h) * COLUMNS + ring(q + k)] & later);
                     end else begin
                         // crystals between: M(2) = {1}, M(1) = {0, 1}, M(0) = {0}
                         first_i = (h == 2) ? 1 : (h == -2) ? -1 : (h == 1) ? 0 : (h == -1) ? -1 : 0;
@@ -163,7 +181,7 @@ module seed_finder #(
                                 tie_b = tie_b & ~higher(2 - h, q + k, 2 - i, q + j);
                             end
                         end
-                        result = result | (cand[2 - h][ring(q + k)] & tie_c & (~tie_b | later));
+                        result = result | (cand_bits[(2 - h) * COLUMNS + ring(q + k)] & tie_c & (~tie_b | later));
                     end
                 end
             end
@@ -183,9 +201,9 @@ module seed_finder #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (merge_valid)
-            for (int q = 0; q < COLUMNS; q++)
+    for (genvar q = 0; q < COLUMNS; q++) begin : g_survivor
+        always_ff @(posedge clk)
+            if (merge_valid)
                 seed_row[q] <= cand[2][q] & ~beaten(q);
     end
 

@@ -22,12 +22,10 @@ module rx_elastic_buffer (
 
     logic [17:0] entries [0:15];
 
-    function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
-        logic [4:0] binary;
-        binary[4] = gray[4];
-        for (int i = 3; i >= 0; i--)
-            binary[i] = binary[i + 1] ^ gray[i];
-        return binary;
+    // full when the write pointer is 16 ahead of the read pointer, which in Gray code
+    // is the read pointer with its two top bits inverted
+    function automatic logic gray_full(input logic [4:0] write_gray, input logic [4:0] read_gray);
+        return write_gray == {~read_gray[4:3], read_gray[2:0]};
     endfunction
 
     logic       request;
@@ -38,7 +36,7 @@ module rx_elastic_buffer (
 
     logic       request_synced;
     logic [4:0] read_gray_synced;
-    logic [4:0] read_late;
+    logic [4:0] read_gray_late;
     logic       acknowledge;
     logic       fresh;
     logic       overflow;
@@ -64,9 +62,9 @@ module rx_elastic_buffer (
 
     always_ff @(posedge rx_clk or posedge rx_reset) begin
         if (rx_reset)
-            read_late <= '0;
+            read_gray_late <= '0;
         else
-            read_late <= gray_to_binary(read_gray_synced);
+            read_gray_late <= read_gray_synced;
     end
 
     logic hold;
@@ -88,7 +86,7 @@ module rx_elastic_buffer (
             write_gray    <= '0;
             full          <= 1'b0;
         end else begin
-            full        <= (write_pointer - read_late) == 5'd16;
+            full        <= gray_full(write_gray, read_gray_late);
             acknowledge <= request_synced;
             if (request_synced) begin
                 fresh         <= 1'b0;
@@ -122,7 +120,7 @@ module rx_elastic_buffer (
 
     logic       acknowledge_synced;
     logic [4:0] write_gray_synced;
-    logic [4:0] write_late;
+    logic [4:0] write_gray_late;
     logic       fresh_raw_synced;
     logic       overflow_raw_synced;
 
@@ -143,9 +141,9 @@ module rx_elastic_buffer (
 
     always_ff @(posedge core_clk or posedge core_reset) begin
         if (core_reset)
-            write_late <= '0;
+            write_gray_late <= '0;
         else
-            write_late <= gray_to_binary(write_gray_synced);
+            write_gray_late <= write_gray_synced;
     end
 
     assign fresh_synced = fresh_raw_synced;
@@ -165,7 +163,7 @@ module rx_elastic_buffer (
     logic        take;
 
     assign head  = entries[read_pointer[3:0]];
-    assign empty = write_late == read_pointer;
+    assign empty = write_gray_late == read_gray;
     assign fault = fresh_raw_synced || overflow_raw_synced;
 
     // a live lane takes every slot in place, with the word-0 mark exactly at slot 0.
@@ -176,6 +174,11 @@ module rx_elastic_buffer (
                && ((state == LIVE && head_mark == release_slot0)
                 || (state == DEAD && release_slot0 && head_mark && aligned_synced));
 
+    // zero unless a good word is taken; without a reset flop the zero maps onto the
+    // flops' own synchronous reset instead of 16 LUTs
+    always_ff @(posedge core_clk)
+        slot_word <= (release_slot && take && !head[ERROR]) ? head[15:0] : 16'h0000;
+
     always_ff @(posedge core_clk or posedge core_reset) begin
         if (core_reset) begin
             state        <= FLUSH;
@@ -183,13 +186,11 @@ module rx_elastic_buffer (
             read_pointer <= '0;
             read_gray    <= '0;
             slot_valid   <= 1'b0;
-            slot_word    <= '0;
             slot_error   <= 1'b0;
             slot_dead    <= 1'b0;
         end else begin
             slot_valid <= release_slot;
             if (release_slot) begin
-                slot_word  <= (take && !head[ERROR]) ? head[15:0] : 16'h0000;
                 slot_error <= take && head[ERROR];
                 slot_dead  <= !take;
             end

@@ -107,18 +107,29 @@ module rx_framer (
     logic        crc_second;
     logic [7:0]  crc_second_byte;
     logic [7:0]  crc_byte;
-    logic [15:0] crc_base;
     logic [15:0] crc_next;
-    logic        crc_restart;
 
     assign crc_byte = crc_second ? crc_second_byte : byte0;
-    assign crc_base = crc_second && crc_restart ? 16'hFFFF : crc;
 
     link_crc16 u_crc (
-        .crc_in  (crc_base),
+        .crc_in  (crc),
         .data    (crc_byte),
         .crc_out (crc_next)
     );
+
+    // the crc starts from all ones at each frame's soi. It has no reset, so that the
+    // start maps onto the flops' synchronous set rather than onto LUTs.
+    logic soi_taken;
+    logic slot_taken;
+    assign soi_taken  = word_locked && decoded_strobe && (aligned ? expect_soi && !soi_loss && !error_loss : is_soi);
+    assign slot_taken = word_locked && decoded_strobe && aligned && !expect_soi && !soi_loss && !error_loss && in_slots;
+
+    always_ff @(posedge clk) begin
+        if (soi_taken)
+            crc <= 16'hFFFF;
+        else if (crc_second || slot_taken)
+            crc <= crc_next;
+    end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -140,10 +151,8 @@ module rx_framer (
             period_errors   <= '0;
             crc_failures    <= '0;
             frame_error     <= 1'b0;
-            crc             <= '0;
             crc_second      <= 1'b0;
             crc_second_byte <= '0;
-            crc_restart     <= 1'b0;
             search_words    <= '0;
             search_errors   <= '0;
             crc_check       <= 1'b0;
@@ -158,9 +167,6 @@ module rx_framer (
             code_error   <= 1'b0;
             write_strobe <= 1'b0;
             crc_second   <= 1'b0;
-
-            if (crc_second)
-                crc <= crc_next;
 
             if (!word_locked) begin
                 aligned       <= 1'b0;
@@ -182,7 +188,6 @@ module rx_framer (
                     frame_error     <= 1'b0;
                     crc_second      <= 1'b1;
                     crc_second_byte <= byte1;
-                    crc_restart     <= 1'b1;
                 end else begin
                     search_words  <= search_wrap ? 6'd0 : search_words + 6'd1;
                     if (search_wrap)
@@ -215,7 +220,6 @@ module rx_framer (
                     frame_error     <= 1'b0;
                     crc_second      <= 1'b1;
                     crc_second_byte <= byte1;
-                    crc_restart     <= 1'b1;
                 end else begin
                     index <= next_index;
                     if (word_bad)
@@ -224,10 +228,8 @@ module rx_framer (
                     if (in_slots) begin
                         write_strobe    <= 1'b1;
                         frame_error     <= frame_error || word_bad;
-                        crc             <= crc_next;
                         crc_second      <= 1'b1;
                         crc_second_byte <= byte1;
-                        crc_restart     <= 1'b0;
                     end
 
                     if (at_crc) begin

@@ -222,13 +222,14 @@ module rx_lane_core (
     // pulses are delayed one cycle and dropped while the rx side is fresh from its
     // reset, which is seen no later than the false pulse, or for eight cycles after
     // a core reset.
-    logic [2:0] settle;
+    // the settling time is a chain of flops, which is cheaper than a counter in LUTs
+    logic [7:0] settle;
     logic       mask;
-    assign mask = fresh_synced || settle != 3'd0;
+    assign mask = fresh_synced || settle[7];
 
     always_ff @(posedge core_clk or posedge core_reset) begin
         if (core_reset) begin
-            settle           <= 3'd7;
+            settle           <= '1;
             events_late      <= '0;
             soi_seen         <= 1'b0;
             soi_position     <= '0;
@@ -238,8 +239,7 @@ module rx_lane_core (
             code_error_event <= 1'b0;
             realign_event    <= 1'b0;
         end else begin
-            if (settle != 3'd0)
-                settle <= settle - 3'd1;
+            settle           <= {settle[6:0], 1'b0};
             events_late      <= events_raw;
             soi_seen         <= events_late[0] && !mask;
             crc_done         <= events_late[1] && !mask;

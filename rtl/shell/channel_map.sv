@@ -29,12 +29,6 @@ module channel_map #(
 
     // two banks of 64 entries, live bank read by slot, idle bank by registers
     (* ram_style = "block", no_rw_check *) logic [17:0] map_memory [0:127];
-    logic [17:0] live_entry;
-
-    always_ff @(posedge clk) begin
-        if (release_strobe)
-            live_entry <= map_memory[{live_bank, release_index}];
-    end
 
     always_ff @(posedge clk) begin
         if (map_write)
@@ -42,28 +36,78 @@ module channel_map #(
         map_read_data <= map_memory[{~live_bank, map_slot}];
     end
 
-    // slot word and entry
-    logic        word_valid;
-    logic [12:0] word_energy;
-    logic [2:0]  word_time;
-    logic        word_bad;
-    logic [17:0] word_entry;
+    // The entry of each slot is read ahead, so the multiplier starts from a
+    // flop and not from the block RAM output. Slot j + 1 is read in the cycle
+    // after the release of slot j. Slot 0 follows a bank swap, so it is read in
+    // the cycle of its release and its lane word waits one cycle for it.
+    logic        prefetch;
+    logic [5:0]  prefetch_slot;
+    logic [17:0] live_data;
+    logic        first_release;
+    logic        first_read;
+    logic [17:0] slot_entry;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            prefetch       <= 1'b0;
+            first_read     <= 1'b0;
+            prefetch_slot  <= '0;
+        end else begin
+            prefetch       <= release_strobe;
+            first_read     <= first_release;
+            if (release_strobe)
+                prefetch_slot <= release_index + 6'd1;
+        end
+    end
+
+    assign first_release = release_strobe && release_index == 6'd0;
+
+    always_ff @(posedge clk) begin
+        live_data <= map_memory[{live_bank, first_release ? 6'd0 : prefetch_slot}];
+    end
+
+    logic captured_prefetch;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset)
-            word_valid <= 1'b0;
+            captured_prefetch <= 1'b0;
         else
-            word_valid <= slot_valid;
+            captured_prefetch <= prefetch;
+    end
+
+    // slot_entry takes the next slot's entry once the present slot has been multiplied
+    always_ff @(posedge clk) begin
+        if (captured_prefetch || first_read)
+            slot_entry <= live_data;
+    end
+
+    // The lane word of slot 0 and its flags are held for the multiply a cycle
+    // later. The select includes the lane's own slot_valid, so synthesis keeps
+    // one select flop a lane instead of one for all 32 multipliers.
+    logic        first_held;
+    logic [15:0] held_word;
+    logic        held_bad;
+    logic        word_valid;
+    logic [15:0] word;
+    logic        word_bad;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            first_held <= 1'b0;
+        else
+            first_held <= first_read && slot_valid;
     end
 
     always_ff @(posedge clk) begin
-        word_energy <= slot_word[12:0];
-        word_time   <= slot_word[15:13];
-        word_bad    <= slot_error || slot_dead;
-        word_entry  <= live_entry;
+        held_word <= slot_word;
+        held_bad  <= slot_error || slot_dead;
     end
 
-    // gain multiply
+    assign word_valid = first_held || (slot_valid && !first_read);
+    assign word       = first_held ? held_word : slot_word;
+    assign word_bad   = first_held ? held_bad : slot_error || slot_dead;
+
+    // gain multiply, from the lane word and the entry read ahead
     typedef struct packed {
         logic [22:0] product;
         logic        full_scale;
@@ -78,9 +122,9 @@ module channel_map #(
     logic [4:0] side_column;
     logic       target_valid;
 
-    assign side_column = 5'(WINDOW_START) + {3'd0, word_entry[16:15]};
-    assign target_valid = word_entry[17] && word_entry[14:10] <= 5'd29
-        && word_entry[16:15] != 2'd3 && side_column <= 5'd17;
+    assign side_column = 5'(WINDOW_START) + {3'd0, slot_entry[16:15]};
+    assign target_valid = slot_entry[17] && slot_entry[14:10] <= 5'd29
+        && slot_entry[16:15] != 2'd3 && side_column <= 5'd17;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset)
@@ -90,12 +134,12 @@ module channel_map #(
     end
 
     always_ff @(posedge clk) begin
-        product.product    <= word_energy * word_entry[9:0];
-        product.full_scale <= word_energy == 13'h1FFF;
-        product.time_step  <= word_time;
+        product.product    <= word[12:0] * slot_entry[9:0];
+        product.full_scale <= word[12:0] == 13'h1FFF;
+        product.time_step  <= word[15:13];
         product.bad        <= word_bad;
-        product.window     <= word_entry[16:15];
-        product.eta        <= word_entry[14:10];
+        product.window     <= slot_entry[16:15];
+        product.eta        <= slot_entry[14:10];
     end
 
     // lanes that share a column leave here on different cycles, so a column

@@ -100,21 +100,15 @@ module column_store #(
         end
     end
 
+    // the buses come from flops in the channel maps, so the store writes them
+    // in the cycle they arrive
     logic        store_valid;
     logic [4:0]  store_eta;
     logic [17:0] store_entry;
 
-    always_ff @(posedge clk or posedge reset) begin
-        if (reset)
-            store_valid <= 1'b0;
-        else
-            store_valid <= |candidate_valid;
-    end
-
-    always_ff @(posedge clk) begin
-        store_eta   <= candidate_eta[0] | candidate_eta[1] | candidate_eta[2];
-        store_entry <= candidate_entry[0] | candidate_entry[1] | candidate_entry[2];
-    end
+    assign store_valid = |candidate_valid;
+    assign store_eta   = candidate_eta[0] | candidate_eta[1] | candidate_eta[2];
+    assign store_entry = candidate_entry[0] | candidate_entry[1] | candidate_entry[2];
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
@@ -123,18 +117,21 @@ module column_store #(
     end
 `endif
 
-    // late check
-    logic store_late;
+    // Only a write in the cycle that reads its row is dropped, because the block
+    // RAM must not read and write one address in one cycle. A write to a row read
+    // earlier lands where no read of this image looks again, so the rows-read
+    // compare only counts it and stays off the write enable.
+    logic store_collision;
     logic store_write;
 
-    assign store_late = store_eta < rows_read || (row_read && row_read_index == store_eta);
-    assign store_write = store_valid && !store_late;
+    assign store_collision = row_read && row_read_index == store_eta;
+    assign store_write     = store_valid && !store_collision;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset)
             late_write <= 1'b0;
         else
-            late_write <= store_valid && store_late;
+            late_write <= store_valid && (store_collision || store_eta < rows_read);
     end
 
     // written mask: two copies that take turns at the image boundaries; the row

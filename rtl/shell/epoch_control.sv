@@ -2,11 +2,11 @@ module epoch_control (
     input  logic             clk,
     input  logic             reset,
 
-    input  logic [31:0]      soi_seen,
-    input  logic [31:0][2:0] soi_position,
+    // lane inputs, from the side registers
+    input  logic [31:0]      soi_start,
     input  logic [31:0][4:0] soi_image,
     input  logic [31:0]      lane_aligned,
-    input  logic [31:0]      slot_valid,
+    input  logic             slot_valid,
     input  logic [31:0]      slot_dead,
     input  logic [31:0]      crc_done,
     input  logic [31:0]      crc_error,
@@ -17,9 +17,11 @@ module epoch_control (
     input  logic             epoch_clear,
     input  logic             reference_lost,
 
-    output logic             release_strobe,
-    output logic             release_slot0,
-    output logic [5:0]       release_index,
+    // releases, to the side registers
+    output logic             lane_release,
+    output logic             lane_release_slot0,
+    output logic             map_release,
+    output logic [5:0]       map_release_index,
 
     output logic             image_boundary,
     output logic             sequence_active,
@@ -39,12 +41,12 @@ module epoch_control (
     output logic             crc_valid,
     output logic [31:0]      crc_error_mask,
 
-    input  logic             status_request,
-    input  logic [4:0]       status_lane,
-    output logic             status_granted,
-    output logic [6:0]       arrival_value,
-    output logic [31:0]      arrival_stored,
-    output logic [31:0]      arrival_error
+    // lane scan, shared with the lane monitor
+    input  logic [31:0]      scan_select,
+    input  logic [4:0]       scan_lane,
+    output logic [6:0]       scan_arrival,
+    output logic             scan_stored,
+    output logic             arrival_error
 );
 
     localparam int PERIOD = 120;
@@ -53,71 +55,35 @@ module epoch_control (
     localparam logic [6:0] SEQUENCE_LAST = 7'd119;
     localparam logic [6:0] HEADER_CYCLE = 7'd107;
     localparam logic [6:0] CRC_CYCLE = 7'd119;
+    // the lanes are released this many cycles ahead of the rest of the sequence
+    localparam int LEAD = 2;
 
-    // c(j) - 1, with c(j) = ceil(25 j / 8): the cycle in which the release of slot j is decided
-    function automatic logic [64*7-1:0] release_decisions();
-        logic [64*7-1:0] table_out;
-        for (int slot = 0; slot < 64; slot++)
-            table_out[7*slot +: 7] = 7'(3 * slot + (slot + 7) / 8 - 1);
-        return table_out;
-    endfunction
-
-    localparam logic [64*7-1:0] RELEASE_DECISIONS = release_decisions();
-
-    // index of the lowest set bit; isolating it on the carry chain keeps the encoder shallow
-    function automatic logic [4:0] lowest_lane(input logic [31:0] lanes);
-        logic [31:0] lowest;
-        logic [4:0]  index;
-        lowest = lanes & (~lanes + 32'd1);
-        for (int b = 0; b < 5; b++) begin
-            index[b] = 1'b0;
-            for (int l = 0; l < 32; l++)
-                if (((l >> b) & 1) == 1)
-                    index[b] = index[b] | lowest[l];
-        end
-        return index;
-    endfunction
-
-    // signed distance of two epoch cycles, modulo one period
-    function automatic logic [6:0] cycle_distance(input logic [6:0] a, input logic [6:0] b);
+    // a - b modulo one period
+    function automatic logic [6:0] cycle_difference(input logic [6:0] a, input logic [6:0] b);
         logic [7:0] difference;
-        difference = (a >= b) ? {1'b0, a} - {1'b0, b} : {1'b0, a} + 8'(PERIOD) - {1'b0, b};
-        if (difference >= 8'(PERIOD / 2))
-            difference = 8'(PERIOD) - difference;
-        return difference[6:0];
+        difference = {1'b0, a} - {1'b0, b};
+        return difference[7] ? 7'(difference + 8'(PERIOD)) : difference[6:0];
     endfunction
 
-    // lane inputs
-    logic [31:0]      soi_seen_q, lane_aligned_q, slot_valid_q, slot_dead_q, crc_done_q, crc_error_q;
-    logic [31:0][2:0] soi_position_q;
-    logic [31:0][4:0] soi_image_q;
+    // lane inputs, registered once more in the centre
+    // a lane holds slot_dead and crc_error between its pulses; the masks qualify them
+    logic [31:0] soi_start_q, dead_q, crc_done_q, crc_error_q;
+    logic        valid_q;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            soi_seen_q     <= '0;
-            lane_aligned_q <= '0;
-            slot_valid_q   <= '0;
-            slot_dead_q    <= '0;
-            crc_done_q     <= '0;
-            crc_error_q    <= '0;
-            soi_position_q <= '0;
-            soi_image_q    <= '0;
+            soi_start_q  <= '0;
+            valid_q      <= 1'b0;
+            dead_q       <= '0;
+            crc_done_q   <= '0;
+            crc_error_q  <= '0;
         end else begin
-            soi_seen_q     <= soi_seen;
-            lane_aligned_q <= lane_aligned;
-            slot_valid_q   <= slot_valid;
-            slot_dead_q    <= slot_dead;
-            crc_done_q     <= crc_done;
-            crc_error_q    <= crc_error;
-            soi_position_q <= soi_position;
-            soi_image_q    <= soi_image;
+            soi_start_q  <= soi_start;
+            valid_q      <= slot_valid;
+            dead_q       <= slot_dead;
+            crc_done_q   <= crc_done;
+            crc_error_q  <= crc_error;
         end
-    end
-
-    logic [31:0] soi_start;
-    always_comb begin
-        for (int l = 0; l < 32; l++)
-            soi_start[l] = soi_seen_q[l] && lane_aligned_q[l] && soi_position_q[l] == 3'd0;
     end
 
     // epoch counter
@@ -135,28 +101,33 @@ module epoch_control (
     logic stop;
     assign stop = epoch_clear || reference_lost;
 
-    // alignment. Slow inputs of the decision are registered, and a collection
-    // is found complete one cycle after its last soi, from the registered mask.
+    // alignment
     logic        collecting;
     logic [3:0]  collect_time;
     logic [3:0]  collect_latest;
     logic [31:0] collect_seen;
     logic [4:0]  collect_image;
     logic        any_stored;
-    logic [31:0] needed;
+    logic [31:0] eligible;
+    logic [31:0] arrival_stored;
 
+    // lanes whose soi may align the epoch; without stored arrivals these are the
+    // lanes a collection waits for
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             any_stored <= 1'b0;
-            needed     <= '0;
+            eligible   <= '0;
         end else begin
             any_stored <= |(arrival_stored & epoch_lanes);
-            needed     <= epoch_lanes & lane_aligned_q;
+            eligible   <= epoch_lanes & lane_aligned & (arrival_stored | {32{!any_stored}});
         end
     end
 
-    logic [31:0] stored_start;
-    logic [4:0]  stored_lane;
+    // one lowest-lane pick serves both kinds of alignment: the first soi of a
+    // collection, or the first soi of a lane with a stored arrival
+    logic [31:0] candidates;
+    logic [31:0] lowest;
+    logic [4:0]  lowest_index;
     logic [31:0] seen_before;
     logic [31:0] seen_new;
     logic [31:0] seen_now;
@@ -165,11 +136,21 @@ module epoch_control (
     logic        collect_first;
     logic        collect_accept;
     logic        collect_done;
-    logic [4:0]  first_lane;
     logic        align_stored;
     logic        align_collect;
     logic        align_busy;
     logic [7:0]  align_hold;
+
+    always_comb begin
+        candidates = soi_start_q & eligible;
+        lowest = candidates & (~candidates + 32'd1);
+        for (int b = 0; b < 5; b++) begin
+            lowest_index[b] = 1'b0;
+            for (int l = 0; l < 32; l++)
+                if (((l >> b) & 1) == 1)
+                    lowest_index[b] = lowest_index[b] | lowest[l];
+        end
+    end
 
     // no alignment for two periods after a stop, so the results of an aborted
     // image have left the core before the transmit side starts again
@@ -183,27 +164,19 @@ module epoch_control (
     end
 
     always_comb begin
-        stored_start = soi_start & arrival_stored & epoch_lanes;
-        stored_lane = lowest_lane(stored_start);
-        first_lane = lowest_lane(soi_start & epoch_lanes);
-
         // offsets count from the first position-0 soi of the set
         collect_accept = !collecting || collect_time <= 4'(COLLECT_WINDOW);
         seen_before = collecting ? collect_seen : 32'd0;
-        seen_new = collect_accept ? soi_start & epoch_lanes & ~seen_before : 32'd0;
+        seen_new = collect_accept ? soi_start_q & eligible & ~seen_before : 32'd0;
         seen_now = seen_before | seen_new;
         collect_first = !collecting && |seen_new;
         offset_now = collecting ? collect_time : 4'd0;
         latest_now = |seen_new ? offset_now : collect_latest;
-        collect_done = collecting && |(collect_seen & needed) && (needed & ~collect_seen) == 32'd0;
+        collect_done = collecting && |eligible && (eligible & ~collect_seen) == 32'd0;
 
-        align_stored = !epoch_running && !align_busy && !stop && align_hold == '0 && any_stored && |stored_start;
+        align_stored = !epoch_running && !align_busy && !stop && align_hold == '0 && any_stored && |candidates;
         align_collect = !epoch_running && !align_busy && !stop && align_hold == '0 && !any_stored && collect_done;
     end
-
-    function automatic logic [6:0] collected_arrival(input logic [3:0] offset, input logic [3:0] latest);
-        return (offset == latest) ? 7'd0 : 7'(PERIOD) - 7'(latest - offset);
-    endfunction
 
     // the window takes soi at offsets 0 to 8 and decides up to offset 9
     always_ff @(posedge clk or posedge reset) begin
@@ -222,30 +195,36 @@ module epoch_control (
         end
     end
 
-    // soi images one cycle late, read after the lane of an alignment is known
-    logic [31:0][4:0] soi_image_late;
-    logic             first_taken;
-    logic [4:0]       first_taken_lane;
+    // image number of the picked lane; a lane holds it until its next soi
+    logic [31:0] image_select;
+    logic [4:0]  selected_image;
+    logic        first_taken;
 
-    always_ff @(posedge clk)
-        soi_image_late <= soi_image_q;
+    always_comb begin
+        selected_image = '0;
+        for (int l = 0; l < 32; l++)
+            selected_image = selected_image | (soi_image[l] & {5{image_select[l]}});
+    end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            first_taken      <= 1'b0;
-            first_taken_lane <= '0;
-            collect_image    <= '0;
+            image_select  <= '0;
+            first_taken   <= 1'b0;
+            collect_image <= '0;
         end else begin
-            first_taken      <= collect_first;
-            first_taken_lane <= first_lane;
+            if (collect_first || align_stored)
+                image_select <= lowest;
+            first_taken <= collect_first;
             if (first_taken)
-                collect_image <= soi_image_late[first_taken_lane];
+                collect_image <= selected_image;
         end
     end
 
     // epoch state. An alignment takes three cycles: the decision is registered,
     // the stored arrival is read from the table in the next cycle, and the epoch
     // is loaded in the cycle after that, three cycles ahead of the decision.
+    (* ram_style = "distributed" *) logic [6:0] arrival_table [0:31];
+
     logic        decide_stored;
     logic        decide_collect;
     logic [4:0]  decide_lane;
@@ -273,11 +252,11 @@ module epoch_control (
         end else begin
             decide_stored  <= align_stored;
             decide_collect <= align_collect;
-            decide_lane    <= stored_lane;
+            decide_lane    <= lowest_index;
             decide_cycle   <= 7'(collect_time - collect_latest);
             aligning       <= (decide_stored || decide_collect) && !stop;
-            aligned_cycle  <= decide_stored ? arrival_value : decide_cycle;
-            aligned_image  <= decide_stored ? soi_image_late[decide_lane] : collect_image;
+            aligned_cycle  <= decide_stored ? arrival_table[decide_lane] : decide_cycle;
+            aligned_image  <= decide_stored ? selected_image : collect_image;
         end
     end
 
@@ -317,44 +296,70 @@ module epoch_control (
     // every pass of position 0, cycle 0; the image number stays for the whole period after it
     assign pattern_start = epoch_running && epoch_position == 3'd0 && epoch_cycle == 7'd0;
 
-    // arrivals: values in distributed ram behind one read port, shared in this
-    // order by an alignment, a register read and the scan; a new arrival waits
-    // beside the table until the scan folds it in, so one comparator serves every lane
-    (* ram_style = "distributed" *) logic [6:0] arrival_table [0:31];
-    logic [31:0][6:0] arrival_new;
+    // arrivals. A new arrival waits beside the table in its lane until the scan
+    // visits the lane, so the table needs one write port. Only a running epoch
+    // records arrivals, so the image that a collection aligns on stores none.
+    // A lane keeps only the scan position at its arrival: the scan comes round
+    // 1 to 32 cycles later, and the distance to the visited lane gives the age.
+    // A stop drops the arrivals not yet taken, so the epoch ran through that age.
+    logic [31:0][4:0] arrival_stamp;
     logic [31:0]      arrival_pending;
-    logic [31:0]      arrival_raw;
-    logic [3:0]       align_latest;
-    logic [4:0]       scan_lane;
-    logic [4:0]       table_lane;
-    logic             scan_go;
-    logic [6:0]       scan_value;
-    logic             check_valid;
-    logic             check_error;
-    logic [4:0]       check_lane;
-    logic [6:0]       check_value;
-    logic [6:0]       check_stored;
-    logic             compare_valid;
-    logic [4:0]       compare_lane;
-    logic [6:0]       compare_distance;
+    logic [31:0]      arrival_take;
 
-    always_comb begin
-        if (decide_stored)
-            table_lane = decide_lane;
-        else if (status_request)
-            table_lane = status_lane;
-        else
-            table_lane = scan_lane;
+    // an soi comes only from a lane aligned in its receive domain, so the arrivals take it as it is
+    assign arrival_take = (epoch_running && !stop) ? soi_start_q : 32'd0;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            arrival_stamp   <= '0;
+            arrival_pending <= '0;
+        end else begin
+            for (int l = 0; l < 32; l++) begin
+                if (arrival_take[l])
+                    arrival_stamp[l] <= scan_lane;
+
+                if (stop)
+                    arrival_pending[l] <= 1'b0;
+                else if (arrival_take[l])
+                    arrival_pending[l] <= 1'b1;
+                else if (scan_select[l])
+                    arrival_pending[l] <= 1'b0;
+            end
+        end
     end
 
-    assign arrival_value = arrival_table[table_lane];
-    assign status_granted = status_request && table_lane == status_lane;
-    assign scan_go = table_lane == scan_lane;
+    // scan: gather the visited lane, then write the table and form the distance, then compare
+    logic [4:0] scan_stamp;
+    logic [4:0] scan_age;
     logic [6:0] scan_new;
-    assign scan_new = arrival_new[scan_lane];
-    assign scan_value = arrival_raw[scan_lane] ? collected_arrival(scan_new[3:0], align_latest) : scan_new;
+    logic       scan_pending;
 
-    // the scan takes a lane's new arrival in one cycle and checks and writes it in the next
+    always_comb begin
+        scan_stamp = '0;
+        scan_pending = 1'b0;
+        scan_stored = 1'b0;
+        for (int l = 0; l < 32; l++) begin
+            scan_stamp = scan_stamp | (arrival_stamp[l] & {5{scan_select[l]}});
+            scan_pending = scan_pending | (arrival_pending[l] && scan_select[l]);
+            scan_stored = scan_stored | (arrival_stored[l] && scan_select[l]);
+        end
+    end
+
+    // age 0 stands for 32
+    assign scan_age = scan_lane - scan_stamp;
+    assign scan_new = cycle_difference(epoch_cycle, (scan_age == 5'd0) ? 7'd32 : {2'd0, scan_age});
+    assign scan_arrival = arrival_table[scan_lane];
+
+    logic        check_valid;
+    logic        check_error;
+    logic [4:0]  check_lane;
+    logic [31:0] check_select;
+    logic [6:0]  check_value;
+    logic [6:0]  check_stored;
+    logic        compare_valid;
+    logic [6:0]  compare_difference;
+    logic [6:0]  tolerance_high;
+
     always_ff @(posedge clk) begin
         if (check_valid)
             arrival_table[check_lane] <= check_value;
@@ -362,79 +367,56 @@ module epoch_control (
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            arrival_stored  <= '0;
-            arrival_error   <= '0;
-            arrival_new     <= '0;
-            arrival_pending <= '0;
-            arrival_raw     <= '0;
-            align_latest    <= '0;
-            scan_lane       <= '0;
-            check_valid     <= 1'b0;
-            check_error     <= 1'b0;
-            check_lane      <= '0;
-            check_value     <= '0;
-            check_stored    <= '0;
-            compare_valid   <= 1'b0;
-            compare_lane    <= '0;
-            compare_distance <= '0;
+            arrival_stored   <= '0;
+            arrival_error    <= 1'b0;
+            check_valid      <= 1'b0;
+            check_error      <= 1'b0;
+            check_lane       <= '0;
+            check_select     <= '0;
+            check_value      <= '0;
+            check_stored     <= '0;
+            compare_valid    <= 1'b0;
+            compare_difference <= '0;
+            tolerance_high   <= 7'(PERIOD);
         end else begin
-            arrival_error <= '0;
+            check_valid  <= scan_pending && !stop;
+            check_error  <= scan_stored;
+            check_lane   <= scan_lane;
+            check_select <= scan_select;
+            check_value  <= scan_new;
+            check_stored <= scan_arrival;
 
-            check_valid <= 1'b0;
-            if (scan_go) begin
-                scan_lane <= scan_lane + 5'd1;
-                if (arrival_pending[scan_lane]) begin
-                    arrival_pending[scan_lane] <= 1'b0;
-                    check_valid  <= 1'b1;
-                    check_error  <= arrival_stored[scan_lane] && !arrival_raw[scan_lane];
-                    check_lane   <= scan_lane;
-                    check_value  <= scan_value;
-                    check_stored <= arrival_value;
-                end
-            end
-            compare_valid <= check_valid && check_error;
-            compare_lane <= check_lane;
-            compare_distance <= cycle_distance(check_value, check_stored);
-            if (check_valid)
-                arrival_stored[check_lane] <= 1'b1;
-            if (compare_valid && compare_distance > 7'(arrival_tolerance))
-                arrival_error[compare_lane] <= 1'b1;
+            // a move of d cycles is an error for tolerance < d < 120 - tolerance
+            compare_valid      <= check_valid && check_error;
+            compare_difference <= cycle_difference(check_value, check_stored);
+            tolerance_high     <= 7'(PERIOD) - {3'd0, arrival_tolerance};
+            arrival_error      <= compare_valid && compare_difference > {3'd0, arrival_tolerance}
+                                  && compare_difference < tolerance_high;
 
-            // offsets from the first soi while collecting, epoch cycles once running
-            if (epoch_clear) begin
-                arrival_stored  <= '0;
-                arrival_pending <= '0;
-            end else if (epoch_running && !stop) begin
-                for (int l = 0; l < 32; l++) begin
-                    if (soi_start[l]) begin
-                        arrival_new[l]     <= epoch_cycle;
-                        arrival_pending[l] <= 1'b1;
-                        arrival_raw[l]     <= 1'b0;
-                    end
-                end
-            end else if (!epoch_running) begin
-                for (int l = 0; l < 32; l++)
-                    if (seen_new[l] && !arrival_pending[l])
-                        arrival_new[l] <= {3'd0, offset_now};
-                if (align_collect) begin
-                    align_latest    <= collect_latest;
-                    arrival_pending <= collect_seen;
-                    arrival_raw     <= collect_seen;
-                end
-            end
+            if (epoch_clear)
+                arrival_stored <= '0;
+            else if (check_valid)
+                arrival_stored <= arrival_stored | check_select;
         end
     end
 
-    // release sequencer. Whether the next epoch cycle is the release point is
-    // worked out one cycle ahead, so the boundary, which fans out to every
-    // column, is only a few gates from its registers.
+    // release sequencer. It runs LEAD cycles ahead of the image sequence, so that
+    // its lane releases, which pass the side registers, reach the lanes one cycle
+    // before the channel maps need them. The rest of the shell sees the sequence
+    // through a delay of LEAD cycles.
     logic [6:0]  applied_release_point;
     logic [6:0]  applied_release_next;
+    logic [6:0]  launch_point;
     logic [6:0]  epoch_cycle_next;
-    logic [6:0]  cycle_after_next;
-    logic        release_match;
+    logic        launch_match;
+    logic        pattern_due;
+    logic        launch;
+    logic        early_active;
+    logic [6:0]  early_cycle;
+    logic        early_abort;
     logic [5:0]  next_slot;
-    logic        start_sequence;
+    logic [1:0]  release_wait;
+    logic [5:0]  lane_release_index;
     logic        next_release;
 
     always_comb begin
@@ -444,70 +426,114 @@ module epoch_control (
             epoch_cycle_next = start_cycle;
         else
             epoch_cycle_next = epoch_cycle;
-        cycle_after_next = (epoch_cycle_next == 7'(PERIOD - 1)) ? 7'd0 : epoch_cycle_next + 7'd1;
-        if ((!epoch_running && aligning) || start_sequence)
+        if ((!epoch_running && aligning) || launch)
             applied_release_next = release_point;
         else
             applied_release_next = applied_release_point;
+        // the sequence is launched LEAD + 1 cycles before the release point
+        launch_point = (applied_release_next >= 7'(LEAD + 1)) ? applied_release_next - 7'(LEAD + 1)
+                                                              : applied_release_next + 7'(PERIOD - LEAD - 1);
     end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset)
-            release_match <= 1'b0;
+            launch_match <= 1'b0;
         else
-            release_match <= cycle_after_next == applied_release_next;
+            launch_match <= epoch_cycle_next == launch_point;
     end
 
     // images are released from the first pattern start on, so the first header
-    // is for the image that the transmit side expects first
-    assign start_sequence = epoch_running && !stop && release_match && (pattern_sent || pattern_start)
-        && (!sequence_active || sequence_cycle == SEQUENCE_LAST);
-    assign image_boundary = start_sequence;
-    assign next_release = sequence_active && !sequence_abort && !stop && next_slot < 6'(SLOTS)
-        && sequence_cycle == RELEASE_DECISIONS[7*next_slot +: 7];
+    // is for the image that the transmit side expects first; a pattern start in
+    // the next LEAD cycles counts
+    assign pattern_due = pattern_sent || pattern_start || (epoch_position == 3'd4 && epoch_cycle >= 7'(PERIOD - LEAD));
+    assign launch = epoch_running && !stop && launch_match && pattern_due
+        && (!early_active || early_cycle == SEQUENCE_LAST);
+    assign next_release = early_active && !early_abort && !stop && next_slot < 6'(SLOTS) && release_wait == 2'd0;
 
+    // slot j is released at c(j) = 3 j + ceil(j / 8), so the gap before slot j is 4 when j mod 8 is 1, else 3
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             applied_release_point <= 7'd16;
-            sequence_active       <= 1'b0;
-            sequence_cycle        <= '0;
-            sequence_abort        <= 1'b0;
+            early_active          <= 1'b0;
+            early_cycle           <= '0;
+            early_abort           <= 1'b0;
             next_slot             <= '0;
-            release_strobe        <= 1'b0;
-            release_slot0         <= 1'b0;
-            release_index         <= '0;
-            image_slot            <= '0;
-            image_number          <= '0;
-            pattern_position      <= '0;
+            release_wait          <= '0;
+            lane_release          <= 1'b0;
+            lane_release_slot0    <= 1'b0;
+            lane_release_index    <= '0;
+            map_release           <= 1'b0;
+            map_release_index     <= '0;
         end else begin
             applied_release_point <= applied_release_next;
-            release_strobe        <= 1'b0;
-            release_slot0         <= 1'b0;
+            lane_release          <= 1'b0;
+            lane_release_slot0    <= 1'b0;
+            map_release           <= lane_release;
 
-            if (start_sequence) begin
-                sequence_active  <= 1'b1;
-                sequence_cycle   <= '0;
-                sequence_abort   <= 1'b0;
-                next_slot        <= 6'd1;
-                release_strobe   <= 1'b1;
-                release_slot0    <= 1'b1;
-                release_index     <= '0;
-                image_number     <= next_image;
-                image_slot       <= next_image[4:0];
-                pattern_position <= next_position;
+            map_release_index     <= lane_release_index;
+
+            if (launch) begin
+                early_active       <= 1'b1;
+                early_cycle        <= '0;
+                early_abort        <= 1'b0;
+                next_slot          <= 6'd1;
+                release_wait       <= 2'd3;
+                lane_release       <= 1'b1;
+                lane_release_slot0 <= 1'b1;
+                lane_release_index <= '0;
             end else begin
-                if (sequence_active) begin
-                    if (sequence_cycle == SEQUENCE_LAST)
-                        sequence_active <= 1'b0;
-                    sequence_cycle <= sequence_cycle + 7'd1;
+                if (early_active) begin
+                    if (early_cycle == SEQUENCE_LAST)
+                        early_active <= 1'b0;
+                    early_cycle <= early_cycle + 7'd1;
                 end
-                if (stop && sequence_active)
-                    sequence_abort <= 1'b1;
+                if (stop && early_active)
+                    early_abort <= 1'b1;
+                if (release_wait != 2'd0)
+                    release_wait <= release_wait - 2'd1;
                 if (next_release) begin
-                    release_strobe      <= 1'b1;
-                    release_index <= next_slot;
-                    next_slot    <= next_slot + 6'd1;
+                    lane_release       <= 1'b1;
+                    lane_release_index <= next_slot;
+                    next_slot          <= next_slot + 6'd1;
+                    release_wait <= (next_slot[2:0] == 3'd0) ? 2'd3 : 2'd2;
                 end
+            end
+        end
+    end
+
+    // the image sequence, two cycles (LEAD) behind the sequencer
+    logic       launch_delayed;
+    logic       active_delayed;
+    logic [6:0] cycle_delayed;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            launch_delayed   <= 1'b0;
+            active_delayed   <= 1'b0;
+            cycle_delayed    <= '0;
+            image_boundary   <= 1'b0;
+            sequence_active  <= 1'b0;
+            sequence_cycle   <= '0;
+            sequence_abort   <= 1'b0;
+            image_slot       <= '0;
+            image_number     <= '0;
+            pattern_position <= '0;
+        end else begin
+            launch_delayed  <= launch;
+            active_delayed  <= early_active;
+            cycle_delayed   <= early_cycle;
+            image_boundary  <= launch_delayed;
+            sequence_active <= active_delayed;
+            sequence_cycle  <= cycle_delayed;
+
+            // a stop between the launch and the boundary aborts the new image
+            if (image_boundary) begin
+                sequence_abort   <= early_abort || stop;
+                image_slot       <= next_image[4:0];
+                image_number     <= next_image;
+                pattern_position <= next_position;
+            end else if (stop && sequence_active) begin
+                sequence_abort <= 1'b1;
             end
         end
     end
@@ -519,10 +545,10 @@ module epoch_control (
             dead_lane_mask <= '0;
         end else begin
             header_valid <= 1'b0;
-            if (start_sequence)
-                dead_lane_mask <= '0;
-            else if (sequence_active && sequence_cycle < HEADER_CYCLE)
-                dead_lane_mask <= dead_lane_mask | (slot_valid_q & slot_dead_q);
+            // a lane that dies stays dead to the end of the image, so the dead flags
+            // of slot 33, the last release before HEADER_CYCLE, are those of the image
+            if (valid_q)
+                dead_lane_mask <= dead_q;
             // an aborted image gets no header, as the transmit side drops it with the epoch
             if (sequence_active && sequence_cycle == HEADER_CYCLE - 7'd1 && !sequence_abort && !stop)
                 header_valid <= 1'b1;
@@ -530,24 +556,18 @@ module epoch_control (
     end
 
     // crc results: a frame's crc word arrives just after its slot 33 is released,
-    // so every result inside the image's release sequence belongs to that image
-    logic [31:0] crc_failed;
-
+    // so every result between two boundaries belongs to the image between them.
+    // The mask is read with crc_valid, when it holds the results up to k = 118.
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            crc_failed     <= '0;
             crc_valid      <= 1'b0;
             crc_error_mask <= '0;
         end else begin
-            crc_valid <= 1'b0;
-            if (start_sequence)
-                crc_failed <= '0;
-            else if (sequence_active)
-                crc_failed <= crc_failed | (crc_done_q & crc_error_q);
-            if (sequence_active && sequence_cycle == CRC_CYCLE - 7'd1 && !sequence_abort && !stop) begin
-                crc_valid      <= 1'b1;
-                crc_error_mask <= crc_failed | (crc_done_q & crc_error_q);
-            end
+            crc_valid <= sequence_active && sequence_cycle == CRC_CYCLE - 7'd1 && !sequence_abort && !stop;
+            if (image_boundary)
+                crc_error_mask <= '0;
+            else
+                crc_error_mask <= crc_error_mask | (crc_done_q & crc_error_q);
         end
     end
 

@@ -1,6 +1,8 @@
 // kept as its own hierarchy so that its cells have the same names in both variant builds
 (* keep_hierarchy *)
-module l1calo_shell (
+module l1calo_shell #(
+    parameter int TRAINING_DWELL = 512
+) (
     input  logic              core_clk,
     input  logic              core_reset,
     input  logic              rx_left_clk,
@@ -62,9 +64,9 @@ module l1calo_shell (
     output logic [36*18-1:0]  readout_data
 );
 
-    // receive lanes
-    logic              release_strobe;
-    logic              release_slot0;
+    // receive lanes, one delay-training engine a side
+    logic [1:0]        release_strobe;
+    logic [1:0]        release_slot0;
     logic [31:0]       slot_valid;
     logic [31:0][15:0] slot_word;
     logic [31:0]       slot_error;
@@ -78,23 +80,59 @@ module l1calo_shell (
     logic [31:0]       code_error_event;
     logic [31:0]       realign_event;
 
+    logic [31:0]       train_request;
+    logic [31:0]       train_grant;
+    logic [31:0]       measure_locked;
+    logic [31:0]       measure_idle;
+    logic [31:0]       measure_error;
+    logic [1:0]        train_unlock;
+    logic [1:0]        train_done;
+    logic [1:0]        train_passed;
+    logic [1:0]        hunt_tick;
+    logic [1:0]        hold_tick;
+
+    for (genvar side = 0; side < 2; side++) begin : g_side
+        rx_training_shared #(.LANES(16), .DWELL(TRAINING_DWELL)) u_training (
+            .clk             (side == 0 ? rx_left_clk : rx_right_clk),
+            .reset           (side == 0 ? rx_left_reset : rx_right_reset),
+            .train_request   (train_request[16*side +: 16]),
+            .train_grant     (train_grant[16*side +: 16]),
+            .train_unlock    (train_unlock[side]),
+            .train_done      (train_done[side]),
+            .train_passed    (train_passed[side]),
+            .measure_locked  (measure_locked[16*side +: 16]),
+            .measure_idle    (measure_idle[16*side +: 16]),
+            .measure_error   (measure_error[16*side +: 16]),
+            .hunt_tick       (hunt_tick[side]),
+            .hold_tick       (hold_tick[side]),
+            .delay_load      (delay_load[16*side +: 16]),
+            .delay_move      (delay_move[16*side +: 16]),
+            .delay_direction (delay_direction[16*side +: 16]),
+            .delay_limit     (delay_limit[16*side +: 16])
+        );
+    end
+
     for (genvar l = 0; l < 32; l++) begin : g_lane
-        logic lane_clk;
-        logic lane_reset;
-        assign lane_clk = (l < 16) ? rx_left_clk : rx_right_clk;
-        assign lane_reset = (l < 16) ? rx_left_reset : rx_right_reset;
-        rx_lane u_rx_lane (
-            .rx_clk           (lane_clk),
-            .rx_reset         (lane_reset),
+        localparam int SIDE = l / 16;
+
+        rx_lane_core u_lane (
+            .rx_clk           (SIDE == 0 ? rx_left_clk : rx_right_clk),
+            .rx_reset         (SIDE == 0 ? rx_left_reset : rx_right_reset),
             .rx_bits          (rx_bits[l]),
-            .delay_load       (delay_load[l]),
-            .delay_move       (delay_move[l]),
-            .delay_direction  (delay_direction[l]),
-            .delay_limit      (delay_limit[l]),
+            .train_request    (train_request[l]),
+            .train_grant      (train_grant[l]),
+            .train_unlock     (train_unlock[SIDE]),
+            .train_done       (train_done[SIDE]),
+            .train_passed     (train_passed[SIDE]),
+            .measure_locked   (measure_locked[l]),
+            .measure_idle     (measure_idle[l]),
+            .measure_error    (measure_error[l]),
+            .hunt_tick        (hunt_tick[SIDE]),
+            .hold_tick        (hold_tick[SIDE]),
             .core_clk         (core_clk),
             .core_reset       (core_reset),
-            .release_strobe   (release_strobe),
-            .release_slot0    (release_slot0),
+            .release_strobe   (release_strobe[SIDE]),
+            .release_slot0    (release_slot0[SIDE]),
             .slot_valid       (slot_valid[l]),
             .slot_word        (slot_word[l]),
             .slot_error       (slot_error[l]),

@@ -35,7 +35,7 @@ module row_reader (
 
     localparam int ROWS = 30;
     localparam int FLUSH_ROWS = 5;
-    localparam int WRITE_DEPTH = 8;
+    localparam int WRITE_DEPTH = 6;
 
     // row e is read WRITE_DEPTH cycles after the release of the last slot that
     // writes it, and the flush rows follow row 29 on consecutive cycles

@@ -9,9 +9,9 @@ module shell_core (
     input  logic              variant,
     input  logic              reference_lost,
 
-    // receive lanes, core side
-    output logic              release_strobe,
-    output logic              release_slot0,
+    // receive lanes, core side; releases per side, lanes 0 to 15 on the left
+    output logic [1:0]        release_strobe,
+    output logic [1:0]        release_slot0,
     input  logic [31:0]       slot_valid,
     input  logic [31:0][15:0] slot_word,
     input  logic [31:0]       slot_error,
@@ -62,20 +62,75 @@ module shell_core (
     output logic [36*18-1:0]  readout_data
 );
 
+    // side registers, both ways between the lanes of a side and the centre
+    logic              lane_release;
+    logic              lane_release_slot0;
+    logic              map_release;
+    logic [5:0]        map_release_index;
+    logic [1:0]        side_map_release;
+    logic [1:0][5:0]   side_map_index;
+    logic [31:0]       side_slot_valid;
+    logic [31:0][15:0] side_slot_word;
+    logic [31:0]       side_slot_error;
+    logic [31:0]       side_slot_dead;
+    logic [31:0]       side_soi_start;
+    logic [31:0][4:0]  side_soi_image;
+    logic [31:0]       side_crc_done;
+    logic [31:0]       side_crc_error;
+    logic [31:0]       side_aligned;
+    logic [31:0]       side_code_error;
+    logic [31:0]       side_realign;
+
+    for (genvar side = 0; side < 2; side++) begin : g_side
+        lane_side_stage u_side_stage (
+            .clk                (core_clk),
+            .reset              (core_reset),
+            .lane_release       (lane_release),
+            .lane_release_slot0 (lane_release_slot0),
+            .map_release        (map_release),
+            .map_release_index  (map_release_index),
+            .release_strobe     (release_strobe[side]),
+            .release_slot0      (release_slot0[side]),
+            .side_map_release   (side_map_release[side]),
+            .side_map_index     (side_map_index[side]),
+            .slot_valid         (slot_valid[16*side +: 16]),
+            .slot_word          (slot_word[16*side +: 16]),
+            .slot_error         (slot_error[16*side +: 16]),
+            .slot_dead          (slot_dead[16*side +: 16]),
+            .soi_seen           (soi_seen[16*side +: 16]),
+            .soi_position       (soi_position[16*side +: 16]),
+            .soi_image          (soi_image[16*side +: 16]),
+            .crc_done           (crc_done[16*side +: 16]),
+            .crc_error          (crc_error[16*side +: 16]),
+            .aligned            (aligned[16*side +: 16]),
+            .code_error_event   (code_error_event[16*side +: 16]),
+            .realign_event      (realign_event[16*side +: 16]),
+            .side_slot_valid    (side_slot_valid[16*side +: 16]),
+            .side_slot_word     (side_slot_word[16*side +: 16]),
+            .side_slot_error    (side_slot_error[16*side +: 16]),
+            .side_slot_dead     (side_slot_dead[16*side +: 16]),
+            .side_soi_start     (side_soi_start[16*side +: 16]),
+            .side_soi_image     (side_soi_image[16*side +: 16]),
+            .side_crc_done      (side_crc_done[16*side +: 16]),
+            .side_crc_error     (side_crc_error[16*side +: 16]),
+            .side_aligned       (side_aligned[16*side +: 16]),
+            .side_code_error    (side_code_error[16*side +: 16]),
+            .side_realign       (side_realign[16*side +: 16])
+        );
+    end
+
     // epoch and release
     logic        image_boundary;
     logic        sequence_active;
     logic [6:0]  sequence_cycle;
     logic        sequence_abort;
     logic [4:0]  image_slot;
-    logic [5:0]  release_index;
     logic [2:0]  epoch_position;
-    logic        status_request;
-    logic [4:0]  status_lane;
-    logic        status_granted;
-    logic [6:0]  arrival_value;
-    logic [31:0] arrival_stored;
-    logic [31:0] arrival_error;
+    logic [31:0] scan_select;
+    logic [4:0]  scan_lane;
+    logic [6:0]  scan_arrival;
+    logic        scan_stored;
+    logic        arrival_error;
 
     logic        epoch_clear;
     logic [6:0]  release_point;
@@ -83,45 +138,44 @@ module shell_core (
     logic [3:0]  arrival_tolerance;
 
     epoch_control u_epoch_control (
-        .clk               (core_clk),
-        .reset             (core_reset),
-        .soi_seen          (soi_seen),
-        .soi_position      (soi_position),
-        .soi_image         (soi_image),
-        .lane_aligned      (aligned),
-        .slot_valid        (slot_valid),
-        .slot_dead         (slot_dead),
-        .crc_done          (crc_done),
-        .crc_error         (crc_error),
-        .release_point     (release_point),
-        .epoch_lanes       (epoch_lanes),
-        .arrival_tolerance (arrival_tolerance),
-        .epoch_clear       (epoch_clear),
-        .reference_lost    (reference_lost),
-        .release_strobe           (release_strobe),
-        .release_slot0     (release_slot0),
-        .release_index      (release_index),
-        .image_boundary    (image_boundary),
-        .sequence_active   (sequence_active),
-        .sequence_cycle    (sequence_cycle),
-        .sequence_abort    (sequence_abort),
-        .image_slot        (image_slot),
-        .epoch_running     (epoch_running),
-        .epoch_position    (epoch_position),
-        .epoch_image       (epoch_image),
-        .pattern_start     (pattern_start),
-        .header_valid      (header_valid),
-        .image_number      (image_number),
-        .pattern_position  (pattern_position),
-        .dead_lane_mask    (dead_lane_mask),
-        .crc_valid         (crc_valid),
-        .crc_error_mask    (crc_error_mask),
-        .status_request    (status_request),
-        .status_lane       (status_lane),
-        .status_granted    (status_granted),
-        .arrival_value     (arrival_value),
-        .arrival_stored    (arrival_stored),
-        .arrival_error     (arrival_error)
+        .clk                (core_clk),
+        .reset              (core_reset),
+        .soi_start          (side_soi_start),
+        .soi_image          (side_soi_image),
+        .lane_aligned       (side_aligned),
+        .slot_valid         (side_slot_valid[0]),
+        .slot_dead          (side_slot_dead),
+        .crc_done           (side_crc_done),
+        .crc_error          (side_crc_error),
+        .release_point      (release_point),
+        .epoch_lanes        (epoch_lanes),
+        .arrival_tolerance  (arrival_tolerance),
+        .epoch_clear        (epoch_clear),
+        .reference_lost     (reference_lost),
+        .lane_release       (lane_release),
+        .lane_release_slot0 (lane_release_slot0),
+        .map_release        (map_release),
+        .map_release_index  (map_release_index),
+        .image_boundary     (image_boundary),
+        .sequence_active    (sequence_active),
+        .sequence_cycle     (sequence_cycle),
+        .sequence_abort     (sequence_abort),
+        .image_slot         (image_slot),
+        .epoch_running      (epoch_running),
+        .epoch_position     (epoch_position),
+        .epoch_image        (epoch_image),
+        .pattern_start      (pattern_start),
+        .header_valid       (header_valid),
+        .image_number       (image_number),
+        .pattern_position   (pattern_position),
+        .dead_lane_mask     (dead_lane_mask),
+        .crc_valid          (crc_valid),
+        .crc_error_mask     (crc_error_mask),
+        .scan_select        (scan_select),
+        .scan_lane          (scan_lane),
+        .scan_arrival       (scan_arrival),
+        .scan_stored        (scan_stored),
+        .arrival_error      (arrival_error)
     );
 
     // channel maps
@@ -139,13 +193,13 @@ module shell_core (
         channel_map #(.LANE(l)) u_channel_map (
             .clk            (core_clk),
             .reset          (core_reset),
-            .release_strobe        (release_strobe),
-            .release_index   (release_index),
+            .release_strobe (side_map_release[l / 16]),
+            .release_index  (side_map_index[l / 16]),
             .live_bank      (live_bank),
-            .slot_valid     (slot_valid[l]),
-            .slot_word      (slot_word[l]),
-            .slot_error     (slot_error[l]),
-            .slot_dead      (slot_dead[l]),
+            .slot_valid     (side_slot_valid[l]),
+            .slot_word      (side_slot_word[l]),
+            .slot_error     (side_slot_error[l]),
+            .slot_dead      (side_slot_dead[l]),
             .map_write      (map_write[l]),
             .map_slot       (map_slot),
             .map_write_data (map_write_data),
@@ -235,20 +289,19 @@ module shell_core (
     lane_monitor u_lane_monitor (
         .clk              (core_clk),
         .reset            (core_reset),
-        .lane_aligned     (aligned),
-        .code_error_event (code_error_event),
-        .crc_done         (crc_done),
-        .crc_error        (crc_error),
-        .realign_event    (realign_event),
+        .lane_aligned     (side_aligned),
+        .code_error_event (side_code_error),
+        .crc_done         (side_crc_done),
+        .crc_error        (side_crc_error),
+        .realign_event    (side_realign),
         .header_valid     (header_valid),
         .dead_lane_mask   (dead_lane_mask),
         .late_write       (late_write),
         .arrival_error    (arrival_error),
-        .status_request   (status_request),
-        .status_lane      (status_lane),
-        .status_granted   (status_granted),
-        .arrival_value    (arrival_value),
-        .arrival_stored   (arrival_stored),
+        .scan_select      (scan_select),
+        .scan_lane        (scan_lane),
+        .scan_arrival     (scan_arrival),
+        .scan_stored      (scan_stored),
         .read_request     (monitor_request),
         .read_address     (monitor_address),
         .read_done        (monitor_done),

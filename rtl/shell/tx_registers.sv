@@ -21,7 +21,7 @@ module tx_registers (
             access_done      <= 1'b0;
             access_read_data <= '0;
             access_status    <= '0;
-            tx_word_offset   <= 6'd45;
+            tx_word_offset   <= 6'd44;
         end else begin
             access_done <= access_request;
             if (access_request) begin

@@ -1,6 +1,7 @@
 module l1calo_top #(
     parameter int VARIANT = 0,
-    parameter int LOCK_HOLDOFF_CYCLES = 125000
+    parameter int LOCK_HOLDOFF_CYCLES = 125000,
+    parameter int TRAINING_DWELL = 512
 ) (
     input  logic [15:0] rx_left_lane,
     input  logic        rx_left_fwd_clk,
@@ -99,7 +100,7 @@ module l1calo_top #(
     logic [3:0]        pair_a_bits, pair_b_bits, clock_bits;
     logic              tx_underrun, format_error;
 
-    l1calo_shell u_shell (
+    l1calo_shell #(.TRAINING_DWELL(TRAINING_DWELL)) u_shell (
         .core_clk, .core_reset, .rx_left_clk, .rx_left_reset, .rx_right_clk, .rx_right_reset,
         .tx_clk, .tx_reset, .eth_clk, .eth_reset, .rgmii_rx_clk, .rgmii_rx_reset,
         .variant(1'(VARIANT)), .reference_lost, .tx_idle, .board_number(6'd0),

@@ -79,6 +79,10 @@ module output_formatter (
     logic [1:0] header_slot;
     assign header_slot = image_number[1:0];
 
+    // every write moves the target on by one or more, except a record out of order
+    logic in_order_write;
+    assign in_order_write = write && (state != RECORDS || 4'(record_index) == entries - 4'd1);
+
     always_comb begin
         write         = 1'b0;
         write_address = {slot, entries};
@@ -125,7 +129,8 @@ module output_formatter (
 
             // the published count moves one step a cycle towards the entries written,
             // so it stays a Gray code; the unused entries 10 to 15 of a frame are passed
-            // in six steps before the next header counts
+            // in six steps before the next header counts. A write that moves the count
+            // on is published with the write itself, since the RAM holds it from that edge.
             if (!synced) begin
                 if (epoch_running && pattern_start) begin
                     synced        <= 1'b1;
@@ -134,7 +139,7 @@ module output_formatter (
                     progress      <= {pattern_image - 4'd1, 4'd10};
                     progress_gray <= {pattern_image - 4'd1, 4'd10} ^ ({pattern_image - 4'd1, 4'd10} >> 1);
                 end
-            end else if (progress != target) begin
+            end else if (progress != target || in_order_write) begin
                 progress      <= progress + 8'd1;
                 progress_gray <= (progress + 8'd1) ^ ((progress + 8'd1) >> 1);
             end

@@ -39,7 +39,6 @@ module tx_link #(
     logic start_raw;
     logic start_late;
     logic [7:0] progress_synced;
-    logic [7:0] progress;
 
     sync_level #(.WIDTH(1)) u_running_sync (
         .clk       (tx_clk),
@@ -72,20 +71,16 @@ module tx_link #(
         return binary;
     endfunction
 
-    // the progress count takes one flop more than the running level, so a count moved
-    // by a core reset is never used before running falls. the start pulse is delayed
-    // one cycle and taken only while running, because a core reset can make the
-    // toggle crossing give a false pulse; a tx reset can too, so eight cycles after
-    // it are ignored.
+    // the start pulse is delayed one cycle and taken only while running, because a
+    // core reset can make the toggle crossing give a false pulse; a tx reset can too,
+    // so eight cycles after it are ignored
     logic [2:0] settle;
 
     always_ff @(posedge tx_clk or posedge tx_reset) begin
         if (tx_reset) begin
-            progress   <= '0;
             start_late <= 1'b0;
             settle     <= 3'd7;
         end else begin
-            progress   <= gray_to_binary(progress_synced);
             start_late <= start_raw;
             if (settle != 3'd0)
                 settle <= settle - 3'd1;
@@ -115,7 +110,7 @@ module tx_link #(
     // the next word is prepared while the present one is sent: its frame word and
     // entry are set in cycle 4 of the word before, the buffer is read in cycles 0
     // and 1, its symbols are formed in cycle 2, and the two symbols of each pair
-    // are encoded in cycles 3 and 4
+    // are encoded in cycles 3 and 4 and go to the serializer at the end of cycle 4
 
     logic       active;
     logic [4:0] frame_word;
@@ -123,18 +118,20 @@ module tx_link #(
     logic [3:0] entry;
     logic       ready;
     logic [7:0] needed;
+    logic [7:0] progress;
 
-    assign needed = {frame_image, entry} + 8'd1;
+    // taken at the end of cycle 1 and compared in cycle 2, the cycle that uses it
+    assign ready = progress - needed < 8'd128;
 
     // symbol_a and symbol_b hold the first byte of the next word in cycle 3 and the
-    // second in cycle 4, for the encoder and the crc alike
+    // second in cycle 4 for the crc; a_byte1 and b_byte1 hold the second byte in
+    // cycle 3 for the encoders
     logic [31:0] low_half;
     logic        low_ready;
     logic [7:0]  a_byte1, b_byte1;
     logic [7:0]  symbol_a, symbol_b;
     logic        symbol_comma, symbol_soi;
     logic        payload_word;
-    logic        encode_rd_a, encode_rd_b;
     logic [15:0] crc_a, crc_b;
     logic [15:0] crc_a_next, crc_b_next;
 
@@ -150,35 +147,120 @@ module tx_link #(
         .crc_out (crc_b_next)
     );
 
-    // rd is the disparity after the word waiting in word_a and word_b; the encoder
-    // works from its own copy, so a restart finds rd whole
+    // Both symbols of each pair are encoded in cycle 3 for either running
+    // disparity, and cycle 4 picks the codes by the disparity after the word in the
+    // serializer, so the encoder does not sit in front of the serializer.
     localparam logic [19:0] IDLE_NEGATIVE = {10'h289, 10'h17C};
     localparam logic [19:0] IDLE_POSITIVE = {10'h2B6, 10'h283};
 
-    logic       rd_a, rd_b;
-    logic [9:0] code_a, code_b;
-    logic       rd_a_next, rd_b_next;
-    logic [9:0] first_a, first_b;
+    logic             rd_a, rd_b;
+    logic [1:0][9:0]  first_code_a, first_code_b, second_code_a, second_code_b;
+    logic [1:0]       first_rd_a, first_rd_b, second_rd_a, second_rd_b;
+    logic [1:0][9:0]  first_taken_a, first_taken_b, second_taken_a, second_taken_b;
+    logic [1:0]       first_rd_taken_a, first_rd_taken_b, second_rd_taken_a, second_rd_taken_b;
+    logic             middle_rd_a, middle_rd_b;
 
-    link_encode_8b10b u_encode_a (
+    logic [9:0] first_negative_code_a;
+    logic       first_negative_rd_a;
+    logic [9:0] first_positive_code_a;
+    logic       first_positive_rd_a;
+    logic [9:0] first_negative_code_b;
+    logic       first_negative_rd_b;
+    logic [9:0] first_positive_code_b;
+    logic       first_positive_rd_b;
+    logic [9:0] second_negative_code_a;
+    logic       second_negative_rd_a;
+    logic [9:0] second_positive_code_a;
+    logic       second_positive_rd_a;
+    logic [9:0] second_negative_code_b;
+    logic       second_negative_rd_b;
+    logic [9:0] second_positive_code_b;
+    logic       second_positive_rd_b;
+
+    link_encode_8b10b u_first_negative_a (
         .data   (symbol_a),
         .comma  (symbol_comma),
         .soi    (symbol_soi),
-        .rd_in  (encode_rd_a),
-        .code   (code_a),
-        .rd_out (rd_a_next)
+        .rd_in  (1'b0),
+        .code   (first_negative_code_a),
+        .rd_out (first_negative_rd_a)
     );
 
-    link_encode_8b10b u_encode_b (
+    link_encode_8b10b u_first_positive_a (
+        .data   (symbol_a),
+        .comma  (symbol_comma),
+        .soi    (symbol_soi),
+        .rd_in  (1'b1),
+        .code   (first_positive_code_a),
+        .rd_out (first_positive_rd_a)
+    );
+
+    link_encode_8b10b u_first_negative_b (
         .data   (symbol_b),
         .comma  (symbol_comma),
         .soi    (symbol_soi),
-        .rd_in  (encode_rd_b),
-        .code   (code_b),
-        .rd_out (rd_b_next)
+        .rd_in  (1'b0),
+        .code   (first_negative_code_b),
+        .rd_out (first_negative_rd_b)
     );
 
-    logic [19:0] word_a, word_b;
+    link_encode_8b10b u_first_positive_b (
+        .data   (symbol_b),
+        .comma  (symbol_comma),
+        .soi    (symbol_soi),
+        .rd_in  (1'b1),
+        .code   (first_positive_code_b),
+        .rd_out (first_positive_rd_b)
+    );
+
+    link_encode_8b10b u_second_negative_a (
+        .data   (a_byte1),
+        .comma  (1'b0),
+        .soi    (1'b0),
+        .rd_in  (1'b0),
+        .code   (second_negative_code_a),
+        .rd_out (second_negative_rd_a)
+    );
+
+    link_encode_8b10b u_second_positive_a (
+        .data   (a_byte1),
+        .comma  (1'b0),
+        .soi    (1'b0),
+        .rd_in  (1'b1),
+        .code   (second_positive_code_a),
+        .rd_out (second_positive_rd_a)
+    );
+
+    link_encode_8b10b u_second_negative_b (
+        .data   (b_byte1),
+        .comma  (1'b0),
+        .soi    (1'b0),
+        .rd_in  (1'b0),
+        .code   (second_negative_code_b),
+        .rd_out (second_negative_rd_b)
+    );
+
+    link_encode_8b10b u_second_positive_b (
+        .data   (b_byte1),
+        .comma  (1'b0),
+        .soi    (1'b0),
+        .rd_in  (1'b1),
+        .code   (second_positive_code_b),
+        .rd_out (second_positive_rd_b)
+    );
+
+    assign first_code_a = {first_positive_code_a, first_negative_code_a};
+    assign first_rd_a   = {first_positive_rd_a, first_negative_rd_a};
+    assign first_code_b = {first_positive_code_b, first_negative_code_b};
+    assign first_rd_b   = {first_positive_rd_b, first_negative_rd_b};
+    assign second_code_a = {second_positive_code_a, second_negative_code_a};
+    assign second_rd_a   = {second_positive_rd_a, second_negative_rd_a};
+    assign second_code_b = {second_positive_code_b, second_negative_code_b};
+    assign second_rd_b   = {second_positive_rd_b, second_negative_rd_b};
+
+    assign middle_rd_a = first_rd_taken_a[rd_a];
+    assign middle_rd_b = first_rd_taken_b[rd_b];
+
     logic [15:0] shift_a, shift_b;
 
     assign frame_read_address = {frame_image[1:0], entry};
@@ -194,7 +276,8 @@ module tx_link #(
             frame_word         <= '0;
             frame_image        <= '0;
             entry              <= '0;
-            ready              <= 1'b0;
+            progress           <= '0;
+            needed             <= '0;
             low_half           <= '0;
             low_ready          <= 1'b0;
             a_byte1            <= '0;
@@ -204,16 +287,18 @@ module tx_link #(
             symbol_comma       <= 1'b0;
             symbol_soi         <= 1'b0;
             payload_word       <= 1'b0;
-            encode_rd_a        <= 1'b0;
-            encode_rd_b        <= 1'b0;
             crc_a              <= '0;
             crc_b              <= '0;
             rd_a               <= 1'b0;
             rd_b               <= 1'b0;
-            first_a            <= '0;
-            first_b            <= '0;
-            word_a             <= '0;
-            word_b             <= '0;
+            first_taken_a      <= '0;
+            first_taken_b      <= '0;
+            second_taken_a     <= '0;
+            second_taken_b     <= '0;
+            first_rd_taken_a   <= '0;
+            first_rd_taken_b   <= '0;
+            second_rd_taken_a  <= '0;
+            second_rd_taken_b  <= '0;
             shift_a            <= '0;
             shift_b            <= '0;
             pair_a_bits        <= '0;
@@ -223,18 +308,21 @@ module tx_link #(
             tx_underrun <= 1'b0;
             cycle       <= cycle == 3'd4 ? 3'd0 : cycle + 3'd1;
 
-            // serializer: four bits a cycle, bit 0 first
-            if (cycle == 3'd0) begin
-                {shift_a, pair_a_bits} <= word_a;
-                {shift_b, pair_b_bits} <= word_b;
+            // serializer: four bits a cycle, bit 0 first, a new word after cycle 4
+            if (cycle == 3'd4 && !accept) begin
+                {shift_a, pair_a_bits} <= {second_taken_a[middle_rd_a], first_taken_a[rd_a]};
+                {shift_b, pair_b_bits} <= {second_taken_b[middle_rd_b], first_taken_b[rd_b]};
+                rd_a <= second_rd_taken_a[middle_rd_a];
+                rd_b <= second_rd_taken_b[middle_rd_b];
             end else begin
                 {shift_a, pair_a_bits} <= {4'd0, shift_a};
                 {shift_b, pair_b_bits} <= {4'd0, shift_b};
             end
 
             // the pattern starts on the next cycle; pattern word 0 is decided at the end
-            // of that word and sent the word after. the word on the line at the start
-            // is cut short; it is always an idle word, because no frame is sent before
+            // of that word and sent the word after. the word on the line at the start is
+            // cut short by an idle word; it is always an idle word itself, because no
+            // frame is sent before
             if (accept) begin
                 started    <= 1'b1;
                 framing    <= 1'b0;
@@ -242,8 +330,8 @@ module tx_link #(
                 grid_word  <= start_grid;
                 next_image <= start_image_held;
                 active     <= 1'b0;
-                word_a     <= rd_a ? IDLE_POSITIVE : IDLE_NEGATIVE;
-                word_b     <= rd_b ? IDLE_POSITIVE : IDLE_NEGATIVE;
+                {shift_a, pair_a_bits} <= rd_a ? IDLE_POSITIVE : IDLE_NEGATIVE;
+                {shift_b, pair_b_bits} <= rd_b ? IDLE_POSITIVE : IDLE_NEGATIVE;
             end else if (!running) begin
                 started <= 1'b0;
                 active  <= 1'b0;
@@ -252,9 +340,14 @@ module tx_link #(
             end
 
             case (cycle)
-                // buffer read and readiness of the entry
+                // buffer read and the synchronized count for the readiness of the entry;
+                // the symbols below check running themselves, so a count moved by a core
+                // reset, which can come a cycle before running falls, is not used
+                3'd0: begin
+                    needed <= {frame_image, entry} + 8'd1;
+                end
                 3'd1: begin
-                    ready <= progress - needed < 8'd128;
+                    progress <= gray_to_binary(progress_synced);
                 end
 
                 // symbols of the next word
@@ -262,9 +355,7 @@ module tx_link #(
                     symbol_comma <= 1'b0;
                     symbol_soi   <= 1'b0;
                     payload_word <= 1'b0;
-                    encode_rd_a  <= rd_a;
-                    encode_rd_b  <= rd_b;
-                    if (!active) begin
+                    if (!active || !running) begin
                         symbol_comma <= 1'b1;
                         a_byte1      <= 8'h50;
                         b_byte1      <= 8'h50;
@@ -302,12 +393,16 @@ module tx_link #(
                     end
                 end
 
-                // first symbols and crc of the first bytes
+                // codes of both symbols, and crc of the first bytes
                 3'd3: begin
-                    first_a      <= code_a;
-                    first_b      <= code_b;
-                    encode_rd_a  <= rd_a_next;
-                    encode_rd_b  <= rd_b_next;
+                    first_taken_a     <= first_code_a;
+                    first_taken_b     <= first_code_b;
+                    second_taken_a    <= second_code_a;
+                    second_taken_b    <= second_code_b;
+                    first_rd_taken_a  <= first_rd_a;
+                    first_rd_taken_b  <= first_rd_b;
+                    second_rd_taken_a <= second_rd_a;
+                    second_rd_taken_b <= second_rd_b;
                     symbol_a     <= a_byte1;
                     symbol_b     <= b_byte1;
                     symbol_comma <= 1'b0;
@@ -318,7 +413,7 @@ module tx_link #(
                     end
                 end
 
-                // second symbols, and the frame word of the word after next
+                // codes into the serializer, and the frame word of the word after next
                 3'd4: begin
                     // with an offset above 38 words the first places on the grid after the
                     // start belong to images before the pattern start, which are not sent
@@ -336,12 +431,6 @@ module tx_link #(
                         active <= 1'b0;
                     end
 
-                    if (!accept) begin
-                        word_a <= {code_a, first_a};
-                        word_b <= {code_b, first_b};
-                        rd_a   <= rd_a_next;
-                        rd_b   <= rd_b_next;
-                    end
                     if (payload_word) begin
                         crc_a <= crc_a_next;
                         crc_b <= crc_b_next;
@@ -362,7 +451,8 @@ module tx_link #(
     // never in normal operation: every entry is written before it is sent
     always @(posedge tx_clk) begin
         if (CHECK_UNDERRUN && tx_underrun)
-            $error("tx_link: frame entry not ready in time (image %0d entry %0d progress %0h needed %0h)", frame_image, entry, progress, needed);
+            $error("tx_link: frame entry not ready in time (image %0d entry %0d progress %0h needed %0h)", frame_image, entry,
+                   progress, needed);
     end
 `endif
 

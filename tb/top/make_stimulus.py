@@ -45,16 +45,56 @@ PLL_RESET_PS = 1_000_000
 PLL_LOCK_PS = 2_000_000
 HOLDOFF_CYCLES = 500
 HOLDOFF_PS = HOLDOFF_CYCLES * 8_000
+# edge clock start and reset release after a monitor sees a clock
+CLOCK_START_PS = 300_000
 CORE_UP_PS = MONITOR_RETURN_PS + PLL_RESET_PS + PLL_LOCK_PS + HOLDOFF_PS + 1_000_000
 RELOCK_PS = CORE_UP_PS + 1_000_000
-RX_TRAINING_PS = 459_000_000 + 3 * IMAGE_PS + 2_000_000
+
+# delay training (receive section): taps of the dwell plus 21 cycles of move and settling, then
+# up to 552 cycles of grant, choosing, centring and hand-back; a side trains its lanes one at a time
+RX_CYCLE_PS = 20_000 / 3
+TAPS = 128
+DESIGN_DWELL = 512
+TESTBENCH_DWELL = 32
+# a measurement that holds two idle gaps of a running link, two 39-word periods of 5 cycles
+FRAMED_DWELL = 2 * 39 * 5
+TRAINING_MARGIN_PS = 2_000_000
 
 # assumed register access time; the testbench fails when the setup is late
 ACCESS_PS = 160_000
 MAP_WRITES = LANES * SLOTS
-# lanes trained, then up to five images to a position-0 alignment and one more for the swap
-ALIGN_PS = max(MONITOR_RETURN_PS + RX_TRAINING_PS, CORE_UP_PS + (MAP_WRITES + 8) * ACCESS_PS) + 6 * IMAGE_PS
-SECOND_BANK_PS = ALIGN_PS + 2 * IMAGE_PS + (MAP_WRITES + 8) * ACCESS_PS
+
+
+def lane_training_ps(dwell):
+    return (8 + TAPS * (dwell + 21) - 4 + 552) * RX_CYCLE_PS
+
+
+def set_training_dwell(dwell):
+    """Training allowances for one dwell: a side's sixteen lanes one after another, then the 2 us
+    margin and three images to alignment. Below the framed dwell a measurement can miss every idle
+    gap of a running link, so the senders send idle words while their lanes train."""
+    global TRAINING_DWELL, IDLE_WHILE_TRAINING, LANE_TRAINING_PS, RX_TRAINING_PS, ALIGN_PS, SECOND_BANK_PS
+    if dwell <= 16:
+        raise SystemExit(f"a training dwell of {dwell} cycles does not exceed the settling time of 16")
+    TRAINING_DWELL = dwell
+    IDLE_WHILE_TRAINING = dwell < FRAMED_DWELL
+    LANE_TRAINING_PS = lane_training_ps(dwell)
+    RX_TRAINING_PS = training_window_ps(SIDE_LANES) + 3 * IMAGE_PS
+    # lanes trained, then up to five images to a position-0 alignment and one more for the swap
+    ALIGN_PS = max(MONITOR_RETURN_PS + RX_TRAINING_PS, CORE_UP_PS + (MAP_WRITES + 8) * ACCESS_PS) + 6 * IMAGE_PS
+    SECOND_BANK_PS = ALIGN_PS + 2 * IMAGE_PS + (MAP_WRITES + 8) * ACCESS_PS
+
+
+def training_window_ps(lanes):
+    return lanes * LANE_TRAINING_PS + TRAINING_MARGIN_PS
+
+
+def hunt_limit_ps():
+    # a lane in Hunt gives up at its second hunt tick, and the ticks come every 2^ceil(log2 dwell) cycles
+    return 2 * 2 ** math.ceil(math.log2(TRAINING_DWELL)) * RX_CYCLE_PS
+
+
+set_training_dwell(TESTBENCH_DWELL)
 
 MISS_NEVER, MISS_ALLOWED, MISS_BEFORE_FIRST = 0, 1, 2
 
@@ -108,6 +148,7 @@ class Scenario:
             spec.restart = True
             self.images.append(spec)
         self.test_start = len(self.images)
+        self.train(ALL_LANES, 0, self.board_reset_release_ps + MONITOR_RETURN_PS + CLOCK_START_PS)
 
     # word grid
 
@@ -176,6 +217,22 @@ class Scenario:
                 if restart and self.position(index) == 0:
                     spec.restart = True
                 spec.dead_allowed |= dead
+
+    def train(self, mask, first_ps, start_ps, lanes=SIDE_LANES):
+        """The lanes in mask train from start_ps at the latest, a side's lanes one after another,
+        and are done by the returned time. With a short dwell their senders send idle words from
+        the first image at first_ps until then."""
+        until = start_ps + training_window_ps(lanes)
+        if IDLE_WHILE_TRAINING:
+            last = self.first_index_after(until)
+            self.fill_until(last)
+            for spec in self.images[self.first_index_after(first_ps):last]:
+                for lane in range(LANES):
+                    if (mask >> lane) & 1 and lane not in spec.modes:
+                        spec.modes[lane] = "idle"
+                        spec.dead_required |= 1 << lane
+                        spec.dead_allowed |= 1 << lane
+        return until
 
     def reset(self, domain, start_ps, length_ps=250_000):
         self.events.append(("reset", DOMAINS.index(domain), int(start_ps), int(start_ps + length_ps)))
@@ -369,7 +426,9 @@ def lost_lane(variant):
         spec.modes[lost] = "garbage"
         spec.label += f", lane {lost} garbage"
         spec.raw = shower_image(scenario.rng, columns=sorted(lane_columns(1 << lost)), showers=2)
-    back_ps = scenario.soi_ps(garbage[0]) + RX_TRAINING_PS
+    # the lane trains once its retry has failed, at the latest one hunt limit after the garbage
+    end_of_garbage = scenario.soi_ps(garbage[-1] + 1)
+    back_ps = scenario.train(1 << lost, end_of_garbage, end_of_garbage + hunt_limit_ps(), lanes=1) + 3 * IMAGE_PS
 
     index = scenario.first_index_after(SECOND_BANK_PS)
     for position in range(5):
@@ -411,9 +470,11 @@ def rx_resets(variant):
     start = scenario.soi_ps(scenario.test_start + 2) + 500_000
     end = scenario.reset("rx_left", start)
     scenario.side_outage(SIDE_MASK[0], start, end, RX_TRAINING_PS)
+    scenario.train(SIDE_MASK[0], start, end)
     start = scenario.soi_ps(scenario.test_start + 4) + 700_000
     end = scenario.reset("rx_right", start)
     last = scenario.side_outage(SIDE_MASK[1], start, end, RX_TRAINING_PS)
+    scenario.train(SIDE_MASK[1], start, end)
     scenario.fill_until(last + 6)
     scenario.safe_content()
     return scenario
@@ -428,7 +489,8 @@ def fwd_clock_stop(variant):
     start = scenario.soi_ps(scenario.test_start + 2) + 500_000
     end = start + 5_000_000
     scenario.events.append(("fwdstop", 1, int(start), int(end)))
-    last = scenario.side_outage(SIDE_MASK[1], start, end, MONITOR_RETURN_PS + 300_000 + RX_TRAINING_PS)
+    last = scenario.side_outage(SIDE_MASK[1], start, end, MONITOR_RETURN_PS + CLOCK_START_PS + RX_TRAINING_PS)
+    scenario.train(SIDE_MASK[1], start, end + MONITOR_RETURN_PS + CLOCK_START_PS)
     scenario.fill_until(last + 6)
     scenario.safe_content()
     return scenario
@@ -445,9 +507,12 @@ def board_reset(variant):
     scenario.fill_until(index + 1)
     start = scenario.soi_ps(index) + 400_000
     end = scenario.reset("eth", start)
-    recover = MONITOR_RETURN_PS + RX_TRAINING_PS
+    recover = MONITOR_RETURN_PS + CLOCK_START_PS + RX_TRAINING_PS
     realign = scenario.core_outage(start, end, recover)
+    # the reset also stops the transmit domain, which cuts the word on the line
+    scenario.quiet.append((int(start - WORD_PS), int(start)))
     scenario.mark(start - IMAGE_PS, end + recover, dead=ALL_LANES)
+    scenario.train(ALL_LANES, start, end + MONITOR_RETURN_PS + CLOCK_START_PS)
     scenario.fill_until(realign + 8)
     scenario.safe_content()
     return scenario
@@ -541,7 +606,7 @@ def finish(scenario):
         for lane, slot in spec.code_errors:
             words[lane][slot] = None
         for lane, mode in spec.modes.items():
-            if mode in ("silent", "garbage"):
+            if mode in ("silent", "garbage", "idle"):
                 spec.dead_required |= 1 << lane
         spec.dead_allowed |= spec.dead_required
         spec.crc_allowed |= spec.dead_allowed | spec.crc_required
@@ -594,6 +659,9 @@ def lane_codes(scenario):
                 continue
             if mode == "garbage":
                 codes[lane] += [garbage.getrandbits(10) for _ in range(2 * period)]
+                continue
+            if mode == "idle":
+                idle(lane, period)
                 continue
             words = link.lane_frame_words(spec.slot_words[lane], n % 32, n % 5)
             if lane in spec.crc_errors:
@@ -684,6 +752,7 @@ def write_scenario(scenario, directory, playback=False, corrupt=False):
     first_event = min([event[2] for event in scenario.events] + [scenario.end_ps])
     lines = [
         f"variant {0 if scenario.variant == 'E' else 1}",
+        f"training_dwell {TRAINING_DWELL}",
         f"codes {length}",
         f"stream_start_ps {scenario.stream_start_ps:.3f}",
         f"ref_phase_ps {scenario.ref_phase_ps}",
@@ -707,9 +776,12 @@ def write_scenario(scenario, directory, playback=False, corrupt=False):
 
     for index, spec in enumerate(scenario.images):
         n = scenario.first_image + index
+        # a lane that sends idle words while it trains still times the image from its place on
+        # the grid, so the latency keeps the lane it is measured from
         sending = ALL_LANES
-        for lane in spec.modes:
-            sending &= ~(1 << lane)
+        for lane, mode in spec.modes.items():
+            if mode != "idle":
+                sending &= ~(1 << lane)
         crc_required = spec.crc_required
         result = spec.result
         records = " ".join(f"{record:016x}" for record in result.records)
@@ -765,7 +837,10 @@ def main():
     parser.add_argument("--list", action="store_true", help="print the scenario names")
     parser.add_argument("--playback", action="store_true", help="also write an ideal output stream")
     parser.add_argument("--corrupt", action="store_true", help="with --playback, flip one record bit and drop one frame")
+    parser.add_argument("--training-dwell", type=int, default=TESTBENCH_DWELL,
+                        help=f"receive cycles a tap of the delay training (default {TESTBENCH_DWELL}, design {DESIGN_DWELL})")
     args = parser.parse_args()
+    set_training_dwell(args.training_dwell)
     if args.list:
         print(" ".join(SCENARIOS))
         return 0

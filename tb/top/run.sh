@@ -14,6 +14,9 @@ limit=${SIM_TIMEOUT:-1800}
 python=${PYTHON:-python3}
 holdoff=500
 lock_ns=2000
+# short training dwell, so the sixteen lanes of a side train in well under a millisecond;
+# the stimulus sends idle words to the lanes while they train
+dwell=${TRAINING_DWELL:-32}
 
 # the simulation is about twice as fast with the C++ at -O2 instead of Verilator's default -Os
 tb_flags=(--binary --timing -O3 -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1" --timescale 1ns/1ps
@@ -62,7 +65,7 @@ count() {
 run_selftest() {
     local folder=$build/selftest
     local passed=0
-    extra_flags=(-DTB_PLAYBACK -GVARIANT=0)
+    extra_flags=(-DTB_PLAYBACK -GVARIANT=0 -GTRAINING_DWELL=$dwell)
     if ! build_binary "$folder" tb/top/tb_l1calo.sv; then
         echo "selftest: the testbench does not build"
         selftest_line="0 passed, 2 failed"
@@ -72,7 +75,8 @@ run_selftest() {
         local option=()
         [ $kind = corrupt ] && option=(--corrupt)
         : > "$folder/$kind.log"
-        if ! $python tb/top/make_stimulus.py images --playback "${option[@]}" --out "$folder/$kind" \
+        if ! $python tb/top/make_stimulus.py images --playback "${option[@]}" --training-dwell "$dwell" \
+                --out "$folder/$kind" \
                 > "$folder/$kind.gen" 2>&1; then
             echo "selftest $kind: stimulus failed: $(tail -1 "$folder/$kind.gen")"
             continue
@@ -140,7 +144,7 @@ defined() {
 instantiated() {
     grep -rqE "^\s*$1\s*(#|[a-z_0-9]+\s*\()" rtl --include='*.sv' 2>/dev/null
 }
-for part in l1calo_top clock_reset l1calo_shell register_master rx_lane output_formatter tx_link "cluster_core_$lower"; do
+for part in l1calo_top clock_reset l1calo_shell register_master rx_lane_core rx_training_shared output_formatter tx_link "cluster_core_$lower"; do
     if ! defined "$part"; then
         missing+=("$part")
     elif [ "$part" != l1calo_top ] && ! instantiated "$part"; then
@@ -149,6 +153,9 @@ for part in l1calo_top clock_reset l1calo_shell register_master rx_lane output_f
 done
 if defined l1calo_top && ! grep -q 'LOCK_HOLDOFF_CYCLES' rtl/top/l1calo_top.sv; then
     missing+=("l1calo_top parameter LOCK_HOLDOFF_CYCLES")
+fi
+if defined l1calo_top && ! grep -q 'TRAINING_DWELL' rtl/top/l1calo_top.sv; then
+    missing+=("l1calo_top parameter TRAINING_DWELL")
 fi
 
 # hierarchical paths of the register master stub and the reset holds
@@ -186,6 +193,7 @@ fi
 mapfile -t rtl_sources < <(find rtl -name '*.sv' ! -name pinplan_top.sv | sort)
 mapfile -t models < <(find tb/primitives -name '*.sv' -o -name '*.v' | sort)
 extra_flags=(-GVARIANT=$([ "$variant" = N ] && echo 1 || echo 0) -GLOCK_HOLDOFF_CYCLES=$holdoff
+             -GTRAINING_DWELL=$dwell
              "+define+TB_REGISTER_MASTER=dut.$shell_instance.$master_instance"
              "+define+TB_CLOCK_RESET=dut.$clocks_instance.$reset_instance")
 if ! build_binary "$folder" tb/top/tb_l1calo.sv "${models[@]}" "${rtl_sources[@]}"; then
@@ -202,7 +210,8 @@ run_one() {
     local out=$folder/$scenario
     local started=$SECONDS
     mkdir -p "$out"
-    if ! $python tb/top/make_stimulus.py "$scenario" --variant "$variant" --out "$out" > "$out/stimulus.log" 2>&1; then
+    if ! $python tb/top/make_stimulus.py "$scenario" --variant "$variant" --training-dwell "$dwell" --out "$out" \
+            > "$out/stimulus.log" 2>&1; then
         echo "FAIL: stimulus: $(tail -1 "$out/stimulus.log")" > "$out/sim.log"
         return
     fi

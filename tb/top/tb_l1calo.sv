@@ -11,11 +11,12 @@ module tb_l1calo;
 
     parameter int VARIANT = 0;
     parameter int LOCK_HOLDOFF_CYCLES = 500;
+    parameter int TRAINING_DWELL = 512;
 
     localparam int LANES = 32;
-    localparam int MAX_CODES = 131072;
-    localparam int MAX_IMAGES = 2048;
-    localparam int MAX_DRIFT = 4096;
+    localparam int MAX_CODES = 1048576;
+    localparam int MAX_IMAGES = 16384;
+    localparam int MAX_DRIFT = 65536;
     localparam int MAX_SETUP = 4096;
     localparam int MAX_TIMED = 4096;
     localparam int MAX_EVENTS = 64;
@@ -50,7 +51,7 @@ module tb_l1calo;
     localparam logic [15:0] CORE_STATUS = 16'h0002;
     localparam logic [15:0] LANE_STATUS = 16'h0100;
     localparam logic [15:0] TX_WORD_OFFSET = 16'h2000;
-    localparam logic [31:0] TX_WORD_OFFSET_RESET = 32'd45;
+    localparam logic [31:0] TX_WORD_OFFSET_RESET = 32'd44;
 
     // pins
     logic [15:0] rx_left_lane, rx_right_lane;
@@ -75,7 +76,8 @@ module tb_l1calo;
 `ifndef TB_PLAYBACK
     l1calo_top #(
         .VARIANT(VARIANT),
-        .LOCK_HOLDOFF_CYCLES(LOCK_HOLDOFF_CYCLES)
+        .LOCK_HOLDOFF_CYCLES(LOCK_HOLDOFF_CYCLES),
+        .TRAINING_DWELL(TRAINING_DWELL)
     ) dut (
         .rx_left_lane, .rx_left_fwd_clk, .rx_right_lane, .rx_right_fwd_clk, .ref_clk,
         .tx_data, .tx_fwd_clk, .osc_clk,
@@ -179,6 +181,7 @@ module tb_l1calo;
 
     task automatic read_scenario();
         int          fd, count, lane, side, kind;
+        bit          dwell_given;
         string       key, name;
         real         value;
         longint      start, stop;
@@ -199,6 +202,7 @@ module tb_l1calo;
         drift_count[0] = 0;
         drift_count[1] = 0;
         playback_codes = 0;
+        dwell_given = 1'b0;
         forever begin
             count = $fscanf(fd, "%s", key);
             if (count != 1)
@@ -209,6 +213,13 @@ module tb_l1calo;
                 count = $fscanf(fd, "%d", kind);
                 if (kind != VARIANT)
                     $fatal(1, "the stimulus is for variant %0d and the testbench for variant %0d", kind, VARIANT);
+            end else if (key == "training_dwell") begin
+                // the stimulus plans the training time and the idle windows for one dwell
+                count = $fscanf(fd, "%d", kind);
+                if (kind != TRAINING_DWELL)
+                    $fatal(1, "the stimulus is for a training dwell of %0d cycles and the testbench has %0d",
+                           kind, TRAINING_DWELL);
+                dwell_given = 1'b1;
             end else if (key == "codes") begin
                 count = $fscanf(fd, "%d", code_count);
                 if (code_count > MAX_CODES)
@@ -288,6 +299,8 @@ module tb_l1calo;
                        setup_count, timed_count, event_count, quiet_count + idle_count);
         end
         $fclose(fd);
+        if (!dwell_given)
+            $fatal(1, "the scenario file gives no training dwell");
         name = {stimulus, "/lanes.mem"};
         $readmemh(name, lane_code, 0, LANES * code_count - 1);
         name = {stimulus, "/decode.mem"};

@@ -140,11 +140,60 @@ def random_image(rng):
     return image, regs
 
 
+def saturating(rng):
+    """Clusters around the 16-bit limit of the output energy, many of them in the columns of one
+    sort list: a seed of 8191 whose eight neighbours make Ec exactly 65535, just below it, or
+    above it, so that saturated clusters tie with each other and with an exact 65535."""
+    image = Image()
+    first = 8 * rng.randint(0, 4)
+    time = rng.randint(0, 7)
+    for e in range(rng.randint(0, 2), ETA_ROWS, 3):
+        for p in range(first + rng.randint(0, 1), first + 8, rng.choice((2, 4, 4))):
+            if rng.random() < 0.2:
+                continue
+            neighbour = rng.choice((7168, 7168, 7168, 7167, 7169, 7100, 8190))
+            image.set(e, p % PHI_COLUMNS, 8191, time, 0, 0)
+            for de in (-1, 0, 1):
+                for dp in (-1, 0, 1):
+                    if (de or dp) and 0 <= e + de < ETA_ROWS and image.energy[e + de][(p + dp) % PHI_COLUMNS] == 0:
+                        image.set(e + de, (p + dp) % PHI_COLUMNS, neighbour, time, 0, 0)
+    regs = cluster.Registers(seed_threshold=1000, time_window=1, strip_limit=rng.choice((0, 0, 4)),
+                             pair_threshold=65535)
+    return image, regs
+
+
+def last_row(rng):
+    """A seed of row 29 in every other column, so that every sort list gets four clusters at the
+    last row, the highest in the fourth column pair of each list, which the list takes last, and
+    weaker clusters in the earlier rows that fill the lists first."""
+    image = Image()
+    time = rng.randint(0, 7)
+    for _ in range(rng.randint(0, 30)):
+        e, p = rng.randint(0, 25), rng.randint(0, PHI_COLUMNS - 1)
+        add(image, e, p, rng.randint(200, 900), time)
+    parity = rng.randint(0, 1)
+    for pair in range(PHI_COLUMNS // 2):
+        if rng.random() < 0.1:
+            continue
+        p = 2 * pair + parity
+        seed = rng.randint(7000, 8191) if pair % 4 == 3 or pair == PHI_COLUMNS // 2 - 1 else rng.randint(1000, 6999)
+        image.set(29, p, seed, time, 0, 0)
+        for dp in (-1, 1):
+            add(image, 29, p + dp, rng.randint(0, 300), time)
+        for dp in (-1, 0, 1):
+            add(image, 28, p + dp, rng.randint(0, 300), time)
+    regs = cluster.Registers(seed_threshold=rng.choice((100, 1000)), time_window=1, strip_limit=rng.choice((0, 4)),
+                             pair_threshold=65535)
+    return image, regs
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--cases", default=str(ROOT / "tests" / "cases"))
     parser.add_argument("--names", nargs="*", default=[], help="only these cases")
     parser.add_argument("--random", type=int, default=0, help="number of random images")
+    parser.add_argument("--saturating", type=int, default=0, help="number of images near the energy limit")
+    parser.add_argument("--last-row", type=int, default=0, help="number of images with seeds in row 29")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -154,6 +203,14 @@ def main():
     for n in range(args.random):
         image, regs = random_image(rng)
         blocks.append(block(f"random_{args.seed}_{n}", image, regs))
+    rng = random.Random(f"saturating {args.seed}")
+    for n in range(args.saturating):
+        image, regs = saturating(rng)
+        blocks.append(block(f"saturating_{args.seed}_{n}", image, regs))
+    rng = random.Random(f"last row {args.seed}")
+    for n in range(args.last_row):
+        image, regs = last_row(rng)
+        blocks.append(block(f"last_row_{args.seed}_{n}", image, regs))
     if not blocks:
         raise SystemExit("make_vectors: no images")
     pathlib.Path(args.out).write_text("".join(blocks))

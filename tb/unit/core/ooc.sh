@@ -4,6 +4,7 @@
 set -euo pipefail
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 BUILD=${BUILD:-$ROOT/build}/core/ooc
+mkdir -p "$BUILD"
 FREQ=${FREQ:-125}
 SEED=${SEED:-1}
 export TMPDIR=/tmp

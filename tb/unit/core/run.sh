@@ -1,7 +1,8 @@
 #!/bin/bash
-# cluster core unit tests: the variant E case files and random images, each under the row
-# schedule of the shell, with rows on every cycle, and with random gaps; then the divider alone
-# against the model; then one planted mismatch that must be reported
+# cluster core unit tests: the variant E case files, random images, 20 images near the energy
+# limit and 10 with four clusters of seed row 29 at every list, each under the row schedule of the
+# shell, with rows every second cycle, and with random gaps; then the divider alone against the
+# model; a four-state run under Icarus; then one planted mismatch that must be reported
 # usage: tb/unit/core/run.sh [random images, default 400] [seed, default 1]
 set -u
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -13,7 +14,7 @@ mkdir -p "$BUILD"
 failed=0
 passed=0
 
-for tool in verilator python3 make; do
+for tool in verilator python3 make iverilog vvp; do
     command -v "$tool" >/dev/null || { echo "FAIL: $tool is not on PATH"; echo "0 passed, 1 failed"; exit 1; }
 done
 
@@ -21,12 +22,13 @@ verilator --cc --exe --build -j 2 -O2 -Wall -Wno-fatal --top-module cluster_core
     "$ROOT"/rtl/core/*.sv "$HERE/tb_cluster_core.cpp" -o tb > "$BUILD/core.build.log" 2>&1 \
     || { echo "FAIL build of the core testbench, see $BUILD/core.build.log"; echo "0 passed, 1 failed"; exit 1; }
 verilator --cc --exe --build -j 2 -O2 -Wall -Wno-fatal --top-module tb_position_divider -Mdir "$BUILD/divider" \
-    "$ROOT"/rtl/core/position_divider.sv "$ROOT"/rtl/core/reciprocal_rom.sv "$HERE/tb_position_divider.sv" \
+    "$ROOT"/rtl/core/position_divider.sv "$ROOT"/rtl/core/position_prepare.sv "$ROOT"/rtl/core/reciprocal_rom.sv \
+    "$HERE/tb_position_divider.sv" \
     "$HERE/tb_position_divider.cpp" -o tb > "$BUILD/divider.build.log" 2>&1 \
     || { echo "FAIL build of the divider testbench, see $BUILD/divider.build.log"; echo "0 passed, 1 failed"; exit 1; }
 
 PYTHONPATH=$ROOT/model python3 "$HERE/make_vectors.py" --out "$BUILD/cases.txt" > "$BUILD/vectors.log" 2>&1 \
-    && PYTHONPATH=$ROOT/model python3 "$HERE/make_vectors.py" --cases /dev/null --random "$RANDOM_IMAGES" \
+    && PYTHONPATH=$ROOT/model python3 "$HERE/make_vectors.py" --cases /dev/null --random "$RANDOM_IMAGES" --saturating 20 --last-row 10 \
         --seed "$SEED" --out "$BUILD/random.txt" >> "$BUILD/vectors.log" 2>&1 \
     && PYTHONPATH=$ROOT/model python3 "$HERE/make_divisions.py" --seed "$SEED" --out "$BUILD/divisions.txt" \
         >> "$BUILD/vectors.log" 2>&1 \
@@ -59,6 +61,14 @@ for mode in schedule dense mixed; do
     check "random $mode" "$BUILD/random.$mode.log" "$BUILD/core/tb" "$BUILD/random.txt" "$mode" "$SEED"
 done
 check "divider" "$BUILD/divider.log" "$BUILD/divider/tb" "$BUILD/divisions.txt"
+
+if iverilog -g2012 -o "$BUILD/four_state.vvp" -s tb_core_four_state "$ROOT"/rtl/core/*.sv \
+        "$HERE/tb_core_four_state.sv" > "$BUILD/four_state.build.log" 2>&1; then
+    check "four-state" "$BUILD/four_state.log" vvp -n "$BUILD/four_state.vvp"
+else
+    echo "FAIL build of the four-state run, see $BUILD/four_state.build.log"
+    failed=$((failed + 1))
+fi
 
 # the testbench must see a wrong expected record
 python3 - "$BUILD/cases.txt" "$BUILD/planted.txt" <<'EOF'

@@ -80,6 +80,9 @@ std::vector<Image> read_vectors(const char *path) {
     return images;
 }
 
+// the core's least spacing from row 34 to the next image's row 0
+constexpr long NEXT_ROW0 = 7;
+
 // cycle of row e after the image's first cycle, as the row reader presents them
 int schedule_cycle(int row) {
     auto release = [](int slot) { return 3 * slot + (slot + 7) / 8; };
@@ -118,18 +121,23 @@ int main(int argc, char **argv) {
             for (int r = 0; r < 35; r++)
                 plan.push_back({base + schedule_cycle(r), (int)n, r});
         } else if (mode == "dense") {
+            // rows 0 to 29 every second cycle, the flush rows on consecutive cycles, and the next
+            // image's row 0 as early as the core allows
             plan.push_back({cursor, (int)n, -1});
-            for (int r = 0; r < 35; r++)
-                plan.push_back({cursor + 1 + r, (int)n, r});
-            cursor += 36;
+            long c = cursor + 1;
+            for (int r = 0; r < 35; r++) {
+                plan.push_back({c, (int)n, r});
+                c += (r >= 29) ? 1 : 2;
+            }
+            cursor = c - 1 + NEXT_ROW0 - 1;
         } else if (mode == "mixed") {
             plan.push_back({cursor, (int)n, -1});
             long c = cursor + 1 + (long)(rng() % 3);
             for (int r = 0; r < 35; r++) {
                 plan.push_back({c, (int)n, r});
-                c += (r >= 29) ? 1 : 1 + (long)(rng() % 4);
+                c += (r >= 29) ? 1 : 2 + (long)(rng() % 4);
             }
-            cursor = c + (long)(rng() % 8);
+            cursor = c - 1 + NEXT_ROW0 - 1 + (long)(rng() % 8);
         } else {
             std::fprintf(stderr, "tb: unknown mode %s\n", mode.c_str());
             return 2;

@@ -1,4 +1,4 @@
-// one division a cycle, numerators one and two cycles after the start, as the sort applies them
+// one division a cycle, both numerators one cycle after the start, as the sort applies them
 #include "Vtb_position_divider.h"
 #include "verilated.h"
 
@@ -55,10 +55,10 @@ int main(int argc, char **argv) {
             t.column = cases[cycle].column;
             t.tag_in = cycle & 15;
         }
-        if (cycle >= 1 && cycle - 1 < cases.size())
+        if (cycle >= 1 && cycle - 1 < cases.size()) {
             t.eta_numerator = (uint32_t)cases[cycle - 1].eta & 0x3ffff;
-        if (cycle >= 2 && cycle - 2 < cases.size())
-            t.phi_numerator = (uint32_t)cases[cycle - 2].phi & 0xfffff;
+            t.phi_numerator = (uint32_t)cases[cycle - 1].phi & 0xfffff;
+        }
         t.eval();
         if (t.done) {
             const Division &d = cases[next_check];

@@ -1,7 +1,7 @@
 #!/bin/sh
 # receive lane unit tests: codec against the reference model, then two lanes
-# sharing one training engine, and one lane with an engine of its own, each with
-# its IO wrapper and the primitive models. usage: run.sh [build directory]
+# sharing one training engine, and one lane alone on an engine, each with its IO
+# wrapper and the primitive models. usage: run.sh [build directory]
 # SEED=n varies the phase, bit offset and data; FOUR_STATE=1 adds Icarus runs.
 set -eu
 
@@ -18,11 +18,10 @@ rtl="$root/rtl/common/sync_level.sv $root/rtl/common/sync_pulse.sv
      $root/rtl/rx/rx_gearbox.sv $root/rtl/rx/rx_word_decoder.sv
      $root/rtl/rx/rx_lane_control.sv $root/rtl/rx/rx_framer.sv
      $root/rtl/rx/rx_elastic_buffer.sv $root/rtl/rx/rx_lane_core.sv
-     $root/rtl/rx/rx_training_shared.sv $root/rtl/rx/rx_lane.sv"
+     $root/rtl/rx/rx_training_shared.sv"
 io="$root/rtl/rx/rx_lane_io.sv $root/tb/primitives/DELAYF.v $root/tb/primitives/IDDRX2F.v"
 
 verilator --lint-only -Wall $rtl --top-module rx_lane_core
-verilator --lint-only -Wall $rtl --top-module rx_lane
 verilator --lint-only -Wall -GLANES=16 $root/rtl/rx/rx_training_shared.sv --top-module rx_training_shared
 verilator --lint-only -Wall --timing --timescale 1ps/1ps $io --top-module rx_lane_io
 
@@ -34,7 +33,7 @@ verilator --binary --timing -j 2 -Mdir "$build/codec" \
 "$build/codec/tb_codec" +tables="$build" | tee "$build/codec.out"
 grep -q "^PASS" "$build/codec.out"
 
-# lanes sharing an engine (lane), and rx_lane with an engine of its own (single)
+# two lanes sharing an engine (lane), and one lane on an engine with LANES = 1 (single)
 for build_kind in lane single; do
     define=
     [ "$build_kind" = single ] && define=+define+SINGLE_LANE

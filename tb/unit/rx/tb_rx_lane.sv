@@ -84,35 +84,10 @@ module tb_rx_lane;
         );
     end
 
-`ifdef SINGLE_LANE
-    rx_lane u_lane (
-        .rx_clk           (rx_clk),
-        .rx_reset         (rx_reset),
-        .rx_bits          (rx_bits[0]),
-        .delay_load       (delay_load[0]),
-        .delay_move       (delay_move[0]),
-        .delay_direction  (delay_direction[0]),
-        .delay_limit      (delay_limit[0]),
-        .core_clk         (core_clk),
-        .core_reset       (core_reset),
-        .release_strobe   (release_strobe),
-        .release_slot0    (release_slot0),
-        .slot_valid       (slot_valid_all[0]),
-        .slot_word        (slot_word_all[0]),
-        .slot_error       (slot_error_all[0]),
-        .slot_dead        (slot_dead_all[0]),
-        .soi_seen         (soi_seen_all[0]),
-        .soi_position     (soi_position_all[0]),
-        .soi_image        (soi_image_all[0]),
-        .crc_done         (crc_done_all[0]),
-        .crc_error        (crc_error_all[0]),
-        .aligned          (aligned_all[0]),
-        .code_error_event (code_error_all[0]),
-        .realign_event    (realign_all[0])
-    );
-`else
+`ifndef SINGLE_LANE
     always @(pad)
         lane_pad[1] <= #(SKEW) pad;
+`endif
 
     logic [LANES-1:0] train_request, train_grant, measure_locked, measure_idle, measure_error;
     logic             train_unlock, train_done, train_passed, hunt_tick, hold_tick;
@@ -169,7 +144,6 @@ module tb_rx_lane;
             .realign_event    (realign_all[l])
         );
     end
-`endif
 
     logic        slot_valid, slot_error, slot_dead, soi_seen, crc_done, crc_error;
     logic        aligned, code_error_event, realign_event;

@@ -10,12 +10,12 @@ package shell_tb_pkg;
     localparam int IMAGE_BASE = 11;
     localparam logic [17:0] DEAD_ENTRY = 18'h10000;
     // reset value of tx_word_offset in the register map
-    localparam logic [31:0] TX_WORD_OFFSET_RESET = 32'd45;
+    localparam logic [31:0] TX_WORD_OFFSET_RESET = 32'd44;
 
     // fixed cycle numbers of the schedule, counted from the slot-0 release
-    localparam int WRITE_FIRST = 5;   // plus (side lane mod 3)
-    localparam int READ_ISSUE = 8;
-    localparam int ROW_LATENCY = 9;
+    localparam int WRITE_FIRST = 3;   // plus (side lane mod 3)
+    localparam int READ_ISSUE = 6;
+    localparam int ROW_LATENCY = 7;
     localparam int HEADER_CYCLE = 107;
     localparam int CRC_CYCLE = 119;
 

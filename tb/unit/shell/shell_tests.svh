@@ -263,7 +263,7 @@ task automatic test_align();
     wait_images(6);
     check(position0_phase.size() > 0, "a position-0 image was released");
     reference_phase = phase_of_last();
-    // the soi pulse is registered once, and that cycle is epoch cycle 0
+    // the soi pulse passes two registers to epoch cycle 0, and the lanes are released at R - 1
     check(reference_phase == longint'(release_point_now + 1),
           $sformatf("slot 0 released %0d cycles after the slowest position-0 soi", reference_phase));
     for (int q = 0; q < 5; q++) begin
@@ -278,7 +278,7 @@ task automatic test_align();
               $sformatf("reset at position %0d: slot 0 released %0d cycles after the slowest soi, %0d phases_before", q,
                         phase, reference_phase));
         check(last_dead_mask == '0, $sformatf("lanes %08x dead after the reset at position %0d", last_dead_mask, q));
-        check(pattern_start_cycle - pattern_soi_cycle == 1,
+        check(pattern_start_cycle - pattern_soi_cycle == 2,
               $sformatf("pattern start %0d cycles after the slowest position-0 soi", pattern_start_cycle - pattern_soi_cycle));
     end
 endtask

@@ -55,7 +55,7 @@ module tb_channel_map;
         if (!condition) begin
             errors++;
             if (errors <= 30)
-                $display("ERROR: %s", message);
+                $display("ERROR at %0t: %s", $time, message);
         end
     endtask
 
@@ -76,7 +76,6 @@ module tb_channel_map;
     } request_t;
 
     request_t expected [2][$];
-    logic [17:0] entries [64];
 
     function automatic request_t expect_of(input int unit, input logic [17:0] entry, input logic [15:0] word,
                                            input logic bad);
@@ -90,51 +89,63 @@ module tb_channel_map;
         return result;
     endfunction
 
-    // one slot a cycle: release, then the lane word in the next cycle
-    logic [5:0]  pending_slot;
-    logic        pending = 1'b0;
-    logic [15:0] pending_word;
-    logic        pending_bad_error, pending_bad_dead;
+    // releases three or four cycles apart as in the image sequence; the lane word
+    // comes in the cycle after its release
+    logic [17:0] bank_entries [2][64];
 
-    task automatic feed(input int slot, input logic [15:0] word, input logic error, input logic dead);
+    function automatic int release_gap(input int slot);
+        return (slot % 8 == 0) ? 4 : 3;
+    endfunction
+
+    logic first_word = 1'b0;
+
+    task automatic feed(input int slot, input logic [15:0] word, input logic error, input logic dead,
+                        input logic swap);
         @(posedge clk);
         #1;
         release_strobe = 1'b1;
         release_index = 6'(slot);
-        slot_valid = pending;
-        slot_word = pending_word;
-        slot_error = pending_bad_error;
-        slot_dead = pending_bad_dead;
-        pending = 1'b1;
-        pending_slot = 6'(slot);
-        pending_word = word;
-        pending_bad_error = error;
-        pending_bad_dead = dead;
+        if (swap)
+            live_bank = ~live_bank;
+        slot_valid = 1'b0;
         for (int u = 0; u < 2; u++)
-            expected[u].push_back(expect_of(u, entries[slot], word, error || dead));
+            expected[u].push_back(expect_of(u, bank_entries[live_bank][slot], word, error || dead));
+        for (int k = 1; k < release_gap(slot + 1); k++) begin
+            @(posedge clk);
+            #1;
+            release_strobe = 1'b0;
+            // the lane word is valid for one cycle only, so other cycles carry noise
+            slot_valid = k == 1;
+            first_word = k == 1 && slot == 0;
+            slot_word = k == 1 ? word : 16'($urandom);
+            slot_error = k == 1 ? error : 1'($urandom);
+            slot_dead = k == 1 ? dead : 1'($urandom);
+        end
     endtask
 
     task automatic drain();
         @(posedge clk);
         #1;
         release_strobe = 1'b0;
-        slot_valid = pending;
-        slot_word = pending_word;
-        slot_error = pending_bad_error;
-        slot_dead = pending_bad_dead;
-        pending = 1'b0;
-        @(posedge clk);
-        #1;
         slot_valid = 1'b0;
         repeat (PIPELINE + 2) @(posedge clk);
     endtask
 
-    // each lane word pops its expectation; the write leaves 3 + (side lane mod 3) cycles later
+    // register port: a write goes to the idle bank
+    always @(posedge clk) begin
+        if (map_write)
+            bank_entries[~live_bank][map_slot] <= map_write_data;
+    end
+
+    // each lane word pops its expectation; the write leaves 2 + (side lane mod 3) cycles later,
+    // and one cycle more for slot 0, whose entry is read in the cycle of its release
+    request_t first_request [2];
+    logic     first_waiting [2] = '{1'b0, 1'b0};
     localparam int DEPTH = 6;
     request_t stage [2][DEPTH];
 
     function automatic int delay_of(input int unit);
-        return 3 + (LANE_LIST[unit] % 16) % 3;
+        return 2 + (LANE_LIST[unit] % 16) % 3;
     endfunction
 
     always @(posedge clk) begin
@@ -160,8 +171,16 @@ module tb_channel_map;
             for (int d = DEPTH - 1; d > 0; d--)
                 stage[u][d] = stage[u][d - 1];
             stage[u][0].valid = 1'b0;
-            if (slot_valid)
+            if (first_waiting[u]) begin
+                stage[u][0] = first_request[u];
+                first_waiting[u] = 1'b0;
+            end
+            if (slot_valid && first_word) begin
+                first_request[u] = expected[u].pop_front();
+                first_waiting[u] = 1'b1;
+            end else if (slot_valid) begin
                 stage[u][0] = expected[u].pop_front();
+            end
         end
     end
 
@@ -181,49 +200,82 @@ module tb_channel_map;
         #20000;
         reset = 1'b0;
 
-        // idle bank is bank 1 while bank 0 is live
-        for (int j = 0; j < 64; j++) begin
-            entries[j] = {1'b1, 2'(j % 3), 5'(j % 30), gains[j]};
-            if (j == 61) entries[j] = {1'b1, 2'd3, 5'd4, 10'd256};
-            if (j == 62) entries[j] = {1'b1, 2'd1, 5'd30, 10'd256};
-            if (j == 63) entries[j] = {1'b0, 2'd0, 5'd4, 10'd256};
+        // both banks through the register port, bank 1 with the gain table
+        for (int bank = 0; bank < 2; bank++) begin
+            live_bank = bank == 0;
+            for (int j = 0; j < 64; j++) begin
+                logic [17:0] entry;
+                entry = {1'b1, 2'(j % 3), 5'(j % 30), gains[j]};
+                if (bank == 0)
+                    entry = {1'b1, 2'((j + 1) % 3), 5'((j + 7) % 30), gains[63 - j]};
+                if (j == 61) entry = {1'b1, 2'd3, 5'd4, 10'd256};
+                if (j == 62) entry = {1'b1, 2'd1, 5'd30, 10'd256};
+                if (j == 63) entry = {1'b0, 2'd0, 5'd4, 10'd256};
+                @(posedge clk);
+                #1;
+                map_write = 1'b1;
+                map_slot = 6'(j);
+                map_write_data = entry;
+            end
             @(posedge clk);
             #1;
-            map_write = 1'b1;
-            map_slot = 6'(j);
-            map_write_data = entries[j];
+            map_write = 1'b0;
         end
-        @(posedge clk);
-        #1;
-        map_write = 1'b0;
 
         // read back through the register port, then make bank 1 live
+        live_bank = 1'b1;
+        @(posedge clk);
+        #1;
+        live_bank = 1'b0;
         for (int j = 0; j < 64; j += 5) begin
             map_slot = 6'(j);
             repeat (2) @(posedge clk);
             #1;
-            check(map_read_data[0] == entries[j], $sformatf("map read of slot %0d", j));
+            check(map_read_data[0] == bank_entries[1][j], $sformatf("map read of slot %0d", j));
         end
-        live_bank = 1'b1;
-        @(posedge clk);
-        #1;
+        repeat (2) @(posedge clk);
 
-        // every raw energy against every gain in the table
+        // every raw energy against every gain in the table, 64 slots to an image
         for (x = 0; x < 8192; x++) begin
             for (int j = 0; j < 64; j++) begin
                 logic [15:0] word;
                 word = {3'(x + j), 13'(x)};
-                feed(j, word, 1'b0, 1'b0);
+                feed(j, word, 1'b0, 1'b0, x == 0 && j == 0);
             end
         end
 
         // dead and error words, and DR-12: full scale at gain 0.9 keeps the saturation flag
         for (int j = 0; j < 64; j++) begin
-            feed(j, 16'hFFFF, j % 2 == 0, j % 2 == 1);
+            feed(j, 16'hFFFF, j % 2 == 0, j % 2 == 1, 1'b0);
         end
-        feed(10, {3'd5, 13'h1FFF}, 1'b0, 1'b0);
+        for (int j = 0; j <= 10; j++)
+            feed(j, j == 10 ? {3'd5, 13'h1FFF} : 16'(j), 1'b0, 1'b0, 1'b0);
         check(corrected({3'd5, 13'h1FFF}, 10'd230) == {1'b1, 1'b0, 3'd5, 13'd7359}, "reference of DR-12");
         drain();
+
+        // bank swaps at slot 0 of every other image, with slot 0 of the idle bank
+        // written at every distance from the next slot-0 release, the boundary
+        // cycle included
+        for (int image = 0; image < 400; image++) begin
+            int write_at;
+            write_at = (image / 2) % 40;
+            for (int j = 0; j < 34; j++) begin
+                logic [15:0] word;
+                word = 16'($urandom);
+                feed(j, word, 1'b0, 1'b0, j == 0 && image % 2 == 0);
+            end
+            repeat (40 - write_at) @(posedge clk);
+            #1;
+            map_write = 1'b1;
+            map_slot = image % 3 == 0 ? 6'(image % 34) : 6'd0;
+            map_write_data = {1'b1, 2'($urandom_range(2)), 5'($urandom_range(29)), 10'($urandom)};
+            @(posedge clk);
+            #1;
+            map_write = 1'b0;
+            repeat (write_at) @(posedge clk);
+        end
+        drain();
+        check(expected[0].size() == 0 && expected[1].size() == 0, "every release checked");
 
         $display("tb_channel_map: %0d checks, %0d errors", checks, errors);
         if (errors > 0) begin

@@ -25,8 +25,8 @@ module tb_shell;
     longint now = 0;
     always @(posedge core_clk) now <= now + 1;
 
-    // lanes
-    logic        release_strobe, release_slot0;
+    // lanes; the releases pass a register of their side, one cycle ahead of the channel maps
+    logic [1:0]  release_strobe, release_slot0;
     logic [31:0] slot_valid, slot_error, slot_dead, soi_seen, crc_done, crc_error, aligned;
     logic [31:0] code_error_event, realign_event;
     logic [31:0][15:0] slot_word;
@@ -64,8 +64,8 @@ module tb_shell;
             .crc_bad_image    (crc_bad_image[l]),
             .error_image      (error_image[l]),
             .error_slot       (error_slot[l]),
-            .release_strobe     (release_strobe),
-            .release_slot0    (release_slot0),
+            .release_strobe   (release_strobe[l / 16]),
+            .release_slot0    (release_slot0[l / 16]),
             .slot_valid       (slot_valid[l]),
             .slot_word        (slot_word[l]),
             .slot_error       (slot_error[l]),
@@ -115,7 +115,7 @@ module tb_shell;
         .tx_reset          (tx_reset),
         .variant           (1'b1),
         .reference_lost    (reference_lost),
-        .release_strobe      (release_strobe),
+        .release_strobe    (release_strobe),
         .release_slot0     (release_slot0),
         .slot_valid        (slot_valid),
         .slot_word         (slot_word),
@@ -248,7 +248,10 @@ module tb_shell;
     endtask
 
     logic stop_seen;
+    logic stop_seen_last = 1'b0;
     assign stop_seen = reference_lost || dut.epoch_clear;
+    always @(posedge core_clk)
+        stop_seen_last <= stop_seen;
 
     always @(posedge core_clk) begin
         int index;
@@ -263,14 +266,16 @@ module tb_shell;
         end else begin
             index = sequence_number & 3;
 
-            // releases
-            if (release_strobe && release_slot0) begin
+            // lane releases, one cycle ahead of the image sequence (k = -1 for slot 0)
+            check(release_strobe[0] == release_strobe[1] && release_slot0[0] == release_slot0[1],
+                  "both sides released together");
+            if (release_strobe[0] && release_slot0[0]) begin
                 int n;
                 n = sequence_number + 1;
                 sequence_number <= n;
-                images[n & 3].start = now;
-                images[n & 3].bank = dut.u_core_registers.live_bank;
-                images[n & 3].aborted = 1'b0;
+                images[n & 3].start = now + 1;
+                // a stop after the launch aborts the image whose slot 0 is already on its way
+                images[n & 3].aborted = stop_seen || stop_seen_last;
                 images[n & 3].releases = 1;
                 images[n & 3].grid_image = -1;
                 images[n & 3].dead_seen = '0;
@@ -279,33 +284,37 @@ module tb_shell;
                         expected_store[n & 3][e][p] = DEAD_ENTRY;
                         expected_time[n & 3][e][p] = -1;
                     end
-                if (dut.u_core_registers.live_bank != last_live_bank)
-                    swaps_seen++;
-                last_live_bank = dut.u_core_registers.live_bank;
-                check(int'(dut.u_epoch_control.epoch_cycle) == release_point_now,
-                      $sformatf("slot 0 released at epoch cycle %0d", dut.u_epoch_control.epoch_cycle));
-                current_slot = int'(dut.u_epoch_control.image_slot);
-                presented_known[current_slot] = 1'b1;
-                for (int e = 0; e < ROWS; e++)
-                    row_readable[current_slot][e] = -1;
+                check(int'(dut.u_epoch_control.epoch_cycle) == (release_point_now + PERIOD - 1) % PERIOD,
+                      $sformatf("slot 0 released to the lanes at epoch cycle %0d", dut.u_epoch_control.epoch_cycle));
                 next_row_expected <= 0;
-            end else if (release_strobe && sequence_number >= 0) begin
+            end else if (release_strobe[0] && sequence_number >= 0) begin
                 slot = images[index].releases;
                 check(slot < SLOTS, "more than 34 releases in one image");
-                check(now == images[index].start + longint'(release_offset(slot)),
-                      $sformatf("slot %0d released %0d cycles after slot 0", slot, now - images[index].start));
-                check(dut.u_epoch_control.release_index == 6'(slot), "release slot number");
+                check(now == images[index].start + longint'(release_offset(slot)) - 1,
+                      $sformatf("slot %0d released %0d cycles after slot 0", slot, now + 1 - images[index].start));
                 images[index].releases++;
             end
 
-            // lane slots, one cycle after each release
+            // lane slots, one cycle after each release, with the channel maps' release
             if (|slot_valid && sequence_number >= 0) begin
                 slot = images[index].releases - 1;
-                check(now == images[index].start + longint'(release_offset(slot)) + 1,
+                check(now == images[index].start + longint'(release_offset(slot)),
                       "lane slot one cycle after its release");
+                check(dut.side_map_release == 2'b11 && dut.side_map_index[0] == 6'(slot)
+                      && dut.side_map_index[1] == 6'(slot), "channel map release and slot number");
+                if (slot == 0) begin
+                    images[index].bank = dut.u_core_registers.live_bank;
+                    if (dut.u_core_registers.live_bank != last_live_bank)
+                        swaps_seen++;
+                    last_live_bank = dut.u_core_registers.live_bank;
+                    current_slot = int'(dut.u_epoch_control.image_slot);
+                    presented_known[current_slot] = 1'b1;
+                    for (int e = 0; e < ROWS; e++)
+                        row_readable[current_slot][e] = -1;
+                end
                 apply_slot(index, slot);
                 if (slot == 0 && images[index].grid_image >= 0 && images[index].grid_image % 5 == 0)
-                    position0_phase.push_back(images[index].start - soi_arrival[phase_lane]);
+                    position0_phase.push_back(images[index].start - 1 - soi_arrival[phase_lane]);
             end
 
             if (stop_seen && sequence_number >= 0 && now - images[index].start < PERIOD)

@@ -8,6 +8,7 @@ module tb_tx_link;
     localparam int OFFSET      = 24;
     localparam int HEADER_AT   = 20;
     localparam int IMAGES      = 512;
+    localparam int TENTH_BIT   = 9 * UI + UI / 2;
 
     logic tx_eclk = 1'b0;
     logic tx_clk = 1'b0;
@@ -163,11 +164,23 @@ module tb_tx_link;
     logic   link_stopped [0:IMAGES-1];
     logic   late_record [0:IMAGES-1];
 
+    // deadline images carry one record, written in core cycle deadline_cycle[n] of
+    // the period; record_write_time is the core edge that writes it
+    int     deadline_cycle [0:IMAGES-1];
+    longint record_write_time [0:IMAGES-1];
+    logic   underrun_seen [0:IMAGES-1];
+    int     deadline_sent = 0;
+    int     deadline_cut = 0;
+    longint closest_sent = -1;
+    longint closest_cut = -1;
+
     initial begin
         for (int n = 0; n < IMAGES; n++) begin
-            skip_frame[n]   = 1'b0;
-            link_stopped[n] = 1'b0;
-            late_record[n] = 1'b0;
+            skip_frame[n]     = 1'b0;
+            link_stopped[n]   = 1'b0;
+            late_record[n]    = 1'b0;
+            deadline_cycle[n] = -1;
+            underrun_seen[n]  = 1'b0;
         end
     end
 
@@ -181,6 +194,8 @@ module tb_tx_link;
         count = int'($urandom_range(8));
         if (late_record[n])
             count = 4;
+        if (deadline_cycle[n] >= 0)
+            count = 1;
         count_of[n] = count;
         for (int i = 0; i < 8; i++)
             records_of[n][i] = i < count ? {$urandom, $urandom} : 64'd0;
@@ -230,15 +245,23 @@ module tb_tx_link;
                     crc_mask_valid <= 1'b1;
                     crc_error_mask <= expected[n][9][31:0];
                 end
+                if (deadline_cycle[n] >= 0 && offset == deadline_cycle[n] + 1)
+                    record_write_time[n] = $time;
                 for (i = 0; i < 8; i++) begin
-                    if (i < count_of[n] && offset == (late_record[n] && i == count_of[n] - 1 ? 115 - 2 * i : HEADER_AT + 6) + 2 * i) begin
+                    int record_at;
+                    record_at = HEADER_AT + 6 + 2 * i;
+                    if (late_record[n] && i == count_of[n] - 1)
+                        record_at = 115;
+                    if (deadline_cycle[n] >= 0)
+                        record_at = deadline_cycle[n];
+                    if (i < count_of[n] && offset == record_at) begin
                         result_start <= i == 0;
                         record_valid <= 1'b1;
                         record_index <= 3'(i);
                         record       <= records_of[n][i];
                     end
                 end
-                if (offset == (late_record[n] ? 117 : HEADER_AT + 24)) begin
+                if (offset == (late_record[n] ? 117 : deadline_cycle[n] >= 0 ? deadline_cycle[n] + 2 : HEADER_AT + 24)) begin
                     results_done <= 1'b1;
                     record_count <= expected[n][9][63:60];
                     pair_count   <= expected[n][9][59:52];
@@ -266,6 +289,7 @@ module tb_tx_link;
     int          frame_word [0:1];
     logic [15:0] words [0:1][0:21];
     longint      soi_time [0:1];
+    longint      word3_time [0:1];
     longint      first_bit_time [0:1];
     int frames_checked = 0;
     int underruns = 0;
@@ -278,6 +302,8 @@ module tb_tx_link;
     always @(posedge tx_clk) begin
         if (tx_underrun) begin
             underruns++;
+            if (current_image >= 0)
+                underrun_seen[current_image] = 1'b1;
             if (current_image >= 0 && !underrun_image[current_image] && !underrun_image[current_image - 1])
                 fail($sformatf("tx_underrun near image %0d", current_image));
         end
@@ -315,6 +341,8 @@ module tb_tx_link;
         end else if (frame_word[p] >= 0) begin
             frame_word[p]++;
             words[p][frame_word[p]] = value;
+            if (frame_word[p] == 3)
+                word3_time[p] = word_time;
             if (frame_word[p] == 21) begin
                 check_frame(p);
                 frame_word[p] = -1;
@@ -374,8 +402,38 @@ module tb_tx_link;
         if (soi_time[p] != soi_time_a)
             fail($sformatf("pairs out of step by %0d ps", soi_time[p] - soi_time_a));
         for (int e = 0; e < 10; e++)
-            if (received[e] !== expected[n][e])
+            if (received[e] !== expected[n][e] && !(deadline_cycle[n] >= 0 && e == 1))
                 fail($sformatf("image %0d entry %0d %016x, expected %016x", n, e, received[e], expected[n][e]));
+
+        // Record 0 of a deadline image goes out exactly when its write edge comes
+        // before the transmit edge six cycles ahead of the ODDRX2F edge that takes
+        // the first bits of word 3 (progress synchronizer, its second flop,
+        // readiness, symbols, first symbol, serializer). The first bit leaves on the
+        // edge clock after that edge, and word3_time is the sample of the symbol's
+        // tenth bit.
+        if (deadline_cycle[n] >= 0) begin
+            longint first_bit, take_edge, capture_edge;
+            logic   in_time;
+            first_bit    = word3_time[p] - longint'(TENTH_BIT);
+            take_edge    = first_bit - (first_bit - 64'd50) % longint'(4 * UI);
+            capture_edge = take_edge - longint'(6 * 4 * UI);
+            in_time      = record_write_time[n] < capture_edge;
+            if (in_time) begin
+                deadline_sent++;
+                if (closest_sent < 0 || capture_edge - record_write_time[n] < closest_sent)
+                    closest_sent = capture_edge - record_write_time[n];
+                if (received[1] !== records_of[n][0] || underrun_seen[n])
+                    fail($sformatf("image %0d: record written %0d ps before the deadline edge was not sent", n,
+                                   capture_edge - record_write_time[n]));
+            end else begin
+                deadline_cut++;
+                if (closest_cut < 0 || record_write_time[n] - capture_edge < closest_cut)
+                    closest_cut = record_write_time[n] - capture_edge;
+                if (received[1] !== 64'd0 || !underrun_seen[n])
+                    fail($sformatf("image %0d: record written %0d ps after the deadline edge was sent", n,
+                                   record_write_time[n] - capture_edge));
+            end
+        end
 
         // every frame starts the same time after its image's place on the grid
         begin
@@ -496,6 +554,10 @@ module tb_tx_link;
 
         // normal frames from the first pattern start
         first_image = 37;
+        for (int n = first_image + 1; n < first_image + 10; n++) begin
+            deadline_cycle[n] = 3 * OFFSET + 14 + n - first_image;
+            underrun_image[n] = 1'b1;
+        end
         late_record[first_image + 10]  = 1'b1;
         underrun_image[first_image + 10] = 1'b1;
         skip_frame[first_image + 13]   = 1'b1;
@@ -560,9 +622,15 @@ module tb_tx_link;
             fail($sformatf("%0d underruns, expected the late record and the missing header", underruns));
         if (relocks > 8)
             fail($sformatf("receiver relocked %0d times", relocks));
+        // the writes of the deadline images must bracket the edge within one core cycle
+        if (deadline_sent == 0 || deadline_cut == 0 || closest_sent >= longint'(CORE_PERIOD) || closest_cut >= longint'(CORE_PERIOD))
+            fail($sformatf("deadline images: %0d sent, %0d cut, closest %0d and %0d ps from the edge", deadline_sent,
+                           deadline_cut, closest_sent, closest_cut));
 
         $display("%0d frames checked, %0d idle words, %0d underrun pulses, %0d clock bits, %0d relocks",
                  frames_checked, idle_words, underruns, clock_bits_seen, relocks);
+        $display("deadline images: %0d records in time and sent (closest %0d ps before the edge), %0d late and cut (closest %0d ps after it)",
+                 deadline_sent, closest_sent, deadline_cut, closest_cut);
         if (failures == 0)
             $display("PASS: tx link");
         else

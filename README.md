@@ -55,9 +55,11 @@ its output by the content of its inputs, so a rerun redoes only what changed.
 
 ## Status
 
-The figures below come from commit `89d05f0` and the runs recorded under
-`runs/`. The variant E design is built end to end at full width and is checked
-against the model, but it does not yet fit the device, and variant N has no
+The figures below come from the runs recorded under `runs/` and from the test
+command on the working tree of the commit that set the present reset values
+(release point 10, output word offset 44). The variant E design is built end to
+end at full width, is checked against the model and packs into the device, but
+the placers have not yet produced a legal placement of it. Variant N has no
 cluster core. The customer's targets stand as written; those not met are listed
 here with their causes.
 
@@ -67,50 +69,49 @@ here with their causes.
 | Reference model | both variants; 294 unit tests pass; every worked example matches its hand answer |
 | Test images | 67 generated cases with expected results, and 10 protocol replay cases |
 | Register protocol | both Murphi models pass and nine broken rule sets fail as expected (`make model`, `runs/model/summary.md`) |
-| Unit testbenches | receive lane, transmit link, clocks and resets, shell, cluster core E (bit-exact on every case and 60 random images in CI, 400 in its full run), Ethernet: all pass |
-| Top-level testbench, scenario `images` | every frame matches the model; latency 684.8 ns for every image (684.6 to 684.8 ns over the run) |
-| Top-level testbench, other scenarios | `lost_lane`, `rx_resets` and `fwd_clock_stop` pass (commit `ce51e9d`); `board_reset` and `ref_loss` fail on the latency after a relock |
-| Synthesis of variant E | 98,812 LUT4 (carry halves counted), 71,556 flip-flops, 81 block RAMs, 68 multipliers |
-| Packing of variant E | does not fit: 110,486 of 83,640 logic cells |
-| Place and route of variant E | attempted; cannot converge on an over-full device (`runs/pnr/`) |
+| Unit testbenches | receive lane with the shared training engine, transmit link, clocks and resets, shell, cluster core E (bit-exact on every case and on random images), Ethernet: all pass |
+| Top-level testbench, scenario `images` | every frame matches the model; latency 651.3 to 651.5 ns over the run |
+| Top-level testbench, other scenarios | `lost_lane`, `rx_resets`, `fwd_clock_stop` and `board_reset` pass (645.9 to 657.3 ns); `ref_loss` fails on the latency after a relock |
+| Synthesis of variant E | 59,130 LUT4 (carry halves counted), 53,813 flip-flops, 113 block RAMs, 41 multipliers |
+| Packing of variant E | fits: 68,652 of 83,640 logic cells (82 %) |
+| Place and route of variant E | neither placer legalizes the packed design (`runs/pnr/variant-e.md`) |
 | Variant N | model, cases and specification only; no cluster core RTL |
 
 Until the Ethernet path is exercised by the top-level testbench, that testbench
 loads the registers by forcing the outputs of the shell's register bus master
 (`register_master`). The Ethernet register engine itself is tested in its unit
-testbench.
+testbench. The top-level testbench shortens the training dwell of the receive
+lanes and sends idle words to a lane while it trains (`tb/top/README.md`); the
+full dwell on a running link is run only in the receive unit testbench.
 
 ### Known issues
 
 Each check in `tests/known_misses.txt` runs in `make test`, is reported when it
 fails, and stops the run if it passes while still listed.
 
-- Variant E does not fit the LFE5U-85F. The cluster core alone synthesizes to
-  65,533 LUT4 against the customer's estimate of about 25,500 for the cluster
-  processors, sort and output link, and the receive lanes to about 567 cells a
-  lane against 420. An area version of the core reached 41,443 LUT4 but added 14
-  cycles of latency, which would break the 700 ns limit, so it was not adopted
-  (`runs/ooc/core.md`). Design review finding DR-7 is therefore not met.
-- Packing of variant E (`pack:E`) fails for the same reason, and no full place
-  and route, placement picture or timing figure of the real design exists yet.
-- In a placement trial of the shell with the core replaced by a stub
-  (`runs/pnr/record.md`), the design routed but core_clk reached 51.0 MHz
-  (a path in the epoch control with 13.9 ns of routing) and the receive clocks
-  128 to 130 MHz, against 93.75 and 150 MHz. Timing closure in context has not
-  started, and the locked shell placement has not been made. Synthesis does not
-  yet keep the shell as its own level (read_slang `--best-effort-hierarchy`),
-  which the lock needs for the shell's cell names to match between variants.
-- Out of context at a third above its clock, the first cluster core's sort
-  reaches 94.1 MHz (target 125 MHz), and the core-domain shell 121.3 MHz.
-- Top-level scenarios `board_reset` and `ref_loss` fail because the latency
-  after a relock differs by 1.3 to 2.7 ns from before it (672.6 to 674.0 ns and
-  680.6 to 683.3 ns over the runs of commit `89d05f0`).
+- No legal placement of variant E exists yet, so there is no routed design, no
+  clock figure and no placement picture of it (`runs/pnr/variant-e.md`). The
+  design packs to 82 % of the logic cells, above the 63 % that the customer's
+  estimate of about 53,000 LUTs implies. The cluster core is 33,878 LUT4 against
+  the estimate of about 25,500 for the cluster processors, sort and output link,
+  and nextpnr adds two carry cells to each of the design's 1,707 carry chains
+  (6,832 logic cells). Design review finding DR-7 is therefore still open.
+- Out of context at a third above its clock, the seed finder with its builder
+  reaches 114.9 MHz (target 125 MHz) and the core-domain shell 115.6 to
+  117.1 MHz. The whole core and the shell in context are untimed.
+- The locked shell placement has not been made.
+- Top-level scenario `ref_loss` fails because the latency after the relock
+  differs by 1.3 ns from before it. `board_reset` passes, but only because its
+  relock lands on the same phase.
 - The latency can change from one relock to the next, because the core and
   transmit clocks relock at any of several phases against the image grid
   (design review R2-5). No phase measurement or PLL restart is built.
-- The latency margin is 15 ns: 684.8 ns against 700 ns in scenario `images`.
-  The latency differs between scenarios (681.7 to 684.8 ns) because each
-  scenario gives the lanes other skews.
+- The latency margin is 42.7 ns in the worst scenario (657.3 ns in
+  `fwd_clock_stop`, 651.5 ns in `images`). The offset of 44 words leaves one
+  transmit cycle and 0.4 of another for the first record (doc/spec/latency.rst).
+- The receive lanes of a side share one training engine, so a receive reset
+  retrains the 16 lanes one after another, up to 7.4 ms at the full dwell. A lane
+  that loses alignment first retries at its present delay.
 - After a core reset or a relock the output resumes five images after the
   aligning image, because images are released only from the first pattern start
   after an alignment.
@@ -120,8 +121,6 @@ fails, and stops the run if it passes while still listed.
   have no reader.
 - The board-identity inputs that the register protocol uses for the board
   number have no pins; the number is tied to 0.
-- The shared delay-training engine per side is written and unit-tested but not
-  wired; each lane keeps a one-lane engine.
 - Release items not run: place and route on four seeds, long Verilator runs,
   coverage, the netlist smoke test, the four-state Icarus run of the whole
   design, and the bitstream. The top-level testbench compiles with Icarus but
@@ -132,6 +131,3 @@ fails, and stops the run if it passes while still listed.
   cycles after a reset, but nothing asserts the rule.
 - Planted-bug row M003 is listed as equivalent on an argument from the RTL and
   simulation probes; the formal check of it did not finish.
-- `make test` took 22 to 30 minutes in clean-clone runs on this machine, above
-  the 20 minutes aimed at; synthesis alone takes 18 to 26 minutes and runs
-  beside the testbenches.

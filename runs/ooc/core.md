@@ -104,16 +104,14 @@ The whole core was not placed, so the seam, the claim links between builders
 and the in-context clock are untimed. The sort misses 125 MHz. Hold was not
 examined.
 
-## Area experiment, not adopted
+## Area version
 
-A second version of the core was built to cut its area, keeping it bit-exact
-(its unit testbench gave 21,325 passed, 0 failed, with 400 random images and a
-four-state Icarus run). It was not adopted, because each step bought area with
-latency: 29 core cycles from row 34 to the first record instead of 15. With
-the top-level testbench's measured latency of the committed core about 680 ns,
-14 more cycles (149 ns) would break the 700 ns requirement. The core in the
-repository is the first one. The steps and their figures, each a whole-core
-synthesis with LUT4 counted with two per carry cell:
+A second version of the core cuts its area and keeps it bit-exact. It takes two
+cycles a row token, makes its own five flush tokens two cycles apart after row
+29, and is the version described in the specification's core chapter. Each step
+below is a whole-core synthesis (`synth_ecp5 -nowidelut`, LUT4 with two per carry
+cell); the latency counts from the presented row 34 to `result_start`, and record
+0 comes five cycles later counted from row 29.
 
 | Step | LUT4 | FF | Latency (cycles) |
 |---|---|---|---|
@@ -124,9 +122,142 @@ synthesis with LUT4 counted with two per carry cell:
 | one builder per four columns, pairs in turn | 45,582 | 32,366 | 27 |
 | five sort lists of four pairs, numerators formed after the merge | 41,855 | 30,640 | 29 |
 | seed select kept out of the mask path, loops as generate blocks | 41,443 | 30,874 | 29 |
+| two-input carry chains in the accumulators and column sums, one register for the earlier rows, one old key a pair, key comparators shared by both pairs | 33,637 | 30,478 | 29 |
+| each pair of claims ranked once, by the lower pair | 33,201 | 30,388 | 29 |
+| 3-bit in-time bounds, row histories cleared by the reset instead of row limits | 32,739 | 30,838 | 29 |
+| insertion without the list input register, division prepared at each list, heads loaded at the last insertion, two-cycle merge, three-stage divider | 33,565 | 30,499 | 25 |
 
-Out of context at 125 MHz that version gave the sort 140.0 MHz, the claim
-slice 153.2 MHz and the finder with a four-column builder 115.4 MHz. The steps
-that cost no latency of their own (the comparisons as subtractions, and the
-shared adder tree once rows are two cycles apart) are the ones to take first.
-Even at 41,443 LUT4 the core does not fit beside the shell.
+The largest step was the adders. Yosys merges every tree of plain additions into
+one `$macc` and maps it to a LUT compressor and a single carry chain: four
+13-bit terms took 8 CCU2C and 51 LUT4 (67 in all), against 22 CCU2C (44) for
+three carry chains. A `(* keep *)` on the partial sums does not stop the merge
+and only duplicates them. Writing each sum as `{a, 1'b1} + {b, 1'b0}` and
+dropping the low bit does stop it, at no cost in carry cells, so the
+accumulator went from 657 to 395 LUT4 and the builder's column sums lost about
+10 LUT4 each. The weighted sum of a row was rewritten as O1 + 2 O2 + 4 (Q1 +
+2 Q2) over the plain tree's partial sums, and the earlier rows of the old seed
+wait in one register per pair that is cleared when its seed is done, which
+removed the select in front of the tree.
+
+The key comparisons were about a quarter of a builder. A pair's old key is its
+latest new key, so one register with an enable replaced the two slots and their
+select, and the comparators are shared by the two cycles of a token: the keys
+of pair 0 in the first and of pair 1 in the second, so a builder went from 32
+comparators to 19. The in-time bounds were 4-bit values compared with 3-bit
+times, and with the row limits on top they took about ten LUT4 a crystal in a
+test of 42 crystals; 3-bit bounds from registers take five.
+
+The last step is for latency and costs 826 LUT4. The list input register went
+away (one cycle), the heads are loaded in the cycle of the last insertion (one
+cycle), and each list now prepares the division of every cluster it inserts, so
+that the divider after the merge has three stages instead of five (two cycles).
+Each list's `position_prepare` takes 99 LUT4 and one MULT18X18D, whose factor is
+the leading one of Ec reversed, and the numerators another 84.
+
+Out of context at 125 MHz (`tb/unit/core/ooc.sh`, seed 1) the area version
+gives:
+
+```
+clk  achieved   114.89 MHz, constraint   125.00 MHz    finder and four-column builder, 4,972 LUT4
+clk  achieved   162.79 MHz, constraint   125.00 MHz    claim slice, 666 LUT4
+clk  achieved    89.58 MHz, constraint   125.00 MHz    sort, 5,489 LUT4
+```
+
+| Run | Unit | Before (MHz) | After (MHz) |
+|---|---|---|---|
+| area version, shared key comparators, 3-bit bounds | finder and builder | 115.4 | 114.9 |
+| each pair of claims ranked once | claim slice | 153.2 | 162.8 |
+| insertion without the list input register | sort | 140.0 | 89.6 |
+
+The sort now misses the 93.75 MHz core clock. Its path runs from the pending
+and older flags through the choice of a held cluster, the 4:1 select of its
+energy, the saturation and the 17-bit comparison with an entry into the entry
+enables (about 11 ns). The list input register removed one cycle of latency
+and this is its cost. The fix is to decide the choice a cycle ahead, from the
+next state of the pending and older flags, so that the select starts from a
+register; it was not built, and putting the input register back returns the
+cycle.
+
+## Sort timing without the list input register
+
+The insertion path of the 89.6 MHz run started at the pending and older flags
+and went through five LUT levels of choice and select before the saturation and
+the carry chain (11.16 ns, 8.07 ns of it routing):
+
+```
+clk-to-q 0.40  0.40 g_list[0].pick ... TRELLIS_FF.Q
+logic    0.18  4.08 g_list[0].pick_LUT4_Z_66.F
+routing  2.05  7.99 g_list[0].entries_next_LUT4_Z_7_C[1]
+logic    0.33  9.07 g_list[0].displaces_LUT4_Z_3_D_CCU2C_S0$CCU2_COMB0.F
+setup    0.00 11.16 g_list[0].entries_TRELLIS_FF_Q_68.DI
+```
+
+The choice is now made a cycle ahead from the next pending and older flags and
+held as a one-hot register, so a cluster is still inserted in the cycle after it
+arrives. That gave 103.3 MHz, and the worst path moved to the reciprocal table
+into the divider's product. The DP16KD is mapped without its output register,
+so its clock-to-output delay is 4.10 ns, and the multiplier added 3.07 ns. The
+table is now read with the winner in the cycle of the pop and its output is
+registered in the divider's first stage, which costs no cycle. At 123.8 MHz the
+path was the one-hot select, the saturation and the comparison. The saturation
+was then taken out of the path: each held cluster carries a flag for Ec >= 65536,
+the list compares the flag and bits 15 to 0 as 17 bits, and an entry at exactly
+65535 carries a full flag and is never displaced. The sort reached 132.8 MHz and
+then 133.3 MHz with the 17-bit comparison, with its worst path in the divider's
+scaling multiply:
+
+```
+clk-to-q 0.40 0.40 u_sort.win_power_TRELLIS_FF_Q_4.Q
+logic    3.07 6.67 u_sort.win_phi_MULT18X18D_B9.P8
+setup    0.00 7.53 u_sort.u_divider.phi_wide_TRELLIS_FF_Q_2.M
+```
+
+| Run | Unit | LUT4 | Before (MHz) | After (MHz) |
+|---|---|---|---|---|
+| choice a cycle ahead, one-hot select | sort | 5,532 | 89.6 | 103.3 |
+| table read at the pop, output registered | sort | 5,520 | 103.3 | 123.8 |
+| saturation flag and full entries | sort | 5,410 | 123.8 | 132.8 |
+| flag compared as bit 16 | sort | 5,339 | 132.8 | 133.3 |
+| closing cycle in the arbiters | claim slice | 667 | 162.8 | 157.9 |
+
+The claim slice was rerun because the arbiter changed. Its drop is within the
+spread of placements and was not examined further. The finder and builder were
+not changed and not rerun.
+
+## Closing cycle
+
+Tokens 33 and 34 carry no new seed, so the second cycle of token 33 is free in
+the arbiters and accumulators. The arbiters now take the empty bottom row of the
+seeds of row 29 in that cycle, with the empty top grant of token 33 as the job's
+grant, and token 34 then finds no seed left. The clusters of seed row 29 leave a
+cycle earlier and the latency falls from 25 to 24 cycles after the presented
+row 34 (29 after row 29).
+
+| Step | LUT4 | FF | Latency (cycles) |
+|---|---|---|---|
+| before (the last row of the area version) | 33,565 | 30,499 | 25 |
+| sort timing only, old arbiters | 33,737 | 30,581 | 25 |
+| closing cycle only, old sort | 33,629 | 30,498 | 24 |
+| both | 33,878 | 30,580 | 24 |
+
+The sort alone went down by 150 LUT4 out of context but up by 172 in the whole
+core, and the two changes together cost 77 more than their sum, so the flat
+synthesis of the whole core moves by about 100 LUT4 with small changes. No
+further cycle was taken. The candidates found were the divider's scaling moved
+into the pop or into each list ahead of the pop, and both need the fields of the
+last insertion a cycle before they are written, or a bypass of about 50 bits a
+list that the LUT budget does not hold.
+
+## Not met
+
+The core takes 33,878 LUT4, and with the shell the design packs to 82 % of the
+device's logic cells. Record 0 comes 29 cycles after row 29, which sets the
+output word offset at 44 words and the latency at 651.3 ns in scenario
+`images`. The whole
+core was not placed. The latency after the closing cycle is set by the list
+insertions, because a list may get four clusters of seed row 29 at once. Six
+lists of three pairs would take one cycle off at a cost in area that the core
+does not have. A builder shared by three column pairs in three cycles (the shell
+presents rows 0 to 29 at least three cycles apart) would save an estimated 1,800
+LUT4 but add three cycles to the flush tokens. Neither was built. The finder
+with a builder was not worked on and stays at 114.9 MHz out of context.

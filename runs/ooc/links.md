@@ -80,6 +80,58 @@ symbol register through the look-up to its output register, six LUTs deep after
 placement. A register inside the look-up would remove it at the cost of one receive
 cycle of latency, and it was not added.
 
+## Shared engines in the shell, and a smaller lane
+
+`l1calo_shell` now builds its 32 lanes as `rx_lane_core` with one
+`rx_training_shared` a side, so the per-lane engines are gone from the build.
+`rx_lane`, the lane with an engine of its own, had no user left besides the
+receive testbench, whose single-lane run now puts one `rx_lane_core` on an
+engine with `LANES` 1, so it was removed.
+
+Four changes took 68 more LUT4 out of every lane:
+
+- The elastic buffer compares its pointers in Gray code. Full is the write
+  pointer equal to the read pointer with its two top bits inverted, and empty is
+  the two Gray pointers equal, so neither side converts a pointer to binary or
+  subtracts.
+- `slot_word` has no reset flop, so its zero for a dead slot or a word with an
+  error maps onto the flops' synchronous reset instead of 16 LUTs.
+- The framer's CRC register starts from all ones at each SOI through the flops'
+  synchronous set, instead of a restart flag in front of the CRC network.
+- The 8 cycles after a core reset in which the lane drops its event pulses are
+  counted by a chain of 8 flops instead of a 3-bit counter.
+
+The figures come from one hierarchical synthesis of `l1calo_shell`
+(`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`) before and
+after, LUT4 with every CCU2C counted as two. The lane alone
+(`rx_lane_core --top`, the same options) gives 496 before and 428 after.
+
+| Unit | Before | After |
+|---|---|---|
+| lane, `g_lane[0]` | 680 (lane 501, own engine 179) | 426 |
+| framer | 182 | 144 |
+| elastic buffer | 92 | 64 |
+| training engine of a side, 16 lanes | | 274 and 271 |
+| 32 lanes with their engines | 21,791 | 14,239 |
+| per lane, with a sixteenth of its engine | 681 | 445 |
+
+The 32 lanes and two engines are still 799 LUT4 over the 13,440 of the
+customer's estimate (445 against 420 a lane). The gearbox (62), the decoder
+(116) and the framer (144) were not reworked further.
+
+With one engine a side the lanes of a side are trained one after another, so
+after a receive reset the sixteenth lane has its delay only after up to 7.4 ms,
+as the receive specification says. The top-level stimulus still allows 459 us
+for training, so the top-level scenarios fail with every lane but 0 and 16 dead
+(header dead mask `fffefffe` in scenario `images`). They need a training
+allowance of 16 x 459 us, which makes every scenario about 7 ms longer.
+
+Checks run on the new lane: `tb/unit/rx/run.sh` with `FOUR_STATE=1` passed the
+codec, both Verilator runs (two lanes on one engine, one lane on its own engine)
+and both Icarus runs. The alignment times match the table of the receive
+specification (retry after a missing SOI 118 and 119 cycles, after three CRC
+errors 8 to 12, training 42,709 to 42,881).
+
 ## What changed between the first and the last run
 
 The first receive lane decoded both symbols of a word in one cycle with two
@@ -106,10 +158,10 @@ takes its symbols from registers. The output latency grew by one word.
 - 200 MHz out of context is not met by the transmit clock on any seed. Splitting
   its encoder as the decoder was split is the next step. The receive lane meets it
   on all three seeds but with little margin.
-- 420 LUTs per lane is not met: about 567 with the shared engine. The framer with
-  its CRC and the elastic buffer were not reworked.
-- `rx_lane`, the lane with an engine of its own, was simulated but neither
-  synthesized nor placed here. Its engine is that of the table with one lane.
+- 420 LUTs per lane is not met: 445 with a sixteenth of the shared engine, in
+  the shell's hierarchical synthesis.
+- The lanes and engines of the section on shared engines were synthesized but
+  not placed, so their clock figures are those of the earlier runs above.
 - The shared engine has been run with two lanes in the receive testbench, not with
   sixteen. Its 16-lane build was only synthesized and placed out of context.
 - The IO wrappers were synthesized alone to check their primitives (one DELAYF, one
@@ -118,3 +170,80 @@ takes its symbols from registers. The output latency grew by one word.
   the Yosys data directory in its file list to elaborate them.
 - Cross-clock paths were left unconstrained in these runs, so their routed delays
   were not checked.
+
+## Transmit path from the frame buffer to the pins
+
+A record written into the frame buffer reached the output pins through the
+formatter's progress step (one core cycle after the write), the two-flop
+synchronizer, a binary progress flop, the readiness flop, the symbols, the
+first symbol, the word register and the serializer, so the write had to be
+seen by the synchronizer 8 transmit cycles and one bit before the first bit of
+its word. Three stages went:
+
+- The formatter publishes a write that moves the count on at the edge that
+  writes the entry.
+- The link converts the synchronized count once, in cycle 1, and compares it
+  with the entry in cycle 2, where the symbols are chosen. A count moved by a
+  core reset can arrive one cycle before the running level falls, so the symbol
+  stage now checks running itself instead of relying on a third flop.
+- The word register between the encoder and the serializer is gone. Both
+  symbols of each pair are encoded in cycle 3 for either running disparity
+  (eight encoders with a constant disparity input), and cycle 4 picks the
+  codes by the disparity of the line and loads the serializer.
+
+The synchronizer's first flop must now take the write 6 transmit cycles and one
+bit before the first bit of the word. The latency section of the specification
+counts the stages and derives the smallest safe `tx_word_offset` from them.
+
+```
+make ooc UNIT=tx_link FREQ=200 BUILD=build/path18      # SEED=1, --placer static
+tb/unit/tx/ooc.sh <build folder>                       # formatter and link joined
+```
+
+| Run, LUT4 with CCU2C as two | LUT4 | FF | tx_clk |
+|---|---|---|---|
+| `tx_link` before | 487 | 275 | 160.5 MHz |
+| serializer loaded from the encoder output | 453 | 235 | 154.0 MHz |
+| both symbols encoded for either disparity | 577 | 301 | 185.5 MHz |
+| count converted in cycle 1, compared in cycle 2 (last) | 617 | 308 | 179.6 MHz |
+| formatter and link joined, before | 737 TRELLIS_COMB | 423 | 161.9 MHz, core 224.1 MHz |
+| formatter and link joined, after | 861 TRELLIS_COMB | 456 | 182.5 MHz, core 229.8 MHz |
+
+Loading the serializer straight from the encoder put a multiplexer behind the
+encoder's six levels, and the clock fell to 154 MHz. With the codes for both
+disparities in flops the encoder ends in a flop again, and the worst path of
+the last run is the encoder of a first symbol into its disparity flop, mostly
+routing:
+
+```
+setup  0.00  5.57 Source first_negative_rd_a_TRELLIS_FF_DI.DI
+1.65 ns logic, 3.91 ns routing
+```
+
+`tb/unit/tx/run.sh` now writes record 0 of nine images at core cycles on both
+sides of the edge that the stage count gives and checks which are sent. It
+passes under Verilator and Icarus (`FOUR_STATE=1`). Run on the previous
+formatter and link it fails twice, on records written 15.3 ns and 0.6 ns before
+that edge that were not sent:
+
+```
+deadline images: 4 records in time and sent (closest 8597 ps before the edge), 5 late and cut (closest 6055 ps after it)
+FAIL at 9684472 ps: image 43: record written 605 ps before the deadline edge was not sent
+```
+
+The eight encoders have a constant disparity input, which synthesis folds only
+when they are flattened into the link, as in the design build. A hierarchical
+count with `-noflatten` shows them as eight whole encoders.
+
+`make ooc UNIT=output_formatter FREQ=125` did not finish: the static placer
+stayed at 21.6 % flip-flop overlap after 12,185 iterations and was stopped
+after ten minutes, so the formatter was timed only joined with the link.
+
+Not met or not checked in this change:
+
+- 200 MHz out of context is still not met by the transmit clock (179.6 MHz on
+  seed 1, one seed only), though the worst path is now mostly routing.
+- The link is 130 LUT4 larger than before.
+- The ODDRX2F latency in the stage count is that of the behavioural model (its
+  first bit one edge-clock edge after the SCLK edge that takes it). The
+  primitive's own latency in the device was not checked.

@@ -95,9 +95,45 @@ generator refuses an image whose expectation does depend on them.
 
 The figures the windows rest on are those of the clock and reset section
 (monitor return within 24.6 us, PLL reset 1 us) and of the receive section
-(delay training 455 to 459 us, alignment within two images, rejoin up to two
-images after a core reset). The testbench runs the PLL model with a 2 us lock
-time and the design with `LOCK_HOLDOFF_CYCLES` = 500 (4 us) instead of 1 ms.
+(delay training, alignment within two images, rejoin up to two images after a
+core reset). The testbench runs the PLL model with a 2 us lock time and the
+design with `LOCK_HOLDOFF_CYCLES` = 500 (4 us) instead of 1 ms.
+
+## Training dwell
+
+Each side's training engine trains its sixteen lanes one after another. At the
+design's dwell of 512 cycles a tap, the last lane of a side has its delay 7.4 ms
+after a receive reset, so `run.sh` builds the design with `TRAINING_DWELL` = 32
+(`TRAINING_DWELL` in the environment overrides it) and passes the same figure to
+the generator (`--training-dwell`), which writes it into the scenario file. The
+testbench stops when the two differ.
+
+A lane trains in at most 8 + 128 x (dwell + 21) - 4 + 552 receive cycles, 7,340
+cycles or 48.9 us at a dwell of 32. The generator allows 16 such lanes plus 2 us
+from the release of a side's receive reset (one lane after a lost lane's
+garbage), and three more images to alignment.
+
+A tap passes only when its measurement sees a comma lock a boundary and one more
+idle word decoded, and a lane in Hunt gives up at its second hunt tick, which
+comes every 2^ceil(log2 dwell) cycles. Idle words come once an image period
+(195 cycles at most) on a running link, so a dwell under 390 cycles (two such
+periods) cannot be relied on there. Below that figure the generator therefore
+sends only idle words to the lanes that train, from the image after their reset,
+clock stop or garbage until their training window has passed: to every lane from
+the stream start, and to the affected lanes in `lost_lane`, `rx_resets`,
+`fwd_clock_stop` and `board_reset`. Such a lane sends no frame, so it is dead in
+those images, but its place on the word grid still times them, so the latency is
+measured from the same slowest lane as when it sends frames. On idle
+words a comma comes every 5 cycles, and a dwell of 32 holds the lock and several
+decoded idle words. A lane and its forwarded clock share their drift and have no
+jitter between them, so a tap can fail only when its sampling edge meets a data
+edge exactly, and the widest run of passing taps is far longer than 8 taps. The
+trained tap itself is not checked here.
+
+The top level therefore never trains a lane on a running link. That case, at the
+full dwell and with jitter, is checked by the receive unit testbench. A dwell of
+390 or more keeps the frames running while lanes train, at 5.7 ms (dwell 390) to
+7.4 ms (dwell 512) of simulated time for each training of a side.
 The register access time is taken as at most 160 ns for the warm-up length
 (128 ns was measured).
 
@@ -111,7 +147,8 @@ those two findings.
 ## Hooks into the design
 
 `l1calo_top` must have a `LOCK_HOLDOFF_CYCLES` parameter passed to its clock
-network. `run.sh` finds the instance paths of the `register_master` stub and of
+network and a `TRAINING_DWELL` parameter passed through `l1calo_shell` to both
+training engines. `run.sh` finds the instance paths of the `register_master` stub and of
 `clock_reset` from the RTL, and a domain reset alone is made by forcing that
 domain's hold register in `clock_reset`; the eth domain's reset is the board
 reset. A scenario whose parts are missing (shell, core of the variant, output
