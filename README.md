@@ -37,7 +37,9 @@ regenerates the test images and compares them, checks that the documents build,
 runs the unit testbenches, runs the short top-level testbench scenarios,
 synthesizes variant E, packs it for the device, and runs the planted-bug checks.
 It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
-Verilator 5, Icarus Verilog 13 and Python 3.11 with pytest.
+Verilator 5, Icarus Verilog 13 and Python 3.11 with pytest. A clean-clone run
+of `.ci/run` with an empty home folder took 12.5 minutes on this machine at
+commit `d1aabad`.
 
 Other targets, run outside continuous integration:
 
@@ -73,7 +75,7 @@ here with their causes.
 | Top-level testbench, scenario `images` | every frame matches the model; latency 651.3 to 651.5 ns over the run |
 | Top-level testbench, other scenarios | `lost_lane`, `rx_resets`, `fwd_clock_stop` and `board_reset` pass (645.9 to 657.3 ns); `ref_loss` fails on the latency after a relock |
 | Synthesis of variant E | 59,130 LUT4 (carry halves counted), 53,813 flip-flops, 113 block RAMs, 41 multipliers |
-| Packing of variant E | fits: 68,652 of 83,640 logic cells (82 %) |
+| Packing of variant E | fits: 68,542 of 83,640 logic cells (82 %) |
 | Place and route of variant E | neither placer legalizes the packed design (`runs/pnr/variant-e.md`) |
 | Variant N | model, cases and specification only; no cluster core RTL |
 

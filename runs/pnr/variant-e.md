@@ -1,61 +1,95 @@
-# Variant E, first full place and route
+# Variant E, full place and route
 
-The whole variant E design was taken through the flow at commit `89d05f0` with
-the real LPF, to find how far it is from placing on the LFE5U-85F-8BG756. It
-does not fit, so it was not placed, routed or timed, and there is no placement
-picture and no clock figure of it.
+The whole variant E design was taken through the flow with the real LPF. At
+commit `89d05f0` it did not fit (132 % of the logic cells). At commit `d1aabad`,
+with the area version of the cluster core, the shared lane training and the
+smaller lane monitoring, it packs into 82 % of the logic cells, but none of
+nextpnr's three placers produced a routed design in the time the runs were
+given. There is therefore no clock figure and no placement picture of it yet.
 
 ```
 make pack VARIANT=E                      # synthesis, then nextpnr-ecp5 --pack-only
-nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json build/synth/E/latest/l1calo.json \
-    --lpf constraints/l1calo.lpf --placer static --seed 1 --report report.json   # stopped after 25 min
+make pnr VARIANT=E SEED=1                # static placer, the committed flow
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json l1calo.json --lpf constraints/l1calo.lpf \
+    --placer heap --seed 1                                  # also with --placer-heap-beta 0.8
+nextpnr-ecp5 ... --placer sa --seed 1
 ```
-
-`make pnr VARIANT=E SEED=1` reruns the same from committed files.
 
 ## Synthesis and packing
 
-Yosys `synth_ecp5 -nowidelut` took 18 to 26 minutes, depending on the load of
-the machine. nextpnr's packer goes on past a full device and reports:
+| Commit | LUT4 (carry halves counted) | Flip-flops | DP16KD | MULT18X18D | Logic cells after packing |
+|---|---|---|---|---|---|
+| `89d05f0` | 99,138 | 71,588 | 81 | 68 | 110,766 (132 %) |
+| `d1aabad` | 59,130 | 53,813 | 113 | 41 | 68,542 (82 %) |
+
+From the packer of `d1aabad` (`make pack VARIANT=E`):
 
 ```
-  TRELLIS_FF         71588 /   83640
-  TRELLIS_COMB      110766 /   83640
-  TRELLIS_RAMW         434 /   10455
-  DP16KD                81 /     208
-  MULT18X18D            68 /     156
-  EHXPLLL                3 /       4
-reports: error: the design does not fit the device: TRELLIS_COMB 110766 of 83640
+Info:     Total LUT4s:     61704/83640    73%
+Info:         logic LUTs:  36458/83640    43%
+Info:         carry LUTs:  22672/83640    27%
+  TRELLIS_FF         53813 /   83640
+  TRELLIS_COMB       68542 /   83640
 ```
 
-The logic cells are 132 % of the device. Yosys counts 99,138 LUT4 with carry
-halves counted, of which the cluster core is about 65,500 (its own synthesis,
-`runs/ooc/core.md`) and the 32 receive lanes about 18,100 to 23,600.
+The placement runs below used a working tree of the same session whose sort
+was one version older (68,652 logic cells after packing). In that netlist the
+packer adds 6,832 logic cells to the synthesis count: two carry cells to each
+of the 1,707 carry chains, one that feeds the constant carry in and one
+that brings the last carry out to the fabric (1,709 chains use their carry out,
+mostly comparisons written as subtractions). The cluster core alone is 39,275
+logic cells after packing against 33,777 LUT4 in synthesis.
 
 ## Placement
 
-The static placer was run anyway, with a 25-minute limit, to see whether it
-would report the overflow. It does not: it keeps spreading, and when the limit
-stopped it after 1,781 iterations the logic overlap was 25.8 %, close to the
-24 % that 110,766 cells on 83,640 sites cannot go below:
+| Placer | Outcome |
+|---|---|
+| static, seed 1 | spread to 9.7 % logic overlap in 612 iterations, then stayed in strict legalisation for more than 50 minutes and was stopped |
+| heap, seed 1, default and `--placer-heap-beta 0.8` | failed in its first strict legalisation |
+| heap, `--placer-heap-cell-placement-timeout 0` | stayed in its first strict legalisation for 20 minutes and was stopped |
+| sa, seed 1 | placed every cell legally at random in 131 s, then annealed from a wire length of 12.3 M to 11.1 M in 30 iterations (about 20 minutes) and was stopped |
 
 ```
-Info: overlap: COMB=25.8%, FF=4.9%, RAM=0.0%, MUL=0.0%
+Info: overlap: COMB=9.7%, FF=3.1%, RAM=0.0%, MUL=0.0%
+Info: Strict legalising 73034 cells...
+ERROR: Unable to find legal placement for cell 'g_core_e.u_core.g_group[3].u_builder.masked_TRELLIS_FF_Q_136'
+    of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
+Info:   initial placement placed 123050/123050 cells
+Info:   at iteration #30: temp = 0.004475, timing cost = 20472, wirelen = 11083507
 ```
 
-An earlier run of a working-tree netlist of the same design (98,812 LUT4,
-110,486 logic cells) stopped by a 60-minute limit after 3,425 iterations at
-24.7 % overlap.
+The annealing placer shows that a legal placement exists, so the two
+analytical placers fail in their legalisers, not on an impossible design. The
+likely cause is the following, which was not tested on its own. The cell named in the heap error is one of 13 flip-flops of a builder's masked
+energy, which share a synchronous reset driven by logic and take their data from
+other flip-flops. The core has 613 such groups, each of which needs slices of
+its own reset net, and at 82 % of the logic cells the legalisers do not find
+room for them near the place that the analytical solution gives. The core alone
+(47 % of the logic cells) places with both analytical placers.
+
+## Whole core alone
+
+The cluster core was placed and routed out of context at its own clock to see
+its paths before they meet the shell (static placer, seed 1):
+
+```
+Warning: Max frequency for clock 'clk': 76.30 MHz (FAIL at 93.75 MHz)
+routing  3.90  4.30 Net time_window_TRELLIS_FF_DI_Q[2] (72,29) -> (34,77)
+```
+
+The worst path starts at the single `time_window` register, which reaches every
+builder across the device, and runs through about seven logic levels of a
+builder's in-time selection.
 
 ## Cause and what follows
 
-The cluster core is about 2.6 times the estimate the device budget rests on,
-because its builders, claim arbiters and accumulators handle the worst case (a
-surviving seed in every other column with its own time) at the full row rate
-with a fixed latency. An area version reached 41,443 LUT4 with 14 more cycles of
-latency, which the 700 ns limit does not allow (`runs/ooc/core.md`). The fit
-needs a core near 25,000 LUT4 and the receive lanes near their estimate, or
-cycles saved elsewhere on the latency path to pay for a slower core. The pack
-check now fails on an over-full device, and `pack:E` is a listed known miss.
+The design is still too dense for the placers: 82 % of the logic cells against
+the 63 % that the customer's estimate of about 53,000 LUTs implies. The cluster
+core is 33,878 LUT4 against about 25,500 estimated for the cluster processors,
+the sort and the output link, and the packer's carry cells add 10 % to the
+design. What follows is fewer carry chains in the core (comparisons that use a
+sum bit instead of the carry out, which saves the feed-out cell), the masked
+energies without their own reset nets, and local copies of the image registers
+in each builder for the core's own timing.
 
 Not run: routing, timing, hold, other seeds, the bitstream.
