@@ -60,12 +60,29 @@ Info:   at iteration #30: temp = 0.004475, timing cost = 20472, wirelen = 110835
 
 The annealing placer shows that a legal placement exists, so the two
 analytical placers fail in their legalisers, not on an impossible design. The
-likely cause is the following, which was not tested on its own. The cell named in the heap error is one of 13 flip-flops of a builder's masked
-energy, which share a synchronous reset driven by logic and take their data from
-other flip-flops. The core has 613 such groups, each of which needs slices of
-its own reset net, and at 82 % of the logic cells the legalisers do not find
-room for them near the place that the analytical solution gives. The core alone
-(47 % of the logic cells) places with both analytical placers.
+cell named in the heap error is one of 13 flip-flops of a builder's masked
+energy, which share a synchronous reset driven by logic and take their data
+from other flip-flops. The core alone (47 % of the logic cells) places with
+both analytical placers.
+
+## Cause of the legaliser failures
+
+The reset nets were tested as the cause on a copy of the synthesized netlist of
+`d1aabad`. In it, the 9,130 flip-flops of the 636 logic-driven synchronous
+resets of the core (a builder's masked energy is cleared by
+`masked <= in_time ? span : 0`, one reset net per crystal and row) were given
+one common reset net. That netlist computes other results and was used for
+this test only. The heap placer then legalised it at once and went on:
+
+```
+Info:   of which strict legalisation: 119.94s
+Info: Running simulated annealing placer for refinement.
+```
+
+nextpnr checks that the flip-flops placed in one tile agree in their clock and
+reset nets (the source of an older nextpnr was read, not that of the version
+run), so each of these 636 groups of 13 needs slices of its own, and at 82 % of
+the logic cells the legalisers do not find them.
 
 ## Whole core alone
 
@@ -87,9 +104,10 @@ The design is still too dense for the placers: 82 % of the logic cells against
 the 63 % that the customer's estimate of about 53,000 LUTs implies. The cluster
 core is 33,878 LUT4 against about 25,500 estimated for the cluster processors,
 the sort and the output link, and the packer's carry cells add 10 % to the
-design. What follows is fewer carry chains in the core (comparisons that use a
-sum bit instead of the carry out, which saves the feed-out cell), the masked
-energies without their own reset nets, and local copies of the image registers
-in each builder for the core's own timing.
+design. What follows is the masked energies without a reset net of their own (the
+mask applied where no new logic cell is needed, or fewer and wider groups),
+fewer carry chains in the core (comparisons that use a sum bit instead of the
+carry out, which saves the feed-out cell), and local copies of the image
+registers in each builder for the core's own timing.
 
 Not run: routing, timing, hold, other seeds, the bitstream.
