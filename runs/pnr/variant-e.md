@@ -84,6 +84,11 @@ reset nets (the source of an older nextpnr was read, not that of the version
 run), so each of these 636 groups of 13 needs slices of its own, and at 82 % of
 the logic cells the legalisers do not find them.
 
+Writing the mask as an AND (`masked <= span & {13{in_time}}`) removes 378 of
+the core's 636 such groups, but the core alone then packs to 43,890 logic cells
+instead of 39,275, which would take the design to about 87 %. It was not
+adopted.
+
 ## Whole core alone
 
 The cluster core was placed and routed out of context at its own clock to see
