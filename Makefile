@@ -7,7 +7,7 @@ SEED    ?= 1
 export TMPDIR := /tmp
 
 .PHONY: all test lint pytest cases docs unit sim synth pack pnr ooc model release clean
-.PHONY: unit-rx unit-tx unit-clocks unit-shell unit-core unit-eth test-checks synth-e
+.PHONY: unit-rx unit-tx unit-clocks unit-shell unit-shell-relock unit-core unit-eth test-checks synth-e
 
 all: test
 
@@ -38,7 +38,7 @@ docs:
 # unit testbenches, each with its own build folder
 CORE_IMAGES ?= 60
 
-unit: unit-rx unit-tx unit-clocks unit-shell unit-core unit-eth
+unit: unit-rx unit-tx unit-clocks unit-shell unit-shell-relock unit-core unit-eth
 
 unit-rx:
 	sh tb/unit/rx/run.sh $(abspath $(BUILD))/unit/rx
@@ -51,6 +51,10 @@ unit-clocks:
 
 unit-shell:
 	BUILD=$(abspath $(BUILD)) sh tb/unit/shell/run.sh
+
+# the relock with the core held in reset is a listed miss
+unit-shell-relock:
+	bash flow/check.sh shell:relock_reset env TESTS=relock_reset BUILD=$(abspath $(BUILD))/relock sh tb/unit/shell/run.sh
 
 unit-core:
 	bash tb/unit/core/run.sh $(CORE_IMAGES) 1

@@ -4,10 +4,14 @@ Design review
 
 The architecture plan was reviewed against the requirements before design
 work, by working concrete cases through it. A second review of the plan added
-five more cases (R2-1 to R2-5). Three changes came after both reviews and have
-not been reviewed independently: the move of the output link to the left side
-(DR-11), the receive lane's retry at its present delay before a full retrain,
-and the merged cluster keeping only the surviving seed's window (R2-2). Each row gives the failing case, its severity,
+five more cases (R2-1 to R2-5). A third review, of the area version of the
+cluster core, the shared lane training, the rewritten lane monitoring and the
+derived release point and output word offset, added six (R3-1 to R3-6); it did
+not get to the training engine under resets. Three changes came before the
+third review and were not reviewed independently: the move of the output link
+to the left side (DR-11), the receive lane's retry at its present delay before
+a full retrain, and the merged cluster keeping only the surviving seed's window
+(R2-2). Each row gives the failing case, its severity,
 the fix or the reason for none, and the test or run that covers it.
 The last column says whether each test or run passes at the commit of this
 table.
@@ -106,3 +110,33 @@ table.
      - serious
      - Open. See the known issues.
      - Top-level scenario ``ref_loss``: fails on the latency after the relock (listed known miss). ``board_reset`` passes only because its relock lands on the same phase.
+   * - R3-1
+     - A reference loss holds the core in reset, which clears the stored arrivals, so the relock aligns only on the lanes that are up. With the slowest lane down the epoch moves early by its skew (slot 0 released 16 core cycles after lane 0's SOI against 18 before, 13 against 19 with wider skew), no arrival error is raised, and the slowest lane's release point falls below the 8 cycles its words need.
+     - serious
+     - Open. The stored arrivals are to be kept through a core reset from the clock and reset controller and cleared only by a board reset or ``epoch_clear``, with one rule in the image timing and shell sections.
+     - Shell unit test ``relock_reset`` (the core held in reset with ``reference_lost``, the slowest lane down): fails (listed known miss ``shell:relock_reset``).
+   * - R3-2
+     - ``reference_lost`` reaches the epoch control from the Ethernet-clock supervisor without a synchronizer and is missing from the list of clock crossings; it rises one Ethernet cycle before the core reset.
+     - minor
+     - Open. Pass it through a two-flop synchronizer into the core clock and list the crossing.
+     - None yet; a crossing listing of the top level would show it.
+   * - R3-3
+     - The lane monitor's 3-bit count of pending code errors can wrap: errors on words 34 to 37 of a 39-word period, a retry that aligns on the next SOI, and four more errors give 8 events within one 32-cycle scan visit, so 8 counts are lost.
+     - minor
+     - Open. A 4-bit count and the bound corrected in the shell section.
+     - None yet; a shell test with four errors on each side of a retry at each scan phase would show it.
+   * - R3-4
+     - The latency budget added to 591 ns against 645.9 to 657.3 ns measured, because the wait of the slowest lane's slot-33 word for its release was counted as 8 core cycles.
+     - minor
+     - The row was recounted (14.5 core cycles); the budget is 661 ns, an upper bound on the measured figures.
+     - Top-level testbench latency of every image: passes, 651.3 ns in ``images``.
+   * - R3-5
+     - The latency section gave the write of the zero entry of an image without clusters at R + 132, the figure of the earlier core, and the offset derivation used R + 141.
+     - minor
+     - Corrected to R + 141.
+     - Reading of the latency section against the derivation of ``tx_word_offset``: done.
+   * - R3-6
+     - No limit on the skew between lanes was stated, yet the 8-cycle collection window of the first alignment drops every collection when one lane of ``epoch_lanes`` is 9 core cycles later than the first, so the epoch never starts.
+     - minor
+     - The limit (8 core cycles, 85 ns) is stated in the image timing section; lanes outside it must be left out of ``epoch_lanes``. A counter of dropped collections is not built.
+     - None yet; shell test ``align`` with one lane 9 cycles late would show it.

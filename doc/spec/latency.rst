@@ -42,9 +42,9 @@ top-level testbench measures for every image.
    * - Deserializer, gearbox, comma alignment, 8b/10b decode, buffer write
      - 6 receive
      - 40
-   * - Gray pointer crossing into the core, release rounding, pattern lateness (2.5 core cycles) and drift margin
-     - 8 core
-     - 85
+   * - Gray pointer crossing into the core (3 to 4 core cycles), and the wait of the slowest lane's slot-33 word for its release (about 11 core cycles, set by the release point)
+     - 14.5 core
+     - 155
    * - Lane word, gain multiply, write switch, store write, row read
      - 7 core
      - 75
@@ -59,7 +59,12 @@ top-level testbench measures for every image.
      - 82
    * - Total
      -
-     - 591
+     - 661
+
+The budget is an upper bound. The top-level testbench measures 651.3 ns in
+scenario ``images``, about 10 ns less, because the transmit row allows a whole
+word for the rounding of the output word offset and the offset of 44 words
+uses less of it.
 
 The flush rows are the cost of the decision row of the cluster rules (a cluster
 at row e needs row e + 5). Without the eta ordering of the lanes (row e complete
@@ -98,8 +103,8 @@ Row 29 is therefore presented at epoch cycle R + 111, row 34 at R + 116, and
 the first record of the variant E core comes 24 cycles after row 34, in epoch
 cycle R + 140, where R is the release point. An image without clusters has no
 record 0. The core then gives ``results_done`` in that cycle, and the formatter
-writes the zero entry 1 in the cycle after, R + 132. That write is the later of
-the two and sets the offset, in R + 141.
+writes the zero entry 1 in the cycle after, R + 141. That write is the later of
+the two and sets the offset.
 
 Transmit path
 -------------

@@ -283,6 +283,37 @@ task automatic test_align();
     end
 endtask
 
+// the relock as the clock and reset controller makes it: the core is held in
+// reset while the reference is lost
+task automatic test_relock_reset();
+    longint reference_phase;
+    longint phase;
+    int phases_before;
+
+    phase_lane = 0;
+    wait_images(6);
+    reference_phase = phase_of_last();
+
+    wait_image_offset(40);
+    reference_lost = 1'b1;
+    core_reset = 1'b1;
+    link_up[SLOWEST] = 1'b0;
+    wait_core(300);
+    reference_lost = 1'b0;
+    wait_core(2);
+    core_reset = 1'b0;
+    phases_before = position0_phase.size();
+    wait_images(7);
+    check(position0_phase.size() > phases_before, "no position-0 image after the relock");
+    phase = phase_of_last();
+    check(phase == reference_phase, $sformatf("relock with core reset: slot 0 released %0d cycles after the soi of lane 0, %0d before",
+                                              phase, reference_phase));
+
+    link_up[SLOWEST] = 1'b1;
+    wait_images(7);
+    check(last_dead_mask == '0, "slowest lane rejoined");
+endtask
+
 task automatic test_relock();
     longint reference_phase;
     longint phase;

@@ -552,6 +552,7 @@ module tb_shell;
             "hot":      test_hot();
             "align":    test_align();
             "relock":   test_relock();
+            "relock_reset": test_relock_reset();
             "reset":    test_reset();
             "timeout":  test_timeout();
             "errors":   test_errors();

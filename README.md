@@ -105,6 +105,13 @@ fails, and stops the run if it passes while still listed.
 - Top-level scenario `ref_loss` fails because the latency after the relock
   differs by 1.3 ns from before it. `board_reset` passes, but only because its
   relock lands on the same phase.
+- A reference loss holds the core in reset, which clears the stored lane
+  arrivals, so a relock with the slowest lane down moves the epoch early by
+  that lane's skew (design review R3-1). The shell unit test `relock_reset`
+  fails on it and is a listed miss (`shell:relock_reset`).
+- `reference_lost` enters the core clock without a synchronizer (R3-2), and
+  the lane monitor's pending count of code errors can wrap around a retry
+  (R3-3). Neither is fixed or tested yet.
 - The latency can change from one relock to the next, because the core and
   transmit clocks relock at any of several phases against the image grid
   (design review R2-5). No phase measurement or PLL restart is built.
