@@ -117,16 +117,16 @@ Cycle t is the cycle of a token. Stage k works in cycle t + k.
      - Work
    * - 0
      - core
-     - row into the input register, E >= max(``seed_threshold``, 1) per column
+     - row and max(``seed_threshold``, 1) into the input registers
    * - 1
      - finder
-     - comparisons of row r with row r - 1 and within row r; candidates of row r - 1
+     - E >= max(``seed_threshold``, 1) per column; comparisons of row r with row r - 1 and within row r; candidates of row r - 1
    * - 2
-     - finder
-     - links and survivors of row r - 3; rows r - 4 to r - 2 loaded for the builders
+     - finder, builder
+     - links and survivors of row r - 3; rows r - 4 to r - 2 loaded for the builders, in-time bounds of the seed columns of row r - 3
    * - 3
      - builder
-     - pair 0: seed select, in-time bounds, masked energies of rows r - 4 to r - 2
+     - pair 0: seed select, masked energies of rows r - 4 to r - 2
    * - 4
      - builder
      - pair 1: the same; pair 0: in-time column sums of the 14 span columns
@@ -153,10 +153,12 @@ Cycle t is the cycle of a token. Stage k works in cycle t + k.
      - position weight of the new seed's job; insertions, one a cycle per list, each followed a cycle
        later by the numerators and the normalization of the division
 
-The finder and the builders read the rows from histories loaded at stages 1, 2,
-4 and 6. Each history is read in the two cycles after it is loaded, which a
-later token cannot disturb because tokens are at least two cycles apart. The
-seed slots of the arbiter and the accumulator follow the same rule.
+The input register is loaded in every cycle and read only in the cycle after a
+token, so it needs no enable, and a flush token clears it. The finder and the
+builders read the rows from histories loaded at stages 1, 2, 4 and 6. Each
+history is read in the two cycles after it is loaded, which a later token cannot
+disturb because tokens are at least two cycles apart. The seed slots of the
+arbiter and the accumulator follow the same rule.
 
 Seed finder
 -----------
@@ -192,15 +194,18 @@ its seeds are at least two rows apart. The seed of pair k sits at position
 5 + 2k + parity.
 
 The builder works on pair 0 in the first cycle of a token and on pair 1 in the
-second, with the same masks, column sums, strip logic and key comparators. Only the masks change
-between the two cycles, and the masked energies are registers whose synchronous
-reset clears them, so no multiplexer sits in front of the adders. Pair 1's seed
-and in-time bounds are registered in the first cycle, and the bounds of both
-columns of pair 0 are formed before its seed is known, so that the seed select
-stays short in the path into the masks. The masks do not wait for the seed flag
-either: a pair without a seed has its claims cleared at stage 5 or 6, and
-nothing else of it is used. The results of pair 0 are held a cycle so that both
-pairs present together at stage 7.
+second, with the same masks, column sums, strip logic and key comparators. Only
+the masks change between the two cycles, and the masked energies are registers
+whose synchronous reset clears them, so no multiplexer sits in front of the
+adders. The in-time bounds of the four seed columns are formed at stage 2 from
+row r - 3 as it is loaded for stage 3. The turn register takes pair 0's bounds
+at stage 2, selected by the survivor of column 4g + 1 in the cycle that the
+finder decides it, and pair 1's bounds at the end of the first cycle, so the
+masks start from registers. Pair 1's other seed fields are registered in the
+first cycle. The masks do not wait for the seed flag either: a pair without a
+seed has its claims cleared at stage 5 or 6, and nothing else of it is used. The
+results of pair 0 are held a cycle so that both pairs present together at stage
+7.
 
 The in-time test of a crystal is T >= T(s) - w and T <= T(s) + w with both bounds
 formed once per seed and limited to 0 to 7, so each is a 3-bit comparison. The row
@@ -209,8 +214,12 @@ in them, so rows -1, 30 and 31 read zero, their claims carry no energy and the
 builder needs no row limits. Strip k + 2 of a side is added while its column sum is
 below that of strip k + 1 and k is below ``strip_limit``. The result is a
 thermometer per side, from which the window and the strip counts follow
-without an adder. The claims are the in-time crystals of the window in rows 0
-to 29, and the dead flag is any dead crystal of the window in those rows.
+without an adder. The thermometers of all four seed places are formed from the
+strip comparisons and only then selected by the place, so the select is not in
+series with the comparisons. The claims are the in-time crystals of the window
+in rows 0 to 29, and the dead flag is any dead crystal of the window in those
+rows. The dead crystals of the window are registered and reduced to the flag at
+stage 7, where the arbiter takes it.
 
 Keys and grants
 ---------------
@@ -259,7 +268,9 @@ both masked copies of crystal row r - 4. The arbiter presents the old seed's
 masked row in the first cycle of the token and the new seed's in the second,
 and one adder tree in the accumulator sums both. The crystal row is held in its
 history for both cycles, so only the 12-bit grant mask is selected between the
-jobs. The tree forms the sums P(k) of the position pairs 2k and 2k + 1 and the
+jobs. The saturated crystals of the masked row are registered with it and
+reduced to the job's saturation flag in the accumulator's first stage. The tree
+forms the sums P(k) of the position pairs 2k and 2k + 1 and the
 groups Q(j) of four positions. With O1 the sum of the odd positions and O2 =
 P(1) + P(3) + P(5), the weighted sum of a row is O1 + 2 O2 + 4 (Q(1) + 2 Q(2)),
 which takes 21 two-input adders for both sums of the row.
@@ -366,11 +377,17 @@ taken at its worst case.
 Image registers
 ---------------
 
-``seed_threshold`` is applied to each row as it enters. ``time_window`` is taken
-when row 0 passes stage 3, ``strip_limit`` at stage 5 and ``pair_threshold`` at
-stage 10, so the last rows of an image keep its values even when the shell
-presents the next image's values at its image boundary. ``image_start`` is
-therefore not needed.
+``seed_threshold`` is taken with each row into the input register and applied
+at stage 1. ``time_window`` is taken when row 0 passes stage 3, ``strip_limit``
+at stage 5 and ``pair_threshold`` at stage 10, so the last rows of an image keep
+its values even when the shell presents the next image's values at its image
+boundary. ``image_start`` is therefore not needed.
+
+The threshold has one register for every four columns and each builder holds
+its own ``time_window`` and ``strip_limit``, all loaded in the same cycle. The
+copies are marked keep, because synthesis would otherwise merge them into one
+register whose net spans the device. The strip limit is held as a thermometer
+of four bits (k < ``strip_limit``).
 
 Stream assumptions
 ------------------
@@ -408,12 +425,12 @@ of a builder and half of an arbiter and an accumulator.
      - 2,174
      -
    * - cluster builder, four columns
-     - 1,439
-     - 1,116
+     - 1,458
+     - 1,157
      -
    * - claim arbiter, one pair
-     - 265
-     - 253
+     - 261
+     - 264
      -
    * - cluster accumulator, one pair
      - 395
@@ -424,8 +441,8 @@ of a builder and half of an arbiter and an accumulator.
      - 5,373 with the input registers of its timing wrapper
      - 1 DP16KD, 9 MULT18X18D, 90 DPR16X4
    * - whole core
-     - 33,878
-     - 30,580
+     - 33,882
+     - 31,231
      - 1 DP16KD, 9 MULT18X18D, 90 DPR16X4
 
 The units were synthesized alone, so the arbiter's figure leaves out logic that
@@ -444,6 +461,46 @@ Every comparison of two energies or sums is written as the borrow of a
 subtraction. Yosys maps a subtraction to a bare carry chain, but a comparison
 operator to a carry chain with a LUT on most bits, so the finder alone went
 from 4,045 to 3,585 LUTs.
+
+Timing
+------
+
+The core clock is 93.75 MHz. Placed and routed alone on the LFE5U-85F
+(``tb/unit/core/ooc.sh cluster_core_e``, static placer, asked for 125 MHz), the
+whole core reaches the figures below. In the design it sits between the lanes
+and the stores, so its own paths are held to 110 MHz or more out of context.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Placement seed
+     - Core clock (MHz)
+     - Worst path
+   * - before the saturation flag moved to stage 8
+     - 1
+     - 103.44
+     - key order, rank of the lower pair, grant, saturation flag of the granted row
+   * - before the saturation flag moved to stage 8
+     - 2
+     - not finished, routing congested after 25 minutes
+     -
+   * - as described here
+     - 1
+     - 101.03
+     - key order, rank of the lower pair, grant, synchronous reset of a job energy
+
+The routes, not the logic, set the clock. The worst paths carry about 8 ns of
+routing against 2 ns of logic, so a net that spans the device starts at a
+register and ends at one. Every builder holds its own copy of each image
+register and of its in-time bounds, the input register needs no enable, the
+dead and saturation flags are reduced after their registers, and the column
+pairs exchange registered keys and order bits and claims one LUT from
+registers. The rank of two claims is the exception. The lower pair forms it
+and both pairs use it, so it crosses between two arbiters twice in one cycle.
+This is short between neighbours but long across the seam, where the placement
+splits the ring. A rank formed by both pairs is the same function of the same
+registers, and synthesis merges the two back into one.
 
 Verification
 ------------
@@ -481,11 +538,11 @@ Open issues
 
    * - Issue
      - Reason
-   * - The core takes 33,878 LUT4, about 8,400 more than the estimate, and the whole design packs to 82 % of the logic cells
+   * - The core takes 33,882 LUT4, about 8,400 more than the estimate, and the whole design packs to 82 % of the logic cells
      - full-rate handling of the densest seed pattern and the list inputs prepared for the divider, see resources
    * - Record 0 comes 29 cycles after row 29, nine more than the full-rate core, which sets the output word offset at 44
      - the core's own flush tokens (8 cycles to token 33), a builder for four columns (1) and up to four clusters of seed row 29 a list (4)
-   * - The seed finder with a builder reaches 114.9 MHz out of context, not 125 MHz
-     - the strip comparisons, the thermometers selected by the seed position and the window in one cycle
-   * - The whole core has not been placed
-     - only its synthesis was run; the seam and the claim links between builders are untimed
+   * - The whole core reaches 101.0 MHz out of context on seed 1 (103.4 before the last step), below the 110 MHz held for its own paths
+     - routing of the grant logic between the arbiters, see timing; a rank kept by both pairs costs about 1,200 LUT4
+   * - The core has not been placed inside the design's floorplan, and hold was not examined
+     - only out-of-context runs of the core were made

@@ -177,7 +177,7 @@ module claim_arbiter (
     // second cycle because tokens are at least two cycles apart, and the energies are cleared
     // through the register's synchronous reset
     logic [SPAN-1:0] top_grant, job_grant;
-    logic [SPAN-1:0] sat_bits;
+    logic [SPAN-1:0] sat_bits, sat_granted;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -195,6 +195,10 @@ module claim_arbiter (
 
     assign job_grant = valid ? grant_old : top_grant;
 
+    // the saturation flag is reduced after the register, in the accumulator's stage 8 path, to
+    // keep the wide OR out of the grant path
+    assign job_sat = |sat_granted;
+
     for (genvar pos = 0; pos < SPAN; pos++) begin : g_job
         assign sat_bits[pos] = span[pos][13];
 
@@ -203,7 +207,7 @@ module claim_arbiter (
     end
 
     always_ff @(posedge clk) begin
-        job_sat <= |(job_grant & sat_bits);
+        sat_granted <= job_grant & sat_bits;
         if (advance) begin
             top_grant   <= grant_new;
             job_last    <= ~a_valid;

@@ -13,9 +13,16 @@ module cluster_builder #(
     input  logic                          valid,
     input  logic [5:0]                    row_index,
     input  logic [3:0]                    seed_here,
+    // stage 2: whether pair 0's seed, when it has one, is in column 4g + 1
+    input  logic                          side_next,
     input  logic [2:0][13:0][16:0]        span,
+
+    // image registers, taken as row 0 passes stage 3 and stage 5, and the stage 2 load of the rows
     input  logic [2:0]                    time_window,
+    input  logic                          window_load,
     input  logic [2:0]                    strip_limit,
+    input  logic                          strip_load,
+    input  logic                          bounds_load,
 
     // stage 5 and 6: seed keys of this builder and of the builders around it
     output logic [12:0]                   key_now,
@@ -63,23 +70,53 @@ module cluster_builder #(
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // stage 3: seed of the pair in turn, time window and row limits; the masked energies are
-    // cleared through the register's synchronous reset, which costs no LUT. Pair 1's seed is
-    // known in the first cycle, and its bounds are registered for the second to keep the seed
-    // select out of the path into the masks
+    // each builder keeps its own image registers, marked keep so that synthesis does not merge
+    // them, because one shared copy spanning the device set the core's worst path
+    logic [2:0] window_width;
+    logic [3:0] allowed;
+
+    (* keep *) always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            window_width <= 3'd1;
+        else if (window_load)
+            window_width <= time_window;
+    end
+
+    (* keep *) always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            allowed <= 4'b1111;
+        else if (strip_load)
+            for (int k = 0; k < 4; k++)
+                allowed[k] <= strip_limit > 3'(k);
+    end
+
+    // stage 2: in-time bounds of the four seed columns, seed time - window <= T <= seed time + window,
+    // formed from row r - 3 as it is loaded for stage 3. A token is at least two cycles after the
+    // row 0 token that loads the window, so every bound of an image uses its own window
+    logic [3:0][2:0] column_time, column_earliest, column_latest;
+
+    for (genvar c = 0; c < 4; c++) begin : g_bound
+        assign column_time[c]     = span[2][5 + c][15:13];
+        assign column_earliest[c] = (column_time[c] > window_width) ? column_time[c] - window_width : 3'd0;
+        assign column_latest[c]   = ({1'b0, column_time[c]} + {1'b0, window_width} > 4'd7)
+            ? 3'd7 : column_time[c] + window_width;
+    end
+
+    // stage 3: seed of the pair in turn. The turn bounds are pair 0's, selected by the survivor as
+    // the finder decides it, in the first cycle and pair 1's in the second, so the in-time test
+    // starts from registers. The masked energies are cleared through the register's synchronous
+    // reset, which costs no LUT
     logic                 second;
     logic                 active;
     logic [1:0]           seed_ok;
     logic [1:0]           seed_side;
     logic [1:0][12:0]     side_energy;
     logic [1:0][2:0]      side_time;
-    logic [1:0][2:0]      side_earliest, side_latest;
-    logic [1:0][1:0][2:0] column_time;
-    logic [1:0][1:0][2:0] column_earliest, column_latest;
+    logic [2:0]           turn_earliest, turn_latest;
+    logic [1:0][2:0]      later_earliest, later_latest;
     logic                 second_valid, second_parity;
     logic [12:0]          second_energy;
     logic [2:0]           second_time;
-    logic [2:0]           second_earliest, second_latest;
     logic                 seed_valid;
     logic [1:0]           seed_place;
     logic [12:0]          seed_energy;
@@ -94,34 +131,37 @@ module cluster_builder #(
             second <= valid;
     end
 
-    // both seeds and their in-time bounds: seed time - window <= T <= seed time + window
     for (genvar k = 0; k < 2; k++) begin : g_pair
         // seed row r - 3 must lie in 0 to 29
         assign seed_ok[k]     = (seed_here[2 * k] | seed_here[2 * k + 1]) && row_index >= 6'd3 && row_index <= 6'd32;
         assign seed_side[k]   = seed_here[2 * k + 1];
         assign side_energy[k] = seed_side[k] ? span[1][6 + 2 * k][12:0] : span[1][5 + 2 * k][12:0];
         assign side_time[k]   = seed_side[k] ? span[1][6 + 2 * k][15:13] : span[1][5 + 2 * k][15:13];
+    end
 
-        // bounds of both columns, then the select, which keeps the seed flags late in the path
-        for (genvar c = 0; c < 2; c++) begin : g_column
-            assign column_time[k][c]     = span[1][5 + 2 * k + c][15:13];
-            assign column_earliest[k][c] = (column_time[k][c] > time_window) ? column_time[k][c] - time_window : 3'd0;
-            assign column_latest[k][c]   = ({1'b0, column_time[k][c]} + {1'b0, time_window} > 4'd7)
-                ? 3'd7 : column_time[k][c] + time_window;
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            turn_earliest  <= '0;
+            turn_latest    <= '0;
+            later_earliest <= '0;
+            later_latest   <= '0;
+        end else if (bounds_load) begin
+            turn_earliest  <= side_next ? column_earliest[1] : column_earliest[0];
+            turn_latest    <= side_next ? column_latest[1] : column_latest[0];
+            later_earliest <= column_earliest[3:2];
+            later_latest   <= column_latest[3:2];
+        end else if (valid) begin
+            turn_earliest  <= later_earliest[int'(seed_side[1])];
+            turn_latest    <= later_latest[int'(seed_side[1])];
         end
-
-        assign side_earliest[k] = seed_side[k] ? column_earliest[k][1] : column_earliest[k][0];
-        assign side_latest[k]   = seed_side[k] ? column_latest[k][1] : column_latest[k][0];
     end
 
     always_ff @(posedge clk) begin
         if (valid) begin
-            second_valid    <= seed_ok[1];
-            second_parity   <= seed_side[1];
-            second_energy   <= side_energy[1];
-            second_time     <= side_time[1];
-            second_earliest <= side_earliest[1];
-            second_latest   <= side_latest[1];
+            second_valid  <= seed_ok[1];
+            second_parity <= seed_side[1];
+            second_energy <= side_energy[1];
+            second_time   <= side_time[1];
         end
     end
 
@@ -134,8 +174,8 @@ module cluster_builder #(
         seed_place  = second ? {1'b1, second_parity} : {1'b0, seed_side[0]};
         seed_energy = second ? second_energy : side_energy[0];
         seed_time   = second ? second_time : side_time[0];
-        earliest    = second ? second_earliest : side_earliest[0];
-        latest      = second ? second_latest : side_latest[0];
+        earliest    = turn_earliest;
+        latest      = turn_latest;
     end
 
     logic                       s4_active, s5_active;
@@ -201,51 +241,46 @@ module cluster_builder #(
 
     // stage 5: strips while the strip energy keeps falling; reach[k] is set when strip k + 2 is
     // added, a thermometer, so that the window needs no adder. With the seed at s = 5 + place,
-    // strip k + 2 sits at s - 2 - k on the low side and at s + 2 + k on the high side
-    logic [6:0]      falls_low;
-    logic [12:6]     falls_high;
-    logic [3:0]      allowed, low_step, high_step, low_reach, high_reach;
-    logic            low_run, high_run;
-    logic [2:0]      low_count, high_count;
-    logic [SPAN-1:0] window;
-    logic            window_dead;
+    // strip k + 2 sits at s - 2 - k on the low side and at s + 2 + k on the high side. The runs of
+    // all four places are formed before the place is selected, to keep the select out of the
+    // comparison path, and the strip limit is a thermometer, so only its own bit is tested
+    logic [6:0]       falls_low;
+    logic [12:6]      falls_high;
+    logic [3:0][3:0]  low_from, high_from;
+    logic [3:0]       low_reach, high_reach;
+    logic [2:0]       low_count, high_count;
+    logic [SPAN-1:0]  window;
+    logic [1:0][11:0] dead_window;
+
+    for (genvar place = 0; place < 4; place++) begin : g_place
+        for (genvar k = 0; k < 4; k++) begin : g_strip
+            assign low_from[place][k]  = allowed[k] && &falls_low[3 + place : 3 + place - k];
+            assign high_from[place][k] = allowed[k] && &falls_high[6 + place + k : 6 + place];
+        end
+    end
 
     always_comb begin
         for (int pos = 0; pos <= 6; pos++)
             falls_low[pos] = below(16'(column_sum[pos]), 16'(column_sum[pos + 1]));
         for (int pos = 6; pos <= 12; pos++)
             falls_high[pos] = below(16'(column_sum[pos + 1]), 16'(column_sum[pos]));
-        for (int k = 0; k < 4; k++) begin
-            allowed[k] = strip_limit > 3'(k);
-            case (s5_place)
-                2'd0: begin low_step[k] = falls_low[3 - k]; high_step[k] = falls_high[6 + k]; end
-                2'd1: begin low_step[k] = falls_low[4 - k]; high_step[k] = falls_high[7 + k]; end
-                2'd2: begin low_step[k] = falls_low[5 - k]; high_step[k] = falls_high[8 + k]; end
-                default: begin low_step[k] = falls_low[6 - k]; high_step[k] = falls_high[9 + k]; end
-            endcase
-        end
-        low_run  = 1'b1;
-        high_run = 1'b1;
-        for (int k = 0; k < 4; k++) begin
-            low_run       = low_run && allowed[k] && low_step[k];
-            high_run      = high_run && allowed[k] && high_step[k];
-            low_reach[k]  = low_run;
-            high_reach[k] = high_run;
-        end
-        low_count  = 3'(low_reach[0]) + 3'(low_reach[1]) + 3'(low_reach[2]) + 3'(low_reach[3]);
-        high_count = 3'(high_reach[0]) + 3'(high_reach[1]) + 3'(high_reach[2]) + 3'(high_reach[3]);
+        low_reach  = low_from[s5_place];
+        high_reach = high_from[s5_place];
+        low_count  = {low_reach[3], low_reach[1] && !low_reach[3],
+                      (low_reach[0] && !low_reach[1]) || (low_reach[2] && !low_reach[3])};
+        high_count = {high_reach[3], high_reach[1] && !high_reach[3],
+                      (high_reach[0] && !high_reach[1]) || (high_reach[2] && !high_reach[3])};
         for (int pos = 0; pos < SPAN; pos++)
             case (s5_place)
-                2'd0:    window[pos] = (pos >= 4 && pos <= 6) || (pos <= 3 && low_reach[3 - pos])
-                             || (pos >= 7 && pos <= 10 && high_reach[pos - 7]);
-                2'd1:    window[pos] = (pos >= 5 && pos <= 7) || (pos >= 1 && pos <= 4 && low_reach[4 - pos])
-                             || (pos >= 8 && pos <= 11 && high_reach[pos - 8]);
-                2'd2:    window[pos] = (pos >= 6 && pos <= 8) || (pos >= 2 && pos <= 5 && low_reach[5 - pos])
-                             || (pos >= 9 && pos <= 12 && high_reach[pos - 9]);
-                default: window[pos] = (pos >= 7 && pos <= 9) || (pos >= 3 && pos <= 6 && low_reach[6 - pos])
-                             || (pos >= 10 && high_reach[pos - 10]);
+                2'd0:    window[pos] = (pos >= 4 && pos <= 6) || (pos <= 3 && low_from[0][3 - pos])
+                             || (pos >= 7 && pos <= 10 && high_from[0][pos - 7]);
+                2'd1:    window[pos] = (pos >= 5 && pos <= 7) || (pos >= 1 && pos <= 4 && low_from[1][4 - pos])
+                             || (pos >= 8 && pos <= 11 && high_from[1][pos - 8]);
+                2'd2:    window[pos] = (pos >= 6 && pos <= 8) || (pos >= 2 && pos <= 5 && low_from[2][5 - pos])
+                             || (pos >= 9 && pos <= 12 && high_from[2][pos - 9]);
+                default: window[pos] = (pos >= 7 && pos <= 9) || (pos >= 3 && pos <= 6 && low_from[3][6 - pos])
+                             || (pos >= 10 && high_from[3][pos - 10]);
             endcase
-        window_dead = s5_seed && |(window & s5_dead_column);
     end
 
     // results of pair 0 are held a cycle so that both pairs present together
@@ -256,10 +291,20 @@ module cluster_builder #(
             new_time[int'(s5_second)]   <= s5_time;
             new_low[int'(s5_second)]    <= low_count;
             new_high[int'(s5_second)]   <= high_count;
-            new_dead[int'(s5_second)]   <= window_dead;
             new_row                     <= s5_row;
         end
     end
+
+    // the dead flag is reduced after the register, in the arbiter's stage 7 path, to keep the
+    // wide OR out of the strip path
+    always_ff @(posedge clk) begin
+        if (s5_active && !s5_second)
+            dead_window[0] <= window[11:0] & s5_dead_column[11:0] & {12{s5_seed}};
+        if (s5_active && s5_second)
+            dead_window[1] <= window[13:2] & s5_dead_column[13:2] & {12{s5_seed}};
+    end
+
+    assign new_dead = {|dead_window[1], |dead_window[0]};
 
     for (genvar i = 0; i < 3; i++) begin : g_claims
         always_ff @(posedge clk) begin

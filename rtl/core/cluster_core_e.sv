@@ -95,6 +95,7 @@ module cluster_core_e (
     logic [COLUMNS-1:0][12:0]    s1_energy;
     logic [COLUMNS-1:0]          s1_seed_ok;
     logic [12:0]                 lowest_seed;
+    logic [GROUPS-1:0][12:0]     s1_lowest;
 
     assign lowest_seed = (seed_threshold == 13'd0) ? 13'd1 : seed_threshold;
 
@@ -109,22 +110,41 @@ module cluster_core_e (
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (token_valid)
-            for (int q = 0; q < COLUMNS; q++) begin
-                s1_row[q]     <= flush_token ? 18'd0 : row_entries[18 * q +: 18];
-                s1_seed_ok[q] <= !flush_token && at_least(row_entries[18 * q +: 13], lowest_seed);
-            end
+    // the input register and the threshold are loaded in every cycle and read only after a token,
+    // so that no enable spans the device. A flush token clears the row through copies of its flag,
+    // registered a cycle ahead, one for every four columns
+    logic [GROUPS-1:0] flush_clear;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_input
+        (* keep *) always_ff @(posedge clk or posedge reset) begin
+            if (reset)
+                flush_clear[g] <= 1'b0;
+            else
+                flush_clear[g] <= flush_step[0] || flush_step[2] || flush_step[4] || flush_step[6] || flush_step[8];
+        end
+
+        // the threshold is compared in stage 1, so that no register of the shell fans out to all
+        // 36 comparators; flush rows are zero and the lowest threshold is 1, so they never pass
+        (* keep *) always_ff @(posedge clk)
+            s1_lowest[g] <= lowest_seed;
     end
 
     for (genvar q = 0; q < COLUMNS; q++) begin : g_column
-        assign s1_energy[q] = s1_row[q][12:0];
+        always_ff @(posedge clk)
+            s1_row[q] <= flush_clear[q / 4] ? 18'd0 : row_entries[18 * q +: 18];
+
+        assign s1_energy[q]  = s1_row[q][12:0];
+        assign s1_seed_ok[q] = at_least(s1_energy[q], s1_lowest[q / 4]);
     end
 
     // seeds of row r - 3 at stage 3
     logic               s3_valid;
     logic [5:0]         s3_index;
     logic [COLUMNS-1:0] s3_seeds;
+    // builder g takes only the survivor of column 4g + 1 early
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [COLUMNS-1:0] s2_survivors;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     seed_finder #(.COLUMNS(COLUMNS)) u_finder (
         .clk         (clk),
@@ -135,7 +155,8 @@ module cluster_core_e (
         .row_seed_ok (s1_seed_ok),
         .seed_valid  (s3_valid),
         .seed_index  (s3_index),
-        .seed_row    (s3_seeds)
+        .seed_row    (s3_seeds),
+        .survivor    (s2_survivors)
     );
 
     // row histories; each is loaded as a token passes one stage and read in the next two cycles,
@@ -195,31 +216,26 @@ module cluster_core_e (
                 h4_row[q] <= {h3_last[q][17], h3_last[q][12:0]};
     end
 
-    // registers taken as row 0 passes
-    logic [2:0]  window_image;
-    logic [2:0]  strips_image;
+    // registers taken as row 0 passes; the builders keep their own copies of the window and the
+    // strip limit
+    logic        window_load;
     logic [15:0] pairs_image;
     logic        s10_row0;
     logic [9:0]  row0_delay;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
-            window_image <= 3'd1;
-            strips_image <= 3'd4;
-            pairs_image  <= 16'd1000;
-            row0_delay   <= '0;
+            pairs_image <= 16'd1000;
+            row0_delay  <= '0;
         end else begin
             row0_delay <= {row0_delay[8:0], row_valid && row_index == 6'd0};
-            if (s3_valid && s3_index == 6'd0)
-                window_image <= time_window;
-            if (row0_delay[4])
-                strips_image <= strip_limit;
             if (s10_row0)
                 pairs_image <= pair_threshold;
         end
     end
 
-    assign s10_row0 = row0_delay[9];
+    assign window_load = s3_valid && s3_index == 6'd0;
+    assign s10_row0    = row0_delay[9];
 
     // builders, one per four columns
     logic [GROUPS-1:0]               group_valid;
@@ -287,9 +303,13 @@ module cluster_core_e (
             .valid           (s3_valid),
             .row_index       (s3_index),
             .seed_here       (s3_seeds[4 * g +: 4]),
+            .side_next       (s2_survivors[4 * g + 1]),
             .span            (span),
-            .time_window     (window_image),
-            .strip_limit     (strips_image),
+            .time_window     (time_window),
+            .window_load     (window_load),
+            .strip_limit     (strip_limit),
+            .strip_load      (row0_delay[4]),
+            .bounds_load     (s2_valid),
             .key_now         (key_now[g]),
             .key_first       (key_first[g]),
             .old_first       (old_first[g]),

@@ -12,7 +12,9 @@ module seed_finder #(
 
     output logic                       seed_valid,
     output logic [5:0]                 seed_index,
-    output logic [COLUMNS-1:0]         seed_row
+    output logic [COLUMNS-1:0]         seed_row,
+    // the survivors in the cycle they are decided, the next seed_row
+    output logic [COLUMNS-1:0]         survivor
 );
 
     localparam int DEPTH = 5;
@@ -201,10 +203,14 @@ module seed_finder #(
         end
     end
 
-    for (genvar q = 0; q < COLUMNS; q++) begin : g_survivor
-        always_ff @(posedge clk)
-            if (merge_valid)
-                seed_row[q] <= cand[2][q] & ~beaten(q);
-    end
+    // a process and not a continuous assignment, whose sensitivity would miss the histories
+    // that the function reads
+    always_comb
+        for (int q = 0; q < COLUMNS; q++)
+            survivor[q] = cand[2][q] & ~beaten(q);
+
+    always_ff @(posedge clk)
+        if (merge_valid)
+            seed_row <= survivor;
 
 endmodule

@@ -8,7 +8,10 @@ module ooc_finder_builder (
     input  logic [35:0]            row_seed_ok,
     input  logic [2:0][13:0][16:0] span,
     input  logic [2:0]             time_window,
+    input  logic                   window_load,
     input  logic [2:0]             strip_limit,
+    input  logic                   strip_load,
+    input  logic                   bounds_load,
     input  logic [2:1][12:0]       near_now,
     input  logic [3:1][12:0]       near_first,
     input  logic [12:0]            next_old_first,
@@ -26,6 +29,7 @@ module ooc_finder_builder (
     logic [35:0]            row_seed_ok_q;
     logic [2:0][13:0][16:0] span_q;
     logic [2:0]             time_window_q, strip_limit_q;
+    logic                   window_load_q, strip_load_q, bounds_load_q;
     logic [2:1][12:0]       near_now_q;
     logic [3:1][12:0]       near_first_q;
     logic [12:0]            next_old_first_q;
@@ -40,6 +44,9 @@ module ooc_finder_builder (
         span_q        <= span;
         time_window_q <= time_window;
         strip_limit_q <= strip_limit;
+        window_load_q <= window_load;
+        strip_load_q  <= strip_load;
+        bounds_load_q <= bounds_load;
         near_now_q       <= near_now;
         near_first_q     <= near_first;
         next_old_first_q <= next_old_first;
@@ -49,12 +56,13 @@ module ooc_finder_builder (
 
     logic        seed_valid;
     logic [5:0]  seed_index;
-    logic [35:0] seed_row;
+    logic [35:0] seed_row, survivor;
 
     seed_finder #(.COLUMNS(36)) u_finder (
         .clk(clk), .reset(reset), .row_valid(row_valid_q), .row_index(row_index_q),
         .row_energy(row_energy_q), .row_seed_ok(row_seed_ok_q),
-        .seed_valid(seed_valid), .seed_index(seed_index), .seed_row(seed_row));
+        .seed_valid(seed_valid), .seed_index(seed_index), .seed_row(seed_row),
+        .survivor(survivor));
 
     logic             out_valid;
     logic [1:0]       new_valid, new_parity, new_dead;
@@ -67,7 +75,9 @@ module ooc_finder_builder (
 
     cluster_builder #(.GROUP(0), .COLUMNS(36)) u_builder (
         .clk(clk), .reset(reset), .valid(seed_valid), .row_index(seed_index), .seed_here(seed_row[3:0]),
-        .span(span_q), .time_window(time_window_q), .strip_limit(strip_limit_q),
+        .side_next(survivor[1]),
+        .span(span_q), .time_window(time_window_q), .window_load(window_load_q),
+        .strip_limit(strip_limit_q), .strip_load(strip_load_q), .bounds_load(bounds_load_q),
         .key_now(key_now), .key_first(key_first), .old_first(old_first), .old_even(old_even),
         .old_odd(old_odd), .near_now(near_now_q), .near_first(near_first_q), .next_old_first(next_old_first_q),
         .near_old_even(near_old_even_q), .near_old_odd(near_old_odd_q),

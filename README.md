@@ -94,13 +94,14 @@ fails, and stops the run if it passes while still listed.
 - No legal placement of variant E exists yet, so there is no routed design, no
   clock figure and no placement picture of it (`runs/pnr/variant-e.md`). The
   design packs to 82 % of the logic cells, above the 63 % that the customer's
-  estimate of about 53,000 LUTs implies. The cluster core is 33,878 LUT4 against
+  estimate of about 53,000 LUTs implies. The cluster core is 33,882 LUT4 against
   the estimate of about 25,500 for the cluster processors, sort and output link,
   and nextpnr adds two carry cells to each of the design's 1,707 carry chains
   (6,832 logic cells). Design review finding DR-7 is therefore still open.
-- Out of context at a third above its clock, the seed finder with its builder
-  reaches 114.9 MHz (target 125 MHz) and the core-domain shell 115.6 to
-  117.1 MHz. The whole core and the shell in context are untimed.
+- Out of context, the whole cluster core placed alone reaches 101.0 MHz on one
+  seed (a third above its clock would be 125 MHz), limited by the claim
+  arbiters' rank crossing the seam twice in a cycle, and the core-domain shell
+  115.6 to 117.1 MHz. Neither is timed in context.
 - The locked shell placement has not been made.
 - Top-level scenario `ref_loss` fails because the latency after the relock
   differs by 1.3 ns from before it. `board_reset` passes, but only because its

@@ -254,10 +254,177 @@ The core takes 33,878 LUT4, and with the shell the design packs to 82 % of the
 device's logic cells. Record 0 comes 29 cycles after row 29, which sets the
 output word offset at 44 words and the latency at 651.3 ns in scenario
 `images`. The whole
-core was not placed. The latency after the closing cycle is set by the list
+core was placed only alone (next section). The latency after the closing cycle is set by the list
 insertions, because a list may get four clusters of seed row 29 at once. Six
 lists of three pairs would take one cycle off at a cost in area that the core
 does not have. A builder shared by three column pairs in three cycles (the shell
 presents rows 0 to 29 at least three cycles apart) would save an estimated 1,800
 LUT4 but add three cycles to the flush tokens. Neither was built. The finder
-with a builder was not worked on and stays at 114.9 MHz out of context.
+with a builder reaches 127.2 MHz out of context after the changes of the next
+section.
+
+## Whole core placed alone
+
+The whole `cluster_core_e` was then placed and routed alone, with the commands
+of `tb/unit/core/ooc.sh cluster_core_e` (static placer, `--timing-allow-fail`,
+so not sign-off). In the design the core sits between the lanes and the stores,
+so the aim out of context is 110 MHz or more, and never less than the 93.75 MHz
+core clock. The first run, at `--freq 93.75`, reached 76.3 MHz. Its worst path
+started at the single `time_window` register, crossed the device to a builder
+and went through seven LUT levels of window bounds, seed select and in-time
+test into the synchronous reset of the masked energies:
+
+```
+clk-to-q  0.40  0.40 time_window_TRELLIS_FF_DI.Q
+routing   3.90  4.30 time_window_TRELLIS_FF_DI_Q[2] (72,29) -> (34,77)
+routing   1.04 10.99 g_group[1].u_builder.in_time[40] (52,75) -> (42,77)
+setup     0.29 13.11 g_group[1].u_builder.masked_TRELLIS_FF_Q_110.LSR
+2.30 ns logic, 10.81 ns routing
+```
+
+Each builder now keeps its own `time_window` and strip limit (the limit as a
+thermometer), loaded in the same cycle as before, and the threshold has one
+register for every four columns, taken with the row and compared at stage 1.
+Synthesis merges identical registers, so the copies carry a keep attribute;
+without it the copies came back as one. The in-time bounds of the four seed
+columns are formed at stage 2, as row r - 3 is loaded, from the builder's own
+window. The same netlist placed and routed at `--freq 93.75` and at
+`--freq 125` gave the same 87.05 MHz and the same path, so the later runs ask
+for 125 MHz only.
+
+At 87.05 MHz the worst path went from a builder's key order through the rank
+that the lower pair formed and back to the upper pair's grant, crossing between
+pairs 1 and 17, which are neighbours across the seam. The placement splits the
+ring there, and a rank formed by the lower pair and sent back crosses it twice
+in one cycle:
+
+```
+clk-to-q  0.40  0.40 g_group[1].u_builder.beats_old_TRELLIS_FF_Q_16.Q
+logic     0.18  6.24 g_builder[1].u_arbiter.grant_new_LUT4_Z_6_D_LUT4_Z_1_A_LUT4_C.F
+routing   3.00  9.23 g_builder[1].u_arbiter.grant_new_LUT4_Z_6_D_LUT4_Z_1_A_LUT4_C_Z[3] (50,76) -> (80,55)
+routing   1.79 11.20 g_builder[1].u_arbiter.grant_new_LUT4_Z_6_D_LUT4_Z_1_A_LUT4_C_Z_LUT4_D_Z (80,55) -> (112,56)
+setup     0.29 11.49 g_builder[17].u_arbiter.job_energy_TRELLIS_FF_Q_120.LSR
+1.94 ns logic, 9.55 ns routing
+```
+
+The builder's strip logic was shortened first. The thermometers of all four
+seed places are formed before the place is selected, and the window's dead
+crystals are registered and reduced to the dead flag at stage 7. The finder and
+a builder alone (`ooc_finder_builder`, seed 1) went from 115.2 to 127.2 MHz.
+Their worst path had ended in the dead flag:
+
+```
+clk-to-q  0.40  0.40 u_builder.column_sum_TRELLIS_FF_Q_1.Q
+logic     0.18  8.29 u_builder.window_dead_LUT4_Z.F
+setup     0.00  8.68 u_builder.new_dead_TRELLIS_FF_Q.M
+2.64 ns logic, 6.04 ns routing
+```
+
+With the strips the whole core reached 101.64 MHz, and its worst path was the
+in-time test again, now from the finder's seed flag through the select of pair
+0's bounds:
+
+```
+clk-to-q  0.40  0.40 u_finder.seed_row_TRELLIS_FF_Q_1.Q
+routing   2.24  2.63 s3_seeds[1] (15,56) -> (37,71)
+routing   2.01  4.82 g_group[0].u_builder.column_latest_..._Z[3] (37,71) -> (38,44)
+routing   2.12  9.55 g_group[0].u_builder.masked_TRELLIS_FF_Q_10_LSR (28,41) -> (12,63)
+setup     0.29  9.84 g_group[0].u_builder.masked_TRELLIS_FF_Q_284.LSR
+1.58 ns logic, 8.26 ns routing
+```
+
+The bounds register now takes pair 0's bounds already selected, by the
+survivor as the finder decides it at stage 2, and pair 1's at the end of the
+first cycle, so the in-time test starts from registers.
+
+For the seam, both arbiters of a shared crystal were made to rank the two
+claims, each from the same four order bits, so that a claim would cross once.
+Synthesis merged the two ranks, because they are the same function of the same
+registers: the whole core grew by 50 LUT4, where the arbiter alone grew from 266
+to 333 (1,206 for 18 pairs). That run reached 88.58 MHz, on a path that no
+change had touched: the token enable of the input register, formed from
+`row_valid`, `row_index` and the flush steps and spread over 648 flip-flops
+across the device:
+
+```
+clk-to-q  0.40  0.40 flush_step_TRELLIS_FF_Q.Q
+routing   3.67  5.43 token_index_LUT4_Z_D_LUT4_D_Z[2] (90,35) -> (9,38)
+routing   5.68 11.29 token_valid (9,38) -> (94,85)
+setup     0.00 11.29 s1_row_TRELLIS_FF_Q_357.CE
+0.94 ns logic, 10.35 ns routing
+```
+
+The second rank was withdrawn. Kept apart, for instance with the arbiters as
+their own level in synthesis, it would cost about 1,200 LUT4, four times the
+margin that the core has. The input register and the threshold copies are now
+loaded in every cycle, because they are read only in the cycle after a token,
+and a flush token clears the row through nine copies of its flag, registered a
+cycle ahead.
+
+| Run | Change | LUT4 (CCU2C as two) | FF | Seed 1 (MHz) | Worst path |
+|---|---|---|---|---|---|
+| 0 | starting core, `--freq 93.75` | 33,878 | 30,580 | 76.30 | `time_window` into the in-time test |
+| 1 | own image registers, bounds at stage 2, threshold at stage 1 | 33,859 | 30,880 | 87.05 | rank sent back across the seam |
+| 2 | run 1 and strips per place, dead flag at stage 7 | 33,965 | 31,078 | 101.64 | seed flag into the bounds select |
+| 3 | run 2 and ranks by both pairs, withdrawn | 34,015 | 31,078 | 88.58 | token enable of the input register |
+| 4 | run 2, bounds selected by the survivor, input register without enable | 33,901 | 31,033 | 103.44 | key order through the rank and back into the saturation flag |
+| 5 | run 4, saturation flag reduced after its register | 33,882 | 31,231 | 101.03 | key order through the rank into a job energy reset |
+
+Run 4 on seed 2 was still routing after 25 minutes, with 19,000 wires
+overused, and was stopped, so it gives no figure. On seed 1 its worst path is
+the rank again,
+between pairs 9 and 12 and away from the seam, and ends in the saturation flag
+of the granted crystals, an OR of twelve grants behind the grant logic:
+
+```
+clk-to-q  0.40  0.40 g_group[6].u_builder.beats_old_TRELLIS_FF_Q_10.Q
+routing   1.24  1.64 beats_old[137] (65,54) -> (76,57)
+routing   1.69  6.75 g_builder[9].u_arbiter.grant_new_LUT4_Z_3_D_LUT4_Z_1_C_LUT4_C_Z[3] (76,60) -> (90,47)
+routing   1.81  8.74 g_builder[12].u_arbiter.grant_new_LUT4_Z_3_D_LUT4_D_Z[2] (90,47) -> (75,38)
+setup     0.00  9.67 g_builder[12].u_arbiter.job_sat_TRELLIS_FF_Q.DI
+1.84 ns logic, 7.83 ns routing
+```
+
+The saturated crystals of the granted row are now registered and reduced to
+the flag in the accumulator's stage 8 path, as the dead flag is (run 5, 11 more
+flip-flops a pair). Run 5 reached 101.03 MHz on seed 1, which is within the
+spread of placements. Its worst path is the same rank and grant logic, now
+ending in the synchronous reset of a job energy of pair 17:
+
+```
+clk-to-q  0.40  0.40 g_group[6].u_builder.beats_old_TRELLIS_FF_Q_1.Q
+routing   1.45  7.36 g_builder[14].u_arbiter.grant_new_LUT4_Z_10_D_LUT4_Z_D_LUT4_Z_B_LUT4_D_Z[3] (44,31) -> (48,43)
+routing   2.07  9.61 g_builder[17].u_arbiter.job_energy_TRELLIS_FF_Q_7_LSR (48,43) -> (90,43)
+setup     0.29  9.90 g_builder[17].u_arbiter.job_energy_TRELLIS_FF_Q_8.LSR
+2.12 ns logic, 7.78 ns routing
+```
+
+The core therefore misses the 110 MHz aimed at, by about 1 ns, and meets the
+93.75 MHz core clock out of context. The rank is the remaining cause. A rank
+kept by both pairs would remove one crossing but costs about 1,200 LUT4, and a
+placement that keeps the arbiters of a ring in order, with the seam folded,
+belongs to the design's floorplan. Neither was tried.
+
+The flat synthesis of the whole core moves by about 100 LUT4 between versions
+that differ in one unit, so the cost of each step is known to that margin only.
+The register copies and the stage 2 bounds measured -19 LUT4, the strips and the
+dead flag +106, the survivor-selected bounds and the input register -64, and the
+saturation flag -19. Runs 1, 2, 4 and 5 together cost 4 LUT4 and 651 flip-flops.
+Placement moves more than any one change, as run 3 shows, so one seed does not
+rank the fixes. The latency is unchanged at 24 cycles from the row 34
+`row_valid`, and `tb/unit/core/run.sh 400 1` passes after the last step (21,415
+checks, the four-state run included).
+
+A copy of the core whose turn register always took column 4g's bounds, as if
+pair 0's survivor were never in column 4g + 1, failed 215 of the 430 random
+images and passed every case file, so the random images are what covers the
+bounds select.
+
+The four-state run caught a first version of the early survivor output written
+as a continuous assignment. Icarus does not re-evaluate such an assignment when
+the histories that the link function reads change, so every image came out
+unknown. It is now an `always_comb` process.
+
+Not checked: hold, seeds other than 1 (seed 2 did not finish routing), and the core inside the design's
+floorplan, where the shell's placement is fixed. The sort and the accumulators
+did not appear among the worst paths of these runs and were not changed.

@@ -101,7 +101,10 @@ routing  3.90  4.30 Net time_window_TRELLIS_FF_DI_Q[2] (72,29) -> (34,77)
 
 The worst path starts at the single `time_window` register, which reaches every
 builder across the device, and runs through about seven logic levels of a
-builder's in-time selection.
+builder's in-time selection. With a copy of the image registers in each builder
+and shorter strip and bounds logic, the core alone reaches 101.0 MHz on seed 1
+(`runs/ooc/core.md`, "Whole core placed alone"); that core was not yet placed
+in the whole design.
 
 ## Cause and what follows
 
