@@ -79,6 +79,16 @@ Info:   of which strict legalisation: 119.94s
 Info: Running simulated annealing placer for refinement.
 ```
 
+The same test netlist then went to the router, which after about an hour
+still had 231,988 of its 295,879 arcs to route and was ripping up about one arc
+for every two it routed, so routing at this density would be slow or fail even
+with the placement solved:
+
+```
+Info: Routing 295879 arcs.
+Info:     235000 |    72176     162823 |  468   532 |    231988|     136.34    3444.71|
+```
+
 nextpnr checks that the flip-flops placed in one tile agree in their clock and
 reset nets (the source of an older nextpnr was read, not that of the version
 run), so each of these 636 groups of 13 needs slices of its own, and at 82 % of
