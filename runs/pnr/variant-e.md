@@ -80,9 +80,9 @@ Info: Running simulated annealing placer for refinement.
 ```
 
 The same test netlist then went to the router, which after about an hour
-still had 231,988 of its 295,879 arcs to route and was ripping up about one arc
-for every two it routed, so routing at this density would be slow or fail even
-with the placement solved:
+still had 231,988 of its 295,879 arcs to route, and 72,176 of the 235,000 arcs
+it had routed so far had ripped up others, so routing at this density would be
+slow or fail even with the placement solved:
 
 ```
 Info: Routing 295879 arcs.
