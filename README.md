@@ -38,8 +38,8 @@ runs the unit testbenches, runs the short top-level testbench scenarios,
 synthesizes variant E, packs it for the device, and runs the planted-bug checks.
 It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 Verilator 5, Icarus Verilog 13 and Python 3.11 with pytest. A clean-clone run
-of `.ci/run` with an empty home folder took 12.5 minutes on this machine at
-commit `d1aabad`.
+of `.ci/run` with an empty home folder took 12.1 minutes on this machine at
+commit `3be3cb9`.
 
 Other targets, run outside continuous integration:
 
@@ -57,9 +57,8 @@ its output by the content of its inputs, so a rerun redoes only what changed.
 
 ## Status
 
-The figures below come from the runs recorded under `runs/` and from the test
-command on the working tree of the commit that set the present reset values
-(release point 10, output word offset 44). The variant E design is built end to
+The figures below come from the runs recorded under `runs/` and from a
+clean-clone run of the test command at commit `3be3cb9`. The variant E design is built end to
 end at full width, is checked against the model and packs into the device, but
 the placers have not yet produced a legal placement of it. Variant N has no
 cluster core. The customer's targets stand as written; those not met are listed
@@ -74,8 +73,8 @@ here with their causes.
 | Unit testbenches | receive lane with the shared training engine, transmit link, clocks and resets, shell, cluster core E (bit-exact on every case and on random images), Ethernet: all pass |
 | Top-level testbench, scenario `images` | every frame matches the model; latency 651.3 to 651.5 ns over the run |
 | Top-level testbench, other scenarios | `lost_lane`, `rx_resets`, `fwd_clock_stop` and `board_reset` pass (645.9 to 657.3 ns); `ref_loss` fails on the latency after a relock |
-| Synthesis of variant E | 59,130 LUT4 (carry halves counted), 53,813 flip-flops, 113 block RAMs, 41 multipliers |
-| Packing of variant E | fits: 68,542 of 83,640 logic cells (82 %) |
+| Synthesis of variant E | 59,511 LUT4 (carry halves counted), 54,464 flip-flops, 113 block RAMs, 41 multipliers |
+| Packing of variant E | fits: 68,919 of 83,640 logic cells (82 %) |
 | Place and route of variant E | neither placer legalizes the packed design (`runs/pnr/variant-e.md`) |
 | Variant N | model, cases and specification only; no cluster core RTL |
 
