@@ -47,6 +47,8 @@ logic cells after packing against 33,777 LUT4 in synthesis.
 | static, seed 1 | spread to 9.7 % logic overlap in 612 iterations, then stayed in strict legalisation for more than 50 minutes and was stopped |
 | heap, seed 1, default and `--placer-heap-beta 0.8` | failed in its first strict legalisation |
 | heap, `--placer-heap-cell-placement-timeout 0` | stayed in its first strict legalisation for 20 minutes and was stopped |
+| static, seed 2, netlist of `d1aabad` | spread to 9.9 % logic overlap, then stayed in strict legalisation for more than 80 minutes and was stopped |
+| heap, `--placer-heap-beta 0.6`, no attempt limit, netlist of `d1aabad` | stayed in its first strict legalisation for more than 80 minutes and was stopped |
 | sa, seed 1 | placed every cell legally at random in 131 s, then annealed from a wire length of 12.3 M to 11.1 M in 30 iterations (about 20 minutes) and was stopped |
 
 ```
