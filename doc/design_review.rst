@@ -118,13 +118,13 @@ table.
    * - R3-2
      - ``reference_lost`` reaches the epoch control from the Ethernet-clock supervisor without a synchronizer and is missing from the list of clock crossings; it rises one Ethernet cycle before the core reset.
      - minor
-     - Open. Pass it through a two-flop synchronizer into the core clock and list the crossing.
-     - None yet; a crossing listing of the top level would show it.
+     - The top level passes it through a two-flop synchronizer on the core clock, reset low by the core reset, and the crossing is listed with those of the receive lanes.
+     - Top-level scenario ``ref_loss``: fails only on the latency after the relock, as before (the listed known miss of R2-5). ``board_reset``, ``fwd_clock_stop`` and the clock testbench: pass. Lint of the top level: clean.
    * - R3-3
      - The lane monitor's 3-bit count of pending code errors can wrap: errors on words 34 to 37 of a 39-word period, a retry that aligns on the next SOI, and four more errors give 8 events within one 32-cycle scan visit, so 8 counts are lost.
      - minor
-     - Open. A 4-bit count and the bound corrected in the shell section.
-     - None yet; a shell test with four errors on each side of a retry at each scan phase would show it.
+     - The pending count has 4 bits. The shell section bounds it at 11 events between two visits, one a word, and 8 on a link that keeps its word grid.
+     - Shell unit test ``error_burst`` (8 code errors on words 34 to 37 and 40 to 43, started at each of the 32 scan phases, read from the lane's counter): passes. With the 3-bit count it stops on the overflow check, and with the check let through, 4 phases read 0.
    * - R3-4
      - The latency budget added to 591 ns against 645.9 to 657.3 ns measured, because the wait of the slowest lane's slot-33 word for its release was counted as 8 core cycles.
      - minor

@@ -378,6 +378,9 @@ Clock crossings
    * - frame buffer entries
      - core, transmit
      - block RAM read only behind the synchronized progress
+   * - ``reference_lost``
+     - eth, core
+     - two-flop level at the top level, reset low by the core reset
 
 The Gray-coded buses and the held data need a routed delay of at most one period of
 the receiving clock between their bits, which the timing constraints of the design

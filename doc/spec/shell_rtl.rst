@@ -169,7 +169,8 @@ two read ports, one for the scan and one for the alignment.
 
 ``reference_lost`` stops the epoch like ``epoch_clear`` but keeps the stored
 arrivals, so the epoch realigns from them when the input falls. The top level
-drives it while the core clock has no reference. A stop aborts the sequence in
+drives it while the core clock has no reference, from the supervisor on the eth
+clock through a two-flop synchronizer on the core clock. A stop aborts the sequence in
 flight, and a stop in the two cycles between a launch and its boundary aborts
 the new image, whose slot 0 is already on its way to the lanes. Its remaining releases are not made, its remaining rows are presented
 as zero rows on their schedule so that the cluster core still sees a whole
@@ -280,15 +281,17 @@ Lane monitor
 ------------
 
 Code errors, CRC errors and realigns are counted per lane in three block RAMs,
-one 16-bit count a lane. Events wait in a pending count per lane and kind (3,
+one 16-bit count a lane. Events wait in a pending count per lane and kind (4,
 1 and 2 bits). The lane scan takes every pending count of the visited lane,
 reads the lane's three counts, adds the pending counts with saturation at 65535
 one cycle after the read, and writes the sums back. A lane comes round again 32
-cycles later, long after its write. A lane counts at most 3 code errors at the
-end of one frame and 4 at the start of the next before it loses alignment, and
-it is aligned again only at an SOI a frame later, so at most 7 code errors wait
-between two visits. A frame fails its CRC at most once in 32 cycles, and a lane
-loses alignment at most twice, because its second loss in a row trains again.
+cycles later, long after its write. A word counts at most one code error and
+the words of a lane are 3.125 core cycles apart, so at most 11 code errors wait
+between two visits, whatever the lane's state. On a link that keeps its word
+grid the most is 8: errors on words 34 to 37 end the alignment, a retry aligns
+on the SOI at word 39, and errors on words 40 to 43 end it again, the last 28
+cycles after the first. A frame fails its CRC at most once in 32 cycles, and a
+lane loses alignment at most twice, because its second loss in a row trains again.
 A simulation stops with an error when a pending count would overflow. The first
 round after a reset takes the RAMs as zero.
 
@@ -574,9 +577,11 @@ release and the pattern start checked against the slowest lane's SOI, a relock
 from stored arrivals with the slowest lane down, an ``epoch_clear``, resets of
 the core, transmit and eth
 domains alone with accesses during them and in the first cycle after them, a
-bridge time-out, and a dead lane, CRC and code errors, late and queued writes
-and a moved arrival. The whole ``l1calo_shell`` with the real receive lanes is
-checked by the top-level testbench, not here. That testbench builds the design with
+bridge time-out, a dead lane, CRC and code errors, late and queued writes, a
+moved arrival, and bursts of 8 code errors on one lane, one from each of the 32
+scan phases, each read back from the lane's counter. The whole
+``l1calo_shell`` with the real receive lanes is checked by the top-level
+testbench, not here. That testbench builds the design with
 ``TRAINING_DWELL`` of 32 receive cycles, so both sides train in under a millisecond
 of simulated time, and sends idle words to the lanes while they train, because so
 short a measurement would miss the idle gaps of a running link.

@@ -61,20 +61,20 @@ module lane_monitor (
     end
 
     // events wait in a small count per lane until the scan takes it, 32 cycles
-    // apart. A lane counts at most 3 code errors at the end of one frame and 4 at
-    // the start of the next before it loses alignment, and it is aligned again
-    // only at an soi a frame later, so at most 7 wait. A frame fails its crc at
-    // most once in 32 cycles, and a lane loses alignment at most twice, since its
-    // second loss in a row trains again.
-    logic [31:0][2:0] code_pending;
+    // apart. Code errors come at most one a word, 3.125 cycles apart, so at most 11
+    // wait, and 8 on a link that keeps its word grid (4 before a loss, a retry that
+    // aligns on the next soi, and 4 more). A frame fails its crc at most once in 32
+    // cycles, and a lane loses alignment at most twice, since its second loss in a
+    // row trains again.
+    logic [31:0][3:0] code_pending;
     logic [31:0]      crc_pending;
     logic [31:0][1:0] realign_pending;
 
     // written out bit by bit, so that synthesis packs each count into a few LUTs instead of a carry chain
-    function automatic logic [2:0] count_up(input logic [2:0] count, input logic count_event);
-        logic [2:0] carry;
+    function automatic logic [3:0] count_up(input logic [3:0] count, input logic count_event);
+        logic [3:0] carry;
         carry[0] = count_event;
-        for (int b = 1; b < 3; b++)
+        for (int b = 1; b < 4; b++)
             carry[b] = carry[b - 1] && count[b - 1];
         return count ^ carry;
     endfunction
@@ -87,13 +87,13 @@ module lane_monitor (
         end else begin
             for (int l = 0; l < 32; l++) begin
                 if (scan_select[l]) begin
-                    code_pending[l]    <= {2'd0, event_q[0][l]};
+                    code_pending[l]    <= {3'd0, event_q[0][l]};
                     crc_pending[l]     <= event_q[1][l] && crc_error_q[l];
                     realign_pending[l] <= {1'b0, event_q[2][l]};
                 end else begin
                     code_pending[l]    <= count_up(code_pending[l], event_q[0][l]);
                     crc_pending[l]     <= crc_pending[l] || (event_q[1][l] && crc_error_q[l]);
-                    realign_pending[l] <= 2'(count_up({1'b0, realign_pending[l]}, event_q[2][l]));
+                    realign_pending[l] <= 2'(count_up({2'd0, realign_pending[l]}, event_q[2][l]));
                 end
             end
         end
@@ -102,7 +102,7 @@ module lane_monitor (
 `ifndef SYNTHESIS
     always @(posedge clk) begin
         for (int l = 0; l < 32; l++) begin
-            if (!scan_select[l] && event_q[0][l] && code_pending[l] == 3'd7)
+            if (!scan_select[l] && event_q[0][l] && code_pending[l] == 4'd15)
                 $error("lane_monitor: code error count of lane %0d overflows", l);
             if (!scan_select[l] && event_q[1][l] && crc_error_q[l] && crc_pending[l])
                 $error("lane_monitor: crc error count of lane %0d overflows", l);
@@ -122,7 +122,7 @@ module lane_monitor (
         visited_aligned = 1'b0;
         visited_dead = 1'b0;
         for (int l = 0; l < 32; l++) begin
-            taken[0] = taken[0] | {1'b0, code_pending[l] & {3{scan_select[l]}}};
+            taken[0] = taken[0] | (code_pending[l] & {4{scan_select[l]}});
             taken[1] = taken[1] | {3'd0, crc_pending[l] && scan_select[l]};
             taken[2] = taken[2] | {2'd0, realign_pending[l] & {2{scan_select[l]}}};
             visited_aligned = visited_aligned | (aligned_q[l] && scan_select[l]);

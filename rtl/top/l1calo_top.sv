@@ -85,6 +85,17 @@ module l1calo_top #(
     ODDRX1F u_tx_ctl (.SCLK(eth_clk), .RST(1'b0), .D0(rgmii_tx_ctl_bits[0]), .D1(rgmii_tx_ctl_bits[1]), .Q(rgmii_tx_ctl));
     ODDRX1F u_txc (.SCLK(eth_clk), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(rgmii_txc));
 
+    // reference_lost is an eth-domain level. Its synchronizer resets low because the core
+    // reset lasts through every loss, so no stop follows the release of the core reset.
+    logic reference_lost_core;
+
+    sync_level u_reference_lost_sync (
+        .clk       (core_clk),
+        .reset     (core_reset),
+        .level_in  (reference_lost),
+        .level_out (reference_lost_core)
+    );
+
     // shell
     logic              image_start, row_valid;
     logic [5:0]        row_index;
@@ -103,7 +114,7 @@ module l1calo_top #(
     l1calo_shell #(.TRAINING_DWELL(TRAINING_DWELL)) u_shell (
         .core_clk, .core_reset, .rx_left_clk, .rx_left_reset, .rx_right_clk, .rx_right_reset,
         .tx_clk, .tx_reset, .eth_clk, .eth_reset, .rgmii_rx_clk, .rgmii_rx_reset,
-        .variant(1'(VARIANT)), .reference_lost, .tx_idle, .board_number(6'd0),
+        .variant(1'(VARIANT)), .reference_lost(reference_lost_core), .tx_idle, .board_number(6'd0),
         .rx_bits, .delay_load, .delay_move, .delay_direction, .delay_limit,
         .image_start, .row_valid, .row_index, .row_entries,
         .seed_threshold, .time_window, .strip_limit, .pair_threshold,

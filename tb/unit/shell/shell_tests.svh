@@ -556,3 +556,50 @@ task automatic test_errors();
     check(int'(data[14:8]) == (stored_before + 4) % PERIOD,
           $sformatf("stored arrival of lane 17: %0d, phases_before %0d", data[14:8], stored_before));
 endtask
+
+// eight code errors of one lane between two visits of the lane scan: four errors
+// on words 34 to 37, a retry that aligns on the next soi, and four more errors
+localparam int BURST_LANE = 20;
+int burst_waiting = 0;
+int burst_most = 0;
+
+// events of the burst lane that wait for the next visit, as the lane monitor counts them
+always @(posedge core_clk) begin
+    if (dut.u_lane_monitor.scan_select[BURST_LANE])
+        burst_waiting = int'(dut.u_lane_monitor.event_q[0][BURST_LANE]);
+    else
+        burst_waiting += int'(dut.u_lane_monitor.event_q[0][BURST_LANE]);
+    if (burst_waiting > burst_most)
+        burst_most = burst_waiting;
+end
+
+task automatic test_error_burst();
+    int word_offset [8] = '{34, 35, 36, 37, 40, 41, 42, 43};
+    int event_cycle [8];
+
+    // words are 3.125 core cycles apart
+    for (int e = 0; e < 8; e++)
+        event_cycle[e] = (word_offset[e] - word_offset[0]) * 25 / 8;
+
+    wait_images(2);
+    expect_read(16'h0140 + 16'(BURST_LANE), 32'd0, "code errors of the burst lane before the bursts");
+
+    // one burst from every scan phase, so that at least one falls between two visits
+    for (int phase = 0; phase < 32; phase++) begin
+        while (int'(dut.u_lane_monitor.scan_lane) != phase)
+            wait_core(1);
+        for (int e = 0; e < 8; e++) begin
+            code_error_inject[BURST_LANE] = 1'b1;
+            wait_core(1);
+            code_error_inject[BURST_LANE] = 1'b0;
+            if (e < 7)
+                wait_core(event_cycle[e + 1] - event_cycle[e] - 1);
+        end
+        wait_core(40);
+        expect_read(16'h0140 + 16'(BURST_LANE), 32'd8,
+                    $sformatf("code errors of lane %0d after a burst from scan phase %0d", BURST_LANE, phase));
+    end
+
+    check(burst_most == 8, $sformatf("at most %0d code errors of one burst between two visits", burst_most));
+    wait_images(1);
+endtask

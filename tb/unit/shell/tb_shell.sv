@@ -29,6 +29,8 @@ module tb_shell;
     logic [1:0]  release_strobe, release_slot0;
     logic [31:0] slot_valid, slot_error, slot_dead, soi_seen, crc_done, crc_error, aligned;
     logic [31:0] code_error_event, realign_event;
+    logic [31:0] lane_code_error;
+    logic [31:0] code_error_inject = '0;
     logic [31:0][15:0] slot_word;
     logic [31:0][2:0]  soi_position;
     logic [31:0][4:0]  soi_image;
@@ -76,12 +78,15 @@ module tb_shell;
             .crc_done         (crc_done[l]),
             .crc_error        (crc_error[l]),
             .aligned          (aligned[l]),
-            .code_error_event (code_error_event[l]),
+            .code_error_event (lane_code_error[l]),
             .realign_event    (realign_event[l]),
             .slot_image       (slot_image[l]),
             .soi_arrival      (soi_arrival[l])
         );
     end
+
+    // code errors from the lanes and from the test, which adds single-cycle pulses
+    assign code_error_event = lane_code_error | code_error_inject;
 
     // device under test
     logic        bus_request = 1'b0;
@@ -556,6 +561,7 @@ module tb_shell;
             "reset":    test_reset();
             "timeout":  test_timeout();
             "errors":   test_errors();
+            "error_burst": test_error_burst();
             default:    check(0, {"no test named ", test_name});
         endcase
         $display("%s: %0d images and %0d rows compared, %0d checks, %0d errors", test_name, images_checked,

@@ -109,9 +109,10 @@ fails, and stops the run if it passes while still listed.
   arrivals, so a relock with the slowest lane down moves the epoch early by
   that lane's skew (design review R3-1). The shell unit test `relock_reset`
   fails on it and is a listed miss (`shell:relock_reset`).
-- `reference_lost` enters the core clock without a synchronizer (R3-2), and
-  the lane monitor's pending count of code errors can wrap around a retry
-  (R3-3). Neither is fixed or tested yet.
+- `reference_lost` now enters the core clock through a synchronizer (R3-2),
+  but no test fails without it, because the core reset covers every loss at the
+  top level. It is decoded from the supervisor's state rather than taken from a
+  register of its own.
 - The latency can change from one relock to the next, because the core and
   transmit clocks relock at any of several phases against the image grid
   (design review R2-5). No phase measurement or PLL restart is built.
