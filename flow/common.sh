@@ -42,6 +42,11 @@ cell_library() {
     echo "$library"
 }
 
+# the carry cell, which the installed library lacks
+carry_cell() {
+    echo "$ROOT/flow/ecp5_carry.v"
+}
+
 # key of a stage: its settings and the content of its inputs, never their dates
 content_key() {
     local settings=$1

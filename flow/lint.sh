@@ -10,7 +10,7 @@ mkdir -p "$BUILD/lint"
 # variant N has no cluster core yet, so only the built variants are linted
 for VARIANT in ${BUILT_VARIANTS:-E}; do
     value=$(variant_value)
-    verilator --lint-only -Wall --timescale 1ns/1ps "$ROOT/flow/lint.vlt" "${files[@]}" -v "$library" \
+    verilator --lint-only -Wall --timescale 1ns/1ps "$ROOT/flow/lint.vlt" "${files[@]}" -v "$library" -v "$ROOT/tb/primitives/CCU2C.v" \
         --top-module "$TOP" -GVARIANT="$value" >"$BUILD/lint/lint_$VARIANT.log" 2>&1 || {
         cat "$BUILD/lint/lint_$VARIANT.log"
         die "lint of variant $VARIANT failed"

@@ -7,15 +7,17 @@ need yosys yosys-config nextpnr-ecp5
 [ -n "${FREQ:-}" ] || die "set FREQ=<MHz>"
 value=$(variant_value)
 library=$(cell_library)
+carry=$(carry_cell)
 mapfile -t files < <(rtl_files)
 key=$(content_key "ooc $UNIT $FREQ VARIANT=$value seed=$SEED $(yosys -V) $(nextpnr-ecp5 --version 2>&1)" \
-    "${files[@]}" "$library" "$0" "$ROOT/flow/reports.py")
+    "${files[@]}" "$library" "$carry" "$0" "$ROOT/flow/reports.py" "$ROOT/flow/carry_ends.py")
 
 ooc_body() {
     yosys -q -l synth.log -p "
-        read_slang $library ${files[*]} --top $UNIT;
-        synth_ecp5 -nowidelut -top $UNIT -json $UNIT.json;
+        read_slang $library $carry ${files[*]} --top $UNIT;
+        synth_ecp5 -nowidelut -top $UNIT -json synthesized.json;
         tee -q -o utilization.json stat -json" >/dev/null || return 1
+    "$PYTHON" "$ROOT/flow/carry_ends.py" synthesized.json "$UNIT.json" || return 1
     "$PYTHON" "$ROOT/flow/reports.py" yosys utilization.json "$UNIT" | tee summary.txt
     nextpnr-ecp5 $DEVICE --json "$UNIT.json" --out-of-context --freq "$FREQ" --placer static --seed "$SEED" \
         --report report.json --timing-allow-fail -l pnr.log -q || return 1

@@ -5,17 +5,20 @@ need yosys yosys-config sha256sum
 
 value=$(variant_value)
 library=$(cell_library)
+carry=$(carry_cell)
 mapfile -t files < <(rtl_files)
 [ "${#files[@]}" -gt 0 ] || die "no RTL under $ROOT/rtl"
-key=$(content_key "synth $TOP VARIANT=$value $(yosys -V)" "${files[@]}" "$library" "$0" "$ROOT/flow/common.sh" "$ROOT/flow/reports.py")
+key=$(content_key "synth $TOP VARIANT=$value $(yosys -V)" "${files[@]}" "$library" "$carry" "$0" "$ROOT/flow/common.sh" "$ROOT/flow/reports.py" \
+    "$ROOT/flow/carry_ends.py")
 
 synth_body() {
     yosys -q -l synth.log -p "
-        read_slang $library ${files[*]} --top $TOP -G VARIANT=$value --best-effort-hierarchy;
+        read_slang $library $carry ${files[*]} --top $TOP -G VARIANT=$value --best-effort-hierarchy;
         synth_ecp5 -nowidelut -top $TOP;
         delete t:\$scopeinfo;
-        write_json l1calo.json;
+        write_json synthesized.json;
         tee -q -o utilization.json stat -json" >/dev/null || return 1
+    "$PYTHON" "$ROOT/flow/carry_ends.py" synthesized.json l1calo.json || return 1
     "$PYTHON" "$ROOT/flow/reports.py" yosys utilization.json "$TOP" | tee utilization.txt
 }
 

@@ -33,7 +33,7 @@ wrap modulo 36.
      - seeds of its two column pairs, in-time masks, strips, window, claims, key order
    * - ``claim_arbiter``
      - 18
-     - grants of one crystal row, seed slots, the masked row of each sum job
+     - grants of one crystal row, seed slots, the row and grants of each sum job
    * - ``cluster_accumulator``
      - 18
      - cluster energy, energy of the earlier rows and the position-weighted sum
@@ -126,7 +126,7 @@ Cycle t is the cycle of a token. Stage k works in cycle t + k.
      - links and survivors of row r - 3; rows r - 4 to r - 2 loaded for the builders, in-time bounds of the seed columns of row r - 3
    * - 3
      - builder
-     - pair 0: seed select, masked energies of rows r - 4 to r - 2
+     - pair 0: seed select, in-time masks and energies of rows r - 4 to r - 2
    * - 4
      - builder
      - pair 1: the same; pair 0: in-time column sums of the 14 span columns
@@ -138,10 +138,10 @@ Cycle t is the cycle of a token. Stage k works in cycle t + k.
      - pair 1: strips, window, claims, dead flag; key order of both new seeds
    * - 7
      - arbiter
-     - grants of crystal row r - 4, seed slots, masked row of the old seed's job
+     - grants of crystal row r - 4, seed slots, row and grants of the old seed's job
    * - 8
      - arbiter, accumulator
-     - masked row of the new seed's job; group sums of the old seed's job
+     - row and grants of the new seed's job; group sums of the old seed's job
    * - 9
      - accumulator
      - row energy of the old seed's job with its earlier rows, so that the cluster energy is complete; group sums of the new seed's job
@@ -195,9 +195,9 @@ its seeds are at least two rows apart. The seed of pair k sits at position
 
 The builder works on pair 0 in the first cycle of a token and on pair 1 in the
 second, with the same masks, column sums, strip logic and key comparators. Only
-the masks change between the two cycles, and the masked energies are registers
-whose synchronous reset clears them, so no multiplexer sits in front of the
-adders. The in-time bounds of the four seed columns are formed at stage 2 from
+the masks change between the two cycles. The energies and their in-time masks
+are registered apart, and each column sum masks its terms inside its carry
+chain (see masked sums below), so no multiplexer sits in front of the adders. The in-time bounds of the four seed columns are formed at stage 2 from
 row r - 3 as it is loaded for stage 3. The turn register takes pair 0's bounds
 at stage 2, selected by the survivor of column 4g + 1 in the cycle that the
 finder decides it, and pair 1's bounds at the end of the first cycle, so the
@@ -264,12 +264,13 @@ Cluster sums
 ------------
 
 Each token has two row jobs: the old seed's row and the new seed's top row,
-both masked copies of crystal row r - 4. The arbiter presents the old seed's
-masked row in the first cycle of the token and the new seed's in the second,
-and one adder tree in the accumulator sums both. The crystal row is held in its
-history for both cycles, so only the 12-bit grant mask is selected between the
-jobs. The saturated crystals of the masked row are registered with it and
-reduced to the job's saturation flag in the accumulator's first stage. The tree
+both crystal row r - 4 under a grant mask. The arbiter presents the row with the
+old seed's grants in the first cycle of the token and with the new seed's in the
+second, and one adder tree in the accumulator sums both. The crystal row is
+held in its history for both cycles, so only the 12-bit grant mask is selected
+between the jobs. The first adders of the tree apply the grants inside their
+carry chains. The saturated crystals of the granted row are registered with it
+and reduced to the job's saturation flag in the accumulator's first stage. The tree
 forms the sums P(k) of the position pairs 2k and 2k + 1 and the
 groups Q(j) of four positions. With O1 the sum of the odd positions and O2 =
 P(1) + P(3) + P(5), the weighted sum of a row is O1 + 2 O2 + 4 (Q(1) + 2 Q(2)),
@@ -279,6 +280,23 @@ Every addition is a two-input carry chain. Yosys merges a tree of plain addition
 into one compressor with a LUT on every bit of every term, so each sum is written
 with an extra low bit, {a, 1} + {b, 0}, whose result bit is not used, and that
 stops the merge. The accumulator went from 657 to 395 LUT4 with it.
+
+Masked sums
+~~~~~~~~~~~
+
+A masked energy is an energy or zero. Written as a register cleared through its
+synchronous reset it costs no LUT, but every crystal then has a reset net of its
+own, and nextpnr's legalisers did not place the 594 such groups of 13 flip-flops
+in the whole device at 82 % of its logic cells (the place and route record of
+variant E). Written as an AND it costs a LUT on every bit. ``masked_adder``
+instead forms (a & a_keep) + (b & b_keep) on one chain of CCU2C cells, with
+both keep bits on the spare inputs of each half. The half's propagate is
+(A & B) ^ (C & D) (INIT 16'h7888), and its generate, which the carry logic takes
+from the LUT at C = D = 0, is A & B. When the propagate is low both masked bits
+are equal, so A & B is the right carry out. One half above the top bit has a
+zero propagate, so its sum is the carry out, and the chain needs no cell to
+bring the carry out to the fabric. The testbenches simulate the cell with a
+behavioural model of CCU2C.
 
 The old seed's job adds, as one more term, the sums of the seed's earlier rows,
 so the cluster energy Ec is complete two cycles after the bottom row is granted.

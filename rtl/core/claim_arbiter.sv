@@ -39,13 +39,14 @@ module claim_arbiter (
     // row r - 4 of the span, {sat, energy}
     input  logic [11:0][13:0]             span,
 
-    // stage 8: the row just granted, masked for the old seed (its middle or bottom row) in the
-    // token's first cycle and for the new seed (its top row) in the next; a last job completes
-    // slot b
+    // stage 8: the row just granted and its grants, for the old seed (its middle or bottom row)
+    // in the token's first cycle and for the new seed (its top row) in the next; a last job
+    // completes slot b
     output logic                          token,
     output logic                          job_old,
     output logic                          job_new,
     output logic [11:0][12:0]             job_energy,
+    output logic [11:0]                   job_keep,
     output logic                          job_sat,
     output logic                          job_last,
     output logic                          job_dropped,
@@ -174,8 +175,8 @@ module claim_arbiter (
     end
 
     // sum jobs, two cycles a token; the row and the grants are still those of the token in the
-    // second cycle because tokens are at least two cycles apart, and the energies are cleared
-    // through the register's synchronous reset
+    // second cycle because tokens are at least two cycles apart. The accumulator masks the
+    // energies with the grants inside its adders
     logic [SPAN-1:0] top_grant, job_grant;
     logic [SPAN-1:0] sat_bits, sat_granted;
 
@@ -203,11 +204,12 @@ module claim_arbiter (
         assign sat_bits[pos] = span[pos][13];
 
         always_ff @(posedge clk)
-            job_energy[pos] <= job_grant[pos] ? span[pos][12:0] : 13'd0;
+            job_energy[pos] <= span[pos][12:0];
     end
 
     always_ff @(posedge clk) begin
         sat_granted <= job_grant & sat_bits;
+        job_keep    <= job_grant;
         if (advance) begin
             top_grant   <= grant_new;
             job_last    <= ~a_valid;

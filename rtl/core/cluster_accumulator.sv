@@ -11,6 +11,7 @@ module cluster_accumulator #(
     input  logic                   job_old,
     input  logic                   job_new,
     input  logic [11:0][12:0]      job_energy,
+    input  logic [11:0]            job_keep,
     input  logic                   job_sat,
     input  logic                   job_last,
     input  logic                   job_dropped,
@@ -66,8 +67,8 @@ module cluster_accumulator #(
         end
     end
 
-    // stage 8: pairs, groups of four, odd positions and odd pairs; the row's weighted sum is
-    // odd + 2 odd pairs + 4 (group 1 + 2 group 2)
+    // stage 8: pairs of granted energies, groups of four, odd positions and odd pairs; the row's
+    // weighted sum is odd + 2 odd pairs + 4 (group 1 + 2 group 2)
     logic [5:0][13:0] pair_sum;
     logic [2:0][13:0] odd_pair;
     logic [2:0][14:0] group8;
@@ -77,11 +78,24 @@ module cluster_accumulator #(
     logic [4:0]       row8;
     logic [2:0]       time8, low8, high8;
 
-    always_comb begin
-        for (int k = 0; k < 6; k++)
-            pair_sum[k] = 14'(chain(22'(job_energy[2 * k]), 22'(job_energy[2 * k + 1])));
-        for (int k = 0; k < 3; k++)
-            odd_pair[k] = 14'(chain(22'(job_energy[4 * k + 1]), 22'(job_energy[4 * k + 3])));
+    for (genvar k = 0; k < 6; k++) begin : g_pair
+        masked_adder #(.WIDTH(13)) u_pair (
+            .a      (job_energy[2 * k]),
+            .a_keep (job_keep[2 * k]),
+            .b      (job_energy[2 * k + 1]),
+            .b_keep (job_keep[2 * k + 1]),
+            .sum    (pair_sum[k])
+        );
+    end
+
+    for (genvar k = 0; k < 3; k++) begin : g_odd
+        masked_adder #(.WIDTH(13)) u_odd (
+            .a      (job_energy[4 * k + 1]),
+            .a_keep (job_keep[4 * k + 1]),
+            .b      (job_energy[4 * k + 3]),
+            .b_keep (job_keep[4 * k + 3]),
+            .sum    (odd_pair[k])
+        );
     end
 
     always_ff @(posedge clk) begin

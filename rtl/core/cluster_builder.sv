@@ -60,14 +60,6 @@ module cluster_builder #(
         difference = {1'b0, a} - {1'b0, b};
         return difference[16];
     endfunction
-
-    // a two-input sum on its own carry chain: yosys merges a sum of three terms into a compressor
-    // with a LUT on every bit of every term, and the unused low bit stops that
-    function automatic logic [16:0] chain(input logic [16:0] a, input logic [16:0] b);
-        logic [17:0] sum;
-        sum = {a, 1'b1} + {b, 1'b0};
-        return sum[17:1];
-    endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
     // each builder keeps its own image registers, marked keep so that synthesis does not merge
@@ -104,8 +96,7 @@ module cluster_builder #(
 
     // stage 3: seed of the pair in turn. The turn bounds are pair 0's, selected by the survivor as
     // the finder decides it, in the first cycle and pair 1's in the second, so the in-time test
-    // starts from registers. The masked energies are cleared through the register's synchronous
-    // reset, which costs no LUT
+    // starts from registers
     logic                 second;
     logic                 active;
     logic [1:0]           seed_ok;
@@ -180,7 +171,7 @@ module cluster_builder #(
 
     logic                       s4_active, s5_active;
     logic                       s4_second, s5_second;
-    logic [2:0][SPAN-1:0][12:0] masked;
+    logic [2:0][SPAN-1:0][12:0] held;
     logic [2:0][SPAN-1:0]       s4_claimable, s5_claimable;
     logic [SPAN-1:0]            s4_dead_column, s5_dead_column;
     logic                       s4_seed, s5_seed;
@@ -206,7 +197,7 @@ module cluster_builder #(
             assign in_time[i][pos] = span[i][pos][15:13] >= earliest && span[i][pos][15:13] <= latest;
 
             always_ff @(posedge clk)
-                masked[i][pos] <= in_time[i][pos] ? span[i][pos][12:0] : 13'd0;
+                held[i][pos] <= span[i][pos][12:0];
         end
 
         always_ff @(posedge clk)
@@ -223,12 +214,30 @@ module cluster_builder #(
         s4_row       <= 5'(row_index - 6'd3);
     end
 
-    // stage 4: in-time column sums
-    logic [SPAN-1:0][14:0] column_sum;
+    // stage 4: in-time column sums, each energy masked by its in-time bit inside the adder
+    logic [SPAN-1:0][13:0] upper_sum;
+    logic [SPAN-1:0][14:0] full_sum, column_sum;
+
+    for (genvar pos = 0; pos < SPAN; pos++) begin : g_sum
+        masked_adder #(.WIDTH(13)) u_upper (
+            .a      (held[0][pos]),
+            .a_keep (s4_claimable[0][pos]),
+            .b      (held[1][pos]),
+            .b_keep (s4_claimable[1][pos]),
+            .sum    (upper_sum[pos])
+        );
+
+        masked_adder #(.WIDTH(14)) u_full (
+            .a      ({1'b0, held[2][pos]}),
+            .a_keep (s4_claimable[2][pos]),
+            .b      (upper_sum[pos]),
+            .b_keep (1'b1),
+            .sum    (full_sum[pos])
+        );
+    end
 
     always_ff @(posedge clk) begin
-        for (int pos = 0; pos < SPAN; pos++)
-            column_sum[pos] <= 15'(chain(chain(17'(masked[0][pos]), 17'(masked[1][pos])), 17'(masked[2][pos])));
+        column_sum     <= full_sum;
         s5_claimable   <= s4_claimable;
         s5_dead_column <= s4_dead_column;
         s5_second      <= s4_second;

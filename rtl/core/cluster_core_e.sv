@@ -256,6 +256,7 @@ module cluster_core_e (
     logic [BUILDERS-1:0][4:0]        job_row;
     logic [BUILDERS-1:0][2:0]        job_time, job_low, job_high;
     logic [BUILDERS-1:0][11:0][12:0] job_energy;
+    logic [BUILDERS-1:0][11:0]       job_keep;
     logic                            closing;
 
     logic [BUILDERS-1:0]             cluster_valid, cluster_sat, cluster_dead;
@@ -388,6 +389,7 @@ module cluster_core_e (
             .job_old          (job_old[b]),
             .job_new          (job_new[b]),
             .job_energy       (job_energy[b]),
+            .job_keep         (job_keep[b]),
             .job_sat          (job_sat[b]),
             .job_last         (job_last[b]),
             .job_dropped      (job_dropped[b]),
@@ -406,6 +408,7 @@ module cluster_core_e (
             .job_old        (job_old[b]),
             .job_new        (job_new[b]),
             .job_energy     (job_energy[b]),
+            .job_keep       (job_keep[b]),
             .job_sat        (job_sat[b]),
             .job_last       (job_last[b]),
             .job_dropped    (job_dropped[b]),

@@ -19,7 +19,7 @@ for tool in verilator python3 make iverilog vvp; do
 done
 
 verilator --cc --exe --build -j 2 -O2 -Wall -Wno-fatal --top-module cluster_core_e -Mdir "$BUILD/core" \
-    "$ROOT"/rtl/core/*.sv "$HERE/tb_cluster_core.cpp" -o tb > "$BUILD/core.build.log" 2>&1 \
+    "$ROOT"/rtl/core/*.sv "$ROOT/tb/primitives/CCU2C.v" "$HERE/tb_cluster_core.cpp" -o tb > "$BUILD/core.build.log" 2>&1 \
     || { echo "FAIL build of the core testbench, see $BUILD/core.build.log"; echo "0 passed, 1 failed"; exit 1; }
 verilator --cc --exe --build -j 2 -O2 -Wall -Wno-fatal --top-module tb_position_divider -Mdir "$BUILD/divider" \
     "$ROOT"/rtl/core/position_divider.sv "$ROOT"/rtl/core/position_prepare.sv "$ROOT"/rtl/core/reciprocal_rom.sv \
@@ -62,7 +62,7 @@ for mode in schedule dense mixed; do
 done
 check "divider" "$BUILD/divider.log" "$BUILD/divider/tb" "$BUILD/divisions.txt"
 
-if iverilog -g2012 -o "$BUILD/four_state.vvp" -s tb_core_four_state "$ROOT"/rtl/core/*.sv \
+if iverilog -g2012 -o "$BUILD/four_state.vvp" -s tb_core_four_state "$ROOT"/rtl/core/*.sv "$ROOT/tb/primitives/CCU2C.v" \
         "$HERE/tb_core_four_state.sv" > "$BUILD/four_state.build.log" 2>&1; then
     check "four-state" "$BUILD/four_state.log" vvp -n "$BUILD/four_state.vvp"
 else
