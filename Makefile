@@ -7,7 +7,7 @@ SEED    ?= 1
 export TMPDIR := /tmp
 
 .PHONY: all test lint pytest cases docs unit sim synth pack pnr ooc model release clean
-.PHONY: unit-rx unit-tx unit-clocks unit-shell unit-shell-relock unit-core unit-eth test-checks synth-e
+.PHONY: unit-rx unit-tx unit-clocks unit-shell unit-shell-relock unit-core unit-eth unit-carry test-checks synth-e
 
 all: test
 
@@ -30,7 +30,7 @@ synth-e:
 	$(MAKE) synth VARIANT=E
 
 pytest:
-	PYTHONPATH=model $(PYTHON) -m pytest -q model/tests constraints/tests tests/mutants
+	PYTHONPATH=model $(PYTHON) -m pytest -q model/tests constraints/tests tests/mutants flow/tests
 
 docs:
 	$(PYTHON) doc/check_docs.py
@@ -38,7 +38,7 @@ docs:
 # unit testbenches, each with its own build folder
 CORE_IMAGES ?= 60
 
-unit: unit-rx unit-tx unit-clocks unit-shell unit-shell-relock unit-core unit-eth
+unit: unit-rx unit-tx unit-clocks unit-shell unit-shell-relock unit-core unit-eth unit-carry
 
 unit-rx:
 	sh tb/unit/rx/run.sh $(abspath $(BUILD))/unit/rx
@@ -61,6 +61,9 @@ unit-core:
 
 unit-eth:
 	sh tb/unit/eth/run.sh $(abspath $(BUILD))/unit/eth
+
+unit-carry:
+	bash tb/unit/carry/run.sh $(abspath $(BUILD))/unit/carry
 
 # regenerate the cases and compare, so a stale case file or a model change is seen
 cases:

@@ -45,3 +45,20 @@ one unit alone and are not sign-off.
      - 53,160 of 83,640
      - 99,138 LUT4; 110,766 of 83,640 logic cells after packing, so it does not fit
      - runs/pnr/variant-e.md
+
+Packing overhead
+----------------
+
+nextpnr-ecp5 turns each carry cell into two logic cells and adds more to every
+carry chain: a feed-in cell (two logic cells) ahead of a chain whose first carry
+in is connected, constant or not, and a feed-out cell (two more) after its last
+cell when that carry out is connected, whether or not anything reads it. Yosys
+connects both on every chain it maps, so about 1,700 chains of the design cost
+four logic cells each beyond the synthesis count.
+
+The flow leaves every carry out that nothing reads unconnected in the
+synthesized netlist before packing (``flow/carry_ends.py``), which removes the
+feed-out cells and changes no logic. It stops with an error on a netlist it
+cannot read fully, such as a cell without port directions. The feed-in cells
+stay, because the hardware carry in of a chain's first cell comes from the cell
+before it in the row.
