@@ -8,14 +8,18 @@ need yosys yosys-config nextpnr-ecp5
 value=$(variant_value)
 library=$(cell_library)
 carry=$(carry_cell)
+alu=$ROOT/flow/ecp5_alu.v
 mapfile -t files < <(rtl_files)
 key=$(content_key "ooc $UNIT $FREQ VARIANT=$value seed=$SEED $(yosys -V) $(nextpnr-ecp5 --version 2>&1)" \
-    "${files[@]}" "$library" "$carry" "$0" "$ROOT/flow/reports.py" "$ROOT/flow/carry_ends.py")
+    "${files[@]}" "$library" "$carry" "$alu" "$0" "$ROOT/flow/reports.py" "$ROOT/flow/carry_ends.py")
 
 ooc_body() {
     yosys -q -l synth.log -p "
         read_slang $library $carry ${files[*]} --top $UNIT;
-        synth_ecp5 -nowidelut -top $UNIT -json synthesized.json;
+        synth_ecp5 -nowidelut -top $UNIT -run begin:map_gates;
+        maccmap;
+        techmap -map $alu;
+        synth_ecp5 -nowidelut -top $UNIT -run map_gates: -json synthesized.json;
         tee -q -o utilization.json stat -json" >/dev/null || return 1
     "$PYTHON" "$ROOT/flow/carry_ends.py" synthesized.json "$UNIT.json" || return 1
     "$PYTHON" "$ROOT/flow/reports.py" yosys utilization.json "$UNIT" | tee summary.txt

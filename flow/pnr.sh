@@ -1,27 +1,35 @@
 #!/usr/bin/env bash
 # place and route on one seed, then the timing and clock checks
 source "$(dirname "$0")/common.sh"
-need nextpnr-ecp5
+need nextpnr-ecp5 timeout
 
 "$ROOT/flow/synth.sh"
 netlist="$BUILD/synth/$VARIANT/latest/l1calo.json"
 lpf="$ROOT/constraints/l1calo.lpf"
 clocks="$ROOT/constraints/clocks.csv"
-key=$(content_key "pnr $DEVICE seed=$SEED $(nextpnr-ecp5 --version 2>&1)" "$netlist" "$lpf" "$clocks" "$0" \
+hours=${PNR_HOURS:-4}
+key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours $(nextpnr-ecp5 --version 2>&1)" "$netlist" "$lpf" "$clocks" "$0" \
     "$ROOT/flow/reports.py" "$ROOT/flow/placement.py")
 
-# a run that misses timing still writes its reports and picture, and then fails
+# the placement is drawn before routing, so a run that fails to route or misses timing still
+# leaves its picture, its router progress and its reports, and then fails
 pnr_body() {
     local status=0
-    nextpnr-ecp5 $DEVICE --json "$netlist" --lpf "$lpf" --placer static --seed "$SEED" \
-        --report report.json --textcfg l1calo.config \
-        --post-route "$ROOT/flow/placement.py" -l pnr.log -q || status=1
-    [ -f report.json ] || return 1
-    "$PYTHON" "$ROOT/flow/reports.py" nextpnr report.json | tee utilization.txt || status=1
-    "$PYTHON" "$ROOT/flow/reports.py" clocks report.json "$clocks" | tee -a utilization.txt || status=1
+    timeout "${hours}h" nextpnr-ecp5 $DEVICE --json "$netlist" --lpf "$lpf" --placer static --router router2 \
+        --seed "$SEED" --report report.json --textcfg l1calo.config \
+        --pre-route "$ROOT/flow/placement.py" --router2-heatmap congestion -l pnr.log -q || status=1
     if [ -f placement.csv ]; then
         "$PYTHON" "$ROOT/flow/placement.py" placement.csv placement.png || status=1
     else
+        echo "flow: no placement was written" >&2
+        status=1
+    fi
+    "$PYTHON" "$ROOT/flow/reports.py" placelog pnr.log | tee utilization.txt || status=1
+    if [ -f report.json ]; then
+        "$PYTHON" "$ROOT/flow/reports.py" nextpnr report.json | tee -a utilization.txt || status=1
+        "$PYTHON" "$ROOT/flow/reports.py" clocks report.json "$clocks" | tee -a utilization.txt || status=1
+    else
+        echo "flow: nextpnr wrote no report, so routing did not finish within ${hours} h" | tee -a utilization.txt >&2
         status=1
     fi
     return $status

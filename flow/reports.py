@@ -107,6 +107,27 @@ def nextpnr_log(args):
         raise ReportError("the design does not fit the device: " + ", ".join(over))
 
 
+def nextpnr_place_log(args):
+    with open(args.log) as handle:
+        text = handle.read()
+    placed = text.split("Info: Routing globals...", 1)
+    if len(placed) != 2:
+        raise ReportError(f"{args.log} has no finished placement")
+    estimates = re.findall(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz \((?:PASS|FAIL) at ([\d.]+) MHz\)",
+                           placed[0])
+    if not estimates:
+        raise ReportError(f"{args.log} has no clock estimates after placement")
+    print("clocks estimated after placement, before routing")
+    for name, achieved, constraint in estimates:
+        print(f"  {name:32s} estimated {float(achieved):8.2f} MHz, constraint {float(constraint):8.2f} MHz")
+    iterations = re.findall(r"iter=(\d+) wires=(\d+) overused=(\d+) overuse=(\d+)", placed[1])
+    if iterations:
+        number, wires, overused, _ = iterations[-1]
+        print(f"router: last iteration {number}, {wires} wires, {overused} overused")
+    elif "Routing complete" not in placed[1]:
+        print("router: no iteration was logged")
+
+
 def main():
     parser = argparse.ArgumentParser(description="read the reports of the flow tools")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -121,6 +142,9 @@ def main():
     command.add_argument("report")
     command.add_argument("clocks")
     command.set_defaults(handler=check_clocks)
+    command = commands.add_parser("placelog")
+    command.add_argument("log")
+    command.set_defaults(handler=nextpnr_place_log)
     command = commands.add_parser("packlog")
     command.add_argument("log")
     command.set_defaults(handler=nextpnr_log)

@@ -52,13 +52,26 @@ Packing overhead
 nextpnr-ecp5 turns each carry cell into two logic cells and adds more to every
 carry chain: a feed-in cell (two logic cells) ahead of a chain whose first carry
 in is connected, constant or not, and a feed-out cell (two more) after its last
-cell when that carry out is connected, whether or not anything reads it. Yosys
-connects both on every chain it maps, so about 1,700 chains of the design cost
-four logic cells each beyond the synthesis count.
+cell when that carry out is connected, whether or not anything reads it. Yosys's
+own mapping connects both on every chain, so about 1,700 chains of the design
+cost four logic cells each beyond the synthesis count. The flow avoids both.
 
-The flow leaves every carry out that nothing reads unconnected in the
-synthesized netlist before packing (``flow/carry_ends.py``), which removes the
-feed-out cells and changes no logic. It stops with an error on a netlist it
-cannot read fully, such as a cell without port directions. The feed-in cells
-stay, because the hardware carry in of a chain's first cell comes from the cell
-before it in the row.
+The hardware carry in of a chain's first cell comes from the cell before it in
+the row, so a chain must not depend on it. The flow maps every addition,
+subtraction and comparison of more than four bits with its own ``$alu`` map
+(``flow/ecp5_alu.v``) in place of Yosys's, after ``maccmap`` has turned sums of
+more terms into such cells. Its first half has its C and D inputs high, a zero
+LUT there and its generate taken from A, which carries the ``$alu`` carry in, so
+the half passes that carry on and ignores the hardware carry in. Each bit then
+sits one half higher. A carry out that logic reads, such as the result of a
+comparison, is formed in a LUT from the bit's operands and its own sum, because
+the bit's propagate is set exactly when its carry in flips the sum. When the
+width is even, the spare top half has a zero LUT, and its sum is the last carry
+out. No carry out of a cell is then read by logic, so nextpnr adds no feed-out.
+``masked_adder`` starts its chains the same way with a zero half of its own.
+
+After synthesis, ``flow/carry_ends.py`` leaves open in the netlist every carry
+out that nothing reads, and every constant carry in of a cell whose first half
+has a zero LUT for every value its inputs can take and whose first sum nothing
+reads. Neither changes any logic. The step stops with an error on a netlist it
+cannot read fully, such as a cell without port directions.

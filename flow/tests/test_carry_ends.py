@@ -106,21 +106,28 @@ def run_step(tmp_path, source):
     return run_file(given)
 
 
-def opened_carry_outs(before, after):
+def opened_ends(before, after):
     restored = copy.deepcopy(after)
-    opened = set()
+    opened = {"COUT": set(), "CIN": set()}
     for module_name, module in restored.get("modules", {}).items():
         for cell_name, cell in module.get("cells", {}).items():
             original = before["modules"].get(module_name, {}).get("cells", {}).get(cell_name)
             if original is None or cell.get("type") != "CCU2C":
                 continue
-            if cell["connections"].get("COUT") == ["x"] and original["connections"]["COUT"] != ["x"]:
-                cell["connections"]["COUT"] = original["connections"]["COUT"]
-                opened.add((module_name, cell_name))
+            for port in opened:
+                if cell["connections"].get(port) == ["x"] and original["connections"][port] != ["x"]:
+                    cell["connections"][port] = original["connections"][port]
+                    opened[port].add((module_name, cell_name))
 
     # key order is compared too, which parsed-object equality alone would not catch
-    assert json.dumps(restored) == json.dumps(before), "the step changed more than carry outs"
-    return opened
+    assert json.dumps(restored) == json.dumps(before), "the step changed more than carry ends"
+    return opened["COUT"], opened["CIN"]
+
+
+def opened_carry_outs(before, after):
+    carry_outs, carry_ins = opened_ends(before, after)
+    assert not carry_ins, f"carry ins opened: {carry_ins}"
+    return carry_outs
 
 
 def carry_ends(tmp_path, source):
@@ -128,6 +135,12 @@ def carry_ends(tmp_path, source):
     assert result.returncode == 0, result.stderr
     assert output.is_file()
     return opened_carry_outs(source, json.loads(output.read_text()))
+
+
+def both_ends(tmp_path, source):
+    result, output = run_step(tmp_path, source)
+    assert result.returncode == 0, result.stderr
+    return opened_ends(source, json.loads(output.read_text()))
 
 
 # hand-made netlists
@@ -223,6 +236,124 @@ def test_everything_else_is_unchanged(tmp_path):
             "netnames": {"carry": net([2])}}
     opened = carry_ends(tmp_path, netlist(adder=module, carry_checker=leaf))
     assert opened == {("adder", "spare_CCU2C_S0")}
+
+
+# chain heads
+
+# a 3-bit adder whose chain starts with a zero half: carry_in enters on A0 and the half passes it
+# on, bit i sits in half i + 1, net 12 is the head's own sum and net 14 the chain's carry out
+HEAD_INIT = "0000000000001010"
+
+
+def headed_module(init0=HEAD_INIT, first_half=("1", "1", "1"), cin="0"):
+    head = carry(cin, 13, [8, first_half[0], 2, 5], [12, 9])
+    head["parameters"]["INIT0"] = init0
+    head["connections"].update(C0=[first_half[1]], D0=[first_half[2]])
+    return {
+        "attributes": {"top": "00000000000000000000000000000001", "src": "adder.v:1.1-13.10"},
+        "ports": {
+            "a": {"direction": "input", "bits": [2, 3, 4]},
+            "b": {"direction": "input", "bits": [5, 6, 7]},
+            "carry_in": {"direction": "input", "bits": [8]},
+            "select": {"direction": "input", "bits": [15, 16, 17]},
+            "sum": {"direction": "output", "bits": [9, 10, 11]},
+        },
+        "cells": {
+            "sum_CCU2C_S1": head,
+            "sum_CCU2C_S1_1": carry(13, 14, [3, 6, 4, 7], [10, 11]),
+        },
+        "netnames": {
+            "a": net([2, 3, 4]),
+            "b": net([5, 6, 7]),
+            "carry_in": net([8]),
+            "select": net([15, 16, 17]),
+            "sum": net([9, 10, 11]),
+            "sum_CCU2C_S1_S0": net([12], hidden=1),
+            "sum_CCU2C_S1_COUT": net([13], hidden=1),
+            "sum_CCU2C_S1_1_COUT": net([14], hidden=1),
+        },
+    }
+
+
+HEAD = ("adder", "sum_CCU2C_S1")
+TOP = ("adder", "sum_CCU2C_S1_1")
+
+
+@pytest.mark.parametrize("constant", ["0", "1"])
+def test_head_of_zero_lut_is_opened(tmp_path, constant):
+    module = headed_module(init0="0000000000000000", first_half=(15, 16, 17), cin=constant)
+    assert both_ends(tmp_path, netlist(adder=module)) == ({TOP}, {HEAD})
+
+
+def with_head_sum_reader(kind):
+    module = headed_module()
+    if kind == "output port":
+        module["ports"]["sum"]["bits"] = [12, 9, 10, 11]
+    elif kind == "lut":
+        module["cells"]["even_LUT4_Z"] = lut([12, 9, "0", "0"], 18, init="0110011001100110")
+        module["ports"]["even"] = {"direction": "output", "bits": [18]}
+    else:
+        raise ValueError(kind)
+    return module
+
+
+@pytest.mark.parametrize("kind", ["output port", "lut"])
+def test_head_with_read_sum_is_kept(tmp_path, kind):
+    assert both_ends(tmp_path, netlist(adder=with_head_sum_reader(kind))) == ({TOP}, set())
+
+
+# bit 15 is A = B = C = D = 1, bit 14 is A = 0 and B = C = D = 1, bit 12 is A = B = 0 and C = D = 1
+@pytest.mark.parametrize("init0, first_half", [
+    ("1000000000001010", ("1", "1", "1")),
+    ("0001000000001010", (15, "1", "1")),
+    ("0001000000001010", ("x", "1", "1")),
+    ("0100000000001010", ("x", "1", "1")),
+    ("0000000010101010", ("1", "1", 17)),
+    ("0000000010101010", ("1", "1", "0")),
+], ids=["through a", "through a free b", "through an undefined b low", "through an undefined b high",
+        "through a free d", "through a constant d"])
+def test_head_lut_reachable_nonzero_is_kept(tmp_path, init0, first_half):
+    module = headed_module(init0=init0, first_half=first_half)
+    assert both_ends(tmp_path, netlist(adder=module)) == ({TOP}, set())
+
+
+# both tables are nonzero, but only where a constant input never goes
+@pytest.mark.parametrize("init0, first_half", [
+    (HEAD_INIT, ("1", "1", "1")),
+    ("0000000010101010", (16, 17, "1")),
+], ids=["chain head", "constant d"])
+def test_constant_input_making_lut_zero_is_opened(tmp_path, init0, first_half):
+    module = headed_module(init0=init0, first_half=first_half)
+    assert both_ends(tmp_path, netlist(adder=module)) == ({TOP}, {HEAD})
+
+
+def test_head_fed_by_another_chain_is_kept(tmp_path):
+    module = headed_module()
+    module["cells"]["lower_CCU2C_S0"] = carry("0", 20, [15, 16, 16, 17], [21, 22])
+    module["cells"]["sum_CCU2C_S1"]["connections"]["CIN"] = [20]
+    module["ports"]["lower"] = {"direction": "output", "bits": [21, 22]}
+    assert both_ends(tmp_path, netlist(adder=module)) == ({TOP}, set())
+
+
+def test_init_with_undefined_bits_is_kept(tmp_path):
+    module = headed_module(init0="x000000000001010")
+    assert both_ends(tmp_path, netlist(adder=module)) == ({TOP}, set())
+
+
+def test_open_carry_in_is_left_alone(tmp_path):
+    module = headed_module(cin="x")
+    assert both_ends(tmp_path, netlist(adder=module)) == ({TOP}, set())
+
+
+def test_summary_counts_both_kinds(tmp_path):
+    source = netlist(adder=headed_module(), other=adder_module())
+    result, output = run_step(tmp_path, source)
+    assert result.returncode == 0, result.stderr
+    carry_outs, carry_ins = opened_ends(source, json.loads(output.read_text()))
+    assert (len(carry_outs), len(carry_ins)) == (2, 1)
+    match = re.search(r"(\d+)\D*carry outs?\D*?(\d+)\D*carry ins?", result.stdout)
+    assert match, f"no summary of both kinds: {result.stdout!r}"
+    assert (int(match.group(1)), int(match.group(2))) == (2, 1)
 
 
 # netlists the step cannot read

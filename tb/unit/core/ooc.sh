@@ -19,7 +19,8 @@ run_unit() {
     local unit=$1 dir=$BUILD/$1
     rm -rf "$dir" && mkdir -p "$dir" && cd "$dir"
     yosys -q -l synth.log -p "read_slang $library $ROOT/flow/ecp5_carry.v $ROOT/rtl/core/*.sv $ROOT/tb/unit/core/ooc/*.sv --top $unit;
-        synth_ecp5 -nowidelut -top $unit -json synthesized.json; tee -q -o utilization.json stat -json" >/dev/null
+        synth_ecp5 -nowidelut -top $unit -run begin:map_gates; maccmap; techmap -map $ROOT/flow/ecp5_alu.v;
+        synth_ecp5 -nowidelut -top $unit -run map_gates: -json synthesized.json; tee -q -o utilization.json stat -json" >/dev/null
     python3 "$ROOT/flow/carry_ends.py" synthesized.json "$unit.json"
     python3 "$ROOT/flow/reports.py" yosys utilization.json "$unit" > summary.txt
     nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json "$unit.json" --out-of-context --freq "$FREQ" \
