@@ -160,6 +160,15 @@ history is read in the two cycles after it is loaded, which a later token cannot
 disturb because tokens are at least two cycles apart. The seed slots of the
 arbiter and the accumulator follow the same rule.
 
+Every builder keeps its own copies of the rows r - 4 and r - 3 of its 14 span
+columns, loaded with the same enable and reset as the core's histories, so that
+only row r - 2 is carried across the device to the builders. Its registers of
+the energies for the column sums and the arbiters' registers of the granted row
+are kept apart in each unit as well, where synthesis would otherwise merge the
+copies of neighbouring units into one. These copies cost about 9,000
+flip-flops, which the device has to spare, and shorten the most congested
+routes of the core (the place and route record of variant E).
+
 Seed finder
 -----------
 

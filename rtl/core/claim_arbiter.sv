@@ -203,7 +203,8 @@ module claim_arbiter (
     for (genvar pos = 0; pos < SPAN; pos++) begin : g_job
         assign sat_bits[pos] = span[pos][13];
 
-        always_ff @(posedge clk)
+        // kept, so that neighbouring arbiters do not share one copy
+        (* keep *) always_ff @(posedge clk)
             job_energy[pos] <= span[pos][12:0];
     end
 

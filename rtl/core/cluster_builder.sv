@@ -196,7 +196,8 @@ module cluster_builder #(
         for (genvar i = 0; i < 3; i++) begin : g_row
             assign in_time[i][pos] = span[i][pos][15:13] >= earliest && span[i][pos][15:13] <= latest;
 
-            always_ff @(posedge clk)
+            // kept, so that neighbouring builders do not share one copy across the device
+            (* keep *) always_ff @(posedge clk)
                 held[i][pos] <= span[i][pos][12:0];
         end
 

@@ -275,12 +275,26 @@ module cluster_core_e (
         logic [4:0][12:0]                 near_old_even;
         logic [5:0][12:0]                 near_old_odd;
 
-        // span position pos is column 4g - 5 + pos; rows r - 4, r - 3, r - 2 at stage 3
+        // span position pos is column 4g - 5 + pos; rows r - 4, r - 3, r - 2 at stage 3. Each
+        // builder keeps its own copies of h3_last and h3_row, loaded as those are, so that only
+        // row r - 2 crosses the device to the builders
+        logic [GROUP_SPAN-1:0][16:0] own_row, own_last;
+
         for (genvar pos = 0; pos < GROUP_SPAN; pos++) begin : g_position
             localparam int COLUMN = ring(4 * g - 5 + pos);
 
-            assign span[0][pos] = h3_last[COLUMN][16:0];
-            assign span[1][pos] = h3_row[COLUMN][16:0];
+            (* keep *) always_ff @(posedge clk or posedge reset) begin
+                if (reset) begin
+                    own_row[pos]  <= '0;
+                    own_last[pos] <= '0;
+                end else if (s2_valid) begin
+                    own_row[pos]  <= h2_last[COLUMN][16:0];
+                    own_last[pos] <= own_row[pos];
+                end
+            end
+
+            assign span[0][pos] = own_last[pos];
+            assign span[1][pos] = own_row[pos];
             assign span[2][pos] = h2_last[COLUMN][16:0];
         end
 

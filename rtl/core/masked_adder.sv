@@ -11,24 +11,27 @@ module masked_adder #(
     output logic [WIDTH:0]   sum
 );
 
-    // the propagate of a half is (A & B) ^ (C & D), and its generate, the LUT at C = D = 0, is A & B
+    // the propagate of a half is (A & B) ^ (C & D), and its generate, the LUT at C = D = 0, is A & B.
+    // Half 0 has every input high and a zero LUT, so it starts the chain with no carry whatever
+    // the carry in, and the flow leaves that carry in open; bit h is half h + 1
     localparam logic [15:0] MASKED_SUM = 16'h7888;
-    localparam logic [15:0] CARRY_OUT  = 16'h0000;
-    localparam int CELLS = (WIDTH + 2) / 2;
+    localparam logic [15:0] ZERO       = 16'h0000;
+    localparam int HALVES = WIDTH + 2;
+    localparam int CELLS  = (HALVES + 1) / 2;
 
     logic [2 * CELLS - 1:0] a_bit, b_bit, a_on, b_on, half_sum;
     logic [CELLS:0]         carry;
 
     always_comb begin
-        a_bit = '0;
-        b_bit = '0;
-        a_on  = '0;
-        b_on  = '0;
+        a_bit = '1;
+        b_bit = '1;
+        a_on  = '1;
+        b_on  = '1;
         for (int h = 0; h < WIDTH; h++) begin
-            a_bit[h] = a[h];
-            b_bit[h] = b[h];
-            a_on[h]  = a_keep;
-            b_on[h]  = b_keep;
+            a_bit[h + 1] = a[h];
+            b_bit[h + 1] = b[h];
+            a_on[h + 1]  = a_keep;
+            b_on[h + 1]  = b_keep;
         end
     end
 
@@ -36,8 +39,8 @@ module masked_adder #(
 
     for (genvar c = 0; c < CELLS; c++) begin : g_cell
         CCU2C #(
-            .INIT0     (2 * c < WIDTH ? MASKED_SUM : CARRY_OUT),
-            .INIT1     (2 * c + 1 < WIDTH ? MASKED_SUM : CARRY_OUT),
+            .INIT0     (2 * c >= 1 && 2 * c <= WIDTH ? MASKED_SUM : ZERO),
+            .INIT1     (2 * c + 1 <= WIDTH ? MASKED_SUM : ZERO),
             .INJECT1_0 ("NO"),
             .INJECT1_1 ("NO")
         ) u_cell (
@@ -57,11 +60,11 @@ module masked_adder #(
     end
 
     // the half above the top bit has a zero propagate, so its sum is the carry out
-    assign sum = half_sum[WIDTH:0];
+    assign sum = half_sum[WIDTH + 1:1];
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused;
-    assign unused = ^{carry[CELLS], half_sum};
+    assign unused = ^{carry[CELLS], half_sum[0], half_sum[2 * CELLS - 1:WIDTH + 1]};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -28,15 +28,15 @@ module CCU2C #(
     /* verilator lint_on WIDTHEXPAND */
 
     // a tree of multiplexers, so that an unknown input the table does not depend on gives no X
-    function lookup(input [15:0] table_bits, input d, input c, input b, input a);
+    function lookup(input [15:0] table_bits, input select_d, input select_c, input select_b, input select_a);
         reg [7:0] by_d;
         reg [3:0] by_c;
         reg [1:0] by_b;
         begin
-            by_d   = d ? table_bits[15:8] : table_bits[7:0];
-            by_c   = c ? by_d[7:4] : by_d[3:0];
-            by_b   = b ? by_c[3:2] : by_c[1:0];
-            lookup = a ? by_b[1] : by_b[0];
+            by_d   = select_d ? table_bits[15:8] : table_bits[7:0];
+            by_c   = select_c ? by_d[7:4] : by_d[3:0];
+            by_b   = select_b ? by_c[3:2] : by_c[1:0];
+            lookup = select_a ? by_b[1] : by_b[0];
         end
     endfunction
 
