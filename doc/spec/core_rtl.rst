@@ -299,7 +299,13 @@ own, and nextpnr's legalisers did not place the 594 such groups of 13 flip-flops
 in the whole device at 82 % of its logic cells (the place and route record of
 variant E). Written as an AND it costs a LUT on every bit. ``masked_adder``
 instead forms (a & a_keep) + (b & b_keep) on one chain of CCU2C cells, with
-both keep bits on the spare inputs of each half. The half's propagate is
+the keep bits of both operands on the spare inputs of each half. The keep
+inputs are vectors, one bit for each half, so that the mask can come from
+several copies of its register: the builders keep three copies of each in-time
+mask and the arbiters four of each grant, each driving at most seven halves,
+and the seed key of a builder has kept copies for its neighbours and for its
+old-seed comparators. One register for every half of a chain crowded the inputs
+of the tiles around it and left the router with the worst of its congestion. The half's propagate is
 (A & B) ^ (C & D) (INIT 16'h7888), and its generate, which the carry logic takes
 from the LUT at C = D = 0, is A & B. When the propagate is low both masked bits
 are equal, so A & B is the right carry out. One half above the top bit has a

@@ -46,7 +46,7 @@ module claim_arbiter (
     output logic                          job_old,
     output logic                          job_new,
     output logic [11:0][12:0]             job_energy,
-    output logic [11:0]                   job_keep,
+    output logic [3:0][11:0]              job_keep,
     output logic                          job_sat,
     output logic                          job_last,
     output logic                          job_dropped,
@@ -200,6 +200,12 @@ module claim_arbiter (
     // keep the wide OR out of the grant path
     assign job_sat = |sat_granted;
 
+    // the grants in four kept copies, two for the halves of each adder that reads them
+    for (genvar c = 0; c < 4; c++) begin : g_keep
+        (* keep *) always_ff @(posedge clk)
+            job_keep[c] <= job_grant;
+    end
+
     for (genvar pos = 0; pos < SPAN; pos++) begin : g_job
         assign sat_bits[pos] = span[pos][13];
 
@@ -210,7 +216,6 @@ module claim_arbiter (
 
     always_ff @(posedge clk) begin
         sat_granted <= job_grant & sat_bits;
-        job_keep    <= job_grant;
         if (advance) begin
             top_grant   <= grant_new;
             job_last    <= ~a_valid;

@@ -11,7 +11,7 @@ module cluster_accumulator #(
     input  logic                   job_old,
     input  logic                   job_new,
     input  logic [11:0][12:0]      job_energy,
-    input  logic [11:0]            job_keep,
+    input  logic [3:0][11:0]       job_keep,
     input  logic                   job_sat,
     input  logic                   job_last,
     input  logic                   job_dropped,
@@ -78,12 +78,18 @@ module cluster_accumulator #(
     logic [4:0]       row8;
     logic [2:0]       time8, low8, high8;
 
+    // copies 0 and 1 of the grants mask the low and high bits of the pair sums, copies 2 and 3
+    // those of the odd pairs
+    function automatic logic [12:0] spread(input logic low, input logic high);
+        return {{6{high}}, {7{low}}};
+    endfunction
+
     for (genvar k = 0; k < 6; k++) begin : g_pair
         masked_adder #(.WIDTH(13)) u_pair (
             .a      (job_energy[2 * k]),
-            .a_keep (job_keep[2 * k]),
+            .a_keep (spread(job_keep[0][2 * k], job_keep[1][2 * k])),
             .b      (job_energy[2 * k + 1]),
-            .b_keep (job_keep[2 * k + 1]),
+            .b_keep (spread(job_keep[0][2 * k + 1], job_keep[1][2 * k + 1])),
             .sum    (pair_sum[k])
         );
     end
@@ -91,9 +97,9 @@ module cluster_accumulator #(
     for (genvar k = 0; k < 3; k++) begin : g_odd
         masked_adder #(.WIDTH(13)) u_odd (
             .a      (job_energy[4 * k + 1]),
-            .a_keep (job_keep[4 * k + 1]),
+            .a_keep (spread(job_keep[2][4 * k + 1], job_keep[3][4 * k + 1])),
             .b      (job_energy[4 * k + 3]),
-            .b_keep (job_keep[4 * k + 3]),
+            .b_keep (spread(job_keep[2][4 * k + 3], job_keep[3][4 * k + 3])),
             .sum    (odd_pair[k])
         );
     end

@@ -215,24 +215,43 @@ module cluster_builder #(
         s4_row       <= 5'(row_index - 6'd3);
     end
 
-    // stage 4: in-time column sums, each energy masked by its in-time bit inside the adder
-    logic [SPAN-1:0][13:0] upper_sum;
-    logic [SPAN-1:0][14:0] full_sum, column_sum;
+    // stage 4: in-time column sums, each energy masked by its in-time bit inside the adder. The
+    // masks are registered in three kept copies, each driving a third of a chain's halves, because
+    // one register for every half of a chain crowded the inputs of its tiles
+    logic [2:0][2:0][SPAN-1:0] keep_copy;
+    logic [SPAN-1:0][13:0]     upper_sum;
+    logic [SPAN-1:0][14:0]     full_sum, column_sum;
+
+    for (genvar c = 0; c < 3; c++) begin : g_keep
+        (* keep *) always_ff @(posedge clk)
+            keep_copy[c] <= in_time;
+    end
 
     for (genvar pos = 0; pos < SPAN; pos++) begin : g_sum
+        logic [12:0] keep_low, keep_middle;
+        logic [13:0] keep_high;
+
+        for (genvar h = 0; h < 14; h++) begin : g_bit
+            if (h < 13) begin : g_upper
+                assign keep_low[h]    = keep_copy[h * 3 / 13][0][pos];
+                assign keep_middle[h] = keep_copy[h * 3 / 13][1][pos];
+            end
+            assign keep_high[h] = keep_copy[h * 3 / 14][2][pos];
+        end
+
         masked_adder #(.WIDTH(13)) u_upper (
             .a      (held[0][pos]),
-            .a_keep (s4_claimable[0][pos]),
+            .a_keep (keep_low),
             .b      (held[1][pos]),
-            .b_keep (s4_claimable[1][pos]),
+            .b_keep (keep_middle),
             .sum    (upper_sum[pos])
         );
 
         masked_adder #(.WIDTH(14)) u_full (
             .a      ({1'b0, held[2][pos]}),
-            .a_keep (s4_claimable[2][pos]),
+            .a_keep (keep_high),
             .b      (upper_sum[pos]),
-            .b_keep (1'b1),
+            .b_keep ('1),
             .sum    (full_sum[pos])
         );
     end
@@ -325,6 +344,16 @@ module cluster_builder #(
         end
     end
 
+    // the key of the seed in turn goes to the neighbours and to the old-seed comparators from kept
+    // copies of its register, to share out its fanout
+    logic [12:0] key_out, key_old;
+
+    (* keep *) always_ff @(posedge clk)
+        key_out <= s4_energy;
+
+    (* keep *) always_ff @(posedge clk)
+        key_old <= s4_energy;
+
     // seed keys. A pair's old seed is the latest new seed it had, because a pair never has new
     // seeds on two consecutive tokens, so one register a pair holds the old key. An invalid key
     // is never looked at: the arbiter only compares seeds that claim
@@ -347,7 +376,7 @@ module cluster_builder #(
     // the keys are shared by the two cycles of a token: key_now is pair 0's new key in the first
     // and pair 1's in the second, and so are old_even and old_odd for the old keys at the same
     // offset from the pair in turn
-    assign key_now     = s5_energy;
+    assign key_now     = key_out;
     assign old_first   = old_key[0];
     assign old_even    = s5_second ? old_key[1] : old_key[0];
     assign old_odd     = s5_second ? next_old_first : old_key[1];
@@ -358,9 +387,9 @@ module cluster_builder #(
 
     for (genvar d = -5; d <= 5; d++) begin : g_old
         if (d % 2 == 0) begin : g_even
-            assign old_order[d + 5] = !below(16'(s5_energy), 16'(near_old_even[d / 2 + 2]));
+            assign old_order[d + 5] = !below(16'(key_old), 16'(near_old_even[d / 2 + 2]));
         end else begin : g_odd
-            assign old_order[d + 5] = !below(16'(s5_energy), 16'(near_old_odd[(d - 1) / 2 + 3]));
+            assign old_order[d + 5] = !below(16'(key_old), 16'(near_old_odd[(d - 1) / 2 + 3]));
         end
     end
 

@@ -256,7 +256,7 @@ module cluster_core_e (
     logic [BUILDERS-1:0][4:0]        job_row;
     logic [BUILDERS-1:0][2:0]        job_time, job_low, job_high;
     logic [BUILDERS-1:0][11:0][12:0] job_energy;
-    logic [BUILDERS-1:0][11:0]       job_keep;
+    logic [BUILDERS-1:0][3:0][11:0]  job_keep;
     logic                            closing;
 
     logic [BUILDERS-1:0]             cluster_valid, cluster_sat, cluster_dead;

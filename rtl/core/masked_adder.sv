@@ -1,13 +1,13 @@
-// (a & a_keep) + (b & b_keep) on one carry chain. Each operand's keep bit enters the half's LUT, so
+// (a & a_keep) + (b & b_keep) on one carry chain, bit by bit. Each keep bit enters its half's LUT, so
 // a masked energy needs neither a LUT of its own nor a register cleared through its reset; one
 // such reset net per crystal kept the placers from legalising the device
 module masked_adder #(
     parameter int WIDTH = 13
 ) (
     input  logic [WIDTH-1:0] a,
-    input  logic             a_keep,
+    input  logic [WIDTH-1:0] a_keep,
     input  logic [WIDTH-1:0] b,
-    input  logic             b_keep,
+    input  logic [WIDTH-1:0] b_keep,
     output logic [WIDTH:0]   sum
 );
 
@@ -30,8 +30,8 @@ module masked_adder #(
         for (int h = 0; h < WIDTH; h++) begin
             a_bit[h + 1] = a[h];
             b_bit[h + 1] = b[h];
-            a_on[h + 1]  = a_keep;
-            b_on[h + 1]  = b_keep;
+            a_on[h + 1]  = a_keep[h];
+            b_on[h + 1]  = b_keep[h];
         end
     end
 

@@ -10,9 +10,9 @@ module tb_masked_adder;
 
     masked_adder #(.WIDTH(WIDTH)) dut (
         .a      (a),
-        .a_keep (a_keep),
+        .a_keep ({WIDTH{a_keep}}),
         .b      (b),
-        .b_keep (b_keep),
+        .b_keep ({WIDTH{b_keep}}),
         .sum    (sum)
     );
 
