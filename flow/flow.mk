@@ -6,7 +6,7 @@ VARIANT ?= E
 SEED ?= 1
 STAGE_ENV = BUILD=$(abspath $(BUILD)) PYTHON=$(PYTHON) VARIANT=$(VARIANT) SEED=$(SEED)
 
-.PHONY: lint synth pack pnr bitstream ooc pinplan constraints pinplan-test
+.PHONY: lint synth pack pnr bitstream ooc pinplan constraints pinplan-test area
 
 lint:
 	$(STAGE_ENV) bash $(FLOW)/lint.sh
@@ -16,6 +16,10 @@ synth:
 
 pack:
 	$(STAGE_ENV) bash $(FLOW)/pack.sh
+
+# LUT4, flip-flops, RAMs and multipliers of each unit of the estimate
+area:
+	$(STAGE_ENV) bash $(FLOW)/area.sh
 
 pnr:
 	$(STAGE_ENV) bash $(FLOW)/pnr.sh

@@ -15,7 +15,7 @@ key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours $(nextpnr-ecp5 --version 
 # leaves its picture, its router progress and its reports, and then fails
 pnr_body() {
     local status=0
-    timeout "${hours}h" nextpnr-ecp5 $DEVICE --json "$netlist" --lpf "$lpf" --placer static --router router2 --router2-alt-weights \
+    timeout "${hours}h" nextpnr-ecp5 $DEVICE --json "$netlist" --lpf "$lpf" --placer static --no-tmdriv --router router2 --router2-alt-weights \
         --seed "$SEED" --report report.json --textcfg l1calo.config \
         --pre-route "$ROOT/flow/placement.py" --router2-heatmap congestion -l pnr.log -q || status=1
     if [ -f placement.csv ]; then

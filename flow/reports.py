@@ -128,6 +128,47 @@ def nextpnr_place_log(args):
         print("router: no iteration was logged")
 
 
+# units of the customer's estimate, by instance path; the first matching prefix wins
+AREA_UNITS = [
+    ("receive lanes and training", ("u_shell.g_lane[", "u_shell.g_side[", "g_lane[")),
+    ("channel map and gain", ("u_shell.u_shell_core.g_lane[",)),
+    ("column stores and write switch", ("u_shell.u_shell_core.g_column[",)),
+    ("cluster sort", ("g_core_e.u_core.u_sort",)),
+    ("cluster processors", ("g_core_e.u_core",)),
+    ("output formatter and link", ("u_shell.u_formatter", "u_shell.u_tx_link")),
+    ("Ethernet MAC and register engine", ("u_shell.u_eth",)),
+    ("lane monitoring", ("u_shell.u_shell_core.u_lane_monitor",)),
+    ("rest of the shell", ("u_shell",)),
+    ("clocks, resets and top level", ("",)),
+]
+
+
+def hierarchy_area(args):
+    with open(args.report) as handle:
+        data = json.load(handle)
+    modules = section(data, "modules")
+    if not modules:
+        raise ReportError("report has no modules")
+    totals = {name: {} for name, _ in AREA_UNITS}
+    for module, entry in modules.items():
+        path = module.split("$l1calo_top.", 1)[1] if "$l1calo_top." in module else ""
+        if not path and module.lstrip("\\") != "l1calo_top":
+            raise ReportError(f"module {module} has no instance path")
+        unit = next(name for name, prefixes in AREA_UNITS if any(path.startswith(p) for p in prefixes))
+        for cell, count in section(entry, "num_cells_by_type").items():
+            totals[unit][cell] = totals[unit].get(cell, 0) + count
+    print(f"{'unit':36s} {'LUT4':>7s} {'FF':>7s} {'DPR16X4':>7s} {'DP16KD':>7s} {'MULT':>5s}")
+    overall = [0] * 5
+    for name, _ in AREA_UNITS:
+        cells = totals[name]
+        row = [cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0), cells.get("TRELLIS_FF", 0),
+               cells.get("TRELLIS_DPR16X4", 0), cells.get("DP16KD", 0) + cells.get("PDPW16KD", 0),
+               cells.get("MULT18X18D", 0)]
+        overall = [a + b for a, b in zip(overall, row)]
+        print(f"{name:36s} {row[0]:7d} {row[1]:7d} {row[2]:7d} {row[3]:7d} {row[4]:5d}")
+    print(f"{'whole design':36s} {overall[0]:7d} {overall[1]:7d} {overall[2]:7d} {overall[3]:7d} {overall[4]:5d}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="read the reports of the flow tools")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -142,6 +183,9 @@ def main():
     command.add_argument("report")
     command.add_argument("clocks")
     command.set_defaults(handler=check_clocks)
+    command = commands.add_parser("area")
+    command.add_argument("report")
+    command.set_defaults(handler=hierarchy_area)
     command = commands.add_parser("placelog")
     command.add_argument("log")
     command.set_defaults(handler=nextpnr_place_log)

@@ -1,50 +1,52 @@
 Resources
 =========
 
-The customer's estimates per unit and the figures measured so far. LUT counts
-are Yosys's LUT4 count after ``synth_ecp5 -nowidelut`` with each carry cell
-counted as two, unless the run record says otherwise. Out-of-context runs time
-one unit alone and are not sign-off.
+The customer's estimates per unit and the figures measured for variant E.
+LUT counts are Yosys's LUT4 count with each carry cell counted as two. The
+measured column comes from ``make area VARIANT=E``, a synthesis with the
+hierarchy kept (``synth_ecp5 -nowidelut -noflatten`` with the flow's carry
+mapping), at commit ``13c7cc4``. Keeping the hierarchy stops some optimization
+across units, so the units add up to 64,306 LUT4 where the flattened synthesis
+of the same commit gives 61,747.
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
      - Estimate (LUTs, RAMs, multipliers)
-     - Measured
-     - Run record
-   * - Receive lane, 32
+     - Measured (LUT4, flip-flops, block RAMs, multipliers)
+   * - Receive lanes with their training engines, 32
      - 13,440, 0, 0
-     - about 18,100 (548 cells a lane with a shared training engine, 302 per 16 lanes); the lanes as built keep a one-lane engine each
-     - runs/ooc/links.md
+     - 14,774, 12,188, 0, 0, and 160 distributed RAMs
    * - Channel map and gain, 32
      - 5,760, 32, 32
-     - 1,672, 32, 32
-     - runs/ooc/shell.md
+     - 2,998, 5,542, 32, 32
    * - Column store and write switch, 36
      - 2,160, 72, 0
-     - 2,040, 72, 0, and 144 distributed RAMs
-     - runs/ooc/shell.md
-   * - Cluster processors, 36
+     - 2,232, 1,116, 72, 0, and 144 distributed RAMs
+   * - Cluster processors, 36 (seed finders, builders, claim arbiters, accumulators)
      - 21,600, 0, 72
-     - about 54,000 (seed finders, builders, claim arbiters and accumulators of the variant E core)
-     - runs/ooc/core.md
+     - 30,380, 32,924, 0, 0
    * - Cluster sort and output link
      - 3,900, 4, 0
-     - 11,454 for the sort with nine dividers, 5 block RAMs, 36 multipliers; 726 and 2 block RAMs for the formatter and link
-     - runs/ooc/core.md, runs/ooc/links.md
+     - sort 5,437, 4,149, 1, 9, and 90 distributed RAMs; formatter and link 1,157, 456, 2, 0
    * - Readout builder, Ethernet MAC, register bus
      - 4,500, 12, 0
-     - 3,770 and 3 block RAMs for the MAC and register engine; the readout builder is not built
-     - runs/ooc/eth.md
+     - 3,789, 2,736, 3, 0 for the MAC and register engine; the readout builder is not built
    * - Lane monitoring and control
      - 1,800, 4, 0
-     - 3,706, 3, 0
-     - runs/ooc/shell.md
+     - 818, 598, 3, 0
+   * - Rest of the shell, clocks, resets and top level
+     -
+     - 2,721, 2,801, 0, 0
    * - Whole variant E design
      - 53,160 of 83,640
-     - 99,138 LUT4; 110,766 of 83,640 logic cells after packing, so it does not fit
-     - runs/pnr/variant-e.md
+     - 64,306 LUT4 and 62,510 flip-flops; the flattened netlist packs into 64,323 of 83,640 logic cells (77 %)
+
+The cluster processors are 41 % above their estimate. The flip-flop count is
+high because the builders and arbiters keep their own copies of the rows and
+masks they read, which the device has to spare and which shorten the most
+congested routes (see the cluster core specification).
 
 Packing overhead
 ----------------

@@ -1,0 +1,442 @@
+import importlib.util
+import json
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+# REPORTS_SCRIPT points the tests at another copy of the script, to see them catch a broken one
+SCRIPT = Path(os.environ.get("REPORTS_SCRIPT", Path(__file__).resolve().parents[1] / "reports.py"))
+HEADING = "clocks estimated after placement, before routing"
+TOTAL = "whole design"
+
+
+def run(tmp_path, command, name, text):
+    given = tmp_path / name
+    given.write_text(text, encoding="utf-8")
+    return subprocess.run([sys.executable, str(SCRIPT), command, str(given)],
+                          capture_output=True, text=True, timeout=60)
+
+
+def assert_refused(result):
+    assert result.returncode == 1, result.stdout
+    assert result.stderr.strip()
+    assert "Traceback" not in result.stderr, result.stderr
+
+
+def area_units():
+    spec = importlib.util.spec_from_file_location("reports_under_test", SCRIPT)
+    script = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(script)
+    return script.AREA_UNITS
+
+
+# placement log excerpts, as nextpnr-ecp5 writes them
+
+PLACER = """\
+Info: Running Static placer...
+Info: ⌁ inserting spacers...
+Info: ⌁   group COMB pre-spacer utilisation 77.17% (target 70.00%)
+Info: initial density penalty: 0.000018
+Info: iter=0 steplen=0.805535 a=1.000000 penalty=[0.00, 0.00, 0.00, 0.00]
+Info:    update_chains distance 0.00
+Info:    system potential: 71172296.000000 hpwl: 123860.945312
+Info: overlap: COMB=99.9%, FF=99.8%, RAM=96.5%, MUL=91.5%
+Info: iter=1 steplen=0.861376 a=1.618034 penalty=[0.00, 0.00, 0.00, 0.00]
+Info: Strict legalising 76292 cells...
+Info: HPWL after legalise: 609707.000000 (delta: 116047.750000)
+
+Info: Running simulated annealing placer for refinement.
+Info:   at iteration #1: temp = 0.000000, timing cost = 5204, wirelen = 608746
+Info:   at iteration #44: temp = 0.000000, timing cost = 18738, wirelen = 512102 
+Info: SA placement time 772.09s
+
+"""
+
+ESTIMATES = """\
+Info: Max frequency for clock 'u_clocks.ref_global': 460.83 MHz (PASS at 250.00 MHz)
+Info: Max frequency for clock              'tx_clk': 155.69 MHz (PASS at 150.01 MHz)
+Info: Max frequency for clock        'rgmii_rx_clk': 286.62 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock        'rx_right_clk': 109.72 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock         'rx_left_clk': 126.01 MHz (FAIL at 150.01 MHz)
+Info: Max frequency for clock             'eth_clk': 93.78 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock            'core_clk': 76.78 MHz (FAIL at 93.76 MHz)
+
+Info: Max delay posedge core_clk            -> posedge tx_clk             : 6.97 ns
+Info: Max delay posedge eth_clk             -> posedge core_clk           : 3.48 ns
+
+Info: Slack histogram:
+Info:  legend: * represents 204 endpoint(s)
+Info:          + represents [1,204) endpoint(s)
+Info: [ -2663,  -2025) |*+
+Info: [  9459,  10097) |************************************************************ 
+Info: Checksum: 0x1e3906f9
+"""
+
+EXPECTED = {
+    "u_clocks.ref_global": (460.83, 250.00),
+    "tx_clk": (155.69, 150.01),
+    "rgmii_rx_clk": (286.62, 125.00),
+    "rx_right_clk": (109.72, 150.01),
+    "rx_left_clk": (126.01, 150.01),
+    "eth_clk": (93.78, 125.00),
+    "core_clk": (76.78, 93.76),
+}
+
+GLOBALS = """\
+Info: Routing globals...
+Info:     routing clock net tx_clk using global 0
+Info:     routing clock net core_clk using global 6
+Info:     trying dedicated routing for edge clock source rx_left_eclk
+"""
+
+ROUTER2 = """\
+Info: Running router2...
+Info: Setting up routing resources...
+Info: Running main router loop...
+Info:     iter=1 wires=1323582 overused=58346 overuse=63519 archfail=NA
+Info:     iter=2 wires=1341372 overused=42845 overuse=44306 archfail=NA
+Info:     iter=96 wires=1389296 overused=5563 overuse=5571 archfail=NA
+Info:     iter=97 wires=1389675 overused=6041 overuse=6051 archfail=NA
+"""
+
+ROUTER2_FINISHED = """\
+Info:     iter=98 wires=1389911 overused=0 overuse=0 archfail=0
+Info: Router2 time 2714.32s
+Info: Running router1 to check that route is legal...
+
+Info: Routing..
+Info: Setting up routing queue.
+Info: Routing 0 arcs.
+Info:            |   (re-)routed arcs  |   delta    | remaining|       time spent     |
+Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+Info:          0 |        0          0 |    0     0 |         0|       0.12       0.12|
+Info: Routing complete.
+Info: Router1 time 0.12s
+Info: Checksum: 0x5c1d08a4
+"""
+
+ROUTER1_FINISHED = """\
+
+Info: Routing..
+Info: Setting up routing queue.
+Info: Routing 155875 arcs.
+Info:            |   (re-)routed arcs  |   delta    | remaining|       time spent     |
+Info:    IterCnt |  w/ripup   wo/ripup |  w/r  wo/r |      arcs| batch(sec) total(sec)|
+Info:       1000 |       47        952 |   47   952 |    154952|       6.55       6.55|
+Info:     245977 |    47592     186431 |   45   731 |         0|       1.51     458.24|
+Info: Routing complete.
+Info: Router1 time 458.24s
+Info: Checksum: 0x1a120cf8
+"""
+
+# the final report after routing, with figures unlike the estimates and one clock of its own
+ROUTED_TIMING = """\
+
+Warning: Max frequency for clock 'u_clocks.ref_global': 401.12 MHz (PASS at 250.00 MHz)
+Warning: Max frequency for clock            'core_clk': 71.05 MHz (FAIL at 93.76 MHz)
+Info: Max frequency for clock         'routed_only': 333.33 MHz (PASS at 100.00 MHz)
+
+1 warning, 0 errors
+
+Info: Program finished normally.
+"""
+
+
+def estimate_lines(stdout):
+    lines = stdout.splitlines()
+    assert lines.count(HEADING) == 1, stdout
+    found = {}
+    for line in lines[lines.index(HEADING) + 1:]:
+        if line.startswith("router:"):
+            break
+        name, rest = line.split(maxsplit=1)
+        assert name not in found, f"clock {name} is listed twice"
+        found[name] = tuple(float(figure) for figure in re.findall(r"\d+\.\d+", rest))
+    return found
+
+
+def router_lines(stdout):
+    return [line for line in stdout.splitlines() if line.startswith("router:")]
+
+
+def test_estimates_before_routing_are_listed(tmp_path):
+    result = run(tmp_path, "placelog", "pnr.log", PLACER + ESTIMATES + GLOBALS + ROUTER2)
+    assert result.returncode == 0, result.stderr
+    assert estimate_lines(result.stdout) == EXPECTED
+
+
+def test_timing_after_routing_is_not_an_estimate(tmp_path):
+    result = run(tmp_path, "placelog", "pnr.log", PLACER + ESTIMATES + GLOBALS + ROUTER2_FINISHED + ROUTED_TIMING)
+    assert result.returncode == 0, result.stderr
+    assert estimate_lines(result.stdout) == EXPECTED
+    assert "routed_only" not in result.stdout
+    assert "71.05" not in result.stdout and "401.12" not in result.stdout
+
+
+def test_last_router2_iteration_is_reported(tmp_path):
+    result = run(tmp_path, "placelog", "pnr.log", PLACER + ESTIMATES + GLOBALS + ROUTER2)
+    assert result.returncode == 0, result.stderr
+    assert router_lines(result.stdout) == ["router: last iteration 97, 1389675 wires, 6041 overused"]
+
+
+def test_finished_router2_reports_its_last_iteration(tmp_path):
+    log = PLACER + ESTIMATES + GLOBALS + ROUTER2 + ROUTER2_FINISHED + ROUTED_TIMING
+    result = run(tmp_path, "placelog", "pnr.log", log)
+    assert result.returncode == 0, result.stderr
+    assert router_lines(result.stdout) == ["router: last iteration 98, 1389911 wires, 0 overused"]
+
+
+def test_router_cut_before_its_first_iteration(tmp_path):
+    log = PLACER + ESTIMATES + GLOBALS + "Info: Running router2...\nInfo: Setting up routing resources...\n"
+    result = run(tmp_path, "placelog", "pnr.log", log)
+    assert result.returncode == 0, result.stderr
+    assert router_lines(result.stdout) == ["router: no iteration was logged"]
+
+
+def test_placer_iterations_are_not_router_iterations(tmp_path):
+    result = run(tmp_path, "placelog", "pnr.log", PLACER + ESTIMATES + GLOBALS)
+    assert result.returncode == 0, result.stderr
+    assert router_lines(result.stdout) == ["router: no iteration was logged"]
+
+
+def test_completed_route_without_iterations(tmp_path):
+    result = run(tmp_path, "placelog", "pnr.log", PLACER + ESTIMATES + GLOBALS + ROUTER1_FINISHED)
+    assert result.returncode == 0, result.stderr
+    assert estimate_lines(result.stdout) == EXPECTED
+    assert "no iteration" not in result.stdout
+
+
+def test_log_without_finished_placement(tmp_path):
+    assert_refused(run(tmp_path, "placelog", "pnr.log", PLACER + ESTIMATES))
+
+
+def test_log_cut_inside_placement(tmp_path):
+    assert_refused(run(tmp_path, "placelog", "pnr.log", PLACER[:400]))
+
+
+def test_placement_without_estimates(tmp_path):
+    log = PLACER + "Info: Checksum: 0x1e3906f9\n" + GLOBALS + ROUTER2_FINISHED + ROUTED_TIMING
+    result = run(tmp_path, "placelog", "pnr.log", log)
+    assert_refused(result)
+    assert "routed_only" not in result.stdout
+
+
+def test_empty_log(tmp_path):
+    assert_refused(run(tmp_path, "placelog", "pnr.log", ""))
+
+
+def test_missing_log(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), "placelog", str(tmp_path / "absent.log")],
+                            capture_output=True, text=True, timeout=60)
+    assert_refused(result)
+
+
+# stat -json reports of a hierarchical netlist
+
+def module_name(path, kind="unit_part"):
+    return f"\\{kind}$l1calo_top.{path}"
+
+
+def statistics(cells):
+    return {
+        "num_wires": 6, "num_wire_bits": 6, "num_pub_wires": 6, "num_pub_wire_bits": 6,
+        "num_ports": 4, "num_port_bits": 4, "num_memories": 0, "num_memory_bits": 0, "num_processes": 0,
+        "num_cells": sum(cells.values()), "num_submodules": sum(1 for cell in cells if "$" in cell),
+        "num_cells_by_type": dict(cells),
+    }
+
+
+def stat_report(modules):
+    design = {}
+    for entry in modules.values():
+        for cell, count in entry["num_cells_by_type"].items():
+            design[cell] = design.get(cell, 0) + count
+    return {
+        "creator": "Yosys 0.69+post (git sha1 v0.69, Release, GNU /usr/bin/c++ 14.2.0)",
+        "invocation": "stat -json ",
+        "modules": modules,
+        "design": statistics(design),
+    }
+
+
+def area_table(result):
+    assert result.returncode == 0, result.stderr
+    lines = result.stdout.splitlines()
+    assert lines[0].split()[1:] == ["LUT4", "FF", "DPR16X4", "DP16KD", "MULT"], lines[0]
+    table = {}
+    for line in lines[1:]:
+        fields = line.split()
+        name = " ".join(fields[:-5])
+        assert name not in table, f"row {name} is printed twice"
+        table[name] = [int(field) for field in fields[-5:]]
+    return table
+
+
+def run_area(tmp_path, modules):
+    return run(tmp_path, "area", "hierarchy.json", json.dumps(stat_report(modules), indent=2))
+
+
+def small_design():
+    modules = {"\\l1calo_top": statistics({
+        "IDDRX1F": 5, "LUT4": 4, "ODDRX1F": 6, "TRELLIS_FF": 4,
+        "clock_network$l1calo_top.u_clocks": 1, "cluster_core_e$l1calo_top.g_core_e.u_core": 1,
+        "l1calo_shell$l1calo_top.u_shell": 1, "rx_lane_io$l1calo_top.g_lane[0].u_io": 1,
+    })}
+    parts = [
+        ("clock_network", "u_clocks", {"CLKDIVF": 3, "DCCA": 7, "EHXPLLL": 3}),
+        ("clock_reset", "u_clocks.u_clock_reset", {"CCU2C": 42, "LUT4": 138, "TRELLIS_FF": 90}),
+        ("rx_lane_io", "g_lane[0].u_io", {"DELAYF": 1, "IDDRX2F": 1, "LUT4": 1}),
+        ("l1calo_shell", "u_shell", {"LUT4": 12, "TRELLIS_FF": 30, "shell_core$l1calo_top.u_shell.u_shell_core": 1}),
+        ("rx_lane_core", "u_shell.g_lane[0].u_lane", {"CCU2C": 9, "LUT4": 301, "TRELLIS_FF": 260}),
+        ("rx_lane_core", "u_shell.g_lane[31].u_lane", {"CCU2C": 9, "LUT4": 299, "TRELLIS_FF": 260}),
+        ("rx_elastic_buffer", "u_shell.g_lane[31].u_lane.u_buffer", {"LUT4": 40, "TRELLIS_DPR16X4": 5}),
+        ("rx_training_shared", "u_shell.g_side[1].u_training", {"LUT4": 77, "TRELLIS_FF": 61}),
+        ("shell_core", "u_shell.u_shell_core", {"LUT4": 25, "TRELLIS_FF": 18}),
+        ("channel_map", "u_shell.u_shell_core.g_lane[7].u_channel_map",
+         {"LUT4": 93, "TRELLIS_FF": 170, "DP16KD": 1, "MULT18X18D": 1}),
+        ("store_ram", "u_shell.u_shell_core.g_column[35].u_column_store.u_processor_copy", {"DP16KD": 1, "LUT4": 3}),
+        ("column_store", "u_shell.u_shell_core.g_column[35].u_column_store", {"LUT4": 58, "TRELLIS_FF": 31}),
+        ("lane_monitor", "u_shell.u_shell_core.u_lane_monitor", {"LUT4": 810, "TRELLIS_FF": 598, "PDPW16KD": 3}),
+        ("row_reader", "u_shell.u_shell_core.u_row_reader", {"LUT4": 64, "TRELLIS_FF": 40}),
+        ("output_formatter", "u_shell.u_formatter", {"LUT4": 400, "TRELLIS_FF": 150, "DP16KD": 2}),
+        ("tx_link", "u_shell.u_tx_link", {"CCU2C": 6, "LUT4": 500, "TRELLIS_FF": 220}),
+        ("eth_interface", "u_shell.u_eth", {"LUT4": 150, "TRELLIS_FF": 120}),
+        ("eth_ram", "u_shell.u_eth.u_echo_buffer", {"DP16KD": 1, "TRELLIS_DPR16X4": 9}),
+        ("cluster_core_e", "g_core_e.u_core", {"LUT4": 700, "TRELLIS_FF": 900}),
+        ("cluster_builder", "g_core_e.u_core.g_group[5].u_builder", {"CCU2C": 120, "LUT4": 800, "TRELLIS_FF": 1000}),
+        ("seed_finder", "g_core_e.u_core.u_finder", {"LUT4": 640, "TRELLIS_FF": 512}),
+        ("cluster_sort", "g_core_e.u_core.u_sort", {"LUT4": 900, "TRELLIS_FF": 700, "TRELLIS_DPR16X4": 90}),
+        ("position_divider", "g_core_e.u_core.u_sort.u_divider", {"CCU2C": 30, "LUT4": 200, "MULT18X18D": 9}),
+        ("reciprocal_rom", "g_core_e.u_core.u_sort.u_table", {"DP16KD": 1}),
+    ]
+    for kind, path, cells in parts:
+        modules[module_name(path, kind)] = statistics(cells)
+    return modules
+
+
+def expected_unit(path):
+    return next(name for name, prefixes in area_units() if any(path.startswith(prefix) for prefix in prefixes))
+
+
+def test_every_unit_has_one_row_in_order(tmp_path):
+    table = area_table(run_area(tmp_path, small_design()))
+    assert list(table) == [name for name, _ in area_units()] + [TOTAL]
+
+
+def test_columns_count_carry_cells_and_both_block_rams(tmp_path):
+    cells = {"LUT4": 10, "CCU2C": 3, "TRELLIS_FF": 20, "TRELLIS_DPR16X4": 4, "DP16KD": 2, "PDPW16KD": 1,
+             "MULT18X18D": 5, "DCCA": 7, "EHXPLLL": 1, "sync_level$l1calo_top.u_shell.u_eth.u_sync": 1}
+    path = "u_shell.u_eth"
+    table = area_table(run_area(tmp_path, {"\\l1calo_top": statistics({}), module_name(path): statistics(cells)}))
+    assert table[expected_unit(path)] == [16, 20, 4, 3, 5]
+    assert table[TOTAL] == [16, 20, 4, 3, 5]
+
+
+def test_sort_is_not_counted_with_the_processors(tmp_path):
+    modules = {
+        "\\l1calo_top": statistics({}),
+        module_name("g_core_e.u_core", "cluster_core_e"): statistics({"LUT4": 100}),
+        module_name("g_core_e.u_core.g_group[5].u_builder", "cluster_builder"): statistics({"LUT4": 20}),
+        module_name("g_core_e.u_core.u_sort", "cluster_sort"): statistics({"LUT4": 3}),
+        module_name("g_core_e.u_core.u_sort.u_divider", "position_divider"): statistics({"MULT18X18D": 9}),
+        module_name("g_core_e.u_core.u_sort.g_list[4].u_prepare", "position_prepare"): statistics({"TRELLIS_FF": 7}),
+    }
+    table = area_table(run_area(tmp_path, modules))
+    assert table["cluster sort"] == [3, 7, 0, 0, 9]
+    assert table["cluster processors"] == [120, 0, 0, 0, 0]
+
+
+def test_each_module_goes_to_the_first_matching_unit(tmp_path):
+    modules = {"\\l1calo_top": statistics({"LUT4": 1})}
+    expected = {name: [0] * 5 for name, _ in area_units()}
+    expected[expected_unit("")][0] += 1
+    weight = 2
+    for _, prefixes in area_units():
+        for prefix in prefixes:
+            if prefix.endswith("["):
+                path = prefix + "3].u_part"
+            elif prefix:
+                path = prefix + ".u_part"
+            else:
+                path = "u_clocks.u_part"
+            modules[module_name(path)] = statistics({"LUT4": weight, "TRELLIS_FF": 3 * weight})
+            expected[expected_unit(path)][0] += weight
+            expected[expected_unit(path)][1] += 3 * weight
+            weight += 1
+    table = area_table(run_area(tmp_path, modules))
+    for name, counts in expected.items():
+        assert table[name] == counts, name
+
+
+def test_known_paths_land_in_their_units(tmp_path):
+    table = area_table(run_area(tmp_path, small_design()))
+    assert table["cluster sort"] == [900 + 200 + 60, 700, 90, 1, 9]
+    assert table["cluster processors"] == [700 + 800 + 240 + 640, 900 + 1000 + 512, 0, 0, 0]
+    assert table["lane monitoring"] == [810, 598, 0, 3, 0]
+    assert table["channel map and gain"] == [93, 170, 0, 1, 1]
+    assert table["column stores and write switch"] == [61, 31, 0, 1, 0]
+    # the lane I/O level of the top goes with the lanes
+    assert table["receive lanes and training"] == [301 + 18 + 299 + 18 + 40 + 77 + 1, 260 + 260 + 61, 5, 0, 0]
+    assert table["rest of the shell"] == [12 + 25 + 64, 30 + 18 + 40, 0, 0, 0]
+    assert table["output formatter and link"] == [400 + 500 + 12, 150 + 220, 0, 2, 0]
+    assert table["Ethernet MAC and register engine"] == [150, 120, 9, 1, 0]
+    assert table["clocks, resets and top level"] == [4 + 138 + 84, 4 + 90, 0, 0, 0]
+
+
+def test_whole_design_is_the_column_sums(tmp_path):
+    modules = small_design()
+    table = area_table(run_area(tmp_path, modules))
+    units = [counts for name, counts in table.items() if name != TOTAL]
+    assert table[TOTAL] == [sum(column) for column in zip(*units)]
+
+    cells = {}
+    for entry in modules.values():
+        for cell, count in entry["num_cells_by_type"].items():
+            cells[cell] = cells.get(cell, 0) + count
+    assert table[TOTAL] == [cells["LUT4"] + 2 * cells["CCU2C"], cells["TRELLIS_FF"], cells["TRELLIS_DPR16X4"],
+                            cells["DP16KD"] + cells["PDPW16KD"], cells["MULT18X18D"]]
+
+
+@pytest.mark.parametrize("name", [
+    "$paramod$3f1c0a2b\\sync_level",
+    "\\sync_level$other_top.u_shell.u_sync",
+    "\\sync_level$l1calo_top.",
+])
+def test_module_without_instance_path(tmp_path, name):
+    modules = small_design()
+    modules[name] = statistics({"TRELLIS_FF": 2})
+    result = run_area(tmp_path, modules)
+    assert_refused(result)
+    assert name in result.stderr
+    assert TOTAL not in result.stdout
+
+
+def test_report_without_modules(tmp_path):
+    report = stat_report(small_design())
+    del report["modules"]
+    result = run(tmp_path, "area", "hierarchy.json", json.dumps(report))
+    assert_refused(result)
+    assert TOTAL not in result.stdout
+
+
+def test_module_without_cell_counts(tmp_path):
+    report = stat_report(small_design())
+    del report["modules"][module_name("u_shell.u_formatter", "output_formatter")]["num_cells_by_type"]
+    result = run(tmp_path, "area", "hierarchy.json", json.dumps(report, indent=2))
+    assert_refused(result)
+    assert TOTAL not in result.stdout
+
+
+def test_truncated_report(tmp_path):
+    text = json.dumps(stat_report(small_design()), indent=2)
+    assert_refused(run(tmp_path, "area", "hierarchy.json", text[:len(text) // 2]))
+
+
+def test_missing_report(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), "area", str(tmp_path / "absent.json")],
+                            capture_output=True, text=True, timeout=60)
+    assert_refused(result)
