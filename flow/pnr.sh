@@ -8,7 +8,8 @@ netlist="$BUILD/synth/$VARIANT/latest/l1calo.json"
 lpf="$ROOT/constraints/l1calo.lpf"
 clocks="$ROOT/constraints/clocks.csv"
 hours=${PNR_HOURS:-4}
-key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours $(nextpnr-ecp5 --version 2>&1)" "$netlist" "$lpf" "$clocks" "$0" \
+threads=${PNR_THREADS:-3}
+key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours threads=$threads $(nextpnr-ecp5 --version 2>&1)" "$netlist" "$lpf" "$clocks" "$0" \
     "$ROOT/flow/reports.py" "$ROOT/flow/placement.py")
 
 # the placement is drawn before routing, so a run that fails to route or misses timing still
@@ -16,7 +17,7 @@ key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours $(nextpnr-ecp5 --version 
 pnr_body() {
     local status=0
     timeout "${hours}h" nextpnr-ecp5 $DEVICE --json "$netlist" --lpf "$lpf" --placer static --no-tmdriv --router router2 --router2-alt-weights \
-        --seed "$SEED" --report report.json --textcfg l1calo.config \
+        --threads "$threads" --seed "$SEED" --report report.json --textcfg l1calo.config \
         --pre-route "$ROOT/flow/placement.py" --router2-heatmap congestion -l pnr.log -q || status=1
     if [ -f placement.csv ]; then
         "$PYTHON" "$ROOT/flow/placement.py" placement.csv placement.png || status=1
