@@ -16,9 +16,11 @@ key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours threads=$threads $(nextpn
 # leaves its picture, its router progress and its reports, and then fails
 pnr_body() {
     local status=0
+    local code=0
     timeout "${hours}h" nextpnr-ecp5 $DEVICE --json "$netlist" --lpf "$lpf" --placer static --no-tmdriv --router router2 --router2-alt-weights \
         --threads "$threads" --seed "$SEED" --report report.json --textcfg l1calo.config \
-        --pre-route "$ROOT/flow/placement.py" --router2-heatmap congestion -l pnr.log -q || status=1
+        --pre-route "$ROOT/flow/placement.py" --router2-heatmap congestion -l pnr.log -q || code=$?
+    [ "$code" -eq 0 ] || status=1
     if [ -f placement.csv ]; then
         "$PYTHON" "$ROOT/flow/placement.py" placement.csv placement.png || status=1
     else
@@ -30,7 +32,11 @@ pnr_body() {
         "$PYTHON" "$ROOT/flow/reports.py" nextpnr report.json | tee -a utilization.txt || status=1
         "$PYTHON" "$ROOT/flow/reports.py" clocks report.json "$clocks" | tee -a utilization.txt || status=1
     else
-        echo "flow: nextpnr wrote no report, so routing did not finish within ${hours} h" | tee -a utilization.txt >&2
+        if [ "$code" -eq 124 ]; then
+            echo "flow: routing did not finish within ${hours} h" | tee -a utilization.txt >&2
+        else
+            echo "flow: nextpnr stopped with exit code $code before writing its report" | tee -a utilization.txt >&2
+        fi
         status=1
     fi
     return $status

@@ -38,8 +38,8 @@ runs the unit testbenches, runs the short top-level testbench scenarios,
 synthesizes variant E, packs it for the device, and runs the planted-bug checks.
 It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 Verilator 5, Icarus Verilog 13 and Python 3.11 with pytest. A clean-clone run
-of `.ci/run` with an empty home folder took 12.1 minutes on this machine at
-commit `3be3cb9`.
+of `.ci/run` with an empty home folder took 15.6 minutes on this machine at
+commit `5f1ed53`, beside four place and route runs.
 
 Other targets, run outside continuous integration:
 
@@ -47,7 +47,8 @@ Other targets, run outside continuous integration:
 |---|---|
 | `make model` | both Murphi models and their broken rule sets (Debian package rumur) |
 | `make pinplan` | the early pin-plan build through place and route |
-| `make pnr VARIANT=E SEED=1` | full place and route of one variant on one seed |
+| `make pnr VARIANT=E SEED=1` | full place and route of one variant on one seed (stops after `PNR_HOURS`, default 4) |
+| `make area VARIANT=E` | synthesis with the hierarchy kept, counts by unit of the customer's estimate |
 | `make release-pnr` | both variants on four seeds, with the summary table |
 | `make sim-long` | long top-level runs with random images |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
@@ -58,9 +59,9 @@ its output by the content of its inputs, so a rerun redoes only what changed.
 ## Status
 
 The figures below come from the runs recorded under `runs/` and from a
-clean-clone run of the test command at commit `3be3cb9`. The variant E design is built end to
-end at full width, is checked against the model and packs into the device, but
-the placers have not yet produced a legal placement of it. Variant N has no
+clean-clone run of the test command at commit `5f1ed53`. The variant E design is built end to
+end at full width, is checked against the model, packs into the device and
+places legally, but it has not yet been routed. Variant N has no
 cluster core. The customer's targets stand as written; those not met are listed
 here with their causes.
 
@@ -73,9 +74,9 @@ here with their causes.
 | Unit testbenches | receive lane with the shared training engine, transmit link, clocks and resets, shell, cluster core E (bit-exact on every case and on random images), Ethernet: all pass |
 | Top-level testbench, scenario `images` | every frame matches the model; latency 651.3 to 651.5 ns over the run |
 | Top-level testbench, other scenarios | `lost_lane`, `rx_resets`, `fwd_clock_stop` and `board_reset` pass (645.9 to 657.3 ns); `ref_loss` fails on the latency after a relock |
-| Synthesis of variant E | 59,511 LUT4 (carry halves counted), 54,464 flip-flops, 113 block RAMs, 41 multipliers |
-| Packing of variant E | fits: 68,919 of 83,640 logic cells (82 %) |
-| Place and route of variant E | neither placer legalizes the packed design (`runs/pnr/variant-e.md`) |
+| Synthesis of variant E | 61,747 LUT4 (carry halves counted), 59,513 flip-flops, 113 block RAMs, 41 multipliers (`13c7cc4`) |
+| Packing of variant E | fits: 64,323 of 83,640 logic cells (77 %) |
+| Place and route of variant E | placed legally; router2 had not converged when the runs were stopped, with 2,368 to 5,544 overused wires on four seeds (`runs/pnr/variant-e.md`) |
 | Variant N | model, cases and specification only; no cluster core RTL |
 
 Until the Ethernet path is exercised by the top-level testbench, that testbench
@@ -90,13 +91,20 @@ full dwell on a running link is run only in the receive unit testbench.
 Each check in `tests/known_misses.txt` runs in `make test`, is reported when it
 fails, and stops the run if it passes while still listed.
 
-- No legal placement of variant E exists yet, so there is no routed design, no
-  clock figure and no placement picture of it (`runs/pnr/variant-e.md`). The
-  design packs to 82 % of the logic cells, above the 63 % that the customer's
-  estimate of about 53,000 LUTs implies. The cluster core is 33,882 LUT4 against
-  the estimate of about 25,500 for the cluster processors, sort and output link,
-  and nextpnr adds two carry cells to each of the design's 1,707 carry chains
-  (6,832 logic cells). Design review finding DR-7 is therefore still open.
+- Variant E places legally but has not been routed, so there are only the
+  placement's clock estimates and no routed clock figure
+  (`runs/pnr/variant-e.md`, `runs/pnr/variant-e-placement.png`). router2's
+  count of overused wires fell from about 27,000 to 2,223 over the fixes of this
+  round and was still falling slowly when the runs were stopped; the rest of it
+  sits around the channel maps, the write switch and the column stores at the
+  bottom of the die. The design packs to 77 % of the logic cells, above the
+  63 % that the customer's estimate of about 53,000 LUTs implies; the cluster
+  processors are 30,380 LUT4 against 21,600 (`make area`). Design review
+  finding DR-7 is therefore still open.
+- The placement uses no timing weights, because they made the core too dense
+  to route. Its estimates are 63.6 MHz for the core clock (93.75 needed) and
+  82.8 and 93.9 MHz for the receive clocks (150 needed), so timing closure has
+  not started.
 - Out of context, the whole cluster core placed alone reaches 101.0 MHz on one
   seed (a third above its clock would be 125 MHz), limited by the claim
   arbiters' rank crossing the seam twice in a cycle, and the core-domain shell

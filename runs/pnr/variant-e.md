@@ -1,133 +1,198 @@
 # Variant E, full place and route
 
-The whole variant E design was taken through the flow with the real LPF. At
-commit `89d05f0` it did not fit (132 % of the logic cells). At commit `d1aabad`,
-with the area version of the cluster core, the shared lane training and the
-smaller lane monitoring, it packs into 82 % of the logic cells, but none of
-nextpnr's three placers produced a routed design in the time the runs were
-given. There is therefore no clock figure and no placement picture of it yet.
+The whole variant E design was taken through the flow with the real LPF. Since
+commit `7f4fa6f` it places legally with both analytical placers, which it did
+not before, but router2 has not converged on it. The four seeds of the
+committed flow at `6bb257b` (whose netlist is identical to that of `13c7cc4`)
+still had between 2,368 and 5,544 overused wires when they were stopped, so there is no routed
+design and no routed clock figure yet. The placement picture
+(`variant-e-placement.png`) and the clock estimates below come from seed 1 of
+that flow, after placement and before routing.
 
 ```
-make pack VARIANT=E                      # synthesis, then nextpnr-ecp5 --pack-only
-make pnr VARIANT=E SEED=1                # static placer, the committed flow
+make pnr VARIANT=E SEED=1        # synthesis, then flow/pnr.sh
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json l1calo.json --lpf constraints/l1calo.lpf \
-    --placer heap --seed 1                                  # also with --placer-heap-beta 0.8
-nextpnr-ecp5 ... --placer sa --seed 1
+    --placer static --no-tmdriv --router router2 --router2-alt-weights --threads 3 --seed 1 \
+    --pre-route flow/placement.py --router2-heatmap congestion --report report.json --textcfg l1calo.config
 ```
 
 ## Synthesis and packing
 
-| Commit | LUT4 (carry halves counted) | Flip-flops | DP16KD | MULT18X18D | Logic cells after packing |
-|---|---|---|---|---|---|
-| `89d05f0` | 99,138 | 71,588 | 81 | 68 | 110,766 (132 %) |
-| `d1aabad` | 59,130 | 53,813 | 113 | 41 | 68,542 (82 %) |
+| Commit | LUT4 (carry halves counted) | Flip-flops | Logic cells after packing |
+|---|---|---|---|
+| `89d05f0` | 99,138 | 71,588 | 110,766 (132 %) |
+| `d1aabad` | 59,130 | 53,813 | 68,542 (82 %) |
+| `7f4fa6f`, masked sums on carry chains, unread carry outs left open | 59,112 | 48,866 | 65,482 (78 %) |
+| `13c7cc4`, own row histories, kept copies, carry chains without feed-in | 61,747 | 59,513 | 64,323 (77 %) |
 
-From the packer of `d1aabad` (`make pack VARIANT=E`):
-
-```
-Info:     Total LUT4s:     61704/83640    73%
-Info:         logic LUTs:  36458/83640    43%
-Info:         carry LUTs:  22672/83640    27%
-  TRELLIS_FF         53813 /   83640
-  TRELLIS_COMB       68542 /   83640
-```
-
-The placement runs below used a working tree of the same session whose sort
-was one version older (68,652 logic cells after packing). In that netlist the
-packer adds 6,832 logic cells to the synthesis count: two carry cells to each
-of the 1,707 carry chains, one that feeds the constant carry in and one
-that brings the last carry out to the fabric (1,709 chains use their carry out,
-mostly comparisons written as subtractions). The cluster core alone is 39,275
-logic cells after packing against 33,777 LUT4 in synthesis.
-
-## Placement
-
-| Placer | Outcome |
-|---|---|
-| static, seed 1 | spread to 9.7 % logic overlap in 612 iterations, then stayed in strict legalisation for more than 50 minutes and was stopped |
-| heap, seed 1, default and `--placer-heap-beta 0.8` | failed in its first strict legalisation |
-| heap, `--placer-heap-cell-placement-timeout 0` | stayed in its first strict legalisation for 20 minutes and was stopped |
-| static, seed 2, netlist of `d1aabad` | spread to 9.9 % logic overlap, then stayed in strict legalisation for more than 80 minutes and was stopped |
-| heap, `--placer-heap-beta 0.6`, no attempt limit, netlist of `d1aabad` | stayed in its first strict legalisation for more than 80 minutes and was stopped |
-| sa, seed 1 | placed every cell legally at random in 131 s, then annealed from a wire length of 12.3 M to 11.1 M in 30 iterations (about 20 minutes) and was stopped |
+Every commit has 113 DP16KD, 41 MULT18X18D and 429 distributed RAMs. From the
+packer at `13c7cc4`:
 
 ```
-Info: overlap: COMB=9.7%, FF=3.1%, RAM=0.0%, MUL=0.0%
-Info: Strict legalising 73034 cells...
+  TRELLIS_FF         59513 /   83640
+  TRELLIS_COMB       64323 /   83640
+carry_ends: 1706 unread carry outs and 1706 ignored carry ins left open
+```
+
+## Legalisation
+
+At `d1aabad` neither analytical placer legalised the design. The static placer
+stayed in strict legalisation at about 9.7 % logic overlap for more than 80
+minutes, and the heap placer stopped in its first legalisation:
+
+```
 ERROR: Unable to find legal placement for cell 'g_core_e.u_core.g_group[3].u_builder.masked_TRELLIS_FF_Q_136'
-    of type 'TRELLIS_FF' after 10001 attempts, check constraints and utilisation.
-Info:   initial placement placed 123050/123050 cells
-Info:   at iteration #30: temp = 0.004475, timing cost = 20472, wirelen = 11083507
 ```
 
-The annealing placer shows that a legal placement exists, so the two
-analytical placers fail in their legalisers, not on an impossible design. The
-cell named in the heap error is one of 13 flip-flops of a builder's masked
-energy, which share a synchronous reset driven by logic and take their data
-from other flip-flops. The core alone (47 % of the logic cells) places with
-both analytical placers.
-
-## Cause of the legaliser failures
-
-The reset nets were tested as the cause on a copy of the synthesized netlist of
-`d1aabad`. In it, the 9,130 flip-flops of the 636 logic-driven synchronous
-resets of the core (a builder's masked energy is cleared by
-`masked <= in_time ? span : 0`, one reset net per crystal and row) were given
-one common reset net. That netlist computes other results and was used for
-this test only. The heap placer then legalised it at once and went on:
+The cause was 594 groups of 13 flip-flops, each with a synchronous reset net of
+its own: the builders' in-time energies (`masked <= in_time ? span : 0`) and
+the arbiters' granted energies. The flip-flops of a tile must share their reset
+nets, and at 82 % the legalisers found no room for these groups. The energies
+are now plain registers and the masks enter the adders (`masked_adder`, see the
+cluster core specification), which removed the groups at no cost in logic
+cells. From `7f4fa6f` on, both placers legalise the design:
 
 ```
-Info:   of which strict legalisation: 119.94s
-Info: Running simulated annealing placer for refinement.
+Info: Strict legalising 67305 cells...
+Info: HPWL after legalise: 620391.000000 (delta: 95951.562500)
 ```
 
-The same test netlist then went to the router, which after about an hour
-still had 231,988 of its 295,879 arcs to route, and 72,176 of the 235,000 arcs
-it had routed so far had ripped up others, so routing at this density would be
-slow or fail even with the placement solved:
+## Routing
+
+The router was then the limit. nextpnr's router1 had 248,000 of its arcs left
+after six minutes and was stopped. router2 converges when its count of overused
+wires reaches zero. The table gives that count after some of its iterations.
+
+| Netlist | Placement | router2 weights | Overused wires (iteration) | Outcome |
+|---|---|---|---|---|
+| `d1aabad`, reset nets joined by hand (test only) | heap | default | 27,679 (7), 37,651 (13) | rising, stopped |
+| `7f4fa6f` | heap | default | 26,124 (7), 34,139 (12) | rising, stopped |
+| `7f4fa6f` | static | default | 27,044 (7), 29,583 (10) | rising, stopped |
+| `7f4fa6f` | static | alternative | 23,282 (17), 23,513 (19) | flat, stopped |
+| own histories and kept registers, test netlist | static | default | 5,806 (15), 9,938 (22) | rising, stopped |
+| same | static | alternative | 5,563 (96), 5,632 (118) | flat, stopped |
+| `13c7cc4` | static, timing-driven, seed 1 | alternative | 19,615 (13) | stopped |
+| `13c7cc4` | static, timing-driven, seed 2 | alternative | 18,162 (13) | stopped |
+| `13c7cc4` | static, no timing weights | alternative | 11,751 (13), 6,071 (47), 4,327 (68), 2,974 (217) | falling slowly, stopped |
+| `13c7cc4` | static, no timing weights, processor copies in row 46 | alternative | 9,478 (30), 7,825 (48) | stopped |
+
+`--placer-heap-beta` of 0.75 and 0.65 gave the same placement as the default
+0.9 and the same router counts.
+
+## Cause and fixes
+
+router2's congestion maps (`--router2-heatmap`) put the overuse of the first
+netlists in one block in the middle of the die, where the core was packed, and
+mostly on the tiles' own input wires and the two-tile vertical wires:
 
 ```
-Info: Routing 295879 arcs.
-Info:     235000 |    72176     162823 |  468   532 |    231988|     136.34    3444.71|
+WIRE_TYPE_NONE overused 10543
+WIRE_TYPE_V02 overused 8902
+WIRE_TYPE_H06 overused 4077
 ```
 
-nextpnr checks that the flip-flops placed in one tile agree in their clock and
-reset nets (the source of an older nextpnr was read, not that of the version
-run), so each of these 636 groups of 13 needs slices of its own, and at 82 % of
-the logic cells the legalisers do not find them.
+The most congested nets were the builders' energies and column sums, the
+in-time masks and grants, each of which drove every half of a carry chain, the
+seed keys shared with the neighbouring builders, and the three rows of the span
+that every builder read from the core's histories. Four changes went into the
+netlist, each checked with the core unit testbench:
 
-Writing the mask as an AND (`masked <= span & {13{in_time}}`) removes 378 of
-the core's 636 such groups, but the core alone then packs to 43,890 logic cells
-instead of 39,275, which would take the design to about 87 %. It was not
-adopted.
+* every builder keeps its own copies of rows r - 4 and r - 3 of its span, so
+  only row r - 2 crosses the device, and the builders' and arbiters' energy
+  registers are kept per unit where synthesis had merged neighbours' copies;
+  the placed wire length fell from 540,000 to 513,000;
+* each in-time mask has three kept copies and each grant four, and a builder's
+  seed key has kept copies for its neighbours and its old-seed comparators;
+* every carry chain starts with a half that ignores the hardware carry in, so
+  nextpnr adds no feed-in or feed-out cells (1,706 chains);
+* the placement has no timing weights, which pack the core's critical logic
+  tighter than the routing around it can carry (19,935 against 28,387 overused
+  wires after six iterations on the same netlist and seed).
 
-## Whole core alone
-
-The cluster core was placed and routed out of context at its own clock to see
-its paths before they meet the shell (static placer, seed 1):
+With these the overuse left the core. In the last maps it sits at the bottom of
+the die around block RAM rows 70 and 82, on the nets of the channel maps, the
+write switch, the column stores and the core's input register:
 
 ```
-Warning: Max frequency for clock 'clk': 76.30 MHz (FAIL at 93.75 MHz)
-routing  3.90  4.30 Net time_window_TRELLIS_FF_DI_Q[2] (72,29) -> (34,77)
+535 311 row_entries[]
+531 263 g_core_e.u_core.s1_energy[]
+420 285 u_shell.u_shell_core.map_read_data[]
+287 141 u_shell.u_shell_core.g_lane[].u_channel_map.map_read_data
+268 175 u_shell.u_shell_core.g_column[].u_column_store.store_entry[]
 ```
 
-The worst path starts at the single `time_window` register, which reaches every
-builder across the device, and runs through about seven logic levels of a
-builder's in-time selection. With a copy of the image registers in each builder
-and shorter strip and bounds logic, the core alone reaches 101.0 MHz on seed 1
-(`runs/ooc/core.md`, "Whole core placed alone"); that core was not yet placed
-in the whole design.
+(congestion score, nets, net name; `13c7cc4`, no timing weights, iteration 39).
+The free placer had put all 32 channel map RAMs and all 72 store RAMs into those
+two rows. A trial that bound the 36 processor copies of the stores to row 46
+with a pre-place script moved part of the overuse up to that row, but left more
+of it overall (8,382 against 6,160 overused wires after 40 iterations), so it
+was not kept.
 
-## Cause and what follows
+## Result of the committed flow
 
-The design is still too dense for the placers: 82 % of the logic cells against
-the 63 % that the customer's estimate of about 53,000 LUTs implies. The cluster
-core is 33,878 LUT4 against about 25,500 estimated for the cluster processors,
-the sort and the output link, and the packer's carry cells add 10 % to the
-design. What follows is the masked energies without a reset net of their own (the
-mask applied where no new logic cell is needed, or fewer and wider groups),
-fewer carry chains in the core (comparisons that use a sum bit instead of the
-carry out, which saves the feed-out cell), and local copies of the image
-registers in each builder for the core's own timing.
+`make pnr VARIANT=E SEED=1` to `SEED=4` at `6bb257b`, each nextpnr on three
+threads, stopped by hand after 52 to 55 minutes of routing, when the count had
+flattened on every seed:
 
-Not run: routing, timing, hold, other seeds, the bitstream.
+| Seed | router2 iterations | Overused wires, lowest | Overused wires, last |
+|---|---|---|---|
+| 1 | 125 | 3,259 (iteration 111) | 3,437 |
+| 2 | 64 | 5,533 (iteration 62) | 5,544 |
+| 3 | 142 | 3,095 (iteration 140) | 3,152 |
+| 4 | 197 | 2,223 (iteration 185) | 2,368 |
+
+Packing and placement of every seed (the utilization table of nextpnr is
+written only at the end of a run, so these lines are from the packer):
+
+```
+Info: 	              DP16KD:     113/    208    54%
+Info: 	          MULT18X18D:      41/    156    26%
+Info: 	          TRELLIS_FF:   59513/  83640    71%
+Info: 	        TRELLIS_COMB:   64323/  83640    76%
+```
+
+Clock estimates of seed 1 after placement (`python3 flow/reports.py placelog
+pnr.log`); they are not routed figures, and the placement has no timing
+weights:
+
+| Clock | Estimated (MHz) | Required (MHz) |
+|---|---|---|
+| `core_clk` | 63.55 | 93.75 |
+| `rx_left_clk` | 82.84 | 150 |
+| `rx_right_clk` | 93.89 | 150 |
+| `tx_clk` | 113.82 | 150 |
+| `eth_clk` | 87.62 | 125 |
+| `rgmii_rx_clk` | 267.59 | 125 |
+
+Every clock but the RGMII receive clock misses, so timing closure has not
+started. Without timing weights the placer put the transmit logic in the middle
+of the die, away from its pins on the left edge.
+
+In the picture each logic tile is coloured by the clock of its cells: core clock
+red, left and right receive clocks blue and cyan, transmit clock orange,
+Ethernet green, RGMII receive purple, block RAMs brown, multipliers olive, pins
+black and clock cells pink. `flow/placement.py` draws it from the
+`placement.csv` that it writes from nextpnr before routing.
+
+In the last congestion map of seed 4 the overuse lies in the lower half of the
+die (tenths of the die from top to bottom: 54, 86, 102, 148, 166, 486, 1,276,
+1,629, 1,088, 294) and on the same nets as above:
+
+```
+239 174 row_entries[]
+228 155 g_core_e.u_core.s1_energy[]
+146 109 u_shell.u_shell_core.map_read_data[]
+127 112 u_shell.u_shell_core.window_entry[]
+```
+
+What remains is the density of the core-clock half of the shell (channel maps,
+write switch and stores, with their 104 block RAMs in two rows) next to the
+core's input register and seed finder, in a design at 77 % of the logic cells.
+The next steps are narrower buses between the maps and the stores, a shorter
+row path into the core, and a core closer to its estimate.
+
+## Not run
+
+Hold analysis, the other three seeds to completion, the bitstream, variant N
+(no core) and the shell lock. The out-of-context runs of the units were not
+repeated for this netlist (`runs/ooc/core.md`).
