@@ -122,8 +122,8 @@ write switch, the column stores and the core's input register:
 ```
 
 (congestion score, nets, net name; `13c7cc4`, no timing weights, iteration 39).
-The free placer had put all 32 channel map RAMs and all 72 store RAMs into those
-two rows. A trial that bound the 36 processor copies of the stores to row 46
+The free placer had put 31 of the 32 channel map RAMs and 70 of the 72 store
+RAMs into those two rows. A trial that bound the 36 processor copies of the stores to row 46
 with a pre-place script moved part of the overuse up to that row, but left more
 of it overall (8,382 against 6,160 overused wires after 40 iterations), so it
 was not kept.
@@ -131,8 +131,8 @@ was not kept.
 ## Result of the committed flow
 
 `make pnr VARIANT=E SEED=1` to `SEED=4` at `6bb257b`, each nextpnr on three
-threads, stopped by hand after 52 to 55 minutes of routing, when the count had
-flattened on every seed:
+threads, stopped by hand after 52 to 55 minutes of routing, when the count fell
+by about 1 % an iteration or less on every seed:
 
 | Seed | router2 iterations | Overused wires, lowest | Overused wires, last |
 |---|---|---|---|
@@ -186,13 +186,13 @@ die (tenths of the die from top to bottom: 54, 86, 102, 148, 166, 486, 1,276,
 ```
 
 What remains is the density of the core-clock half of the shell (channel maps,
-write switch and stores, with their 104 block RAMs in two rows) next to the
+write switch and stores, with 101 of their 104 block RAMs in two rows) next to the
 core's input register and seed finder, in a design at 77 % of the logic cells.
 The next steps are narrower buses between the maps and the stores, a shorter
 row path into the core, and a core closer to its estimate.
 
 ## Not run
 
-Hold analysis, the other three seeds to completion, the bitstream, variant N
-(no core) and the shell lock. The out-of-context runs of the units were not
+Routing to completion on any seed, timing and hold analysis of a routed design,
+the bitstream, variant N (no core) and the shell lock. The out-of-context runs of the units were not
 repeated for this netlist (`runs/ooc/core.md`).
