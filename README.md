@@ -38,8 +38,8 @@ runs the unit testbenches, runs the short top-level testbench scenarios,
 synthesizes variant E, packs it for the device, and runs the planted-bug checks.
 It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 Verilator 5, Icarus Verilog 13 and Python 3.11 with pytest. A clean-clone run
-of `.ci/run` with an empty home folder took 15.6 minutes on this machine at
-commit `5f1ed53`, beside four place and route runs.
+of `.ci/run` with an empty home folder took 13.7 minutes on this machine at
+commit `054a4e1`.
 
 Other targets, run outside continuous integration:
 
@@ -59,7 +59,7 @@ its output by the content of its inputs, so a rerun redoes only what changed.
 ## Status
 
 The figures below come from the runs recorded under `runs/` and from a
-clean-clone run of the test command at commit `5f1ed53`. The variant E design is built end to
+clean-clone run of the test command at commit `054a4e1`. The variant E design is built end to
 end at full width, is checked against the model, packs into the device and
 places legally, but it has not yet been routed. Variant N has no
 cluster core. The customer's targets stand as written; those not met are listed
