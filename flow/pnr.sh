@@ -10,7 +10,7 @@ clocks="$ROOT/constraints/clocks.csv"
 hours=${PNR_HOURS:-4}
 threads=${PNR_THREADS:-3}
 key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours threads=$threads $(nextpnr-ecp5 --version 2>&1)" "$netlist" "$lpf" "$clocks" "$0" \
-    "$ROOT/flow/reports.py" "$ROOT/flow/placement.py")
+    "$ROOT/flow/reports.py" "$ROOT/flow/placement.py" "$ROOT/flow/shell_sites.py")
 
 # the placement is drawn before routing, so a run that fails to route or misses timing still
 # leaves its picture, its router progress and its reports, and then fails
@@ -19,7 +19,7 @@ pnr_body() {
     local code=0
     timeout "${hours}h" nextpnr-ecp5 $DEVICE --json "$netlist" --lpf "$lpf" --placer static --no-tmdriv --router router2 --router2-alt-weights \
         --threads "$threads" --seed "$SEED" --report report.json --textcfg l1calo.config \
-        --pre-route "$ROOT/flow/placement.py" --router2-heatmap congestion -l pnr.log -q || code=$?
+        --pre-place "$ROOT/flow/shell_sites.py" --pre-route "$ROOT/flow/placement.py" --router2-heatmap congestion -l pnr.log -q || code=$?
     [ "$code" -eq 0 ] || status=1
     if [ -f placement.csv ]; then
         "$PYTHON" "$ROOT/flow/placement.py" placement.csv placement.png || status=1
