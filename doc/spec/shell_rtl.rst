@@ -211,6 +211,16 @@ column stores one cycle after the other slots, which every row read allows.
 Neither port ever reads an address in the cycle that the other writes it, so
 the RAMs are inferred with ``no_rw_check`` and need no bypass logic.
 
+A register read of a map entry reaches the core registers through two
+registered read chains, one from lane 0 up to lane 15 and one from lane 31 down
+to lane 16. Each lane ORs its register-port output into its chain stage when
+the lane is the one addressed, and the core registers take the OR of the two
+chain ends one cycle later. The chains follow the maps across the die, so no
+read bus spans it. The register port reads the idle bank in the cycle after the
+slot is set, so the entry is the idle bank's entry at that time. When the core
+registers see the request (``access_request``) in cycle 0, they answer
+(``access_done``) in cycle 20.
+
 .. list-table:: Channel map pipeline (lane word of slot j in cycle c(j) + 1)
    :header-rows: 1
 

@@ -30,7 +30,8 @@ module core_registers (
     output logic [31:0] map_write,
     output logic [5:0]  map_slot,
     output logic [17:0] map_write_data,
-    input  logic [31:0][17:0] map_read_data,
+    output logic [4:0]  map_lane,
+    input  logic [1:0][17:0] map_chain_data,
 
     output logic        monitor_request,
     output logic [15:0] monitor_address,
@@ -45,8 +46,7 @@ module core_registers (
 
     typedef enum logic [1:0] {IDLE, MAP_READ, MONITOR} state_t;
     state_t      state;
-    logic [1:0]  wait_count;
-    logic [4:0]  map_lane;
+    logic [4:0]  wait_count;
 
     logic is_map;
     logic is_monitor;
@@ -72,13 +72,13 @@ module core_registers (
         end
     end
 
-    // map read data, gathered from the 32 lanes in two registered steps
-    logic [3:0][17:0] map_group_data;
+    // map read data from the ends of the two read chains, in the 19th cycle after the slot is set
+    localparam logic [4:0] MAP_READ_WAIT = 5'd18;
 
-    always_ff @(posedge clk) begin
-        for (int g = 0; g < 4; g++)
-            map_group_data[g] <= map_read_data[{2'(g), map_lane[2:0]}];
-    end
+    logic [17:0] map_chain_end;
+
+    always_ff @(posedge clk)
+        map_chain_end <= map_chain_data[0] | map_chain_data[1];
 
     // accesses
     always_ff @(posedge clk or posedge reset) begin
@@ -183,12 +183,12 @@ module core_registers (
                     end
                 end
 
-                // slot to the ram, ram read, lane group, lane
+                // slot to the ram, ram read, 16 chain stages, chain end
                 MAP_READ: begin
-                    wait_count <= wait_count + 2'd1;
-                    if (wait_count == 2'd2) begin
+                    wait_count <= wait_count + 5'd1;
+                    if (wait_count == MAP_READ_WAIT) begin
                         access_done      <= 1'b1;
-                        access_read_data <= {14'd0, map_group_data[map_lane[4:3]]};
+                        access_read_data <= {14'd0, map_chain_end};
                         state            <= IDLE;
                     end
                 end

@@ -184,6 +184,8 @@ module shell_core (
     logic [5:0]        map_slot;
     logic [17:0]       map_write_data;
     logic [31:0][17:0] map_read_data;
+    logic [4:0]        map_lane;
+    logic [31:0][17:0] map_chain;
 
     logic [31:0][2:0]       window_valid;
     logic [31:0][2:0][4:0]  window_eta;
@@ -208,6 +210,21 @@ module shell_core (
             .window_eta     (window_eta[l]),
             .window_entry   (window_entry[l])
         );
+    end
+
+    // map reads: the lane read adds its entry to a registered chain that runs from lane 0 and
+    // from lane 31 towards the centre, so that no read bus spans the device
+    for (genvar l = 0; l < 32; l++) begin : g_map_chain
+        logic [17:0] chain_in;
+
+        if (l == 0 || l == 31) begin : g_end
+            assign chain_in = '0;
+        end else begin : g_link
+            assign chain_in = map_chain[l < 16 ? l - 1 : l + 1];
+        end
+
+        always_ff @(posedge core_clk)
+            map_chain[l] <= chain_in | (map_lane == 5'(l) ? map_read_data[l] : 18'd0);
     end
 
     // write switch and column stores
@@ -393,7 +410,8 @@ module shell_core (
         .map_write         (map_write),
         .map_slot          (map_slot),
         .map_write_data    (map_write_data),
-        .map_read_data     (map_read_data),
+        .map_lane          (map_lane),
+        .map_chain_data    ({map_chain[16], map_chain[15]}),
         .monitor_request   (monitor_request),
         .monitor_address   (monitor_address),
         .monitor_done      (monitor_done),

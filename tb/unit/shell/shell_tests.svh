@@ -603,3 +603,151 @@ task automatic test_error_burst();
     check(burst_most == 8, $sformatf("at most %0d code errors of one burst between two visits", burst_most));
     wait_images(1);
 endtask
+
+// core-side cycles of every map read, from the cycle of its request to its done
+localparam int MAP_READ_CYCLES = 20;
+longint map_read_taken = -1;
+int     map_reads_timed = 0;
+
+always @(posedge core_clk) begin
+    if (core_reset) begin
+        map_read_taken = -1;
+    end else begin
+        if (dut.core_access_done && map_read_taken >= 0) begin
+            map_reads_timed++;
+            check(now - map_read_taken == longint'(MAP_READ_CYCLES),
+                  $sformatf("map read done %0d core cycles after its request", now - map_read_taken));
+            map_read_taken = -1;
+        end
+        if (dut.core_access_request && !dut.core_access_write && dut.core_access_address[15:11] == 5'b00010) begin
+            check(map_read_taken < 0, "map read taken while another is open");
+            map_read_taken = now;
+        end
+    end
+end
+
+function automatic logic [17:0] map_pattern(input int lane, input int index, input int slot);
+    // every lane code has five bits set, so an OR with another lane's entry always adds a bit
+    return {5'(lane), ~5'(lane), 2'(index + 1), 6'(slot)};
+endfunction
+
+function automatic logic [15:0] map_address(input int lane, input int slot);
+    return 16'h1000 + 16'(64 * lane + slot);
+endfunction
+
+task automatic expect_map(input int lane, input int slot, input logic [17:0] entry, input string name);
+    logic [31:0] data;
+    read_register(map_address(lane, slot), data);
+    check(data == {14'd0, entry}, $sformatf("%s: lane %0d slot %0d reads %08x, expected %05x",
+                                            name, lane, slot, data, entry));
+endtask
+
+// two map reads with the second request in the eth cycle after the first done
+task automatic read_back_to_back(input logic [15:0] first, input logic [15:0] second,
+                                 output logic [31:0] first_data, output logic [31:0] second_data);
+    logic [15:0] address [2];
+    logic [31:0] data [2];
+    address[0] = first;
+    address[1] = second;
+    for (int a = 0; a < 2; a++) begin
+        int wait_cycles;
+        bus_request = 1'b1;
+        bus_write = 1'b0;
+        bus_address = address[a];
+        bus_write_data = '0;
+        @(posedge eth_clk);
+        #1;
+        bus_request = 1'b0;
+        wait_cycles = 0;
+        while (!bus_done && wait_cycles <= 1000) begin
+            @(posedge eth_clk);
+            #1;
+            wait_cycles++;
+        end
+        check(bus_done, "back-to-back map read never completed");
+        check(bus_status == 2'd0, $sformatf("back-to-back read of %04x: status %0d", address[a], bus_status));
+        data[a] = bus_read_data;
+    end
+    first_data = data[0];
+    second_data = data[1];
+    @(posedge eth_clk);
+    #1;
+endtask
+
+task automatic test_map_read();
+    int          map_slot [LANES][3];
+    logic [1:0]  status;
+    logic [31:0] data, other;
+    int          reads = 0;
+    int          pair [6][2] = '{'{0, 31}, '{31, 0}, '{15, 16}, '{16, 15}, '{20, 21}, '{6, 5}};
+    int          chain_end [4] = '{0, 15, 16, 31};
+
+    wait_images(2);
+
+    // three slots of every lane in the idle bank, the middle one differing by lane
+    for (int l = 0; l < LANES; l++) begin
+        map_slot[l][0] = 0;
+        map_slot[l][1] = 1 + (11 * l) % 61;
+        map_slot[l][2] = 63;
+        for (int k = 0; k < 3; k++) begin
+            write_map(l, map_slot[l][k], map_pattern(l, k, map_slot[l][k]), status);
+            check(status == 2'd0, $sformatf("map write of lane %0d slot %0d: status %0d", l, map_slot[l][k], status));
+        end
+    end
+
+    // every lane, in an order that alternates the chains
+    for (int k = 0; k < 3; k++)
+        for (int i = 0; i < LANES; i++) begin
+            int l;
+            l = (13 * i + 7 * k) % LANES;
+            expect_map(l, map_slot[l][k], map_pattern(l, k, map_slot[l][k]), "map read");
+            reads++;
+        end
+
+    // chain ends
+    for (int e = 0; e < 4; e++)
+        for (int k = 0; k < 3; k++) begin
+            int l;
+            l = chain_end[e];
+            expect_map(l, map_slot[l][k], map_pattern(l, k, map_slot[l][k]), "chain end");
+            reads++;
+        end
+
+    // back-to-back reads of two lanes, and of two slots of one lane
+    for (int p = 0; p < 6; p++)
+        for (int k = 0; k < 3; k++) begin
+            int a, b;
+            a = pair[p][0];
+            b = pair[p][1];
+            read_back_to_back(map_address(a, map_slot[a][k]), map_address(b, map_slot[b][2 - k]), data, other);
+            check(data == {14'd0, map_pattern(a, k, map_slot[a][k])},
+                  $sformatf("first of a back-to-back pair: lane %0d reads %08x", a, data));
+            check(other == {14'd0, map_pattern(b, 2 - k, map_slot[b][2 - k])},
+                  $sformatf("second of a back-to-back pair: lane %0d reads %08x", b, other));
+            reads += 2;
+        end
+    read_back_to_back(map_address(9, 0), map_address(9, 63), data, other);
+    check(data == {14'd0, map_pattern(9, 0, 0)} && other == {14'd0, map_pattern(9, 2, 63)},
+          $sformatf("back-to-back reads of lane 9 slots 0 and 63: %08x %08x", data, other));
+    reads += 2;
+
+    // one lane cleared in a slot that is all ones in every other lane
+    for (int l = 0; l < LANES; l++) begin
+        write_map(l, 62, 18'h3FFFF, status);
+        check(status == 2'd0, "map write of slot 62");
+    end
+    for (int l = 0; l < LANES; l++) begin
+        write_map(l, 62, 18'h00000, status);
+        check(status == 2'd0, "map write of slot 62");
+        expect_map(l, 62, 18'h00000, "cleared among all-ones lanes");
+        write_map(l, 62, 18'h3FFFF, status);
+        check(status == 2'd0, "map write of slot 62");
+        expect_map(l, 62, 18'h3FFFF, "all-ones entry");
+        reads += 2;
+    end
+
+    check(map_reads_timed == reads, $sformatf("%0d map reads timed on the core side, %0d issued",
+                                              map_reads_timed, reads));
+    $display("map_read: %0d map reads issued, %0d timed on the core side", reads, map_reads_timed);
+    wait_images(1);
+endtask

@@ -562,6 +562,7 @@ module tb_shell;
             "timeout":  test_timeout();
             "errors":   test_errors();
             "error_burst": test_error_burst();
+            "map_read": test_map_read();
             default:    check(0, {"no test named ", test_name});
         endcase
         $display("%s: %0d images and %0d rows compared, %0d checks, %0d errors", test_name, images_checked,
