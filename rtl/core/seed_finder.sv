@@ -59,9 +59,16 @@ module seed_finder #(
             && !down_less[q][0] && !down_less[q][1] && !down_less[q][2];
     end
 
+    // the last row is reset like the core's own history of it, so that synthesis keeps one copy
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            last_energy <= '0;
+        else if (row_valid)
+            last_energy <= row_energy;
+    end
+
     always_ff @(posedge clk) begin
         if (row_valid) begin
-            last_energy       <= row_energy;
             last_seed_ok      <= row_seed_ok;
             last_side_greater <= side_greater;
             last_side_less    <= side_less;
