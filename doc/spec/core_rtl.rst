@@ -126,10 +126,10 @@ Cycle t is the cycle of a token. Stage k works in cycle t + k.
      - links and survivors of row r - 3; rows r - 4 to r - 2 loaded for the builders, in-time bounds of the seed columns of row r - 3
    * - 3
      - builder
-     - pair 0: seed select, in-time masks and energies of rows r - 4 to r - 2
+     - pair 0: seed select, in-time masks and in-time column sums of the 14 span columns, from rows r - 4 to r - 2
    * - 4
      - builder
-     - pair 1: the same; pair 0: in-time column sums of the 14 span columns
+     - pair 1: the same; pair 0: column sums registered once more
    * - 5
      - builder
      - pair 1: column sums; pair 0: strip comparisons, window, claims, dead flag
@@ -162,12 +162,11 @@ arbiter and the accumulator follow the same rule.
 
 Every builder keeps its own copies of the rows r - 4 and r - 3 of its 14 span
 columns, loaded with the same enable and reset as the core's histories, so that
-only row r - 2 is carried across the device to the builders. Its registers of
-the energies for the column sums and the arbiters' registers of the granted row
-are kept apart in each unit as well, where synthesis would otherwise merge the
-copies of neighbouring units into one. These copies cost about 9,000
-flip-flops, which the device has to spare, and shorten the most congested
-routes of the core (the place and route record of variant E).
+only row r - 2 is carried across the device to the builders. The arbiters'
+registers of the granted row are kept apart in each unit as well, where
+synthesis would otherwise merge the copies of neighbouring units into one.
+These copies cost about 7,000 flip-flops and shorten the most congested routes
+of the core (the place and route record of variant E).
 
 Seed finder
 -----------
@@ -204,13 +203,18 @@ its seeds are at least two rows apart. The seed of pair k sits at position
 
 The builder works on pair 0 in the first cycle of a token and on pair 1 in the
 second, with the same masks, column sums, strip logic and key comparators. Only
-the masks change between the two cycles. The energies and their in-time masks
-are registered apart, and each column sum masks its terms inside its carry
-chain (see masked sums below), so no multiplexer sits in front of the adders. The in-time bounds of the four seed columns are formed at stage 2 from
+the masks change between the two cycles. The span rows hold for both cycles of a
+token, so each column sum is formed from them directly, with its terms masked
+inside its carry chain (see masked sums below), and no multiplexer or copy of
+the energies sits in front of the adders. The sums pass two registers on their
+way to stage 5. A builder that kept a copy of the 42 span energies and three
+copies of the masks for a sum at stage 4 had 462 more flip-flops, and the
+builders held most of the router's remaining overuse (the place and route
+record of variant E). The in-time bounds of the four seed columns are formed at stage 2 from
 row r - 3 as it is loaded for stage 3. The turn register takes pair 0's bounds
 at stage 2, selected by the survivor of column 4g + 1 in the cycle that the
 finder decides it, and pair 1's bounds at the end of the first cycle, so the
-masks start from registers. Pair 1's other seed fields are registered in the
+masks start from registers and need only their 3-bit comparisons. Pair 1's other seed fields are registered in the
 first cycle. The masks do not wait for the seed flag either: a pair without a
 seed has its claims cleared at stage 5 or 6, and nothing else of it is used. The
 results of pair 0 are held a cycle so that both pairs present together at stage
@@ -301,10 +305,11 @@ variant E). Written as an AND it costs a LUT on every bit. ``masked_adder``
 instead forms (a & a_keep) + (b & b_keep) on one chain of CCU2C cells, with
 the keep bits of both operands on the spare inputs of each half. The keep
 inputs are vectors, one bit for each half, so that the mask can come from
-several copies of its register: the builders keep three copies of each in-time
-mask and the arbiters four of each grant, each driving at most seven halves,
-and the seed key of a builder has kept copies for its neighbours and for its
-old-seed comparators. One register for every half of a chain crowded the inputs
+several copies of its register: the arbiters keep four copies of each grant,
+each driving at most seven halves, and the seed key of a builder has kept
+copies for its neighbours and for its old-seed comparators. The builders' in-time
+masks are comparisons of the span's time bits and enter the adders unregistered,
+each driving the 13 or 14 halves of one operand. One register for every half of a chain crowded the inputs
 of the tiles around it and left the router with the worst of its congestion. The half's propagate is
 (A & B) ^ (C & D) (INIT 16'h7888), and its generate, which the carry logic takes
 from the LUT at C = D = 0, is A & B. When the propagate is low both masked bits

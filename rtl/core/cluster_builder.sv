@@ -171,7 +171,6 @@ module cluster_builder #(
 
     logic                       s4_active, s5_active;
     logic                       s4_second, s5_second;
-    logic [2:0][SPAN-1:0][12:0] held;
     logic [2:0][SPAN-1:0]       s4_claimable, s5_claimable;
     logic [SPAN-1:0]            s4_dead_column, s5_dead_column;
     logic                       s4_seed, s5_seed;
@@ -195,10 +194,6 @@ module cluster_builder #(
     for (genvar pos = 0; pos < SPAN; pos++) begin : g_position
         for (genvar i = 0; i < 3; i++) begin : g_row
             assign in_time[i][pos] = span[i][pos][15:13] >= earliest && span[i][pos][15:13] <= latest;
-
-            // kept, so that neighbouring builders do not share one copy across the device
-            (* keep *) always_ff @(posedge clk)
-                held[i][pos] <= span[i][pos][12:0];
         end
 
         always_ff @(posedge clk)
@@ -215,49 +210,35 @@ module cluster_builder #(
         s4_row       <= 5'(row_index - 6'd3);
     end
 
-    // stage 4: in-time column sums, each energy masked by its in-time bit inside the adder. The
-    // masks are registered in three kept copies, each driving a third of a chain's halves, because
-    // one register for every half of a chain crowded the inputs of its tiles
-    logic [2:0][2:0][SPAN-1:0] keep_copy;
-    logic [SPAN-1:0][13:0]     upper_sum;
-    logic [SPAN-1:0][14:0]     full_sum, column_sum;
-
-    for (genvar c = 0; c < 3; c++) begin : g_keep
-        (* keep *) always_ff @(posedge clk)
-            keep_copy[c] <= in_time;
-    end
+    // stage 3: in-time column sums, each energy masked by its in-time bit inside the adder. The span
+    // holds for both cycles of a token, so the sums are taken from it directly and registered at
+    // stage 4, and no copy of the span's energies is kept
+    logic [SPAN-1:0][13:0] upper_sum;
+    logic [SPAN-1:0][14:0] full_sum, s4_sum, column_sum;
 
     for (genvar pos = 0; pos < SPAN; pos++) begin : g_sum
-        logic [12:0] keep_low, keep_middle;
-        logic [13:0] keep_high;
-
-        for (genvar h = 0; h < 14; h++) begin : g_bit
-            if (h < 13) begin : g_upper
-                assign keep_low[h]    = keep_copy[h * 3 / 13][0][pos];
-                assign keep_middle[h] = keep_copy[h * 3 / 13][1][pos];
-            end
-            assign keep_high[h] = keep_copy[h * 3 / 14][2][pos];
-        end
-
         masked_adder #(.WIDTH(13)) u_upper (
-            .a      (held[0][pos]),
-            .a_keep (keep_low),
-            .b      (held[1][pos]),
-            .b_keep (keep_middle),
+            .a      (span[0][pos][12:0]),
+            .a_keep ({13{in_time[0][pos]}}),
+            .b      (span[1][pos][12:0]),
+            .b_keep ({13{in_time[1][pos]}}),
             .sum    (upper_sum[pos])
         );
 
         masked_adder #(.WIDTH(14)) u_full (
-            .a      ({1'b0, held[2][pos]}),
-            .a_keep (keep_high),
+            .a      ({1'b0, span[2][pos][12:0]}),
+            .a_keep ({14{in_time[2][pos]}}),
             .b      (upper_sum[pos]),
             .b_keep ('1),
             .sum    (full_sum[pos])
         );
     end
 
+    always_ff @(posedge clk)
+        s4_sum <= full_sum;
+
     always_ff @(posedge clk) begin
-        column_sum     <= full_sum;
+        column_sum     <= s4_sum;
         s5_claimable   <= s4_claimable;
         s5_dead_column <= s4_dead_column;
         s5_second      <= s4_second;
