@@ -59,7 +59,7 @@ table.
      - Variant E does not fit with a full builder per column (about 110 % of the device).
      - serious
      - One seed finder per column, one cluster builder for every four columns with two cycles a row token, one claim arbiter and accumulator per column pair, five insertion lists and one position divider after the merge; one delay-training engine per side.
-     - Out-of-context runs of the seed finder with its builder and of the sort, synthesis and place and route of the whole design: not met. The design packs to 64,323 logic cells of 83,640 (77 %) and places legally, but router2 had not converged when the runs were stopped, with 2,368 to 5,544 overused wires on four seeds; the cluster processors are 30,380 LUT4 against 21,600 (``runs/ooc/core.md``, ``runs/pnr/variant-e.md``, and Resources in the specification).
+     - Out-of-context runs of the seed finder with its builder and of the sort, synthesis and place and route of the whole design: partly met. The design packs to 64,351 logic cells of 83,640 (77 %) and routes on all four seeds, but misses timing on five of six clocks; the cluster processors are 30,354 LUT4 against 21,600 (``runs/ooc/core.md``, ``runs/pnr/variant-e.md``, and Resources in the specification).
    * - DR-8
      - With a strict local maximum the merge rule never fires.
      - serious

@@ -408,3 +408,36 @@ place-and-route record), so the floorplan is used with the static placer only,
 and every logic cell has a region. The hold check uses nextpnr's delay model,
 which gives the global clock nets no delay, so clock skew is not included. The
 edge clocks and the IDDRX2F and ODDRX2F gearing are not timed by nextpnr.
+
+Free placement with fixed shell sites
+-------------------------------------
+
+``make pnr`` does not use the regions or the lock. Its placer is free, apart
+from the 104 block RAMs of the column stores and channel maps and the 32
+multipliers of the maps, which ``flow/shell_sites.py`` binds before placement.
+The column stores take block RAM row 70 for their processor copies, in column
+order from left to right, and row 82 for their readout copies under them. The
+maps of the even lanes sit between the processor copies and those of the odd
+lanes between the readout copies, each beside the columns that its windows
+reach, so the left lanes' maps are in the left half. Each map's multiplier is
+on the free site of row 58 nearest its map. This arrangement replaces the store
+row 46 of the rectangle for ``make pnr`` only. The free placer had put 101 of
+these block RAMs into rows 70 and 82 as well, but scattered along them, and the
+wire between them was most of the congestion that kept variant E from routing
+(the place-and-route record of variant E).
+
+.. list-table:: Shell sites in ``make pnr``
+   :header-rows: 1
+
+   * - Cells
+     - Row
+     - Order
+   * - processor copies of the 36 column stores
+     - block RAM row 70
+     - column order, with the maps of lanes 0, 2, ... 30 between them
+   * - readout copies of the 36 column stores
+     - block RAM row 82
+     - under their processor copies, with the maps of lanes 1, 3, ... 31 between them
+   * - multipliers of the 32 channel maps
+     - multiplier row 58
+     - nearest free site to the map

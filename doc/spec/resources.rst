@@ -5,9 +5,9 @@ The customer's estimates per unit and the figures measured for variant E.
 LUT counts are Yosys's LUT4 count with each carry cell counted as two. The
 measured column comes from ``make area VARIANT=E``, a synthesis with the
 hierarchy kept (``synth_ecp5 -nowidelut -noflatten`` with the flow's carry
-mapping), at commit ``13c7cc4``. Keeping the hierarchy stops some optimization
-across units, so the units add up to 64,306 LUT4 where the flattened synthesis
-of the same commit gives 61,747.
+mapping), at commit ``7e4f8c8``. Keeping the hierarchy stops some optimization
+across units, so the units add up to 64,412 LUT4 and 59,255 flip-flops where the
+flattened synthesis of the same commit gives 61,775 and 55,790.
 
 .. list-table::
    :header-rows: 1
@@ -26,10 +26,10 @@ of the same commit gives 61,747.
      - 2,232, 1,116, 72, 0, and 144 distributed RAMs
    * - Cluster processors, 36 (seed finders, builders, claim arbiters, accumulators)
      - 21,600, 0, 72
-     - 30,380, 32,924, 0, 0
+     - 30,354, 29,144, 0, 0
    * - Cluster sort and output link
      - 3,900, 4, 0
-     - sort 5,437, 4,149, 1, 9, and 90 distributed RAMs; formatter and link 1,157, 456, 2, 0
+     - sort 5,428, 4,149, 1, 9, and 90 distributed RAMs; formatter and link 1,157, 456, 2, 0
    * - Readout builder, Ethernet MAC, register bus
      - 4,500, 12, 0
      - 3,789, 2,736, 3, 0 for the MAC and register engine; the readout builder is not built
@@ -38,15 +38,15 @@ of the same commit gives 61,747.
      - 818, 598, 3, 0
    * - Rest of the shell, clocks, resets and top level
      -
-     - 2,721, 2,801, 0, 0
+     - 2,862, 3,326, 0, 0
    * - Whole variant E design
      - 53,160 of 83,640
-     - 64,306 LUT4 and 62,510 flip-flops; the flattened netlist packs into 64,323 of 83,640 logic cells (77 %)
+     - 64,412 LUT4 and 59,255 flip-flops; the flattened netlist packs into 64,351 of 83,640 logic cells (77 %)
 
 The cluster processors are 41 % above their estimate. The flip-flop count is
 high because the builders and arbiters keep their own copies of the rows and
-masks they read, which the device has to spare and which shorten the most
-congested routes (see the cluster core specification).
+grants they read, which shorten the most congested routes (see the cluster core
+specification).
 
 Packing overhead
 ----------------

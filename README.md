@@ -60,8 +60,8 @@ its output by the content of its inputs, so a rerun redoes only what changed.
 
 The figures below come from the runs recorded under `runs/` and from a
 clean-clone run of the test command at commit `054a4e1`. The variant E design is built end to
-end at full width, is checked against the model, packs into the device and
-places legally, but it has not yet been routed. Variant N has no
+end at full width, is checked against the model, and is placed and routed on
+four seeds, but misses timing on five of its six clocks. Variant N has no
 cluster core. The customer's targets stand as written; those not met are listed
 here with their causes.
 
@@ -74,9 +74,9 @@ here with their causes.
 | Unit testbenches | receive lane with the shared training engine, transmit link, clocks and resets, shell, cluster core E (bit-exact on every case and on random images), Ethernet: all pass |
 | Top-level testbench, scenario `images` | every frame matches the model; latency 651.3 to 651.5 ns over the run |
 | Top-level testbench, other scenarios | `lost_lane`, `rx_resets`, `fwd_clock_stop` and `board_reset` pass (645.9 to 657.3 ns); `ref_loss` fails on the latency after a relock |
-| Synthesis of variant E | 61,747 LUT4 (carry halves counted), 59,513 flip-flops, 113 block RAMs, 41 multipliers (`13c7cc4`) |
-| Packing of variant E | fits: 64,323 of 83,640 logic cells (77 %) |
-| Place and route of variant E | placed legally; router2 had not converged when the runs were stopped, with 2,368 to 5,544 overused wires on four seeds (`runs/pnr/variant-e.md`) |
+| Synthesis of variant E | 61,775 LUT4 (carry halves counted), 55,790 flip-flops, 113 block RAMs, 41 multipliers (`7e4f8c8`) |
+| Packing of variant E | fits: 64,351 of 83,640 logic cells (77 %) |
+| Place and route of variant E | routed on all four seeds (`7e4f8c8`); timing missed: core clock 56.1 to 67.3 MHz against 93.75 (`runs/pnr/variant-e.md`) |
 | Variant N | model, cases and specification only; no cluster core RTL |
 
 Until the Ethernet path is exercised by the top-level testbench, that testbench
@@ -91,20 +91,19 @@ full dwell on a running link is run only in the receive unit testbench.
 Each check in `tests/known_misses.txt` runs in `make test`, is reported when it
 fails, and stops the run if it passes while still listed.
 
-- Variant E places legally but has not been routed, so there are only the
-  placement's clock estimates and no routed clock figure
-  (`runs/pnr/variant-e.md`, `runs/pnr/variant-e-placement.png`). router2's
-  count of overused wires fell from about 27,000 to 2,223 over the fixes of this
-  round and was still falling slowly when the runs were stopped; the rest of it
-  sits around the channel maps, the write switch and the column stores at the
-  bottom of the die. The design packs to 77 % of the logic cells, above the
-  63 % that the customer's estimate of about 53,000 LUTs implies; the cluster
-  processors are 30,380 LUT4 against 21,600 (`make area`). Design review
-  finding DR-7 is therefore still open.
-- The placement uses no timing weights, because they made the core too dense
-  to route. Its estimates are 63.6 MHz for the core clock (93.75 needed) and
-  82.8 and 93.9 MHz for the receive clocks (150 needed), so timing closure has
-  not started.
+- Variant E routes on all four seeds but misses timing on five of its six
+  clocks (`runs/pnr/variant-e.md`, `runs/pnr/variant-e-placement.png`): the
+  core clock reaches 56.1 to 67.3 MHz (93.75 needed), the receive clocks 83.2
+  to 100.8 MHz and the transmit clock 88.4 to 94.9 MHz (150 needed), and the
+  Ethernet clock 94.7 to 101.4 MHz (125 needed). The worst paths are mostly
+  wire. The placement has no timing weights, because they had made the core too
+  dense to route before the shell's block RAMs were placed, and the core
+  clock's worst path runs from a flip-flop that synthesis shared among the
+  channel maps of a side. Hold is not analysed in `make pnr`.
+- The design packs to 77 % of the logic cells, above the 63 % that the
+  customer's estimate of about 53,000 LUTs implies; the cluster processors are
+  30,354 LUT4 against 21,600 (`make area`). Design review finding DR-7 is
+  therefore still open.
 - Out of context, the whole cluster core placed alone reaches 101.0 MHz on one
   seed (a third above its clock would be 125 MHz), limited by the claim
   arbiters' rank crossing the seam twice in a cycle, and the core-domain shell
@@ -139,7 +138,7 @@ fails, and stops the run if it passes while still listed.
   have no reader.
 - The board-identity inputs that the register protocol uses for the board
   number have no pins; the number is tied to 0.
-- Release items not run: place and route on four seeds, long Verilator runs,
+- Release items not run: place and route meeting timing on four seeds, long Verilator runs,
   coverage, the netlist smoke test, the four-state Icarus run of the whole
   design, and the bitstream. The top-level testbench compiles with Icarus but
   was not run there on the full design.

@@ -1,22 +1,72 @@
 # Variant E, full place and route
 
-The whole variant E design was taken through the flow with the real LPF. Since
-commit `7f4fa6f` it places legally with both analytical placers, which it did
-not before, but router2 has not converged on it. The four seeds of the
-committed flow at `6bb257b` (whose netlist is identical to that of `13c7cc4`)
-still had between 2,368 and 5,544 overused wires when they were stopped, so there is no routed
-design and no routed clock figure yet. The placement picture
-(`variant-e-placement.png`) and the clock estimates below come from seed 1 of
-that flow, after placement and before routing.
+The whole variant E design routes on all four seeds of the committed flow at
+`7e4f8c8`, and misses timing on five of its six clocks. The core clock reaches
+56.1 to 67.3 MHz against 93.75, the receive clocks 83.2 to 100.8 MHz and the
+transmit clock 88.4 to 94.9 MHz against 150, and the Ethernet clock 94.7 to
+101.4 MHz against 125. The placement picture (`variant-e-placement.png`) is that
+of seed 1, the committed seed.
 
 ```
 make pnr VARIANT=E SEED=1        # synthesis, then flow/pnr.sh
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json l1calo.json --lpf constraints/l1calo.lpf \
     --placer static --no-tmdriv --router router2 --router2-alt-weights --threads 3 --seed 1 \
-    --pre-route flow/placement.py --router2-heatmap congestion --report report.json --textcfg l1calo.config
+    --pre-place flow/shell_sites.py --pre-route flow/placement.py --router2-heatmap congestion \
+    --report report.json --textcfg l1calo.config
 ```
 
-## Synthesis and packing
+## Result
+
+`make pnr VARIANT=E SEED=1` to `SEED=4` at `7e4f8c8`, side by side with three
+threads each. Each run fails, as the flow must, on its clock checks
+(`reports: error: 5 clock checks failed`). The figures are nextpnr's routed
+maximum frequencies from `report.json`:
+
+| Seed | router2 iterations | `core_clk` | `rx_left_clk` | `rx_right_clk` | `tx_clk` | `eth_clk` | `rgmii_rx_clk` |
+|---|---|---|---|---|---|---|---|
+| 1 | 489 | 67.33 | 100.79 | 97.13 | 89.69 | 94.71 | 240.50 |
+| 2 | 270 | 57.67 | 86.51 | 100.38 | 88.35 | 98.61 | 198.10 |
+| 3 | 373 | 62.55 | 94.05 | 94.83 | 91.56 | 95.36 | 246.79 |
+| 4 | 409 | 56.10 | 83.17 | 99.52 | 94.94 | 101.41 | 211.15 |
+| Required | | 93.75 | 150 | 150 | 150 | 125 | 125 |
+
+All figures in MHz. The reference clock's own domain (two flip-flops of its
+monitor) reaches 542 to 711 MHz against 250. Utilization after packing, the same on every seed:
+
+```
+  TRELLIS_COMB       64351 /   83640
+  TRELLIS_FF         55790 /   83640
+  TRELLIS_RAMW         429 /   10455
+  DP16KD               113 /     208
+  MULT18X18D            41 /     156
+  EHXPLLL                3 /       4
+```
+
+## Why timing fails
+
+The placement has no timing weights and routing is what limits it, so every
+failing path is mostly wire. The worst path of each clock on seed 3 (`report.json`):
+
+| Clock | Path | Delay (ns) | Of it routing (ns) |
+|---|---|---|---|
+| `core_clk` | lane 7's elastic buffer to lane 2's multiplier in its channel map | 15.99 | 12.35 |
+| `rx_left_clk` | lane 11's decoder to its framer's CRC | 10.63 | 8.44 |
+| `rx_right_clk` | lane 31's decoder to its framer | 10.54 | 9.07 |
+| `tx_clk` | transmit idle flag to the link's image counter | 10.92 | 9.27 |
+| `eth_clk` | reference monitor to the RGMII monitor's synchronizer | 10.49 | 8.98 |
+
+The core path shows a flaw of the netlist, not only of the placement. The
+channel maps' select of the held slot-0 word is the same logic in every lane of
+a side, so synthesis kept one flip-flop for all of them, and its net crossed
+the die (9.06 ns) to reach lane 2's multiplier. The same holds for the maps'
+read-ahead controls and for the registers that the column stores take after
+the row reader's fan-out. The other paths run within one lane or one small
+unit and are long because the placer spread that unit; timing weights in the
+placement are the next step, now that the design routes with room to spare.
+
+## How the design came to route
+
+### Synthesis and packing
 
 | Commit | LUT4 (carry halves counted) | Flip-flops | Logic cells after packing |
 |---|---|---|---|
@@ -34,7 +84,7 @@ packer at `13c7cc4`:
 carry_ends: 1706 unread carry outs and 1706 ignored carry ins left open
 ```
 
-## Legalisation
+### Legalisation
 
 At `d1aabad` neither analytical placer legalised the design. The static placer
 stayed in strict legalisation at about 9.7 % logic overlap for more than 80
@@ -57,7 +107,7 @@ Info: Strict legalising 67305 cells...
 Info: HPWL after legalise: 620391.000000 (delta: 95951.562500)
 ```
 
-## Routing
+### Routing
 
 The router was then the limit. nextpnr's router1 had 248,000 of its arcs left
 after six minutes and was stopped. router2 converges when its count of overused
@@ -79,7 +129,7 @@ wires reaches zero. The table gives that count after some of its iterations.
 `--placer-heap-beta` of 0.75 and 0.65 gave the same placement as the default
 0.9 and the same router counts.
 
-## Cause and fixes
+### Cause and fixes
 
 router2's congestion maps (`--router2-heatmap`) put the overuse of the first
 netlists in one block in the middle of the die, where the core was packed, and
@@ -128,71 +178,65 @@ with a pre-place script moved part of the overuse up to that row, but left more
 of it overall (8,382 against 6,160 overused wires after 40 iterations), so it
 was not kept.
 
-## Result of the committed flow
+### Shell block RAMs and multipliers on fixed sites
 
-`make pnr VARIANT=E SEED=1` to `SEED=4` at `6bb257b`, each nextpnr on three
-threads, stopped by hand after 52 to 55 minutes of routing, when the count fell
-by about 1 % an iteration or less on every seed:
+The congestion maps of the committed flow at `6bb257b` put the overuse in the
+lower half of the die, across its width. The wire length of each net after
+placement (half the perimeter of its box) showed where it came from: in the
+region X 16 to 104, Y 48 to 95 the channel maps had 52,700 of 248,000, the
+nets of the shell core between the maps and the stores 41,600, and the 648
+read buses of the stores (`row_entries`) 27,400, with an average length of 47
+tiles. The free placer had filled rows 70 and 82, which hold 104 block RAMs,
+with 101 of the shell's 104, and its legaliser had scattered them: the readout
+copy of column 1 sat 56 tiles from its processor copy, and lane 20's map at
+X 42 with its multiplier at X 92.
 
-| Seed | router2 iterations | Overused wires, lowest | Overused wires, last |
-|---|---|---|---|
-| 1 | 125 | 3,259 (iteration 111) | 3,437 |
-| 2 | 64 | 5,533 (iteration 62) | 5,544 |
-| 3 | 142 | 3,095 (iteration 140) | 3,152 |
-| 4 | 197 | 2,223 (iteration 185) | 2,368 |
+`flow/shell_sites.py` now binds them before placement: the processor copies of
+the 36 columns in column order in row 70, the readout copies under them in row
+82, the maps of the even lanes between the processor copies and those of the
+odd lanes between the readout copies, each beside its columns, and each map's
+multiplier on the nearest free site of row 58. The trials ran on the netlist of
+`6bb257b` with the static placer without timing weights and router2 with its
+alternative weights, each stopped after at most 80 minutes:
 
-Packing and placement of every seed (the utilization table of nextpnr is
-written only at the end of a run, so these lines are from the packer):
+| Block RAMs and multipliers | Seed | Wire length after legalisation | Overused wires at iteration 20, 40, 90 | Lowest (iteration) |
+|---|---|---|---|---|
+| free (committed flow at `6bb257b`) | 4 | 631,114 | 7,934, 5,229, 3,293 | 2,223 (185) |
+| block RAMs bound | 4 | 581,643 | 5,185, 2,399, stopped | 1,818 (73) |
+| block RAMs and multipliers bound | 4 | 575,456 | 4,881, 2,297, 1,451 | 512 (226) |
+| block RAMs and multipliers bound | 1 | 572,700 | 4,946, 2,595, 856 | 38 (1,540) |
+| the same with router2's default weights | 1 | 572,700 | 550, 516 | 312 (29) |
+| maps in row 46 instead | 4 | 583,367 | 5,159, 3,046, 1,991 | 1,454 (152) |
 
-```
-Info: 	              DP16KD:     113/    208    54%
-Info: 	          MULT18X18D:      41/    156    26%
-Info: 	          TRELLIS_FF:   59513/  83640    71%
-Info: 	        TRELLIS_COMB:   64323/  83640    76%
-```
+The heap placer did not legalise this netlist, with or without regions that
+kept the lanes at the edges (`Unable to find legal placement for cell`).
+With the sites bound, router2 reached low counts but did not settle: after its
+lowest point the count rose again and swung between about 100 and 2,000 for
+hundreds of iterations, and with the default weights it rose after iteration 29.
+The last maps put the remaining overuse in the builders (`column_sum`, the
+copies `held` and `keep_copy`, `h2_last`, `own_row`) and on the input row of
+the core (`s1_energy`).
 
-Clock estimates of seed 1 after placement (`python3 flow/reports.py placelog
-pnr.log`); they are not routed figures, and the placement has no timing
-weights:
+Two netlist changes followed. A map register read gathered the 32 lanes'
+outputs (576 wires) into the core registers; it now passes two registered
+chains along the maps. Each builder summed a registered copy of its 42 span
+energies under three registered copies of the in-time masks; it now sums the
+span itself, which holds for both cycles of a token, and registers the sums.
+Together with the merge of the seed finder's copy of the last row into the
+core's, the netlist went from 59,513 to 55,790 flip-flops.
 
-| Clock | Estimated (MHz) | Required (MHz) |
-|---|---|---|
-| `core_clk` | 63.55 | 93.75 |
-| `rx_left_clk` | 82.84 | 150 |
-| `rx_right_clk` | 93.89 | 150 |
-| `tx_clk` | 113.82 | 150 |
-| `eth_clk` | 87.62 | 125 |
-| `rgmii_rx_clk` | 267.59 | 125 |
+The committed flow at `6bb257b` had stopped its four seeds after 52 to 55
+minutes of routing with 2,368 to 5,544 overused wires. At `7e4f8c8` the same
+flow with the sites bound routes every seed:
 
-Every clock but the RGMII receive clock misses, so timing closure has not
-started. Without timing weights the placer put the transmit logic in the middle
-of the die, away from its pins on the left edge.
-
-In the picture each logic tile is coloured by the clock of its cells: core clock
-red, left and right receive clocks blue and cyan, transmit clock orange,
-Ethernet green, RGMII receive purple, block RAMs brown, multipliers olive, pins
-black and clock cells pink. `flow/placement.py` draws it from the
-`placement.csv` that it writes from nextpnr before routing.
-
-In the last congestion map of seed 4 the overuse lies in the lower half of the
-die (tenths of the die from top to bottom: 54, 86, 102, 148, 166, 486, 1,276,
-1,629, 1,088, 294) and on the same nets as above:
-
-```
-239 174 row_entries[]
-228 155 g_core_e.u_core.s1_energy[]
-146 109 u_shell.u_shell_core.map_read_data[]
-127 112 u_shell.u_shell_core.window_entry[]
-```
-
-What remains is the density of the core-clock half of the shell (channel maps,
-write switch and stores, with 101 of their 104 block RAMs in two rows) next to the
-core's input register and seed finder, in a design at 77 % of the logic cells.
-The next steps are narrower buses between the maps and the stores, a shorter
-row path into the core, and a core closer to its estimate.
+| Commit | Flip-flops | Wire length after legalisation, seed 4 | Overused wires at iteration 40, seed 4 | Seeds routed |
+|---|---|---|---|---|
+| `6bb257b` | 59,513 | 631,114 | 5,229 | none of 4 |
+| `7e4f8c8` | 55,790 | 534,077 | 1,404 | 4 of 4 |
 
 ## Not run
 
-Routing to completion on any seed, timing and hold analysis of a routed design,
-the bitstream, variant N (no core) and the shell lock. The out-of-context runs of the units were not
-repeated for this netlist (`runs/ooc/core.md`).
+Hold analysis of the routed design (the `make pnr` flow reports setup only),
+timing-driven placement on this netlist, the bitstream, variant N (no core) and
+the shell lock. The out-of-context runs of the units were not repeated for this
+netlist (`runs/ooc/core.md`).
