@@ -47,7 +47,9 @@ module channel_map #(
     logic        first_read;
     logic [17:0] slot_entry;
 
-    always_ff @(posedge clk or posedge reset) begin
+    // the release is the same for every lane of a side, so these flops are kept in each map, where
+    // synthesis would otherwise share one set across the side and its nets would span the device
+    (* keep *) always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             prefetch       <= 1'b0;
             first_read     <= 1'b0;
@@ -68,7 +70,7 @@ module channel_map #(
 
     logic captured_prefetch;
 
-    always_ff @(posedge clk or posedge reset) begin
+    (* keep *) always_ff @(posedge clk or posedge reset) begin
         if (reset)
             captured_prefetch <= 1'b0;
         else
@@ -81,9 +83,7 @@ module channel_map #(
             slot_entry <= live_data;
     end
 
-    // The lane word of slot 0 and its flags are held for the multiply a cycle
-    // later. The select includes the lane's own slot_valid, so synthesis keeps
-    // one select flop a lane instead of one for all 32 multipliers.
+    // the lane word of slot 0 and its flags are held for the multiply a cycle later
     logic        first_held;
     logic [15:0] held_word;
     logic        held_bad;
@@ -91,7 +91,7 @@ module channel_map #(
     logic [15:0] word;
     logic        word_bad;
 
-    always_ff @(posedge clk or posedge reset) begin
+    (* keep *) always_ff @(posedge clk or posedge reset) begin
         if (reset)
             first_held <= 1'b0;
         else
