@@ -31,8 +31,7 @@ module column_store #(
 
     // the row reader's controls fan out to all 36 columns, so they are registered
     // once more here, after the fan-out; the row reader sends them one cycle early.
-    // The registers are kept in every column, where synthesis would otherwise share
-    // one set among all 36 and its nets would span the device
+    // Synthesis may share these registers among the columns.
     logic       image_boundary;
     logic       clear_enable;
     logic [4:0] clear_row;
@@ -42,7 +41,7 @@ module column_store #(
     logic       readout_write;
     logic [9:0] readout_write_address;
 
-    (* keep *) always_ff @(posedge clk or posedge reset) begin
+    always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             image_boundary <= 1'b0;
             clear_enable   <= 1'b0;
@@ -56,7 +55,7 @@ module column_store #(
         end
     end
 
-    (* keep *) always_ff @(posedge clk) begin
+    always_ff @(posedge clk) begin
         clear_row             <= clear_row_early;
         row_read_index        <= row_read_index_early;
         rows_read             <= rows_read_early;
@@ -139,7 +138,7 @@ module column_store #(
     // reader clears the copy not in use, so neither needs a wide clear
     logic mask_select;
 
-    (* keep *) always_ff @(posedge clk or posedge reset) begin
+    always_ff @(posedge clk or posedge reset) begin
         if (reset)
             mask_select <= 1'b0;
         else if (image_boundary)
