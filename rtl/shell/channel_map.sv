@@ -47,9 +47,7 @@ module channel_map #(
     logic        first_read;
     logic [17:0] slot_entry;
 
-    // the release is the same for every lane of a side, so these flops are kept in each map, where
-    // synthesis would otherwise share one set across the side and its nets would span the device
-    (* keep *) always_ff @(posedge clk or posedge reset) begin
+    always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             prefetch       <= 1'b0;
             first_read     <= 1'b0;
@@ -70,7 +68,7 @@ module channel_map #(
 
     logic captured_prefetch;
 
-    (* keep *) always_ff @(posedge clk or posedge reset) begin
+    always_ff @(posedge clk or posedge reset) begin
         if (reset)
             captured_prefetch <= 1'b0;
         else
@@ -83,7 +81,9 @@ module channel_map #(
             slot_entry <= live_data;
     end
 
-    // the lane word of slot 0 and its flags are held for the multiply a cycle later
+    // The lane word of slot 0 and its flags are held for the multiply a cycle
+    // later. Synthesis shares the select flop among the maps of a side; a kept
+    // flop in each map routed worse (place and route record of variant E).
     logic        first_held;
     logic [15:0] held_word;
     logic        held_bad;
@@ -91,7 +91,7 @@ module channel_map #(
     logic [15:0] word;
     logic        word_bad;
 
-    (* keep *) always_ff @(posedge clk or posedge reset) begin
+    always_ff @(posedge clk or posedge reset) begin
         if (reset)
             first_held <= 1'b0;
         else
