@@ -74,7 +74,7 @@ table.
      - A single-cycle 18-way pop of the sort lists does not close at 93.75 MHz.
      - minor
      - A pipelined merge; only the first pop is on the latency path.
-     - Out-of-context run of the sort at 125 MHz: passes, 133.3 MHz (``runs/ooc/core.md``).
+     - Out-of-context run of the sort at 125 MHz: passes, 133.3 MHz, and 128.8 MHz in the rerun at ``5060c73`` (``runs/ooc/core.md``).
    * - DR-11
      - The right side has one edge clock bridge, and the three clock inputs are on C/D pairs.
      - minor

@@ -523,10 +523,14 @@ and the stores, so its own paths are held to 110 MHz or more out of context.
      - 2
      - not finished, routing congested after 25 minutes
      -
-   * - as described here
+   * - before the builders summed the span directly
      - 1
      - 101.03
      - key order, rank of the lower pair, grant, synchronous reset of a job energy
+   * - as described here (rerun at ``5060c73``)
+     - 1
+     - 114.04
+     - key order of builder 8, grants of arbiter 14, job grant of arbiter 16
 
 The routes, not the logic, set the clock. The worst paths carry about 8 ns of
 routing against 2 ns of logic, so a net that spans the device starts at a
@@ -580,7 +584,7 @@ Open issues
      - full-rate handling of the densest seed pattern and the list inputs prepared for the divider, see resources
    * - Record 0 comes 29 cycles after row 29, nine more than the full-rate core, which sets the output word offset at 44
      - the core's own flush tokens (8 cycles to token 33), a builder for four columns (1) and up to four clusters of seed row 29 a list (4)
-   * - The whole core reaches 101.0 MHz out of context on seed 1 (103.4 before the last step), below the 110 MHz held for its own paths
+   * - The whole core reaches 114.0 MHz out of context on seed 1 (rerun at ``5060c73``), above the 110 MHz held for its own paths but below the 125 MHz of a third above its clock; other seeds were not run
      - routing of the grant logic between the arbiters, see timing; a rank kept by both pairs costs about 1,200 LUT4
-   * - The core has not been placed inside the design's floorplan, and hold was not examined
-     - only out-of-context runs of the core were made
+   * - In the placed and routed design the core clock reaches 56.1 to 67.3 MHz on four seeds (``7e4f8c8``), and hold was not examined
+     - the placement has no timing weights and the worst paths are mostly wire (place and route record of variant E)

@@ -104,9 +104,9 @@ fails, and stops the run if it passes while still listed.
   customer's estimate of about 53,000 LUTs implies; the cluster processors are
   30,354 LUT4 against 21,600 (`make area`). Design review finding DR-7 is
   therefore still open.
-- Out of context, the whole cluster core placed alone reaches 101.0 MHz on one
-  seed (a third above its clock would be 125 MHz), limited by the claim
-  arbiters' rank crossing the seam twice in a cycle, and the core-domain shell
+- Out of context, the whole cluster core placed alone reaches 114.0 MHz on one
+  seed at `5060c73` (a third above its clock would be 125 MHz), limited by the
+  claim arbiters' rank between builders, and the core-domain shell
   115.6 to 117.1 MHz. Neither is timed in context.
 - The locked shell placement has not been made.
 - Top-level scenario `ref_loss` fails because the latency after the relock

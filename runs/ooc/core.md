@@ -428,3 +428,30 @@ unknown. It is now an `always_comb` process.
 Not checked: hold, seeds other than 1 (seed 2 did not finish routing), and the core inside the design's
 floorplan, where the shell's placement is fixed. The sort and the accumulators
 did not appear among the worst paths of these runs and were not changed.
+
+## Rerun at `5060c73`
+
+The builders changed after these runs (the column sums are formed from the
+span at stage 3 and the registered copies of the span went away, `7e4f8c8`),
+and the seed finder's last row lost its separate register (`26981f6`). The four
+units were run again at `5060c73` with the same script, at 125 MHz on seed 1:
+
+```
+tb/unit/core/ooc.sh ooc_finder_builder ooc_sort ooc_claim_slice cluster_core_e
+```
+
+| Unit | LUT4 (carry cells as two) | FF | DP16KD | MULT18X18D | Seed 1 (MHz) | Before (MHz) |
+|---|---|---|---|---|---|---|
+| seed finder and one four-column builder | 5,316 | 4,647 | | | 154.63 | 127.2 |
+| sort with the divider | 5,458 | 5,373 | 1 | 9 | 128.77 | 133.3 |
+| claim slice | 462 | 1,039 | | | 213.77 | 157.9 |
+| whole `cluster_core_e` | 35,458 | 31,996 | 1 | 9 | 114.04 | 101.03 |
+
+The sort did not change, so its drop of 4.5 MHz is the spread of placements.
+The whole core now clears the 110 MHz aimed at for its own paths on this seed,
+and its worst path is still the claim rank between builders, from the key order
+of builder 8 through the grants of arbiter 14 into the job grant of arbiter 16
+(8.77 ns, 7.11 ns of it routing). The sort's worst path is its insertion choice
+into a list head (7.77 ns), and the finder and builder's the strip side select
+into a column sum (6.47 ns). Seeds other than 1 and hold were not run; the core
+in the device is timed in the place and route record, where it reaches less.
