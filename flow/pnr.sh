@@ -9,7 +9,14 @@ lpf="$ROOT/constraints/l1calo.lpf"
 clocks="$ROOT/constraints/clocks.csv"
 hours=${PNR_HOURS:-4}
 threads=${PNR_THREADS:-3}
-key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours threads=$threads $(nextpnr-ecp5 --version 2>&1)" "$netlist" "$lpf" "$clocks" "$0" \
+# PNR_TMDRIV=1 places with timing weights; by default the placer weighs wire length only
+case "${PNR_TMDRIV:-0}" in
+    0) placement=(--no-tmdriv) ;;
+    1) placement=() ;;
+    *) die "PNR_TMDRIV must be 0 or 1" ;;
+esac
+key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours threads=$threads placement=${placement[*]} $(nextpnr-ecp5 --version 2>&1)" \
+    "$netlist" "$lpf" "$clocks" "$0" \
     "$ROOT/flow/reports.py" "$ROOT/flow/placement.py" "$ROOT/flow/shell_sites.py")
 
 # the placement is drawn before routing, so a run that fails to route or misses timing still
@@ -17,7 +24,7 @@ key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours threads=$threads $(nextpn
 pnr_body() {
     local status=0
     local code=0
-    timeout "${hours}h" nextpnr-ecp5 $DEVICE --json "$netlist" --lpf "$lpf" --placer static --no-tmdriv --router router2 --router2-alt-weights \
+    timeout "${hours}h" nextpnr-ecp5 $DEVICE --json "$netlist" --lpf "$lpf" --placer static "${placement[@]}" --router router2 --router2-alt-weights \
         --threads "$threads" --seed "$SEED" --report report.json --textcfg l1calo.config \
         --pre-place "$ROOT/flow/shell_sites.py" --pre-route "$ROOT/flow/placement.py" --router2-heatmap congestion -l pnr.log -q || code=$?
     [ "$code" -eq 0 ] || status=1
@@ -30,6 +37,8 @@ pnr_body() {
     "$PYTHON" "$ROOT/flow/reports.py" placelog pnr.log | tee utilization.txt || status=1
     if [ -f report.json ]; then
         "$PYTHON" "$ROOT/flow/reports.py" nextpnr report.json | tee -a utilization.txt || status=1
+        "$PYTHON" "$ROOT/flow/reports.py" paths report.json | tee -a utilization.txt || status=1
+        "$PYTHON" "$ROOT/flow/reports.py" hold pnr.log | tee -a utilization.txt || status=1
         "$PYTHON" "$ROOT/flow/reports.py" clocks report.json "$clocks" | tee -a utilization.txt || status=1
     else
         if [ "$code" -eq 124 ]; then

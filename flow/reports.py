@@ -128,6 +128,58 @@ def nextpnr_place_log(args):
         print("router: no iteration was logged")
 
 
+def routed_part(text, name):
+    parts = text.split("Info: Routing complete.")
+    if len(parts) < 2:
+        raise ReportError(f"{name} has no finished routing")
+    routed = parts[-1]
+    if not re.search(r"Max frequency for clock", routed):
+        raise ReportError(f"{name} has no timing report after routing")
+    return routed
+
+
+def hold_check(args):
+    # nextpnr's timing report after routing lists hold (min delay) violations only when there are some,
+    # so the check needs the report itself and reads every line that names hold
+    with open(args.log) as handle:
+        routed = routed_part(handle.read(), args.log)
+    counts = re.findall(r"Info: (\d+) Hold/min time violations \(showing \d+ worst paths\):", routed)
+    named = re.findall(r"Hold/min time violation for (?:clock '[^']+'|path '[^']+' -> '[^']+'):", routed)
+    mentions = len(re.findall(r"Hold/min", routed))
+    if mentions != len(counts) + len(named):
+        raise ReportError(f"{args.log} names hold in a line that this check does not parse")
+    if len(counts) > 1:
+        raise ReportError(f"{args.log} has more than one hold summary after routing")
+    if counts:
+        raise ReportError(f"nextpnr reports {counts[0]} hold violations after routing")
+    if named:
+        raise ReportError(f"{args.log} lists hold violations without their count")
+    print("hold: nextpnr's timing report after routing lists no hold violation")
+
+
+def worst_paths(args):
+    with open(args.report) as handle:
+        data = json.load(handle)
+    paths = section(data, "critical_paths")
+    print("worst path of each clock (ns, of it routing)")
+    found = 0
+    for entry in paths:
+        start, end = section(entry, "from"), section(entry, "to")
+        if start != end:
+            continue
+        steps = section(entry, "path")
+        if not steps:
+            raise ReportError(f"the worst path of {start} has no steps")
+        total = sum(float(step["delay"]) for step in steps)
+        routing = sum(float(step["delay"]) for step in steps if step["type"] == "routing")
+        first, last = steps[0]["from"]["cell"], steps[-1]["to"]["cell"]
+        clock = start.split(" ", 1)[-1]
+        print(f"  {clock:24s} {total:6.2f} {routing:6.2f}  {first} -> {last}")
+        found += 1
+    if not found:
+        raise ReportError("report has no path within one clock")
+
+
 # units of the customer's estimate, by instance path; the first matching prefix wins
 AREA_UNITS = [
     ("receive lanes and training", ("u_shell.g_lane[", "u_shell.g_side[", "g_lane[")),
@@ -183,6 +235,12 @@ def main():
     command.add_argument("report")
     command.add_argument("clocks")
     command.set_defaults(handler=check_clocks)
+    command = commands.add_parser("hold")
+    command.add_argument("log")
+    command.set_defaults(handler=hold_check)
+    command = commands.add_parser("paths")
+    command.add_argument("report")
+    command.set_defaults(handler=worst_paths)
     command = commands.add_parser("area")
     command.add_argument("report")
     command.set_defaults(handler=hierarchy_area)
