@@ -148,8 +148,6 @@ def hold_check(args):
     mentions = len(re.findall(r"Hold/min", routed))
     if mentions != len(counts) + len(named):
         raise ReportError(f"{args.log} names hold in a line that this check does not parse")
-    if len(counts) > 1:
-        raise ReportError(f"{args.log} has more than one hold summary after routing")
     if counts:
         raise ReportError(f"nextpnr reports {counts[0]} hold violations after routing")
     if named:
@@ -164,10 +162,9 @@ def worst_paths(args):
     print("worst path of each clock (ns, of it routing)")
     found = 0
     for entry in paths:
-        start, end = section(entry, "from"), section(entry, "to")
+        start, end, steps = section(entry, "from"), section(entry, "to"), section(entry, "path")
         if start != end:
             continue
-        steps = section(entry, "path")
         if not steps:
             raise ReportError(f"the worst path of {start} has no steps")
         total = sum(float(step["delay"]) for step in steps)

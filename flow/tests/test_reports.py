@@ -235,6 +235,179 @@ def test_missing_log(tmp_path):
     assert_refused(result)
 
 
+# hold check on the part of the log after routing
+
+HOLD_OK = "hold: nextpnr's timing report after routing lists no hold violation"
+
+ROUTED_PATHS = """\
+
+Info: Critical path report for clock 'core_clk' (posedge -> posedge):
+Info:       type curr  total name
+Info:   clk-to-q  0.40  0.40 Source u_shell.g_lane[7].u_lane.u_buffer.slot_error_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_Q.Q
+Info:    routing  8.94  9.33 Net u_shell.g_lane[0].u_lane.u_buffer.slot_error_TRELLIS_FF_DI_Q_LUT4_C_Z[0] (113,81) -> (16,67)
+Info:                          Sink u_shell.u_shell_core.g_lane[15].u_channel_map.word_LUT4_Z_13.C
+Info:      logic  0.18  9.51 Source u_shell.u_shell_core.g_lane[15].u_channel_map.word_LUT4_Z_13.F
+Info:    routing  3.23  12.74 Net u_shell.u_shell_core.g_lane[15].u_channel_map.word[6] (16,67) -> (59,58)
+Info:                          Sink u_shell.u_shell_core.g_lane[15].u_channel_map.product_TRELLIS_FF_Q_1_DI_MULT18X18D_P9.A6
+Info:      logic  3.07  15.81 Source u_shell.u_shell_core.g_lane[15].u_channel_map.product_TRELLIS_FF_Q_1_DI_MULT18X18D_P9.P17
+Info:    routing  1.53  17.34 Net u_shell.u_shell_core.g_lane[15].u_channel_map.product_TRELLIS_FF_Q_1_DI[17] (59,58) -> (59,63)
+Info:                          Sink u_shell.u_shell_core.g_lane[15].u_channel_map.product_TRELLIS_FF_Q_6.M
+Info:      setup  0.00  17.34 Source u_shell.u_shell_core.g_lane[15].u_channel_map.product_TRELLIS_FF_Q_6.M
+Info: 3.64 ns logic, 13.70 ns routing
+
+Info: Critical path report for cross-domain path 'posedge core_clk' -> 'posedge eth_clk':
+Info:       type curr  total name
+Info:   clk-to-q  0.40  0.40 Source u_shell.u_shell_core.u_core_bridge.target_status_TRELLIS_FF_Q.Q
+Info:    routing  0.93  1.32 Net u_shell.u_shell_core.u_core_bridge.target_status[0] (101,29) -> (101,24)
+Info:                          Sink u_shell.u_shell_core.u_tx_bridge.target_status_TRELLIS_FF_Q.DI
+Info:      setup  0.00  1.32 Source u_shell.u_shell_core.u_tx_bridge.target_status_TRELLIS_FF_Q.DI
+Info: 0.40 ns logic, 0.93 ns routing
+"""
+
+SAME_CLOCK = "ERROR: Hold/min time violation for clock 'posedge rx_left_clk':"
+CROSS_CLOCK = "ERROR: Hold/min time violation for path 'posedge rx_left_clk' -> 'posedge core_clk':"
+
+HOLD_PATH = """\
+Info:       type curr  total name
+Info:   clk-to-q  0.40  0.40 Source u_shell.g_lane[3].u_io.sample_TRELLIS_FF_Q.Q
+Info:    routing  0.12  0.52 Net u_shell.g_lane[3].u_io.sample[1] (2,40) -> (2,40)
+Info:                          Sink u_shell.g_lane[3].u_lane.gear_TRELLIS_FF_Q_7.M
+Info:       hold -0.61 -0.09 Source u_shell.g_lane[3].u_lane.gear_TRELLIS_FF_Q_7.M
+Info: -0.21 ns logic, 0.12 ns routing
+"""
+
+
+def allowed(header):
+    # with --timing-allow-fail the same report is logged as warnings
+    return header.replace("ERROR:", "Warning:", 1)
+
+
+def hold_report(count, headers):
+    text = f"\nInfo: {count} Hold/min time violations (showing 10 worst paths):\n"
+    for header in headers:
+        text += "\n" + header + "\n" + HOLD_PATH
+    return text
+
+
+ROUTED = PLACER + ESTIMATES + GLOBALS + ROUTER2_FINISHED + ROUTED_PATHS
+
+
+def assert_error(result):
+    assert_refused(result)
+    assert result.stderr.startswith("reports: error:"), result.stderr
+
+
+def test_routed_log_without_hold_violations(tmp_path):
+    result = run(tmp_path, "hold", "pnr.log", ROUTED + ROUTED_TIMING)
+    assert result.returncode == 0, result.stderr
+    assert HOLD_OK in result.stdout.splitlines()
+
+
+def test_hold_violations_after_routing(tmp_path):
+    headers = [SAME_CLOCK] * 6 + [CROSS_CLOCK] * 4
+    result = run(tmp_path, "hold", "pnr.log", ROUTED + hold_report(14, headers) + ROUTED_TIMING)
+    assert_error(result)
+    assert re.search(r"\b14\b", result.stderr), result.stderr
+    assert HOLD_OK not in result.stdout
+
+
+def test_hold_violations_with_allow_fail(tmp_path):
+    headers = [allowed(SAME_CLOCK), allowed(CROSS_CLOCK)]
+    result = run(tmp_path, "hold", "pnr.log", ROUTED + hold_report(2, headers) + ROUTED_TIMING)
+    assert_error(result)
+    assert re.search(r"\b2\b", result.stderr), result.stderr
+    assert HOLD_OK not in result.stdout
+
+
+def test_zero_hold_count_still_fails(tmp_path):
+    result = run(tmp_path, "hold", "pnr.log", ROUTED + hold_report(0, []) + ROUTED_TIMING)
+    assert_error(result)
+    assert HOLD_OK not in result.stdout
+
+
+def test_two_hold_counts_after_routing(tmp_path):
+    log = ROUTED + hold_report(1, [SAME_CLOCK]) + hold_report(1, [CROSS_CLOCK]) + ROUTED_TIMING
+    result = run(tmp_path, "hold", "pnr.log", log)
+    assert_error(result)
+    assert HOLD_OK not in result.stdout
+
+
+@pytest.mark.parametrize("header", [SAME_CLOCK, CROSS_CLOCK, allowed(SAME_CLOCK), allowed(CROSS_CLOCK)])
+def test_hold_violation_without_count(tmp_path, header):
+    result = run(tmp_path, "hold", "pnr.log", ROUTED + "\n" + header + "\n" + HOLD_PATH + ROUTED_TIMING)
+    assert_error(result)
+    assert HOLD_OK not in result.stdout
+
+
+@pytest.mark.parametrize("line", [
+    "Info: worst Hold/min slack -0.214 ns",
+    "Warning: Hold/min check skipped for net u_clocks.ref_global",
+    "ERROR: Hold/min time violation for clock core_clk",
+    "Info: 3 Hold/min time violations (showing 3 worst paths):",
+])
+def test_unknown_hold_line_after_routing(tmp_path, line):
+    result = run(tmp_path, "hold", "pnr.log", ROUTED + "\n" + line + "\n" + ROUTED_TIMING)
+    assert_error(result)
+    assert HOLD_OK not in result.stdout
+
+
+@pytest.mark.parametrize("placed", [
+    hold_report(5, [SAME_CLOCK, CROSS_CLOCK, allowed(SAME_CLOCK)]),
+    "\n" + CROSS_CLOCK + "\n" + HOLD_PATH,
+    "Info: worst Hold/min slack -0.214 ns\n",
+])
+def test_hold_lines_before_routing_are_ignored(tmp_path, placed):
+    log = PLACER + ESTIMATES + placed + GLOBALS + ROUTER2_FINISHED + ROUTED_PATHS + ROUTED_TIMING
+    result = run(tmp_path, "hold", "pnr.log", log)
+    assert result.returncode == 0, result.stderr
+    assert HOLD_OK in result.stdout.splitlines()
+
+
+def test_only_the_last_routing_counts(tmp_path):
+    first = PLACER + ESTIMATES + GLOBALS + ROUTER1_FINISHED + hold_report(3, [SAME_CLOCK] * 3) + ROUTED_TIMING
+    result = run(tmp_path, "hold", "pnr.log", first + ROUTER2_FINISHED + ROUTED_PATHS + ROUTED_TIMING)
+    assert result.returncode == 0, result.stderr
+    assert HOLD_OK in result.stdout.splitlines()
+
+    result = run(tmp_path, "hold", "pnr.log", first + ROUTER2_FINISHED + ROUTED_PATHS + hold_report(1, [CROSS_CLOCK])
+                 + ROUTED_TIMING)
+    assert_error(result)
+
+
+def test_last_routing_without_timing_report(tmp_path):
+    log = PLACER + ESTIMATES + GLOBALS + ROUTER1_FINISHED + ROUTED_PATHS + ROUTED_TIMING + ROUTER2_FINISHED
+    result = run(tmp_path, "hold", "pnr.log", log)
+    assert_error(result)
+    assert HOLD_OK not in result.stdout
+
+
+@pytest.mark.parametrize("log", [
+    PLACER + ESTIMATES + GLOBALS + ROUTER2,
+    PLACER + ESTIMATES + GLOBALS + ROUTER2 + ROUTED_PATHS + ROUTED_TIMING,
+])
+def test_log_without_finished_routing(tmp_path, log):
+    result = run(tmp_path, "hold", "pnr.log", log)
+    assert_error(result)
+    assert HOLD_OK not in result.stdout
+
+
+@pytest.mark.parametrize("tail", ["", ROUTED_PATHS, ROUTED_PATHS[:600]])
+def test_run_cut_before_routed_timing(tmp_path, tail):
+    result = run(tmp_path, "hold", "pnr.log", PLACER + ESTIMATES + GLOBALS + ROUTER2_FINISHED + tail)
+    assert_error(result)
+    assert HOLD_OK not in result.stdout
+
+
+def test_empty_log_for_hold(tmp_path):
+    assert_error(run(tmp_path, "hold", "pnr.log", ""))
+
+
+def test_missing_log_for_hold(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), "hold", str(tmp_path / "absent.log")],
+                            capture_output=True, text=True, timeout=60)
+    assert_error(result)
+
+
 # stat -json reports of a hierarchical netlist
 
 def module_name(path, kind="unit_part"):
@@ -440,3 +613,182 @@ def test_missing_report(tmp_path):
     result = subprocess.run([sys.executable, str(SCRIPT), "area", str(tmp_path / "absent.json")],
                             capture_output=True, text=True, timeout=60)
     assert_refused(result)
+
+
+# critical paths of report.json after routing
+
+PATHS_HEADING = "worst path of each clock (ns, of it routing)"
+
+LANE_FF = "u_shell.g_lane[7].u_lane.u_buffer.slot_error_TRELLIS_FF_DI_Q_LUT4_C_Z_TRELLIS_FF_Q"
+GAIN_LUT = "u_shell.u_shell_core.g_lane[15].u_channel_map.word_LUT4_Z_13"
+GAIN_MULT = "u_shell.u_shell_core.g_lane[15].u_channel_map.product_TRELLIS_FF_Q_1_DI_MULT18X18D_P9"
+GAIN_FF = "u_shell.u_shell_core.g_lane[15].u_channel_map.product_TRELLIS_FF_Q_6"
+PARSER_FF = "u_shell.u_eth.u_parser.echo_write_TRELLIS_FF_Q"
+PARSER_LUT = "u_shell.u_eth.u_parser.request_commit_LUT4_Z_D"
+PARSER_COMMIT = "u_shell.u_eth.u_parser.request_commit_TRELLIS_FF_Q"
+LINK_FF = "u_shell.u_tx_link.serial_word_TRELLIS_FF_Q_3"
+LINK_ODDR = "u_shell.u_tx_link.g_pair[1].u_out.ODDRX1F"
+BRIDGE_FF = "u_shell.u_shell_core.u_core_bridge.target_status_TRELLIS_FF_Q"
+TX_BRIDGE_FF = "u_shell.u_shell_core.u_tx_bridge.target_status_TRELLIS_FF_Q"
+RESET_LUT = "board_reset_n_LUT4_D"
+RESET_FF = "u_clocks.u_clock_reset.u_eth_reset.stages_TRELLIS_FF_Q"
+GRAY_FF = "u_shell.g_lane[3].u_lane.u_buffer.write_gray_TRELLIS_FF_Q_2"
+GRAY_SYNC = "u_shell.g_lane[3].u_lane.u_buffer.write_sync_TRELLIS_FF_Q_2"
+RGMII_FF = "u_shell.u_eth.u_rgmii_rx.fall_data_TRELLIS_FF_Q_1"
+RGMII_LUT = "u_shell.u_eth.u_rgmii_rx.nibble_LUT4_Z_1"
+RGMII_CAPTURE = "u_shell.u_eth.u_rgmii_rx.byte_TRELLIS_FF_Q_5"
+
+
+def step(kind, delay, source, sink=None):
+    sink = sink or source
+    return {"delay": delay, "from": {"cell": source[0], "port": source[1]},
+            "to": {"cell": sink[0], "port": sink[1]}, "type": kind}
+
+
+def critical_path(start, end, steps):
+    return {"from": start, "path": steps, "to": end}
+
+
+# the core_clk path and its figures are those of a routed variant E run
+CORE_PATH = critical_path("posedge core_clk", "posedge core_clk", [
+    step("clk-to-q", 0.39500001072883606, (LANE_FF, "Q")),
+    step("routing", 8.937999725341797, (LANE_FF, "Q"), (GAIN_LUT, "C")),
+    step("logic", 0.18000000715255737, (GAIN_LUT, "C"), (GAIN_LUT, "F")),
+    step("routing", 3.2290000915527344, (GAIN_LUT, "F"), (GAIN_MULT, "A6")),
+    step("logic", 3.065999984741211, (GAIN_MULT, "A6"), (GAIN_MULT, "P17")),
+    step("routing", 1.5329999923706055, (GAIN_MULT, "P17"), (GAIN_FF, "M")),
+    step("setup", 0, (GAIN_FF, "M")),
+])
+
+ETH_PATH = critical_path("posedge eth_clk", "posedge eth_clk", [
+    step("clk-to-q", 0.39500001072883606, (PARSER_FF, "Q")),
+    step("routing", 1.9730000495910645, (PARSER_FF, "Q"), (PARSER_LUT, "B")),
+    step("logic", 0.18000000715255737, (PARSER_LUT, "B"), (PARSER_LUT, "F")),
+    step("routing", 0.718999981880188, (PARSER_LUT, "F"), (PARSER_COMMIT, "DI")),
+    step("setup", 0.28700000047683716, (PARSER_COMMIT, "DI")),
+])
+
+# ends on the output register, so the last step is routing and its cells differ
+TX_PATH = critical_path("posedge tx_clk", "posedge tx_clk", [
+    step("clk-to-q", 0.39500001072883606, (LINK_FF, "Q")),
+    step("routing", 2.0869998931884766, (LINK_FF, "Q"), (LINK_ODDR, "D0")),
+])
+
+CROSS_PATHS = [
+    critical_path("posedge core_clk", "posedge eth_clk", [
+        step("clk-to-q", 0.39500001072883606, (BRIDGE_FF, "Q")),
+        step("routing", 30.925999641418457, (BRIDGE_FF, "Q"), (TX_BRIDGE_FF, "DI")),
+        step("setup", 0, (TX_BRIDGE_FF, "DI")),
+    ]),
+    critical_path("<async>", "posedge eth_clk", [
+        step("source", 0, (RESET_LUT, "Z")),
+        step("routing", 27.269999742507935, (RESET_LUT, "Z"), (RESET_FF, "LSR")),
+        step("setup", 0.28700000047683716, (RESET_FF, "LSR")),
+    ]),
+    critical_path("posedge rx_left_clk", "posedge core_clk", [
+        step("clk-to-q", 0.39500001072883606, (GRAY_FF, "Q")),
+        step("routing", 2.4200000762939453, (GRAY_FF, "Q"), (GRAY_SYNC, "M")),
+        step("setup", 0, (GRAY_SYNC, "M")),
+    ]),
+]
+
+EXPECTED_PATHS = {
+    "core_clk": ("17.34", "13.70", LANE_FF, GAIN_FF),
+    "eth_clk": ("3.55", "2.69", PARSER_FF, PARSER_COMMIT),
+    "tx_clk": ("2.48", "2.09", LINK_FF, LINK_ODDR),
+}
+
+
+def timing_report(paths):
+    return {
+        "critical_paths": paths,
+        "fmax": {
+            "core_clk": {"achieved": 57.67, "constraint": 93.76},
+            "eth_clk": {"achieved": 98.61, "constraint": 125.0},
+            "tx_clk": {"achieved": 88.35, "constraint": 150.01},
+        },
+        "utilization": {"TRELLIS_COMB": {"available": 83640, "used": 76292}},
+    }
+
+
+def run_paths(tmp_path, report):
+    return run(tmp_path, "paths", "report.json", json.dumps(report, indent=2))
+
+
+def path_lines(result):
+    assert result.returncode == 0, result.stderr
+    lines = [line for line in result.stdout.splitlines() if line.strip()]
+    assert lines.count(PATHS_HEADING) == 1, result.stdout
+    found = {}
+    for line in lines[lines.index(PATHS_HEADING) + 1:]:
+        match = re.fullmatch(r"\s*(\S+)\s+(\d+\.\d\d)\s+(\d+\.\d\d)\s+(\S+) -> (\S+)\s*", line)
+        assert match, line
+        assert match.group(1) not in found, f"clock {match.group(1)} is listed twice"
+        found[match.group(1)] = match.groups()[1:]
+    return found
+
+
+def test_worst_path_of_each_clock(tmp_path):
+    report = timing_report([CORE_PATH, ETH_PATH, TX_PATH] + CROSS_PATHS)
+    assert path_lines(run_paths(tmp_path, report)) == EXPECTED_PATHS
+
+
+def test_cross_clock_paths_are_skipped(tmp_path):
+    report = timing_report(CROSS_PATHS[:1] + [CORE_PATH] + CROSS_PATHS[1:] + [TX_PATH])
+    result = run_paths(tmp_path, report)
+    assert path_lines(result) == {name: EXPECTED_PATHS[name] for name in ("core_clk", "tx_clk")}
+    for cell in (BRIDGE_FF, TX_BRIDGE_FF, RESET_LUT, RESET_FF, GRAY_FF, GRAY_SYNC):
+        assert cell not in result.stdout
+    assert "rx_left_clk" not in result.stdout and "<async>" not in result.stdout
+    for figure in ("31.32", "30.93", "27.56", "27.27"):
+        assert figure not in result.stdout
+
+
+def test_falling_edge_clock(tmp_path):
+    falling = critical_path("negedge rgmii_rx_clk", "negedge rgmii_rx_clk", [
+        step("clk-to-q", 0.39500001072883606, (RGMII_FF, "Q")),
+        step("routing", 4.111000061035156, (RGMII_FF, "Q"), (RGMII_LUT, "A")),
+        step("logic", 0.18000000715255737, (RGMII_LUT, "A"), (RGMII_LUT, "F")),
+        step("routing", 0.6600000262260437, (RGMII_LUT, "F"), (RGMII_CAPTURE, "DI")),
+        step("setup", 0, (RGMII_CAPTURE, "DI")),
+    ])
+    result = run_paths(tmp_path, timing_report([falling, ETH_PATH]))
+    assert path_lines(result) == {
+        "rgmii_rx_clk": ("5.35", "4.77", RGMII_FF, RGMII_CAPTURE),
+        "eth_clk": EXPECTED_PATHS["eth_clk"],
+    }
+
+
+def test_report_without_critical_paths(tmp_path):
+    report = timing_report([CORE_PATH])
+    del report["critical_paths"]
+    assert_error(run_paths(tmp_path, report))
+
+
+@pytest.mark.parametrize("key", ["from", "to", "path"])
+@pytest.mark.parametrize("index", [0, 2])
+def test_path_entry_without_field(tmp_path, key, index):
+    paths = json.loads(json.dumps([CORE_PATH, ETH_PATH] + CROSS_PATHS))
+    del paths[index][key]
+    assert_error(run_paths(tmp_path, timing_report(paths)))
+
+
+def test_clock_path_without_steps(tmp_path):
+    report = timing_report([CORE_PATH, critical_path("posedge eth_clk", "posedge eth_clk", [])] + CROSS_PATHS)
+    assert_error(run_paths(tmp_path, report))
+
+
+@pytest.mark.parametrize("paths", [CROSS_PATHS, []])
+def test_no_path_within_one_clock(tmp_path, paths):
+    assert_error(run_paths(tmp_path, timing_report(paths)))
+
+
+def test_truncated_timing_report(tmp_path):
+    text = json.dumps(timing_report([CORE_PATH, ETH_PATH] + CROSS_PATHS), indent=2)
+    assert_error(run(tmp_path, "paths", "report.json", text[:len(text) // 2]))
+
+
+def test_missing_timing_report(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), "paths", str(tmp_path / "absent.json")],
+                            capture_output=True, text=True, timeout=60)
+    assert_error(result)
