@@ -76,7 +76,7 @@ here with their causes.
 | Top-level testbench, other scenarios | `lost_lane`, `rx_resets`, `fwd_clock_stop` and `board_reset` pass (645.9 to 657.3 ns); `ref_loss` fails on the latency after a relock |
 | Synthesis of variant E | 61,775 LUT4 (carry halves counted), 55,790 flip-flops, 113 block RAMs, 41 multipliers (`7e4f8c8`) |
 | Packing of variant E | fits: 64,351 of 83,640 logic cells (77 %) |
-| Place and route of variant E | routed on all four seeds (`7e4f8c8`); timing missed: core clock 56.1 to 67.3 MHz against 93.75 (`runs/pnr/variant-e.md`) |
+| Place and route of variant E | routed on all four seeds (`7e4f8c8`, repeated at `60a842a`); timing missed: core clock 56.1 to 67.3 MHz against 93.75 (`runs/pnr/variant-e.md`) |
 | Variant N | model, cases and specification only; no cluster core RTL |
 
 Until the Ethernet path is exercised by the top-level testbench, that testbench
@@ -98,8 +98,11 @@ fails, and stops the run if it passes while still listed.
   Ethernet clock 94.7 to 101.4 MHz (125 needed). The worst paths are mostly
   wire. The placement has no timing weights, because they had made the core too
   dense to route before the shell's block RAMs were placed, and the core
-  clock's worst path runs from a flip-flop that synthesis shared among the
-  channel maps of a side. Hold is not analysed in `make pnr`.
+  clock's worst path on three seeds runs from a flip-flop that synthesis shared
+  among the channel maps of a side. Keeping such flip-flops in every map cost
+  routability and was taken out again. `make pnr` fails on any hold violation
+  that nextpnr reports, and it reports none, but no hold analysis of the routed
+  delays was run.
 - The design packs to 77 % of the logic cells, above the 63 % that the
   customer's estimate of about 53,000 LUTs implies; the cluster processors are
   30,354 LUT4 against 21,600 (`make area`). Design review finding DR-7 is

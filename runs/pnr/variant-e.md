@@ -1,11 +1,14 @@
 # Variant E, full place and route
 
-The whole variant E design routes on all four seeds of the committed flow at
-`7e4f8c8`, and misses timing on five of its six clocks. The core clock reaches
-56.1 to 67.3 MHz against 93.75, the receive clocks 83.2 to 100.8 MHz and the
-transmit clock 88.4 to 94.9 MHz against 150, and the Ethernet clock 94.7 to
-101.4 MHz against 125. The placement picture (`variant-e-placement.png`) is that
-of seed 1, the committed seed.
+The whole variant E design routes on all four seeds of the committed flow, and
+misses timing on five of its six clocks. The core clock reaches 56.1 to 67.3
+MHz against 93.75, the receive clocks 83.2 to 100.8 MHz and the transmit clock
+88.4 to 94.9 MHz against 150, and the Ethernet clock 94.7 to 101.4 MHz against
+125. The runs were made at `7e4f8c8` and again at `60a842a`, from an empty
+build folder. The two netlists differ only in the source paths that Yosys
+writes into them, and both runs gave the same router iterations and clock
+figures on every seed. The placement picture
+(`variant-e-placement.png`) is that of seed 1, the committed seed.
 
 ```
 make pnr VARIANT=E SEED=1        # synthesis, then flow/pnr.sh
@@ -17,8 +20,8 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json l1calo.json --lpf constra
 
 ## Result
 
-`make pnr VARIANT=E SEED=1` to `SEED=4` at `7e4f8c8`, side by side with three
-threads each. Each run fails, as the flow must, on its clock checks
+`make pnr VARIANT=E SEED=1` to `SEED=4` at `7e4f8c8` and at `60a842a`, side by
+side with three threads each. Each run fails, as the flow must, on its clock checks
 (`reports: error: 5 clock checks failed`). The figures are nextpnr's routed
 maximum frequencies from `report.json`:
 
@@ -42,6 +45,13 @@ monitor) reaches 542 to 711 MHz against 250. Utilization after packing, the same
   EHXPLLL                3 /       4
 ```
 
+nextpnr's timing report after routing lists no hold violation on any of the
+four seeds (`reports.py hold`, read from the logs of the `60a842a` runs). This
+is not a hold analysis. The floorplan chapter of the specification records that
+nextpnr computes no hold slack for this device, and the check of the routed
+delays that the release flow makes (`hold.py` on nextpnr's SDF) was not run on
+these seeds.
+
 ## Why timing fails
 
 The placement has no timing weights and routing is what limits it, so every
@@ -61,8 +71,38 @@ a side, so synthesis kept one flip-flop for all of them, and its net crossed
 the die (9.06 ns) to reach lane 2's multiplier. The same holds for the maps'
 read-ahead controls and for the registers that the column stores take after
 the row reader's fan-out. The other paths run within one lane or one small
-unit and are long because the placer spread that unit; timing weights in the
-placement are the next step, now that the design routes with room to spare.
+unit and are long because the placer spread that unit.
+
+The worst core path of each seed (`reports.py paths`, `60a842a` runs):
+
+| Seed | Path | Delay (ns) | Of it routing (ns) |
+|---|---|---|---|
+| 1 | key order of builder 1 through the claim rank to a job register of arbiter 17 | 14.85 | 13.20 |
+| 2 | the shared slot-0 select to lane 15's multiplier | 17.34 | 13.70 |
+| 3 | the shared slot-0 select to lane 2's multiplier | 15.99 | 12.35 |
+| 4 | the shared slot-0 select to lane 2's multiplier | 17.82 | 14.18 |
+
+## Control registers kept per unit
+
+Keeping the shared controls in every unit was tried twice, with a keep
+attribute on the maps' read-ahead and slot-0 select flip-flops, and in the
+first trial also on the column stores' copies of the row reader's controls and
+their mask select. Each routed fewer seeds than the netlist without the keeps,
+so neither was kept (`5060c73` and `60a842a` took the attributes out again).
+
+| Commit | Kept | LUT4 | Flip-flops | Seeds routed (iteration) | `core_clk` of a routed seed | Seeds stopped |
+|---|---|---|---|---|---|---|
+| `7e4f8c8` | none | 61,775 | 55,790 | 1 to 4 (270 to 489) | 56.10 to 67.33 | none |
+| `097a7d0` | map and column-store controls | 62,113 | 57,115 | 3 (476) | 71.55 | 1, 2, 4 at the four-hour limit, between 100 and 300 overused wires after 700 to 1,100 iterations |
+| `5060c73` | map controls | 62,033 | 56,100 | 2 (818) | 42.94 | 1, 3, 4 by hand with 327, 109 and 344 overused wires after 804, 1,044 and 739 iterations |
+
+The `097a7d0` runs had two threads each, the others three. On the routed seed of
+`097a7d0` the worst core path moved to the sort's insertion choice (13.98 ns,
+11.84 ns of it routing). On that of `5060c73` it was the epoch control's launch
+logic, which the placer had spread over the die in three legs of 5.4 to 6.8 ns
+(23.29 ns, 21.82 ns of it routing). One routed seed of each does not separate
+the effect of the keeps on timing from the spread between placements, but the
+loss of routability was seen on every other seed.
 
 ## How the design came to route
 
@@ -236,7 +276,7 @@ flow with the sites bound routes every seed:
 
 ## Not run
 
-Hold analysis of the routed design (the `make pnr` flow reports setup only),
-timing-driven placement on this netlist, the bitstream, variant N (no core) and
-the shell lock. The out-of-context runs of the units were not repeated for this
-netlist (`runs/ooc/core.md`).
+A hold analysis of the routed design (see Result), the bitstream, variant N
+(no core) and the shell lock. The out-of-context runs of the core units were
+repeated at `5060c73`, whose core is that of this netlist (`runs/ooc/core.md`);
+those of the shell, the lanes and the links were not.
