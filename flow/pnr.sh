@@ -17,7 +17,7 @@ case "${PNR_TMDRIV:-0}" in
 esac
 key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours threads=$threads placement=${placement[*]} $(nextpnr-ecp5 --version 2>&1)" \
     "$netlist" "$lpf" "$clocks" "$0" \
-    "$ROOT/flow/reports.py" "$ROOT/flow/placement.py" "$ROOT/flow/shell_sites.py")
+    "$ROOT/flow/reports.py" "$ROOT/flow/placement.py" "$ROOT/flow/shell_sites.py" "$ROOT/flow/floorplan/hold.py")
 
 # the placement is drawn before routing, so a run that fails to route or misses timing still
 # leaves its picture, its router progress and its reports, and then fails
@@ -25,7 +25,7 @@ pnr_body() {
     local status=0
     local code=0
     timeout "${hours}h" nextpnr-ecp5 $DEVICE --json "$netlist" --lpf "$lpf" --placer static "${placement[@]}" --router router2 --router2-alt-weights \
-        --threads "$threads" --seed "$SEED" --report report.json --textcfg l1calo.config \
+        --threads "$threads" --seed "$SEED" --report report.json --textcfg l1calo.config --sdf l1calo.sdf \
         --pre-place "$ROOT/flow/shell_sites.py" --pre-route "$ROOT/flow/placement.py" --router2-heatmap congestion -l pnr.log -q || code=$?
     [ "$code" -eq 0 ] || status=1
     if [ -f placement.csv ]; then
@@ -39,6 +39,7 @@ pnr_body() {
         "$PYTHON" "$ROOT/flow/reports.py" nextpnr report.json | tee -a utilization.txt || status=1
         "$PYTHON" "$ROOT/flow/reports.py" paths report.json | tee -a utilization.txt || status=1
         "$PYTHON" "$ROOT/flow/reports.py" hold pnr.log | tee -a utilization.txt || status=1
+        "$PYTHON" "$ROOT/flow/floorplan/hold.py" l1calo.sdf --strict --out hold.csv | tee -a utilization.txt || status=1
         "$PYTHON" "$ROOT/flow/reports.py" clocks report.json "$clocks" | tee -a utilization.txt || status=1
     else
         if [ "$code" -eq 124 ]; then

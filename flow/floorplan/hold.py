@@ -147,6 +147,7 @@ def main():
     parser.add_argument("sdf")
     parser.add_argument("--clocks", help="net, driver, port table of the clock nets, to name the clocks")
     parser.add_argument("--out", help="csv of clock, worst slack (ns), violations, endpoints")
+    parser.add_argument("--strict", action="store_true", help="exit 1 when any clock has a violation")
     args = parser.parse_args()
     try:
         worst = hold_slack(args.sdf)
@@ -166,6 +167,10 @@ def main():
             writer.writerows(rows)
     if not rows:
         print("hold: error: no register path was timed", file=sys.stderr)
+        return 1
+    failing = sum(row[2] for row in rows)
+    if args.strict and failing:
+        print(f"hold: error: {failing} hold violations", file=sys.stderr)
         return 1
     return 0
 

@@ -100,3 +100,21 @@ def test_no_checks_fails(tmp_path):
     path.write_text("(DELAYFILE\n  (TIMESCALE 1ps)\n)\n")
     with pytest.raises(hold.SdfError):
         hold.hold_slack(str(path))
+
+
+def run_main(monkeypatch, path, *options):
+    monkeypatch.setattr("sys.argv", ["hold.py", path, *options])
+    return hold.main()
+
+
+def test_strict_fails_on_a_violation(tmp_path, monkeypatch, capsys):
+    text = SDF.replace("ROUTE_A", "0:0:0").replace("(300:350:400) (300:350:400)", "(10:10:10) (10:10:10)")
+    path = tmp_path / "fast.sdf"
+    path.write_text(text)
+    assert run_main(monkeypatch, str(path)) == 0
+    assert run_main(monkeypatch, str(path), "--strict") == 1
+    assert "1 hold violations" in capsys.readouterr().err
+
+
+def test_strict_passes_without_violations(tmp_path, monkeypatch):
+    assert run_main(monkeypatch, write(tmp_path, "20:30:40"), "--strict") == 0
