@@ -100,9 +100,9 @@ fails, and stops the run if it passes while still listed.
   dense to route before the shell's block RAMs were placed, and the core
   clock's worst path on three seeds runs from a flip-flop that synthesis shared
   among the channel maps of a side. Keeping such flip-flops in every map cost
-  routability and was taken out again. `make pnr` fails on any hold violation
-  that nextpnr reports, and it reports none, but no hold analysis of the routed
-  delays was run.
+  routability and was taken out again. `make pnr` checks hold on the routed
+  delays of each clock; of the recorded seeds only seed 1 was checked, with no
+  violation.
 - The design packs to 77 % of the logic cells, above the 63 % that the
   customer's estimate of about 53,000 LUTs implies; the cluster processors are
   30,354 LUT4 against 21,600 (`make area`). Design review finding DR-7 is

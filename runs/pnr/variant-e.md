@@ -46,11 +46,21 @@ monitor) reaches 542 to 711 MHz against 250. Utilization after packing, the same
 ```
 
 nextpnr's timing report after routing lists no hold violation on any of the
-four seeds (`reports.py hold`, read from the logs of the `60a842a` runs). This
-is not a hold analysis. The floorplan chapter of the specification records that
-nextpnr computes no hold slack for this device, and the check of the routed
-delays that the release flow makes (`hold.py` on nextpnr's SDF) was not run on
-these seeds.
+four seeds (`reports.py hold`, read from the logs of the `60a842a` runs), but
+that report is not taken as a hold analysis. The hold check of the routed
+delays (`flow/floorplan/hold.py` on nextpnr's SDF, part of `make pnr` since
+`c502a73`) was run on seed 1 by hand, with the command above and `--sdf`, which
+gave the same routing (489 iterations, 67.33 MHz). It found no violation:
+
+```
+hold: u_clocks.u_core_dcc/CLKO worst   0.317 ns, 0 violations in 90750 endpoints
+hold: u_clocks.u_eth_dcc/CLKO  worst   0.359 ns, 0 violations in 8246 endpoints
+hold: u_clocks.u_rx_left_dcc/CLKO worst   0.359 ns, 0 violations in 13602 endpoints
+hold: u_clocks.u_tx_dcc/CLKO   worst   0.361 ns, 0 violations in 1032 endpoints
+```
+
+Seeds 2 to 4 were not checked for hold. The check covers paths launched and
+captured on the same clock net, and paths between clocks are not part of it.
 
 ## Why timing fails
 
@@ -276,7 +286,7 @@ flow with the sites bound routes every seed:
 
 ## Not run
 
-A hold analysis of the routed design (see Result), the bitstream, variant N
+Hold on seeds 2 to 4 (see Result), the bitstream, variant N
 (no core) and the shell lock. The out-of-context runs of the core units were
 repeated at `5060c73`, whose core is that of this netlist (`runs/ooc/core.md`);
 those of the shell, the lanes and the links were not.
