@@ -9,8 +9,8 @@ lpf="$ROOT/constraints/l1calo.lpf"
 clocks="$ROOT/constraints/clocks.csv"
 hours=${PNR_HOURS:-4}
 threads=${PNR_THREADS:-3}
-# PNR_TMDRIV=1 places with timing weights; by default the placer weighs wire length only
-case "${PNR_TMDRIV:-0}" in
+# PNR_TMDRIV=0 places by wire length only, without timing weights
+case "${PNR_TMDRIV:-1}" in
     0) placement=(--no-tmdriv) ;;
     1) placement=() ;;
     *) die "PNR_TMDRIV must be 0 or 1" ;;

@@ -415,6 +415,8 @@ Free placement with fixed shell sites
 ``make pnr`` does not use the regions or the lock. Its placer is free, apart
 from the 104 block RAMs of the column stores and channel maps and the 32
 multipliers of the maps, which ``flow/shell_sites.py`` binds before placement.
+The placer weighs timing as well as wire length, unless ``PNR_TMDRIV=0`` is
+given.
 The column stores take block RAM row 70 for their processor copies, in column
 order from left to right, and row 82 for their readout copies under them. The
 maps of the even lanes sit between the processor copies and those of the odd
