@@ -586,5 +586,5 @@ Open issues
      - the core's own flush tokens (8 cycles to token 33), a builder for four columns (1) and up to four clusters of seed row 29 a list (4)
    * - The whole core reaches 114.0 MHz out of context on seed 1 (rerun at ``5060c73``), above the 110 MHz held for its own paths but below the 125 MHz of a third above its clock; other seeds were not run
      - routing of the grant logic between the arbiters, see timing; a rank kept by both pairs costs about 1,200 LUT4
-   * - In the placed and routed design the core clock reaches 56.1 to 67.3 MHz on four seeds (``7e4f8c8``), and hold was checked on seed 1 only
-     - the placement has no timing weights and the worst paths are mostly wire (place and route record of variant E)
+   * - In the placed and routed design the core clock reaches 70.5 to 85.6 MHz on four seeds with timing-driven placement (``c23cf30``), and hold was checked on seed 1 only
+     - the worst paths are mostly wire, on three seeds in the sort's list insertion (place and route record of variant E)

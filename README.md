@@ -76,7 +76,7 @@ here with their causes.
 | Top-level testbench, other scenarios | `lost_lane`, `rx_resets`, `fwd_clock_stop` and `board_reset` pass (645.9 to 657.3 ns); `ref_loss` fails on the latency after a relock |
 | Synthesis of variant E | 61,775 LUT4 (carry halves counted), 55,790 flip-flops, 113 block RAMs, 41 multipliers (`7e4f8c8`) |
 | Packing of variant E | fits: 64,351 of 83,640 logic cells (77 %) |
-| Place and route of variant E | routed on all four seeds (`7e4f8c8`, repeated at `60a842a`); timing missed: core clock 56.1 to 67.3 MHz against 93.75 (`runs/pnr/variant-e.md`) |
+| Place and route of variant E | routed on all four seeds with timing-driven placement (`c23cf30`); timing missed: core clock 70.5 to 85.6 MHz against 93.75 (`runs/pnr/variant-e.md`) |
 | Variant N | model, cases and specification only; no cluster core RTL |
 
 Until the Ethernet path is exercised by the top-level testbench, that testbench
@@ -93,16 +93,14 @@ fails, and stops the run if it passes while still listed.
 
 - Variant E routes on all four seeds but misses timing on five of its six
   clocks (`runs/pnr/variant-e.md`, `runs/pnr/variant-e-placement.png`): the
-  core clock reaches 56.1 to 67.3 MHz (93.75 needed), the receive clocks 83.2
-  to 100.8 MHz and the transmit clock 88.4 to 94.9 MHz (150 needed), and the
-  Ethernet clock 94.7 to 101.4 MHz (125 needed). The worst paths are mostly
-  wire. The placement has no timing weights, because they had made the core too
-  dense to route before the shell's block RAMs were placed, and the core
-  clock's worst path on three seeds runs from a flip-flop that synthesis shared
-  among the channel maps of a side. Keeping such flip-flops in every map cost
-  routability and was taken out again. `make pnr` checks hold on the routed
-  delays of each clock; of the recorded seeds only seed 1 was checked, with no
-  violation.
+  core clock reaches 70.5 to 85.6 MHz (93.75 needed), the receive clocks 109.8
+  to 124.6 MHz and the transmit clock 113.3 to 133.2 MHz (150 needed), and the
+  Ethernet clock 88.2 to 113.8 MHz (125 needed). The worst paths are mostly
+  wire: the sort's list insertion on three seeds of the core clock, and the
+  single register of the eth domain reset on two seeds of the Ethernet clock.
+  `make pnr` checks hold on the routed delays of each clock; of the recorded
+  timing-driven seeds only seed 1 was checked, with no violation (worst slack
+  0.359 ns).
 - The design packs to 77 % of the logic cells, above the 63 % that the
   customer's estimate of about 53,000 LUTs implies; the cluster processors are
   30,354 LUT4 against 21,600 (`make area`). Design review finding DR-7 is

@@ -1,40 +1,45 @@
 # Variant E, full place and route
 
-The whole variant E design routes on all four seeds of the committed flow, and
-misses timing on five of its six clocks. The core clock reaches 56.1 to 67.3
-MHz against 93.75, the receive clocks 83.2 to 100.8 MHz and the transmit clock
-88.4 to 94.9 MHz against 150, and the Ethernet clock 94.7 to 101.4 MHz against
-125. The runs were made at `7e4f8c8` and again at `60a842a`, from an empty
-build folder. The two netlists differ only in the source paths that Yosys
-writes into them, and both runs gave the same router iterations and clock
-figures on every seed. The placement picture
-(`variant-e-placement.png`) is that of seed 1, the committed seed.
+The whole variant E design routes on all four seeds of the committed flow, with
+timing-driven placement, and misses timing on five of its six clocks. The core
+clock reaches 70.5 to 85.6 MHz against 93.75, the receive clocks 109.8 to 124.6
+MHz and the transmit clock 113.3 to 133.2 MHz against 150, and the Ethernet
+clock 88.2 to 113.8 MHz against 125. Without timing weights, as the flow placed
+until `6312868`, the same netlist routed on all four seeds at 56.1 to 67.3 MHz
+on the core clock (Without timing weights, below). The placement picture
+(`variant-e-placement.png`) is that of seed 1, the committed seed, with timing
+weights.
 
 ```
 make pnr VARIANT=E SEED=1        # synthesis, then flow/pnr.sh
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json l1calo.json --lpf constraints/l1calo.lpf \
-    --placer static --no-tmdriv --router router2 --router2-alt-weights --threads 3 --seed 1 \
+    --placer static --router router2 --router2-alt-weights --threads 3 --seed 1 \
     --pre-place flow/shell_sites.py --pre-route flow/placement.py --router2-heatmap congestion \
-    --report report.json --textcfg l1calo.config
+    --report report.json --textcfg l1calo.config --sdf l1calo.sdf
 ```
 
 ## Result
 
-`make pnr VARIANT=E SEED=1` to `SEED=4` at `7e4f8c8` and at `60a842a`, side by
-side with three threads each. Each run fails, as the flow must, on its clock checks
-(`reports: error: 5 clock checks failed`). The figures are nextpnr's routed
-maximum frequencies from `report.json`:
+`PNR_TMDRIV=1 make pnr VARIANT=E SEED=1` to `SEED=4` at `c23cf30`, side by side
+with three threads each; timing-driven placement is the default of `make pnr`
+from `6312868` on, and the netlist is that of `7e4f8c8` apart from its source
+paths. Seed 3 was also run once by hand with the same command, with the same
+result. Each run fails, as the flow must, on its clock
+checks (`reports: error: 5 clock checks failed`). The figures are nextpnr's
+routed maximum frequencies from `report.json`:
 
 | Seed | router2 iterations | `core_clk` | `rx_left_clk` | `rx_right_clk` | `tx_clk` | `eth_clk` | `rgmii_rx_clk` |
 |---|---|---|---|---|---|---|---|
-| 1 | 489 | 67.33 | 100.79 | 97.13 | 89.69 | 94.71 | 240.50 |
-| 2 | 270 | 57.67 | 86.51 | 100.38 | 88.35 | 98.61 | 198.10 |
-| 3 | 373 | 62.55 | 94.05 | 94.83 | 91.56 | 95.36 | 246.79 |
-| 4 | 409 | 56.10 | 83.17 | 99.52 | 94.94 | 101.41 | 211.15 |
+| 1 | 649 | 81.03 | 118.75 | 112.60 | 113.30 | 88.18 | 248.88 |
+| 2 | 1,142 | 85.59 | 119.36 | 115.74 | 131.06 | 113.79 | 252.91 |
+| 3 | 700 | 76.26 | 122.31 | 124.63 | 133.21 | 113.29 | 213.81 |
+| 4 | 758 | 70.53 | 109.77 | 109.78 | 129.43 | 104.25 | 243.31 |
 | Required | | 93.75 | 150 | 150 | 150 | 125 | 125 |
 
 All figures in MHz. The reference clock's own domain (two flip-flops of its
-monitor) reaches 542 to 711 MHz against 250. Utilization after packing, the same on every seed:
+monitor) reaches 495 to 729 MHz against 250. Routing took 53 to 86 minutes a
+seed, against 11 to 16 minutes without timing weights. Utilization after
+packing, the same on every seed and in both placements:
 
 ```
   TRELLIS_COMB       64351 /   83640
@@ -45,27 +50,86 @@ monitor) reaches 542 to 711 MHz against 250. Utilization after packing, the same
   EHXPLLL                3 /       4
 ```
 
-nextpnr's timing report after routing lists no hold violation on any of the
-four seeds (`reports.py hold`, read from the logs of the `60a842a` runs), but
-that report is not taken as a hold analysis. The hold check of the routed
-delays (`flow/floorplan/hold.py` on nextpnr's SDF, part of `make pnr` since
-`c502a73`) was run on seed 1 by hand, with the command above and `--sdf`, which
-gave the same routing (489 iterations, 67.33 MHz). It found no violation:
+Seed 1 was run again with `PNR_TMDRIV=1 make pnr VARIANT=E SEED=1` at
+`c502a73`, where `make pnr` has nextpnr write its SDF and checks hold on the
+routed delays (`flow/floorplan/hold.py --strict`). It gave the same routing
+(649 iterations, the same six clock figures) and no hold violation:
 
 ```
-hold: u_clocks.u_core_dcc/CLKO worst   0.317 ns, 0 violations in 90750 endpoints
+hold: nextpnr's timing report after routing lists no hold violation
+hold: u_clocks.u_core_dcc/CLKO worst   0.359 ns, 0 violations in 90750 endpoints
 hold: u_clocks.u_eth_dcc/CLKO  worst   0.359 ns, 0 violations in 8246 endpoints
 hold: u_clocks.u_rx_left_dcc/CLKO worst   0.359 ns, 0 violations in 13602 endpoints
-hold: u_clocks.u_tx_dcc/CLKO   worst   0.361 ns, 0 violations in 1032 endpoints
+hold: u_clocks.u_rx_right_dcc/CLKO worst   0.359 ns, 0 violations in 13602 endpoints
+hold: u_clocks.u_tx_dcc/CLKO   worst   0.359 ns, 0 violations in 1032 endpoints
 ```
 
 Seeds 2 to 4 were not checked for hold. The check covers paths launched and
 captured on the same clock net, and paths between clocks are not part of it.
+nextpnr's own report after routing lists no hold violation on any seed
+(`reports.py hold`), but that report is not taken as a hold analysis.
 
 ## Why timing fails
 
-The placement has no timing weights and routing is what limits it, so every
-failing path is mostly wire. The worst path of each clock on seed 3 (`report.json`):
+Routing still limits every clock, but less than before: the worst paths carry
+about 85 % routing. The worst path of each clock on seed 1 (`reports.py paths`):
+
+| Clock | Path | Delay (ns) | Of it routing (ns) |
+|---|---|---|---|
+| `core_clk` | sort list 2's insertion choice to the full flag of an entry | 12.34 | 10.87 |
+| `rx_left_clk` | lane 12's decoder to its framer's CRC | 8.42 | 6.41 |
+| `rx_right_clk` | lane 22's decoder to its framer's CRC | 8.88 | 7.12 |
+| `tx_clk` | transmit idle flag to an entry register of the link | 8.83 | 7.35 |
+| `eth_clk` | the eth domain's reset register to the Ethernet transmitter | 11.34 | 10.66 |
+
+The worst core path of each seed:
+
+| Seed | Path | Delay (ns) | Of it routing (ns) |
+|---|---|---|---|
+| 1 | sort list 2's insertion choice to the full flag of an entry | 12.34 | 10.87 |
+| 2 | the seed finder's merge flag to a row register of builder 1 | 11.68 | 11.29 |
+| 3 | sort list 4's next choice to the head register | 13.11 | 11.04 |
+| 4 | sort list 0's insertion choice to an entry | 14.18 | 11.99 |
+
+Timing weights took the shared slot-0 select of the channel maps out of the
+worst paths. On three seeds the core clock is now set by the sort's insertion,
+the path that reaches 128.8 MHz out of context (7.77 ns, `runs/ooc/core.md`);
+in the device the placer spreads a list's entries over a wider area and the
+same logic takes 12.3 to 14.2 ns. On seed 2 it is the finder's merge flag, one
+register whose net reaches the row registers of the builders. The Ethernet
+clock's worst path on seeds 1 and 4 starts at the single register of the eth
+domain reset, which enters the logic of the whole Ethernet block and of the
+clock controller, so one net spans them. The receive paths run within one lane,
+from the decoder to the framer's CRC. None of these was changed in the netlist;
+copies of the reset and of the merge flag per unit, and a placement region for
+each sort list, are the next steps.
+
+## Without timing weights
+
+`make pnr VARIANT=E SEED=1` to `SEED=4` at `7e4f8c8` and at `60a842a`, side by
+side with three threads each, placed with `--no-tmdriv`. The runs at `60a842a`
+started from an empty build folder; the two netlists differ only in the source
+paths that Yosys writes into them, and both gave the same router iterations and
+clock figures on every seed. The figures are nextpnr's routed maximum
+frequencies from `report.json`:
+
+| Seed | router2 iterations | `core_clk` | `rx_left_clk` | `rx_right_clk` | `tx_clk` | `eth_clk` | `rgmii_rx_clk` |
+|---|---|---|---|---|---|---|---|
+| 1 | 489 | 67.33 | 100.79 | 97.13 | 89.69 | 94.71 | 240.50 |
+| 2 | 270 | 57.67 | 86.51 | 100.38 | 88.35 | 98.61 | 198.10 |
+| 3 | 373 | 62.55 | 94.05 | 94.83 | 91.56 | 95.36 | 246.79 |
+| 4 | 409 | 56.10 | 83.17 | 99.52 | 94.94 | 101.41 | 211.15 |
+| Required | | 93.75 | 150 | 150 | 150 | 125 | 125 |
+
+nextpnr's timing report after routing lists no hold violation on any of the
+four seeds (`reports.py hold`, read from the logs of the `60a842a` runs), but
+that report is not taken as a hold analysis. The hold check of the routed
+delays (`flow/floorplan/hold.py` on nextpnr's SDF) was run on seed 1 by hand,
+with the command of these runs and `--sdf`, which gave the same routing (489
+iterations, 67.33 MHz). It found no violation, the worst slack being 0.317 ns
+on the core clock over 90,750 endpoints.
+
+The worst path of each clock on seed 3:
 
 | Clock | Path | Delay (ns) | Of it routing (ns) |
 |---|---|---|---|
@@ -80,17 +144,9 @@ channel maps' select of the held slot-0 word is the same logic in every lane of
 a side, so synthesis kept one flip-flop for all of them, and its net crossed
 the die (9.06 ns) to reach lane 2's multiplier. The same holds for the maps'
 read-ahead controls and for the registers that the column stores take after
-the row reader's fan-out. The other paths run within one lane or one small
-unit and are long because the placer spread that unit.
-
-The worst core path of each seed (`reports.py paths`, `60a842a` runs):
-
-| Seed | Path | Delay (ns) | Of it routing (ns) |
-|---|---|---|---|
-| 1 | key order of builder 1 through the claim rank to a job register of arbiter 17 | 14.85 | 13.20 |
-| 2 | the shared slot-0 select to lane 15's multiplier | 17.34 | 13.70 |
-| 3 | the shared slot-0 select to lane 2's multiplier | 15.99 | 12.35 |
-| 4 | the shared slot-0 select to lane 2's multiplier | 17.82 | 14.18 |
+the row reader's fan-out. The worst core path was this select on seeds 2 to 4
+(15.99 to 17.82 ns) and the claim rank between builders 1 and 17 on seed 1
+(14.85 ns, 13.20 ns of it routing).
 
 ## Control registers kept per unit
 
@@ -99,6 +155,7 @@ attribute on the maps' read-ahead and slot-0 select flip-flops, and in the
 first trial also on the column stores' copies of the row reader's controls and
 their mask select. Each routed fewer seeds than the netlist without the keeps,
 so neither was kept (`5060c73` and `60a842a` took the attributes out again).
+These runs placed without timing weights.
 
 | Commit | Kept | LUT4 | Flip-flops | Seeds routed (iteration) | `core_clk` of a routed seed | Seeds stopped |
 |---|---|---|---|---|---|---|
@@ -283,6 +340,11 @@ flow with the sites bound routes every seed:
 |---|---|---|---|---|
 | `6bb257b` | 59,513 | 631,114 | 5,229 | none of 4 |
 | `7e4f8c8` | 55,790 | 534,077 | 1,404 | 4 of 4 |
+
+With the sites bound, timing weights no longer kept the core too dense to
+route. The same netlist with timing-driven placement had 555,968 of wire length
+after legalisation on seed 4, and every seed routed, in 649 to 1,142 router2
+iterations (Result).
 
 ## Not run
 
