@@ -38,8 +38,8 @@ runs the unit testbenches, runs the short top-level testbench scenarios,
 synthesizes variant E, packs it for the device, and runs the planted-bug checks.
 It needs Yosys with `read_slang`, nextpnr-ecp5 with the Trellis database,
 Verilator 5, Icarus Verilog 13 and Python 3.11 with pytest. A clean-clone run
-of `.ci/run` with an empty home folder took 13.7 minutes on this machine at
-commit `054a4e1`.
+of `.ci/run` with an empty home folder took 24.2 minutes on this machine at
+commit `6312868`, beside a place-and-route run on three threads.
 
 Other targets, run outside continuous integration:
 
@@ -47,7 +47,7 @@ Other targets, run outside continuous integration:
 |---|---|
 | `make model` | both Murphi models and their broken rule sets (Debian package rumur) |
 | `make pinplan` | the early pin-plan build through place and route |
-| `make pnr VARIANT=E SEED=1` | full place and route of one variant on one seed (stops after `PNR_HOURS`, default 4) |
+| `make pnr VARIANT=E SEED=1` | full place and route of one variant on one seed, with timing-driven placement (`PNR_TMDRIV=0` without) and the hold check (stops after `PNR_HOURS`, default 4) |
 | `make area VARIANT=E` | synthesis with the hierarchy kept, counts by unit of the customer's estimate |
 | `make release-pnr` | both variants on four seeds, with the summary table |
 | `make sim-long` | long top-level runs with random images |
@@ -59,7 +59,7 @@ its output by the content of its inputs, so a rerun redoes only what changed.
 ## Status
 
 The figures below come from the runs recorded under `runs/` and from a
-clean-clone run of the test command at commit `054a4e1`. The variant E design is built end to
+clean-clone run of the test command at commit `6312868`. The variant E design is built end to
 end at full width, is checked against the model, and is placed and routed on
 four seeds, but misses timing on five of its six clocks. Variant N has no
 cluster core. The customer's targets stand as written; those not met are listed
