@@ -71,8 +71,8 @@ nextpnr's own report after routing lists no hold violation on any seed
 
 ## Why timing fails
 
-Routing still limits every clock, but less than before: the worst paths carry
-about 85 % routing. The worst path of each clock on seed 1 (`reports.py paths`):
+Routing still limits every clock: 76 to 94 % of each worst path below is
+routing. The worst path of each clock on seed 1 (`reports.py paths`):
 
 | Clock | Path | Delay (ns) | Of it routing (ns) |
 |---|---|---|---|
