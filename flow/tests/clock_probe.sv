@@ -31,11 +31,11 @@ module clock_probe (
 
     clock_network u_clocks (
         .ref_clk, .osc_clk, .rx_left_fwd_clk, .rx_right_fwd_clk, .rgmii_rxc, .board_reset_n,
-        .reset_request(5'd0), .image_marks({15'd0, right_mark, 15'd0, left_mark}),
+        .reset_request(5'd0), .image_marks({15'd0, right_mark, 15'd0, left_mark}), .rx_slip_request(2'b00),
         .core_clk, .rx_left_clk, .rx_right_clk, .tx_clk, .eth_clk, .rgmii_rx_clk,
         .rx_left_eclk, .rx_right_eclk, .tx_eclk,
         .eth_reset, .core_reset, .rx_left_reset, .rx_right_reset, .tx_reset, .rgmii_rx_reset,
-        .rx_left_gear_reset(), .rx_right_gear_reset(), .tx_gear_reset(),
+        .rx_left_gear_reset(), .rx_right_gear_reset(), .tx_gear_reset(), .rx_slip_done(),
         .tx_idle, .clock_present, .clock_counts, .pll_locked, .tx_on_oscillator, .reference_lost
     );
 

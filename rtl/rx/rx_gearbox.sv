@@ -10,7 +10,8 @@ module rx_gearbox (
     output logic       first_symbol,
     output logic [9:0] symbol,
     output logic       first_word,
-    output logic       lock_rd
+    output logic       lock_rd,
+    output logic [1:0] offset
 );
 
     localparam logic [9:0] K28_5_NEGATIVE = 10'h17C;
@@ -54,7 +55,6 @@ module rx_gearbox (
     // holds window[offset + 4 +: 16] of the cycle before without a wide multiplexer.
     // the idle word that sets the lock is not decoded; the next word starts in the
     // disparity of the comma, because an idle word keeps the running disparity.
-    logic [1:0]  offset;
     logic [2:0]  phase;
     logic [19:4] word;
     logic [19:0] word_next;

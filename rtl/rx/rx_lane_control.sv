@@ -22,13 +22,17 @@ module rx_lane_control (
     input  logic aligned,
     input  logic drop,
     input  logic lost,
+    input  logic side_checked,
+    input  logic side_slipped,
+    output logic word_waiting,
     output logic word_locked
 );
 
-    typedef enum logic [1:0] {
+    typedef enum logic [2:0] {
         WAIT,
         TRAIN,
         HUNT,
+        HOLD,
         LOCKED
     } state_t;
 
@@ -38,6 +42,7 @@ module rx_lane_control (
     logic       retry_ready;
 
     assign train_request  = state == WAIT;
+    assign word_waiting   = state == HOLD;
     assign measure_locked = state == TRAIN && locked;
     assign measure_idle   = state == TRAIN && locked && decoded_strobe && word_idle;
     assign measure_error  = state == TRAIN && locked && decoded_strobe && word_error;
@@ -52,7 +57,8 @@ module rx_lane_control (
             unlock      <= 1'b1;
             word_locked <= 1'b0;
         end else begin
-            unlock <= (state == TRAIN && train_unlock) || (state == LOCKED && drop);
+            unlock <= (state == TRAIN && train_unlock) || (state == LOCKED && drop)
+                      || ((state == HUNT || state == HOLD) && side_slipped);
 
             // a retry is earned by training, or by staying aligned across two hold ticks
             if (hold_tick) begin
@@ -79,14 +85,32 @@ module rx_lane_control (
                     end
                 end
 
+                // a lock on a side whose divider edge is not yet checked waits in Hold, and a
+                // slip of the divider moves the words by two bits, so the hunt starts again
                 HUNT: begin
-                    if (locked && !unlock) begin
-                        word_locked <= 1'b1;
-                        state       <= LOCKED;
+                    if (side_slipped) begin
+                        hunt_ticks <= '0;
+                    end else if (locked && !unlock) begin
+                        if (side_checked) begin
+                            word_locked <= 1'b1;
+                            state       <= LOCKED;
+                        end else begin
+                            state <= HOLD;
+                        end
                     end else if (hunt_ticks == 2'd2) begin
                         state <= WAIT;
                     end else if (hunt_tick) begin
                         hunt_ticks <= hunt_ticks + 2'd1;
+                    end
+                end
+
+                HOLD: begin
+                    hunt_ticks <= '0;
+                    if (side_slipped) begin
+                        state <= HUNT;
+                    end else if (side_checked) begin
+                        word_locked <= 1'b1;
+                        state       <= LOCKED;
                     end
                 end
 

@@ -16,6 +16,13 @@ module rx_lane_core (
     input  logic        hold_tick,
     output logic        image_mark,
 
+    // divider edge check of the side
+    output logic [1:0]  word_offset,
+    output logic        word_waiting,
+    output logic        word_locked,
+    input  logic        side_checked,
+    input  logic        side_slipped,
+
     input  logic        core_clk,
     input  logic        core_reset,
     input  logic        release_strobe,
@@ -54,7 +61,8 @@ module rx_lane_core (
         .first_symbol  (first_symbol),
         .symbol        (symbol),
         .first_word    (first_word),
-        .lock_rd       (lock_rd)
+        .lock_rd       (lock_rd),
+        .offset        (word_offset)
     );
 
     logic       decoded_strobe;
@@ -84,7 +92,6 @@ module rx_lane_core (
 
     logic drop;
     logic lost;
-    logic word_locked;
     logic rx_aligned;
 
     rx_lane_control u_control (
@@ -108,6 +115,9 @@ module rx_lane_core (
         .aligned        (rx_aligned),
         .drop           (drop),
         .lost           (lost),
+        .side_checked   (side_checked),
+        .side_slipped   (side_slipped),
+        .word_waiting   (word_waiting),
         .word_locked    (word_locked)
     );
 

@@ -25,7 +25,16 @@ module rx_training_shared #(
     output logic [LANES-1:0] delay_load,
     output logic [LANES-1:0] delay_move,
     output logic [LANES-1:0] delay_direction,
-    input  logic [LANES-1:0] delay_limit
+    input  logic [LANES-1:0] delay_limit,
+
+    // divider edge check; slip_done is a level of the eth domain
+    input  logic [LANES-1:0][1:0] word_offset,
+    input  logic [LANES-1:0] word_waiting,
+    input  logic [LANES-1:0] word_locked,
+    output logic             side_checked,
+    output logic             side_slipped,
+    output logic             slip_request,
+    input  logic             slip_done
 );
 
     localparam int INDEX_BITS = LANES > 1 ? $clog2(LANES) : 1;
@@ -76,6 +85,93 @@ module rx_training_shared #(
             first_pass <= !(&trained);
         end
     end
+
+    // divider edge check. Each lane's word offset is stored whenever the lane is locked,
+    // which it can be only on a checked side. The table has no reset, so that it is kept
+    // through receive and board resets; its flops take their declared value at configuration.
+    /* verilator lint_off PROCASSINIT */
+    logic [LANES-1:0][1:0] stored_offset = '0;
+    logic [LANES-1:0]      stored = '0;
+    /* verilator lint_on PROCASSINIT */
+
+    always_ff @(posedge clk) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            if (word_locked[lane]) begin
+                stored_offset[lane] <= word_offset[lane];
+                stored[lane]        <= 1'b1;
+            end
+        end
+    end
+
+    // a waiting lane on the same edge finds its stored offset, on the other edge the offset
+    // two bits away. An offset one bit away comes from a delay that moved by a bit on either
+    // edge, so it decides nothing.
+    logic [LANES-1:0] lane_equal;
+    logic [LANES-1:0] lane_opposite;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_equal[lane]    = word_waiting[lane] && stored[lane] && word_offset[lane] == stored_offset[lane];
+            lane_opposite[lane] = word_waiting[lane] && stored[lane] && word_offset[lane] == stored_offset[lane] + 2'd2;
+        end
+    end
+
+    typedef enum logic [1:0] {
+        UNCHECKED,
+        SLIPPING,
+        CHECKED
+    } check_t;
+
+    check_t     check;
+    logic       slip_seen;
+    logic [1:0] late_ticks;
+    logic       check_late;
+
+    sync_level u_slip_done_sync (
+        .clk       (clk),
+        .reset     (reset),
+        .level_in  (slip_done),
+        .level_out (slip_seen)
+    );
+
+    // without a deciding lane the side is checked two hold ticks after its first pass
+    assign check_late = late_ticks == 2'd2 && word_waiting != '0;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            check        <= UNCHECKED;
+            late_ticks   <= '0;
+            slip_request <= 1'b0;
+            side_slipped <= 1'b0;
+        end else begin
+            side_slipped <= 1'b0;
+            if (hold_tick && !first_pass && late_ticks != 2'd2)
+                late_ticks <= late_ticks + 2'd1;
+
+            case (check)
+                UNCHECKED: begin
+                    if (lane_equal != '0 || (stored == '0 && word_waiting != '0) || check_late) begin
+                        check <= CHECKED;
+                    end else if (lane_opposite != '0 && !slip_seen) begin
+                        check        <= SLIPPING;
+                        slip_request <= 1'b1;
+                    end
+                end
+
+                SLIPPING: begin
+                    if (slip_seen) begin
+                        check        <= CHECKED;
+                        slip_request <= 1'b0;
+                        side_slipped <= 1'b1;
+                    end
+                end
+
+                default: ;
+            endcase
+        end
+    end
+
+    assign side_checked = check == CHECKED;
 
     // granted lane's measurement, registered. only a lane in Train reports, so the
     // measurements need no grant
@@ -184,7 +280,9 @@ module rx_training_shared #(
                 end
 
                 SWEEP_SETTLE: begin
-                    if (count == COUNT_BITS'(SETTLE)) begin
+                    if (side_slipped) begin
+                        count <= '0;
+                    end else if (count == COUNT_BITS'(SETTLE)) begin
                         idle_seen  <= 1'b0;
                         error_seen <= 1'b0;
                         count      <= '0;
@@ -194,12 +292,16 @@ module rx_training_shared #(
                     end
                 end
 
+                // a slip of the divider spoils the tap being measured, so it is settled again
                 SWEEP_MEASURE: begin
                     if (word_error)
                         error_seen <= 1'b1;
                     if (word_idle)
                         idle_seen <= 1'b1;
-                    if (count == COUNT_BITS'(DWELL - 1)) begin
+                    if (side_slipped) begin
+                        count <= '0;
+                        state <= SWEEP_SETTLE;
+                    end else if (count == COUNT_BITS'(DWELL - 1)) begin
                         count <= '0;
                         if (tap_good) begin
                             run_length <= run_length + 8'd1;

@@ -28,6 +28,8 @@ module l1calo_shell #(
     output logic [31:0]       delay_direction,
     input  logic [31:0]       delay_limit,
     output logic [31:0]       image_marks,
+    output logic [1:0]        slip_request,
+    input  logic [1:0]        slip_done,
 
     // cluster core
     output logic              image_start,
@@ -89,6 +91,11 @@ module l1calo_shell #(
     logic [1:0]        hold_tick;
     logic [1:0]        first_pass;
     logic [1:0]        first_training;
+    logic [31:0][1:0]  word_offset;
+    logic [31:0]       word_waiting;
+    logic [31:0]       word_locked;
+    logic [1:0]        side_checked;
+    logic [1:0]        side_slipped;
 
     for (genvar side = 0; side < 2; side++) begin : g_side
         rx_training_shared #(.LANES(16), .DWELL(TRAINING_DWELL)) u_training (
@@ -108,7 +115,14 @@ module l1calo_shell #(
             .delay_load      (delay_load[16*side +: 16]),
             .delay_move      (delay_move[16*side +: 16]),
             .delay_direction (delay_direction[16*side +: 16]),
-            .delay_limit     (delay_limit[16*side +: 16])
+            .delay_limit     (delay_limit[16*side +: 16]),
+            .word_offset     (word_offset[16*side +: 16]),
+            .word_waiting    (word_waiting[16*side +: 16]),
+            .word_locked     (word_locked[16*side +: 16]),
+            .side_checked    (side_checked[side]),
+            .side_slipped    (side_slipped[side]),
+            .slip_request    (slip_request[side]),
+            .slip_done       (slip_done[side])
         );
 
         // reads as training until the core's reset has passed, so no collection opens early
@@ -138,6 +152,11 @@ module l1calo_shell #(
             .hunt_tick        (hunt_tick[SIDE]),
             .hold_tick        (hold_tick[SIDE]),
             .image_mark       (image_marks[l]),
+            .word_offset      (word_offset[l]),
+            .word_waiting     (word_waiting[l]),
+            .word_locked      (word_locked[l]),
+            .side_checked     (side_checked[SIDE]),
+            .side_slipped     (side_slipped[SIDE]),
             .core_clk         (core_clk),
             .core_reset       (core_reset),
             .release_strobe   (release_strobe[SIDE]),

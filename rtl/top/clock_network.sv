@@ -15,6 +15,7 @@ module clock_network #(
     input  logic                     board_reset_n,
     input  logic [4:0]               reset_request,
     input  logic [31:0]              image_marks,
+    input  logic [1:0]               rx_slip_request,
 
     output logic                     core_clk,
     output logic                     rx_left_clk,
@@ -35,6 +36,7 @@ module clock_network #(
     output logic                     rx_left_gear_reset,
     output logic                     rx_right_gear_reset,
     output logic                     tx_gear_reset,
+    output logic [1:0]               rx_slip_done,
 
     output logic                     tx_idle,
     output logic [3:0]               clock_present,
@@ -49,8 +51,8 @@ module clock_network #(
     logic tx_ref_pll_clk, tx_ref_pll_lock, tx_ref_pll_reset, tx_ref_feedback, tx_marker;
     logic tx_osc_pll_clk, tx_osc_pll_lock, tx_osc_feedback;
 
-    logic rx_left_eclk_stop, rx_left_divider_reset, rx_left_divided;
-    logic rx_right_eclk_stop, rx_right_divider_reset, rx_right_divided;
+    logic rx_left_eclk_stop, rx_left_divider_reset, rx_left_divider_align, rx_left_divided;
+    logic rx_right_eclk_stop, rx_right_divider_reset, rx_right_divider_align, rx_right_divided;
     logic tx_eclk_stop, tx_divider_reset, tx_divider_align, tx_clock_select, tx_bridge_clk, tx_divided;
 
     // the reference reaches the core PLL through the clock tree, since its pin feeds only the lower-left PLL directly
@@ -108,11 +110,11 @@ module clock_network #(
     // receive edge clocks, one per side
     ECLKSYNCB u_rx_left_sync (.ECLKI(rx_left_fwd_clk), .STOP(rx_left_eclk_stop), .ECLKO(rx_left_eclk));
     CLKDIVF #(.DIV("2.0")) u_rx_left_div (
-        .CLKI(rx_left_eclk), .RST(rx_left_divider_reset), .ALIGNWD(1'b0), .CDIVX(rx_left_divided)
+        .CLKI(rx_left_eclk), .RST(rx_left_divider_reset), .ALIGNWD(rx_left_divider_align), .CDIVX(rx_left_divided)
     );
     ECLKSYNCB u_rx_right_sync (.ECLKI(rx_right_fwd_clk), .STOP(rx_right_eclk_stop), .ECLKO(rx_right_eclk));
     CLKDIVF #(.DIV("2.0")) u_rx_right_div (
-        .CLKI(rx_right_eclk), .RST(rx_right_divider_reset), .ALIGNWD(1'b0), .CDIVX(rx_right_divided)
+        .CLKI(rx_right_eclk), .RST(rx_right_divider_reset), .ALIGNWD(rx_right_divider_align), .CDIVX(rx_right_divided)
     );
 
     // transmit edge clock: SEL 0 is the reference PLL, 1 the oscillator PLL
@@ -140,7 +142,8 @@ module clock_network #(
         .ref_clk(ref_global), .core_clk, .rx_left_clk, .rx_right_clk, .tx_clk, .rgmii_rx_clk,
         .core_pll_lock, .tx_ref_pll_lock, .tx_osc_pll_lock, .core_pll_reset, .tx_ref_pll_reset,
         .image_marks, .core_marker, .tx_marker,
-        .rx_left_eclk_stop, .rx_left_divider_reset, .rx_right_eclk_stop, .rx_right_divider_reset,
+        .rx_left_eclk_stop, .rx_left_divider_reset, .rx_left_divider_align,
+        .rx_right_eclk_stop, .rx_right_divider_reset, .rx_right_divider_align, .rx_slip_request, .rx_slip_done,
         .tx_eclk_stop, .tx_divider_reset, .tx_divider_align, .tx_clock_select,
         .reset_request,
         .eth_reset, .core_reset, .rx_left_reset, .rx_right_reset, .tx_reset, .rgmii_rx_reset,

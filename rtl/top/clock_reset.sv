@@ -29,8 +29,12 @@ module clock_reset #(
 
     output logic       rx_left_eclk_stop,
     output logic       rx_left_divider_reset,
+    output logic       rx_left_divider_align,
     output logic       rx_right_eclk_stop,
     output logic       rx_right_divider_reset,
+    output logic       rx_right_divider_align,
+    input  logic [1:0] rx_slip_request,
+    output logic [1:0] rx_slip_done,
     output logic       tx_eclk_stop,
     output logic       tx_divider_reset,
     output logic       tx_divider_align,
@@ -324,33 +328,34 @@ module clock_reset #(
     logic rx_left_hold_eclk, rx_right_hold_eclk, tx_hold_eclk;
     logic tx_source_ok;
 
-    // the receive edge clocks have no bridge, so their select and state outputs stay open
+    // the receive edge clocks have no bridge and the transmit one takes no slip request, so
+    // those outputs stay open
     /* verilator lint_off PINCONNECTEMPTY */
     edge_clock_control #(.STEP_CYCLES(STEP_CYCLES)) u_rx_left_eclk (
         .eth_clk, .eth_reset, .source_ok(rx_left_present), .select_request(1'b0),
-        .divider_check(1'b0), .divider_wrong(1'b0),
-        .eclk_stop(rx_left_eclk_stop), .divider_reset(rx_left_divider_reset), .divider_align(), .select(),
-        .domain_hold(rx_left_hold_eclk), .running()
+        .divider_check(1'b0), .divider_wrong(1'b0), .slip_request(rx_slip_request[0]),
+        .eclk_stop(rx_left_eclk_stop), .divider_reset(rx_left_divider_reset), .divider_align(rx_left_divider_align),
+        .select(), .domain_hold(rx_left_hold_eclk), .running(), .slip_done(rx_slip_done[0])
     );
 
     edge_clock_control #(.STEP_CYCLES(STEP_CYCLES)) u_rx_right_eclk (
         .eth_clk, .eth_reset, .source_ok(rx_right_present), .select_request(1'b0),
-        .divider_check(1'b0), .divider_wrong(1'b0),
-        .eclk_stop(rx_right_eclk_stop), .divider_reset(rx_right_divider_reset), .divider_align(), .select(),
-        .domain_hold(rx_right_hold_eclk), .running()
+        .divider_check(1'b0), .divider_wrong(1'b0), .slip_request(rx_slip_request[1]),
+        .eclk_stop(rx_right_eclk_stop), .divider_reset(rx_right_divider_reset), .divider_align(rx_right_divider_align),
+        .select(), .domain_hold(rx_right_hold_eclk), .running(), .slip_done(rx_slip_done[1])
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     assign tx_source_ok = tx_select_request ? tx_osc_locked : tx_ref_locked;
 
     // on the reference PLL the transmit divider must start on the wanted edge-clock edge
     edge_clock_control #(.STEP_CYCLES(STEP_CYCLES)) u_tx_eclk (
         .eth_clk, .eth_reset, .source_ok(tx_source_ok), .select_request(tx_select_request),
-        .divider_check(!tx_clock_select), .divider_wrong(tx_divider_wrong),
+        .divider_check(!tx_clock_select), .divider_wrong(tx_divider_wrong), .slip_request(1'b0),
         .eclk_stop(tx_eclk_stop), .divider_reset(tx_divider_reset), .divider_align(tx_divider_align),
         .select(tx_clock_select),
-        .domain_hold(tx_hold_eclk), .running(tx_running)
+        .domain_hold(tx_hold_eclk), .running(tx_running), .slip_done()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // domain resets: asserted at once, released on the domain's own clock
     logic core_hold, rx_left_hold, rx_right_hold, tx_hold, rgmii_hold;

@@ -11,12 +11,14 @@ module edge_clock_control #(
     input  logic select_request,
     input  logic divider_check,
     input  logic divider_wrong,
+    input  logic slip_request,
     output logic eclk_stop,
     output logic divider_reset,
     output logic divider_align,
     output logic select,
     output logic domain_hold,
-    output logic running
+    output logic running,
+    output logic slip_done
 );
 
     typedef enum logic [2:0] {
@@ -38,6 +40,16 @@ module edge_clock_control #(
 
     assign step_done = step == STEP_BITS'(STEP_CYCLES - 1);
 
+    // a slip asked for by the running domain, a level that is held until slip_done answers it
+    logic slip_requested;
+
+    sync_level u_slip_sync (
+        .clk       (eth_clk),
+        .reset     (eth_reset),
+        .level_in  (slip_request),
+        .level_out (slip_requested)
+    );
+
     always_ff @(posedge eth_clk or posedge eth_reset) begin
         if (eth_reset) begin
             state <= WAIT_SOURCE;
@@ -47,8 +59,11 @@ module edge_clock_control #(
             divider_reset <= 1'b0;
             divider_align <= 1'b0;
             domain_hold <= 1'b1;
+            slip_done <= 1'b0;
         end else begin
             step <= step_done || state == WAIT_SOURCE || state == RUN ? '0 : step + 1'b1;
+            if (!slip_requested)
+                slip_done <= 1'b0;
             case (state)
                 WAIT_SOURCE: begin
                     // the clock keeps running here, so that its monitor can see it return
@@ -92,14 +107,21 @@ module edge_clock_control #(
                         domain_hold <= 1'b0;
                     end
                 end
-                // the divider slips one edge clock cycle, and the check runs again on the new edge
+                // the divider slips one edge clock cycle. In a start the check runs again on the
+                // new edge, and a slip asked for while running returns to run with the domain out
+                // of reset.
                 ALIGN: begin
                     if (!source_ok) begin
                         state <= WAIT_SOURCE;
                         divider_align <= 1'b0;
-                    end else if (step_done) begin
+                        domain_hold <= 1'b1;
+                    end else if (step_done && domain_hold) begin
                         state <= CHECK;
                         divider_align <= 1'b0;
+                    end else if (step_done) begin
+                        state <= RUN;
+                        divider_align <= 1'b0;
+                        slip_done <= 1'b1;
                     end
                 end
                 RUN: begin
@@ -111,6 +133,9 @@ module edge_clock_control #(
                         end else begin
                             state <= WAIT_SOURCE;
                         end
+                    end else if (slip_requested && !slip_done) begin
+                        state <= ALIGN;
+                        divider_align <= 1'b1;
                     end
                 end
                 default: state <= WAIT_SOURCE;

@@ -30,6 +30,7 @@ module l1calo_top #(
     logic eth_reset, core_reset, rx_left_reset, rx_right_reset, tx_reset, rgmii_rx_reset;
     logic rx_left_gear_reset, rx_right_gear_reset, tx_gear_reset;
     logic [31:0] image_marks;
+    logic [1:0]  rx_slip_request, rx_slip_done;
 
     // clocks and resets
     logic             tx_idle;
@@ -41,11 +42,11 @@ module l1calo_top #(
 
     clock_network #(.LOCK_HOLDOFF_CYCLES(LOCK_HOLDOFF_CYCLES)) u_clocks (
         .ref_clk, .osc_clk, .rx_left_fwd_clk, .rx_right_fwd_clk, .rgmii_rxc, .board_reset_n,
-        .reset_request(5'd0), .image_marks,
+        .reset_request(5'd0), .image_marks, .rx_slip_request,
         .core_clk, .rx_left_clk, .rx_right_clk, .tx_clk, .eth_clk, .rgmii_rx_clk,
         .rx_left_eclk, .rx_right_eclk, .tx_eclk,
         .eth_reset, .core_reset, .rx_left_reset, .rx_right_reset, .tx_reset, .rgmii_rx_reset,
-        .rx_left_gear_reset, .rx_right_gear_reset, .tx_gear_reset,
+        .rx_left_gear_reset, .rx_right_gear_reset, .tx_gear_reset, .rx_slip_done,
         .tx_idle, .clock_present, .clock_counts, .pll_locked, .tx_on_oscillator, .reference_lost
     );
 
@@ -118,6 +119,7 @@ module l1calo_top #(
         .tx_clk, .tx_reset, .eth_clk, .eth_reset, .rgmii_rx_clk, .rgmii_rx_reset,
         .variant(1'(VARIANT)), .reference_lost(reference_lost_core), .tx_idle, .board_number(board_id),
         .rx_bits, .delay_load, .delay_move, .delay_direction, .delay_limit, .image_marks,
+        .slip_request(rx_slip_request), .slip_done(rx_slip_done),
         .image_start, .row_valid, .row_index, .row_entries,
         .seed_threshold, .time_window, .strip_limit, .pair_threshold,
         .result_start, .record_valid, .record_index, .record, .results_done,

@@ -146,7 +146,7 @@ module clocks_tb;
 `ifdef ANCHOR_LANE_ONLY
         .image_mark(image_marks[0]),
 `else
-        .image_marks,
+        .image_marks, .rx_slip_request(2'b00), .rx_slip_done(),
 `endif
         .core_clk, .rx_left_clk, .rx_right_clk, .tx_clk, .eth_clk, .rgmii_rx_clk,
         .rx_left_eclk, .rx_right_eclk, .tx_eclk,

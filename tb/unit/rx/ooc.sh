@@ -28,7 +28,7 @@ grep -E "TRELLIS_COMB:|TRELLIS_FF:|TRELLIS_RAMW:" "$build/rx_pnr.log"
 grep "Max frequency" "$build/rx_pnr.log" | tail -2
 
 # training engine of a side, shared by 16 lanes
-yosys -q -l "$build/training_synth.log" -p "read_slang $root/rtl/rx/rx_training_shared.sv \
+yosys -q -l "$build/training_synth.log" -p "read_slang $root/rtl/common/sync_level.sv $root/rtl/rx/rx_training_shared.sv \
     --top rx_training_shared -G LANES=16; \
     synth_ecp5 -nowidelut -top rx_training_shared -json $build/rx_training_shared.json; \
     tee -q -o $build/training_stat.txt stat"

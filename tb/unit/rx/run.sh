@@ -22,7 +22,7 @@ rtl="$root/rtl/common/sync_level.sv $root/rtl/common/sync_pulse.sv
 io="$root/rtl/rx/rx_lane_io.sv $root/tb/primitives/DELAYF.v $root/tb/primitives/IDDRX2F.v"
 
 verilator --lint-only -Wall $rtl --top-module rx_lane_core
-verilator --lint-only -Wall -GLANES=16 $root/rtl/rx/rx_training_shared.sv --top-module rx_training_shared
+verilator --lint-only -Wall -GLANES=16 $root/rtl/common/sync_level.sv $root/rtl/rx/rx_training_shared.sv --top-module rx_training_shared
 verilator --lint-only -Wall --timing --timescale 1ps/1ps $io --top-module rx_lane_io
 
 verilator --binary --timing -j 2 -Mdir "$build/codec" \

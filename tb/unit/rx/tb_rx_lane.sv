@@ -91,6 +91,9 @@ module tb_rx_lane;
 
     logic [LANES-1:0] train_request, train_grant, measure_locked, measure_idle, measure_error;
     logic             train_unlock, train_done, train_passed, hunt_tick, hold_tick, first_pass;
+    logic [LANES-1:0][1:0] word_offset;
+    logic [LANES-1:0] word_waiting, word_locked;
+    logic             side_checked, side_slipped, slip_request;
 
     rx_training_shared #(.LANES(LANES)) u_training (
         .clk             (rx_clk),
@@ -109,7 +112,15 @@ module tb_rx_lane;
         .delay_load      (delay_load),
         .delay_move      (delay_move),
         .delay_direction (delay_direction),
-        .delay_limit     (delay_limit)
+        .delay_limit     (delay_limit),
+        .word_offset     (word_offset),
+        .word_waiting    (word_waiting),
+        .word_locked     (word_locked),
+        .side_checked    (side_checked),
+        .side_slipped    (side_slipped),
+        .slip_request    (slip_request),
+        // the receive clock here has no divider, so a slip is answered without one
+        .slip_done       (slip_request)
     );
 
     for (genvar l = 0; l < LANES; l++) begin : g_lane
@@ -128,6 +139,11 @@ module tb_rx_lane;
             .hunt_tick        (hunt_tick),
             .hold_tick        (hold_tick),
             .image_mark       (),
+            .word_offset      (word_offset[l]),
+            .word_waiting     (word_waiting[l]),
+            .word_locked      (word_locked[l]),
+            .side_checked     (side_checked),
+            .side_slipped     (side_slipped),
             .core_clk         (core_clk),
             .core_reset       (core_reset),
             .release_strobe   (release_strobe),
