@@ -209,12 +209,18 @@ sequence in the eth domain for each edge clock, with each step held for
      - 0
      - 0
      - released on the domain clock
+   * - slip (receive edge clocks, entered from run)
+     - 0
+     - 0, and ``ALIGNWD`` for one step, then run again
+     - released
 
 A receive side starts when its forwarded clock is present. The transmit side
 starts when the PLL that the supervisor asks for is locked, and a request for
 the other PLL while running goes back to the stop step. Every start passes the
 divider check step, so it takes 40 eth cycles, and 56 when the transmit divider
-slips.
+slips. A receive side in run slips its divider when the divider edge check of its
+lanes asks for it (*Receive lanes and transmit link*, Divider edge check), and its
+domain stays out of reset through the slip step.
 
 Resets
 ------
@@ -427,7 +433,7 @@ any lane or of a whole side.
    * - grid in the reference domain
      - a count of 320 reference cycles (one image), held as a count modulo 64 and a count modulo 5 so that no wide arithmetic is needed, with a valid flag; per side an offset (the count at the side's wrap mark), a learned bit and a confirmed bit; the count, the offsets and the bits have no reset, so the grid keeps its place through a board reset
    * - side check
-     - while the grid is valid, a side mark learns an unlearned offset, confirms an equal one, updates and confirms one that is one or two reference cycles off (a receive divider that started on the other edge-clock edge moves the mark by half a receive cycle, and a side grid set one receive cycle off moves it by 6.67 ns, which is one or two reference cycles), and unlearns one that is further off; two far marks with no good one between them make the grid invalid
+     - while the grid is valid, a side mark learns an unlearned offset, confirms an equal one, updates and confirms one that is one or two reference cycles off (a side grid set one receive cycle off moves it by 6.67 ns, which is one or two reference cycles, and a receive divider that its side checked on the other edge-clock edge without a deciding lane moves it by half a receive cycle), and unlearns one that is further off; two far marks with no good one between them make the grid invalid
    * - side state
      - a side restart clears its confirmed bit, and a new origin also its learned bit; a side whose grid is not valid counts as neither confirmed nor learned while it stays invalid
    * - reference grid set
@@ -449,8 +455,10 @@ any lane or of a whole side.
 
 A side grid that is set from a learned offset lands where it was before its
 restart, since each lane's offset was measured on that grid, and the side
-marks then reach the reference domain on the same reference cycle, or one
-cycle off after a divider restart on the other edge. The reference grid is set
+marks then reach the reference domain on the same reference cycle. A receive
+divider that restarted on the other edge-clock edge has been slipped back before
+any lane of its side marks (*Receive lanes and transmit link*, Divider edge
+check). The reference grid is set
 again from such a side after a loss, so the phases are measured against the
 grid of the first run whatever lanes are live. A confirmed side is preferred,
 because its offset has been checked against the present grid since the side
@@ -526,22 +534,17 @@ The check has these limits.
 - The wanted phases are those of the first run after configuration, so two
   configurations can differ in latency by up to 17.3 ns. Within one
   configuration the phases are kept.
-- A receive reset (or a board reset) can start a receive divider on the other
-  edge-clock edge, which moves the lanes' words by half a receive cycle
-  (10/3 ns). An arrival that lies within 10/3 ns of a core edge is then taken
-  one core cycle later or earlier, which happens in about 31 % of placements,
-  so after a board reset or a relock the epoch and the latency move by one core
-  cycle (10.7 ns) although the PLL phases are the wanted ones. No phase check
-  can fix this. The receive divider is not slipped back onto its earlier edge.
-- When the reference is lost, both forwarded clocks can stop with it and both
-  receive dividers restart on the other edge-clock edge. Every mark then moves
-  by 10/3 ns, no side is confirmed, and the reference grid is set from a
-  learned side up to one reference cycle off, so the PLLs are restarted onto
-  phases one reference cycle from the wanted ones. The receive dividers are not
-  slipped back onto the edges that the lanes' stored word positions imply.
+- A receive divider that restarts on the other edge-clock edge is slipped back
+  only when a lane of its side with a stored word offset decides (see the
+  receive section's limits of the divider edge check). A side that is checked
+  without one keeps the other edge. Its lanes' words then lie half a receive
+  cycle (10/3 ns) from the earlier run, an arrival within 10/3 ns of a core
+  edge is taken one core cycle off (about 31 % of placements), so the epoch and
+  the latency can move by one core cycle (10.7 ns), and its side marks can lie
+  one reference cycle from the learned offset.
 - A relock whose grid comes only from a side that has restarted since its last
   check (learned but not confirmed) can land one reference cycle from the
-  wanted phase when that side's divider started on the other edge.
+  wanted phase when that side was checked on the other edge as above.
 - A lane whose mark has moved by one receive cycle since its offset was last
   checked can set its side's grid one receive cycle off, which that side's
   check in the reference domain then follows as above.
@@ -701,10 +704,18 @@ their own sections.
      - reference, tx
      - eth
      - ``sync_level``; read only after a lock has counted for ``LOCK_FILTER_CYCLES``, or after a step of the edge clock start, so each bit is stable when used
-   * - ``ALIGNWD``
+   * - ``ALIGNWD`` (3)
      - eth
-     - transmit edge clock
+     - transmit and receive edge clocks
      - level held for one step of ``STEP_CYCLES``; the CLKDIVF slips once on its rising edge, taken on its own edge clock
+   * - receive slip requests (2)
+     - ``rx_left``, ``rx_right``
+     - eth
+     - ``sync_level`` in the side's edge clock control; a level held until the side sees the slip done
+   * - receive slips done (2)
+     - eth
+     - ``rx_left``, ``rx_right``
+     - ``sync_level`` in the side's training engine, reset by the receive reset; a level held until the request has fallen
    * - readout committed count, 2 bits
      - core
      - eth
@@ -827,6 +838,10 @@ Ports
      - in
      - ``rx_left`` (bits 0 to 15), ``rx_right`` (bits 16 to 31)
      - one-cycle pulse at each position-0 SOI of each lane
+   * - ``rx_slip_request[1:0]``
+     - in
+     - ``rx_left`` (bit 0), ``rx_right`` (bit 1)
+     - slip that side's receive divider by one edge-clock cycle, a level held until ``rx_slip_done``
    * - ``core_clk``, ``rx_left_clk``, ``rx_right_clk``, ``tx_clk``, ``eth_clk``, ``rgmii_rx_clk``
      - out
      -
@@ -843,6 +858,10 @@ Ports
      - out
      - eth
      - resets of the IDDRX2F and ODDRX2F cells, equal to their divider's reset
+   * - ``rx_slip_done[1:0]``
+     - out
+     - eth
+     - the requested slip has been made, held until the request falls
    * - ``tx_idle``
      - out
      - tx

@@ -32,7 +32,12 @@ Lane states
      - Hunt when that run has at least 8 taps, else Wait
    * - Hunt
      - waits for a comma at any bit offset
-     - Search on a comma, Wait at the second hunt tick without one
+     - Search on a comma when the side's divider edge is checked, Hold when it is
+       not, Wait at the second hunt tick without one
+   * - Hold
+     - keeps its word lock and decodes words, but frames nothing, until the side's
+       divider edge is checked
+     - Search when the side is checked, Hunt after a slip of the side's divider
    * - Search
      - decodes words on the locked boundary and waits for a start of image (SOI)
      - Aligned on a valid SOI, Wait after 4 code errors within one window of 39 words
@@ -41,7 +46,9 @@ Lane states
      - on a loss of alignment, Hunt when a retry is allowed, else Wait
 
 A receive reset puts every lane of the side into Wait. Only the Aligned state drives
-``aligned`` high, and code errors are counted only in it.
+``aligned`` high, and code errors are counted only in it. No lane leaves Hold
+before its side is checked (see divider edge check), so a lane gives no SOI, no
+image mark and no data word while its side's divider may be on the wrong edge.
 
 Delay training
 --------------
@@ -118,6 +125,83 @@ middle.
      - 43,200 to 43,319 (460 us to 462 us)
    * - training behind the other lane of the testbench
      - 82,185 to 86,041 (876 us to 917 us)
+
+Divider edge check
+------------------
+
+Every edge clock start restarts the side's CLKDIVF (see *Clocks and resets*,
+Edge clocks and the bridge), after a board reset and after a stop of the
+forwarded clock, and the divider can start on either edge-clock edge. On the
+other edge the four-bit groups of the IDDRX2F begin two bits later in the bit
+stream, so the lanes' words reach the receive domain half a receive cycle
+(10/3 ns) earlier or later, and an arrival near a core edge is taken one core
+cycle off. The training engine of each side therefore checks the divider edge
+after every receive reset against the word offsets of its lanes, and slips the
+divider back onto the edge of the earlier run.
+
+The word offset is the bit offset (0 to 3) of the word start in the gearbox's
+four-bit window, taken at the comma that sets the lock. The engine keeps a table
+of each lane's offset with a stored bit. The table has no reset, so it is kept
+through receive and board resets, and its flops take their empty initial value
+at configuration. Every lane in Search or Aligned writes its offset into the
+table, which it can do only on a checked side. For a lane at a fixed cable skew,
+a divider that restarts on the same edge gives the same offset, and one on the
+other edge gives the offset two bits away (modulo 4).
+
+After a receive reset the side is unchecked, and a lane that locks waits in
+Hold. The lanes in Hold decide as below.
+
+.. list-table:: Divider edge decision (unchecked side)
+   :header-rows: 1
+
+   * - Lanes in Hold
+     - Result
+   * - one with a stored offset equal to its present offset
+     - the side is checked
+   * - otherwise one whose stored offset lies two bits away
+     - the divider is slipped by one edge-clock cycle, then the side is checked
+   * - none with a stored offset, and no stored offset on the side
+     - the side is checked, and the offsets are stored from then on
+   * - any lane, two hold ticks after the end of the side's first training pass
+     - the side is checked on its present edge
+
+An offset one or three bits away from the stored one decides nothing. It comes
+from a training that set the delay one bit period from the earlier one, which
+gives the same offset difference on one edge as the opposite delay step on the
+other edge, so the lane cannot tell the edge. It stays in Hold until another lane
+decides, and its new offset is then stored. Because the lanes of a side train one
+after another, the first lane to lock normally decides within one image of its
+training.
+
+For a slip the engine raises ``slip_request``, a level that the side's edge clock
+control takes through a two-flop synchronizer in the eth domain. While the side
+runs, the control raises ``ALIGNWD`` of the CLKDIVF for one step (``STEP_CYCLES``
+eth cycles), the divider slips once on its rising edge, and the control then
+raises ``slip_done``, which it holds until the request falls. The engine takes
+``slip_done`` through a two-flop synchronizer, drops the request, checks the side
+and pulses ``side_slipped``. The receive domain stays out of reset through the
+slip, and the slipped receive cycle is one edge-clock cycle longer. The round trip
+takes about 12 eth cycles and 3 receive cycles (120 ns). Since the words of every
+lane have then moved by two bits, every lane in Hold or Hunt unlocks its gearbox
+and hunts again at its present delay, and is aligned at the next idle word and
+the next SOI, as after a retry. A lane that is being swept settles and measures
+its present tap again. A new request is raised only once ``slip_done`` of the last
+one has been seen low.
+
+The epoch, the stored arrivals and the side grids of the lock phase check
+therefore see every lane on the edge of the first run after configuration.
+
+The check has these limits.
+
+- A side whose lanes in Hold all lack a stored offset, or all lie one or three
+  bits away, while other lanes of the side have stored offsets, waits for those
+  lanes. Without one it is checked on its present edge two hold ticks after its
+  first training pass, up to 7.4 ms plus 874 us after the receive reset, and
+  the latency can then move by one core cycle as without the check.
+- When two lanes decide in the same cycle and disagree, the side is checked
+  without a slip.
+- A lane whose training moved its delay by one bit period can move its own
+  arrival by one bit (1.67 ns), which no slip corrects.
 
 Word alignment and decoding
 ---------------------------
@@ -512,6 +596,21 @@ Ports
      - 1
      - rx
      - pulse in the receive domain for each SOI of position 0, the image grid mark of the clocks' lock phase check
+   * - ``word_offset``
+     - out
+     - 2
+     - receive
+     - bit offset of the word start in the gearbox window, valid while the lane holds a word lock
+   * - ``word_waiting``, ``word_locked``
+     - out
+     - 1
+     - receive
+     - the lane is in Hold, the lane is in Search or Aligned
+   * - ``side_checked``, ``side_slipped``
+     - in
+     - 1
+     - receive
+     - from the engine: the side's divider edge is checked, and a pulse after its divider has slipped
    * - ``crc_done``, ``crc_error``
      - out
      - 1
@@ -571,6 +670,22 @@ Ports
      - in
      - LANES
      - CFLAG of each lane's DELAYF
+   * - ``word_offset``, ``word_waiting``, ``word_locked``
+     - in
+     - 2 x LANES, LANES, LANES
+     - from each lane, for the divider edge check
+   * - ``side_checked``, ``side_slipped``
+     - out
+     - 1
+     - to every lane of the side
+   * - ``slip_request``
+     - out
+     - 1
+     - level to the side's edge clock control, held until ``slip_done``
+   * - ``slip_done``
+     - in
+     - 1
+     - eth-domain level from the edge clock control, synchronized here
 
 ``l1calo_shell`` has one engine a side for its 16 lanes. The receive testbench
 also runs a single lane on an engine with ``LANES`` 1.
@@ -745,7 +860,9 @@ alignment is checked to come from a retry or a training as the rules above say,
 with the trained sampling point within 250 ps of the eye's middle. No two lanes may
 drive their delay controls at once, and both lanes must end aligned at the middle of
 their own eyes. The same testbench runs once more on one lane alone on its
-engine (``LANES`` 1).
+engine (``LANES`` 1). Its receive clock has no divider, so the engine's slip request
+is answered at once and without a slip, and after its receive reset the lanes find
+their stored offsets. The slip itself is run only in the top-level testbench.
 ``tb/unit/tx/run.sh`` decodes both output pairs and checks every
 frame, its CRC, its timing and the clock pair through a late record, a missing
 header, ``tx_idle``, and a transmit reset and a core reset in mid-frame. It also
