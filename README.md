@@ -100,8 +100,8 @@ testbench.
 ### Known issues
 
 Each check in `tests/known_misses.txt` runs in `make test`, is reported when it
-fails, and stops the run if it passes while still listed. It holds two
-top-level scenarios, `late_lane` and `relock_board_reset`, each described below.
+fails, and stops the run if it passes while still listed. It holds one
+top-level scenario, `late_lane`, described below.
 
 - Timing is not met. At `9e69175` variant N routes on seeds 1 to 4 at 66.7 to
   73.6 MHz on the core clock (93.75 needed), 110.8 to 127.2 MHz on the receive
@@ -157,15 +157,17 @@ top-level scenarios, `late_lane` and `relock_board_reset`, each described below.
   comes only from a side that restarted since its last check can land one
   reference cycle off, a relock with no live lane lands on any phase until the
   next relock and is not corrected when the lanes return, and pauses shorter than 80 ns (reference) or 123 ns
-  (forwarded clock) can pass unseen. After a board reset the latency can still
-  move by one core cycle when a receive divider restarts on the other edge and
-  an arrival lies near a core edge, which the epoch's new collection causes and
-  no phase check fixes (scenario `relock_board_reset`, a listed known miss: 642.7 to 656.0 ns at `d27b119`). The marker sampling margins are not timed on routed
-  delays. Design
-  review findings R5-1 to R5-4, R5-6 and R5-10 are open: a reference loss that
-  restarts both receive dividers can restart the PLLs onto phases one
-  reference cycle off, two side restarts during a reference outage go unseen,
-  and a lane with stuck position bits can set its side grid off.
+  (forwarded clock) can pass unseen. A receive divider that restarts on the
+  other edge-clock edge is slipped back by its side's divider edge check, so
+  scenario `relock_board_reset` keeps its latency across the board reset
+  (642.6 ns before and after). A side whose waiting lanes have no stored word
+  offset, or offsets one bit from the stored ones, is checked on its present
+  edge two hold ticks after its first training pass, and the latency can still
+  move by one core cycle. The marker sampling margins are not timed on routed
+  delays. Design review findings R5-3, R5-4, R5-6 and R5-10 are open: two side
+  restarts during a reference outage go unseen, and a lane with stuck position
+  bits can set its side grid off. The divider slip after a reference loss that
+  stops both forwarded clocks (R5-1) has no test in the project yet.
 - The lock phase check takes about 1,520 LUT4 and 830 flip-flops out of context,
   mostly the per-lane offset compares, against 36 LUT4 before
   (`runs/ooc/lock_phase_check.md`). Its reference domain reaches 265 to 284 MHz
