@@ -179,6 +179,7 @@ module clock_reset #(
 
     // lock phases against the image grid
     logic core_phase_right, core_phase_wrong, tx_phase_right, tx_phase_wrong, tx_divider_wrong;
+    logic phases_measured_right, wanted_phases_known;
     logic reference_lost_hold;
     logic ref_present_last;
     logic reference_grid_hold;
@@ -206,7 +207,8 @@ module clock_reset #(
         .rx_left_clk, .rx_right_clk, .image_marks,
         .ref_clk, .core_marker, .tx_marker, .tx_clk,
         .core_right(core_phase_right), .core_wrong(core_phase_wrong),
-        .tx_right(tx_phase_right), .tx_wrong(tx_phase_wrong), .divider_wrong(tx_divider_wrong)
+        .tx_right(tx_phase_right), .tx_wrong(tx_phase_wrong), .divider_wrong(tx_divider_wrong),
+        .measured_right(phases_measured_right), .wanted_known(wanted_phases_known)
     );
 
     // reference supervisor
@@ -229,9 +231,12 @@ module clock_reset #(
     logic phases_right;
     logic tx_running;
     logic tx_select_request;
+    logic unchecked;
+    logic unchecked_wrong;
 
     assign reference_good = ref_present && core_locked && tx_ref_locked;
     assign phases_right = core_phase_right && tx_phase_right && !core_pll_reset && !tx_ref_pll_reset;
+    assign unchecked_wrong = unchecked && (core_phase_wrong || tx_phase_wrong);
 
     always_ff @(posedge eth_clk or posedge eth_reset) begin
         if (eth_reset) begin
@@ -242,6 +247,7 @@ module clock_reset #(
             tx_restart <= '0;
             core_pll_reset <= 1'b1;
             tx_ref_pll_reset <= 1'b1;
+            unchecked <= 1'b0;
         end else begin
             timer <= timer + 1'b1;
             core_restart <= core_pll_reset ? core_restart + 1'b1 : '0;
@@ -255,6 +261,7 @@ module clock_reset #(
                     if (tx_clock_select)
                         tx_ref_pll_reset <= 1'b1;
                     timer <= '0;
+                    unchecked <= 1'b0;
                     if (ref_present)
                         supervisor <= PLL_RESET;
                 end
@@ -275,7 +282,10 @@ module clock_reset #(
                     if (!ref_present) begin
                         supervisor <= LOST;
                     end else if (settled == TIMER_BITS'(LOCK_HOLDOFF_CYCLES - 1)) begin
+                        // Phases that no side grid could measure counted as right. The run is then
+                        // checked once the grid is back, and left for a new relock if a phase is wrong.
                         supervisor <= SWITCH_BACK;
+                        unchecked <= wanted_phases_known && !phases_measured_right;
                     end else if (timer == TIMER_BITS'(RELOCK_TIMEOUT_CYCLES - 1)) begin
                         // a PLL that has not locked by now is reset and tried again
                         supervisor <= PLL_RESET;
@@ -301,14 +311,18 @@ module clock_reset #(
                     end
                 end
                 SWITCH_BACK: begin
-                    if (!reference_good || ref_paused)
+                    if (phases_measured_right)
+                        unchecked <= 1'b0;
+                    if (!reference_good || ref_paused || unchecked_wrong)
                         supervisor <= LOST;
                     else if (tx_running && !tx_clock_select)
                         supervisor <= RUN;
                 end
                 RUN: begin
+                    if (phases_measured_right)
+                        unchecked <= 1'b0;
                     // the PLL input dividers count reference edges, so a pause moves them even when the locks hold
-                    if (!reference_good || ref_paused)
+                    if (!reference_good || ref_paused || unchecked_wrong)
                         supervisor <= LOST;
                 end
                 default: supervisor <= LOST;

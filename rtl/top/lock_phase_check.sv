@@ -22,7 +22,9 @@ module lock_phase_check #(
     output logic        core_wrong,
     output logic        tx_right,
     output logic        tx_wrong,
-    output logic        divider_wrong
+    output logic        divider_wrong,
+    output logic        measured_right,
+    output logic        wanted_known
 );
 
     localparam int RX_GRID_BITS = $clog2(IMAGE_RX_CYCLES);
@@ -466,13 +468,15 @@ module lock_phase_check #(
     end
 
     // results; before the first learning every phase is right
-    logic [3:0] result = 4'b0101;
+    logic [5:0] result = 6'b000101;
 
     always_ff @(posedge ref_clk) begin
         result[0] <= !learned || (core_seen && core_phase == core_wanted);
         result[1] <= learned && core_seen && core_phase != core_wanted;
         result[2] <= !learned || (tx_seen && tx_phase == tx_wanted);
         result[3] <= learned && tx_seen && tx_phase != tx_wanted;
+        result[4] <= learned && core_seen && tx_seen && core_phase == core_wanted && tx_phase == tx_wanted;
+        result[5] <= learned;
     end
 
     // transmit divider: the 50 MHz marker is high in two of three transmit cycles on the wanted edge
@@ -484,11 +488,11 @@ module lock_phase_check #(
         divider_late <= $countones(tx_history) == 1;
     end
 
-    logic [4:0] synced;
+    logic [6:0] synced;
     logic [1:0] sides_synced;
     logic any_grid;
 
-    sync_level #(.WIDTH(5), .RESET_VALUE(5'b00101)) u_result_sync (
+    sync_level #(.WIDTH(7), .RESET_VALUE(7'b0000101)) u_result_sync (
         .clk       (eth_clk),
         .reset     (eth_reset),
         .level_in  ({divider_late, result}),
@@ -499,11 +503,15 @@ module lock_phase_check #(
 
     // with no side grid a phase that cannot be measured counts as right, so the relock never waits for it
     assign any_grid = sides_synced != '0;
-    assign divider_wrong = synced[4];
+    assign divider_wrong = synced[6];
     assign core_right = synced[0] || (!any_grid && !synced[1]);
     assign core_wrong = synced[1];
     assign tx_right = synced[2] || (!any_grid && !synced[3]);
     assign tx_wrong = synced[3];
+
+    // both phases measured on a valid grid and equal to the wanted ones, never by default
+    assign measured_right = synced[4];
+    assign wanted_known = synced[5];
 
     /* verilator lint_on PROCASSINIT */
 
