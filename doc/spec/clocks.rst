@@ -334,7 +334,7 @@ good.
      - What happens
      - Time
    * - lost
-     - the reference stops being good, a reference pause is detected in switch back or run (see lock phase check), or power-up
+     - the reference stops being good, a reference pause is detected in switch back or run, a phase is measured wrong in an unchecked run (both in lock phase check), or power-up
      - core reset asserted; transmit idle requested; the transmit edge clock is stopped, switched to the oscillator PLL and restarted, and the transmit domain runs again, sending idle words; the core PLL is held in reset at once and the transmit PLL on the reference once the bridge has switched
      - within two monitor windows of the loss (16.4 us), or sooner if a lock drops; the switch takes 40 eth cycles
    * - PLL reset
@@ -442,6 +442,8 @@ any lane or of a whole side.
      - the phases measured in the first run of the supervisor with a valid reference grid after configuration, also when the grid becomes valid during a run (the forwarded clocks start after the core); they have no reset, and until they are taken every phase counts as right
    * - restart
      - in the relock state a PLL whose lock counts and whose phase is wrong is reset alone for ``PLL_RESET_CYCLES``; the relock timeout counts from the restart, and the hold-off counts only while both phases are right and neither PLL is in reset; a phase that cannot be measured holds the relock while either side grid is valid, and counts as right while neither is, so the relock never waits for a grid that no live lane gives
+   * - unchecked run
+     - a relock that ends with the wanted phases learned but not both measured right on a valid grid starts an unchecked run; in switch back or run, both phases measured right make the run checked, and either phase measured wrong sends the supervisor to the lost state
    * - transmit divider
      - the 50 MHz marker, sampled on the transmit clock, is high in two of three cycles when the divider started on the wanted edge and in one of three otherwise (margins of at least 1.25 ns); in the divider check step of the edge clock start, a wrong edge is slipped by one edge-clock cycle with ``ALIGNWD`` of the CLKDIVF, held for one step, and checked again before the transmit domain leaves reset
    * - crossings
@@ -455,6 +457,32 @@ again from such a side after a loss, so the phases are measured against the
 grid of the first run whatever lanes are live. A confirmed side is preferred,
 because its offset has been checked against the present grid since the side
 last restarted.
+
+A relock can end without a measurement only while neither side grid is valid,
+for example when the reference and both forwarded clocks stop together and
+the reference returns first. The run that follows is unchecked. The core is
+released and the output link sends images as in any run, but the latency can
+be off by up to one core cycle plus one transmit cycle until the grid returns.
+The phases are measured at the first marker edges after the reference grid is
+set again, which is within one image of the first side mark. If both are the
+wanted ones, the run becomes checked and goes on. If either is wrong, the
+supervisor goes to the lost state as it does for a detected reference pause.
+The core is held in reset, the output link moves to the oscillator and sends
+idle, and both reference PLLs are reset and relock with the restarts of the
+relock state. The reference grid is kept through that relock, since the
+reference did not go missing, so the phases are checked against it at once,
+and the epoch then realigns from the stored arrivals on the wanted phases. The
+correction costs one relock, with its idle output and lost images.
+
+A checked run does not use the phase results. Its PLLs cannot move while
+their locks hold and the reference neither stops nor pauses, and a grid set
+again later from a side that moved would give a false result. The power-up run
+is never unchecked, because its wanted phases are first learned when the grid
+becomes valid in it. A grid that an unchecked run sets from a new origin
+unlearns the wanted phases, which are learned again in that run, so the run
+becomes checked without a restart. The transmit divider check needs no grid,
+since it compares the transmit PLL's own marker with the transmit clock, so
+the divider is checked at every switch back whatever the lanes give.
 
 A pause shorter than a monitor window moves the free count of a grid by its
 length, so it is detected separately. The monitor's counter top bit changes
@@ -513,7 +541,8 @@ between the pins is then a fixed number of cycles of a clock whose edges lie at
 fixed places on the image grid, which is the condition for a constant latency.
 The lock after a board reset is checked against the same wanted phases and the
 same reference grid, since neither has a reset, so every relock and every board
-reset land on the phases of the first run.
+reset land on the phases of the first run. A relock without a grid gets there
+at the correction of its unchecked run.
 
 The wanted phases are learned rather than fixed in the design. Fixed values
 would need a live lane at the first lock after configuration, so the core and
@@ -548,10 +577,6 @@ The check has these limits.
 - When the reference grid is set from a new origin (no live side with a
   learned offset), the wanted phases are learned again in that run, so the
   latency can change, since nothing relates the new lanes to the old grid.
-- A relock while neither side grid is valid lands on any phase, and the
-  output runs with that latency until the next relock. PLLs are restarted only
-  in the relock state, so the wrong phases are not corrected when the lanes
-  return during run.
 - A side grid restart crosses to the reference domain as a toggle. Two
   restarts of one side while the reference is stopped flip it twice, so no
   restart is seen and the side stays confirmed although its divider may have
@@ -697,10 +722,10 @@ their own sections.
      - eth
      - reference
      - ``sync_level``, reset by the grid clear
-   * - phase and divider results (5)
+   * - phase and divider results (7)
      - reference, tx
      - eth
-     - ``sync_level``; read only after a lock has counted for ``LOCK_FILTER_CYCLES``, or after a step of the edge clock start, so each bit is stable when used
+     - ``sync_level``; read only after a lock has counted for ``LOCK_FILTER_CYCLES``, or after a step of the edge clock start, so each bit is stable when used, except in an unchecked run, where the wrong bits and the measured-right bit are each used alone and each rises only once the grid is valid, so a bit taken one eth cycle late only delays the decision
    * - ``ALIGNWD``
      - eth
      - transmit edge clock

@@ -155,14 +155,13 @@ top-level scenarios, `late_lane` and `relock_board_reset`, each described below.
   times on average and has no bound (the testbench allows 40 restarts). Its
   image grid comes from every live lane of both sides. A relock whose grid
   comes only from a side that restarted since its last check can land one
-  reference cycle off, a relock with no live lane lands on any phase until the
-  next relock and is not corrected when the lanes return, and pauses shorter than 80 ns (reference) or 123 ns
+  reference cycle off, and pauses shorter than 80 ns (reference) or 123 ns
   (forwarded clock) can pass unseen. After a board reset the latency can still
   move by one core cycle when a receive divider restarts on the other edge and
   an arrival lies near a core edge, which the epoch's new collection causes and
   no phase check fixes (scenario `relock_board_reset`, a listed known miss: 642.7 to 656.0 ns at `d27b119`). The marker sampling margins are not timed on routed
   delays. Design
-  review findings R5-1 to R5-4, R5-6 and R5-10 are open: a reference loss that
+  review findings R5-1, R5-2, R5-4, R5-6 and R5-10 are open: a reference loss that
   restarts both receive dividers can restart the PLLs onto phases one
   reference cycle off, two side restarts during a reference outage go unseen,
   and a lane with stuck position bits can set its side grid off.
