@@ -155,8 +155,8 @@ top-level scenario, `late_lane`, described below.
   times on average and has no bound (the testbench allows 40 restarts). Its
   image grid comes from every live lane of both sides. A relock whose grid
   comes only from a side that restarted since its last check can land one
-  reference cycle off, a relock with no live lane lands on any phase until the
-  next relock and is not corrected when the lanes return, and pauses shorter than 80 ns (reference) or 123 ns
+  reference cycle off, a relock with no live lane is checked and corrected by
+  a new relock when the lanes return, and pauses shorter than 80 ns (reference) or 123 ns
   (forwarded clock) can pass unseen. A receive divider that restarts on the
   other edge-clock edge is slipped back by its side's divider edge check, so
   scenario `relock_board_reset` keeps its latency across the board reset
