@@ -18,6 +18,17 @@ The release and the output word offset are set for the latest pattern
 position, which costs at most 0.8 word against a schedule that follows the
 pattern.
 
+The epoch follows the latest lane of ``epoch_lanes`` that has arrived since the
+last collection (image timing, core epoch). A lane of the set that joins after
+the collection and arrives later than every collected lane moves the epoch onto
+itself, and the transmit pattern moves with it, so from the move on the latency
+from that lane, now the slowest, is the one that a collection with it live
+gives. Before the move the latency counted from that lane's place on the grid
+is shorter by the a core cycles of the move (at most 8, 85 ns), and the lane is
+dead at the pattern positions whose release it misses. A fixed release for a
+lane 8 cycles behind the earliest one would instead add 85 ns to every board
+and put one without skew at about 736 ns, above the requirement.
+
 This holds only while the core and transmit clocks keep their phase against
 the image grid. Each lock of a PLL on the reference can land on any of eight
 core phases or five transmit phases, and the transmit divider can start on

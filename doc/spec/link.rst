@@ -114,7 +114,10 @@ The output link has two data pairs, A and B, and a forwarded clock, at 600 Mb/s
 on each pair. It uses the same symbols, words and CRC as the lane link, and the
 same word grid: the frame of image n starts on output word ceil(38.4 n) + W,
 where the offset W is fixed by the transmit pattern start (see the image timing
-section). Both pairs send their words in step.
+section). Both pairs send their words in step. The word phase on the line is
+set when the transmit pattern starts after an alignment and again when it
+restarts after an epoch move. Each time one idle word between frames is cut
+short, and the far end must align again on the next comma.
 
 The clock pair sends the bit pattern 1010 at 600 Mb/s, a 300 MHz clock whose
 edges line up with the data bit boundaries. The far end centres its own

@@ -318,8 +318,12 @@ The core pulses ``pattern_start`` whenever the epoch passes pattern position 0,
 cycle 0, with ``pattern_image`` holding the image number's low four bits. The
 transmit link starts at the first pulse it sees while stopped, latches
 ``tx_word_offset`` as W, and from then on runs free, 192 words of 5 cycles a
-pattern. It ignores the later pulses, so its phase never moves within an epoch. It
-stops when the synchronized ``epoch_running`` falls, and after a transmit reset it
+pattern. It ignores a later pulse that comes 600 core cycles after the one
+before. A pulse that does not, which follows an epoch move, restarts the pattern
+at the word where the first start put it, with W as latched, and leaves the
+frames and the image count as they are. The core side of the link counts the
+cycles between pulses and sends the result as a mark held with the image number.
+It stops when the synchronized ``epoch_running`` falls, and after a transmit reset it
 ignores pulses for 8 cycles and starts at the next one, at most one pattern later.
 
 The frame of an image starts on pattern word (g + W) mod 192, g being the image's
@@ -342,8 +346,10 @@ cycles 3 and 4, after which the word enters the serializer. The first bit of a
 frame's SOI leaves the ODDRX2F model 3.2 words (107 ns) after the image's place on
 the core epoch's word grid plus W words in the transmit testbench, and the latency
 section counts the stages. An epoch start at another phase of
-the core clock against the transmit clock can move this by one transmit cycle. When the link starts, the word on the line is cut short. It is always an
-idle word, because no frame is sent before the start.
+the core clock against the transmit clock can move this by one transmit cycle. When the link starts or restarts, the word on the line is cut short.
+It is always an idle word, because no frame is sent before a start, and a
+restart falls between frames for the offsets that the image timing section
+gives.
 
 The clock pair sends 1010 at 600 Mb/s from its own ODDRX2F, so its edges line up
 with the data bit boundaries.
@@ -387,9 +393,9 @@ Clock crossings
    * - ``epoch_running``
      - core, transmit
      - two-flop level
-   * - ``pattern_start`` with ``pattern_image``
+   * - ``pattern_start`` with ``pattern_image`` and the moved mark
      - core, transmit
-     - toggle, with the image held in the core domain until the next start
+     - toggle, with the image and the mark held in the core domain until the next start
    * - formatter progress (8 bits)
      - core, transmit
      - Gray code, two flops

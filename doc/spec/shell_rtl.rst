@@ -150,8 +150,7 @@ live for the alignment while its ``aligned`` output is high.
 
 When no live lane of ``epoch_lanes`` has a stored arrival (after a board reset,
 after ``epoch_clear``, or after a relock in which every lane with one is down),
-the first position-0 SOI of a live lane of the set opens a collection, unless
-either side reports its first training pass (``first_training``). The
+the first position-0 SOI of a live lane of the set opens a collection. The
 collection takes SOIs at offsets 0 to 8 from the first. The collection is found complete one cycle after
 its last SOI, from the registered set of lanes seen, so the decision can come
 up to offset 9. The epoch is then aligned with the latest of them at epoch
@@ -172,13 +171,37 @@ table until the lane scan visits its lane. The scan, shared with the lane
 monitor, visits one lane a cycle in a fixed order, every lane once in 32
 cycles. A lane keeps only the scan position at its arrival (5 bits). At the
 visit the distance from that position to the visited lane is the arrival's age,
-1 to 32 cycles, and the arrival is the present epoch cycle less the age. A stop
+1 to 32 cycles, and the arrival is the present table cycle less the age. A stop
 drops the arrivals not yet taken, so the epoch has run through that age. In the
 next cycle the arrival is written to the table and its difference to the stored
 value is formed, and in the cycle after that the difference is compared. A
 lane whose arrival moves by more than ``arrival_tolerance`` cycles, counted
 modulo 120, raises one arrival error. The table sits in distributed RAM with
 two read ports, one for the scan and one for the alignment.
+
+The table holds arrivals on the table cycle, a count that runs with the epoch
+and on through an epoch hold, so it leads the epoch by ``arrival_shift``
+cycles. Both take the arrival reset and are cleared with the stored set. An
+arrival is stored and compared on the table cycle, and it is read as an epoch
+cycle (the alignment's read port, and ``lane_status``) less the shift. At an
+alignment the table cycle is loaded with the epoch's start cycle plus the
+shift.
+
+An epoch move is decided at the SOI of a joining lane: a live lane of the set
+without a stored arrival whose registered position-0 SOI comes while the
+epoch is at position 0, cycle a, with a at least 1 and a - e at most 8.
+``move_cycles`` takes the largest such a. The earliest stored arrival e is
+gathered by the scan, one lane a cycle over the stored lanes of the set, with
+each arrival read as a signed cycle, and is taken at the end of each round
+whose shift did not change. A collection's decision sets e to minus the
+offset of its latest SOI, which is where it puts its first lane. While
+``move_cycles`` is not zero and the epoch is at position 4, cycle 119, the
+epoch holds (``epoch_hold``), and each held cycle counts ``move_cycles`` down
+and ``arrival_shift`` and the table cycle up, and moves e one cycle earlier.
+The launch match is taken only in the first cycle of a held epoch cycle, so a
+release point of 2, whose launch point is cycle 119, still launches once. The
+move count takes the arrival reset with the table, so a relock between the
+decision and the hold makes the move after the realignment.
 
 The set of stored arrivals takes the board reset of the core settings (see
 registers and bridges), and the table has no reset. A core reset therefore
@@ -202,8 +225,9 @@ formatter starts again.
 
 ``pattern_start`` is asserted in every cycle in which the running epoch is at
 position 0, cycle 0, and ``epoch_image`` holds the image number for the whole
-period after it. The transmit link starts on the first pulse and ignores the
-later ones. Images are released only from the first pattern start after an
+period after it. The transmit link starts on the first pulse, ignores the
+later ones that come 600 cycles after the one before, and restarts its
+pattern on one that does not, which follows an epoch move. Images are released only from the first pattern start after an
 alignment on, so the first header after it is for the image that the output
 formatter expects first. After a step-2 alignment the pattern start falls two
 cycles after the slowest lane's position-0 SOI pulse.

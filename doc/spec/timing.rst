@@ -23,17 +23,16 @@ position-0 SOI word reaches the core. Alignment then runs as follows.
    alignment after a board reset or after ``epoch_clear``), the core collects.
    It waits for a position-0 SOI from every live lane of the set within 8 core
    cycles of the first one, and starts the epoch so that the latest of them
-   arrives at epoch cycle 0. At least one lane of the set must be live. The
-   lanes of the set must therefore arrive within 8 core cycles (85 ns, 2.6
-   words) of each other. A set with more skew never collects, and the lanes
-   outside the limit must be left out of ``epoch_lanes``. The set is kept through a
-   core reset and a relock, and only the board reset restores it to every lane. No collection is
-   opened while either receive side reports its first training pass, which
-   runs from the end of the side's receive reset until every lane of the side
-   has finished one training. At power-up the lanes train one after another,
-   and this makes the collection include the slowest lane of the set even when
-   it trains last. A collection clears every stored arrival, so the table
-   agrees with the new epoch.
+   arrives at epoch cycle 0. At least one lane of the set must be live, and the
+   collection opens at the first position-0 SOI of a live lane of the set
+   without waiting for lanes that still train. At power-up the lanes of a side
+   train one after another, so the core starts with the first trained lanes,
+   and the others join by step 4. The lanes of the set must arrive within
+   8 core cycles (85 ns, 2.6 words) of each other. A set with more skew never
+   collects, and the lanes outside the limit must be left out of
+   ``epoch_lanes``. The set is kept through a core reset and a relock, and only
+   the board reset restores it to every lane. A collection clears every stored
+   arrival, so the table agrees with the new epoch.
 3. When a live lane of the set has a stored arrival, the first position-0 SOI
    from such a lane starts the epoch so that this lane arrives at its stored
    epoch cycle. The slowest lane need not be live, so a lane that is down during
@@ -41,18 +40,47 @@ position-0 SOI word reaches the core. Alignment then runs as follows.
    stored arrival is down, step 2 runs among the live lanes of the set instead.
    Nothing then relates the new lanes to the old epoch, so the latency after
    such a collection bears no relation to the latency before it.
-4. The stored arrivals are written at every aligned position-0 image from the
+4. A lane of the set that was not live at the collection (it was still
+   training, or it lost alignment in the image that the collection used) joins
+   later with no stored arrival. When its first position-0 SOI arrives at epoch
+   cycle a, with 1 <= a <= e + 8, the epoch moves a cycles later, once, so that
+   this lane arrives at epoch cycle 0 as a collection with it live would have
+   put it. Here e is the earliest stored arrival of the set, read as a signed
+   cycle (-60 to 59). The lanes of the set then span a - e <= 8 cycles, the
+   limit of step 2, and the earliest lane comes no earlier than cycle -8. A
+   joining lane at epoch cycle 0 or earlier needs no move. One later than
+   e + 8 is outside the set's limit and moves nothing, and it is dead at the
+   pattern positions whose release it misses. When several lanes join in one
+   image, the epoch moves by the largest a among them.
+5. The stored arrivals are written at every aligned position-0 image from the
    lanes that are live, and a lane whose arrival moves by more than
-   ``arrival_tolerance`` core cycles is counted as an arrival error.
-   A core reset keeps them, and only the board reset, ``epoch_clear`` and a
-   collection clear them.
+   ``arrival_tolerance`` core cycles is counted as an arrival error. A lane
+   with a stored arrival never moves the epoch, so a lane that drifts or
+   comes back later cannot pull the latency. A core reset keeps the stored
+   arrivals, and only the board reset, ``epoch_clear`` and a collection clear
+   them.
 
-A lane of the set that is not live at a collection, because its first training
-failed or it lost alignment in the image that the collection uses, is left out
-of it. When that lane arrives later than every collected lane, its words at the
-late pattern positions miss their release, and it is dead at those positions
-until the next ``epoch_clear`` collects with it live. This is a limit of the
-design, because the epoch never moves while it runs.
+A move is made at the next pass from pattern position 4 to position 0. The
+count holds at position 4, cycle 119 for a cycles more, so that period is
+120 + a cycles long and its image number advances once. The image sequences
+count their own cycles, so the sequence in flight runs on through the hold, and
+the next image is launched a cycles later at its usual epoch cycle. No image is
+dropped, and the transmit pattern follows the move (see output pattern).
+Between the joining lane's SOI and the move, that lane is still dead at the
+pattern positions whose release it misses, which can be up to nine images
+after it is aligned.
+
+The stored arrivals move with the epoch. The table keeps every arrival on a
+count that runs through the hold, and a move adds its a cycles to the offset
+between that count and the epoch, so every stored arrival reads a cycles
+earlier while none is rewritten. The arrival check compares arrivals on that
+count, so the move is no arrival error. A move that is decided and not yet made
+is kept with the stored arrivals through a relock or a core reset, and it is
+made at the first pass from position 4 to 0 after the realignment. The board
+reset, ``epoch_clear`` and a collection drop it. The earliest stored arrival e
+is taken from one round of the lane scan (32 cycles) and moves with the hold.
+Until a lane of the set has a stored arrival after a collection, e is the
+arrival of the collection's first lane (-8 to 0).
 
 The image number is loaded with the SOI's image number bits in its low five
 bits at alignment and zero above them, and it advances by one each period.
@@ -98,6 +126,14 @@ is counted as an error. Because arrivals are whole cycles, R must be at least
 8, and the reset value keeps two cycles more for drift that is not yet flagged.
 The top-level scenarios pass with R of 9, 10 and 12.
 
+The earliest lane of the set arrives no earlier than epoch cycle -8, after a
+collection and after a move alike, and -10 with the tolerated drift. Its word 0
+can be released about 2 cycles after its arrival, so it waits at most R + 8
+core cycles for its release, 18 cycles or 5.8 words at the reset value. The
+elastic buffer holds the lead of word 0 over its release, which must stay below
+15 words (receive section), so the margin is 9.2 words, and R can be raised to
+38 before the earliest lane's buffer fills.
+
 At the slot-0 release of each image the core checks every lane's word-0 mark,
 and the rules of the receive section decide which lanes are dead for the image.
 
@@ -121,3 +157,22 @@ per pattern) when the core epoch passes pattern position 0, cycle 0, and from
 then on runs free. The output frame of each image starts on a fixed word of
 that pattern, ``tx_word_offset`` words after the image's place on the word
 grid, so every output frame keeps the lanes' 39, 38, 39, 38, 38 word rhythm.
+
+After an epoch move the pattern start comes a core cycles late, 600 + a cycles
+after the one before. The transmit link restarts its pattern on that start
+through the same crossing as a first start, so the output moves with the epoch
+and the latency after the move is that of a collection with the joining lane
+live. The frames already sent and the image count carry on, and the idle word
+on the line is cut short, as at a first start.
+
+The restart must fall between two frames. When the moved start reaches the
+link, the old pattern has run 1.6 a transmit cycles and up to one more for the
+crossing, at most 14 cycles for a = 8, so it is at most two words past its
+restart word. The link restarts at pattern word 192 - W, the place of the
+word it then prepares, and a frame on grid place g occupies the link from word
+g + 1, where it prepares frame word 0, to word g + 23, where frame word 21 is on
+the line. The restart word and the two after it are therefore clear of every
+frame when W lies between 41 and 52 words (in the gap after the frame of place
+116) or between 3 and 14 words (after place 154). The reset value of 44 and the
+offsets that the latency section derives for release points from 0 to 36 lie
+in the first range. With any other W a move can cut a frame on the line.

@@ -17,7 +17,6 @@ module epoch_control (
     input  logic [3:0]       arrival_tolerance,
     input  logic             epoch_clear,
     input  logic             reference_lost,
-    input  logic [1:0]       first_training,
 
     // releases, to the side registers
     output logic             lane_release,
@@ -63,11 +62,22 @@ module epoch_control (
     // the lanes are released this many cycles ahead of the rest of the sequence
     localparam int LEAD = 2;
 
-    // a - b modulo one period
+    // a - b and a + b modulo one period
     function automatic logic [6:0] cycle_difference(input logic [6:0] a, input logic [6:0] b);
         logic [7:0] difference;
         difference = {1'b0, a} - {1'b0, b};
         return difference[7] ? 7'(difference + 8'(PERIOD)) : difference[6:0];
+    endfunction
+
+    function automatic logic [6:0] cycle_sum(input logic [6:0] a, input logic [6:0] b);
+        logic [7:0] sum;
+        sum = {1'b0, a} + {1'b0, b};
+        return sum >= 8'(PERIOD) ? 7'(sum - 8'(PERIOD)) : sum[6:0];
+    endfunction
+
+    // an epoch cycle read as a signed distance from cycle 0, as an arrival is
+    function automatic logic signed [7:0] cycle_signed(input logic [6:0] a);
+        return a >= 7'(PERIOD / 2) ? $signed({1'b0, a}) - 8'sd120 : $signed({1'b0, a});
     endfunction
 
     // lane inputs, registered once more in the centre
@@ -105,6 +115,14 @@ module epoch_control (
 
     logic stop;
     assign stop = epoch_clear || reference_lost;
+
+    // a pending move holds the count at the last cycle of pattern position 4
+    logic [6:0] move_cycles;
+    logic       epoch_hold;
+    logic [6:0] arrival_shift;
+    logic [6:0] table_cycle;
+
+    assign epoch_hold = epoch_running && !stop && move_cycles != '0 && epoch_position == 3'd4 && period_wrap;
 
     // alignment
     logic        collecting;
@@ -168,11 +186,9 @@ module epoch_control (
             align_hold <= align_hold - 8'd1;
     end
 
+    // offsets count from the first position-0 soi of the set
     always_comb begin
-        // offsets count from the first position-0 soi of the set. No collection opens
-        // while a side still trains its lanes for the first time, because a lane of the
-        // set that trains late would otherwise be left out of it.
-        collect_accept = collecting ? collect_time <= 4'(COLLECT_WINDOW) : first_training == 2'b00;
+        collect_accept = !collecting || collect_time <= 4'(COLLECT_WINDOW);
         seen_before = collecting ? collect_seen : 32'd0;
         seen_new = collect_accept ? soi_start_q & eligible & ~seen_before : 32'd0;
         seen_now = seen_before | seen_new;
@@ -262,7 +278,7 @@ module epoch_control (
             decide_lane    <= lowest_index;
             decide_cycle   <= 7'(collect_time - collect_latest);
             aligning       <= (decide_stored || decide_collect) && !stop;
-            aligned_cycle  <= decide_stored ? arrival_table[decide_lane] : decide_cycle;
+            aligned_cycle  <= decide_stored ? cycle_difference(arrival_table[decide_lane], arrival_shift) : decide_cycle;
             aligned_image  <= decide_stored ? selected_image : collect_image;
         end
     end
@@ -286,9 +302,11 @@ module epoch_control (
             epoch_running <= 1'b0;
             pattern_sent  <= 1'b0;
         end else if (epoch_running) begin
-            epoch_cycle    <= next_cycle;
-            epoch_position <= next_position;
-            epoch_image    <= next_image;
+            if (!epoch_hold) begin
+                epoch_cycle    <= next_cycle;
+                epoch_position <= next_position;
+                epoch_image    <= next_image;
+            end
             if (pattern_start)
                 pattern_sent <= 1'b1;
         end else if (aligning) begin
@@ -302,6 +320,19 @@ module epoch_control (
 
     // every pass of position 0, cycle 0; the image number stays for the whole period after it
     assign pattern_start = epoch_running && epoch_position == 3'd0 && epoch_cycle == 7'd0;
+
+    // The table keeps arrivals on a count that never holds, the table cycle, which
+    // runs arrival_shift cycles ahead of the epoch. A move adds its hold to the shift,
+    // so every stored arrival reads that much earlier in the epoch and none changes in
+    // the table, where the arrival check compares them.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            table_cycle <= '0;
+        else if (epoch_running && !stop)
+            table_cycle <= table_cycle == SEQUENCE_LAST ? 7'd0 : table_cycle + 7'd1;
+        else if (aligning && !stop)
+            table_cycle <= cycle_sum(start_cycle, arrival_shift);
+    end
 
     // arrivals. A new arrival waits beside the table in its lane until the scan
     // visits the lane, so the table needs one write port. Only a running epoch
@@ -339,6 +370,7 @@ module epoch_control (
     logic [4:0] scan_stamp;
     logic [4:0] scan_age;
     logic [6:0] scan_new;
+    logic [6:0] scan_table;
     logic       scan_pending;
 
     always_comb begin
@@ -354,8 +386,9 @@ module epoch_control (
 
     // age 0 stands for 32
     assign scan_age = scan_lane - scan_stamp;
-    assign scan_new = cycle_difference(epoch_cycle, (scan_age == 5'd0) ? 7'd32 : {2'd0, scan_age});
-    assign scan_arrival = arrival_table[scan_lane];
+    assign scan_new = cycle_difference(table_cycle, (scan_age == 5'd0) ? 7'd32 : {2'd0, scan_age});
+    assign scan_table = arrival_table[scan_lane];
+    assign scan_arrival = cycle_difference(scan_table, arrival_shift);
 
     logic        check_valid;
     logic        check_error;
@@ -401,7 +434,7 @@ module epoch_control (
             check_lane   <= scan_lane;
             check_select <= scan_select;
             check_value  <= scan_new;
-            check_stored <= scan_arrival;
+            check_stored <= scan_table;
 
             // a move of d cycles is an error for tolerance < d < 120 - tolerance
             compare_valid      <= check_valid && check_error;
@@ -409,6 +442,74 @@ module epoch_control (
             tolerance_high     <= 7'(PERIOD) - {3'd0, arrival_tolerance};
             arrival_error      <= compare_valid && compare_difference > {3'd0, arrival_tolerance}
                                   && compare_difference < tolerance_high;
+        end
+    end
+
+    // epoch move. A lane of the set without a stored arrival that arrives at epoch
+    // cycle a, 1 <= a <= earliest + 8, is later than every lane the collection saw, so
+    // the epoch moves a cycles later at the next pass of position 4 to 0. The move
+    // keeps the set within COLLECT_WINDOW cycles, so no lane's buffer fills further
+    // than at a collection.
+    logic signed [7:0] earliest;
+    logic signed [7:0] round_earliest;
+    logic signed [7:0] scan_signed;
+    logic              round_found;
+    logic              round_clean;
+    logic              scan_counts;
+    logic [31:0]       joining;
+    logic signed [8:0] move_spread;
+    logic              move_found;
+
+    assign scan_signed = cycle_signed(scan_arrival);
+    assign scan_counts = scan_stored && (scan_select & epoch_lanes) != '0;
+
+    assign joining     = soi_start_q & epoch_lanes & lane_aligned & ~arrival_stored;
+    assign move_spread = $signed({2'b00, epoch_cycle}) - 9'(earliest);
+    assign move_found  = epoch_running && !stop && epoch_position == 3'd0 && epoch_cycle != '0
+                         && |joining && move_spread <= 9'sd8;
+
+    // the earliest stored arrival of the set, one scan round old. A round that sees
+    // the shift change, a clear or a collection is not taken.
+    always_ff @(posedge clk or posedge arrival_reset) begin
+        if (arrival_reset) begin
+            earliest       <= '0;
+            round_earliest <= '0;
+            round_found    <= 1'b0;
+            round_clean    <= 1'b0;
+        end else begin
+            if (scan_lane == 5'd0) begin
+                round_earliest <= scan_signed;
+                round_found    <= scan_counts;
+                round_clean    <= 1'b1;
+            end else if (scan_counts && (!round_found || scan_signed < round_earliest)) begin
+                round_earliest <= scan_signed;
+                round_found    <= 1'b1;
+            end
+            if (epoch_hold || epoch_clear || align_collect)
+                round_clean <= 1'b0;
+
+            // a collection puts its first lane COLLECT_WINDOW cycles or less before cycle 0
+            if (decide_collect)
+                earliest <= -$signed({4'd0, collect_latest});
+            else if (epoch_hold)
+                earliest <= earliest - 8'sd1;
+            else if (scan_lane == 5'd0 && round_found && round_clean)
+                earliest <= round_earliest;
+        end
+    end
+
+    always_ff @(posedge clk or posedge arrival_reset) begin
+        if (arrival_reset) begin
+            arrival_shift <= '0;
+            move_cycles   <= '0;
+        end else if (epoch_clear || align_collect) begin
+            arrival_shift <= '0;
+            move_cycles   <= '0;
+        end else if (epoch_hold) begin
+            arrival_shift <= arrival_shift == SEQUENCE_LAST ? 7'd0 : arrival_shift + 7'd1;
+            move_cycles   <= move_cycles - 7'd1;
+        end else if (move_found && epoch_cycle > move_cycles) begin
+            move_cycles <= epoch_cycle;
         end
     end
 
@@ -434,7 +535,7 @@ module epoch_control (
 
     always_comb begin
         if (epoch_running && !stop)
-            epoch_cycle_next = next_cycle;
+            epoch_cycle_next = epoch_hold ? epoch_cycle : next_cycle;
         else if (!epoch_running && aligning && !stop)
             epoch_cycle_next = start_cycle;
         else
@@ -452,7 +553,7 @@ module epoch_control (
         if (reset)
             launch_match <= 1'b0;
         else
-            launch_match <= epoch_cycle_next == launch_point;
+            launch_match <= epoch_cycle_next == launch_point && !epoch_hold;
     end
 
     // images are released from the first pattern start on, so the first header

@@ -88,7 +88,6 @@ module l1calo_shell #(
     logic [1:0]        hunt_tick;
     logic [1:0]        hold_tick;
     logic [1:0]        first_pass;
-    logic [1:0]        first_training;
 
     for (genvar side = 0; side < 2; side++) begin : g_side
         rx_training_shared #(.LANES(16), .DWELL(TRAINING_DWELL)) u_training (
@@ -109,14 +108,6 @@ module l1calo_shell #(
             .delay_move      (delay_move[16*side +: 16]),
             .delay_direction (delay_direction[16*side +: 16]),
             .delay_limit     (delay_limit[16*side +: 16])
-        );
-
-        // reads as training until the core's reset has passed, so no collection opens early
-        sync_level #(.WIDTH(1), .RESET_VALUE(1'b1)) u_first_pass_sync (
-            .clk       (core_clk),
-            .reset     (core_reset),
-            .level_in  (first_pass[side]),
-            .level_out (first_training[side])
         );
     end
 
@@ -280,7 +271,6 @@ module l1calo_shell #(
         .crc_done          (crc_done),
         .crc_error         (crc_error),
         .aligned           (aligned),
-        .first_training    (first_training),
         .code_error_event  (code_error_event),
         .realign_event     (realign_event),
         .bus_request       (bus_request),
@@ -411,7 +401,7 @@ module l1calo_shell #(
 
     /* verilator lint_off UNUSEDSIGNAL */
     logic unused_shell;
-    assign unused_shell = ^epoch_image[15:4];
+    assign unused_shell = ^{epoch_image[15:4], first_pass};
     /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -22,7 +22,6 @@ module shell_core (
     input  logic [31:0]       crc_done,
     input  logic [31:0]       crc_error,
     input  logic [31:0]       aligned,
-    input  logic [1:0]        first_training,
     input  logic [31:0]       code_error_event,
     input  logic [31:0]       realign_event,
 
@@ -170,7 +169,6 @@ module shell_core (
         .arrival_tolerance  (arrival_tolerance),
         .epoch_clear        (epoch_clear),
         .reference_lost     (reference_lost),
-        .first_training     (first_training),
         .lane_release       (lane_release),
         .lane_release_slot0 (lane_release_slot0),
         .map_release        (map_release),

@@ -22,15 +22,30 @@ module tx_link #(
     output logic        tx_underrun
 );
 
-    // core side: the image number goes with the pattern start and is held until the next
+    // core side: the image number goes with the pattern start and is held until the
+    // next, and so does a mark of a start that does not come one pattern after the last
+
+    localparam int PATTERN_CYCLES = 600;
 
     logic [3:0] start_image_held;
+    logic       start_moved_held;
+    logic       start_seen;
+    logic [9:0] since_start;
 
     always_ff @(posedge core_clk or posedge core_reset) begin
-        if (core_reset)
+        if (core_reset) begin
             start_image_held <= '0;
-        else if (pattern_start)
-            start_image_held <= pattern_image;
+            start_moved_held <= 1'b0;
+            start_seen       <= 1'b0;
+            since_start      <= '0;
+        end else begin
+            if (pattern_start) begin
+                start_image_held <= pattern_image;
+                start_moved_held <= start_seen && since_start != 10'(PATTERN_CYCLES - 1);
+            end
+            start_seen  <= epoch_running && (start_seen || pattern_start);
+            since_start <= pattern_start ? 10'd0 : since_start + {9'd0, since_start != '1};
+        end
     end
 
     // crossings into the tx domain
@@ -105,14 +120,20 @@ module tx_link #(
     logic [7:0] grid_word;
     logic [3:0] next_image;
     logic       accept;
+    logic       resync;
 
+    // a moved start restarts the pattern in place and leaves the frames and the image
+    // count as they are; it comes in the gap after the frame of grid place 116 or 154
+    // when W is 41 to 52 or 3 to 14
     assign accept = start_late && running && settle == 3'd0 && !started;
+    assign resync = start_late && running && settle == 3'd0 && started && start_moved_held;
 
     // grid_word is the place on the image grid of the word being prepared, its
     // pattern word less the offset W, modulo 192
     logic       frame_due;
     logic       framing;
     logic [7:0] start_grid;
+    logic [7:0] start_grid_held;
 
     assign start_grid = tx_word_offset == 6'd0 ? 8'd0 : 8'd192 - {2'd0, tx_word_offset};
     assign frame_due  = grid_word == 8'd0 || grid_word == 8'd39 || grid_word == 8'd77
@@ -280,6 +301,7 @@ module tx_link #(
         if (tx_reset) begin
             started            <= 1'b0;
             framing            <= 1'b0;
+            start_grid_held    <= '0;
             cycle              <= '0;
             grid_word          <= '0;
             next_image         <= '0;
@@ -320,7 +342,7 @@ module tx_link #(
             cycle       <= cycle == 3'd4 ? 3'd0 : cycle + 3'd1;
 
             // serializer: four bits a cycle, bit 0 first, a new word after cycle 4
-            if (cycle == 3'd4 && !accept) begin
+            if (cycle == 3'd4 && !accept && !resync) begin
                 {shift_a, pair_a_bits} <= {second_taken_a[middle_rd_a], first_taken_a[rd_a]};
                 {shift_b, pair_b_bits} <= {second_taken_b[middle_rd_b], first_taken_b[rd_b]};
                 rd_a <= second_rd_taken_a[middle_rd_a];
@@ -333,20 +355,23 @@ module tx_link #(
             // the pattern starts on the next cycle; pattern word 0 is decided at the end
             // of that word and sent the word after. the word on the line at the start is
             // cut short by an idle word; it is always an idle word itself, because no
-            // frame is sent before
-            if (accept) begin
-                started    <= 1'b1;
-                framing    <= 1'b0;
-                cycle      <= 3'd0;
-                grid_word  <= start_grid;
-                next_image <= start_image_held;
-                active     <= 1'b0;
+            // frame is sent before a first start and none is on the line at a moved one
+            if (accept || resync) begin
+                cycle     <= 3'd0;
+                grid_word <= accept ? start_grid : start_grid_held;
                 {shift_a, pair_a_bits} <= rd_a ? IDLE_POSITIVE : IDLE_NEGATIVE;
                 {shift_b, pair_b_bits} <= rd_b ? IDLE_POSITIVE : IDLE_NEGATIVE;
+            end
+            if (accept) begin
+                started         <= 1'b1;
+                framing         <= 1'b0;
+                start_grid_held <= start_grid;
+                next_image      <= start_image_held;
+                active          <= 1'b0;
             end else if (!running) begin
                 started <= 1'b0;
                 active  <= 1'b0;
-            end else if (cycle == 3'd4) begin
+            end else if (cycle == 3'd4 && !resync) begin
                 grid_word <= grid_word == 8'd191 ? 8'd0 : grid_word + 8'd1;
             end
 

@@ -918,36 +918,44 @@ task automatic test_map_read();
     wait_images(1);
 endtask
 
-// a side that still trains its lanes for the first time holds the collection, so
-// a lane of the set that trains late is still the one the epoch aligns on
-task automatic test_first_training();
+// the epoch collects at once on the left side while the right side still trains;
+// the slowest lane trains last, and the epoch moves onto it without an arrival error
+task automatic test_collect_training();
+    logic [31:0] data;
     int running_cycles;
 
     wait_images(3);
-    first_training = 2'b10;
-    link_up[SLOWEST] = 1'b0;
+    for (int l = 16; l < LANES; l++)
+        link_up[l] = 1'b0;
     wait_image_offset(30);
     write_register(16'h0001, 32'd1);
     running_cycles = 0;
-    repeat (4 * PERIOD * 5) begin
+    repeat (2 * PERIOD * 5) begin
         wait_core(1);
         if (epoch_running)
             running_cycles++;
     end
-    check(running_cycles == 0, $sformatf("epoch ran for %0d cycles during the first training pass", running_cycles));
+    check(running_cycles > 0, "no collection while the right side trains");
 
-    // the slowest lane aligns, and the pass ends a little later
+    // the right side's lanes align one after another, the slowest last
+    for (int l = 16; l < LANES; l++)
+        if (l != SLOWEST) begin
+            link_up[l] = 1'b1;
+            wait_core(PERIOD / 3);
+        end
+    wait_images(6);
+    read_register(16'h0021, data);
+    check(data == 32'd0, $sformatf("%0d arrival errors before the slowest lane joins", data));
     link_up[SLOWEST] = 1'b1;
-    wait_core(2 * PERIOD);
-    first_training = 2'b00;
     phase_lane = SLOWEST;
-    wait_images(7);
+    wait_images(15);
     check(phase_of_last() == longint'(release_point_now + 1),
-          $sformatf("after the first training pass, slot 0 released %0d cycles after the slowest soi", phase_of_last()));
+          $sformatf("after the move, slot 0 released %0d cycles after the slowest soi", phase_of_last()));
     dead_masks_seen = '0;
     wait_images(10);
-    check(dead_masks_seen == '0, $sformatf("lanes %08x dead in some images after the first training pass",
-                                           dead_masks_seen));
+    check(dead_masks_seen == '0, $sformatf("lanes %08x dead in some images after the move", dead_masks_seen));
+    read_register(16'h0021, data);
+    check(data == 32'd0, $sformatf("%0d arrival errors after the move", data));
 endtask
 
 // a relock in which every lane of the set with a stored arrival is down: the live

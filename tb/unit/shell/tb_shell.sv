@@ -17,7 +17,6 @@ module tb_shell;
     logic eth_reset = 1'b1;
     logic tx_reset = 1'b1;
     logic reference_lost = 1'b0;
-    logic [1:0] first_training = 2'b00;
 
     always #(CORE_HALF) if (core_clock_run || core_clk) core_clk = ~core_clk;
     always #(ETH_HALF) eth_clk = ~eth_clk;
@@ -136,7 +135,6 @@ module tb_shell;
         .crc_done          (crc_done),
         .crc_error         (crc_error),
         .aligned           (aligned),
-        .first_training    (first_training),
         .code_error_event  (code_error_event),
         .realign_event     (realign_event),
         .bus_request       (bus_request),
@@ -599,7 +597,7 @@ module tb_shell;
             "relock":   test_relock();
             "relock_reset": test_relock_reset();
             "relock_new_lanes": test_relock_new_lanes();
-            "first_training": test_first_training();
+            "collect_training": test_collect_training();
             "release_decrease": test_release_decrease();
             "reset":    test_reset();
             "settings": test_settings();
