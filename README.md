@@ -81,7 +81,7 @@ stand as written; those not met are listed here with their causes.
 | Reference model | both variants, with the readout datagram and the pair count above `pair_threshold`; its unit tests pass; every worked example matches its hand answer |
 | Test images | 71 generated cases with expected results, and 11 protocol replay cases |
 | Register protocol | both Murphi models pass and nine broken rule sets fail as expected (`make model`, `runs/model/summary.md`) |
-| Unit testbenches | receive lane, transmit link, clocks and resets with the lock phase check from every lane, shell (settings kept through core and transmit resets, first-training hold, collection without stored lanes, lower release point), cluster core E and N (bit-exact), Ethernet, readout builder against the model's datagrams: all pass |
+| Unit testbenches | receive lane, transmit link, clocks and resets with the lock phase check from every lane, shell (settings kept through core and transmit resets, collection while a side trains with the epoch move onto the slowest lane, collection without stored lanes, lower release point), cluster core E and N (bit-exact), Ethernet, readout builder against the model's datagrams: all pass |
 | Top-level testbench | every register access through the RGMII pins; in `make test` for variant E the short scenarios (`images`, `lost_lane`, `rx_resets`, `fwd_clock_stop`, `board_reset`, `ref_loss`, `registers`, `protocol`), for variant N `images`, and for both variants the relock scenarios (`make sim-relock`) and the fault scenarios (`make sim-faults`); all pass in the clean-clone run at `cf42322` (the RTL of `9e69175`) apart from the two listed known misses below |
 | Synthesis at `9e69175` | E 66,444 LUT4 (carry halves counted), 61,210 flip-flops, 114 block RAMs, 43 multipliers; N 55,820 LUT4, 54,919 flip-flops |
 | Packing at `9e69175` | E 69,186 of 83,640 logic cells (82 %), N 58,634 (70 %) |
@@ -180,17 +180,23 @@ top-level scenarios, `late_lane` and `relock_board_reset`, each described below.
 - The receive lanes of a side share one training engine, so a receive reset
   retrains the 16 lanes one after another, up to 7.4 ms at the full dwell. A lane
   that loses alignment first retries at its present delay.
-- A lane of `epoch_lanes` that is not live at a collection (its first training
-  failed, or it lost alignment in the image the collection uses) and arrives
-  later than every collected lane is dead at the late pattern positions until the
-  next `epoch_clear`, because the epoch never moves while it runs, and that
-  `epoch_clear` then moves the latency. The collection waits only for the first
-  training pass of each side. Scenario `late_lane` (a listed known miss) shows
-  it: lanes 2 and 18 send nothing through their first training, then join, and
-  lane 18 is dead at pattern positions 1 and 3 and lane 2 at position 3, and
-  after an `epoch_clear` the latency moves from 566.1 to 652.8 ns (`9e69175`,
-  both variants). The ordinary power-up, in which the slow lanes train late but
-  pass, is covered by the shell unit test `first_training`.
+- A lane of `epoch_lanes` that joins after the collection and arrives later
+  than every collected lane moves the epoch and the transmit pattern onto itself
+  at the end of the pattern of its first position-0 image. Until then it is dead
+  at the pattern positions whose release it misses, and the latency timed from
+  its place on the grid is shorter by the move. Scenario `late_lane` (a listed
+  known miss) shows this at `bef1e6a` in both variants: lanes 2 and 18 join,
+  lane 18 is dead in images 736 (position 1) and 738 (position 3) before the
+  move, lane 2 in image 738, and from the move on no lane is dead and the
+  latency is 652.8 ns, the same as after the `epoch_clear`, against 566.1 ns
+  before the move. The scenario still fails on those two images (it allows the
+  joining lanes four dead images after their training), on one code error of
+  each output pair where the restart of the transmit pattern cuts an idle word
+  outside its quiet windows, and on every frame after the move, whose latency it
+  compares with the first frame's, which it times from lane 18's place on the
+  grid while lane 18 sends nothing. The last needs a release that covers a lane
+  before it is live, which a fixed margin of 8 core cycles would give at about
+  736 ns on a board without skew.
 - After a core reset or a relock the output resumes five images after the
   aligning image, because images are released only from the first pattern start
   after an alignment.
