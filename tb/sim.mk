@@ -2,9 +2,9 @@
 SIM_SHORT := images lost_lane rx_resets fwd_clock_stop board_reset ref_loss registers protocol
 SIM_LONG  := $(SIM_SHORT) domain_resets protocol_sweep random_long
 # scenarios of both variants; pair_count runs in variant N only
-SIM_FAULTS := ref_loss_settings late_lane stored_lanes_lost release_lowered
+SIM_FAULTS := ref_loss_settings late_lane stored_lanes_lost release_lowered startup_training
 SIM_RELOCK := relock_silent_anchor relock_anchor_lost relock_left_gone relock_ref_hold relock_fwd_hold \
-              relock_left_reset relock_board_reset
+              relock_left_reset relock_board_reset relock_clocks_lost relock_clocks_late
 # scenarios run at once, and the C++ jobs of each testbench build
 SIM_JOBS  ?= 8
 
@@ -32,8 +32,8 @@ sim-faults:
 	BUILD=$(BUILD) PYTHON=$(PYTHON) SIM_JOBS=$(SIM_JOBS) bash tb/top/run.sh E $(SIM_FAULTS) || status=1; \
 	BUILD=$(BUILD) PYTHON=$(PYTHON) SIM_JOBS=$(SIM_JOBS) bash tb/top/run.sh N $(SIM_FAULTS) pair_count || status=1; \
 	exit $$status
-# relocks and board resets after lost lanes, a lost side and short clock holds; both variants run
-# even when the first fails
+# relocks and board resets after lost lanes, a lost side, short clock holds and lost forwarded
+# clocks; both variants run even when the first fails
 sim-relock:
 	status=0; for variant in E N; do \
 	    BUILD=$(BUILD) PYTHON=$(PYTHON) SIM_JOBS=$(SIM_JOBS) bash tb/top/run.sh $$variant $(SIM_RELOCK) || status=1; \

@@ -138,7 +138,7 @@ class ImageSpec:
 
 
 class Scenario:
-    def __init__(self, name, variant, seed, first_image, hold_ps=0):
+    def __init__(self, name, variant, seed, first_image, hold_ps=0, trained_together=True):
         self.name = name
         self.variant = variant
         self.rng = random.Random(seed)
@@ -160,6 +160,9 @@ class Scenario:
         self.quiet = []
         self.idle_checks = []
         self.divider_checks = []
+        # (PLL, time, reference edge of the model's grid): the first lock of that PLL after that
+        # time lands on that edge instead of drawing
+        self.pll_locks = []
         self.timed_writes = []
         self.second_bank = False
         self.plain_registers = False
@@ -188,7 +191,8 @@ class Scenario:
             spec.restart = True
             self.images.append(spec)
         self.test_start = len(self.images)
-        self.train(ALL_LANES, 0, hold_ps + self.board_reset_release_ps + MONITOR_RETURN_PS + CLOCK_START_PS)
+        if trained_together:
+            self.train(ALL_LANES, 0, hold_ps + self.board_reset_release_ps + MONITOR_RETURN_PS + CLOCK_START_PS)
 
     # word grid
 
@@ -282,6 +286,28 @@ class Scenario:
                         spec.dead_required |= 1 << lane
                         spec.dead_allowed |= 1 << lane
         return until
+
+    def lane_joins(self, side_start_ps):
+        """After a side reset its training engine takes the lanes in lane order, so lane k of a side
+        has its delay at most k + 1 lane trainings after the side starts. Returns the first image
+        after that for each lane."""
+        return [self.first_index_after(side_start_ps[lane // SIDE_LANES] + (lane % SIDE_LANES + 1) * LANE_TRAINING_PS
+                                       + TRAINING_MARGIN_PS) for lane in range(LANES)]
+
+    def train_in_turn(self, first_ps, joins):
+        """With a short dwell each lane sends idle words from the first image at first_ps until its
+        image in joins, and frames from then on while the lanes after it train. A lane aligns on the
+        SOI of its first frame and may be dead in that image and the two after it. This applies to
+        the images made so far, so it follows the last fill; a lane that joins later stays idle."""
+        first = self.first_index_after(first_ps)
+        for lane, join in enumerate(joins):
+            for spec in self.images[first:join]:
+                if IDLE_WHILE_TRAINING and lane not in spec.modes:
+                    spec.modes[lane] = "idle"
+                    spec.dead_required |= 1 << lane
+                spec.dead_allowed |= 1 << lane
+            for spec in self.images[join:join + 3]:
+                spec.dead_allowed |= 1 << lane
 
     def reset(self, domain, start_ps, length_ps=250_000):
         """Returns the latest end of the reset."""
@@ -593,9 +619,7 @@ def ref_loss(variant, relocks=5, lane_down=2):
         end = start + 30_000_000
         scenario.events.append(("refstop", 0, int(start), int(end)))
         realign = scenario.core_outage(start, end, RELOCK_PS)
-        # after the switch to the oscillator the link carries idle words
-        idle_from = start + 16_400_000 + 1_000_000
-        scenario.idle_checks.append((int(idle_from), int(end), int(0.5 * (end - idle_from) / WORD_PS)))
+        reference_idle(scenario, start, end)
         scenario.fill_until(realign + 10)
         if relock == lane_down:
             # idle from the image of the loss to the realigning image; an idle lane still times
@@ -945,15 +969,20 @@ def core_up_read(scenario, index):
     scenario.timed_accesses.append((int(scenario.soi_ps(index) + 400_000), 0, IDENTITY, identity, 0xFFFFFFFF, DONE))
 
 
+def reference_idle(scenario, start, end):
+    # after the switch to the oscillator the link carries idle words
+    idle_from = start + 16_400_000 + 1_000_000
+    if end > idle_from + IMAGE_PS:
+        scenario.idle_checks.append((int(idle_from), int(end), int(0.5 * (end - idle_from) / WORD_PS)))
+
+
 def reference_stop(scenario, start, length_ps, frames=8):
     """The reference held low from start; idle words while it is missing, then the relock, the
     realignment and frames of the images after it. Returns the index after those frames."""
     end = start + length_ps
     scenario.events.append(("refstop", 0, int(start), int(end)))
     realign = scenario.core_outage(start, end, RELOCK_PS)
-    idle_from = start + 16_400_000 + 1_000_000
-    if end > idle_from + IMAGE_PS:
-        scenario.idle_checks.append((int(idle_from), int(end), int(0.5 * (end - idle_from) / WORD_PS)))
+    reference_idle(scenario, start, end)
     first_release = realign + 5
     scenario.fill_until(first_release + frames)
     core_up_read(scenario, first_release)
@@ -1082,17 +1111,107 @@ def relock_left_reset(variant):
 
 
 def relock_board_reset(variant):
-    """Every lane at a skew of 6 bits, and the board reset held for 4.6 us; every lane trains
-    again and the epoch collects on the same core cycle."""
+    """Every lane at a skew of 6 bits, and the board reset held twice for 4.6 us; every lane trains
+    again after each, and the epoch must collect on the same core cycle. The power-up lock of the
+    core PLL is put on reference edge 6 of the model's grid, where the lanes' position-0 SOIs
+    reach the core within a half receive cycle of a core edge, and each board reset restarts both
+    receive dividers on the other edge-clock edge than the run before it, so the SOIs cross that
+    core edge one way and then back."""
     scenario = relock_scenario("relock_board_reset", variant, 147, 3)
     scenario.skew_bits = [6.0] * LANES
     scenario.drift_amplitude_ps = (60.0, 60.0)
     scenario.drift_period_ps = (60_000_000.0, 60_000_000.0)
+    scenario.pll_locks.append(("core", 0, 6))
     index = scenario.first_index_after(SECOND_BANK_PS)
-    scenario.fill_until(index + 1)
-    realign = board_restart(scenario, scenario.soi_ps(index) + 400_000, 4_600_000)
-    scenario.fill_until(realign + 13)
-    core_up_read(scenario, realign + 5)
+    before = scenario.soi_ps(index)
+    for _ in range(2):
+        scenario.fill_until(index + 1)
+        start = scenario.soi_ps(index) + 400_000
+        realign = board_restart(scenario, start, 4_600_000)
+        scenario.fill_until(realign + 13)
+        core_up_read(scenario, realign + 5)
+        after = scenario.soi_ps(realign + 13)
+        scenario.divider_checks += [(0, int(before), int(after)), (1, int(before), int(after))]
+        before = after
+        index = realign + 13
+    scenario.safe_content()
+    return scenario
+
+
+def clocks_lost(scenario, index, forwarded_ps, reference_ps, lock_after_marks=False, frames=10):
+    """The reference and both forwarded clocks stop together after the frame of image index; the
+    reference returns after reference_ps and the forwarded clocks after forwarded_ps. Both sides
+    are reset and their lanes train in turn, so the epoch realigns on the stored arrivals of the
+    first lanes back, and the relock may restart the PLLs once more when those lanes mark the image
+    grid. With lock_after_marks the reference must return late enough that the PLLs lock only
+    after those marks. Returns the first release after that."""
+    scenario.fill_until(index + 2)
+    start = frame_gap_ps(scenario, index)
+    end = start + reference_ps
+    back = start + forwarded_ps
+    scenario.events.append(("refstop", 0, int(start), int(end)))
+    for side in (0, 1):
+        scenario.events.append(("fwdstop", side, int(start), int(back)))
+    reference_idle(scenario, start, end)
+    side_start = back + MONITOR_RETURN_PS + CLOCK_START_PS
+    joins = scenario.lane_joins((side_start, side_start))
+    # the first lanes back align on the SOI of their first frame and mark the grid at the next
+    # position-0 SOI
+    marked = scenario.soi_ps(scenario.first_index_after(scenario.soi_ps(min(joins)) + 1, position=0))
+    if lock_after_marks and end + MONITOR_RETURN_PS - 8_192_000 + PLL_RESET_PS + PLL_LOCK_PS < marked + IMAGE_PS:
+        raise SystemExit(f"{scenario.name}: the PLLs can lock before the first lanes mark the image grid")
+    realign = scenario.core_outage(start, end, max(marked - end, 0) + RELOCK_PS)
+    first_release = realign + 5
+    scenario.fill_until(first_release + frames)
+    scenario.side_outage(ALL_LANES, start, back, 0)
+    scenario.train_in_turn(start, joins)
+    core_up_read(scenario, first_release)
+    return first_release
+
+
+def clock_loss_scenario(name, variant, seed, first_image):
+    # a core reset keeps the live map bank, so the second bank is not written
+    scenario = Scenario(name, variant, seed, first_image)
+    scenario.plain_registers = True
+    scenario.lane_skew(12)
+    scenario.drift_amplitude_ps = (80.0, 80.0)
+    return scenario
+
+
+def relock_clocks_lost(variant):
+    """The reference and both forwarded clocks stop together between two frames, as when the
+    accelerator clock is lost upstream, and every lane trains again. The forwarded clocks return
+    after 43.2 us and the reference after 115 us, so that the first lanes of each side have
+    trained and mark the image grid before the PLLs lock, the order that the design's own dwell
+    and hold-off give when the three return together. The latency after the relock must be that
+    of the first run."""
+    scenario = clock_loss_scenario("relock_clocks_lost", variant, 148, 1)
+    # At this scenario's clock phases a forwarded clock stop of 35 us restarts both receive
+    # dividers on the edge-clock edge of power-up, and one monitor window more on the other edge.
+    index = scenario.test_start + 2
+    clocks_lost(scenario, index, 43_192_000, 115_000_000, lock_after_marks=True)
+    for side in (0, 1):
+        scenario.divider_checks.append((side, int(scenario.soi_ps(index)), int(scenario.soi_ps(len(scenario.images) - 1))))
+    scenario.safe_content()
+    return scenario
+
+
+def relock_clocks_late(variant):
+    """The reference and both forwarded clocks stop together for 35 us, and the forwarded clocks
+    return 36.4 us after the core runs again, so the relock is made while no lane can give the image
+    grid. Its first locks are put on the other half of the core period and one reference cycle
+    off the transmit phase of power-up, and the latency must come back to that of the first run
+    once the lanes return."""
+    core_phase, tx_phase = 2, 4
+    scenario = clock_loss_scenario("relock_clocks_late", variant, 149, 3)
+    index = scenario.test_start + 2
+    # at this scenario's clock phases the forwarded clocks returning 20 us after the core would
+    # restart both receive dividers on the other edge, and two monitor windows later on the edge
+    # of power-up, which keeps the lane marks in place
+    clocks_lost(scenario, index, 35_000_000 + CORE_UP_PS + 36_384_000, 35_000_000)
+    back = frame_gap_ps(scenario, index) + 35_000_000
+    scenario.pll_locks += [("core", 0, core_phase), ("tx", 0, tx_phase),
+                           ("core", back, (core_phase + 4) % 8), ("tx", back, (tx_phase + 1) % 5)]
     scenario.safe_content()
     return scenario
 
@@ -1154,8 +1273,10 @@ def ref_loss_settings(variant):
 
 def late_lane(variant):
     """Lanes 2 and 18, 42 and 48 bits late and in epoch_lanes, send nothing until the epoch has
-    collected on the other lanes, so they fail their first training and join later; then an
-    epoch_clear collects again with them."""
+    collected on the other lanes, so they fail their first training and join later. From the
+    third image after their first frames they must be live in every image, at the latency of the
+    first frame of the run; then an epoch_clear collects again with them, and every lane must be
+    live from the first release after it, at the same latency."""
     late = {2: 42, 18: 48}
     mask = sum(1 << lane for lane in late)
     scenario = Scenario("late_lane", variant, 151, 2)
@@ -1170,7 +1291,7 @@ def late_lane(variant):
         for lane in late:
             spec.modes[lane] = "dark"
     trained = scenario.train(mask, join_ps, join_ps, lanes=2)
-    joined = scenario.first_index_after(trained) + 3
+    joined = scenario.first_index_after(trained) + 2
     scenario.fill_until(joined + 1)
     for spec in scenario.images[scenario.first_index_after(trained):joined + 1]:
         spec.dead_allowed |= mask
@@ -1184,8 +1305,45 @@ def late_lane(variant):
     scenario.timed_accesses.append((int(clear_ps), 1, CONTROL, EPOCH_CLEAR, 0, DONE))
     realign = scenario.core_outage(clear_ps, clear_ps, 3 * IMAGE_PS)
     scenario.fill_until(realign + 5 + 12)
+    # every lane is dead only until the new alignment, so each is live from the first release
     for spec in scenario.images[realign + 5:]:
+        spec.dead_allowed = 0
         spec.label += ", after epoch_clear"
+    scenario.safe_content()
+    return scenario
+
+
+def startup_training(variant):
+    """The core is released long before the lanes have trained, and the first frame must not wait
+    for the training of either side. The right forwarded clock starts 100 us after power-up, and
+    every lane sends idle words until its own training has ended, so the left lanes join one after
+    another from about 76 us on and the right lanes about 100 us later. Left lane 0 aligns on the
+    SOI of its first frame, the epoch collects on the next position-0 SOI of a live lane, five
+    images later at most, and images are released from the position-0 image five images after
+    that, so the first frame comes at most ten images after lane 0's first frame. Each lane is
+    then live from the third image after its own first frame."""
+    late_clock_ps = 100_000_000
+    scenario = Scenario("startup_training", variant, 191, 4, trained_together=False)
+    scenario.plain_registers = True
+    scenario.lane_skew(20)
+    scenario.drift_amplitude_ps = (70.0, 90.0)
+    scenario.events.append(("fwdstop", 1, 0, late_clock_ps))
+    for spec in scenario.images[:scenario.test_start]:
+        spec.dead_allowed = 0
+    release = scenario.board_reset_release_ps
+    sides = (release + MONITOR_RETURN_PS + CLOCK_START_PS, late_clock_ps + MONITOR_RETURN_PS + CLOCK_START_PS)
+    joins = scenario.lane_joins(sides)
+    scenario.fill_until(max(joins) + 8)
+    scenario.train_in_turn(0, joins)
+
+    realign = joins[0] + 1
+    while scenario.position(realign) != 0 or scenario.soi_ps(realign) < release + CORE_UP_PS:
+        realign += 1
+    first_release = realign + 5
+    for spec in scenario.images[first_release:]:
+        spec.miss = MISS_NEVER
+    for spec in scenario.images[:max(joins) + 3]:
+        spec.label += ", lanes training"
     scenario.safe_content()
     return scenario
 
@@ -1312,6 +1470,9 @@ SCENARIOS = {
     "relock_fwd_hold": relock_fwd_hold,
     "relock_left_reset": relock_left_reset,
     "relock_board_reset": relock_board_reset,
+    "relock_clocks_lost": relock_clocks_lost,
+    "relock_clocks_late": relock_clocks_late,
+    "startup_training": startup_training,
 }
 
 
@@ -1592,6 +1753,8 @@ def write_scenario(scenario, directory, playback=False, corrupt=False):
         lines.append(f"idle {start} {end} {words}")
     for side, before, after in scenario.divider_checks:
         lines.append(f"divider {side} {before} {after}")
+    for pll, after, phase in sorted(scenario.pll_locks):
+        lines.append(f"pll_lock {pll} {int(after)} {phase}")
 
     if playback:
         start_ps, count = write_playback(scenario, directory, corrupt)

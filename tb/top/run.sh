@@ -186,6 +186,10 @@ if [ ${#missing[@]} -eq 0 ]; then
     [ -n "$shell_instance" ] || missing+=("l1calo_shell instance in l1calo_top")
     [ -n "$master_instance" ] || missing+=("register_master instance in l1calo_shell")
     [ -n "$clocks_instance" ] && [ -n "$reset_instance" ] || missing+=("clock_reset instance under l1calo_top")
+    for pll in u_core_pll u_tx_ref_pll; do
+        grep -qE "^\s*\)\s*$pll\s*\(" "$(grep -rlE '^\s*module\s+clock_network\b' rtl)" \
+            || missing+=("PLL instance $pll in clock_network")
+    done
 fi
 
 if [ ${#missing[@]} -gt 0 ]; then
@@ -202,7 +206,9 @@ mapfile -t models < <(find tb/primitives -name '*.sv' -o -name '*.v' | sort)
 extra_flags=(-GVARIANT=$([ "$variant" = N ] && echo 1 || echo 0) -GLOCK_HOLDOFF_CYCLES=$holdoff
              -GTRAINING_DWELL=$dwell
              "+define+TB_REGISTER_MASTER=dut.$shell_instance.$master_instance"
-             "+define+TB_CLOCK_RESET=dut.$clocks_instance.$reset_instance")
+             "+define+TB_CLOCK_RESET=dut.$clocks_instance.$reset_instance"
+             "+define+TB_CORE_PLL=dut.$clocks_instance.u_core_pll"
+             "+define+TB_TX_PLL=dut.$clocks_instance.u_tx_ref_pll")
 if ! build_binary "$folder" tb/top/tb_l1calo.sv "${models[@]}" "${rtl_sources[@]}"; then
     finish_selftest
     for scenario in "${scenarios[@]}"; do

@@ -6,6 +6,12 @@
 `ifndef TB_REGISTER_MASTER
 `define TB_REGISTER_MASTER dut.u_shell.u_register_master
 `endif
+`ifndef TB_CORE_PLL
+`define TB_CORE_PLL dut.u_clocks.u_core_pll
+`endif
+`ifndef TB_TX_PLL
+`define TB_TX_PLL dut.u_clocks.u_tx_ref_pll
+`endif
 
 module tb_l1calo;
 
@@ -198,6 +204,11 @@ module tb_l1calo;
     longint divider_before [MAX_WINDOWS];
     longint divider_after [MAX_WINDOWS];
 
+    int     pll_lock_count;
+    int     pll_lock_pll [MAX_WINDOWS];
+    longint pll_lock_after [MAX_WINDOWS];
+    int     pll_lock_phase [MAX_WINDOWS];
+
     real    playback_start_ps;
     int     playback_codes;
 
@@ -252,6 +263,7 @@ module tb_l1calo;
         quiet_count = 0;
         idle_count = 0;
         divider_count = 0;
+        pll_lock_count = 0;
         drift_count[0] = 0;
         drift_count[1] = 0;
         playback_codes = 0;
@@ -412,6 +424,12 @@ module tb_l1calo;
                 count = $fscanf(fd, "%d %d %d", divider_side[divider_count], divider_before[divider_count],
                                 divider_after[divider_count]);
                 divider_count++;
+            end else if (key == "pll_lock") begin
+                count = $fscanf(fd, "%s %d %d", name, pll_lock_after[pll_lock_count], pll_lock_phase[pll_lock_count]);
+                if (count != 3 || (name != "core" && name != "tx"))
+                    $fatal(1, "unreadable pll_lock line");
+                pll_lock_pll[pll_lock_count] = name == "tx";
+                pll_lock_count++;
             end else if (key == "playback") begin
                 count = $fscanf(fd, "%f %d", playback_start_ps, playback_codes);
             end else begin
@@ -420,7 +438,8 @@ module tb_l1calo;
             if (count < 1)
                 $fatal(1, "unreadable scenario line '%s'", key);
             if (setup_count >= MAX_SETUP || timed_count >= MAX_TIMED || event_count >= MAX_EVENTS
-                    || quiet_count >= MAX_WINDOWS || idle_count >= MAX_WINDOWS || divider_count >= MAX_WINDOWS)
+                    || quiet_count >= MAX_WINDOWS || idle_count >= MAX_WINDOWS || divider_count >= MAX_WINDOWS
+                    || pll_lock_count >= MAX_WINDOWS)
                 $fatal(1, "scenario too large for the testbench: %0d setup steps, %0d timed writes, %0d events, %0d windows",
                        setup_count, timed_count, event_count, quiet_count + idle_count);
         end
@@ -1667,6 +1686,29 @@ module tb_l1calo;
         note_divider(0);
     always @(posedge dut.rx_right_clk)
         note_divider(1);
+`endif
+
+    // A scenario can put the first lock of a PLL on the reference after a given time onto a
+    // reference edge of the model's grid, so that its case does not rest on the draws of
+    // +pll_seed. The locks after it draw again. The entries of one PLL come in time order.
+`ifndef TB_PLAYBACK
+`define TB_PLL_LOCKS(pll, which) \
+    initial begin \
+        int locks; \
+        wait (loaded); \
+        for (int entry = 0; entry < pll_lock_count; entry++) begin \
+            if (pll_lock_pll[entry] == which) begin \
+                if (pll_lock_after[entry] > $time) \
+                    #(pll_lock_after[entry] - $time); \
+                locks = pll.lock_count; \
+                pll.forced_grid_phase = pll_lock_phase[entry]; \
+                wait (pll.lock_count > locks); \
+                pll.forced_grid_phase = -1; \
+            end \
+        end \
+    end
+    `TB_PLL_LOCKS(`TB_CORE_PLL, 0)
+    `TB_PLL_LOCKS(`TB_TX_PLL, 1)
 `endif
 
     // Releases the hold so that the domain reset ends just before an access of the request that

@@ -13,6 +13,7 @@ make sim-short                  # CI: checker self-test and the short scenarios,
 make sim-short VARIANT=N
 make sim-long                   # release: short scenarios, domain_resets, protocol_sweep and random_long, both variants
 make sim-relock                 # the relock_ scenarios, both variants
+make sim-faults                 # the fault scenarios, both variants
 bash tb/top/run.sh E images     # one scenario; results in build/tb/E/images/sim.log
 python3 tb/top/make_stimulus.py --list
 ```
@@ -131,7 +132,8 @@ generator refuses an image whose expectation does depend on them.
 | `domain_resets` | a reset of each domain alone in mid-traffic: core, transmit, rgmii_rx, rx_left, rx_right, then eth (release) |
 | `random_long` | 300 random images with random registers (release) |
 | `ref_loss_settings` | right lane 1 arrives 60 bits late and is left out of `epoch_lanes`, with `tx_word_offset` 47, `release_point` 20 and `arrival_tolerance` 5 written before the first alignment; cluster registers away from their reset values and a map of gain 200 in the idle bank; the reference stops for 35 us; every setting and a map entry of every third lane are read before and after the relock, and every frame must keep the latency, the live late lane and the records of the live bank |
-| `late_lane` | left lane 2 (42 bits late) and right lane 18 (48 bits) are dark until the first test image, so the epoch collects without them; they train and join, and must then be live in every image at the latency of the first frame; then an `epoch_clear` collects again on every lane, at the same latency |
+| `late_lane` | left lane 2 (42 bits late) and right lane 18 (48 bits) are dark until the first test image, so the epoch collects without them; they train and join, and must be live in every image from the third after their first frames, at the latency of the first frame; then an `epoch_clear` collects again on every lane, and every lane must be live from the first release after it, at the same latency |
+| `startup_training` | the right forwarded clock starts 100 us after power-up and every lane sends idle words only until its own training has ended; the first frame must come at most ten images after left lane 0's first frame, and every lane must be live from the third image after its first frame at the latency of the first frame (see Training dwell) |
 | `stored_lanes_lost` | the epoch collects on lanes 0, 1, 16 and 17, the only ones with frames; lanes 2, 3, 18 and 19 start their frames as the reference stops for 30 us, lanes 0, 1, 16 and 17 fall silent 10 us into the loss, and the frames must come back without software, with `core_status` read as aligned and `lane_status` showing lanes 2, 3, 18 and 19 aligned and the silent ones not; the other lanes send idle words throughout |
 | `release_lowered` | `release_point` is written from 10 to 8 while images run; every image must have its frame and `tx_underrun` must stay low, and the four images from the write on may have every lane dead and carry no clusters |
 | `pair_count` | variant N only: six images of saturated clusters (output energy 65535) at a `pair_threshold` of 65535, then thresholds equal to the energy of one cluster of the image |
@@ -141,7 +143,9 @@ generator refuses an image whose expectation does depend on them.
 | `relock_ref_hold` | the reference held for 412 ns (103 edges) inside an image, too short for its monitor, so the PLLs relock on a reference that never went missing |
 | `relock_fwd_hold` | the left forwarded clock held for 430 ns in the idle words after an image, too short for its monitor; the left lanes retry word lock, and 40 us later the reference stops for 35 us |
 | `relock_left_reset` | the left forwarded clock stopped for 38.2 us between two frames, so the left side is reset and trains again, then the reference stops for 35 us |
-| `relock_board_reset` | every lane at a skew of 6 bits, the board reset held for 4.6 us; every lane trains again |
+| `relock_board_reset` | every lane at a skew of 6 bits and the power-up lock of the core PLL on reference edge 6; the board reset held twice for 4.6 us, each time restarting both receive dividers on the other edge than the run before it; every lane trains again after each |
+| `relock_clocks_lost` | the reference and both forwarded clocks stop together between two frames, the forwarded clocks return after 43.2 us and the reference after 115 us; every lane trains again in turn, and the first lanes back mark the image grid before the PLLs lock |
+| `relock_clocks_late` | the reference and both forwarded clocks stop together for 35 us, and the forwarded clocks return 36.4 us after the core runs again; the first locks of the relock are put half a core period and one reference cycle off the phases of power-up |
 
 The `relock_` scenarios check the rule that every relock and every board reset
 land on the phases of the first run, whichever lanes or side were lost, with
@@ -177,6 +181,43 @@ In `relock_fwd_hold` the left lanes send idle words for three images after the
 hold, since their retry of word lock gives up at its second hunt tick (427 ns
 at a dwell of 32) and a running link has an idle word only once an image.
 
+`relock_clocks_lost` and `relock_clocks_late` stop the reference and both
+forwarded clocks together, so both sides are reset and every lane trains again
+in turn (see Training dwell). The epoch realigns on the stored arrivals of the
+first lanes back. Frames may be missing from the stop until the first release
+after the first lanes' first position-0 SOI, one more relock with its 40
+restarts and the realignment, and every frame that comes, in that time too, must
+keep the latency of the first frame of the run. When the three clocks return
+together, the design's own dwell and hold-off give the first lane of each side
+its delay (459 us) within the relock's hold-off (1 ms), so those lanes mark the
+image grid before the relock ends. At the testbench's dwell and hold-off (48.9
+us and 4 us) the core runs again long before. `relock_clocks_lost` therefore
+brings the reference back 71.8 us after the forwarded clocks, and the generator
+stops when the PLLs could lock before the first lanes have marked the grid.
+`relock_clocks_late` brings the forwarded clocks back 36.4 us after the core runs
+again, so its relock is made while no lane gives the grid, and its first locks
+are put away from the phases of power-up (see below) so that they need a
+correction. At its clock phases that return restarts both receive dividers on
+their power-up edges, which keeps its case apart from that of
+`relock_clocks_lost`; a return 20 us after the core would restart them on the
+other edges. The forwarded clock stop of `relock_clocks_lost` is 35 us and one
+monitor window, after which both receive dividers restart on the other
+edge-clock edge than at power-up (checked on both sides), since restarts on the
+same edges leave every lane mark in place.
+
+A board reset moves an arrival by one core cycle only when a receive divider
+restarts on the other edge and the position-0 SOIs reach the core within the
+half receive cycle (10/3 ns) before or after a core edge that this moves them
+across. Which of the eight core phases does so depends on the lane skews and
+the clock phases of the scenario. At the lanes and clocks of
+`relock_board_reset` it is reference edges 3, 6 and 1 of the grid, which put
+the core clock 4/3 ns apart in that order (each reference edge moves it by 4 ns
+modulo the core period), so the scenario puts the power-up lock of the core PLL
+on edge 6, the middle of that window. Its first board reset restarts both
+receive dividers from edge 1 onto edge 0, and its second, 841 us later, back
+onto edge 1, so the SOIs cross the core edge in both directions. Divider checks
+on both sides fail the scenario when a restart keeps its edge.
+
 The PLL model locks at one of its `CLKI_DIV` phases against the reference at
 every lock, drawn from a sequence of its own that is seeded from `+pll_seed`
 and the instance path. `run.sh` passes `PLL_SEED` from the environment (1 when
@@ -187,6 +228,13 @@ first reference edge, so equal numbers mean equal phases against the image
 grid, and the lines list every lock and restart of a relock. The design
 restarts a PLL that locks at another phase than the one of its first run, so
 the generator allows 40 restarts of 3.6 us in every relock.
+
+A scenario can put the first lock of the core PLL or of the transmit PLL on the
+reference after a given time on one reference edge of the grid (a `pll_lock`
+line, which the testbench writes into `forced_grid_phase` of the model), so
+that its case does not rest on the draws of `+pll_seed`. Every lock after it
+draws again. `relock_board_reset` sets the power-up lock of the core PLL, and
+`relock_clocks_late` both power-up locks and the first locks of its relock.
 
 The figures the windows rest on are those of the clock and reset section
 (monitor return within 24.6 us, PLL reset 1 us) and of the receive section
@@ -228,6 +276,27 @@ trained tap itself is not checked here.
 A dark lane sends zeros, so its training finds no eye and it goes back behind
 the other lanes of its side, and it trains again when it sends idle words. Like
 an idle lane it is dead but still times the latency from its place on the grid.
+
+In `startup_training`, `relock_clocks_lost` and `relock_clocks_late` each lane
+sends idle words only until its own training has ended, so the lanes of a side
+join one after another. After a receive reset the engine takes the lanes in
+lane order, and lane k of a side has its delay at most k + 1 lane trainings plus
+the 2 us margin after the side starts, which is at most 24.9 us (monitor return
+and edge clock start) after the board reset ends or the side's forwarded clock
+returns. The lane sends frames from the next image on, aligns on the SOI of its
+first frame, and may be dead in that image and the two after it, which is the
+settling that the receive section gives (alignment within two images). From the
+third image after its first frame it must be live in every image.
+
+`startup_training` checks that the core does not wait for the training. Left
+lane 0 sends its first frame at about 76 us, while the right side is still held
+by its late forwarded clock. The lane is live from the SOI of that frame, the
+epoch collects on the next position-0 SOI of a live lane of the set (within five
+images), and the images are released from the position-0 image five images
+after the one it aligns on. Every image from that one on, ten images after
+lane 0's first frame at the latest, must have its frame, and the frames
+may be missing only before it. The core is released at about 33 us, before any
+lane can have trained at this dwell, so the bound counts from the lane.
 
 The top level therefore never trains a lane on a running link. That case, at the
 full dwell and with jitter, is checked by the receive unit testbench. A dwell of
@@ -314,7 +383,8 @@ those two findings.
 `l1calo_top` must have a `LOCK_HOLDOFF_CYCLES` parameter passed to its clock
 network and a `TRAINING_DWELL` parameter passed through `l1calo_shell` to both
 training engines. `run.sh` finds the instance paths of `register_master` and of
-`clock_reset` from the RTL. The register bus at `register_master` is observed,
+`clock_reset` from the RTL, and the PLLs on the reference must be the instances
+`u_core_pll` and `u_tx_ref_pll` of `clock_network`. The register bus at `register_master` is observed,
 never driven, to time the releases and to count the accesses that a request
 executes. A scenario whose parts are missing (shell, core of the variant,
 output formatter, transmit link, the parameter or the instances) fails as not
