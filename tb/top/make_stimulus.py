@@ -1186,8 +1186,8 @@ def relock_clocks_lost(variant):
     and hold-off give when the three return together. The latency after the relock must be that
     of the first run."""
     scenario = clock_loss_scenario("relock_clocks_lost", variant, 148, 1)
-    # At this scenario's clock phases a forwarded clock stop of 35 us restarts both receive
-    # dividers on the edge-clock edge of power-up, and one monitor window more on the other edge.
+    # at this scenario's clock phases a forwarded clock stop of 35 us restarts both receive
+    # dividers on the edge-clock edge of power-up, and one monitor window more on the other edge
     index = scenario.test_start + 2
     clocks_lost(scenario, index, 43_192_000, 115_000_000, lock_after_marks=True)
     for side in (0, 1):
