@@ -186,7 +186,7 @@ The image at pattern position q has its place at t0 + 120 q Tc + 5 L T, where L
 is its lateness (0, 0.6, 0.2, 0.8 or 0.4 word), and its entry 1 is written at
 the end of epoch cycle R + 112 + X of its period at the latest, where X is the
 number of core cycles from row 29 to ``results_done`` of an image without
-clusters (28 for the variant E core) and the extra cycle is the formatter's
+clusters (29 for the present variant E core) and the extra cycle is the formatter's
 write of the zero entry. Record 0 of an image with clusters comes X + 1 cycles
 after row 29 and is written in the same cycle. The margin is then
 
@@ -202,8 +202,8 @@ relock phase does not enter W. The smallest safe offset is therefore
 
    W = ceil((8 (R + 112 + X) - 110) / 25)
 
-which gives 44 for the reset values (R = 10, X = 28), the reset value of
-``tx_word_offset``. The bracket is then 3.0, so the margin is f + 3.0 T. A core
+which gives 44 for the reset values (R = 10, X = 29), the reset value of
+``tx_word_offset``. The bracket is then 1.4, so the margin is f + 1.4 T. A core
 that takes d cycles more needs W to grow by 1.6 d / 5 words, rounded up. Both
 registers are kept through a core or transmit reset, so a relock leaves R and W
 as written and the latency as it was.

@@ -64,8 +64,12 @@ A move is made at the next pass from pattern position 4 to position 0. The
 count holds at position 4, cycle 119 for a cycles more, so that period is
 120 + a cycles long and its image number advances once. The image sequences
 count their own cycles, so the sequence in flight runs on through the hold, and
-the next image is launched a cycles later at its usual epoch cycle. No image is
-dropped, and the transmit pattern follows the move (see output pattern).
+the next image is launched a cycles later at its usual epoch cycle. With a
+release point of 0 to 2 the launch point (cycle 117 to 119 of position 4) comes
+at or before the first held cycle, so the position-0 image after the move is
+still launched on the old timing and the joining lane is dead in it, and the
+image after it is launched on the moved timing. No image is dropped, and the
+transmit pattern follows the move (see output pattern).
 Between the joining lane's SOI and the move, that lane is still dead at the
 pattern positions whose release it misses, which can be up to nine images
 after it is aligned.
@@ -174,5 +178,5 @@ g + 1, where it prepares frame word 0, to word g + 23, where frame word 21 is on
 the line. The restart word and the two after it are therefore clear of every
 frame when W lies between 41 and 52 words (in the gap after the frame of place
 116) or between 3 and 14 words (after place 154). The reset value of 44 and the
-offsets that the latency section derives for release points from 0 to 36 lie
-in the first range. With any other W a move can cut a frame on the line.
+offsets that the latency section derives for release points from 0 to 35 with
+the present core (X = 29) lie in the first range, and R = 36 gives 53. With any other W a move can cut a frame on the line.
