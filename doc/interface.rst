@@ -44,3 +44,5 @@ Where requests meet elsewhere
      - Completes at once with status 1, as in the register section.
    * - A reference loss after the settings are written
      - The settings, the live map bank and the stored arrivals are kept through the core and transmit resets (Registers, Resets), so the output resumes after the relock with the latency and the live lanes of before.
+   * - A board reset after the lanes have aligned
+     - The settings take their reset values, and the stored arrivals are kept, since they have no reset. The epoch realigns from them, so the first frame after the board reset has the latency of before it, and a lane that joins later moves nothing. Only ``epoch_clear`` and a collection clear the stored arrivals.

@@ -249,10 +249,10 @@ RTL*, Resets). This keeps the reset net of each block local to it.
      - What a reset of this domain alone does
    * - ``eth_reset``
      - board reset
-     - every domain is reset, since every hold register is in the eth domain, and the settings of the core and transmit registers take their reset values
+     - every domain is reset, since every hold register is in the eth domain, and the settings of the core and transmit registers take their reset values; the stored arrivals have no reset and are kept, so the epoch realigns from them
    * - ``core_reset``
      - the reference is not running (supervisor not in run), the core PLL is unlocked, or ``reset_request[0]``
-     - the epoch stops and every lane is dead until the epoch is aligned again (see image timing); bridges to the core answer with status 1; the settings, the live map bank and the stored arrivals are kept, and the readout registers and counters return to their reset values (see registers)
+     - the epoch stops and every lane is dead until the epoch is aligned again from the stored arrivals (see image timing); bridges to the core answer with status 1; the settings, the live map bank and the stored arrivals are kept, and the readout registers and counters return to their reset values (see registers)
    * - ``rx_left_reset``, ``rx_right_reset``
      - that side's forwarded clock is missing, its edge clock is starting, or ``reset_request[1]`` or ``[2]``
      - the lanes of that side are dead until each rejoins (see the receive section); the other side and the core keep running
@@ -550,7 +550,9 @@ fixed places on the image grid, which is the condition for a constant latency.
 The lock after a board reset is checked against the same wanted phases and the
 same reference grid, since neither has a reset, so every relock and every board
 reset land on the phases of the first run. A relock without a grid gets there
-at the correction of its unchecked run.
+at the correction of its unchecked run. The stored arrivals have no reset
+either, so the epoch after a board reset starts on the same core edge as
+before it.
 
 The wanted phases are learned rather than fixed in the design. Fixed values
 would need a live lane at the first lock after configuration, so the core and
@@ -757,7 +759,7 @@ their own sections.
      - eth
      - core
      - ``reset_sync``, resets both readout counts on the core side
-   * - ``eth_reset`` to the register settings and the stored arrivals
+   * - ``eth_reset`` to the register settings
      - eth
      - core, tx
      - ``reset_sync`` in each domain (see the shell core path)

@@ -225,7 +225,7 @@ the same latency and the same live lanes.
      - cleared
    * - stored arrivals (``lane_status`` bits 15 and 14:8)
      - kept
-     - cleared, as by ``epoch_clear``
+     - kept (they have no reset and are empty at configuration, and only ``epoch_clear`` and a collection clear them)
    * - ``readout_dropped``
      - kept
      - kept

@@ -148,7 +148,7 @@ of the cycle in which its registered position-0 SOI is seen, so a lane that
 arrives at epoch cycle 0 has its SOI pulse two cycles earlier. A lane counts as
 live for the alignment while its ``aligned`` output is high.
 
-When no live lane of ``epoch_lanes`` has a stored arrival (after a board reset,
+When no live lane of ``epoch_lanes`` has a stored arrival (after configuration,
 after ``epoch_clear``, or after a relock in which every lane with one is down),
 the first position-0 SOI of a live lane of the set opens a collection. The
 collection takes SOIs at offsets 0 to 8 from the first. The collection is found complete one cycle after
@@ -181,15 +181,18 @@ two read ports, one for the scan and one for the alignment.
 
 The table holds arrivals on the table cycle, a count that runs with the epoch
 and on through an epoch hold, so it leads the epoch by ``arrival_shift``
-cycles. Both take the arrival reset and are cleared with the stored set. An
+cycles. The shift has no reset and is cleared with the stored set. An
 arrival is stored and compared on the table cycle, and it is read as an epoch
 cycle (the alignment's read port, and ``lane_status``) less the shift. At an
 alignment the table cycle is loaded with the epoch's start cycle plus the
 shift.
 
 An epoch move is decided at the SOI of a joining lane: a live lane of the set
-without a stored arrival whose registered position-0 SOI comes while the
-epoch is at position 0, cycle a, with a at least 1 and a - e at most 8.
+without a stored arrival and outside the lanes of the last collection
+(``collected``, loaded from the collection's seen set at its decision and
+cleared by ``epoch_clear`` and the core reset), whose registered position-0 SOI
+comes while the epoch is at position 0, cycle a, with a at least 1 and a - e at
+most 8.
 ``move_cycles`` takes the largest such a. The earliest stored arrival e is
 gathered by the scan, one lane a cycle over the stored lanes of the set, with
 each arrival read as a signed cycle, and is taken at the end of each round
@@ -200,16 +203,17 @@ epoch holds (``epoch_hold``), and each held cycle counts ``move_cycles`` down
 and ``arrival_shift`` and the table cycle up, and moves e one cycle earlier.
 The launch match is taken only in the first cycle of a held epoch cycle, so a
 release point of 2, whose launch point is cycle 119, still launches once. The
-move count takes the arrival reset with the table, so a relock between the
+move count has no reset either, so a relock or a board reset between the
 decision and the hold makes the move after the realignment.
 
-The set of stored arrivals takes the board reset of the core settings (see
-registers and bridges), and the table has no reset. A core reset therefore
-keeps them, whatever held the core (a reference loss, an unlocked core PLL or
-``reset_request``), and only the board reset, ``epoch_clear`` and a collection
-clear them. A
-relock with the slowest lane down then aligns on another lane at that lane's
-stored cycle, and the slowest lane rejoins at its own.
+The table, the set of stored arrivals, ``arrival_shift``, ``move_cycles`` and e
+have no reset. They take their declared values at configuration (an empty set
+and no shift), in the simulators as in the device, and only ``epoch_clear`` and
+a collection clear them. A core reset and a board reset therefore keep them,
+whatever held the core (a reference loss, an unlocked core PLL, the board reset
+or ``reset_request``). A relock or a board reset with the slowest lane down
+then aligns on another lane at that lane's stored cycle, and the slowest lane
+rejoins at its own.
 
 ``reference_lost`` stops the epoch like ``epoch_clear`` but keeps the stored
 arrivals, so the epoch realigns from them when the input falls. The top level
@@ -409,7 +413,7 @@ must hold a domain in reset while its clock is not running.
    * - target ready
      - core to eth, transmit to eth
      - two-flop level synchronizer, reset low
-   * - ``eth_reset`` to the settings and the stored arrivals
+   * - ``eth_reset`` to the settings
      - eth to core, eth to transmit
      - ``reset_sync``: asserted at once, released on the target clock
 
@@ -422,8 +426,7 @@ builder returns ``readout_dropped`` for reading.
 The settings (the cluster registers, ``release_point``, ``epoch_lanes``,
 ``arrival_tolerance``, ``tx_word_offset``, the live map bank and a pending map
 swap) are reset only by the board reset. ``eth_reset`` reaches the core clock
-and the transmit clock through one ``reset_sync`` each, and the core one also
-resets the set of stored arrivals. The access logic, the readout registers and
+and the transmit clock through one ``reset_sync`` each. The access logic, the readout registers and
 everything else in the two register files take the domain reset. A settings
 write takes one cycle in its domain, and the bridge forwards no access while the
 domain is in reset. The domain resets are released no earlier than the

@@ -18,16 +18,17 @@ The epoch is aligned only on an image at pattern position 0. The lane monitor
 keeps, for each lane, its arrival: the epoch cycle at which that lane's
 position-0 SOI word reaches the core. Alignment then runs as follows.
 
-1. After a core reset or a relock the epoch is stopped and every lane is dead.
+1. After a core reset, a relock or a board reset the epoch is stopped and
+   every lane is dead.
 2. When no live lane of the ``epoch_lanes`` set has a stored arrival (the first
-   alignment after a board reset or after ``epoch_clear``), the core collects.
+   alignment after configuration or after ``epoch_clear``), the core collects.
    It waits for a position-0 SOI from every live lane of the set within 8 core
    cycles of the first one, and starts the epoch so that the latest of them
    arrives at epoch cycle 0. At least one lane of the set must be live, and the
    collection opens at the first position-0 SOI of a live lane of the set
-   without waiting for lanes that still train. At power-up the lanes of a side
-   train one after another, so the core starts with the first trained lanes,
-   and the others join by step 4. The lanes of the set must arrive within
+   without waiting for lanes that still train. After configuration the lanes of
+   a side train one after another, so the core starts with the first trained
+   lanes, and the others join by step 4. The lanes of the set must arrive within
    8 core cycles (85 ns, 2.6 words) of each other. A set with more skew never
    collects, and the lanes outside the limit must be left out of
    ``epoch_lanes``. The set is kept through a core reset and a relock, and only
@@ -35,8 +36,11 @@ position-0 SOI word reaches the core. Alignment then runs as follows.
    arrival, so the table agrees with the new epoch.
 3. When a live lane of the set has a stored arrival, the first position-0 SOI
    from such a lane starts the epoch so that this lane arrives at its stored
-   epoch cycle. The slowest lane need not be live, so a lane that is down during
-   a relock neither blocks the core nor moves the epoch. When every lane with a
+   epoch cycle. This is the alignment after a relock, a core reset and a board
+   reset, so the first image released after a board reset already has the
+   latency of before it. The slowest lane need not be live, so a lane that is
+   down during a relock or still trains after a board reset neither blocks the
+   core nor moves the epoch, and it rejoins at its stored cycle. When every lane with a
    stored arrival is down, step 2 runs among the live lanes of the set instead.
    Nothing then relates the new lanes to the old epoch, so the latency after
    such a collection bears no relation to the latency before it.
@@ -48,7 +52,10 @@ position-0 SOI word reaches the core. Alignment then runs as follows.
    put it. Here e is the earliest stored arrival of the set, read as a signed
    cycle (-60 to 59). The lanes of the set then span a - e <= 8 cycles, the
    limit of step 2, and the earliest lane comes no earlier than cycle -8. A
-   joining lane at epoch cycle 0 or earlier needs no move. One later than
+   joining lane at epoch cycle 0 or earlier needs no move. A lane that the
+   collection saw is not a joining lane, also before its first arrival is
+   stored, so a cycle of crossing jitter on the collection's latest lane moves
+   nothing. One later than
    e + 8 is outside the set's limit and moves nothing, and it is dead at the
    pattern positions whose release it misses. When several lanes join in one
    image, the epoch moves by the largest a among them.
@@ -56,9 +63,10 @@ position-0 SOI word reaches the core. Alignment then runs as follows.
    lanes that are live, and a lane whose arrival moves by more than
    ``arrival_tolerance`` core cycles is counted as an arrival error. A lane
    with a stored arrival never moves the epoch, so a lane that drifts or
-   comes back later cannot pull the latency. A core reset keeps the stored
-   arrivals, and only the board reset, ``epoch_clear`` and a collection clear
-   them.
+   comes back later cannot pull the latency. The
+   stored arrivals depend on the cables and not on the board, so they have no
+   reset. They are empty at configuration, a core reset, a relock and a board
+   reset keep them, and only ``epoch_clear`` and a collection clear them.
 
 A move is made at the next pass from pattern position 4 to position 0. The
 count holds at position 4, cycle 119 for a cycles more, so that period is
@@ -79,9 +87,9 @@ count that runs through the hold, and a move adds its a cycles to the offset
 between that count and the epoch, so every stored arrival reads a cycles
 earlier while none is rewritten. The arrival check compares arrivals on that
 count, so the move is no arrival error. A move that is decided and not yet made
-is kept with the stored arrivals through a relock or a core reset, and it is
-made at the first pass from position 4 to 0 after the realignment. The board
-reset, ``epoch_clear`` and a collection drop it. The earliest stored arrival e
+is kept with the stored arrivals through a relock, a core reset or a board
+reset, and it is made at the first pass from position 4 to 0 after the
+realignment. Only ``epoch_clear`` and a collection drop it. The earliest stored arrival e
 is taken from one round of the lane scan (32 cycles) and moves with the hold.
 Until a lane of the set has a stored arrival after a collection, e is the
 arrival of the collection's first lane (-8 to 0).

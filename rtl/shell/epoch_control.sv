@@ -1,7 +1,6 @@
 module epoch_control (
     input  logic             clk,
     input  logic             reset,
-    input  logic             arrival_reset,
 
     // lane inputs, from the side registers
     input  logic [31:0]      soi_start,
@@ -116,10 +115,13 @@ module epoch_control (
     logic stop;
     assign stop = epoch_clear || reference_lost;
 
+    // flops without a reset take their declared value at configuration
+    /* verilator lint_off PROCASSINIT */
+
     // a pending move holds the count at the last cycle of pattern position 4
-    logic [6:0] move_cycles;
+    logic [6:0] move_cycles = '0;
     logic       epoch_hold;
-    logic [6:0] arrival_shift;
+    logic [6:0] arrival_shift = '0;
     logic [6:0] table_cycle;
 
     assign epoch_hold = epoch_running && !stop && move_cycles != '0 && epoch_position == 3'd4 && period_wrap;
@@ -132,7 +134,7 @@ module epoch_control (
     logic [4:0]  collect_image;
     logic        any_stored;
     logic [31:0] eligible;
-    logic [31:0] arrival_stored;
+    logic [31:0] arrival_stored = '0;
 
     // lanes whose soi may align the epoch; without a live lane that has a stored
     // arrival these are the lanes a collection waits for
@@ -405,12 +407,9 @@ module epoch_control (
             arrival_table[check_lane] <= check_value;
     end
 
-    // the stored set keeps its own reset, so a relock with the core held in reset
-    // still aligns on the arrivals from before it
-    always_ff @(posedge clk or posedge arrival_reset) begin
-        if (arrival_reset)
-            arrival_stored <= '0;
-        else if (epoch_clear || align_collect)
+    // the stored set has no reset, so a relock or a board reset aligns on the arrivals from before it
+    always_ff @(posedge clk) begin
+        if (epoch_clear || align_collect)
             arrival_stored <= '0;
         else if (check_valid)
             arrival_stored <= arrival_stored | check_select;
@@ -450,12 +449,13 @@ module epoch_control (
     // the epoch moves a cycles later at the next pass of position 4 to 0. The move
     // keeps the set within COLLECT_WINDOW cycles, so no lane's buffer fills further
     // than at a collection.
-    logic signed [7:0] earliest;
-    logic signed [7:0] round_earliest;
+    logic signed [7:0] earliest = '0;
+    logic signed [7:0] round_earliest = '0;
     logic signed [7:0] scan_signed;
-    logic              round_found;
-    logic              round_clean;
+    logic              round_found = 1'b0;
+    logic              round_clean = 1'b0;
     logic              scan_counts;
+    logic [31:0]       collected;
     logic [31:0]       joining;
     logic signed [8:0] move_spread;
     logic              move_found;
@@ -463,46 +463,47 @@ module epoch_control (
     assign scan_signed = cycle_signed(scan_arrival);
     assign scan_counts = scan_stored && (scan_select & epoch_lanes) != '0;
 
-    assign joining     = soi_start_q & epoch_lanes & lane_aligned & ~arrival_stored;
+    // A lane that the collection saw is not joining before its first arrival is stored,
+    // so a cycle of crossing jitter on the latest collected lane moves nothing.
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            collected <= '0;
+        else if (epoch_clear)
+            collected <= '0;
+        else if (align_collect)
+            collected <= collect_seen;
+    end
+
+    assign joining     = soi_start_q & epoch_lanes & lane_aligned & ~arrival_stored & ~collected;
     assign move_spread = $signed({2'b00, epoch_cycle}) - 9'(earliest);
     assign move_found  = epoch_running && !stop && epoch_position == 3'd0 && epoch_cycle != '0
                          && |joining && move_spread <= 9'sd8;
 
     // the earliest stored arrival of the set, one scan round old. A round that sees
     // the shift change, a clear or a collection is not taken.
-    always_ff @(posedge clk or posedge arrival_reset) begin
-        if (arrival_reset) begin
-            earliest       <= '0;
-            round_earliest <= '0;
-            round_found    <= 1'b0;
-            round_clean    <= 1'b0;
-        end else begin
-            if (scan_lane == 5'd0) begin
-                round_earliest <= scan_signed;
-                round_found    <= scan_counts;
-                round_clean    <= 1'b1;
-            end else if (scan_counts && (!round_found || scan_signed < round_earliest)) begin
-                round_earliest <= scan_signed;
-                round_found    <= 1'b1;
-            end
-            if (epoch_hold || epoch_clear || align_collect)
-                round_clean <= 1'b0;
-
-            // a collection puts its first lane COLLECT_WINDOW cycles or less before cycle 0
-            if (decide_collect)
-                earliest <= -$signed({4'd0, collect_latest});
-            else if (epoch_hold)
-                earliest <= earliest - 8'sd1;
-            else if (scan_lane == 5'd0 && round_found && round_clean)
-                earliest <= round_earliest;
+    always_ff @(posedge clk) begin
+        if (scan_lane == 5'd0) begin
+            round_earliest <= scan_signed;
+            round_found    <= scan_counts;
+            round_clean    <= 1'b1;
+        end else if (scan_counts && (!round_found || scan_signed < round_earliest)) begin
+            round_earliest <= scan_signed;
+            round_found    <= 1'b1;
         end
+        if (epoch_hold || epoch_clear || align_collect)
+            round_clean <= 1'b0;
+
+        // a collection puts its first lane COLLECT_WINDOW cycles or less before cycle 0
+        if (decide_collect)
+            earliest <= -$signed({4'd0, collect_latest});
+        else if (epoch_hold)
+            earliest <= earliest - 8'sd1;
+        else if (scan_lane == 5'd0 && round_found && round_clean)
+            earliest <= round_earliest;
     end
 
-    always_ff @(posedge clk or posedge arrival_reset) begin
-        if (arrival_reset) begin
-            arrival_shift <= '0;
-            move_cycles   <= '0;
-        end else if (epoch_clear || align_collect) begin
+    always_ff @(posedge clk) begin
+        if (epoch_clear || align_collect) begin
             arrival_shift <= '0;
             move_cycles   <= '0;
         end else if (epoch_hold) begin
@@ -706,5 +707,7 @@ module epoch_control (
                 crc_error_mask <= crc_error_mask | (crc_done_q & crc_error_q);
         end
     end
+
+    /* verilator lint_on PROCASSINIT */
 
 endmodule

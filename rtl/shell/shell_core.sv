@@ -145,18 +145,17 @@ module shell_core (
     logic [31:0] epoch_lanes;
     logic [3:0]  arrival_tolerance;
 
-    // the settings and the stored arrivals outlast a core or transmit reset; only the board reset
-    // clears them (and epoch_clear the arrivals)
+    // the settings outlast a core or transmit reset and only the board reset clears them. The
+    // stored arrivals have no reset at all, because they depend on the cables and not on the board.
     logic core_board_reset;
     logic tx_board_reset;
 
-    reset_sync u_arrival_reset (.clk(core_clk), .reset_in(eth_reset), .reset_out(core_board_reset));
+    reset_sync u_core_settings_reset (.clk(core_clk), .reset_in(eth_reset), .reset_out(core_board_reset));
     reset_sync u_tx_settings_reset (.clk(tx_clk), .reset_in(eth_reset), .reset_out(tx_board_reset));
 
     epoch_control u_epoch_control (
         .clk                (core_clk),
         .reset              (core_reset),
-        .arrival_reset      (core_board_reset),
         .soi_start          (side_soi_start),
         .soi_image          (side_soi_image),
         .lane_aligned       (side_aligned),
