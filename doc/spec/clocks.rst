@@ -449,7 +449,7 @@ any lane or of a whole side.
    * - restart
      - in the relock state a PLL whose lock counts and whose phase is wrong is reset alone for ``PLL_RESET_CYCLES``; the relock timeout counts from the restart, and the hold-off counts only while both phases are right and neither PLL is in reset; a phase that cannot be measured holds the relock while either side grid is valid, and counts as right while neither is, so the relock never waits for a grid that no live lane gives
    * - unchecked run
-     - a relock that ends with the wanted phases learned but not both measured right on a valid grid starts an unchecked run; in switch back or run, both phases measured right make the run checked, and either phase measured wrong sends the supervisor to the lost state
+     - a relock that ends with the wanted phases learned but not both measured right on a valid grid starts an unchecked run; in switch back or run, both phases measured right make the run checked, and either phase measured wrong sends the supervisor to the lost state; the core sees the run as ``unchecked_run``
    * - transmit divider
      - the 50 MHz marker, sampled on the transmit clock, is high in two of three cycles when the divider started on the wanted edge and in one of three otherwise (margins of at least 1.25 ns); in the divider check step of the edge clock start, a wrong edge is slipped by one edge-clock cycle with ``ALIGNWD`` of the CLKDIVF, held for one step, and checked again before the transmit domain leaves reset
    * - crossings
@@ -471,6 +471,11 @@ for example when the reference and both forwarded clocks stop together and
 the reference returns first. The run that follows is unchecked. The core is
 released and the output link sends images as in any run, but the latency can
 be off by up to one core cycle plus one transmit cycle until the grid returns.
+The supervisor's unchecked flag reaches the core as ``unchecked_run``. While it
+is high the core writes no stored arrival and decides no epoch move, because a
+lane's SOI can then be taken on a wrong core edge. The arrival check still
+compares every arrival with its stored one, so a wrong core phase can raise
+arrival errors in this run.
 The phases are measured at the first marker edges after the reference grid is
 set again, which is within one image of the first side mark. If both are the
 wanted ones, the run becomes checked and goes on. If either is wrong, the
@@ -479,7 +484,8 @@ The core is held in reset, the output link moves to the oscillator and sends
 idle, and both reference PLLs are reset and relock with the restarts of the
 relock state. The reference grid is kept through that relock, since the
 reference did not go missing, so the phases are checked against it at once,
-and the epoch then realigns from the stored arrivals on the wanted phases. The
+and the epoch then realigns on the wanted phases from the stored arrivals,
+which are those of the last checked run. The
 correction costs one relock, with its idle output and lost images.
 
 A checked run does not use the phase results. Its PLLs cannot move while
@@ -675,6 +681,10 @@ their own sections.
      - eth
      - tx
      - ``sync_level`` with reset value 1
+   * - ``unchecked_run``
+     - eth
+     - core
+     - ``sync_level`` with reset value 1 in the top level; a level that only blocks the writes of stored arrivals and the epoch moves, so a change taken one core cycle late moves nothing but the first or last blocked write
    * - ECLKSYNCB STOP (3)
      - eth
      - edge clocks

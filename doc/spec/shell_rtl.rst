@@ -192,7 +192,7 @@ without a stored arrival and outside the lanes of the last collection
 (``collected``, loaded from the collection's seen set at its decision and
 cleared by ``epoch_clear`` and the core reset), whose registered position-0 SOI
 comes while the epoch is at position 0, cycle a, with a at least 1 and a - e at
-most 8.
+most 8, and while ``unchecked_run`` is low.
 ``move_cycles`` takes the largest such a. The earliest stored arrival e is
 gathered by the scan, one lane a cycle over the stored lanes of the set, with
 each arrival read as a signed cycle, and is taken at the end of each round
@@ -214,6 +214,12 @@ whatever held the core (a reference loss, an unlocked core PLL, the board reset
 or ``reset_request``). A relock or a board reset with the slowest lane down
 then aligns on another lane at that lane's stored cycle, and the slowest lane
 rejoins at its own.
+
+``unchecked_run`` is high while the supervisor's run is unchecked (clocks and
+resets, relock phase). The top level takes it from the eth domain through a
+``sync_level`` on the core clock that resets high. While it is high the table
+and the stored set are not written and no move is decided. The arrival check
+still compares each arrival with the stored one and counts arrival errors.
 
 ``reference_lost`` stops the epoch like ``epoch_clear`` but keeps the stored
 arrivals, so the epoch realigns from them when the input falls. The top level

@@ -55,7 +55,8 @@ position-0 SOI word reaches the core. Alignment then runs as follows.
    joining lane at epoch cycle 0 or earlier needs no move. A lane that the
    collection saw is not a joining lane, also before its first arrival is
    stored, so a cycle of crossing jitter on the collection's latest lane moves
-   nothing. One later than
+   nothing. No move is decided while the run is unchecked (clocks and resets,
+   relock phase). One later than
    e + 8 is outside the set's limit and moves nothing, and it is dead at the
    pattern positions whose release it misses. When several lanes join in one
    image, the epoch moves by the largest a among them.
@@ -63,7 +64,9 @@ position-0 SOI word reaches the core. Alignment then runs as follows.
    lanes that are live, and a lane whose arrival moves by more than
    ``arrival_tolerance`` core cycles is counted as an arrival error. A lane
    with a stored arrival never moves the epoch, so a lane that drifts or
-   comes back later cannot pull the latency. The
+   comes back later cannot pull the latency. During an unchecked run the core
+   phase can be wrong, so no arrival is written, while the arrival check still
+   compares every arrival with the stored one and counts its errors. The
    stored arrivals depend on the cables and not on the board, so they have no
    reset. They are empty at configuration, a core reset, a relock and a board
    reset keep them, and only ``epoch_clear`` and a collection clear them.

@@ -16,6 +16,7 @@ module epoch_control (
     input  logic [3:0]       arrival_tolerance,
     input  logic             epoch_clear,
     input  logic             reference_lost,
+    input  logic             unchecked_run,
 
     // releases, to the side registers
     output logic             lane_release,
@@ -403,15 +404,16 @@ module epoch_control (
     logic [6:0]  tolerance_high;
 
     always_ff @(posedge clk) begin
-        if (check_valid)
+        if (check_valid && !unchecked_run)
             arrival_table[check_lane] <= check_value;
     end
 
-    // the stored set has no reset, so a relock or a board reset aligns on the arrivals from before it
+    // The stored set has no reset, so a relock or a board reset aligns on the arrivals
+    // from before it. An unchecked run can have a wrong core phase, so it stores nothing.
     always_ff @(posedge clk) begin
         if (epoch_clear || align_collect)
             arrival_stored <= '0;
-        else if (check_valid)
+        else if (check_valid && !unchecked_run)
             arrival_stored <= arrival_stored | check_select;
     end
 
@@ -476,7 +478,7 @@ module epoch_control (
 
     assign joining     = soi_start_q & epoch_lanes & lane_aligned & ~arrival_stored & ~collected;
     assign move_spread = $signed({2'b00, epoch_cycle}) - 9'(earliest);
-    assign move_found  = epoch_running && !stop && epoch_position == 3'd0 && epoch_cycle != '0
+    assign move_found  = epoch_running && !stop && !unchecked_run && epoch_position == 3'd0 && epoch_cycle != '0
                          && |joining && move_spread <= 9'sd8;
 
     // the earliest stored arrival of the set, one scan round old. A round that sees

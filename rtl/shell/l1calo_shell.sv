@@ -18,6 +18,7 @@ module l1calo_shell #(
 
     input  logic              variant,
     input  logic              reference_lost,
+    input  logic              unchecked_run,
     input  logic              tx_idle,
     input  logic [5:0]        board_number,
 
@@ -278,6 +279,7 @@ module l1calo_shell #(
         .tx_reset          (tx_reset),
         .variant           (variant),
         .reference_lost    (reference_lost),
+        .unchecked_run     (unchecked_run),
         .release_strobe    (release_strobe),
         .release_slot0     (release_slot0),
         .slot_valid        (slot_valid),

@@ -8,6 +8,7 @@ module shell_core (
 
     input  logic              variant,
     input  logic              reference_lost,
+    input  logic              unchecked_run,
 
     // receive lanes, core side; releases per side, lanes 0 to 15 on the left
     output logic [1:0]        release_strobe,
@@ -168,6 +169,7 @@ module shell_core (
         .arrival_tolerance  (arrival_tolerance),
         .epoch_clear        (epoch_clear),
         .reference_lost     (reference_lost),
+        .unchecked_run      (unchecked_run),
         .lane_release       (lane_release),
         .lane_release_slot0 (lane_release_slot0),
         .map_release        (map_release),

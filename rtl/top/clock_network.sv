@@ -43,7 +43,8 @@ module clock_network #(
     output logic [3:0][WINDOW_BITS:0] clock_counts,
     output logic [2:0]               pll_locked,
     output logic                     tx_on_oscillator,
-    output logic                     reference_lost
+    output logic                     reference_lost,
+    output logic                     unchecked_run
 );
 
     logic ref_global;
@@ -147,7 +148,7 @@ module clock_network #(
         .tx_eclk_stop, .tx_divider_reset, .tx_divider_align, .tx_clock_select,
         .reset_request,
         .eth_reset, .core_reset, .rx_left_reset, .rx_right_reset, .tx_reset, .rgmii_rx_reset,
-        .tx_idle, .clock_present, .clock_counts, .pll_locked, .tx_on_oscillator, .reference_lost
+        .tx_idle, .clock_present, .clock_counts, .pll_locked, .tx_on_oscillator, .reference_lost, .unchecked_run
     );
 
     // the I/O registers restart with their divider

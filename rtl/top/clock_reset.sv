@@ -55,7 +55,8 @@ module clock_reset #(
     output logic [3:0][WINDOW_BITS:0] clock_counts,
     output logic [2:0] pll_locked,
     output logic       tx_on_oscillator,
-    output logic       reference_lost
+    output logic       reference_lost,
+    output logic       unchecked_run
 );
 
     localparam int REQUEST_CORE = 0;
@@ -417,5 +418,6 @@ module clock_reset #(
     assign pll_locked = {tx_osc_locked, tx_ref_locked, core_locked};
     assign tx_on_oscillator = tx_clock_select;
     assign reference_lost = supervisor != RUN;
+    assign unchecked_run = unchecked;
 
 endmodule

@@ -39,6 +39,7 @@ module l1calo_top #(
     logic [2:0]       pll_locked;
     logic             tx_on_oscillator;
     logic             reference_lost;
+    logic             unchecked_run;
 
     clock_network #(.LOCK_HOLDOFF_CYCLES(LOCK_HOLDOFF_CYCLES)) u_clocks (
         .ref_clk, .osc_clk, .rx_left_fwd_clk, .rx_right_fwd_clk, .rgmii_rxc, .board_reset_n,
@@ -47,7 +48,7 @@ module l1calo_top #(
         .rx_left_eclk, .rx_right_eclk, .tx_eclk,
         .eth_reset, .core_reset, .rx_left_reset, .rx_right_reset, .tx_reset, .rgmii_rx_reset,
         .rx_left_gear_reset, .rx_right_gear_reset, .tx_gear_reset, .rx_slip_done,
-        .tx_idle, .clock_present, .clock_counts, .pll_locked, .tx_on_oscillator, .reference_lost
+        .tx_idle, .clock_present, .clock_counts, .pll_locked, .tx_on_oscillator, .reference_lost, .unchecked_run
     );
 
     // receive io cells: lanes 0 to 15 on the left, 16 to 31 on the right
@@ -99,6 +100,17 @@ module l1calo_top #(
         .level_out (reference_lost_core)
     );
 
+    // unchecked_run is an eth-domain level as well. It resets high, so no arrival is
+    // stored in the first cycles after a core reset before the level has crossed.
+    logic unchecked_run_core;
+
+    sync_level #(.RESET_VALUE(1'b1)) u_unchecked_run_sync (
+        .clk       (core_clk),
+        .reset     (core_reset),
+        .level_in  (unchecked_run),
+        .level_out (unchecked_run_core)
+    );
+
     // shell
     logic              image_start, row_valid;
     logic [5:0]        row_index;
@@ -117,7 +129,7 @@ module l1calo_top #(
     l1calo_shell #(.TRAINING_DWELL(TRAINING_DWELL)) u_shell (
         .core_clk, .core_reset, .rx_left_clk, .rx_left_reset, .rx_right_clk, .rx_right_reset,
         .tx_clk, .tx_reset, .eth_clk, .eth_reset, .rgmii_rx_clk, .rgmii_rx_reset,
-        .variant(1'(VARIANT)), .reference_lost(reference_lost_core), .tx_idle, .board_number(board_id),
+        .variant(1'(VARIANT)), .reference_lost(reference_lost_core), .unchecked_run(unchecked_run_core), .tx_idle, .board_number(board_id),
         .rx_bits, .delay_load, .delay_move, .delay_direction, .delay_limit, .image_marks,
         .slip_request(rx_slip_request), .slip_done(rx_slip_done),
         .image_start, .row_valid, .row_index, .row_entries,

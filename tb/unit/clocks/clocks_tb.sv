@@ -152,7 +152,7 @@ module clocks_tb;
         .rx_left_eclk, .rx_right_eclk, .tx_eclk,
         .eth_reset, .core_reset, .rx_left_reset, .rx_right_reset, .tx_reset, .rgmii_rx_reset,
         .rx_left_gear_reset, .rx_right_gear_reset, .tx_gear_reset,
-        .tx_idle, .clock_present, .clock_counts, .pll_locked, .tx_on_oscillator, .reference_lost
+        .tx_idle, .clock_present, .clock_counts, .pll_locked, .tx_on_oscillator, .reference_lost, .unchecked_run()
     );
 
     // lane marks: a position-0 image every 6.4 us on each side's forwarded clock, at a skew of

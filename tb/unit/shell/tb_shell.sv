@@ -123,6 +123,7 @@ module tb_shell;
         .tx_reset          (tx_reset),
         .variant           (1'b1),
         .reference_lost    (reference_lost),
+        .unchecked_run     (1'b0),
         .release_strobe    (release_strobe),
         .release_slot0     (release_slot0),
         .slot_valid        (slot_valid),
