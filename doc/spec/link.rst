@@ -117,7 +117,11 @@ where the offset W is fixed by the transmit pattern start (see the image timing
 section). Both pairs send their words in step. The word phase on the line is
 set when the transmit pattern starts after an alignment and again when it
 restarts after an epoch move. Each time one idle word between frames is cut
-short, and the far end must align again on the next comma.
+short. A move of a core cycles restarts the word grid later by 6.4 a bits,
+taken to whole transmit cycles of 4 bits, which is in general not a whole
+word. The far end must therefore align again on the commas of the idle words.
+After the cut word it gets W - 37 whole idle words before the next frame when
+W is 41 to 52 (7 at the reset value of 44), or W + 1 when W is 3 to 14.
 
 The clock pair sends the bit pattern 1010 at 600 Mb/s, a 300 MHz clock whose
 edges line up with the data bit boundaries. The far end centres its own

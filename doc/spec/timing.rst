@@ -97,6 +97,13 @@ is taken from one round of the lane scan (32 cycles) and moves with the hold.
 Until a lane of the set has a stored arrival after a collection, e is the
 arrival of the collection's first lane (-8 to 0).
 
+In a first alignment after configuration or after ``epoch_clear``, while lanes
+of the set are still training, the latency measured from the slowest lane of
+the set is lower than its final value by the moves still to come, at most
+8 core cycles (85 ns) in all. It is final from the last move on. A board reset
+realigns on the stored arrivals, so it makes no such moves and its first image
+has the final latency. The latency section gives the reason for this choice.
+
 The image number is loaded with the SOI's image number bits in its low five
 bits at alignment and zero above them, and it advances by one each period.
 Images are released from the first time the running epoch passes pattern
