@@ -537,11 +537,12 @@ The check has these limits.
 - A receive divider that restarts on the other edge-clock edge is slipped back
   only when a lane of its side with a stored word offset decides (see the
   receive section's limits of the divider edge check). A side that is checked
-  without one keeps the other edge. Its lanes' words then lie half a receive
-  cycle (10/3 ns) from the earlier run, an arrival within 10/3 ns of a core
-  edge is taken one core cycle off (about 31 % of placements), so the epoch and
-  the latency can move by one core cycle (10.7 ns), and its side marks can lie
-  one reference cycle from the learned offset.
+  without one keeps the other edge until its next restart. Its lanes' words
+  then lie half a receive cycle (10/3 ns) from the earlier run, an arrival
+  within 10/3 ns of a core edge is taken one core cycle off (about 31 % of
+  placements), so the epoch and the latency can move by one core cycle
+  (10.7 ns), and its side marks can lie one reference cycle from the learned
+  offset.
 - A relock whose grid comes only from a side that has restarted since its last
   check (learned but not confirmed) can land one reference cycle from the
   wanted phase when that side was checked on the other edge as above.

@@ -143,8 +143,9 @@ The word offset is the bit offset (0 to 3) of the word start in the gearbox's
 four-bit window, taken at the comma that sets the lock. The engine keeps a table
 of each lane's offset with a stored bit. The table has no reset, so it is kept
 through receive and board resets, and its flops take their empty initial value
-at configuration. Every lane in Search or Aligned writes its offset into the
-table, which it can do only on a checked side. For a lane at a fixed cable skew,
+at configuration. A lane in Search or Aligned writes its offset into the table
+when its side was checked by one of the first three rows below, and a side
+checked by the late rule writes nothing. For a lane at a fixed cable skew,
 a divider that restarts on the same edge gives the same offset, and one on the
 other edge gives the offset two bits away (modulo 4).
 
@@ -162,16 +163,27 @@ Hold. The lanes in Hold decide as below.
      - the divider is slipped by one edge-clock cycle, then the side is checked
    * - none with a stored offset, and no stored offset on the side
      - the side is checked, and the offsets are stored from then on
-   * - any lane, two hold ticks after the end of the side's first training pass
-     - the side is checked on its present edge
+   * - any other lane, two hold ticks after the end of the side's first training
+       pass
+     - the side is checked on its present edge (the late rule)
+
+The rows are taken in order, so a lane whose stored offset decides always
+decides, and the late rule checks a side only while no lane in Hold decides.
+Two lanes that decide in the same cycle and disagree, one equal and one two
+bits away, check the side without a slip. Every decided run writes its offsets
+on the edge that it decided, so the two can disagree only when the skew of one
+of them has moved by two bits since it was stored, and neither shows which one.
+The present edge is kept because it needs no slip and unlocks no lane. The
+side then counts as decided, and the new offset of the lane that was two bits
+away is stored.
 
 An offset one or three bits away from the stored one decides nothing. It comes
 from a training that set the delay one bit period from the earlier one, which
 gives the same offset difference on one edge as the opposite delay step on the
 other edge, so the lane cannot tell the edge. It stays in Hold until another lane
-decides, and its new offset is then stored. Because the lanes of a side train one
-after another, the first lane to lock normally decides within one image of its
-training.
+decides, which also stores its new offset, or until the late rule checks the
+side. Because the lanes of a side train one after another, the first lane to
+lock normally decides within one image of its training.
 
 For a slip the engine raises ``slip_request``, a level that the side's edge clock
 control takes through a two-flop synchronizer in the eth domain. While the side
@@ -197,9 +209,12 @@ The check has these limits.
   bits away, while other lanes of the side have stored offsets, waits for those
   lanes. Without one it is checked on its present edge two hold ticks after its
   first training pass, up to 7.4 ms plus 874 us after the receive reset, and
-  the latency can then move by one core cycle as without the check.
-- When two lanes decide in the same cycle and disagree, the side is checked
-  without a slip.
+  the latency can then move by one core cycle as without the check. Such a side
+  stores no offset, so its next restart is checked against the offsets of the
+  earlier decided runs.
+- When two lanes disagree in one cycle and the equal one is the lane whose skew
+  has moved, the side stays on the other edge, and the offsets that it stores
+  move the table onto that edge.
 - A lane whose training moved its delay by one bit period can move its own
   arrival by one bit (1.67 ns), which no slip corrects.
 

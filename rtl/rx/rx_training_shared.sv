@@ -86,17 +86,20 @@ module rx_training_shared #(
         end
     end
 
-    // divider edge check. Each lane's word offset is stored whenever the lane is locked,
-    // which it can be only on a checked side. The table has no reset, so that it is kept
-    // through receive and board resets; its flops take their declared value at configuration.
+    // divider edge check. The table has no reset, so that it is kept through receive and
+    // board resets; its flops take their declared value at configuration. A locked lane
+    // writes it only on a side that a lane decided, so a side checked late on an unknown
+    // edge leaves the offsets of the earlier runs in place.
     /* verilator lint_off PROCASSINIT */
     logic [LANES-1:0][1:0] stored_offset = '0;
     logic [LANES-1:0]      stored = '0;
     /* verilator lint_on PROCASSINIT */
 
+    logic decided;
+
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < LANES; lane++) begin
-            if (word_locked[lane]) begin
+            if (word_locked[lane] && decided) begin
                 stored_offset[lane] <= word_offset[lane];
                 stored[lane]        <= 1'b1;
             end
@@ -140,6 +143,7 @@ module rx_training_shared #(
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             check        <= UNCHECKED;
+            decided      <= 1'b0;
             late_ticks   <= '0;
             slip_request <= 1'b0;
             side_slipped <= 1'b0;
@@ -149,18 +153,25 @@ module rx_training_shared #(
                 late_ticks <= late_ticks + 2'd1;
 
             case (check)
+                // an equal lane beats an opposite one in the same cycle, and either beats the late rule
                 UNCHECKED: begin
-                    if (lane_equal != '0 || (stored == '0 && word_waiting != '0) || check_late) begin
+                    if (lane_equal != '0 || (stored == '0 && word_waiting != '0)) begin
+                        check   <= CHECKED;
+                        decided <= 1'b1;
+                    end else if (lane_opposite != '0) begin
+                        if (!slip_seen) begin
+                            check        <= SLIPPING;
+                            slip_request <= 1'b1;
+                        end
+                    end else if (check_late) begin
                         check <= CHECKED;
-                    end else if (lane_opposite != '0 && !slip_seen) begin
-                        check        <= SLIPPING;
-                        slip_request <= 1'b1;
                     end
                 end
 
                 SLIPPING: begin
                     if (slip_seen) begin
                         check        <= CHECKED;
+                        decided      <= 1'b1;
                         slip_request <= 1'b0;
                         side_slipped <= 1'b1;
                     end
