@@ -49,6 +49,7 @@ unit: unit-rx unit-tx unit-clocks unit-shell unit-shell-relock unit-core unit-co
 
 unit-rx:
 	sh tb/unit/rx/run.sh $(abspath $(BUILD))/unit/rx
+	bash flow/check.sh rx:divider_check sh tb/unit/rx/divider.sh $(abspath $(BUILD))/unit/rx
 
 unit-tx:
 	sh tb/unit/tx/run.sh $(abspath $(BUILD))/unit/tx

@@ -4,7 +4,8 @@ SIM_LONG  := $(SIM_SHORT) domain_resets protocol_sweep random_long
 # scenarios of both variants; pair_count runs in variant N only
 SIM_FAULTS := ref_loss_settings late_lane stored_lanes_lost release_lowered startup_training
 SIM_RELOCK := relock_silent_anchor relock_anchor_lost relock_left_gone relock_ref_hold relock_fwd_hold \
-              relock_left_reset relock_board_reset relock_clocks_lost relock_clocks_late
+              relock_left_reset relock_board_reset relock_clocks_lost relock_clocks_late relock_unchecked_split \
+              board_reset_stored
 # scenarios run at once, and the C++ jobs of each testbench build
 SIM_JOBS  ?= 8
 

@@ -118,6 +118,11 @@ set_training_dwell(TESTBENCH_DWELL)
 
 MISS_NEVER, MISS_ALLOWED, MISS_BEFORE_FIRST = 0, 1, 2
 
+# a lane that joins after the collection moves the epoch at the pass to position 0 after its first
+# position-0 SOI, so it may miss releases for up to nine images after its alignment (image timing,
+# core epoch)
+MOVE_IMAGES = 9
+
 
 class ImageSpec:
     def __init__(self, raw, regs, label):
@@ -163,6 +168,12 @@ class Scenario:
         # (PLL, time, reference edge of the model's grid): the first lock of that PLL after that
         # time lands on that edge instead of drawing
         self.pll_locks = []
+        # the image whose frame gives the latency of the run (the first frame without one), and
+        # ranges of images whose frames may come earlier by the epoch moves still to come
+        self.latency_reference = None
+        self.latency_moves = []
+        # end of the quiet window of the first pattern start, by default 2 us after the first test SOI
+        self.first_start_ps = None
         self.timed_writes = []
         self.second_bank = False
         self.plain_registers = False
@@ -586,6 +597,57 @@ def board_restart(scenario, start, length_ps=250_000):
     scenario.mark(start - IMAGE_PS, end + recover, dead=ALL_LANES)
     scenario.train(ALL_LANES, start, end + MONITOR_RETURN_PS + CLOCK_START_PS)
     return realign
+
+
+def board_reset_stored(variant):
+    """Left lane 0 and right lane 16 lead the other lanes by 32 bits or more (five core cycles), so
+    their stored arrivals lie well before epoch cycle 0. A board reset with images flowing restarts every domain, the PLLs lock
+    again on their power-up phases, and the lanes train again in turn. The stored arrivals are kept,
+    so the first position-0 SOI of lane 0 or 16 starts the epoch in the period before that image,
+    which is released at once (image timing, core epoch, step 3) and must have its frame at the
+    latency of before."""
+    core_phase, tx_phase = 5, 2
+    scenario = Scenario("board_reset_stored", variant, 153, 1)
+    scenario.plain_registers = True
+    # the board reset returns the live bank to its reset value, so both banks hold the map
+    scenario.second_bank = True
+    scenario.lane_skew(12)
+    for lane in range(LANES):
+        if lane in (0, SIDE_LANES):
+            scenario.skew_bits[lane] -= math.floor(scenario.skew_bits[lane])
+        else:
+            scenario.skew_bits[lane] += 32.0
+    scenario.drift_amplitude_ps = (60.0, 60.0)
+    scenario.pll_locks += [("core", 0, core_phase), ("tx", 0, tx_phase)]
+
+    # the lanes align on the SOI of their first frame, or one image later after a divider slip,
+    # so a first frame at position 2 leaves the same position-0 image for either
+    index = scenario.first_index_after(SECOND_BANK_PS)
+    while True:
+        start = scenario.soi_ps(index) + 400_000
+        side_start = start + 250_000 + RESET_STRETCH_PS + MONITOR_RETURN_PS + CLOCK_START_PS
+        joins = scenario.lane_joins((side_start, side_start))
+        first = min(joins[0], joins[SIDE_LANES])
+        if scenario.position(first) == 2:
+            break
+        index += 1
+    scenario.fill_until(index + 1)
+    end = scenario.reset("eth", start)
+    scenario.pll_locks += [("core", start, core_phase), ("tx", start, tx_phase)]
+    if scenario.soi_ps(first) < end + CORE_UP_PS:
+        raise SystemExit(f"{scenario.name}: the first lanes train before the core runs again")
+    realign = first + 3
+    scenario.fill_until(realign + 8)
+    scenario.mark(start - 2 * IMAGE_PS - LATENCY_LIMIT_PS, scenario.soi_ps(realign) - 1, miss=True, restart=True)
+    scenario.images[realign].restart = True
+    scenario.side_outage(ALL_LANES, start, end, 0)
+    scenario.train_in_turn(start, joins)
+    # the reset stops the transmit domain and the link cuts a word when the pattern starts again
+    scenario.quiet.append((int(start - WORD_PS), int(scenario.soi_ps(realign) + 1_500_000)))
+    for spec in scenario.images[realign:]:
+        spec.label += ", realigned on stored arrivals"
+    scenario.safe_content()
+    return scenario
 
 
 def board_reset(variant):
@@ -1202,16 +1264,42 @@ def relock_clocks_late(variant):
     grid. Its first locks are put on the other half of the core period and one reference cycle
     off the transmit phase of power-up, and the latency must come back to that of the first run
     once the lanes return."""
-    core_phase, tx_phase = 2, 4
     scenario = clock_loss_scenario("relock_clocks_late", variant, 149, 3)
-    index = scenario.test_start + 2
     # at this scenario's clock phases the forwarded clocks returning 20 us after the core would
     # restart both receive dividers on the other edge, and two monitor windows later on the edge
     # of power-up, which keeps the lane marks in place
+    forwarded_late(scenario, scenario.test_start + 2, (2, 4), (4, 1))
+    scenario.safe_content()
+    return scenario
+
+
+def forwarded_late(scenario, index, phases, steps):
+    """The three clocks stop after the frame of image index for 35 us, and the forwarded clocks
+    return 36.4 us after the core runs again. The power-up locks of the core and transmit PLLs are
+    put on the reference edges in phases, and the first locks after the reference returns that
+    many steps in steps further on."""
     clocks_lost(scenario, index, 35_000_000 + CORE_UP_PS + 36_384_000, 35_000_000)
     back = frame_gap_ps(scenario, index) + 35_000_000
+    (core_phase, tx_phase), (core_step, tx_step) = phases, steps
     scenario.pll_locks += [("core", 0, core_phase), ("tx", 0, tx_phase),
-                           ("core", back, (core_phase + 4) % 8), ("tx", back, (tx_phase + 1) % 5)]
+                           ("core", back, (core_phase + core_step) % 8), ("tx", back, (tx_phase + tx_step) % 5)]
+
+
+def relock_unchecked_split(variant):
+    """The reference and both forwarded clocks stop together for 35 us, and the forwarded clocks
+    return 36.4 us after the core runs again, so the relock is made without a grid and its run is
+    unchecked. Its first locks are put one reference cycle off the power-up phases of both PLLs.
+    Right lane 16 is 3 ns ahead of left lane 0, the two first lanes back, and both reach the core in
+    one core cycle on the power-up phase, while the core phase one step off splits them across a
+    core edge. The latency after the correcting relock must be that of the first run."""
+    scenario = clock_loss_scenario("relock_unchecked_split", variant, 152, 3)
+    scenario.drift_amplitude_ps = (10.0, 10.0)
+    lead = 4.0
+    for lane in range(LANES):
+        scenario.skew_bits[lane] += lead + 2.0
+    scenario.skew_bits[0] = lead + 1.8
+    scenario.skew_bits[16] = lead
+    forwarded_late(scenario, scenario.test_start + 2, (3, 1), (1, 1))
     scenario.safe_content()
     return scenario
 
@@ -1273,10 +1361,10 @@ def ref_loss_settings(variant):
 
 def late_lane(variant):
     """Lanes 2 and 18, 42 and 48 bits late and in epoch_lanes, send nothing until the epoch has
-    collected on the other lanes, so they fail their first training and join later. From the
-    third image after their first frames they must be live in every image, at the latency of the
-    first frame of the run; then an epoch_clear collects again with them, and every lane must be
-    live from the first release after it, at the same latency."""
+    collected on the other lanes, so they fail their first training and join later, and the epoch
+    moves onto the later of them. Until the image after the move they may be dead, and the frames
+    may come earlier by the move; from then on every lane must be live, at the latency that an
+    epoch_clear collection with every lane live gives afterwards."""
     late = {2: 42, 18: 48}
     mask = sum(1 << lane for lane in late)
     scenario = Scenario("late_lane", variant, 151, 2)
@@ -1291,26 +1379,33 @@ def late_lane(variant):
         for lane in late:
             spec.modes[lane] = "dark"
     trained = scenario.train(mask, join_ps, join_ps, lanes=2)
-    joined = scenario.first_index_after(trained) + 2
-    scenario.fill_until(joined + 1)
-    for spec in scenario.images[scenario.first_index_after(trained):joined + 1]:
+    aligned = scenario.first_index_after(trained)
+    moved = aligned + MOVE_IMAGES + 1
+    scenario.fill_until(moved + 1)
+    for spec in scenario.images[aligned:moved]:
         spec.dead_allowed |= mask
-    for spec in scenario.images[scenario.test_start:joined + 1]:
+    for spec in scenario.images[scenario.test_start:moved]:
         spec.label += ", lanes 2 and 18 joining"
+    scenario.latency_moves.append((0, moved - 1))
 
-    # ten images with every lane live, then a new collection
-    index = joined + 11
-    scenario.fill_until(index + 1)
+    # a whole pattern with every lane live, then a new collection
+    scenario.fill_until(moved + 6)
+    reference_collection(scenario, moved + 5)
+    scenario.safe_content()
+    return scenario
+
+
+def reference_collection(scenario, index):
+    """An epoch_clear in image index collects on every lane, which is then live from the first
+    release after it; that release gives the reference latency of the run."""
     clear_ps = scenario.soi_ps(index) + 500_000
     scenario.timed_accesses.append((int(clear_ps), 1, CONTROL, EPOCH_CLEAR, 0, DONE))
     realign = scenario.core_outage(clear_ps, clear_ps, 3 * IMAGE_PS)
-    scenario.fill_until(realign + 5 + 12)
-    # every lane is dead only until the new alignment, so each is live from the first release
+    scenario.fill_until(realign + 5 + 8)
     for spec in scenario.images[realign + 5:]:
         spec.dead_allowed = 0
         spec.label += ", after epoch_clear"
-    scenario.safe_content()
-    return scenario
+    scenario.latency_reference = realign + 5
 
 
 def startup_training(variant):
@@ -1320,8 +1415,11 @@ def startup_training(variant):
     another from about 76 us on and the right lanes about 100 us later. Left lane 0 aligns on the
     SOI of its first frame, the epoch collects on the next position-0 SOI of a live lane, five
     images later at most, and images are released from the position-0 image five images after
-    that, so the first frame comes at most ten images after lane 0's first frame. Each lane is
-    then live from the third image after its own first frame."""
+    that, so the first frame comes at most ten images after lane 0's first frame. A lane that joins
+    after the collection and arrives later than the others moves the epoch onto itself, so it may
+    be dead until the image after the move, and until the last move the frames may come earlier by
+    the moves still to come. An epoch_clear then collects with every lane live, and its latency is
+    the one of every frame after the last move."""
     late_clock_ps = 100_000_000
     scenario = Scenario("startup_training", variant, 191, 4, trained_together=False)
     scenario.plain_registers = True
@@ -1333,8 +1431,12 @@ def startup_training(variant):
     release = scenario.board_reset_release_ps
     sides = (release + MONITOR_RETURN_PS + CLOCK_START_PS, late_clock_ps + MONITOR_RETURN_PS + CLOCK_START_PS)
     joins = scenario.lane_joins(sides)
-    scenario.fill_until(max(joins) + 8)
+    moved = max(joins) + MOVE_IMAGES + 1
+    scenario.fill_until(moved + 5)
     scenario.train_in_turn(0, joins)
+    for lane, join in enumerate(joins):
+        for spec in scenario.images[join:join + MOVE_IMAGES + 1]:
+            spec.dead_allowed |= 1 << lane
 
     realign = joins[0] + 1
     while scenario.position(realign) != 0 or scenario.soi_ps(realign) < release + CORE_UP_PS:
@@ -1342,8 +1444,13 @@ def startup_training(variant):
     first_release = realign + 5
     for spec in scenario.images[first_release:]:
         spec.miss = MISS_NEVER
-    for spec in scenario.images[:max(joins) + 3]:
+    for spec in scenario.images[:moved]:
         spec.label += ", lanes training"
+    scenario.latency_moves.append((first_release, moved - 1))
+    # the transmit pattern starts when the epoch first passes position 0, ahead of the first frame
+    scenario.first_start_ps = scenario.soi_ps(first_release) + 1_500_000
+    # a whole pattern after the last move
+    reference_collection(scenario, moved + 5)
     scenario.safe_content()
     return scenario
 
@@ -1452,6 +1559,7 @@ SCENARIOS = {
     "rx_resets": rx_resets,
     "fwd_clock_stop": fwd_clock_stop,
     "board_reset": board_reset,
+    "board_reset_stored": board_reset_stored,
     "ref_loss": ref_loss,
     "registers": registers,
     "protocol": protocol,
@@ -1472,6 +1580,7 @@ SCENARIOS = {
     "relock_board_reset": relock_board_reset,
     "relock_clocks_lost": relock_clocks_lost,
     "relock_clocks_late": relock_clocks_late,
+    "relock_unchecked_split": relock_unchecked_split,
     "startup_training": startup_training,
 }
 
@@ -1483,7 +1592,10 @@ def finish(scenario):
     tail_from = len(scenario.images)
     scenario.tests = tail_from - scenario.test_start
     # the output clock moves to the reference PLL at power-up, and the link cuts a word when it starts
-    scenario.quiet.append((0, int(scenario.soi_ps(scenario.test_start) + 2_000_000)))
+    first_start_ps = scenario.first_start_ps
+    if first_start_ps is None:
+        first_start_ps = scenario.soi_ps(scenario.test_start) + 2_000_000
+    scenario.quiet.append((0, int(first_start_ps)))
     last_test_soi = scenario.soi_ps(tail_from - 1)
     scenario.end_ps = int(last_test_soi + 36 * WORD_PS + LATENCY_LIMIT_PS + 22 * WORD_PS + 1_500_000)
     last = scenario.images[-1]
@@ -1675,7 +1787,8 @@ def write_scenario(scenario, directory, playback=False, corrupt=False):
         out.write("\n".join(f"{entry:03x}" for entry in decode_table()) + "\n")
 
     first_test_soi = min(scenario.soi_ps(scenario.test_start) + skew * BIT_PS for skew in scenario.skew_bits)
-    first_event = min([event[2] for event in scenario.events] + [scenario.end_ps])
+    # a clock held from power-up is no disturbance of the setup
+    first_event = min([event[2] for event in scenario.events if event[2] > 0] + [scenario.end_ps])
     lines = [
         f"variant {0 if scenario.variant == 'E' else 1}",
         f"training_dwell {TRAINING_DWELL}",
@@ -1755,6 +1868,10 @@ def write_scenario(scenario, directory, playback=False, corrupt=False):
         lines.append(f"divider {side} {before} {after}")
     for pll, after, phase in sorted(scenario.pll_locks):
         lines.append(f"pll_lock {pll} {int(after)} {phase}")
+    if scenario.latency_reference is not None:
+        lines.append(f"latency_reference {scenario.latency_reference}")
+    for first, last in scenario.latency_moves:
+        lines.append(f"latency_moves {first} {last}")
 
     if playback:
         start_ps, count = write_playback(scenario, directory, corrupt)

@@ -30,6 +30,9 @@ module tb_l1calo;
     localparam real BIT_PS = 5000.0 / 3.0;
     localparam longint HALF_BIT_PS = 833;
     localparam longint SEARCH_PS = 20000000;
+    localparam real TX_CYCLE_PS = 20000.0 / 3.0;
+    // an epoch move of at most 8 core cycles moves the output by whole transmit cycles
+    localparam int MOVE_TX_CYCLES = 13;
 
     localparam logic [9:0] K28_5_NEGATIVE = 10'h17c;
     localparam logic [9:0] K28_5_POSITIVE = 10'h283;
@@ -209,6 +212,13 @@ module tb_l1calo;
     longint pll_lock_after [MAX_WINDOWS];
     int     pll_lock_phase [MAX_WINDOWS];
 
+    // frames of images in a move window may come earlier than the reference by the epoch moves
+    // still to come; every other frame has the latency of the reference image
+    int     reference_image;
+    int     move_count;
+    int     move_first [MAX_WINDOWS];
+    int     move_last [MAX_WINDOWS];
+
     real    playback_start_ps;
     int     playback_codes;
 
@@ -264,6 +274,8 @@ module tb_l1calo;
         idle_count = 0;
         divider_count = 0;
         pll_lock_count = 0;
+        reference_image = -1;
+        move_count = 0;
         drift_count[0] = 0;
         drift_count[1] = 0;
         playback_codes = 0;
@@ -430,6 +442,13 @@ module tb_l1calo;
                     $fatal(1, "unreadable pll_lock line");
                 pll_lock_pll[pll_lock_count] = name == "tx";
                 pll_lock_count++;
+            end else if (key == "latency_reference") begin
+                count = $fscanf(fd, "%d", reference_image);
+            end else if (key == "latency_moves") begin
+                count = $fscanf(fd, "%d %d", move_first[move_count], move_last[move_count]);
+                if (count != 2)
+                    $fatal(1, "unreadable latency_moves line");
+                move_count++;
             end else if (key == "playback") begin
                 count = $fscanf(fd, "%f %d", playback_start_ps, playback_codes);
             end else begin
@@ -439,7 +458,7 @@ module tb_l1calo;
                 $fatal(1, "unreadable scenario line '%s'", key);
             if (setup_count >= MAX_SETUP || timed_count >= MAX_TIMED || event_count >= MAX_EVENTS
                     || quiet_count >= MAX_WINDOWS || idle_count >= MAX_WINDOWS || divider_count >= MAX_WINDOWS
-                    || pll_lock_count >= MAX_WINDOWS)
+                    || pll_lock_count >= MAX_WINDOWS || move_count >= MAX_WINDOWS)
                 $fatal(1, "scenario too large for the testbench: %0d setup steps, %0d timed writes, %0d events, %0d windows",
                        setup_count, timed_count, event_count, quiet_count + idle_count);
         end
@@ -2358,8 +2377,25 @@ module tb_l1calo;
     bit         frame_ready [2];
     bit         bad_run [2];
 
-    task automatic link_error(input int pair, input string message, input real time_ps);
-        if (in_quiet(time_ps)) begin
+    function automatic bit in_moves(input int image);
+        for (int window = 0; window < move_count; window++)
+            if (image >= move_first[window] && image <= move_last[window])
+                return 1'b1;
+        return 1'b0;
+    endfunction
+
+    // The restart of the transmit pattern at an epoch move cuts one idle word between frames. Errors
+    // in a gap after a frame of a move window are held until the next frame, and they are allowed
+    // only when that frame shows a move.
+    int restart_errors [2] = '{0, 0};
+    int last_image = -1;
+
+    task automatic link_error(input int pair, input string message, input real time_ps, input bit between = 1'b0);
+        if (!in_quiet(time_ps) && between && last_image >= 0 && in_moves(last_image) && restart_errors[pair] < 2) begin
+            restart_errors[pair]++;
+            $display("pair %s at %0.3f us: %s, allowed only if the next frame shows an epoch move",
+                     choose(pair == 0, "A", "B"), time_ps / 1.0e6, message);
+        end else if (in_quiet(time_ps)) begin
             link_errors_quiet++;
         end else begin
             link_errors++;
@@ -2385,7 +2421,7 @@ module tb_l1calo;
             end else if (!bad_run[pair]) begin
                 bad_run[pair] = 1'b1;
                 link_error(pair, $sformatf("word %s%02h %s%02h between frames", choose(control0, "K", "D"), byte0,
-                                           choose(control1, "K", "D"), byte1), time_ps);
+                                           choose(control1, "K", "D"), byte1), time_ps, 1'b1);
             end
         end else if (control0 || control1) begin
             in_frame[pair] = 1'b0;
@@ -2430,9 +2466,12 @@ module tb_l1calo;
         entry = decode_entry[{disparity_positive[pair], code}];
         disparity_positive[pair] = entry[8];
         if (entry[10]) begin
+            bit between;
+            between = !in_frame[pair];
             locked[pair] = 1'b0;
             in_frame[pair] = 1'b0;
-            link_error(pair, $sformatf("code error (group %03h), word alignment lost", code), shift_time[pair][0]);
+            link_error(pair, $sformatf("code error (group %03h), word alignment lost", code), shift_time[pair][0],
+                       between);
             return;
         end
         if (!second_symbol[pair]) begin
@@ -2481,13 +2520,23 @@ module tb_l1calo;
 
     // frame checker
 
-    int     last_image = -1;
     int     first_image_seen = -1;
     logic [15:0] last_header_number;
     bit     have_latency = 1'b0;
     real    first_latency_ps;
     real    latency_min_ps = 1.0e12;
     real    latency_max_ps = -1.0e12;
+    real    frame_latency_ps [MAX_IMAGES];
+    bit     frame_seen [MAX_IMAGES];
+    real    previous_latency_ps;
+
+    function automatic bit whole_tx_cycles(input real step_ps, input int low, input int high);
+        for (int cycles = low; cycles <= high; cycles++)
+            if (step_ps - cycles * TX_CYCLE_PS <= real'(latency_tolerance_ps)
+                    && cycles * TX_CYCLE_PS - step_ps <= real'(latency_tolerance_ps))
+                return 1'b1;
+        return 1'b0;
+    endfunction
 
     function automatic logic [15:0] crc16(input int pair);
         logic [15:0] crc;
@@ -2649,8 +2698,22 @@ module tb_l1calo;
                 $display("  %s: latency %0.3f ns is above the limit of %0.3f ns", where, latency_ps / 1000.0,
                          latency_limit_ps / 1000.0);
             end
-            if (latency_ps - first_latency_ps > real'(latency_tolerance_ps)
-                    || first_latency_ps - latency_ps > real'(latency_tolerance_ps)) begin
+            if (restart_errors[0] + restart_errors[1] > 0) begin
+                if (last_image >= 0 && whole_tx_cycles(latency_ps - previous_latency_ps, 1, MOVE_TX_CYCLES)) begin
+                    link_errors_quiet += restart_errors[0] + restart_errors[1];
+                end else begin
+                    errors++;
+                    link_errors += restart_errors[0] + restart_errors[1];
+                    $display("  %s: link errors in the gap before this frame, which shows no epoch move (latency %0.3f ns after %0.3f ns)",
+                             where, latency_ps / 1000.0, previous_latency_ps / 1000.0);
+                end
+                restart_errors = '{0, 0};
+            end
+            frame_latency_ps[image] = latency_ps;
+            frame_seen[image] = 1'b1;
+            previous_latency_ps = latency_ps;
+            if (reference_image < 0 && (latency_ps - first_latency_ps > real'(latency_tolerance_ps)
+                    || first_latency_ps - latency_ps > real'(latency_tolerance_ps))) begin
                 errors++;
                 $display("  %s: latency %0.3f ns differs from the first, %0.3f ns, by more than the input drift",
                          where, latency_ps / 1000.0, first_latency_ps / 1000.0);
@@ -2674,7 +2737,61 @@ module tb_l1calo;
 
     // end of run
 
+    // The latency of every frame against that of the reference image. In a move window it may be lower
+    // by whole transmit cycles, at most those of 8 core cycles, and it never falls from one frame to
+    // the next; a frame outside the windows has the reference latency.
+    task automatic judge_latency();
+        real reference_ps, below_ps, last_ps;
+        int  wrong;
+        bit  last_in_window;
+        if (reference_image < 0)
+            return;
+        if (reference_image >= image_count || !frame_seen[reference_image]) begin
+            fail_check($sformatf("no frame of the latency reference image %0d", reference_image));
+            return;
+        end
+        reference_ps = frame_latency_ps[reference_image];
+        wrong = 0;
+        last_in_window = 1'b0;
+        for (int image = 0; image < image_count; image++) begin
+            string problem;
+            if (!frame_seen[image])
+                continue;
+            below_ps = reference_ps - frame_latency_ps[image];
+            problem = "";
+            if (in_moves(image)) begin
+                if (!whole_tx_cycles(below_ps, 0, MOVE_TX_CYCLES))
+                    problem = $sformatf("is not the reference latency, %0.3f ns, less the moves of at most 8 core cycles still to come",
+                                        reference_ps / 1000.0);
+                else if (last_in_window && last_ps - frame_latency_ps[image] > real'(latency_tolerance_ps))
+                    problem = $sformatf("falls from %0.3f ns in the frame before", last_ps / 1000.0);
+            end else if (below_ps > real'(latency_tolerance_ps) || -below_ps > real'(latency_tolerance_ps)) begin
+                problem = $sformatf("differs from the reference, %0.3f ns of image %0d, by more than the input drift",
+                                    reference_ps / 1000.0, image_number[reference_image]);
+            end
+            if (problem != "") begin
+                wrong++;
+                if (wrong <= 10)
+                    fail_check($sformatf("image %0d (position %0d): latency %0.3f ns %s", image_number[image],
+                                         image_number[image] % 5, frame_latency_ps[image] / 1000.0, problem));
+                else
+                    failed++;
+            end
+            last_in_window = in_moves(image);
+            last_ps = frame_latency_ps[image];
+        end
+        if (wrong == 0)
+            pass_check();
+        $display("latency reference: %0.3f ns (image %0d), %0d frames off it", reference_ps / 1000.0,
+                 image_number[reference_image], wrong);
+    endtask
+
     task automatic finish_run();
+        judge_latency();
+        if (restart_errors[0] + restart_errors[1] > 0) begin
+            link_errors += restart_errors[0] + restart_errors[1];
+            fail_check("link errors after the last frame of a move window, with no frame after them");
+        end
         for (int image = last_image + 1; image < image_count; image++)
             if (miss_rule[image] == 0 || (miss_rule[image] == 2 && last_image >= 0))
                 note_missing(image, "the run ended");

@@ -958,6 +958,56 @@ task automatic test_collect_training();
     check(data == 32'd0, $sformatf("%0d arrival errors after the move", data));
 endtask
 
+// The collection's latest lane comes one cycle later at the next position-0 soi, before any lane
+// has a stored arrival. It was live at the collection, so it is no joining lane and the epoch must
+// not move onto it.
+task automatic test_collect_latest_late();
+    longint starts [$];
+    longint last_start;
+    logic [31:0] data;
+    int waited;
+
+    wait_images(3);
+    wait_image_offset(30);
+    write_register(16'h0001, 32'd1);
+    waited = 0;
+    while (epoch_running && waited < PERIOD) begin
+        wait_core(1);
+        waited++;
+    end
+    waited = 0;
+    while (!epoch_running && waited < 3 * PERIOD * 5) begin
+        wait_core(1);
+        waited++;
+    end
+    check(epoch_running, "no collection after epoch_clear");
+    if (!epoch_running)
+        return;
+    skew_eighths[SLOWEST] += 8;
+
+    last_start = pattern_start_cycle;
+    dead_masks_seen = '0;
+    while (starts.size() < 4) begin
+        wait_core(1);
+        if (pattern_start_cycle != last_start) begin
+            last_start = pattern_start_cycle;
+            starts.push_back(last_start);
+        end
+    end
+    for (int i = 1; i < starts.size(); i++)
+        check(starts[i] - starts[i - 1] == 5 * PERIOD,
+              $sformatf("pattern %0d after the collection took %0d cycles, the epoch moved onto the collected lane",
+                        i, starts[i] - starts[i - 1]));
+    phase_lane = SLOWEST;
+    wait_images(2);
+    check(phase_of_last() == longint'(release_point_now),
+          $sformatf("slot 0 released %0d cycles after the late lane's soi, not one less than at the collection",
+                    phase_of_last()));
+    check(dead_masks_seen == '0, $sformatf("lanes %08x dead after the late soi", dead_masks_seen));
+    read_register(16'h0021, data);
+    check(data == 32'd0, $sformatf("%0d arrival errors after the late soi", data));
+endtask
+
 // a relock in which every lane of the set with a stored arrival is down: the live
 // lanes of the set collect, and the old arrivals are forgotten
 task automatic test_relock_new_lanes();

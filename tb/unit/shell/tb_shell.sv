@@ -599,6 +599,7 @@ module tb_shell;
             "relock_reset": test_relock_reset();
             "relock_new_lanes": test_relock_new_lanes();
             "collect_training": test_collect_training();
+            "collect_latest_late": test_collect_latest_late();
             "release_decrease": test_release_decrease();
             "reset":    test_reset();
             "settings": test_settings();

@@ -95,9 +95,9 @@ count, and the other scenarios use the model's count.
 | --- | --- |
 | frame | SOI equal on both pairs and in step; CRC of each pair; header image number continuous, or reloaded as above at a position-0 image after a disturbance; header position and number agree with the SOI; variant bit; zero fields; all eight records and the trailer counts equal to the model's |
 | dead-lane and CRC-error masks | contain the lanes that must be set and no lane outside those that may be set |
-| latency | first bit of the slowest sending lane's CRC word at the pins to the first bit of output word 3 at the pins, printed per image; at most 700 ns, and within the input drift swing (peak to peak, plus 2 ps) of the first frame |
+| latency | first bit of the slowest sending lane's CRC word at the pins to the first bit of output word 3 at the pins, printed per image; at most 700 ns, and within the input drift swing (peak to peak, plus 2 ps) of the first frame, or of the reference image where a scenario names one (see Epoch moves) |
 | missing frames | every image whose frame may not be missing |
-| output link | only idle words between frames, no code error, outside the windows where a disturbance allows them |
+| output link | only idle words between frames, no code error, outside the windows where a disturbance allows them; in a move window also in the gap before a frame that shows an epoch move (see Epoch moves) |
 | setup | map live before the first test image, second bank written before the first disturbance, every register write between images answered with status 0 and on the bus in its window |
 | board frames | preamble and SFD, FCS, 64 to 1,518 bytes, no TX_ER, an inter-frame gap of 12 byte times, the host's addresses, a known kind (register response, echo reply); a readout datagram has its header checked and fails as not expected |
 | register responses | the outstanding request's opcode, tag and sequence number; request status; the expected number after it (sequence + 1, or the host's number in an error response); access count; per access the command, address and status, the request's data for a write or an unknown command (status 4), zero read data with a nonzero status, and the read data under a mask; then the whole frame against the frame built from its fields, which checks addresses, ports, IP header, checksums, padding and FCS |
@@ -132,8 +132,8 @@ generator refuses an image whose expectation does depend on them.
 | `domain_resets` | a reset of each domain alone in mid-traffic: core, transmit, rgmii_rx, rx_left, rx_right, then eth (release) |
 | `random_long` | 300 random images with random registers (release) |
 | `ref_loss_settings` | right lane 1 arrives 60 bits late and is left out of `epoch_lanes`, with `tx_word_offset` 47, `release_point` 20 and `arrival_tolerance` 5 written before the first alignment; cluster registers away from their reset values and a map of gain 200 in the idle bank; the reference stops for 35 us; every setting and a map entry of every third lane are read before and after the relock, and every frame must keep the latency, the live late lane and the records of the live bank |
-| `late_lane` | left lane 2 (42 bits late) and right lane 18 (48 bits) are dark until the first test image, so the epoch collects without them; they train and join, and must be live in every image from the third after their first frames, at the latency of the first frame; then an `epoch_clear` collects again on every lane, and every lane must be live from the first release after it, at the same latency |
-| `startup_training` | the right forwarded clock starts 100 us after power-up and every lane sends idle words only until its own training has ended; the first frame must come at most ten images after left lane 0's first frame, and every lane must be live from the third image after its first frame at the latency of the first frame (see Training dwell) |
+| `late_lane` | left lane 2 (42 bits late) and right lane 18 (48 bits) are dark until the first test image, so the epoch collects without them; they train and join, the epoch moves onto the later of them, and they may be dead until the tenth image after their first frames; from then on every lane must be live at the reference latency, which is that of the first release after a later `epoch_clear` collection on every lane |
+| `startup_training` | the right forwarded clock starts 100 us after power-up and every lane sends idle words only until its own training has ended; the first frame must come at most ten images after left lane 0's first frame, the lanes that join later move the epoch, and an `epoch_clear` then collects on every lane and gives the reference latency (see Training dwell and Epoch moves) |
 | `stored_lanes_lost` | the epoch collects on lanes 0, 1, 16 and 17, the only ones with frames; lanes 2, 3, 18 and 19 start their frames as the reference stops for 30 us, lanes 0, 1, 16 and 17 fall silent 10 us into the loss, and the frames must come back without software, with `core_status` read as aligned and `lane_status` showing lanes 2, 3, 18 and 19 aligned and the silent ones not; the other lanes send idle words throughout |
 | `release_lowered` | `release_point` is written from 10 to 8 while images run; every image must have its frame and `tx_underrun` must stay low, and the four images from the write on may have every lane dead and carry no clusters |
 | `pair_count` | variant N only: six images of saturated clusters (output energy 65535) at a `pair_threshold` of 65535, then thresholds equal to the energy of one cluster of the image |
@@ -146,6 +146,8 @@ generator refuses an image whose expectation does depend on them.
 | `relock_board_reset` | every lane at a skew of 6 bits and the power-up lock of the core PLL on reference edge 6; the board reset held twice for 4.6 us, each time restarting both receive dividers on the other edge than the run before it; every lane trains again after each |
 | `relock_clocks_lost` | the reference and both forwarded clocks stop together between two frames, the forwarded clocks return after 43.2 us and the reference after 115 us; every lane trains again in turn, and the first lanes back mark the image grid before the PLLs lock |
 | `relock_clocks_late` | the reference and both forwarded clocks stop together for 35 us, and the forwarded clocks return 36.4 us after the core runs again; the first locks of the relock are put half a core period and one reference cycle off the phases of power-up |
+| `relock_unchecked_split` | as `relock_clocks_late`, with the first locks of the relock one reference cycle off the power-up phases of both PLLs; right lane 16 is 3 ns ahead of left lane 0, and the other lanes follow 2 bits or more behind lane 0 |
+| `board_reset_stored` | left lane 0 and right lane 16 lead the other lanes by 32 to 44 bits (5 to 7 core cycles); a board reset with images flowing, both PLLs locking again on their power-up phases, and the lanes training again in turn; the image on which the epoch realigns must have its frame at the latency of before |
 
 The `relock_` scenarios check the rule that every relock and every board reset
 land on the phases of the first run, whichever lanes or side were lost, with
@@ -242,6 +244,66 @@ The figures the windows rest on are those of the clock and reset section
 core reset). The testbench runs the PLL model with a 2 us lock time and the
 design with `LOCK_HOLDOFF_CYCLES` = 500 (4 us) instead of 1 ms.
 
+An unchecked run keeps the stored arrivals as they were before the loss
+(clocks and resets, relock phase). In `relock_unchecked_split` lanes 0 and 16
+are the first lanes back on their sides. The scenario is meant for placements
+in which their position-0 SOIs reach the core in one core cycle on the
+power-up phases, so that the alignment after the correcting relock, which takes
+the lowest lane of a cycle, aligns on lane 0, while in the unchecked run, with
+the core phase one reference cycle (4 ns) off, a core edge falls between them.
+An arrival written in that run would then put lane 0 one cycle late in the
+table and the epoch after the correction one cycle early. The scenario does
+not yet show that case. With the power-up lock of the core PLL on reference
+edges 0 to 4 it also passes on RTL that writes arrivals in the unchecked run
+(`150e470`, variant N), because that run ends within about one image of the
+first side mark, and an arrival taken in the image that aligns the epoch comes
+from a lane at least three cycles behind the aligning lane, which aligns again
+after the correction.
+
+A board reset keeps the stored arrivals, and the epoch realigns on them (image
+timing, core epoch, step 3). In `board_reset_stored` lanes 0 and 16 train first
+after the reset and have stored arrivals 5 to 7 cycles before epoch cycle 0,
+more than the three cycles in which the shell decides an alignment and loads
+the epoch (shell core path). The epoch therefore starts in the period before
+their first position-0 SOI after alignment, and that image is released. The lanes align on the SOI of their first frame, or one
+image later after a divider slip, and the generator places the reset so that
+their first frame is at position 2, which leaves the same position-0 image for
+either. Every image from that one on must have its frame. The generator puts
+both PLLs on their power-up phases after the reset, so the relock makes no
+restarts and the core runs again before the first lanes have trained. A
+collection in place of the realignment releases five images later, at the
+latency of lane 0 or 16, and fails both checks.
+
+## Epoch moves
+
+A lane of `epoch_lanes` that joins after the collection and arrives later than
+the collected lanes moves the epoch onto itself at the next pass from position
+4 to 0 after its first position-0 SOI (image timing, core epoch, step 4).
+Until the move it may be dead at the positions whose release it misses, up to
+nine images after it is aligned, so `late_lane` and `startup_training` allow a
+joining lane to be dead from its first frame to the ninth image after it.
+
+A scenario names a reference image (`latency_reference`) and ranges of images
+in which the epoch may still move (`latency_moves`). The reference latency is
+that of the reference image's frame, which follows an `epoch_clear` collection
+with every lane live. Every frame outside the ranges must have that latency
+within the drift swing. A frame inside a range may be lower by the moves still
+to come. The move shifts the output by a core cycles taken to whole transmit
+cycles (6.4 a bits in words of 4 bits), so the frame must be lower by a whole
+number of transmit cycles, at most 13 (8 core cycles and the crossing), and its
+latency never falls from one frame of the range to the next. These checks are
+made at the end of the run, since the reference comes last.
+
+The move restarts the transmit pattern, which cuts one idle word between two
+frames, and the far end aligns again on the commas of the idle words before
+the next frame (output link). Link errors in the gap after a frame of a move
+range, at most two on each pair and none inside a frame, are therefore held
+until the next frame, and they are allowed only when its latency exceeds that
+of the frame before by a whole number of transmit cycles, 1 to 13. Otherwise
+they fail as link errors. The first pattern start of `startup_training` is
+allowed its cut word up to 1.5 us after the SOI of its first released image,
+before which no frame is sent.
+
 ## Training dwell
 
 Each side's training engine trains its sixteen lanes one after another. At the
@@ -296,7 +358,10 @@ images), and the images are released from the position-0 image five images
 after the one it aligns on. Every image from that one on, ten images after
 lane 0's first frame at the latest, must have its frame, and the frames
 may be missing only before it. The core is released at about 33 us, before any
-lane can have trained at this dwell, so the bound counts from the lane.
+lane can have trained at this dwell, so the bound counts from the lane. A lane
+that joins after the collection may be dead until the ninth image after its
+first frame (see Epoch moves), and the last lane of the right side joins at
+about 910 us. A whole pattern later an `epoch_clear` collects on every lane.
 
 The top level therefore never trains a lane on a running link. That case, at the
 full dwell and with jitter, is checked by the receive unit testbench. A dwell of
