@@ -10,7 +10,9 @@ derived release point and output word offset, added six (R3-1 to R3-6); it did
 not get to the training engine under resets. A fourth review, of the variant
 N cluster core design alone, added six (R4-1 to R4-6). A fifth review, of the
 lock phase check that takes its image grid from every lane, added ten (R5-1 to
-R5-10). Three changes came before the
+R5-10). A sixth review, of the receive divider edge check, the unchecked run and
+the epoch move for a lane that joins after the collection, added nine (R6-1 to
+R6-9). Three changes came before the
 third review and were not reviewed independently: the move of the output link
 to the left side (DR-11), the receive lane's retry at its present delay before
 a full retrain, and the merged cluster keeping only the surviving seed's window
@@ -116,7 +118,7 @@ table.
    * - R3-1
      - A reference loss holds the core in reset, which clears the stored arrivals, so the relock aligns only on the lanes that are up. With the slowest lane down the epoch moves early by its skew (slot 0 released 16 core cycles after lane 0's SOI against 18 before, 13 against 19 with wider skew), no arrival error is raised, and the slowest lane's release point falls below the 8 cycles its words need.
      - serious
-     - The stored arrivals have their own reset from the board reset, so every core reset keeps them, and only the board reset and ``epoch_clear`` clear them.
+     - The stored arrivals have no reset, so every core reset and board reset keeps them, and only ``epoch_clear`` and a collection clear them.
      - Shell unit test ``relock_reset`` (the core held in reset with ``reference_lost``, the slowest lane down): passes; it failed before the fix. Top-level ``ref_loss``, third relock with the slowest lane idle: one latency before and after the lane rejoins; the scenario fails only on R2-5.
    * - R3-2
      - ``reference_lost`` reaches the epoch control from the Ethernet-clock supervisor without a synchronizer and is missing from the list of clock crossings; it rises one Ethernet cycle before the core reset.
@@ -176,18 +178,18 @@ table.
    * - R5-1
      - A reference loss that stops both forwarded clocks restarts both receive dividers, possibly on the other edge-clock edge. Every mark moves by 3.33 ns, no side is confirmed, and the reference grid is set from a learned side one reference cycle (4 ns) off, so the PLLs are restarted onto the wrong phases.
      - high
-     - None yet. Slipping the receive CLKDIVF with ``ALIGNWD`` until the lanes' stored word positions are seen again is not built. Stated as a limit of the lock phase check.
-     - No test covers it.
+     - Divider edge check: each receive side keeps its lanes' word offsets with no reset, holds its lanes out of alignment after every restart until a lane with a stored offset decides the edge, and slips the CLKDIVF with ``ALIGNWD`` when that offset is two bits away, so every mark comes back on the edge of the first run (receive lanes, Divider edge check). A side that no lane decides keeps the limit stated there.
+     - Top-level scenario ``relock_clocks_lost`` of ``make sim-relock`` (the reference and both forwarded clocks stop, both receive dividers restart on the other edge, the latency after the relock must equal the first frame's): passes in both variants; it failed at ``855bb9f`` (656.9 to 647.4 ns). Unit check ``rx:divider_check`` of ``make unit-rx``: passes.
    * - R5-2
      - The same receive divider restart moves a stored arrival by one core cycle in about 31 % of placements, so the epoch and the latency move by 10.7 ns after a relock or a board reset.
      - high
-     - None yet. No phase check can fix it, and the divider is not slipped back. Stated as a limit of the lock phase check.
-     - Top-level scenario ``relock_board_reset`` of ``make sim-relock`` shows it (642.7 to 656.0 ns at ``d27b119``): fails, a listed known miss.
+     - The divider edge check of R5-1, and stored arrivals kept through the board reset, so the epoch realigns on them.
+     - Top-level scenario ``relock_board_reset`` (the power-up core lock put on a reference edge that moves the latency, two board resets with the dividers restarting on the other edge and back): passes in both variants; it failed at ``855bb9f`` (642.7 to 656.0 ns). Scenario ``board_reset_stored`` (the first frame after a board reset comes in the aligning image with the latency of before): passes; it failed at ``855bb9f``.
    * - R5-3
      - A relock made while neither side grid is valid is never corrected. When the lanes return during run the phases are wrong, and PLLs are restarted only in the relock state.
      - high
-     - None yet. Holding the core reset after such a relock until both phases are measured right on a valid grid is not built. Stated as a limit of the lock phase check.
-     - No test covers it. The clock testbench checks only that such relocks complete.
+     - Unchecked run: a relock that ends without both phases measured right on a valid grid starts an unchecked run, in which no stored arrival is written and no epoch move is decided. When the grid returns, both phases right make the run checked, and a wrong one sends the supervisor to the lost state for one more relock (clocks and resets, Lock phase check).
+     - Top-level scenario ``relock_clocks_late`` (the forwarded clocks return after the core runs again, with the relock's first locks off the power-up phases): passes in both variants; it failed at ``855bb9f`` (650.1 to 647.4 ns).
    * - R5-4
      - Two restarts of one side grid while the reference is stopped flip its restart toggle twice, so no edge is seen and the side stays confirmed although its divider moved.
      - high
@@ -223,3 +225,48 @@ table.
      - medium
      - None yet. The routed delays must show the margin, and nextpnr gives the global clock nets no delay. Stated as a limit of the lock phase check.
      - No test or run covers it.
+   * - R6-1
+     - With the collection opened at the first trained lane, each later lane of the set that arrives later than every earlier one moves the epoch. In a first alignment after configuration the latency from the slowest lane of the set is then up to 8 core cycles (85 ns) short until the last move, and each move restarts the output word grid.
+     - high
+     - No design keeps both the first release at once and one latency from the slowest lane, because that lane's place is unknown until it has trained, and a fixed margin for it puts a board without skew at about 736 ns, over the 700 ns limit. The stored arrivals are kept through the board reset, so only a first alignment after configuration or ``epoch_clear`` makes moves. The latency is final from the last move on, and the far end realigns on the idle words' commas (image timing, Core epoch; lane link). This is a stated limit.
+     - Top-level scenario ``startup_training`` of ``make sim-faults`` (right forwarded clock 100 us late, each lane silent until its own training ends): the first frame within ten images of left lane 0's first frame, every frame from the last move on at the latency of a later ``epoch_clear`` collection, earlier frames lower by whole transmit cycles and never falling: passes in both variants; at ``855bb9f`` no frame came until both sides had trained. ``late_lane`` judged the same way: passes.
+   * - R6-2
+     - The transmit restart of a move falls between frames only for some output word offsets, and the range of release points stated for it assumed a core 28 cycles from row 29 to the empty result. With the present 29, a release point of 36 gives W = 53, and a move cuts the frame of grid place 116.
+     - low
+     - Range corrected to release points 0 to 35 (image timing, Output pattern).
+     - No test moves the epoch at W = 52 or 53. The reset values (R = 10, W = 44) are run by ``late_lane`` and ``startup_training``: pass.
+   * - R6-3
+     - With a release point of 0 to 2 the launch point (cycle 117 to 119 of position 4) comes at or before the first held cycle of a move, so the first image after the move is launched on the old timing, against the text.
+     - low
+     - Text corrected: that image is launched on the old timing and the joining lane is dead in it, and the image after it is on the moved timing. A release point below 8 is outside the derived range anyway.
+     - No test runs a move at a release point below 8.
+   * - R6-4
+     - Every lane of a collection has no stored arrival at its first running position-0 SOI, so a one-cycle crossing jitter of the collection's latest lane counted as a joining lane and moved the epoch by one cycle.
+     - low
+     - The lanes that the collection saw are not joining lanes.
+     - Shell unit test ``collect_latest_late`` (the latest collected lane one cycle late at its next position-0 SOI, no move allowed): passes; it failed before the change (pattern of 601 cycles).
+   * - R6-5
+     - The divider edge check's late rule (a side with no deciding lane two hold ticks after its first training pass) was tested before a lane whose stored offset lies two bits away, so such a lane checked its side on the wrong edge once the two ticks had passed.
+     - high
+     - A deciding lane (equal, or two bits away) always decides, and the late rule applies only while no waiting lane decides.
+     - Unit check ``rx:divider_check`` of ``make unit-rx``, test ``slip_after_late``: passes; it failed on the first form of the check.
+   * - R6-6
+     - The reset-less offset table was written on any checked side, so a side checked by the late rule stored the undecided edge, and later restarts were steered onto it.
+     - medium
+     - The table is written only on a side checked by a decision or on a side whose table was empty. A late-checked side writes nothing.
+     - Unit check ``rx:divider_check``, test ``late_rule_stores_nothing``: passes; it failed on the first form of the check.
+   * - R6-7
+     - During an unchecked run the core phase can be wrong, and the arrivals written then are taken on the wrong core edges, so the correcting relock can realign one core cycle off from rewritten arrivals.
+     - medium
+     - No stored arrival is written and no epoch move is decided while the run is unchecked. The unchecked flag crosses into the core through a ``sync_level``.
+     - Top-level scenario ``relock_unchecked_split`` (two lanes of the set 3 ns apart, the relock's first locks one reference cycle off): passes, but it also passes without the freeze, because at the phases tried no arrival that the correction uses is written in the unchecked run. The fix has no test that fails without it.
+   * - R6-8
+     - The correction of an unchecked run measures the phases on the first grid that a restarted side gives. Without the divider edge check that grid is one reference cycle off after a divider restart on the other edge, so the correction can put the PLLs one reference cycle off.
+     - medium
+     - The divider edge check (R5-1) brings the marks back on the edge of the first run before the grid is set. A side that no lane decides keeps its limit (receive lanes, Divider edge check).
+     - Top-level scenarios ``relock_clocks_lost`` and ``relock_clocks_late``: pass in both variants.
+   * - R6-9
+     - The crossing bound of the phase results gave the reason that they are read only after the lock filter, which no longer holds in an unchecked run.
+     - low
+     - Reason corrected in ``constraints/crossings.csv``, as in the clock crossings table. The bound is unchanged.
+     - The crossing check of the place-and-route runs (``runs/pnr``).
