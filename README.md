@@ -58,8 +58,8 @@ Other targets, run outside continuous integration:
 | `make area VARIANT=E` | synthesis with the hierarchy kept, counts by unit of the customer's estimate |
 | `make release-pnr VARIANT=E` | one variant (`VARIANT=N` for the other) on four seeds, with the summary table |
 | `make sim-long` | long top-level runs with random images |
-| `make sim-faults` | top-level scenarios of the settings and live bank through a relock, a lane that joins after the collection, a relock without the lanes that have stored arrivals, a lowered release point (both variants) and the pair count (variant N) |
-| `make sim-relock` | top-level relock scenarios after lost lanes, a lost side, short clock holds and a board reset, both variants |
+| `make sim-faults` | top-level scenarios of the settings and live bank through a relock, a lane that joins after the collection, a relock without the lanes that have stored arrivals, a lowered release point, a start-up with a side that trains late (both variants) and the pair count (variant N) |
+| `make sim-relock` | top-level relock scenarios after lost lanes, a lost side, short clock holds, board resets, the forwarded clocks lost with the reference, and an unchecked run, both variants |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
 | `make unit-clocks-before` | the clock testbench on the lock phase check of `d27b119`, where its checks of lost lanes and pauses must fail |
 
@@ -100,8 +100,8 @@ testbench.
 ### Known issues
 
 Each check in `tests/known_misses.txt` runs in `make test`, is reported when it
-fails, and stops the run if it passes while still listed. It holds one
-top-level scenario, `late_lane`, described below.
+fails, and stops the run if it passes while still listed. The list is empty at
+present.
 
 - Timing is not met. At `9e69175` variant N routes on seeds 1 to 4 at 66.7 to
   73.6 MHz on the core clock (93.75 needed), 110.8 to 127.2 MHz on the receive
@@ -153,21 +153,22 @@ top-level scenario, `late_lane`, described below.
   configuration, so two configurations can differ in latency by up to 17.3 ns
   (4 ns between PLL seeds 1 and 2 of `ref_loss`). A relock takes 9.7 PLL lock
   times on average and has no bound (the testbench allows 40 restarts). Its
-  image grid comes from every live lane of both sides. A relock whose grid
-  comes only from a side that restarted since its last check can land one
-  reference cycle off, a relock with no live lane is checked and corrected by
-  a new relock when the lanes return, and pauses shorter than 80 ns (reference) or 123 ns
-  (forwarded clock) can pass unseen. A receive divider that restarts on the
-  other edge-clock edge is slipped back by its side's divider edge check, so
-  scenario `relock_board_reset` keeps its latency across the board reset
-  (642.6 ns before and after). A side whose waiting lanes have no stored word
-  offset, or offsets one bit from the stored ones, is checked on its present
-  edge two hold ticks after its first training pass, and the latency can still
-  move by one core cycle. The marker sampling margins are not timed on routed
-  delays. Design review findings R5-3, R5-4, R5-6 and R5-10 are open: two side
+  image grid comes from every live lane of both sides. A relock made while no
+  side grid is valid starts an unchecked run, which a new relock corrects when
+  the lanes return (scenario `relock_clocks_late`), and pauses shorter than
+  80 ns (reference) or 123 ns (forwarded clock) can pass unseen. A receive
+  divider that restarts on the other edge-clock edge is slipped back by its
+  side's divider edge check (scenarios `relock_board_reset`, 642.6 ns before
+  and after two board resets, and `relock_clocks_lost`). A side whose waiting
+  lanes give no deciding offset is checked on its present edge two hold ticks
+  after its first training pass, stores nothing, and can then move the latency
+  by one core cycle until its next restart. A receive slip with the domain out
+  of reset rests on the CLKDIVF model, and `ALIGNWD` into the edge clocks is
+  not timed by nextpnr. The marker sampling margins are not timed on routed
+  delays. Design review findings R5-4, R5-6 and R5-10 are open: two side
   restarts during a reference outage go unseen, and a lane with stuck position
-  bits can set its side grid off. The divider slip after a reference loss that
-  stops both forwarded clocks (R5-1) has no test in the project yet.
+  bits can set its side grid off. The freeze of the stored arrivals during an
+  unchecked run (R6-7) has no test that fails without it.
 - The lock phase check takes about 1,520 LUT4 and 830 flip-flops out of context,
   mostly the per-lane offset compares, against 36 LUT4 before
   (`runs/ooc/lock_phase_check.md`). Its reference domain reaches 265 to 284 MHz
@@ -182,23 +183,19 @@ top-level scenario, `late_lane`, described below.
 - The receive lanes of a side share one training engine, so a receive reset
   retrains the 16 lanes one after another, up to 7.4 ms at the full dwell. A lane
   that loses alignment first retries at its present delay.
-- A lane of `epoch_lanes` that joins after the collection and arrives later
-  than every collected lane moves the epoch and the transmit pattern onto itself
-  at the end of the pattern of its first position-0 image. Until then it is dead
-  at the pattern positions whose release it misses, and the latency timed from
-  its place on the grid is shorter by the move. Scenario `late_lane` (a listed
-  known miss) shows this at `bef1e6a` in both variants: lanes 2 and 18 join,
-  lane 18 is dead in images 736 (position 1) and 738 (position 3) before the
-  move, lane 2 in image 738, and from the move on no lane is dead and the
-  latency is 652.8 ns, the same as after the `epoch_clear`, against 566.1 ns
-  before the move. The scenario still fails on those two images (it allows the
-  joining lanes four dead images after their training), on one code error of
-  each output pair where the restart of the transmit pattern cuts an idle word
-  outside its quiet windows, and on every frame after the move, whose latency it
-  compares with the first frame's, which it times from lane 18's place on the
-  grid while lane 18 sends nothing. The last needs a release that covers a lane
-  before it is live, which a fixed margin of 8 core cycles would give at about
-  736 ns on a board without skew.
+- The collection opens at the first trained lane of `epoch_lanes`, and a lane
+  of the set that joins later and arrives later than every collected lane
+  moves the epoch and the transmit pattern onto itself (image timing, Core
+  epoch). In a first alignment after configuration or `epoch_clear`, the
+  latency from the slowest lane of the set is therefore lower by up to 8 core
+  cycles until the last lane has joined, each move restarts the output word
+  grid between frames (the far end must realign on the idle words' commas),
+  and a joining lane is dead at the positions it misses until the move, up to
+  nine images. A board reset keeps the stored arrivals and makes no moves.
+  Scenarios `startup_training` and `late_lane` judge exactly this and pass
+  (`late_lane`: 652.8 ns from the move on, the same as after its
+  `epoch_clear`). A fixed margin for a lane not yet trained would put a board
+  without skew at about 736 ns (design review R6-1).
 - After a core reset or a relock the output resumes five images after the
   aligning image, because images are released only from the first pattern start
   after an alignment.
