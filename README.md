@@ -36,13 +36,12 @@ It lints the RTL of both variants, runs the model's unit tests and the other
 Python tests, regenerates the test images and compares them, checks that the
 documents build, runs the unit testbenches (the cluster core in both variants),
 runs the short top-level testbench scenarios of variant E and scenario `images`
-of variant N, synthesizes both variants and packs them for the device, and runs
+of variant N, the relock and fault scenarios of both variants, synthesizes both variants and packs them for the device, and runs
 the planted-bug checks, all side by side. It needs Yosys with `read_slang`,
 nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog 13 and
 Python 3.11 with pytest. A clean-clone run of `.ci/run` with an empty home
-folder passed in 21 minutes at `cf42322`, with the relock and fault scenarios of
-both variants added and four place-and-route runs sharing the machine; at
-`0593bba`, before those scenarios, it took 8.8 minutes (526 s). The top-level
+folder passed in 22.7 minutes (1,363 s) at `ba3fe43`, with the eight
+place-and-route runs of `e4a4ec7` sharing the machine. The top-level
 testbench builds file by file at -O1, one build per variant shared by every
 scenario, and `make sim-short` runs its eight scenarios at once. The synthesis
 of each variant, about 9 minutes, and the testbench runs are the longest
@@ -81,12 +80,12 @@ stand as written; those not met are listed here with their causes.
 | Reference model | both variants, with the readout datagram and the pair count above `pair_threshold`; its unit tests pass; every worked example matches its hand answer |
 | Test images | 71 generated cases with expected results, and 11 protocol replay cases |
 | Register protocol | both Murphi models pass and nine broken rule sets fail as expected (`make model`, `runs/model/summary.md`) |
-| Unit testbenches | receive lane, transmit link, clocks and resets with the lock phase check from every lane, shell (settings kept through core and transmit resets, collection while a side trains with the epoch move onto the slowest lane, collection without stored lanes, lower release point), cluster core E and N (bit-exact), Ethernet, readout builder against the model's datagrams: all pass |
-| Top-level testbench | every register access through the RGMII pins; in `make test` for variant E the short scenarios (`images`, `lost_lane`, `rx_resets`, `fwd_clock_stop`, `board_reset`, `ref_loss`, `registers`, `protocol`), for variant N `images`, and for both variants the relock scenarios (`make sim-relock`) and the fault scenarios (`make sim-faults`); all pass in the clean-clone run at `cf42322` (the RTL of `9e69175`) apart from the two listed known misses below |
-| Synthesis at `9e69175` | E 66,444 LUT4 (carry halves counted), 61,210 flip-flops, 114 block RAMs, 43 multipliers; N 55,820 LUT4, 54,919 flip-flops |
-| Packing at `9e69175` | E 69,186 of 83,640 logic cells (82 %), N 58,634 (70 %) |
+| Unit testbenches | receive lane and the divider edge check, transmit link, clocks and resets with the lock phase check from every lane, shell (settings kept through core and transmit resets, collection while a side trains with the epoch move onto the slowest lane, no move for the collection's own lanes, collection without stored lanes, lower release point), cluster core E and N (bit-exact), Ethernet, readout builder against the model's datagrams: all pass |
+| Top-level testbench | every register access through the RGMII pins; in `make test` for variant E the short scenarios (`images`, `lost_lane`, `rx_resets`, `fwd_clock_stop`, `board_reset`, `ref_loss`, `registers`, `protocol`), for variant N `images`, and for both variants the relock scenarios (`make sim-relock`) and the fault scenarios (`make sim-faults`); all pass in the clean-clone run at `ba3fe43` (the RTL of `e4a4ec7`), with no listed known miss |
+| Synthesis at `e4a4ec7` | E 67,296 LUT4 (carry halves counted), 61,464 flip-flops, 114 block RAMs, 43 multipliers; N 56,553 LUT4, 55,186 flip-flops |
+| Packing at `e4a4ec7` | E 70,038 of 83,640 logic cells (84 %), N 59,367 (71 %) |
 | Place and route of variant E | did not route on four seeds at `9e69175` (`runs/pnr/variant-e.md`) |
-| Place and route of variant N | four seeds at `9e69175`: core 66.7 to 73.6 MHz, hold met on every timed clock (`runs/pnr/variant-n.md`) |
+| Place and route of variant N | four seeds at `e4a4ec7`: core 66.3 to 71.4 MHz, hold met on every timed clock (`runs/pnr/variant-n.md`) |
 
 The top-level testbench reaches every register through the RGMII pins, with a
 PHY model whose receive clock drifts against the oscillator and a host model
@@ -103,10 +102,10 @@ Each check in `tests/known_misses.txt` runs in `make test`, is reported when it
 fails, and stops the run if it passes while still listed. The list is empty at
 present.
 
-- Timing is not met. At `9e69175` variant N routes on seeds 1 to 4 at 66.7 to
-  73.6 MHz on the core clock (93.75 needed), 110.8 to 127.2 MHz on the receive
-  clocks and 126.4 to 132.5 MHz on the transmit clock (150 needed), 113.8 to
-  116.3 MHz on the Ethernet clock (125 needed) and 132.6 to 158.0 MHz on the
+- Timing is not met. At `e4a4ec7` variant N routes on seeds 1 to 4 at 66.3 to
+  71.4 MHz on the core clock (93.75 needed), 110.6 to 122.9 MHz on the receive
+  clocks and 126.8 to 133.7 MHz on the transmit clock (150 needed), 107.4 to
+  114.0 MHz on the Ethernet clock (125 needed) and 171.7 to 195.5 MHz on the
   reference domain (250 needed), with no hold violation on any of the seven
   timed clocks. The reference domain's worst path runs inside the lock phase
   check, from a side mark register to the grid count. Variant E did not finish
@@ -122,9 +121,9 @@ present.
   two in each other domain (`flow/tests/clock_probe.sv`) and runs the checks on
   its report. At `ba61629` its 14 pairs are within their bounds and every
   timed clock, the reference and `rgmii_rx_clk` included, has a hold result. On the
-  routed variant N runs at `9e69175` one pair is over its bound on seed 1: the
-  eth reset into the `reset_sync` of the right receive clock's monitor, 6.71 ns
-  against 6.67 ns. The check does not see the
+  routed variant N runs at `e4a4ec7` one pair is over its bound on seed 1: the
+  eth reset into the `reset_sync` of the transmit settings, 6.94 ns against
+  6.67 ns (at `9e69175`, into the right receive monitor's, 6.71 ns). The check does not see the
   phase markers, the PLL locks or the crossings into the edge clocks, which
   nextpnr does not time, nor the skew between clock trees.
 - Floorplan: nextpnr's static placer did not legalise variant E with cells held
@@ -144,7 +143,7 @@ present.
   `0241667` (a third above its clock would be 125 MHz), limited by routing inside
   a sort list from its choice register into its key copies. The variant N core
   reaches 119.4 MHz at `b4c1cbd`, before the sort and rank changes.
-- The design packs to 80 % of the logic cells in variant E and 67 % in variant N,
+- The design packs to 84 % of the logic cells in variant E and 71 % in variant N at `e4a4ec7`,
   above the 63 % that the customer's estimate of about 53,000 LUTs implies; the
   cluster processors of variant E are about 30,000 LUT4 against 21,600, and the
   sort with the output link 7,178 LUT4 against 3,900 (`make area`). Design review

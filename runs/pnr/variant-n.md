@@ -1,10 +1,62 @@
 # Variant N, full place and route
 
-Variant N routes on all four seeds at `9e69175`, with the shell placed freely
+Variant N routes on all four seeds at `e4a4ec7`, with the shell placed freely
 because the shell lock does not exist yet, and misses timing on six of its
 seven timed clocks. Hold is met on every timed clock of every seed. The
 placement picture (`variant-n-placement.png`) is that of seed 1, the committed
-seed, at `9e69175`. The earlier single run at `c4c657b` follows below.
+seed, at `e4a4ec7`. The runs of `9e69175` and the earlier single run at
+`c4c657b` follow below.
+
+## Four seeds at `e4a4ec7`
+
+```
+PNR_THREADS=2 PNR_HOURS=2 make pnr VARIANT=N SEED=1   # and SEED=2, 3, 4, side by side with the four variant E runs
+```
+
+The netlist adds to that of `9e69175` the receive divider edge check (a
+reset-less table of word offsets per side and the slip of the receive
+CLKDIVF), the unchecked run of the supervisor, the epoch move with the
+transmit restart, and stored arrivals without a reset. Synthesis gave 56,553
+LUT4 (carry halves counted, +733) and 55,186 flip-flops (+267), 114 block RAMs
+and 43 multipliers; after packing 59,367 of 83,640 logic cells (71 %). Router2
+took 358 to 735 iterations, 33 to 46 minutes a seed. The figures are
+nextpnr's routed maximum frequencies in MHz:
+
+| Seed | `core_clk` | `rx_left_clk` | `rx_right_clk` | `tx_clk` | `eth_clk` | `rgmii_rx_clk` | reference |
+|---|---|---|---|---|---|---|---|
+| 1 | 71.40 | 115.43 | 117.10 | 133.71 | 114.01 | 241.66 | 171.67 |
+| 2 | 66.29 | 116.01 | 122.87 | 130.43 | 112.22 | 222.02 | 195.50 |
+| 3 | 69.70 | 113.48 | 122.44 | 128.06 | 107.41 | 245.28 | 176.18 |
+| 4 | 69.18 | 110.63 | 118.20 | 126.81 | 109.91 | 178.22 | 175.96 |
+| Required | 93.75 | 150 | 150 | 150 | 125 | 125 | 250 |
+
+Against `9e69175` the core clock is within the spread of the seeds (66.3 to
+71.4 against 66.7 to 73.6 MHz) and the reference domain is faster (171.7 to
+195.5 against 132.6 to 158.0 MHz), still far from 250 MHz; its worst path on
+seed 2 again runs inside the lock phase check from a side mark register to the
+grid count (5.12 ns, 4.00 ns of it routing). The receive clocks' worst paths
+on seed 2 are the lock phase check's side grids (`marks` to `set_origin`,
+8.1 and 8.6 ns), and the core clock's the readout builder (15.09 ns,
+`committed` to `member`). Every seed fails, as the flow must, on its clock
+checks.
+
+Hold on the routed delays (`hold.py --timed`) has a result for each of the
+seven timed clocks on every seed and no violation, the worst slack 0.359 ns.
+The crossing check finds 20 pairs of clocks on each seed; seeds 2 to 4 have
+every pair within its bound, and seed 1 has one over:
+
+```
+  eth_clk                  tx_clk                     6.94   6.26   6.67   -0.27  period of tx_clk; eth_reset_TRELLIS_FF_Q -> u_shell.u_shell_core.u_tx_settings_reset.stages_TRELLIS_FF_Q
+reports: error: 1 of 20 clock crossings exceed their bound: eth_clk -> tx_clk 6.94 ns against 6.67 ns
+```
+
+The path is the asynchronous assertion of the eth-domain reset into the
+`reset_sync` of the transmit settings, as on seed 1 of `9e69175` (then into the
+right receive monitor's, 6.71 ns). The new crossings of the receive slip
+(request and done levels between each receive domain and eth) fall in the
+existing pairs and are within the receiving periods. `ALIGNWD` into the receive
+edge clocks is not timed by nextpnr. No ECO script or patch exists; every
+figure comes from `make pnr`.
 
 ## Four seeds at `9e69175`
 
