@@ -84,9 +84,9 @@ and the next SOI, within two more image periods.
 
 The engine reports the side's first training pass (``first_pass``) from the end
 of the receive reset until every lane of the side has finished one training,
-passed or failed. A side held in reset does not report it. The level reaches the
-core clock through a two-flop synchronizer that reads high during a core reset,
-and the epoch control opens no collection while either side reports it (see the
+passed or failed. A side held in reset does not report it. The late rule of the
+divider edge check counts its hold ticks from the end of the pass. The epoch
+control does not use it, so a collection never waits for the training (see the
 image timing section).
 
 The engine also keeps the side's timebase, a 16-bit count of receive cycles. It
