@@ -69,7 +69,7 @@ its output by the content of its inputs, so a rerun redoes only what changed.
 
 The figures below come from the runs recorded under `runs/` and from the
 commits named. Both variants are built end to end at full width from one
-source and are checked against the model. At `9e69175` variant N routes on
+source and are checked against the model. At `e4a4ec7` variant N routes on
 all four seeds and misses timing on six of its seven timed clocks with hold
 met, and variant E did not finish routing on any seed. The customer's targets
 stand as written; those not met are listed here with their causes.
@@ -84,8 +84,11 @@ stand as written; those not met are listed here with their causes.
 | Top-level testbench | every register access through the RGMII pins; in `make test` for variant E the short scenarios (`images`, `lost_lane`, `rx_resets`, `fwd_clock_stop`, `board_reset`, `ref_loss`, `registers`, `protocol`), for variant N `images`, and for both variants the relock scenarios (`make sim-relock`) and the fault scenarios (`make sim-faults`); all pass in the clean-clone run at `ba3fe43` (the RTL of `e4a4ec7`), with no listed known miss |
 | Synthesis at `e4a4ec7` | E 67,296 LUT4 (carry halves counted), 61,464 flip-flops, 114 block RAMs, 43 multipliers; N 56,553 LUT4, 55,186 flip-flops |
 | Packing at `e4a4ec7` | E 70,038 of 83,640 logic cells (84 %), N 59,367 (71 %) |
-| Place and route of variant E | did not route on four seeds at `9e69175` (`runs/pnr/variant-e.md`) |
+| Place and route of variant E | did not route on four seeds at `e4a4ec7` (17,513 to 20,366 overused wires at best, `runs/pnr/variant-e.md`) |
 | Place and route of variant N | four seeds at `e4a4ec7`: core 66.3 to 71.4 MHz, hold met on every timed clock (`runs/pnr/variant-n.md`) |
+
+No ECO script or patch of a placed or routed design exists in this project;
+every place-and-route figure comes from `make pnr` on the committed flow.
 
 The top-level testbench reaches every register through the RGMII pins, with a
 PHY model whose receive clock drifts against the oscillator and a host model
@@ -109,9 +112,13 @@ present.
   reference domain (250 needed), with no hold violation on any of the seven
   timed clocks. The reference domain's worst path runs inside the lock phase
   check, from a side mark register to the grid count. Variant E did not finish
-  routing on any seed in two hours (10,594 to 17,990 overused wires at the
-  stop); no routed figure exists for it since `f891a35` (core 84.1 MHz on seed
-  2), and its routing demand has not been analysed. Earlier recorded runs of
+  routing on any seed in 2.25 hours at `e4a4ec7` (17,513 to 20,366 overused
+  wires at best, flat after 30 iterations), nor in two hours at `9e69175`; no
+  routed figure exists for it since `f891a35` (core 84.1 MHz on seed 2). The
+  router heatmaps put the cause in the fill (83.7 % of the logic cells against
+  the placer's 70 % target, 77 % when variant E last routed), which spreads the
+  overuse over the whole die at 6.5 to 10 times that of variant N, and not in a
+  few nets (`runs/pnr/variant-e.md`, Routing demand). Earlier recorded runs of
   variant E were checked for hold before a timed clock without a result failed
   the check, and seeds 2 to 4 of `c23cf30` were not checked for hold.
 - Clock crossings: `make pnr` and the release runs compare the worst routed

@@ -1,7 +1,8 @@
 # Variant E, full place and route
 
-At `9e69175` variant E did not finish routing on any of its four seeds (next
-section); the routed figures below are those of earlier netlists.
+At `e4a4ec7` and at `9e69175` variant E did not finish routing on any of its
+four seeds (next two sections, with the routing demand read from the router's
+heatmaps); the routed figures below are those of earlier netlists.
 
 The whole variant E design routes on all four seeds of the committed flow, with
 timing-driven placement, and misses timing on five of its six clocks. The core
@@ -22,6 +23,82 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json l1calo.json --lpf constra
     --pre-place flow/shell_sites.py --pre-route flow/placement.py --router2-heatmap congestion \
     --report report.json --textcfg l1calo.config --sdf l1calo.sdf
 ```
+
+## Four seeds at `e4a4ec7` (did not route)
+
+```
+PNR_THREADS=1 PNR_HOURS=2.25 make pnr VARIANT=E SEED=1   # and SEED=2, 3, 4, side by side with the four variant N runs
+```
+
+The netlist adds to that of `9e69175` the receive divider edge check, the
+unchecked run, the epoch move with the transmit restart and the stored
+arrivals without a reset: 67,296 LUT4 (carry halves counted, +852), 61,464
+flip-flops, 114 block RAMs, 43 multipliers, and 70,038 of 83,640 logic cells
+after packing (83.7 %). No seed routed within its 2.25 hours, so no routed
+timing, crossing or hold result exists for variant E at this commit, and each
+run fails on its time-out. The runs had one thread each (the variant N runs two),
+so an iteration took 31 to 41 s. At the stop the router stood at:
+
+| Seed | Iteration | Wires | Overused wires | Lowest overused | `core_clk` estimate after placement |
+|---|---|---|---|---|---|
+| 1 | 120 | 1,522,894 | 19,588 | 17,513 | 67.98 MHz |
+| 2 | 113 | 1,522,454 | 19,325 | 18,447 | 62.94 MHz |
+| 3 | 110 | 1,525,818 | 20,516 | 19,929 | 63.93 MHz |
+| 4 | 102 | 1,524,776 | 20,389 | 20,366 | 62.94 MHz |
+
+The count fell fast for 30 iterations and then stayed between about 17,500 and
+21,800, so more time would not have routed it.
+
+The placement picture (`variant-e-placement.png`) is that of seed 1 at
+`e4a4ec7`.
+
+### Routing demand
+
+The router heatmaps of these runs (`--router2-heatmap`, by net, coordinate
+and wire type) were read against those of the variant N runs at the same
+iterations. The demand of variant E exceeds the supply over the whole die, and
+no small set of nets explains it:
+
+| At iteration 31, seed 1 | Variant E | Variant N |
+|---|---|---|
+| logic cells after packing (placer target 70 %) | 83.7 % | 71.0 % |
+| logic tiles with all 8 cells used | 63 % | 43 % |
+| wire length after legalisation (seeds 1 to 4) | 734,247 to 753,203 | 528,369 to 543,920 |
+| wires in use | 1,506,364 | 1,295,049 |
+| overused wires | 20,365 | 2,620 |
+
+The overuse of variant E is 6.5 to 10 times that of variant N at equal
+iterations and lies in the same places, a little over half of it in the third
+of the die with the seed finder, the channel maps, the column stores and the
+receive lanes (Y 64 to 95). The 20 largest nets hold 4 to 5 % of it, and the
+control nets with a fanout above 64 (`core_reset` with 13,931 sinks, the
+arbiters' shared `granting` with 3,025, `s2_load[8]` with 1,740 because the
+seed finder's `merge_valid` was merged into it, `s1_valid`, `b_valid[0]`,
+`advance`, `row_read_index`) 5 to 6 %; most of them have the same fanout in
+variant N, which routes. Half of the score is on shell nets, whose logic is
+the same in both variants, because the core fills the top band of the die from
+edge to edge and pushes the Ethernet block, the epoch control and the readout
+builder down among the stores and the lanes. The nets of variant E alone, the
+ring neighbours of the claim arbiters and the grant energies to the
+accumulators, carry 42 to 106 and 21 to 29 times the score of their variant N
+counterparts, and the builders read the central row histories `h2_last` (5,190
+sinks) and `h5_row` (2,844) directly, where variant N reads only its own
+copies.
+
+The cause is the fill: the builders, accumulators and arbiters of variant E
+are 11,842 logic cells larger than those of variant N, the netlist packs 14
+points above the placer's target and 7 above the 77 % at which variant E last
+routed (`7e4f8c8`), and legalisation lengthens the wire by 44 to 47 %
+against 24 to 27 % in variant N. The measures that the figures point to, none
+of them tried: bring variant E back to about 64,000 logic cells (design review
+DR-7), give the builders per-group copies of `h2_last` and `h5_row` as
+variant N has (5,190 and 2,844 crossing sinks to about 2,100 and 1,800, for
+about 3,900 flip-flops), keep one copy per unit of the shared control
+registers and separate the finder's `merge_valid`, and hold the Ethernet block
+and the shell control to a region. Kept copies of the shell's shared controls
+routed fewer seeds in an earlier record, and held regions did not legalise at
+about 80 % fill (`floorplan-e.md`). The heatmap formats were read from
+nextpnr's router2 source, not checked against the installed build.
 
 ## Four seeds at `9e69175` (did not route)
 
@@ -55,12 +132,11 @@ static placer without the alternate router2 weights, started from 27,500 to
 router1 was stopped after placement. Variant N, 10,550 logic cells smaller,
 routes on all four seeds in the same batch (`variant-n.md`). The routing
 demand of the variant E netlist since `2f7bed7` (the registered sort
-insertion, the claim rank and their kept copies) is the cause that remains to
-be analysed; the most congested nets in the last heat map of the `d27b119`
+insertion, the claim rank and their kept copies) is analysed for `e4a4ec7` in the section above; the most congested nets in the last heat map of the `d27b119`
 run without timing weights are the core's stage valid and load fan-outs
 (`s4_valid`, `s2_load[8]`, `s1_valid`) and the column stores' row read index.
-The placement picture (`variant-e-placement.png`) is now that of seed 1 at
-`9e69175`, drawn from its placement before routing.
+The placement picture of seed 1 at `9e69175` was replaced by that of
+`e4a4ec7` (section above).
 
 ## Result
 
