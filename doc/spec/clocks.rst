@@ -563,8 +563,9 @@ before it.
 The wanted phases are learned rather than fixed in the design. Fixed values
 would need a live lane at the first lock after configuration, so the core and
 its registers would wait for the receive training (up to 7.4 ms at the
-design's dwell) before the first release. Learned values let the core start at
-once.
+design's dwell). Learned values let the core and its registers start at once.
+The first image after configuration still waits for the first training pass of
+both sides, because the epoch collects only then (image timing, core epoch).
 
 The check has these limits.
 

@@ -24,14 +24,15 @@ the collection and arrives later than every collected lane moves the epoch onto
 itself, and the transmit pattern moves with it, so from the move on the latency
 from that lane, now the slowest, is the one that a collection with it live
 gives. A collection happens only in the first alignment after configuration or
-after ``epoch_clear``, and while lanes of the set still train there the latency
-from the slowest lane is final only from the last move on (image timing, core
-epoch). A board reset realigns on the stored arrivals and makes no move. No design keeps both an early first release and one latency
-from the slowest lane for every image, because that lane's place is unknown
-until it has trained. Waiting for it would hold the first release for the whole
-training (up to 7.4 ms), and a fixed release for a lane 8 cycles behind the
-earliest one would add 85 ns to every board and put one without skew at about
-736 ns, above the requirement.
+after ``epoch_clear``, and it waits for the first training pass of both sides,
+so in an ordinary start-up every lane of the set is live at the collection and
+no move follows. A move then comes only from a lane that missed the collection
+by a fault (image timing, core epoch). A board reset realigns on the stored
+arrivals and makes no move. The wait holds the first image after configuration
+for the whole training of a side (up to 7.4 ms at the design's dwell). A fixed
+release for a lane not yet trained, 8 cycles behind the earliest one, would
+instead add 85 ns to every board and put one without skew at about 736 ns,
+above the requirement.
 
 This holds only while the core and transmit clocks keep their phase against
 the image grid. Each lock of a PLL on the reference can land on any of eight

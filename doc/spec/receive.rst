@@ -85,9 +85,10 @@ and the next SOI, within two more image periods.
 The engine reports the side's first training pass (``first_pass``) from the end
 of the receive reset until every lane of the side has finished one training,
 passed or failed. A side held in reset does not report it. The late rule of the
-divider edge check counts its hold ticks from the end of the pass. The epoch
-control does not use it, so a collection never waits for the training (see the
-image timing section).
+divider edge check counts its hold ticks from the end of the pass, and no epoch
+collection opens while either side reports it (image timing, core epoch). It
+crosses into the core through a ``sync_level`` with reset value 1, so it reads
+as training until two core cycles after the core reset.
 
 The engine also keeps the side's timebase, a 16-bit count of receive cycles. It
 gives a hunt tick every 512 cycles and a hold tick every 65,536 cycles (437 us). A

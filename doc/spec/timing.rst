@@ -24,11 +24,15 @@ position-0 SOI word reaches the core. Alignment then runs as follows.
    alignment after configuration or after ``epoch_clear``), the core collects.
    It waits for a position-0 SOI from every live lane of the set within 8 core
    cycles of the first one, and starts the epoch so that the latest of them
-   arrives at epoch cycle 0. At least one lane of the set must be live, and the
-   collection opens at the first position-0 SOI of a live lane of the set
-   without waiting for lanes that still train. After configuration the lanes of
-   a side train one after another, so the core starts with the first trained
-   lanes, and the others join by step 4. The lanes of the set must arrive within
+   arrives at epoch cycle 0. At least one lane of the set must be live. No
+   collection opens while a side is in its first training pass after its
+   receive reset (receive lanes, training), because the lanes of a side train
+   one after another and a later lane of the set would otherwise move the
+   epoch. After configuration the first image is therefore released only when
+   both sides have trained every lane once, and every frame from it on has the
+   latency of a collection with every trained lane live. A side held in reset
+   (its forwarded clock missing) does not hold the collection, so its lanes join
+   by step 4 when it returns. The lanes of the set must arrive within
    8 core cycles (85 ns, 2.6 words) of each other. A set with more skew never
    collects, and the lanes outside the limit must be left out of
    ``epoch_lanes``. The set is kept through a core reset and a relock, and only
@@ -44,8 +48,9 @@ position-0 SOI word reaches the core. Alignment then runs as follows.
    stored arrival is down, step 2 runs among the live lanes of the set instead.
    Nothing then relates the new lanes to the old epoch, so the latency after
    such a collection bears no relation to the latency before it.
-4. A lane of the set that was not live at the collection (it was still
-   training, or it lost alignment in the image that the collection used) joins
+4. A lane of the set that was not live at the collection by a fault (its first
+   training failed, its side was held in reset, or it lost alignment in the
+   image that the collection used) joins
    later with no stored arrival. When its first position-0 SOI arrives at epoch
    cycle a, with 1 <= a <= e + 8, the epoch moves a cycles later, once, so that
    this lane arrives at epoch cycle 0 as a collection with it live would have

@@ -17,6 +17,7 @@ module epoch_control (
     input  logic             epoch_clear,
     input  logic             reference_lost,
     input  logic             unchecked_run,
+    input  logic [1:0]       first_training,
 
     // releases, to the side registers
     output logic             lane_release,
@@ -189,9 +190,11 @@ module epoch_control (
             align_hold <= align_hold - 8'd1;
     end
 
-    // offsets count from the first position-0 soi of the set
+    // Offsets count from the first position-0 soi of the set. No collection opens while a
+    // side is in its first training pass, because a lane of the set that trains later
+    // than the collected ones would move the epoch and the latency.
     always_comb begin
-        collect_accept = !collecting || collect_time <= 4'(COLLECT_WINDOW);
+        collect_accept = collecting ? collect_time <= 4'(COLLECT_WINDOW) : first_training == 2'b00;
         seen_before = collecting ? collect_seen : 32'd0;
         seen_new = collect_accept ? soi_start_q & eligible & ~seen_before : 32'd0;
         seen_now = seen_before | seen_new;

@@ -9,6 +9,7 @@ module shell_core (
     input  logic              variant,
     input  logic              reference_lost,
     input  logic              unchecked_run,
+    input  logic [1:0]        first_training,
 
     // receive lanes, core side; releases per side, lanes 0 to 15 on the left
     output logic [1:0]        release_strobe,
@@ -170,6 +171,7 @@ module shell_core (
         .epoch_clear        (epoch_clear),
         .reference_lost     (reference_lost),
         .unchecked_run      (unchecked_run),
+        .first_training     (first_training),
         .lane_release       (lane_release),
         .lane_release_slot0 (lane_release_slot0),
         .map_release        (map_release),

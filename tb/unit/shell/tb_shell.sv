@@ -112,6 +112,7 @@ module tb_shell;
     logic [15:0] dropped_number;
     logic [2:0]  dropped_position;
     logic [9:0]  readout_address = '0;
+    logic [1:0]  first_training = '0;
     logic [36*18-1:0] readout_data;
 
     shell_core dut (
@@ -124,6 +125,7 @@ module tb_shell;
         .variant           (1'b1),
         .reference_lost    (reference_lost),
         .unchecked_run     (1'b0),
+        .first_training    (first_training),
         .release_strobe    (release_strobe),
         .release_slot0     (release_slot0),
         .slot_valid        (slot_valid),
