@@ -48,3 +48,5 @@ Where requests meet elsewhere
      - The settings take their reset values, and the stored arrivals are kept, since they have no reset. The epoch realigns from them, so the first frame after the board reset has the latency of before it, and a lane that joins later moves nothing. Only ``epoch_clear`` and a collection clear the stored arrivals.
    * - A lane of ``epoch_lanes`` joins after the collection, later than every collected lane
      - The epoch moves once, by up to 8 core cycles, and the output link restarts its word grid between two frames (Output link). The word boundaries on the line move by a number of bits that is in general not a whole word, so the far end must align again on the commas of the idle words before the next frame. Such a lane missed the collection by a fault (its first training failed, its side was held in reset, or it lost alignment in the collected image), since no collection opens while a side is in its first training pass. Until its move the latency from the slowest lane of the set is lower than its final value by the move still to come (Image timing, Core epoch).
+   * - A collection is due (after configuration, ``epoch_clear``, or a relock with every lane that has a stored arrival down) while a side is in its first training pass after a receive reset
+     - The collection waits until both sides have ended their first pass (up to 7.4 ms at the design's dwell), so every lane of the set that trains is live at it. No image is released meanwhile, and a ``map_swap`` written before the collection stays pending (status bit 1) until the first image boundary after it (Image timing, Core epoch).

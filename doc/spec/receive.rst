@@ -84,11 +84,12 @@ and the next SOI, within two more image periods.
 
 The engine reports the side's first training pass (``first_pass``) from the end
 of the receive reset until every lane of the side has finished one training,
-passed or failed. A side held in reset does not report it. The late rule of the
-divider edge check counts its hold ticks from the end of the pass, and no epoch
-collection opens while either side reports it (image timing, core epoch). It
-crosses into the core through a ``sync_level`` with reset value 1, so it reads
-as training until two core cycles after the core reset.
+passed or failed, and three image periods (576 receive cycles) more. A lane
+that passed aligns within two of them, so the last lane trained is aligned
+before the pass ends. A side held in reset does not report it. The late rule
+of the divider edge check counts its hold ticks from the end of the pass, and
+no epoch collection opens while either side reports it (image timing, core
+epoch).
 
 The engine also keeps the side's timebase, a 16-bit count of receive cycles. It
 gives a hunt tick every 512 cycles and a hold tick every 65,536 cycles (437 us). A

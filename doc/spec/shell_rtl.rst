@@ -152,7 +152,8 @@ When no live lane of ``epoch_lanes`` has a stored arrival (after configuration,
 after ``epoch_clear``, or after a relock in which every lane with one is down),
 the first position-0 SOI of a live lane of the set opens a collection, unless
 ``first_training`` of either side is high. That level is the side's
-``first_pass`` through a ``sync_level`` with reset value 1. The
+``first_pass`` through a ``sync_level`` with reset value 1 in the shell core, so
+it reads as training until two core cycles after the core reset. The
 collection takes SOIs at offsets 0 to 8 from the first. The collection is found complete one cycle after
 its last SOI, from the registered set of lanes seen, so the decision can come
 up to offset 9. The epoch is then aligned with the latest of them at epoch
@@ -426,7 +427,7 @@ must hold a domain in reset while its clock is not running.
      - ``reset_sync``: asserted at once, released on the target clock
    * - ``first_pass`` of each side
      - receive to core
-     - ``sync_level`` with reset value 1; a level that only holds a collection back, so a change taken one core cycle late moves the collection by at most one image
+     - ``sync_level`` with reset value 1; a level that only holds a collection back, so a change taken one core cycle late moves the collection by at most one pattern (five images), with every lane of the set aligned either way
 
 The register ``tx_word_offset`` lives in the transmit domain behind its bridge
 and leaves the shell as ``tx_word_offset``. The register values that the core

@@ -102,12 +102,19 @@ is taken from one round of the lane scan (32 cycles) and moves with the hold.
 Until a lane of the set has a stored arrival after a collection, e is the
 arrival of the collection's first lane (-8 to 0).
 
-In a first alignment after configuration or after ``epoch_clear``, while lanes
-of the set are still training, the latency measured from the slowest lane of
-the set is lower than its final value by the moves still to come, at most
-8 core cycles (85 ns) in all. It is final from the last move on. A board reset
-realigns on the stored arrivals, so it makes no such moves and its first image
-has the final latency. The latency section gives the reason for this choice.
+Until a lane that missed the collection by a fault has moved the epoch, the
+latency measured from the slowest lane of the set is lower than its final
+value by that move, at most 8 core cycles (85 ns). A board reset realigns on
+the stored arrivals, so it makes no move and its first image has the final
+latency.
+
+The wait for the first training pass holds every collection, also one after
+``epoch_clear`` or after a relock in which every lane with a stored arrival is
+down, while a side trains after its receive reset (up to 7.4 ms at the design's
+dwell). No image is released and no map swap is made meanwhile, since both
+need the running epoch. A side whose receive reset comes again before its pass
+ends starts the pass again, so receive resets repeated faster than a training
+pass hold the collection for as long as they last.
 
 The image number is loaded with the SOI's image number bits in its low five
 bits at alignment and zero above them, and it advances by one each period.

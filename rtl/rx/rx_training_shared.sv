@@ -5,7 +5,9 @@ module rx_training_shared #(
     parameter int TAPS    = 128,
     parameter int DWELL   = 512,
     parameter int SETTLE  = 16,
-    parameter int MIN_EYE = 8
+    parameter int MIN_EYE = 8,
+    // a trained lane aligns within two image periods (192 receive cycles each)
+    parameter int ALIGN_CYCLES = 3 * 192
 ) (
     input  logic             clk,
     input  logic             reset,
@@ -71,18 +73,27 @@ module rx_training_shared #(
         end
     end
 
-    // first pass of the side, from the reset until every lane has trained once,
-    // passed or failed
-    logic [LANES-1:0] trained;
+    // First pass of the side, from the reset until every lane has trained once, passed or
+    // failed, and has had the time to align. The epoch collects only after it, so the last
+    // lane trained must be aligned by then.
+    localparam int ALIGN_BITS = $clog2(ALIGN_CYCLES + 1);
+
+    logic [LANES-1:0]      trained;
+    logic [ALIGN_BITS-1:0] align_wait;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
             trained    <= '0;
+            align_wait <= '0;
             first_pass <= 1'b0;
         end else begin
             if (state == FINISH)
                 trained <= trained | train_grant;
-            first_pass <= !(&trained);
+            if (!(&trained))
+                align_wait <= '0;
+            else if (align_wait != ALIGN_BITS'(ALIGN_CYCLES))
+                align_wait <= align_wait + 1'b1;
+            first_pass <= !(&trained) || align_wait != ALIGN_BITS'(ALIGN_CYCLES);
         end
     end
 

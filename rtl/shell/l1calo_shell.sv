@@ -91,7 +91,6 @@ module l1calo_shell #(
     logic [1:0]        hunt_tick;
     logic [1:0]        hold_tick;
     logic [1:0]        first_pass;
-    logic [1:0]        first_training;
     logic [31:0][1:0]  word_offset;
     logic [31:0]       word_waiting;
     logic [31:0]       word_locked;
@@ -124,14 +123,6 @@ module l1calo_shell #(
             .side_slipped    (side_slipped[side]),
             .slip_request    (slip_request[side]),
             .slip_done       (slip_done[side])
-        );
-
-        // reads as training until the core's reset has passed, so no collection opens early
-        sync_level #(.WIDTH(1), .RESET_VALUE(1'b1)) u_first_pass_sync (
-            .clk       (core_clk),
-            .reset     (core_reset),
-            .level_in  (first_pass[side]),
-            .level_out (first_training[side])
         );
     end
 
@@ -289,7 +280,7 @@ module l1calo_shell #(
         .variant           (variant),
         .reference_lost    (reference_lost),
         .unchecked_run     (unchecked_run),
-        .first_training    (first_training),
+        .first_pass        (first_pass),
         .release_strobe    (release_strobe),
         .release_slot0     (release_slot0),
         .slot_valid        (slot_valid),

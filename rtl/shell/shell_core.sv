@@ -9,7 +9,7 @@ module shell_core (
     input  logic              variant,
     input  logic              reference_lost,
     input  logic              unchecked_run,
-    input  logic [1:0]        first_training,
+    input  logic [1:0]        first_pass,
 
     // receive lanes, core side; releases per side, lanes 0 to 15 on the left
     output logic [1:0]        release_strobe,
@@ -154,6 +154,16 @@ module shell_core (
 
     reset_sync u_core_settings_reset (.clk(core_clk), .reset_in(eth_reset), .reset_out(core_board_reset));
     reset_sync u_tx_settings_reset (.clk(tx_clk), .reset_in(eth_reset), .reset_out(tx_board_reset));
+
+    // reads as training until the core's reset has passed, so no collection opens early
+    logic [1:0] first_training;
+
+    sync_level #(.WIDTH(2), .RESET_VALUE(2'b11)) u_first_pass_sync (
+        .clk       (core_clk),
+        .reset     (core_reset),
+        .level_in  (first_pass),
+        .level_out (first_training)
+    );
 
     epoch_control u_epoch_control (
         .clk                (core_clk),

@@ -125,7 +125,7 @@ module tb_shell;
         .variant           (1'b1),
         .reference_lost    (reference_lost),
         .unchecked_run     (1'b0),
-        .first_training    (first_training),
+        .first_pass        (first_training),
         .release_strobe    (release_strobe),
         .release_slot0     (release_slot0),
         .slot_valid        (slot_valid),
