@@ -117,16 +117,29 @@ module rx_training_shared #(
         end
     end
 
-    // a waiting lane on the same edge finds its stored offset, on the other edge the offset
+    // A waiting lane on the same edge finds its stored offset, on the other edge the offset
     // two bits away. An offset one bit away comes from a delay that moved by a bit on either
-    // edge, so it decides nothing.
+    // edge, so it decides nothing. The compares are registered, because the lanes lie across
+    // the side, and a lane waits in Hold until the side is checked, so a compare one cycle
+    // old still stands for a waiting lane.
     logic [LANES-1:0] lane_equal;
     logic [LANES-1:0] lane_opposite;
+    logic             none_stored;
+    logic             any_waiting;
 
-    always_comb begin
-        for (int lane = 0; lane < LANES; lane++) begin
-            lane_equal[lane]    = word_waiting[lane] && stored[lane] && word_offset[lane] == stored_offset[lane];
-            lane_opposite[lane] = word_waiting[lane] && stored[lane] && word_offset[lane] == stored_offset[lane] + 2'd2;
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset) begin
+            lane_equal    <= '0;
+            lane_opposite <= '0;
+            none_stored   <= 1'b0;
+            any_waiting   <= 1'b0;
+        end else begin
+            for (int lane = 0; lane < LANES; lane++) begin
+                lane_equal[lane]    <= word_waiting[lane] && stored[lane] && word_offset[lane] == stored_offset[lane];
+                lane_opposite[lane] <= word_waiting[lane] && stored[lane] && word_offset[lane] == stored_offset[lane] + 2'd2;
+            end
+            none_stored <= stored == '0;
+            any_waiting <= word_waiting != '0;
         end
     end
 
@@ -149,7 +162,7 @@ module rx_training_shared #(
     );
 
     // without a deciding lane the side is checked two hold ticks after its first pass
-    assign check_late = late_ticks == 2'd2 && word_waiting != '0;
+    assign check_late = late_ticks == 2'd2 && any_waiting;
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset) begin
@@ -166,7 +179,7 @@ module rx_training_shared #(
             case (check)
                 // an equal lane beats an opposite one in the same cycle, and either beats the late rule
                 UNCHECKED: begin
-                    if (lane_equal != '0 || (stored == '0 && word_waiting != '0)) begin
+                    if (lane_equal != '0 || (none_stored && any_waiting)) begin
                         check   <= CHECKED;
                         decided <= 1'b1;
                     end else if (lane_opposite != '0) begin
