@@ -525,8 +525,11 @@ module epoch_control (
     // through a delay of LEAD cycles.
     logic [6:0]  applied_release_point;
     logic [6:0]  applied_release_next;
-    logic [6:0]  launch_point;
-    logic [6:0]  epoch_cycle_next;
+    logic        take_release;
+    logic        cycle_from_next;
+    logic        cycle_from_start;
+    logic [2:0]  match_release;
+    logic [2:0]  match_applied;
     logic        launch_match;
     logic        pattern_due;
     logic        launch;
@@ -539,27 +542,39 @@ module epoch_control (
     logic [5:0]  lane_release_index;
     logic        next_release;
 
+    // the sequence is launched LEAD + 1 cycles before the release point
+    function automatic logic [6:0] launch_cycle(input logic [6:0] point);
+        return point >= 7'(LEAD + 1) ? point - 7'(LEAD + 1) : point + 7'(PERIOD - LEAD - 1);
+    endfunction
+
+    assign take_release = (!epoch_running && aligning) || launch;
+    assign applied_release_next = take_release ? release_point : applied_release_point;
+
+    // The next epoch cycle is compared with both launch points, from the next, start and
+    // present cycles, before the launch and the epoch hold select one result. A held cycle
+    // never matches.
+    assign cycle_from_next = epoch_running && !stop;
+    assign cycle_from_start = !epoch_running && aligning && !stop;
+
     always_comb begin
-        if (epoch_running && !stop)
-            epoch_cycle_next = epoch_hold ? epoch_cycle : next_cycle;
-        else if (!epoch_running && aligning && !stop)
-            epoch_cycle_next = start_cycle;
-        else
-            epoch_cycle_next = epoch_cycle;
-        if ((!epoch_running && aligning) || launch)
-            applied_release_next = release_point;
-        else
-            applied_release_next = applied_release_point;
-        // the sequence is launched LEAD + 1 cycles before the release point
-        launch_point = (applied_release_next >= 7'(LEAD + 1)) ? applied_release_next - 7'(LEAD + 1)
-                                                              : applied_release_next + 7'(PERIOD - LEAD - 1);
+        match_release = {next_cycle == launch_cycle(release_point), start_cycle == launch_cycle(release_point),
+                         epoch_cycle == launch_cycle(release_point)};
+        match_applied = {next_cycle == launch_cycle(applied_release_point),
+                         start_cycle == launch_cycle(applied_release_point),
+                         epoch_cycle == launch_cycle(applied_release_point)};
     end
 
     always_ff @(posedge clk or posedge reset) begin
         if (reset)
             launch_match <= 1'b0;
+        else if (epoch_hold)
+            launch_match <= 1'b0;
+        else if (cycle_from_next)
+            launch_match <= take_release ? match_release[2] : match_applied[2];
+        else if (cycle_from_start)
+            launch_match <= take_release ? match_release[1] : match_applied[1];
         else
-            launch_match <= epoch_cycle_next == launch_point && !epoch_hold;
+            launch_match <= take_release ? match_release[0] : match_applied[0];
     end
 
     // images are released from the first pattern start on, so the first header
