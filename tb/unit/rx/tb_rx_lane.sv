@@ -533,38 +533,92 @@ module tb_rx_lane;
             fail("unknown delay control");
     end
 
-    // the side reports its first training pass from its reset until every lane has
-    // finished one training, passed or failed
+    // The side reports its first training pass from its reset until every lane has finished
+    // one training, passed or failed, and three image periods more. first_pass is registered,
+    // so it rises one cycle after the reset ends and falls ALIGN_CYCLES + 1 cycles after
+    // train_done of the last lane rises, exactly.
+    //
+    // The lane trained last must be aligned in the receive domain within two image periods
+    // of its training, and so by the last sample of the pass. It can be checked here because
+    // every lane sees the same skew at every training, so a lane decides the side and none
+    // waits for the late rule. An earlier lane can be out of alignment by an injected fault.
+    localparam int IMAGE_CYCLES = 192;
+    localparam int ALIGN_CYCLES = 3 * IMAGE_CYCLES;
+
+    logic [LANES-1:0] rx_aligned;
+
+    for (genvar l = 0; l < LANES; l++) begin : g_rx_aligned
+        assign rx_aligned[l] = g_lane[l].u_lane.rx_aligned;
+    end
+
     logic [LANES-1:0] trained_once = '0;
+    logic [LANES-1:0] passed_last = '0;
+    logic             first_pass_before = 1'b0;
+    logic             last_aligned_before = 1'b0;
     int               granted_lane = 0;
+    int               last_lane = 0;
     int               since_reset = 0;
     int               since_trained = -1;
+    int               last_aligned_after = -1;
     int               first_pass_ends = 0;
 
     always @(posedge rx_clk) begin
         if (rx_reset) begin
-            trained_once  = '0;
-            since_reset   = 0;
-            since_trained = -1;
+            trained_once       = '0;
+            passed_last        = '0;
+            since_reset        = 0;
+            since_trained      = -1;
+            last_aligned_after = -1;
+            first_pass_before  = 1'b0;
             if (reset_applied && first_pass !== 1'b0)
                 fail("first training pass reported in the rx reset");
         end else if (reset_applied) begin
             since_reset++;
             if (since_trained >= 0)
                 since_trained++;
+
+            // level of first_pass
             if (since_reset > 1 && since_trained < 0 && first_pass !== 1'b1)
                 fail("first training pass not reported before every lane has trained");
-            if (since_trained == 1)
+            if (since_trained >= 1 && since_trained <= ALIGN_CYCLES && first_pass !== 1'b1)
+                fail($sformatf("first training pass not reported %0d cycles after the last lane trained",
+                               since_trained));
+            if (since_trained > ALIGN_CYCLES && first_pass !== 1'b0)
+                fail($sformatf("first training pass still reported %0d cycles after the last lane trained",
+                               since_trained));
+
+            // last lane aligned while the pass is still reported
+            if (since_trained >= 0 && last_aligned_after < 0 && rx_aligned[last_lane])
+                last_aligned_after = since_trained;
+            if (since_trained >= 1 && first_pass_before === 1'b1 && first_pass === 1'b0) begin
                 first_pass_ends++;
-            if (since_trained >= 1 && first_pass !== 1'b0)
-                fail("first training pass still reported after every lane has trained");
+                $display("first training pass ended %0d rx cycles after lane %0d trained, aligned after %0d",
+                         since_trained, last_lane, last_aligned_after);
+                if (!passed_last[last_lane])
+                    fail($sformatf("lane %0d trained last and failed its training, so its alignment is unchecked",
+                                   last_lane));
+                else if (!last_aligned_before)
+                    fail($sformatf("lane %0d trained last and is not aligned at the end of the first pass",
+                                   last_lane));
+                else if (last_aligned_after > 2 * IMAGE_CYCLES)
+                    fail($sformatf("lane %0d trained last and aligned %0d cycles after its training",
+                                   last_lane, last_aligned_after));
+            end
+
+            // trainings
             for (int l = 0; l < LANES; l++)
                 if (train_grant[l])
                     granted_lane = l;
-            if (train_done)
+            if (train_done) begin
                 trained_once[granted_lane] = 1'b1;
-            if (&trained_once && since_trained < 0)
+                passed_last[granted_lane]  = train_passed;
+            end
+            if (&trained_once && since_trained < 0) begin
                 since_trained = 0;
+                last_lane     = granted_lane;
+            end
+            first_pass_before   = first_pass;
+            last_aligned_before = rx_aligned[last_lane];
         end
     end
 
@@ -820,6 +874,9 @@ module tb_rx_lane;
                 fail($sformatf("lane %0d tap %0d samples %0d ps after the bit boundary", l, tap[l],
                                sampling_phase(l)));
         end
+
+        // the first pass after the rx reset has ended
+        wait (since_trained > ALIGN_CYCLES + 1);
 
         // totals
         if (code_errors_seen != 7)
