@@ -2,104 +2,20 @@
 # hold slack from the delays that nextpnr writes with --sdf: the minimum arrival at every register input
 # against its hold time, for paths launched and captured on the same clock net
 import argparse
-import collections
 import csv
 import heapq
-import re
 import sys
 
-TRIPLE = re.compile(r"\((-?[\d.]+):(-?[\d.]+):(-?[\d.]+)\)")
-EDGE = re.compile(r"\((posedge|negedge) (\S+)\)")
-
-
-class SdfError(Exception):
-    pass
-
-
-def unescape(text):
-    return re.sub(r"\\(.)", r"\1", text)
-
-
-def split_pin(text):
-    # the divider is the last slash that is not escaped
-    for index in range(len(text) - 1, -1, -1):
-        if text[index] == "/" and (index == 0 or text[index - 1] != "\\"):
-            return unescape(text[:index]), unescape(text[index + 1:])
-    raise SdfError(f"no pin in '{text}'")
-
-
-def minimum(triples):
-    return min(float(found.group(1)) for found in triples)
-
-
-def parse(path):
-    edges = collections.defaultdict(list)
-    clock_source = {}
-    launches = []
-    checks = []
-    instance = None
-    cell_paths = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            if not text or text in (")", "(DELAY", "(ABSOLUTE", "(TIMINGCHECK", "(CELL", "(DELAYFILE"):
-                continue
-            if text.startswith(("(SDFVERSION", "(DESIGN", "(VENDOR", "(PROGRAM", "(DIVIDER", "(TIMESCALE")):
-                if text.startswith("(TIMESCALE") and text != "(TIMESCALE 1ps)":
-                    raise SdfError(f"line {number}: unexpected time scale {text}")
-                continue
-            if text.startswith("(CELLTYPE"):
-                if instance is not None:
-                    launches.extend(cell_paths)
-                instance, cell_paths = None, []
-                continue
-            if text.startswith("(INSTANCE"):
-                instance = unescape(text[len("(INSTANCE"):].rstrip(")").strip())
-                continue
-            fields = text.split()
-            if fields[0] == "(INTERCONNECT":
-                source, sink = split_pin(fields[1]), split_pin(fields[2])
-                delay = minimum(TRIPLE.finditer(text))
-                edges[source].append((sink, delay))
-                if sink[1] in CLOCK_PINS:
-                    clock_source[sink] = source
-                continue
-            if fields[0] == "(IOPATH":
-                start, end = unescape(fields[1]), unescape(fields[2])
-                delay = minimum(TRIPLE.finditer(text))
-                if start in CLOCK_PINS:
-                    cell_paths.append(((instance, start), (instance, end), delay))
-                else:
-                    edges[(instance, start)].append(((instance, end), delay))
-                continue
-            if fields[0] == "(PORT":
-                raise SdfError(f"line {number}: port delays without interconnect are not supported")
-            if fields[0] == "(SETUPHOLD":
-                edges_found = EDGE.findall(text)
-                triples = list(TRIPLE.finditer(text))
-                if len(edges_found) != 2 or len(triples) != 2:
-                    raise SdfError(f"line {number}: cannot read {text}")
-                hold = max(float(triples[1].group(1)), float(triples[1].group(3)))
-                # the writer lists each check for both data edges
-                checks.append(((instance, unescape(edges_found[0][1])), (instance, unescape(edges_found[1][1])), hold))
-                continue
-            if fields[0] in ("(WIDTH", "(PERIOD"):
-                continue
-            raise SdfError(f"line {number}: cannot read {text}")
-    launches.extend(cell_paths)
-    return edges, clock_source, launches, checks
-
-
-CLOCK_PINS = {"CLK", "CLKA", "CLKB", "WCK", "SCLK", "ECLK", "CLKI"}
+from sdf import SdfError, clock_names, read, timed_clocks
 
 
 def hold_slack(path):
-    edges, clock_source, launches, checks = parse(path)
+    edges, clock_source, launches, checks = read(path)
     if not checks:
         raise SdfError(f"{path} has no setup and hold checks")
     arrival = {}
     queue = []
-    for clock_pin, output, delay in launches:
+    for clock_pin, output, delay, _ in launches:
         source = clock_source.get(clock_pin)
         if source is None:
             continue
@@ -111,13 +27,13 @@ def hold_slack(path):
         time, pin, source = heapq.heappop(queue)
         if time > arrival.get((pin, source), float("inf")):
             continue
-        for sink, delay in edges.get(pin, ()):
+        for sink, delay, _ in edges.get(pin, ()):
             total = time + delay
             if total < arrival.get((sink, source), float("inf")):
                 arrival[(sink, source)] = total
                 heapq.heappush(queue, (total, sink, source))
     worst = {}
-    for data_pin, clock_pin, hold in sorted(set(checks)):
+    for data_pin, clock_pin, _, _, hold in checks:
         source = clock_source.get(clock_pin)
         if source is None:
             continue
@@ -132,26 +48,6 @@ def hold_slack(path):
         if slack < entry[0]:
             entry[0], entry[3] = slack, data_pin
     return worst
-
-
-def global_name(net):
-    return net[len("$glbnet$"):] if net.startswith("$glbnet$") else net
-
-
-def clock_names(path):
-    names = {}
-    with open(path, newline="") as handle:
-        for row in csv.DictReader(handle):
-            names[(row["driver"], row["port"])] = global_name(row["net"])
-    return names
-
-
-def timed_clocks(path):
-    with open(path, newline="") as handle:
-        timed = [row["clock"] for row in csv.DictReader(handle) if row.get("timed") == "yes"]
-    if not timed:
-        raise SdfError(f"{path} lists no timed clock")
-    return timed
 
 
 def main():

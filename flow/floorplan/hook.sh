@@ -3,7 +3,8 @@
 
 FLOORPLAN=$ROOT/flow/floorplan
 FLOORPLAN_SCRIPTS=("$FLOORPLAN/floorplan.py" "$FLOORPLAN/classify.py" "$FLOORPLAN/hooks.py"
-    "$FLOORPLAN/pre_place.py" "$FLOORPLAN/pre_route.py" "$FLOORPLAN/post_route.py" "$FLOORPLAN/hold.py" "$ROOT/flow/placement.py")
+    "$FLOORPLAN/pre_place.py" "$FLOORPLAN/pre_route.py" "$FLOORPLAN/post_route.py" "$FLOORPLAN/hold.py" "$FLOORPLAN/sdf.py"
+    "$ROOT/flow/placement.py")
 SHELL_PLACEMENT=${SHELL_PLACEMENT:-$ROOT/constraints/shell_placement.csv}
 
 # classify the netlist once per content; sets FLOORPLAN_ASSIGNMENT
