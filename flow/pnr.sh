@@ -18,7 +18,8 @@ case "${PNR_TMDRIV:-1}" in
 esac
 key=$(content_key "pnr $DEVICE seed=$SEED hours=$hours threads=$threads placement=${placement[*]} $(nextpnr-ecp5 --version 2>&1)" \
     "$netlist" "$lpf" "$clocks" "$crossings" "$0" \
-    "$ROOT/flow/reports.py" "$ROOT/flow/placement.py" "$ROOT/flow/shell_sites.py" "$ROOT/flow/floorplan/hold.py")
+    "$ROOT/flow/reports.py" "$ROOT/flow/placement.py" "$ROOT/flow/shell_sites.py" "$ROOT/flow/floorplan/hold.py" \
+    "$ROOT/flow/floorplan/sdf.py" "$ROOT/flow/floorplan/setup.py")
 
 # the placement is drawn before routing, so a run that fails to route or misses timing still
 # leaves its picture, its router progress and its reports, and then fails
@@ -43,6 +44,8 @@ pnr_body() {
         "$PYTHON" "$ROOT/flow/reports.py" hold pnr.log "$clocks" 2>&1 | tee -a utilization.txt || status=1
         "$PYTHON" "$ROOT/flow/floorplan/hold.py" l1calo.sdf --clocks clock_nets.csv --timed "$clocks" --strict --out hold.csv \
             2>&1 | tee -a utilization.txt || status=1
+        "$PYTHON" "$ROOT/flow/floorplan/setup.py" l1calo.sdf --clocks clock_nets.csv --timed "$clocks" --report report.json \
+            --out setup_units.csv --within 15 --top 5 2>&1 | tee -a utilization.txt || status=1
         "$PYTHON" "$ROOT/flow/reports.py" clocks report.json "$clocks" 2>&1 | tee -a utilization.txt || status=1
     else
         if [ "$code" -eq 124 ]; then

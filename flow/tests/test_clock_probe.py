@@ -1,4 +1,5 @@
 import csv
+import json
 import os
 import re
 import shutil
@@ -12,6 +13,7 @@ ROOT = Path(__file__).resolve().parents[2]
 PROBE = Path(__file__).resolve().parent / "clock_probe.sv"
 REPORTS = ROOT / "flow" / "reports.py"
 HOLD = ROOT / "flow" / "floorplan" / "hold.py"
+SETUP = ROOT / "flow" / "floorplan" / "setup.py"
 CLOCKS = ROOT / "constraints" / "clocks.csv"
 CROSSINGS = ROOT / "constraints" / "crossings.csv"
 DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
@@ -106,3 +108,54 @@ def test_hold_of_a_clock_the_probe_lacks(routed, tmp_path):
     result = check(routed, REPORTS, "hold", "pnr.log", extra)
     assert result.returncode == 1
     assert "spare_clk" in result.stderr
+
+
+def test_setup_matches_nextpnr(routed):
+    result = check(routed, SETUP, "probe.sdf", "--clocks", "clock_nets.csv", "--timed", CLOCKS, "--report", "report.json",
+                   "--out", "setup_units.csv")
+    assert result.returncode == 0, result.stderr
+    with open(CLOCKS, newline="") as handle:
+        timed = [row["clock"] for row in csv.DictReader(handle) if row["timed"] == "yes"]
+    for clock in timed:
+        assert re.search(rf"setup: {re.escape(clock)}\s+matches nextpnr's critical path", result.stdout), clock
+    assert "eth_clk,u_eth.u_parser," in (routed / "setup_units.csv").read_text()
+
+
+def test_setup_steps_match_nextpnr(routed):
+    # every step of nextpnr's critical paths has the same delay in the delay file, clock nets included at zero
+    sys.path.insert(0, str(ROOT / "flow" / "floorplan"))
+    import sdf
+
+    delays = sdf.read(routed / "probe.sdf")
+    launch = {output: high for _, output, _, high in delays.launches}
+    setup = {data: value for data, _, _, value, _ in delays.checks}
+    data = json.loads((routed / "report.json").read_text())
+    compared = 0
+    for entry in data["critical_paths"]:
+        if entry["from"] != entry["to"] or not entry["from"].startswith("posedge"):
+            continue
+        for step in entry["path"]:
+            start, end = (step["from"]["cell"], step["from"]["port"]), (step["to"]["cell"], step["to"]["port"])
+            if step["type"] == "clk-to-q":
+                expected = launch[end]
+            elif step["type"] == "setup":
+                expected = setup[end]
+            else:
+                expected = max(high for sink, _, high in delays.edges[start] if sink == end)
+            assert step["delay"] * 1000 == pytest.approx(expected, abs=0.5), step
+            compared += 1
+    assert compared > 50
+    capturing = {clock_pin for _, clock_pin, _, _, _ in delays.checks}
+    assert all(high == 0 for sinks in delays.edges.values() for sink, _, high in sinks if sink in capturing)
+
+
+def test_setup_against_a_changed_report(routed, tmp_path):
+    data = json.loads((routed / "report.json").read_text())
+    for entry in data["critical_paths"]:
+        if entry["from"] == "posedge eth_clk" and entry["to"] == "posedge eth_clk":
+            entry["path"][0]["delay"] += 0.1
+    changed = tmp_path / "report.json"
+    changed.write_text(json.dumps(data))
+    result = check(routed, SETUP, "probe.sdf", "--clocks", "clock_nets.csv", "--report", changed)
+    assert result.returncode == 1
+    assert re.search(r"clock eth_clk: worst path (\d+\.\d+) ns here, nextpnr's critical path (\d+\.\d+) ns", result.stderr)
