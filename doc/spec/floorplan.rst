@@ -425,6 +425,32 @@ writes (``clock_nets.csv``) and fails when a timed clock of
 clock was then checked. The setup slack of a clock is the constraint period
 minus the achieved period.
 
+nextpnr reports only the single worst path of each clock, so ``make pnr`` also
+runs ``setup.py`` on the same delays. It takes the largest arrival at every
+register input over paths launched on the same clock net, using the maximum of
+every delay, and adds the input's setup time. Each capturing cell is an
+endpoint with the delay of its worst input, and belongs to the unit named by
+the first two levels of its instance path (``--depth``). The run folder keeps
+``setup_units.csv``, with one row per clock and unit that gives the unit's
+worst path, its startpoint and endpoint, and how many of its endpoints lie
+within 10 % of the clock's worst path. ``utilization.txt`` receives the units
+within 15 % of each clock's worst path and the five worst endpoints.
+``setup.py --compare A.csv B.csv`` lists the units of every clock by their loss
+from run A to run B, and marks a unit found in only one run, so that a run
+record can name the units behind a change in a clock's figure.
+
+The stage fails when the worst path of a clock differs from nextpnr's critical
+path of that clock by more than 1 ps, or when nextpnr reports a clock that
+has no path in the delays. Both come from the same whole-picosecond delays.
+Every clock-to-output, routing, logic and setup step of nextpnr's critical
+paths was found in the delay file with the same value on the probe design and
+on variant N (seed 1 at ``dad8c03``), and the totals agreed to within 0.001 ps.
+The nets from the clock buffers to the register clock pins carry no delay in
+the file, as in nextpnr's analysis, so neither figure contains clock skew. A
+register that captures on the falling edge stops the check, because the file
+does not give the launch edge of a path, and a combinational loop stops it
+with the pins of the loop.
+
 The release condition holds when every timed clock of
 ``constraints/clocks.csv`` is reported, met, and has a hold result free of
 violations, and every clock crossing is within its bound (*Clocks and resets*,
@@ -444,7 +470,7 @@ whose shell is not its own level cannot be floorplanned.
    * - ``make floorplan VARIANT=E``
      - region table, and the cells of the current netlist per region
    * - ``make floorplan-test``
-     - unit tests of the geometry, the assignment, the hold check, the lock file and the summary
+     - unit tests of the geometry, the assignment, the hold check, the setup report, the lock file and the summary
    * - ``make shell-lock``
      - ``constraints/shell_placement.csv`` from variant E on the committed seed
    * - ``make release-pnr VARIANT=E``

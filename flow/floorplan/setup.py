@@ -19,8 +19,9 @@ COLUMNS = ["clock", "unit", "worst_ns", "clock_worst_ns", "clock_fmax_mhz", "nea
            "startpoint", "endpoint"]
 NEAR = 0.10
 
-# one rounding of a whole picosecond in the delay file for each step of a path of up to ten steps
-TOLERANCE_NS = 0.005
+# nextpnr's report and the delay file hold the same whole-picosecond delays, and their sums agreed to
+# within 0.001 ps on the probe and on variant N, so a picosecond apart is already another path
+TOLERANCE_NS = 0.001
 
 Endpoint = collections.namedtuple("Endpoint", "delay pin start")
 

@@ -66,6 +66,12 @@ def test_units_and_near_endpoints(tmp_path):
     assert [entry.pin[0] for entry in ranked] == ["u_a.u_x.last[0]", "u_b.near"]
     assert set(setup.summarize(setup.endpoints(write(tmp_path)), 1)[CLOCK][1]) == {"u_a", "u_b"}
 
+    # near is within 10 % of the worst 1060 at 1030 ps, and not at 930 ps
+    for route, count in (("600", 1), ("500", 0)):
+        path = tmp_path / f"near{route}.sdf"
+        path.write_text(design().replace("(10:10:10) (10:10:10)", f"({route}:{route}:{route}) ({route}:{route}:{route})"))
+        assert setup.summarize(setup.endpoints(str(path)), 2)[CLOCK][1]["u_b"]["near"] == count
+
 
 def test_unit_names(tmp_path):
     assert setup.unit_of("u_shell.u_shell_core.g_lane[3].u_map.gain_TRELLIS_FF_Q", 2) == "u_shell.u_shell_core"
@@ -140,11 +146,10 @@ def test_timed_clock_without_a_result_fails(tmp_path, monkeypatch, capsys):
     assert "1 timed clocks have no setup result: spare" in capsys.readouterr().err
 
 
-def test_comparison(tmp_path, monkeypatch, capsys):
+def test_comparison_from_runs(tmp_path, monkeypatch, capsys):
     before, after = tmp_path / "a.csv", tmp_path / "b.csv"
     assert run_main(monkeypatch, write(tmp_path), "--clocks", clock_table(tmp_path), "--out", before) == 0
-    slower = design(slow_route="700:750:800").replace("u_b.near", "u_c.near")
-    (tmp_path / "slower.sdf").write_text(slower)
+    (tmp_path / "slower.sdf").write_text(design(slow_route="700:750:800").replace("u_b.near", "u_c.near"))
     assert run_main(monkeypatch, tmp_path / "slower.sdf", "--clocks", clock_table(tmp_path), "--out", after) == 0
     capsys.readouterr()
 
@@ -152,8 +157,25 @@ def test_comparison(tmp_path, monkeypatch, capsys):
     lines = capsys.readouterr().out.splitlines()
     assert lines[0] == "clk: worst 1.060 ns (943.40 MHz) in A, 1.260 ns (793.65 MHz) in B"
     assert lines[2].split()[:4] == ["u_a.u_x", "1.060", "1.260", "+0.200"]
-    assert lines[3].split()[-3:] == ["only", "in", "A"] and lines[3].split()[0] == "u_b"
-    assert lines[4].split()[-3:] == ["only", "in", "B"] and lines[4].split()[0] == "u_c"
+    assert lines[3].split() == ["u_b", "0.440", "only", "in", "A"]
+    assert lines[4].split() == ["u_c", "0.440", "only", "in", "B"]
+
+
+def table(path, rows):
+    path.write_text(",".join(setup.COLUMNS) + "\n" + "".join(f"{row},2.000,500.00,1,1,start,end/DI\n" for row in rows))
+    return path
+
+
+def test_comparison_sorted_by_loss(tmp_path, monkeypatch, capsys):
+    before = table(tmp_path / "a.csv", ["core_clk,u_gain,1.500", "core_clk,u_small,1.000", "core_clk,u_large,1.200",
+                                        "eth_clk,u_eth,0.500"])
+    after = table(tmp_path / "b.csv", ["core_clk,u_gain,1.400", "core_clk,u_small,1.050", "core_clk,u_large,1.900"])
+    assert run_main(monkeypatch, "--compare", before, after) == 0
+    lines = capsys.readouterr().out.splitlines()
+    assert [line.split()[0] for line in lines[2:5]] == ["u_large", "u_small", "u_gain"]
+    assert [line.split()[3] for line in lines[2:5]] == ["+0.700", "+0.050", "-0.100"]
+    assert lines[5] == "eth_clk: worst 2.000 ns (500.00 MHz) in A, absent in B"
+    assert lines[7].split() == ["u_eth", "0.500", "only", "in", "A"]
 
 
 def test_comparison_of_another_table_fails(tmp_path, monkeypatch, capsys):

@@ -53,7 +53,7 @@ Other targets, run outside continuous integration:
 |---|---|
 | `make model` | both Murphi models and their broken rule sets (Debian package rumur) |
 | `make pinplan` | the early pin-plan build through place and route |
-| `make pnr VARIANT=E SEED=1` | full place and route of one variant on one seed, with timing-driven placement (`PNR_TMDRIV=0` without), and the clock, crossing and hold checks on the routed report (stops after `PNR_HOURS`, default 4) |
+| `make pnr VARIANT=E SEED=1` | full place and route of one variant on one seed, with timing-driven placement (`PNR_TMDRIV=0` without), and the clock, crossing and hold checks on the routed report, with the worst setup path of every unit in `setup_units.csv` (stops after `PNR_HOURS`, default 4) |
 | `make area VARIANT=E` | synthesis with the hierarchy kept, counts by unit of the customer's estimate |
 | `make release-pnr VARIANT=E` | one variant (`VARIANT=N` for the other) on four seeds, with the summary table |
 | `make sim-long` | long top-level runs with random images |
