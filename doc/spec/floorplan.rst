@@ -444,7 +444,8 @@ path of that clock by more than 1 ps, or when nextpnr reports a clock that
 has no path in the delays. Both come from the same whole-picosecond delays.
 Every clock-to-output, routing, logic and setup step of nextpnr's critical
 paths was found in the delay file with the same value on the probe design and
-on variant N (seed 1 at ``dad8c03``), and the totals agreed to within 0.001 ps.
+on six routed runs of variant N (seeds 1 to 4 at ``dad8c03``, seeds 3 and 4 at
+``9e69175``), and the totals agreed to within 0.001 ps.
 The nets from the clock buffers to the register clock pins carry no delay in
 the file, as in nextpnr's analysis, so neither figure contains clock skew. A
 register that captures on the falling edge stops the check, because the file
