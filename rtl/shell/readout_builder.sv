@@ -204,10 +204,21 @@ module readout_builder (
         return {image, (row[5] || row > 6'(ROWS - 1)) ? ZERO_ROW : row[4:0]};
     endfunction
 
-    // first column of an array, phi - 3 modulo 36, as group and member of six
-    logic [5:0] start_column;
+    // First column of an array, phi - 3 modulo 36, as group and member of six. A table of
+    // the 64 phi codes keeps the division off the path from the cluster list.
+    function automatic logic [63:0][5:0] start_table();
+        logic [5:0] column;
+        for (int phi = 0; phi < 64; phi++) begin
+            column = phi >= 3 ? 6'(phi - 3) : 6'(phi + 33);
+            start_table[phi] = {3'(column / 6), 3'(column % 6)};
+        end
+    endfunction
 
-    assign start_column = cluster[5:0] >= 6'd3 ? cluster[5:0] - 6'd3 : cluster[5:0] + 6'd33;
+    localparam logic [63:0][5:0] START_TABLE = start_table();
+
+    logic [5:0] start_place;
+
+    assign start_place = START_TABLE[cluster[5:0]];
 
     // the half-word stream: literals, or crystals selected in two stages
     logic        word_valid;
@@ -290,8 +301,8 @@ module readout_builder (
                     cluster_phi     <= cluster[5:0];
                     fetch_row       <= {1'b0, cluster[10:6]} - 6'd3;
                     readout_address <= row_address(image_slot, {1'b0, cluster[10:6]} - 6'd3);
-                    start_group     <= 3'(start_column / 6'd6);
-                    start_member    <= 3'(start_column % 6'd6);
+                    start_group     <= start_place[5:3];
+                    start_member    <= start_place[2:0];
                 end
 
                 ARRAY: begin
