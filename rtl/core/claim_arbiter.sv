@@ -165,7 +165,8 @@ module claim_arbiter #(
     logic [2:1][SPAN-1:0] s8_new_claims;
     logic [4:0]      s8_old_beats;
 
-    always_ff @(posedge clk or posedge reset) begin
+    // kept in every arbiter, because the merged register reached the enables of every builder
+    (* keep *) always_ff @(posedge clk or posedge reset) begin
         if (reset)
             granting <= 1'b0;
         else
