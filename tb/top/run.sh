@@ -184,6 +184,8 @@ if [ ${#missing[@]} -eq 0 ]; then
     clocks_instance=$(instance rtl/top/l1calo_top.sv clock_network)
     reset_instance=$(instance "$(grep -rlE '^\s*module\s+clock_network\b' rtl)" clock_reset)
     [ -n "$shell_instance" ] || missing+=("l1calo_shell instance in l1calo_top")
+    grep -qE '^\s*logic\s+\[1:0\]\s+first_pass;' "$(grep -rlE '^\s*module\s+l1calo_shell\b' rtl)" \
+        || missing+=("first_pass of both training engines in l1calo_shell")
     [ -n "$master_instance" ] || missing+=("register_master instance in l1calo_shell")
     [ -n "$clocks_instance" ] && [ -n "$reset_instance" ] || missing+=("clock_reset instance under l1calo_top")
     for pll in u_core_pll u_tx_ref_pll; do
@@ -205,6 +207,7 @@ mapfile -t rtl_sources < <(find rtl -name '*.sv' ! -name pinplan_top.sv | sort)
 mapfile -t models < <(find tb/primitives -name '*.sv' -o -name '*.v' | sort)
 extra_flags=(-GVARIANT=$([ "$variant" = N ] && echo 1 || echo 0) -GLOCK_HOLDOFF_CYCLES=$holdoff
              -GTRAINING_DWELL=$dwell
+             "+define+TB_SHELL=dut.$shell_instance"
              "+define+TB_REGISTER_MASTER=dut.$shell_instance.$master_instance"
              "+define+TB_CLOCK_RESET=dut.$clocks_instance.$reset_instance"
              "+define+TB_CORE_PLL=dut.$clocks_instance.u_core_pll"

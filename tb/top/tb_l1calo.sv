@@ -12,6 +12,9 @@
 `ifndef TB_TX_PLL
 `define TB_TX_PLL dut.u_clocks.u_tx_ref_pll
 `endif
+`ifndef TB_SHELL
+`define TB_SHELL dut.u_shell
+`endif
 
 module tb_l1calo;
 
@@ -219,6 +222,13 @@ module tb_l1calo;
     int     move_first [MAX_WINDOWS];
     int     move_last [MAX_WINDOWS];
 
+    // the first frame's slowest CRC word comes this long after both sides' first training passes
+    bit     training_wait = 1'b0;
+    longint training_wait_low_ps;
+    longint training_wait_high_ps;
+    // link errors before the first frame belong to the first pattern start
+    bit     quiet_first_frame = 1'b0;
+
     real    playback_start_ps;
     int     playback_codes;
 
@@ -245,7 +255,11 @@ module tb_l1calo;
         $display("FAIL %0.3f us: %s", $realtime / 1.0e6, message);
     endtask
 
+    bit first_soi_seen = 1'b0;
+
     function automatic bit in_quiet(input real time_ps);
+        if (quiet_first_frame && !first_soi_seen)
+            return 1'b1;
         for (int window = 0; window < quiet_count; window++)
             if (time_ps >= real'(quiet_start[window]) && time_ps <= real'(quiet_end[window]))
                 return 1'b1;
@@ -449,6 +463,13 @@ module tb_l1calo;
                 if (count != 2)
                     $fatal(1, "unreadable latency_moves line");
                 move_count++;
+            end else if (key == "training_wait") begin
+                count = $fscanf(fd, "%d %d", training_wait_low_ps, training_wait_high_ps);
+                if (count != 2)
+                    $fatal(1, "unreadable training_wait line");
+                training_wait = 1'b1;
+            end else if (key == "quiet_first_frame") begin
+                quiet_first_frame = 1'b1;
             end else if (key == "playback") begin
                 count = $fscanf(fd, "%f %d", playback_start_ps, playback_codes);
             end else begin
@@ -2413,6 +2434,7 @@ module tb_l1calo;
                         if (time_ps >= real'(idle_start[window]) && time_ps <= real'(idle_end[window]))
                             idle_seen[window]++;
             end else if (control0 && byte0 == K27_7 && !control1) begin
+                first_soi_seen = 1'b1;
                 in_frame[pair] = 1'b1;
                 frame_word[pair] = 1;
                 frame_soi[pair] = byte1;
@@ -2517,6 +2539,46 @@ module tb_l1calo;
             failed++;
     end
 `endif
+
+    // end of each side's first training pass after power-up, taken from the training engines
+    real pass_end_ps [2] = '{-1.0, -1.0};
+
+`ifndef TB_PLAYBACK
+    logic [1:0] pass_level = '0;
+
+    always @(`TB_SHELL.first_pass) begin
+        for (int side = 0; side < 2; side++) begin
+            if (pass_level[side] && !`TB_SHELL.first_pass[side]) begin
+                $display("%0.3f us: %s side ends a first training pass", $realtime / 1.0e6,
+                         choose(side == 0, "left", "right"));
+                if (pass_end_ps[side] < 0.0)
+                    pass_end_ps[side] = $realtime;
+            end
+            pass_level[side] = `TB_SHELL.first_pass[side];
+        end
+    end
+`endif
+
+    // The first frame after configuration waits for the first training pass of both sides. Its
+    // slowest CRC word must come within the scenario's bounds after the later end.
+    task automatic check_training_wait(input int image);
+        real wait_ps;
+        if (pass_end_ps[0] < 0.0 || pass_end_ps[1] < 0.0) begin
+            fail_check($sformatf("first frame (image %0d) before the %s side has ended its first training pass",
+                                 image_number[image], choose(pass_end_ps[0] < 0.0, "left", "right")));
+            return;
+        end
+        wait_ps = input_time_ps[image] - (pass_end_ps[0] > pass_end_ps[1] ? pass_end_ps[0] : pass_end_ps[1]);
+        $display("first frame (image %0d): slowest CRC word %0.3f us after the first training passes (%0.3f us, %0.3f us)",
+                 image_number[image], wait_ps / 1.0e6, pass_end_ps[0] / 1.0e6, pass_end_ps[1] / 1.0e6);
+        if (input_time_ps[image] >= 0.0 && wait_ps >= real'(training_wait_low_ps)
+                && wait_ps <= real'(training_wait_high_ps))
+            pass_check();
+        else
+            fail_check($sformatf("first frame (image %0d) %0.3f us after the first training passes, not %0.3f to %0.3f us",
+                                 image_number[image], wait_ps / 1.0e6, training_wait_low_ps / 1.0e6,
+                                 training_wait_high_ps / 1.0e6));
+    endtask
 
     // frame checker
 
@@ -2729,8 +2791,11 @@ module tb_l1calo;
             pass_check();
         else
             fail_check($sformatf("%s: %0d mismatches", where, errors));
-        if (first_image_seen < 0)
+        if (first_image_seen < 0) begin
             first_image_seen = image;
+            if (training_wait)
+                check_training_wait(image);
+        end
         last_image = image;
         last_header_number = header_number;
     endtask
