@@ -84,20 +84,22 @@ RX_STRETCH_PS = 8_000_000
 MAP_WRITES = LANES * SLOTS
 
 
-def lane_training_ps(dwell):
-    return (8 + TAPS * (dwell + 21) - 4 + 552) * RX_CYCLE_PS
+def lane_training_ps(dwell, hand_back=552):
+    return (8 + TAPS * (dwell + 21) - 4 + hand_back) * RX_CYCLE_PS
 
 
 def set_training_dwell(dwell):
     """Training allowances for one dwell: a side's sixteen lanes one after another, then the 2 us
     margin and three images to alignment. Below the framed dwell a measurement can miss every idle
     gap of a running link, so the senders send idle words while their lanes train."""
-    global TRAINING_DWELL, IDLE_WHILE_TRAINING, LANE_TRAINING_PS, RX_TRAINING_PS, ALIGN_PS, SECOND_BANK_PS
+    global TRAINING_DWELL, IDLE_WHILE_TRAINING, LANE_TRAINING_PS, SHORTEST_TRAINING_PS, RX_TRAINING_PS, ALIGN_PS
+    global SECOND_BANK_PS
     if dwell <= 16:
         raise SystemExit(f"a training dwell of {dwell} cycles does not exceed the settling time of 16")
     TRAINING_DWELL = dwell
     IDLE_WHILE_TRAINING = dwell < FRAMED_DWELL
     LANE_TRAINING_PS = lane_training_ps(dwell)
+    SHORTEST_TRAINING_PS = lane_training_ps(dwell, hand_back=29)
     RX_TRAINING_PS = training_window_ps(SIDE_LANES) + 3 * IMAGE_PS
     # lanes trained, then up to five images to a position-0 alignment and one more for the swap
     ALIGN_PS = max(MONITOR_RETURN_PS + RX_TRAINING_PS, CORE_UP_PS + (MAP_WRITES + 8) * ACCESS_PS) + 6 * IMAGE_PS
@@ -117,6 +119,13 @@ def hunt_limit_ps():
 set_training_dwell(TESTBENCH_DWELL)
 
 MISS_NEVER, MISS_ALLOWED, MISS_BEFORE_FIRST = 0, 1, 2
+
+# first frame after configuration: first_pass crosses into the core through two flops, and the
+# first bit of an SOI at the pins reaches the epoch control in about 150 ns (the word, 8 receive
+# cycles to the buffer, up to 4 core cycles of crossing and two registers), taken as 300 ns
+CORE_CYCLE_PS = 32_000 / 3
+TRAINING_SYNC_PS = 3 * CORE_CYCLE_PS
+SOI_TO_EPOCH_PS = 300_000
 
 # a lane that joins after the collection moves the epoch at the pass to position 0 after its first
 # position-0 SOI, so it may miss releases for up to nine images after its alignment (image timing,
@@ -172,8 +181,11 @@ class Scenario:
         # ranges of images whose frames may come earlier by the epoch moves still to come
         self.latency_reference = None
         self.latency_moves = []
-        # end of the quiet window of the first pattern start, by default 2 us after the first test SOI
-        self.first_start_ps = None
+        # the quiet window of the first pattern start ends 2 us after the first test SOI, or at the
+        # first frame
+        self.quiet_first_frame = False
+        # bounds on the time from the end of both sides' first training passes to the first frame
+        self.training_wait = None
         self.timed_writes = []
         self.second_bank = False
         self.plain_registers = False
@@ -1408,49 +1420,102 @@ def reference_collection(scenario, index):
     scenario.latency_reference = realign + 5
 
 
+def startup_in_turn(scenario, clock_ps):
+    """Every lane sends idle words until its own training has ended, the lanes of a side one after
+    another from the end of the side's receive reset, at most a monitor return and an edge clock
+    start after its forwarded clock runs (clock_ps, a time a side). No collection opens while either
+    side is in its first training pass, so the generator stops unless the two passes overlap, which
+    leaves no gap for a collection. The epoch then collects on the lanes that send frames, makes no
+    move, and every frame has the latency of the later epoch_clear collection with every lane live.
+
+    The first frame is bounded from the end of the later pass, T, which the testbench takes from
+    the training engines. first_training falls within three core cycles of T, and the collection
+    opens at the next position-0 SOI of a live lane that reaches the epoch control. That SOI leaves
+    the pins less than five image periods after T plus those cycles, and not before T less the time
+    from the pins to the epoch control. The images are released from the position-0 image five
+    images after it. The slowest CRC word of the first frame's image, 35 words after its SOI, so
+    comes between T + 5 images + 35 words - 300 ns and T + 3 core cycles + 10 images + 35 words
+    plus the skew spread of the lanes and the drift swing. Frames may be missing only before the
+    first frame, and every image from the first release that the upper bounds of training give
+    must have its frame."""
+    release = scenario.board_reset_release_ps
+    pass_start = [max(release, start) + MONITOR_RETURN_PS + CLOCK_START_PS for start in clock_ps]
+    pass_end = [max(release, start) + SIDE_LANES * SHORTEST_TRAINING_PS for start in clock_ps]
+    for side in (0, 1):
+        if pass_start[side] >= pass_end[1 - side]:
+            raise SystemExit(f"{scenario.name}: side {side} may start its first training pass at "
+                             f"{pass_start[side] / 1e6:.1f} us, after the other side's may end")
+
+    for spec in scenario.images[:scenario.test_start]:
+        spec.dead_allowed = 0
+    joins = scenario.lane_joins(pass_start)
+    last_join = max(joins)
+
+    # The join images are upper bounds, so the last lanes of a side can still send idle words when
+    # the collection opens. Such a lane joins after it and must not move the epoch: it is no later
+    # than a live lane of its own side, which its words cannot overtake in the crossing, or it is
+    # a core cycle earlier than every live lane.
+    skew = scenario.skew_bits
+    live = [lane for lane in range(LANES) if scenario.soi_ps(joins[lane] + 3) <= max(pass_end)]
+    latest_live = max(skew[lane] for lane in live)
+    for lane in set(range(LANES)) - set(live):
+        side_live = [skew[other] for other in live if other // SIDE_LANES == lane // SIDE_LANES]
+        behind_side = side_live and skew[lane] <= max(side_live)
+        if not behind_side and skew[lane] > latest_live - CORE_CYCLE_PS / BIT_PS:
+            raise SystemExit(f"{scenario.name}: lane {lane} may join after the collection and move the epoch")
+    first_release = scenario.first_index_after(scenario.soi_ps(last_join), position=0) + 5
+    if first_release >= scenario.test_start:
+        raise SystemExit(f"{scenario.name}: the first release may come after the warm-up")
+    # an outage marks its missing frames among the test images only
+    reference = max(first_release, last_join + 3, scenario.test_start) + 5
+    scenario.fill_until(reference + 1)
+    scenario.train_in_turn(0, joins)
+    for index, spec in enumerate(scenario.images):
+        spec.miss = MISS_BEFORE_FIRST if index < first_release else MISS_NEVER
+    for spec in scenario.images[:last_join + 3]:
+        spec.label += ", lanes training"
+
+    spread_ps = (max(scenario.skew_bits) - min(scenario.skew_bits)) * BIT_PS + 2 * max(scenario.drift_amplitude_ps)
+    scenario.training_wait = (5 * IMAGE_PS + 35 * WORD_PS - SOI_TO_EPOCH_PS,
+                              TRAINING_SYNC_PS + 10 * IMAGE_PS + 35 * WORD_PS + spread_ps)
+    # the first pattern start cuts a word on the output link before the first frame
+    scenario.quiet_first_frame = True
+    # a whole pattern with every lane live, then a new collection
+    reference_collection(scenario, reference)
+
+
+def startup_skew(variant):
+    """Both forwarded clocks run from power-up, the registers keep their reset values, so every
+    lane is in epoch_lanes, and every lane has the smallest skew of the generator except left lane
+    2 (42 bits late) and right lane 18 (48 bits late). Both train early in their sides' passes, and
+    a collection on the lanes trained before them would be moved twice by them. The collection
+    must wait for both passes and take them, so no frame shows an epoch move, and every frame has
+    the reference latency."""
+    late = {2: 42, 18: 48}
+    scenario = Scenario("startup_skew", variant, 227, 3, trained_together=False)
+    scenario.plain_registers = True
+    scenario.lane_skew(1)
+    for lane, bits in late.items():
+        scenario.skew_bits[lane] += bits
+    startup_in_turn(scenario, (0, 0))
+    scenario.safe_content()
+    return scenario
+
+
 def startup_training(variant):
-    """The core is released long before the lanes have trained, and the first frame must not wait
-    for the training of either side. The right forwarded clock starts 100 us after power-up, and
-    every lane sends idle words until its own training has ended, so the left lanes join one after
-    another from about 76 us on and the right lanes about 100 us later. Left lane 0 aligns on the
-    SOI of its first frame, the epoch collects on the next position-0 SOI of a live lane, five
-    images later at most, and images are released from the position-0 image five images after
-    that, so the first frame comes at most ten images after lane 0's first frame. A lane that joins
-    after the collection and arrives later than the others moves the epoch onto itself, so it may
-    be dead until the image after the move, and until the last move the frames may come earlier by
-    the moves still to come. An epoch_clear then collects with every lane live, and its latency is
-    the one of every frame after the last move."""
+    """The right forwarded clock starts 100 us after power-up, so the right side is held in reset
+    and its lanes train about 100 us after the left ones. Its first training pass starts by
+    124.9 us, before the left pass, 16 lane trainings of at least 45.4 us each, can end. The
+    collection therefore waits for the right pass too, every lane of the set that sends frames is
+    live at it, and no frame shows an epoch move."""
     late_clock_ps = 100_000_000
-    scenario = Scenario("startup_training", variant, 191, 4, trained_together=False)
+    # the map swap waits for the first release, which waits for the right side's training
+    scenario = Scenario("startup_training", variant, 191, 4, hold_ps=late_clock_ps, trained_together=False)
     scenario.plain_registers = True
     scenario.lane_skew(20)
     scenario.drift_amplitude_ps = (70.0, 90.0)
     scenario.events.append(("fwdstop", 1, 0, late_clock_ps))
-    for spec in scenario.images[:scenario.test_start]:
-        spec.dead_allowed = 0
-    release = scenario.board_reset_release_ps
-    sides = (release + MONITOR_RETURN_PS + CLOCK_START_PS, late_clock_ps + MONITOR_RETURN_PS + CLOCK_START_PS)
-    joins = scenario.lane_joins(sides)
-    moved = max(joins) + MOVE_IMAGES + 1
-    scenario.fill_until(moved + 5)
-    scenario.train_in_turn(0, joins)
-    for lane, join in enumerate(joins):
-        for spec in scenario.images[join:join + MOVE_IMAGES + 1]:
-            spec.dead_allowed |= 1 << lane
-
-    realign = joins[0] + 1
-    while scenario.position(realign) != 0 or scenario.soi_ps(realign) < release + CORE_UP_PS:
-        realign += 1
-    first_release = realign + 5
-    for spec in scenario.images[first_release:]:
-        spec.miss = MISS_NEVER
-    for spec in scenario.images[:moved]:
-        spec.label += ", lanes training"
-    scenario.latency_moves.append((first_release, moved - 1))
-    # the transmit pattern starts when the epoch first passes position 0, ahead of the first frame
-    scenario.first_start_ps = scenario.soi_ps(first_release) + 1_500_000
-    # a whole pattern after the last move
-    reference_collection(scenario, moved + 5)
+    startup_in_turn(scenario, (0, late_clock_ps))
     scenario.safe_content()
     return scenario
 
@@ -1582,6 +1647,7 @@ SCENARIOS = {
     "relock_clocks_late": relock_clocks_late,
     "relock_unchecked_split": relock_unchecked_split,
     "startup_training": startup_training,
+    "startup_skew": startup_skew,
 }
 
 
@@ -1592,10 +1658,8 @@ def finish(scenario):
     tail_from = len(scenario.images)
     scenario.tests = tail_from - scenario.test_start
     # the output clock moves to the reference PLL at power-up, and the link cuts a word when it starts
-    first_start_ps = scenario.first_start_ps
-    if first_start_ps is None:
-        first_start_ps = scenario.soi_ps(scenario.test_start) + 2_000_000
-    scenario.quiet.append((0, int(first_start_ps)))
+    if not scenario.quiet_first_frame:
+        scenario.quiet.append((0, int(scenario.soi_ps(scenario.test_start) + 2_000_000)))
     last_test_soi = scenario.soi_ps(tail_from - 1)
     scenario.end_ps = int(last_test_soi + 36 * WORD_PS + LATENCY_LIMIT_PS + 22 * WORD_PS + 1_500_000)
     last = scenario.images[-1]
@@ -1872,6 +1936,10 @@ def write_scenario(scenario, directory, playback=False, corrupt=False):
         lines.append(f"latency_reference {scenario.latency_reference}")
     for first, last in scenario.latency_moves:
         lines.append(f"latency_moves {first} {last}")
+    if scenario.training_wait is not None:
+        lines.append("training_wait {} {}".format(*(int(bound) for bound in scenario.training_wait)))
+    if scenario.quiet_first_frame:
+        lines.append("quiet_first_frame")
 
     if playback:
         start_ps, count = write_playback(scenario, directory, corrupt)

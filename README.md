@@ -57,7 +57,7 @@ Other targets, run outside continuous integration:
 | `make area VARIANT=E` | synthesis with the hierarchy kept, counts by unit of the customer's estimate |
 | `make release-pnr VARIANT=E` | one variant (`VARIANT=N` for the other) on four seeds, with the summary table |
 | `make sim-long` | long top-level runs with random images |
-| `make sim-faults` | top-level scenarios of the settings and live bank through a relock, a lane that joins after the collection, a relock without the lanes that have stored arrivals, a lowered release point, a start-up with a side that trains late (both variants) and the pair count (variant N) |
+| `make sim-faults` | top-level scenarios of the settings and live bank through a relock, a lane that joins after the collection, a relock without the lanes that have stored arrivals, a lowered release point, start-ups with a side that trains late and with two late lanes (both variants) and the pair count (variant N) |
 | `make sim-relock` | top-level relock scenarios after lost lanes, a lost side, short clock holds, board resets, the forwarded clocks lost with the reference, and an unchecked run, both variants |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
 | `make unit-clocks-before` | the clock testbench on the lock phase check of `d27b119`, where its checks of lost lanes and pauses must fail |
@@ -189,17 +189,20 @@ present.
 - The receive lanes of a side share one training engine, so a receive reset
   retrains the 16 lanes one after another, up to 7.4 ms at the full dwell. A lane
   that loses alignment first retries at its present delay.
-- The collection opens at the first trained lane of `epoch_lanes`, and a lane
-  of the set that joins later and arrives later than every collected lane
-  moves the epoch and the transmit pattern onto itself (image timing, Core
-  epoch). In a first alignment after configuration or `epoch_clear`, the
-  latency from the slowest lane of the set is therefore lower by up to 8 core
-  cycles until the last lane has joined, each move restarts the output word
-  grid between frames (the far end must realign on the idle words' commas),
-  and a joining lane is dead at the positions it misses until the move, up to
-  nine images. A board reset keeps the stored arrivals and makes no moves.
-  Scenarios `startup_training` and `late_lane` judge exactly this and pass
-  (`late_lane`: 652.8 ns from the move on, the same as after its
+- No collection opens while either side is in its first training pass, so the
+  first image after configuration waits for the training of both sides (up to
+  7.4 ms at the full dwell), and an ordinary start-up makes no epoch move
+  (image timing, Core epoch). A lane of `epoch_lanes` that misses the
+  collection by a fault (a failed first training, a side held in reset, a loss
+  of alignment in the collected image) and arrives later than every collected
+  lane still moves the epoch and the transmit pattern onto itself. Until then
+  the latency from the slowest lane of the set is lower by up to 8 core cycles,
+  the move restarts the output word grid between frames (the far end must
+  realign on the idle words' commas), and the lane is dead at the positions it
+  misses, up to nine images. A board reset keeps the stored arrivals and makes
+  no moves. Scenarios `startup_skew` and `startup_training` judge the start-up
+  (no move, every frame at the latency of a later `epoch_clear` collection),
+  and `late_lane` the move (652.8 ns from the move on, the same as after its
   `epoch_clear`). A fixed margin for a lane not yet trained would put a board
   without skew at about 736 ns (design review R6-1).
 - After a core reset or a relock the output resumes five images after the

@@ -97,6 +97,7 @@ count, and the other scenarios use the model's count.
 | dead-lane and CRC-error masks | contain the lanes that must be set and no lane outside those that may be set |
 | latency | first bit of the slowest sending lane's CRC word at the pins to the first bit of output word 3 at the pins, printed per image; at most 700 ns, and within the input drift swing (peak to peak, plus 2 ps) of the first frame, or of the reference image where a scenario names one (see Epoch moves) |
 | missing frames | every image whose frame may not be missing |
+| first frame | where a scenario gives bounds (`training_wait`), the slowest CRC word of the first frame's image comes within them after the later end of the two sides' first training passes (see Training dwell) |
 | output link | only idle words between frames, no code error, outside the windows where a disturbance allows them; in a move window also in the gap before a frame that shows an epoch move (see Epoch moves) |
 | setup | map live before the first test image, second bank written before the first disturbance, every register write between images answered with status 0 and on the bus in its window |
 | board frames | preamble and SFD, FCS, 64 to 1,518 bytes, no TX_ER, an inter-frame gap of 12 byte times, the host's addresses, a known kind (register response, echo reply); a readout datagram has its header checked and fails as not expected |
@@ -133,7 +134,8 @@ generator refuses an image whose expectation does depend on them.
 | `random_long` | 300 random images with random registers (release) |
 | `ref_loss_settings` | right lane 1 arrives 60 bits late and is left out of `epoch_lanes`, with `tx_word_offset` 47, `release_point` 20 and `arrival_tolerance` 5 written before the first alignment; cluster registers away from their reset values and a map of gain 200 in the idle bank; the reference stops for 35 us; every setting and a map entry of every third lane are read before and after the relock, and every frame must keep the latency, the live late lane and the records of the live bank |
 | `late_lane` | left lane 2 (42 bits late) and right lane 18 (48 bits) are dark until the first test image, so the epoch collects without them; they train and join, the epoch moves onto the later of them, and they may be dead until the tenth image after their first frames; from then on every lane must be live at the reference latency, which is that of the first release after a later `epoch_clear` collection on every lane |
-| `startup_training` | the right forwarded clock starts 100 us after power-up and every lane sends idle words only until its own training has ended; the first frame must come at most ten images after left lane 0's first frame, the lanes that join later move the epoch, and an `epoch_clear` then collects on every lane and gives the reference latency (see Training dwell and Epoch moves) |
+| `startup_training` | the right forwarded clock starts 100 us after power-up and every lane sends idle words only until its own training has ended; the right side's first training pass starts before the left one can end, so the collection waits for both, and the first frame must come within the bounds after the later pass; no range of epoch moves, so every frame must have the reference latency, which an `epoch_clear` collection on every lane gives later (see Training dwell) |
+| `startup_skew` | a start-up in which two late lanes of the set train early in their sides' passes: both forwarded clocks run from power-up, the registers keep their reset values (every lane in `epoch_lanes`), every lane has the smallest skew of the generator except left lane 2 (42 bits late) and right lane 18 (48 bits), and each lane sends idle words only until its own training has ended; checked as `startup_training` |
 | `stored_lanes_lost` | the epoch collects on lanes 0, 1, 16 and 17, the only ones with frames; lanes 2, 3, 18 and 19 start their frames as the reference stops for 30 us, lanes 0, 1, 16 and 17 fall silent 10 us into the loss, and the frames must come back without software, with `core_status` read as aligned and `lane_status` showing lanes 2, 3, 18 and 19 aligned and the silent ones not; the other lanes send idle words throughout |
 | `release_lowered` | `release_point` is written from 10 to 8 while images run; every image must have its frame and `tx_underrun` must stay low, and the four images from the write on may have every lane dead and carry no clusters |
 | `pair_count` | variant N only: six images of saturated clusters (output energy 65535) at a `pair_threshold` of 65535, then thresholds equal to the energy of one cluster of the image |
@@ -280,8 +282,12 @@ A lane of `epoch_lanes` that joins after the collection and arrives later than
 the collected lanes moves the epoch onto itself at the next pass from position
 4 to 0 after its first position-0 SOI (image timing, core epoch, step 4).
 Until the move it may be dead at the positions whose release it misses, up to
-nine images after it is aligned, so `late_lane` and `startup_training` allow a
-joining lane to be dead from its first frame to the ninth image after it.
+nine images after it is aligned, so `late_lane` allows a joining lane to be
+dead from its first frame to the ninth image after it. Such a lane has missed
+the collection by a fault, here a first training that found no eye. An
+ordinary start-up makes no move, because no collection opens while a side is
+in its first training pass, so `startup_skew` and `startup_training` name no
+range of moves.
 
 A scenario names a reference image (`latency_reference`) and ranges of images
 in which the epoch may still move (`latency_moves`). The reference latency is
@@ -300,9 +306,10 @@ the next frame (output link). Link errors in the gap after a frame of a move
 range, at most two on each pair and none inside a frame, are therefore held
 until the next frame, and they are allowed only when its latency exceeds that
 of the frame before by a whole number of transmit cycles, 1 to 13. Otherwise
-they fail as link errors. The first pattern start of `startup_training` is
-allowed its cut word up to 1.5 us after the SOI of its first released image,
-before which no frame is sent.
+they fail as link errors. The first pattern start also cuts a word. In
+`startup_skew` and `startup_training` its time is known only within the bounds
+of the first frame, so link errors are allowed there until the SOI of the
+first frame (`quiet_first_frame`) and fail from it on.
 
 ## Training dwell
 
@@ -339,8 +346,9 @@ A dark lane sends zeros, so its training finds no eye and it goes back behind
 the other lanes of its side, and it trains again when it sends idle words. Like
 an idle lane it is dead but still times the latency from its place on the grid.
 
-In `startup_training`, `relock_clocks_lost` and `relock_clocks_late` each lane
-sends idle words only until its own training has ended, so the lanes of a side
+In `startup_skew`, `startup_training`, `relock_clocks_lost` and
+`relock_clocks_late` each lane sends idle words only until its own training has
+ended, so the lanes of a side
 join one after another. After a receive reset the engine takes the lanes in
 lane order, and lane k of a side has its delay at most k + 1 lane trainings plus
 the 2 us margin after the side starts, which is at most 24.9 us (monitor return
@@ -350,18 +358,37 @@ first frame, and may be dead in that image and the two after it, which is the
 settling that the receive section gives (alignment within two images). From the
 third image after its first frame it must be live in every image.
 
-`startup_training` checks that the core does not wait for the training. Left
-lane 0 sends its first frame at about 76 us, while the right side is still held
-by its late forwarded clock. The lane is live from the SOI of that frame, the
-epoch collects on the next position-0 SOI of a live lane of the set (within five
-images), and the images are released from the position-0 image five images
-after the one it aligns on. Every image from that one on, ten images after
-lane 0's first frame at the latest, must have its frame, and the frames
-may be missing only before it. The core is released at about 33 us, before any
-lane can have trained at this dwell, so the bound counts from the lane. A lane
-that joins after the collection may be dead until the ninth image after its
-first frame (see Epoch moves), and the last lane of the right side joins at
-about 910 us. A whole pattern later an `epoch_clear` collects on every lane.
+`startup_skew` and `startup_training` check that the first image after
+configuration waits for the first training pass of both sides and that no lane
+then moves the epoch. The generator stops unless the two passes overlap by the
+figures of the receive section, since a gap between them would let a
+collection open. A side's pass starts at most 24.9 us after its forwarded clock
+runs, and it lasts at least 16 lane trainings of 8 + 128 x (dwell + 21) - 4 +
+29 receive cycles (45.4 us at a dwell of 32), 727 us in all. In
+`startup_training` the right pass therefore starts by 124.9 us, long before the
+left one can end. In both scenarios the late lanes train early in their sides'
+passes and are live at the collection, so the first frame has the reference
+latency. The join images are upper bounds (a lane trains in about 47.2 us here),
+so the last lane of a side can still send idle words when the collection
+opens. It joins later, and the generator stops unless such a lane is no later
+than a live lane of its own side, whose words it cannot overtake in the
+crossing, or a core cycle earlier than every live lane, so that it moves
+nothing. Frames may be missing only before the first frame, and from the
+position-0 image five images after the last join image at the latest.
+
+The testbench takes the end of each side's first training pass (T, the later of
+the two) from `first_pass` of the training engines. `first_training` falls at
+most 3 core cycles (32 ns) after T, and the collection opens at the next
+position-0 SOI of a live lane of the set that reaches the epoch control. That
+SOI leaves the pins less than 5 images after T plus those cycles, and no
+earlier than T less the time from the pins to the epoch control (the word, 8
+receive cycles to the buffer, up to 4 core cycles of crossing and two
+registers, about 150 ns, taken as 300 ns). The images are released from the
+position-0 image five images after it, and the slowest CRC word of an image
+comes 35 words (1.167 us) after its SOI plus the skew spread. The slowest CRC
+word of the first frame's image must therefore come between T + 7.267 us and T
++ 13.999 us plus the skew spread and the drift swing (14.079 us in
+`startup_skew`, 14.031 us in `startup_training`).
 
 The top level therefore never trains a lane on a running link. That case, at the
 full dwell and with jitter, is checked by the receive unit testbench. A dwell of
@@ -454,6 +481,9 @@ never driven, to time the releases and to count the accesses that a request
 executes. A scenario whose parts are missing (shell, core of the variant,
 output formatter, transmit link, the parameter or the instances) fails as not
 built.
+
+`l1calo_shell` must have the two-bit `first_pass` of its training engines, one
+bit a side, which the testbench watches (`TB_SHELL`) to time the first frame.
 
 `+corrupt_fcs=N` spoils the FCS of the Nth frame that the PHY sends to the
 board, and `+corrupt_response=N` that of the Nth frame from the board, so that
