@@ -19,7 +19,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -O2 \
     --top-module tb_shell -Mdir "$BUILD/shell" -I"$HERE" \
     $HERE/shell_tb_pkg.sv $HERE/lane_model.sv $HERE/tb_shell.sv $RTL > "$BUILD/shell.build.log" 2>&1 \
     || { echo "FAIL build tb_shell (see $BUILD/shell.build.log)"; exit 1; }
-for test in ${TESTS:-schedule swap hot align relock reset settings timeout errors error_burst map_read collect_training collect_latest_late release_decrease}; do
+for test in ${TESTS:-schedule swap hot align relock reset settings timeout errors error_burst map_read collect_training collect_waits_training collect_latest_late release_decrease}; do
     "$BUILD/shell/Vtb_shell" +test=$test > "$BUILD/$test.log" 2>&1 || failed=1
     grep -E "^(PASS|FAIL)" "$BUILD/$test.log" || { echo "FAIL $test (no verdict, see $BUILD/$test.log)"; failed=1; }
 done

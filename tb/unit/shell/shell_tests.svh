@@ -918,8 +918,9 @@ task automatic test_map_read();
     wait_images(1);
 endtask
 
-// the epoch collects at once on the left side while the right side still trains;
-// the slowest lane trains last, and the epoch moves onto it without an arrival error
+// the epoch collects at once on the left lanes while the right lanes are down, as when they missed
+// the collection by a fault; they come back one after another, the slowest last, and the epoch
+// moves onto it without an arrival error
 task automatic test_collect_training();
     logic [31:0] data;
     int running_cycles;
@@ -956,6 +957,91 @@ task automatic test_collect_training();
     check(dead_masks_seen == '0, $sformatf("lanes %08x dead in some images after the move", dead_masks_seen));
     read_register(16'h0021, data);
     check(data == 32'd0, $sformatf("%0d arrival errors after the move", data));
+endtask
+
+// A side in its first training pass holds the collection after epoch_clear, although every lane
+// is aligned. Once the pass has ended, the next position-0 soi collects every lane and the epoch
+// does not move after it.
+task automatic collect_after_training(input int side);
+    logic [31:0] data;
+    int          waited;
+    int          running_cycles;
+    longint      released;
+    longint      first_soi;
+    longint      starts [$];
+    longint      last_start;
+    string       name;
+
+    name = side == 0 ? "left" : "right";
+    wait_images(3);
+    first_training[side] = 1'b1;
+    wait_image_offset(30);
+    write_register(16'h0001, 32'd1);
+    waited = 0;
+    while (epoch_running && waited < PERIOD) begin
+        wait_core(1);
+        waited++;
+    end
+    check(!epoch_running, $sformatf("%s pass: epoch_clear did not stop the epoch", name));
+
+    // four patterns, each with a position-0 soi of every lane
+    running_cycles = 0;
+    repeat (4 * 5 * PERIOD) begin
+        wait_core(1);
+        if (epoch_running)
+            running_cycles++;
+    end
+    check(running_cycles == 0, $sformatf("%s pass: epoch ran for %0d cycles during the first training pass", name,
+                                         running_cycles));
+
+    // end the pass away from the position-0 sois, so that the next ones come in one burst
+    while (dut.side_soi_start == '0)
+        wait_core(1);
+    wait_core(60);
+    first_training[side] = 1'b0;
+    released = now;
+    while (dut.side_soi_start == '0 && !epoch_running && now < released + 2 * 5 * PERIOD)
+        wait_core(1);
+    first_soi = now;
+    check(!epoch_running, $sformatf("%s pass: epoch running %0d cycles after the pass, before the next position-0 soi",
+                                    name, now - released));
+    while (!epoch_running && now < first_soi + 16)
+        wait_core(1);
+    check(epoch_running, $sformatf("%s pass: no collection within 16 cycles of the first position-0 soi after the pass",
+                                   name));
+    if (!epoch_running)
+        return;
+    $display("%s pass: held for %0d cycles, epoch running %0d cycles after the pass and %0d after the next position-0 soi",
+             name, 4 * 5 * PERIOD, now - released, now - first_soi);
+    check(dut.u_epoch_control.collected == '1, $sformatf("%s pass: the collection saw lanes %08x", name,
+                                                         dut.u_epoch_control.collected));
+
+    last_start = pattern_start_cycle;
+    dead_masks_seen = '0;
+    while (starts.size() < 5) begin
+        wait_core(1);
+        check(dut.u_epoch_control.move_cycles == '0, $sformatf("%s pass: an epoch move of %0d cycles is pending", name,
+                                                               dut.u_epoch_control.move_cycles));
+        if (pattern_start_cycle != last_start) begin
+            last_start = pattern_start_cycle;
+            starts.push_back(last_start);
+        end
+    end
+    for (int i = 1; i < starts.size(); i++)
+        check(starts[i] - starts[i - 1] == 5 * PERIOD,
+              $sformatf("%s pass: pattern %0d after the collection took %0d cycles", name, i, starts[i] - starts[i - 1]));
+    phase_lane = SLOWEST;
+    wait_images(1);
+    check(phase_of_last() == longint'(release_point_now + 1),
+          $sformatf("%s pass: slot 0 released %0d cycles after the slowest soi", name, phase_of_last()));
+    check(dead_masks_seen == '0, $sformatf("%s pass: lanes %08x dead after the collection", name, dead_masks_seen));
+    read_register(16'h0021, data);
+    check(data == 32'd0, $sformatf("%s pass: %0d arrival errors after the collection", name, data));
+endtask
+
+task automatic test_collect_waits_training();
+    collect_after_training(0);
+    collect_after_training(1);
 endtask
 
 // The collection's latest lane comes one cycle later at the next position-0 soi, before any lane

@@ -601,6 +601,7 @@ module tb_shell;
             "relock_reset": test_relock_reset();
             "relock_new_lanes": test_relock_new_lanes();
             "collect_training": test_collect_training();
+            "collect_waits_training": test_collect_waits_training();
             "collect_latest_late": test_collect_latest_late();
             "release_decrease": test_release_decrease();
             "reset":    test_reset();
