@@ -373,8 +373,9 @@ so the last lane of a side can still send idle words when the collection
 opens. It joins later, and the generator stops unless such a lane is no later
 than a live lane of its own side, whose words it cannot overtake in the
 crossing, or a core cycle earlier than every live lane, so that it moves
-nothing. Frames may be missing only before the first frame, and from the
-position-0 image five images after the last join image at the latest.
+nothing. Frames may be missing only before the first frame, and every image
+from the position-0 image five images after the first position-0 image of the
+last join on must have its frame.
 
 The testbench takes the end of each side's first training pass (T, the later of
 the two) from `first_pass` of the training engines. `first_training` falls at
