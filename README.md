@@ -189,22 +189,25 @@ present.
 - The receive lanes of a side share one training engine, so a receive reset
   retrains the 16 lanes one after another, up to 7.4 ms at the full dwell. A lane
   that loses alignment first retries at its present delay.
-- No collection opens while either side is in its first training pass, so the
-  first image after configuration waits for the training of both sides (up to
-  7.4 ms at the full dwell), and an ordinary start-up makes no epoch move
-  (image timing, Core epoch). A lane of `epoch_lanes` that misses the
-  collection by a fault (a failed first training, a side held in reset, a loss
-  of alignment in the collected image) and arrives later than every collected
-  lane still moves the epoch and the transmit pattern onto itself. Until then
-  the latency from the slowest lane of the set is lower by up to 8 core cycles,
-  the move restarts the output word grid between frames (the far end must
-  realign on the idle words' commas), and the lane is dead at the positions it
-  misses, up to nine images. A board reset keeps the stored arrivals and makes
-  no moves. Scenarios `startup_skew` and `startup_training` judge the start-up
-  (no move, every frame at the latency of a later `epoch_clear` collection),
-  and `late_lane` the move (652.8 ns from the move on, the same as after its
-  `epoch_clear`). A fixed margin for a lane not yet trained would put a board
-  without skew at about 736 ns (design review R6-1).
+- No epoch collection opens while a side is in its first training pass after
+  its receive reset, which ends three image periods after the side's last lane
+  has trained. After configuration the first image therefore waits for the
+  training of both sides (up to 7.4 ms at the design's dwell), and an ordinary
+  start-up makes no epoch move (image timing, Core epoch). The same wait holds
+  a collection after `epoch_clear` or after a relock in which every lane with a
+  stored arrival is down, together with any pending map swap, and receive
+  resets repeated faster than a training pass hold it for as long as they last.
+  A lane of `epoch_lanes` that misses the collection by a fault (a failed first
+  training, a side held in reset, a loss of alignment in the collected image)
+  and arrives later than every collected lane still moves the epoch and the
+  transmit pattern onto itself. Until then the latency from the slowest lane
+  of the set is lower by up to 8 core cycles, the move restarts the output word
+  grid between frames (the far end must realign on the idle words' commas),
+  and the lane is dead at the positions it misses, up to nine images. A board
+  reset keeps the stored arrivals and makes no moves. Scenarios `startup_skew`
+  and `startup_training` judge the start-up (no move, every frame at the
+  latency of a later `epoch_clear` collection), and `late_lane` the move
+  (652.8 ns from the move on, the same as after its `epoch_clear`).
 - After a core reset or a relock the output resumes five images after the
   aligning image, because images are released only from the first pattern start
   after an alignment.
