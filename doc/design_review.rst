@@ -12,7 +12,8 @@ N cluster core design alone, added six (R4-1 to R4-6). A fifth review, of the
 lock phase check that takes its image grid from every lane, added ten (R5-1 to
 R5-10). A sixth review, of the receive divider edge check, the unchecked run and
 the epoch move for a lane that joins after the collection, added nine (R6-1 to
-R6-9). Three changes came before the
+R6-9). A seventh review, of the collection's wait for the first training pass,
+added eight (R7-1 to R7-8). Three changes came before the
 third review and were not reviewed independently: the move of the output link
 to the left side (DR-11), the receive lane's retry at its present delay before
 a full retrain, and the merged cluster keeping only the surviving seed's window
@@ -228,13 +229,13 @@ table.
    * - R6-1
      - With the collection opened at the first trained lane, each later lane of the set that arrives later than every earlier one moves the epoch. In a first alignment after configuration the latency from the slowest lane of the set is then up to 8 core cycles (85 ns) short until the last move, and each move restarts the output word grid.
      - high
-     - No design keeps both the first release at once and one latency from the slowest lane, because that lane's place is unknown until it has trained, and a fixed margin for it puts a board without skew at about 736 ns, over the 700 ns limit. The stored arrivals are kept through the board reset, so only a first alignment after configuration or ``epoch_clear`` makes moves. The latency is final from the last move on, and the far end realigns on the idle words' commas (image timing, Core epoch; lane link). This is a stated limit.
-     - Top-level scenario ``startup_training`` of ``make sim-faults`` (right forwarded clock 100 us late, each lane silent until its own training ends): the first frame within ten images of left lane 0's first frame, every frame from the last move on at the latency of a later ``epoch_clear`` collection, earlier frames lower by whole transmit cycles and never falling: passes in both variants; at ``855bb9f`` no frame came until both sides had trained. ``late_lane`` judged the same way: passes.
+     - No collection opens while a side is in its first training pass (image timing, Core epoch), so an ordinary start-up collects with every trained lane live and makes no move. The first image after configuration waits for the training of both sides (up to 7.4 ms at the design's dwell). The move stays for a lane that misses the collection by a fault.
+     - Top-level scenarios ``startup_skew`` (lanes 2 and 18 42 and 48 bits late, both sides training from power-up) and ``startup_training`` (right forwarded clock 100 us late) of ``make sim-faults``: no move allowed, every frame at the latency of a later ``epoch_clear`` collection; pass in both variants, and fail at ``dad8c03`` (frames at 575.1 ns against 655.1 ns, and link errors). ``late_lane`` (the move after a failed first training): passes.
    * - R6-2
      - The transmit restart of a move falls between frames only for some output word offsets, and the range of release points stated for it assumed a core 28 cycles from row 29 to the empty result. With the present 29, a release point of 36 gives W = 53, and a move cuts the frame of grid place 116.
      - low
      - Range corrected to release points 0 to 35 (image timing, Output pattern).
-     - No test moves the epoch at W = 52 or 53. The reset values (R = 10, W = 44) are run by ``late_lane`` and ``startup_training``: pass.
+     - No test moves the epoch at W = 52 or 53. The reset values (R = 10, W = 44) are run by ``late_lane``: passes.
    * - R6-3
      - With a release point of 0 to 2 the launch point (cycle 117 to 119 of position 4) comes at or before the first held cycle of a move, so the first image after the move is launched on the old timing, against the text.
      - low
@@ -270,3 +271,43 @@ table.
      - low
      - Reason corrected in ``constraints/crossings.csv``, as in the clock crossings table. The bound is unchanged.
      - The crossing check of the place-and-route runs (``runs/pnr``).
+   * - R7-1
+     - The first training pass ended when the last lane had finished its training, but that lane aligns up to two image periods later. A collection on a position-0 SOI in that gap left it out, and it then moved the epoch at start-up.
+     - high
+     - The pass ends three image periods (576 receive cycles) after the side's last lane has trained (receive lanes, Training).
+     - Receive unit testbench: ``first_pass`` high until 577 receive cycles after the last lane's training and the lane trained last aligned before it falls; passes, and fails with the wait set to 1, 575 or 577 cycles. A top-level probe with the last lane's first frame one image after a position-0 SOI 114 ns before the pass end failed at ``088ae5c`` (627.9 to 647.9 ns).
+   * - R7-2
+     - Scenario ``startup_training`` still judged a first frame within ten images of left lane 0's first frame, which the wait forbids.
+     - high
+     - Re-judged: no move, every frame at the reference latency, the first frame within a bound from the end of the later side's pass.
+     - ``startup_training``: passes in both variants; fails at ``dad8c03``.
+   * - R7-3
+     - No check in ``make test`` failed without the wait, because the short scenarios train every lane together and the shell testbench held ``first_training`` low.
+     - medium
+     - ``startup_skew`` and ``startup_training`` run in ``make sim-faults``, which ``make test`` runs, and the shell testbench holds each side's pass high in turn.
+     - Shell unit test ``collect_waits_training``: passes, and fails at ``dad8c03`` (the epoch ran 1,847 and 1,728 cycles during the passes).
+   * - R7-4
+     - The README, row R6-1, the testbench description and the image timing text still stated the first release at once and the moves at start-up.
+     - medium
+     - Texts corrected.
+     - Read against the RTL. ``make docs`` does not check content.
+   * - R7-5
+     - The crossing table said that a change of ``first_training`` taken one core cycle late moves the collection by at most one image. It moves it by one pattern of five images.
+     - low
+     - Text corrected.
+     - None needed.
+   * - R7-6
+     - A collection after ``epoch_clear``, or after a relock in which every lane with a stored arrival is down, waits while a side is in its first pass after a receive reset, up to 7.4 ms, with any pending map swap, and no text stated it.
+     - medium
+     - Stated in the interface document and in image timing, Core epoch.
+     - Shell unit test ``collect_waits_training`` (``epoch_clear`` with each side's pass held high): passes. The pending swap is run at start-up by ``startup_training``: passes.
+   * - R7-7
+     - Receive resets repeated faster than a training pass hold every collection for as long as they last.
+     - low
+     - Stated as a limit (image timing, Core epoch). A side whose resets repeat that fast has no lane to give.
+     - No test.
+   * - R7-8
+     - The synchronizer of ``first_pass`` sat with the side's training engine at the device edge, so its output crossed the device into the collection logic in one core cycle.
+     - medium
+     - The ``sync_level`` is in the shell core beside the epoch control.
+     - Place and route of both variants (``runs/pnr``).
