@@ -97,7 +97,7 @@ module eth_tx #(
     logic grant_arp, grant_response, grant_echo, grant_readout;
 
     assign start = grant_arp || grant_response || grant_echo || grant_readout;
-    assign ready_next = !start && (state == IDLE || (state == GAP && count >= 4'(GAP_BYTES - 2)));
+    assign ready_next = !start && (state == IDLE || (state == GAP && (count == 4'(GAP_BYTES - 2) || count == 4'(GAP_BYTES - 1))));
     assign arp_take = grant_arp;
     assign response_take = grant_response;
     assign echo_take = grant_echo;
@@ -109,58 +109,89 @@ module eth_tx #(
     logic [7:0] header_byte, header_byte_ahead;
     logic [5:0] ahead;
 
-    // ARP or IPv4 with don't-fragment, identification 0 and TTL 64; UDP checksum 0
-    logic arp;
-
-    assign arp = kind == KIND_ARP;
+    // ARP or IPv4 with don't-fragment, identification 0 and TTL 64; UDP checksum 0.
+    // Each entry holds the ARP byte above the IPv4 byte.
+    logic [15:0] header_pair [0:47];
+    logic [7:0]  arp_table [0:47];
+    logic [7:0]  ip_table [0:47];
 
     always_comb begin
-        case (ahead)
-            6'd0: header_byte_ahead = destination_mac[47:40];
-            6'd1: header_byte_ahead = destination_mac[39:32];
-            6'd2: header_byte_ahead = destination_mac[31:24];
-            6'd3: header_byte_ahead = destination_mac[23:16];
-            6'd4: header_byte_ahead = destination_mac[15:8];
-            6'd5: header_byte_ahead = destination_mac[7:0];
-            6'd6: header_byte_ahead = board_mac[47:40];
-            6'd7: header_byte_ahead = board_mac[39:32];
-            6'd8: header_byte_ahead = board_mac[31:24];
-            6'd9: header_byte_ahead = board_mac[23:16];
-            6'd10: header_byte_ahead = board_mac[15:8];
-            6'd11: header_byte_ahead = board_mac[7:0];
-            6'd12: header_byte_ahead = 8'h08;
-            6'd13: header_byte_ahead = arp ? 8'h06 : 8'h00;
-            6'd14: header_byte_ahead = arp ? 8'h00 : 8'h45;
-            6'd15: header_byte_ahead = arp ? 8'h01 : 8'h00;
-            6'd16: header_byte_ahead = arp ? 8'h08 : ip_length[15:8];
-            6'd17: header_byte_ahead = arp ? 8'h00 : ip_length[7:0];
-            6'd18: header_byte_ahead = arp ? 8'h06 : 8'h00;
-            6'd19: header_byte_ahead = arp ? 8'h04 : 8'h00;
-            6'd20: header_byte_ahead = arp ? 8'h00 : 8'h40;
-            6'd21: header_byte_ahead = arp ? 8'h02 : 8'h00;
-            6'd22: header_byte_ahead = arp ? board_mac[47:40] : 8'h40;
-            6'd23: header_byte_ahead = arp ? board_mac[39:32] : protocol;
-            6'd24: header_byte_ahead = arp ? board_mac[31:24] : ip_checksum[15:8];
-            6'd25: header_byte_ahead = arp ? board_mac[23:16] : ip_checksum[7:0];
-            6'd26: header_byte_ahead = arp ? board_mac[15:8] : board_ip[31:24];
-            6'd27: header_byte_ahead = arp ? board_mac[7:0] : board_ip[23:16];
-            6'd28: header_byte_ahead = arp ? board_ip[31:24] : board_ip[15:8];
-            6'd29: header_byte_ahead = arp ? board_ip[23:16] : board_ip[7:0];
-            6'd30: header_byte_ahead = arp ? board_ip[15:8] : destination_ip[31:24];
-            6'd31: header_byte_ahead = arp ? board_ip[7:0] : destination_ip[23:16];
-            6'd32: header_byte_ahead = arp ? target_mac[47:40] : destination_ip[15:8];
-            6'd33: header_byte_ahead = arp ? target_mac[39:32] : destination_ip[7:0];
-            6'd34: header_byte_ahead = arp ? target_mac[31:24] : source_port[15:8];
-            6'd35: header_byte_ahead = arp ? target_mac[23:16] : source_port[7:0];
-            6'd36: header_byte_ahead = arp ? target_mac[15:8] : destination_port[15:8];
-            6'd37: header_byte_ahead = arp ? target_mac[7:0] : destination_port[7:0];
-            6'd38: header_byte_ahead = arp ? destination_ip[31:24] : udp_length[15:8];
-            6'd39: header_byte_ahead = arp ? destination_ip[23:16] : udp_length[7:0];
-            6'd40: header_byte_ahead = arp ? destination_ip[15:8] : 8'h00;
-            6'd41: header_byte_ahead = arp ? destination_ip[7:0] : 8'h00;
-            default: header_byte_ahead = 8'h00;
-        endcase
+        for (int entry = 42; entry < 48; entry++)
+            header_pair[entry] = 16'h0000;
+        for (int octet = 0; octet < 6; octet++) begin
+            header_pair[octet]     = {2{destination_mac[8 * (5 - octet) +: 8]}};
+            header_pair[6 + octet] = {2{board_mac[8 * (5 - octet) +: 8]}};
+        end
+        header_pair[12] = 16'h0808;
+        header_pair[13] = {8'h06, 8'h00};
+        header_pair[14] = {8'h00, 8'h45};
+        header_pair[15] = {8'h01, 8'h00};
+        header_pair[16] = {8'h08, ip_length[15:8]};
+        header_pair[17] = {8'h00, ip_length[7:0]};
+        header_pair[18] = {8'h06, 8'h00};
+        header_pair[19] = {8'h04, 8'h00};
+        header_pair[20] = {8'h00, 8'h40};
+        header_pair[21] = {8'h02, 8'h00};
+        header_pair[22] = {board_mac[47:40], 8'h40};
+        header_pair[23] = {board_mac[39:32], protocol};
+        header_pair[24] = {board_mac[31:24], ip_checksum[15:8]};
+        header_pair[25] = {board_mac[23:16], ip_checksum[7:0]};
+        header_pair[26] = {board_mac[15:8], board_ip[31:24]};
+        header_pair[27] = {board_mac[7:0], board_ip[23:16]};
+        header_pair[28] = {board_ip[31:24], board_ip[15:8]};
+        header_pair[29] = {board_ip[23:16], board_ip[7:0]};
+        header_pair[30] = {board_ip[15:8], destination_ip[31:24]};
+        header_pair[31] = {board_ip[7:0], destination_ip[23:16]};
+        header_pair[32] = {target_mac[47:40], destination_ip[15:8]};
+        header_pair[33] = {target_mac[39:32], destination_ip[7:0]};
+        header_pair[34] = {target_mac[31:24], source_port[15:8]};
+        header_pair[35] = {target_mac[23:16], source_port[7:0]};
+        header_pair[36] = {target_mac[15:8], destination_port[15:8]};
+        header_pair[37] = {target_mac[7:0], destination_port[7:0]};
+        header_pair[38] = {destination_ip[31:24], udp_length[15:8]};
+        header_pair[39] = {destination_ip[23:16], udp_length[7:0]};
+        header_pair[40] = {destination_ip[15:8], 8'h00};
+        header_pair[41] = {destination_ip[7:0], 8'h00};
+        for (int entry = 0; entry < 48; entry++)
+            {arp_table[entry], ip_table[entry]} = header_pair[entry];
     end
+
+    // the table is read in two registered steps: one byte of each group of eight,
+    // by one-hot selects that already hold the low bits of the next ahead and the
+    // frame kind, then the group by ahead itself. The fields only change at the
+    // start and during the preamble, long before they are read, so reading them a
+    // cycle early is safe.
+    logic       advance_next;
+    logic [7:0] arp_select, ip_select;
+    logic [7:0] group_next [0:5];
+    logic [7:0] group_byte [0:5];
+
+    assign advance_next = !start && ((state == PREAMBLE && count[3:1] == 3'(PREAMBLE_BYTES / 2 - 1))
+                                     || (state == HEADER && !header_ending));
+
+    always_comb begin
+        for (int group = 0; group < 6; group++) begin
+            group_next[group] = 8'h00;
+            for (int entry = 0; entry < 8; entry++)
+                group_next[group] = group_next[group]
+                                    | ({8{arp_select[entry]}} & arp_table[8 * group + entry])
+                                    | ({8{ip_select[entry]}} & ip_table[8 * group + entry]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            arp_select <= {7'd0, grant_arp};
+            ip_select  <= {7'd0, !grant_arp};
+        end else if (advance_next) begin
+            arp_select <= {arp_select[6:0], arp_select[7]};
+            ip_select  <= {ip_select[6:0], ip_select[7]};
+        end
+        for (int group = 0; group < 6; group++)
+            group_byte[group] <= group_next[group];
+    end
+
+    assign header_byte_ahead = ahead[5:3] < 3'd6 ? group_byte[ahead[5:3]] : 8'h00;
 
     // payload words: the response header from registers, then a buffer. The read
     // address runs a word ahead, so a word is ready when the previous one is sent.
