@@ -570,6 +570,21 @@ module eth_rx_parser #(
         end
     end
 
+    // the echo fields load from one term, most of it registered while folding,
+    // because their enable reaches more than a hundred flip-flops. An ARP frame is
+    // never IPv4, so the ARP reply that takes precedence cannot meet an accepted echo.
+    logic echo_candidate, echo_load;
+
+    always_ff @(posedge clk or posedge reset) begin
+        if (reset)
+            echo_candidate <= 1'b0;
+        else
+            echo_candidate <= good && to_board && is_ip && ip_header_ok && ip_fits && is_icmp && !icmp_bad
+                              && icmp_long_enough && echo_fits && length_ok;
+    end
+
+    assign echo_load = deciding && !abort && echo_candidate && ip_checksum_ok && echo_writable;
+
     // reply fields, read only while their valid flag is set
     always_ff @(posedge clk) begin
         if (deciding && !abort && good && length_ok && to_board && arp_accept) begin
@@ -577,7 +592,7 @@ module eth_rx_parser #(
             arp_sender_mac <= sender_mac;
             arp_sender_ip  <= sender_ip;
         end
-        if (deciding && !abort && good && to_board && echo_accept && !(length_ok && arp_accept)) begin
+        if (echo_load) begin
             echo_mac      <= source_mac;
             echo_ip       <= source_ip;
             echo_length   <= ip_payload_length[10:0];
