@@ -93,11 +93,14 @@ module eth_tx #(
     // a frame starts in the cycle after the last gap byte. The source is granted
     // a cycle ahead, from registered requests, because the register engine
     // completes in the cycle of its take; a source holds its request until taken.
-    logic start, ready_next;
+    // open is the state test of ready_next, registered from the cycle before.
+    // Without a start, IDLE and the last gap cycles lead only to IDLE.
+    logic start, ready_next, open, open_next;
     logic grant_arp, grant_response, grant_echo, grant_readout;
 
     assign start = grant_arp || grant_response || grant_echo || grant_readout;
-    assign ready_next = !start && (state == IDLE || (state == GAP && (count == 4'(GAP_BYTES - 2) || count == 4'(GAP_BYTES - 1))));
+    assign ready_next = !start && open;
+    assign open_next = !start && (state == IDLE || (state == GAP && count >= 4'(GAP_BYTES - 3)));
     assign arp_take = grant_arp;
     assign response_take = grant_response;
     assign echo_take = grant_echo;
@@ -226,6 +229,7 @@ module eth_tx #(
             grant_response    <= 1'b0;
             grant_echo        <= 1'b0;
             grant_readout     <= 1'b0;
+            open              <= 1'b1;
             frame_byte_valid  <= 1'b0;
             frame_byte_in_crc <= 1'b0;
             fcs_slot          <= 1'b0;
@@ -234,6 +238,7 @@ module eth_tx #(
             frame_byte_in_crc <= 1'b0;
             fcs_slot          <= 1'b0;
 
+            open           <= open_next;
             grant_arp      <= ready_next && arp_valid;
             grant_response <= ready_next && !arp_valid && response_valid;
             grant_echo     <= ready_next && !arp_valid && !response_valid && echo_valid;
