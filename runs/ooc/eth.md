@@ -155,3 +155,72 @@ of the new reset nets is not known.
   will give it.
 - The crossings were not constrained as asynchronous and their routed delays
   were not bounded against a limit. That belongs to the top-level constraints.
+
+## Header table, grant and echo load
+
+In the routed variant N design `eth_clk` reached 107.4 to 114.0 MHz on the
+four seeds, and its worst paths ran from `ahead` into `header_byte` (seed 3),
+from the parser's input stage through carry chains (seed 4, judged from the
+cell names, which match the out-of-context path below), and from a
+transmitter register into the enable of `echo_length` (seed 1). Out of context
+the header path was also the worst path of seeds 1 and 2 at `4235c53`, six LUT
+levels from `ahead` in 5.83 ns on seed 1. Three changes followed.
+
+- The header table is read in two registered steps. One byte of each group of
+  eight is picked by one-hot selects (`arp_select`, `ip_select`) that hold the
+  low bits of the next `ahead` and the frame kind, and the group is then picked
+  by `ahead`. The bytes on the RGMII side and their cycles are unchanged, but
+  the table now reads its fields two cycles before a byte is sent instead of
+  one.
+- The state test of the grant (`open`) is registered from the cycle before,
+  and it tests the gap count by a constant compare into that register only.
+- The echo reply fields load from `echo_load`, whose main term is registered
+  in the folding cycle. The ARP precedence term was dropped from it, because an
+  ARP frame is never IPv4 and cannot meet an accepted echo.
+
+Both seeds were run with `tb/unit/eth/ooc.sh` before (`4235c53`) and after
+(`a941f34`):
+
+| | LUT4 | CCU2C | FF | `TRELLIS_COMB` | `eth_clk`, seed 1 | seed 2 | `rgmii_rx_clk`, seed 1 | seed 2 |
+|---|---|---|---|---|---|---|---|---|
+| before | 2,473 | 437 | 2,725 | 3,793 | 171.50 MHz | 169.35 MHz | 210.17 MHz | 230.89 MHz |
+| after | 2,342 | 432 | 2,789 | 3,644 | 171.06 MHz | 180.05 MHz | 243.31 MHz | 241.37 MHz |
+
+The logic levels on the named paths were counted in the synthesized netlist
+(LUT4 cells between flip-flops, a carry chain entered from its inputs counted
+as one level):
+
+| Path end | before | after |
+|---|---|---|
+| `header_byte` | 6 | 3 |
+| `group_byte` (new first step) | | 5 at most (group 4), 1 to 4 in the others |
+| the take registers (`grant_echo`, `grant_readout`) | 6 | 4 |
+| enable of `echo_mac`, `echo_ip`, `echo_length`, `echo_checksum` | 4 | 2 |
+
+After the change the worst path of both seeds is in the parser's input stage,
+which was not changed:
+
+```
+Info: 2.13 ns logic, 3.71 ns routing      (seed 1, 5.85 ns, into request_commit's term)
+Info: 2.19 ns logic, 3.36 ns routing      (seed 2, 5.55 ns)
+```
+
+The seed 1 figure did not rise, because its worst path moved to that stage.
+Before the grant change the same seeds reached 187.30 and 175.47 MHz, and the
+first header version, with a binary select of the first step, 182.58 and
+178.16 MHz. A split of the parser's UDP checksum
+term, so that the payload compare entered only its last selection, was tried
+and taken out again, since seed 1 fell to 166.14 MHz with a new path through
+the same stage.
+
+Checks run: `make unit-eth` passes (222 tests, the four-state run included),
+`make unit-readout` passes (3), and the top-level scenarios `registers` and
+`protocol` of variant E pass (479 checks) with an earlier state of the change,
+the parser change and the first header version without the grant change. A Yosys equivalence check of `eth_tx` against `4235c53`
+(`equiv_simple` and `equiv_induct -seq 5`) proves 772 of 788 equal signals,
+the takes and `ready_next` among them, and leaves `frame_byte` unproven,
+because the select state is only right from a frame start. The same check of
+`eth_rx_parser` leaves the 107 echo field bits unproven, since `echo_load`
+assumes that no frame ends in the folding cycle of another. Not run: the full
+design, so the routed effect on the three paths is not known, and seeds 3 and 4
+out of context.
