@@ -215,8 +215,8 @@ the same stage.
 
 Checks run: `make unit-eth` passes (222 tests, the four-state run included),
 `make unit-readout` passes (3), and the top-level scenarios `registers` and
-`protocol` of variant E pass (479 checks) with an earlier state of the change,
-the parser change and the first header version without the grant change. A Yosys equivalence check of `eth_tx` against `4235c53`
+`protocol` of variant E pass (479 checks) at `a941f34`. `make lint` is clean
+for both variants. A Yosys equivalence check of `eth_tx` against `4235c53`
 (`equiv_simple` and `equiv_induct -seq 5`) proves 772 of 788 equal signals,
 the takes and `ready_next` among them, and leaves `frame_byte` unproven,
 because the select state is only right from a frame start. The same check of
