@@ -2,7 +2,7 @@
 SIM_SHORT := images lost_lane rx_resets fwd_clock_stop board_reset ref_loss registers protocol
 SIM_LONG  := $(SIM_SHORT) domain_resets protocol_sweep random_long
 # scenarios of both variants; pair_count runs in variant N only
-SIM_FAULTS := ref_loss_settings late_lane stored_lanes_lost release_lowered startup_training startup_skew
+SIM_FAULTS := ref_loss_settings late_lane stored_lanes_lost release_lowered startup_training startup_skew startup_race
 SIM_RELOCK := relock_silent_anchor relock_anchor_lost relock_left_gone relock_ref_hold relock_fwd_hold \
               relock_left_reset relock_board_reset relock_clocks_lost relock_clocks_late relock_unchecked_split \
               board_reset_stored

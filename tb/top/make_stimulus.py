@@ -1420,7 +1420,7 @@ def reference_collection(scenario, index):
     scenario.latency_reference = realign + 5
 
 
-def startup_in_turn(scenario, clock_ps):
+def startup_in_turn(scenario, clock_ps, known_joins=None):
     """Every lane sends idle words until its own training has ended, the lanes of a side one after
     another from the end of the side's receive reset, at most a monitor return and an edge clock
     start after its forwarded clock runs (clock_ps, a time a side). No collection opens while either
@@ -1437,7 +1437,10 @@ def startup_in_turn(scenario, clock_ps):
     comes between T + 5 images + 35 words - 300 ns and T + 3 core cycles + 10 images + 35 words
     plus the skew spread of the lanes and the drift swing. Frames may be missing only before the
     first frame, and every image from the first release that the upper bounds of training give
-    must have its frame."""
+    must have its frame.
+
+    known_joins gives the first frame of lanes whose training end is known exactly rather than
+    bounded. Such a lane aligns before the pass ends, so it counts as live at the collection."""
     release = scenario.board_reset_release_ps
     pass_start = [max(release, start) + MONITOR_RETURN_PS + CLOCK_START_PS for start in clock_ps]
     pass_end = [max(release, start) + SIDE_LANES * SHORTEST_TRAINING_PS for start in clock_ps]
@@ -1449,6 +1452,9 @@ def startup_in_turn(scenario, clock_ps):
     for spec in scenario.images[:scenario.test_start]:
         spec.dead_allowed = 0
     joins = scenario.lane_joins(pass_start)
+    known_joins = known_joins or {}
+    for lane, join in known_joins.items():
+        joins[lane] = join
     last_join = max(joins)
 
     # The join images are upper bounds, so the last lanes of a side can still send idle words when
@@ -1456,7 +1462,8 @@ def startup_in_turn(scenario, clock_ps):
     # than a live lane of its own side, which its words cannot overtake in the crossing, or it is
     # a core cycle earlier than every live lane.
     skew = scenario.skew_bits
-    live = [lane for lane in range(LANES) if scenario.soi_ps(joins[lane] + 3) <= max(pass_end)]
+    live = [lane for lane in range(LANES)
+            if lane in known_joins or scenario.soi_ps(joins[lane] + 3) <= max(pass_end)]
     latest_live = max(skew[lane] for lane in live)
     for lane in set(range(LANES)) - set(live):
         side_live = [skew[other] for other in live if other // SIDE_LANES == lane // SIDE_LANES]
@@ -1516,6 +1523,66 @@ def startup_training(variant):
     scenario.drift_amplitude_ps = (70.0, 90.0)
     scenario.events.append(("fwdstop", 1, 0, late_clock_ps))
     startup_in_turn(scenario, (0, late_clock_ps))
+    scenario.safe_content()
+    return scenario
+
+
+# End of the last training of a side in the startup_race layout at the testbench dwell. Both sides
+# report their pass end at 775.237 us in startup_skew, whose clocks and skew fractions this layout
+# shares, and the last train_done comes 577 receive cycles before it. The right side is taken.
+RACE_TRAINED_PS = 775_237_000 - 577 * RX_CYCLE_PS
+RACE_SIDE = 1
+# the first pass used to end two receive cycles after the last training, and first_training
+# follows within three core cycles; an SOI that leaves the pins less than its word and the eight
+# receive cycles to the buffer before that reaches the epoch control after the pass
+RACE_LEAD_PS = WORD_PS + 8 * RX_CYCLE_PS - 2 * RX_CYCLE_PS - TRAINING_SYNC_PS
+
+
+def startup_race(variant):
+    """As startup_skew, but only the last lane of the right side is late (48 bits, so the latest
+    lane of the set), and the grid puts a position-0 SOI just before that lane has finished its
+    training. The lane sends idle words in that image and frames from the next one, as a lane in
+    Hunt at the full dwell would, so it aligns only on the SOI of the image after.
+
+    The pass ends 577 receive cycles (3.847 us) after the last train_done, at 775.237 us, so the
+    training ends at 771.390 us. A lead of 23 words puts the position-0 SOI at 771.350 us, 40 ns
+    before it, and the lane's first frame at 772.650 us, 1.260 us after it. The SOI is at the
+    epoch control before the pass ends, and the next position-0 SOI, at 777.750 us, is the first
+    after the pass and opens the collection with the lane aligned. Its first release is the
+    position-0 image after that, whose slowest CRC word comes at about 785.40 us, 10.16 us after
+    the pass end and inside the bounds of startup_in_turn.
+
+    A pass that ended two receive cycles after the last training left a window from there to the
+    lane's alignment, at most two image periods after the training. An SOI that leaves the pins
+    less than RACE_LEAD_PS before the training end reaches the epoch control after first_training
+    has fallen, so there it opens a collection without the lane, which then moves the epoch. The
+    generator stops unless the SOI is within RACE_LEAD_PS before the training end and the lane's
+    first frame after the training end and within two image periods of it. Both sides end their
+    passes together here, and the figure of the training end holds at the testbench dwell only."""
+    if TRAINING_DWELL != TESTBENCH_DWELL:
+        raise SystemExit(f"startup_race: the training end is known at a dwell of {TESTBENCH_DWELL} only")
+    lane = RACE_SIDE * SIDE_LANES + SIDE_LANES - 1
+    scenario = Scenario("startup_race", variant, 227, 3, trained_together=False)
+    scenario.plain_registers = True
+    scenario.lane_skew(1)
+    scenario.skew_bits[lane] += 48
+
+    # shift the grid until a position-0 SOI falls in the last RACE_LEAD_PS before the training end
+    race = None
+    for lead in range(1, link.word_grid(5) + 1):
+        scenario.lead_words = lead
+        race = scenario.first_index_after(RACE_TRAINED_PS - RACE_LEAD_PS, position=0)
+        if scenario.soi_ps(race) < RACE_TRAINED_PS:
+            break
+    soi_ps = scenario.soi_ps(race)
+    aligned_ps = scenario.soi_ps(race + 1)
+    if not (RACE_TRAINED_PS - RACE_LEAD_PS <= soi_ps < RACE_TRAINED_PS < aligned_ps
+            <= RACE_TRAINED_PS + 2 * IMAGE_PS):
+        raise SystemExit("startup_race: the position-0 SOI misses the window before the last training end")
+    if max(scenario.skew_bits) != scenario.skew_bits[lane]:
+        raise SystemExit(f"startup_race: lane {lane} is not the latest lane of the set")
+
+    startup_in_turn(scenario, (0, 0), known_joins={lane: race + 1})
     scenario.safe_content()
     return scenario
 
@@ -1648,6 +1715,7 @@ SCENARIOS = {
     "relock_unchecked_split": relock_unchecked_split,
     "startup_training": startup_training,
     "startup_skew": startup_skew,
+    "startup_race": startup_race,
 }
 
 

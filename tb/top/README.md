@@ -136,6 +136,7 @@ generator refuses an image whose expectation does depend on them.
 | `late_lane` | left lane 2 (42 bits late) and right lane 18 (48 bits) are dark until the first test image, so the epoch collects without them; they train and join, the epoch moves onto the later of them, and they may be dead until the tenth image after their first frames; from then on every lane must be live at the reference latency, which is that of the first release after a later `epoch_clear` collection on every lane |
 | `startup_training` | the right forwarded clock starts 100 us after power-up and every lane sends idle words only until its own training has ended; the right side's first training pass starts before the left one can end, so the collection waits for both, and the first frame must come within the bounds after the later pass; no range of epoch moves, so every frame must have the reference latency, which an `epoch_clear` collection on every lane gives later (see Training dwell) |
 | `startup_skew` | a start-up in which two late lanes of the set train early in their sides' passes: both forwarded clocks run from power-up, the registers keep their reset values (every lane in `epoch_lanes`), every lane has the smallest skew of the generator except left lane 2 (42 bits late) and right lane 18 (48 bits), and each lane sends idle words only until its own training has ended; checked as `startup_training` |
+| `startup_race` | as `startup_skew`, but only right lane 31 is late (48 bits); the grid puts a position-0 SOI less than 41 ns before that lane, the last of the later side, has finished its training, and the lane sends idle words in that image and frames from the next one; checked as `startup_training` |
 | `stored_lanes_lost` | the epoch collects on lanes 0, 1, 16 and 17, the only ones with frames; lanes 2, 3, 18 and 19 start their frames as the reference stops for 30 us, lanes 0, 1, 16 and 17 fall silent 10 us into the loss, and the frames must come back without software, with `core_status` read as aligned and `lane_status` showing lanes 2, 3, 18 and 19 aligned and the silent ones not; the other lanes send idle words throughout |
 | `release_lowered` | `release_point` is written from 10 to 8 while images run; every image must have its frame and `tx_underrun` must stay low, and the four images from the write on may have every lane dead and carry no clusters |
 | `pair_count` | variant N only: six images of saturated clusters (output energy 65535) at a `pair_threshold` of 65535, then thresholds equal to the energy of one cluster of the image |
@@ -368,7 +369,15 @@ runs, and it lasts at least 16 lane trainings of 8 + 128 x (dwell + 21) - 4 +
 `startup_training` the right pass therefore starts by 124.9 us, long before the
 left one can end. In both scenarios the late lanes train early in their sides'
 passes and are live at the collection, so the first frame has the reference
-latency. The join images are upper bounds (a lane trains in about 47.2 us here),
+latency. `startup_race` makes the latest lane the last one trained, and its
+training ends just after a position-0 SOI, which then reaches the epoch
+control after the last training. The lane aligns only on the SOI of the next
+image, so a pass that ended with the last training would collect without it.
+The pass lasts three image periods more, and the collection waits for the next
+position-0 SOI. The generator takes the end of that training from the pass end
+that the testbench reports at a dwell of 32, less 577 receive cycles, and
+stops when the SOI leaves the window between 41 ns before it and the lane's
+alignment. The join images are upper bounds (a lane trains in about 47.2 us here),
 so the last lane of a side can still send idle words when the collection
 opens. It joins later, and the generator stops unless such a lane is no later
 than a live lane of its own side, whose words it cannot overtake in the
