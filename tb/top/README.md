@@ -287,8 +287,8 @@ nine images after it is aligned, so `late_lane` allows a joining lane to be
 dead from its first frame to the ninth image after it. Such a lane has missed
 the collection by a fault, here a first training that found no eye. An
 ordinary start-up makes no move, because no collection opens while a side is
-in its first training pass, so `startup_skew` and `startup_training` name no
-range of moves.
+in its first training pass, so `startup_skew`, `startup_training` and
+`startup_race` name no range of moves.
 
 A scenario names a reference image (`latency_reference`) and ranges of images
 in which the epoch may still move (`latency_moves`). The reference latency is
@@ -307,8 +307,8 @@ the next frame (output link). Link errors in the gap after a frame of a move
 range, at most two on each pair and none inside a frame, are therefore held
 until the next frame, and they are allowed only when its latency exceeds that
 of the frame before by a whole number of transmit cycles, 1 to 13. Otherwise
-they fail as link errors. The first pattern start also cuts a word. In
-`startup_skew` and `startup_training` its time is known only within the bounds
+they fail as link errors. The first pattern start also cuts a word. In the
+`startup_` scenarios its time is known only within the bounds
 of the first frame, so link errors are allowed there until the SOI of the
 first frame (`quiet_first_frame`) and fail from it on.
 
@@ -347,38 +347,37 @@ A dark lane sends zeros, so its training finds no eye and it goes back behind
 the other lanes of its side, and it trains again when it sends idle words. Like
 an idle lane it is dead but still times the latency from its place on the grid.
 
-In `startup_skew`, `startup_training`, `relock_clocks_lost` and
-`relock_clocks_late` each lane sends idle words only until its own training has
-ended, so the lanes of a side
-join one after another. After a receive reset the engine takes the lanes in
-lane order, and lane k of a side has its delay at most k + 1 lane trainings plus
-the 2 us margin after the side starts, which is at most 24.9 us (monitor return
-and edge clock start) after the board reset ends or the side's forwarded clock
-returns. The lane sends frames from the next image on, aligns on the SOI of its
-first frame, and may be dead in that image and the two after it, which is the
-settling that the receive section gives (alignment within two images). From the
-third image after its first frame it must be live in every image.
+In the `startup_` scenarios, `relock_clocks_lost` and `relock_clocks_late` each
+lane sends idle words only until its own training has ended, so the lanes of a
+side join one after another. After a receive reset the engine takes the lanes
+in lane order, and lane k of a side has its delay at most k + 1 lane trainings
+plus the 2 us margin after the side starts, which is at most 24.9 us (monitor
+return and edge clock start) after the board reset ends or the side's forwarded
+clock returns. The lane sends frames from the next image on, aligns on the SOI
+of its first frame, and may be dead in that image and the two after it, which
+is the settling that the receive section gives (alignment within two images).
+From the third image after its first frame it must be live in every image.
 
-`startup_skew` and `startup_training` check that the first image after
-configuration waits for the first training pass of both sides and that no lane
-then moves the epoch. The generator stops unless the two passes overlap by the
-figures of the receive section, since a gap between them would let a
-collection open. A side's pass starts at most 24.9 us after its forwarded clock
-runs, and it lasts at least 16 lane trainings of 8 + 128 x (dwell + 21) - 4 +
-29 receive cycles (45.4 us at a dwell of 32), 727 us in all. In
-`startup_training` the right pass therefore starts by 124.9 us, long before the
-left one can end. In both scenarios the late lanes train early in their sides'
-passes and are live at the collection, so the first frame has the reference
-latency. `startup_race` makes the latest lane the last one trained, and its
-training ends just after a position-0 SOI, which then reaches the epoch
+The `startup_` scenarios check that the first image after configuration waits
+for the first training pass of both sides and that no lane then moves the
+epoch. The generator stops unless the two passes overlap by the figures of the
+receive section, since a gap between them would let a collection open. A side's
+pass starts at most 24.9 us after its forwarded clock runs, and it lasts at
+least 16 lane trainings of 8 + 128 x (dwell + 21) - 4 + 29 receive cycles (45.4
+us at a dwell of 32), 727 us in all. In `startup_training` the right pass
+therefore starts by 124.9 us, long before the left one can end. In
+`startup_skew` and `startup_training` the late lanes train early in their
+sides' passes and are live at the collection, so the first frame has the
+reference latency. `startup_race` makes the latest lane the last one trained,
+and its training ends just after a position-0 SOI, which then reaches the epoch
 control after the last training. The lane aligns only on the SOI of the next
 image, so a pass that ended with the last training would collect without it.
 The pass lasts three image periods more, and the collection waits for the next
 position-0 SOI. The generator takes the end of that training from the pass end
-that the testbench reports at a dwell of 32, less 577 receive cycles, and
-stops when the SOI leaves the window between 41 ns before it and the lane's
-alignment. The join images are upper bounds (a lane trains in about 47.2 us here),
-so the last lane of a side can still send idle words when the collection
+that the testbench reports at a dwell of 32, less 577 receive cycles, and stops
+when the SOI leaves the window between 41 ns before it and the lane's
+alignment. The join images are upper bounds (a lane trains in about 47.2 us
+here), so the last lane of a side can still send idle words when the collection
 opens. It joins later, and the generator stops unless such a lane is no later
 than a live lane of its own side, whose words it cannot overtake in the
 crossing, or a core cycle earlier than every live lane, so that it moves
