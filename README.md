@@ -57,7 +57,7 @@ Other targets, run outside continuous integration:
 | `make area VARIANT=E` | synthesis with the hierarchy kept, counts by unit of the customer's estimate |
 | `make release-pnr VARIANT=E` | one variant (`VARIANT=N` for the other) on four seeds, with the summary table |
 | `make sim-long` | long top-level runs with random images |
-| `make sim-faults` | top-level scenarios of the settings and live bank through a relock, a lane that joins after the collection, a relock without the lanes that have stored arrivals, a lowered release point, start-ups with a side that trains late and with two late lanes (both variants) and the pair count (variant N) |
+| `make sim-faults` | top-level scenarios of the settings and live bank through a relock, a lane that joins after the collection, a relock without the lanes that have stored arrivals, a lowered release point, start-ups with a side that trains late, with two late lanes and with the latest lane trained last (both variants) and the pair count (variant N) |
 | `make sim-relock` | top-level relock scenarios after lost lanes, a lost side, short clock holds, board resets, the forwarded clocks lost with the reference, and an unchecked run, both variants |
 | `make ooc UNIT=<module> FREQ=<MHz>` | out-of-context timing of one unit |
 | `make unit-clocks-before` | the clock testbench on the lock phase check of `d27b119`, where its checks of lost lanes and pauses must fail |
@@ -80,7 +80,7 @@ stand as written; those not met are listed here with their causes.
 | Reference model | both variants, with the readout datagram and the pair count above `pair_threshold`; its unit tests pass; every worked example matches its hand answer |
 | Test images | 71 generated cases with expected results, and 11 protocol replay cases |
 | Register protocol | both Murphi models pass and nine broken rule sets fail as expected (`make model`, `runs/model/summary.md`) |
-| Unit testbenches | receive lane and the divider edge check, transmit link, clocks and resets with the lock phase check from every lane, shell (settings kept through core and transmit resets, collection while a side trains with the epoch move onto the slowest lane, no move for the collection's own lanes, collection without stored lanes, lower release point), cluster core E and N (bit-exact), Ethernet, readout builder against the model's datagrams: all pass |
+| Unit testbenches | receive lane with the end of the first training pass, and the divider edge check, transmit link, clocks and resets with the lock phase check from every lane, shell (settings kept through core and transmit resets, no collection while a side is in its first training pass, the epoch move onto a slowest lane that missed the collection, no move for the collection's own lanes, collection without stored lanes, lower release point), cluster core E and N (bit-exact), Ethernet, readout builder against the model's datagrams: all pass |
 | Top-level testbench | every register access through the RGMII pins; in `make test` for variant E the short scenarios (`images`, `lost_lane`, `rx_resets`, `fwd_clock_stop`, `board_reset`, `ref_loss`, `registers`, `protocol`), for variant N `images`, and for both variants the relock scenarios (`make sim-relock`) and the fault scenarios (`make sim-faults`); all pass in the clean-clone run at `ba3fe43` (the RTL of `e4a4ec7`), with no listed known miss |
 | Synthesis at `e4a4ec7` | E 67,296 LUT4 (carry halves counted), 61,464 flip-flops, 114 block RAMs, 43 multipliers; N 56,553 LUT4, 55,186 flip-flops |
 | Packing at `e4a4ec7` | E 70,038 of 83,640 logic cells (84 %), N 59,367 (71 %) |
@@ -204,8 +204,8 @@ present.
   of the set is lower by up to 8 core cycles, the move restarts the output word
   grid between frames (the far end must realign on the idle words' commas),
   and the lane is dead at the positions it misses, up to nine images. A board
-  reset keeps the stored arrivals and makes no moves. Scenarios `startup_skew`
-  and `startup_training` judge the start-up (no move, every frame at the
+  reset keeps the stored arrivals and makes no moves. Scenarios `startup_skew`,
+  `startup_training` and `startup_race` judge the start-up (no move, every frame at the
   latency of a later `epoch_clear` collection), and `late_lane` the move
   (652.8 ns from the move on, the same as after its `epoch_clear`).
 - After a core reset or a relock the output resumes five images after the
