@@ -186,6 +186,8 @@ class Scenario:
         self.quiet_first_frame = False
         # bounds on the time from the end of both sides' first training passes to the first frame
         self.training_wait = None
+        # (side, low, high): that side's first pass must end after low and both by high
+        self.race_pass_end = None
         self.timed_writes = []
         self.second_bank = False
         self.plain_registers = False
@@ -1527,15 +1529,24 @@ def startup_training(variant):
     return scenario
 
 
+# the first pass falls 577 receive cycles after the engine registers the last training: the wait of
+# three image periods of 192 cycles and the register of first_pass
+RACE_PASS_WAIT_PS = (3 * 192 + 1) * RX_CYCLE_PS
 # End of the last training of a side in the startup_race layout at the testbench dwell. Both sides
 # report their pass end at 775.237 us in startup_skew, whose clocks and skew fractions this layout
-# shares, and the last train_done comes 577 receive cycles before it. The right side is taken.
-RACE_TRAINED_PS = 775_237_000 - 577 * RX_CYCLE_PS
+# shares. The right side is taken.
+RACE_TRAINED_PS = 775_237_000 - RACE_PASS_WAIT_PS
 RACE_SIDE = 1
 # the first pass used to end two receive cycles after the last training, and first_training
 # follows within three core cycles; an SOI that leaves the pins less than its word and the eight
 # receive cycles to the buffer before that reaches the epoch control after the pass
 RACE_LEAD_PS = WORD_PS + 8 * RX_CYCLE_PS - 2 * RX_CYCLE_PS - TRAINING_SYNC_PS
+
+
+def race_trained_window(soi_ps):
+    """Ends of the last training that a position-0 SOI at soi_ps races: after the SOI and at most
+    RACE_LEAD_PS after it (low exclusive, high inclusive)."""
+    return soi_ps, soi_ps + RACE_LEAD_PS
 
 
 def startup_race(variant):
@@ -1558,7 +1569,9 @@ def startup_race(variant):
     has fallen, so there it opens a collection without the lane, which then moves the epoch. The
     generator stops unless the SOI is within RACE_LEAD_PS before the training end and the lane's
     first frame after the training end and within two image periods of it. Both sides end their
-    passes together here, and the figure of the training end holds at the testbench dwell only."""
+    passes together here, and the figure of the training end holds at the testbench dwell only.
+    The testbench fails the run when the right side's pass ends outside the window that keeps the
+    training end within RACE_LEAD_PS after the SOI, or the left side's after that window."""
     if TRAINING_DWELL != TESTBENCH_DWELL:
         raise SystemExit(f"startup_race: the training end is known at a dwell of {TESTBENCH_DWELL} only")
     lane = RACE_SIDE * SIDE_LANES + SIDE_LANES - 1
@@ -1576,9 +1589,13 @@ def startup_race(variant):
             break
     soi_ps = scenario.soi_ps(race)
     aligned_ps = scenario.soi_ps(race + 1)
-    if not (RACE_TRAINED_PS - RACE_LEAD_PS <= soi_ps < RACE_TRAINED_PS < aligned_ps
-            <= RACE_TRAINED_PS + 2 * IMAGE_PS):
+    low, high = race_trained_window(soi_ps)
+    if not (low < RACE_TRAINED_PS <= high and RACE_TRAINED_PS < aligned_ps <= RACE_TRAINED_PS + 2 * IMAGE_PS):
         raise SystemExit("startup_race: the position-0 SOI misses the window before the last training end")
+    if not (high < aligned_ps and aligned_ps <= low + 2 * IMAGE_PS):
+        raise SystemExit("startup_race: the lane's first frame is not within two images of every training end in the window")
+    # the measured pass end must keep the training end in the window, or the SOI no longer races it
+    scenario.race_pass_end = (RACE_SIDE, low + RACE_PASS_WAIT_PS, high + RACE_PASS_WAIT_PS)
     if max(scenario.skew_bits) != scenario.skew_bits[lane]:
         raise SystemExit(f"startup_race: lane {lane} is not the latest lane of the set")
 
@@ -2006,6 +2023,9 @@ def write_scenario(scenario, directory, playback=False, corrupt=False):
         lines.append(f"latency_moves {first} {last}")
     if scenario.training_wait is not None:
         lines.append("training_wait {} {}".format(*(int(bound) for bound in scenario.training_wait)))
+    if scenario.race_pass_end is not None:
+        side, low, high = scenario.race_pass_end
+        lines.append(f"race_pass_end {side} {round(low)} {round(high)}")
     if scenario.quiet_first_frame:
         lines.append("quiet_first_frame")
 

@@ -226,6 +226,11 @@ module tb_l1calo;
     bit     training_wait = 1'b0;
     longint training_wait_low_ps;
     longint training_wait_high_ps;
+    // window of one side's first pass end that keeps a scenario's race in place
+    bit     race_window = 1'b0;
+    int     race_side;
+    longint race_low_ps;
+    longint race_high_ps;
     // link errors before the first frame belong to the first pattern start
     bit     quiet_first_frame = 1'b0;
 
@@ -468,6 +473,11 @@ module tb_l1calo;
                 if (count != 2)
                     $fatal(1, "unreadable training_wait line");
                 training_wait = 1'b1;
+            end else if (key == "race_pass_end") begin
+                count = $fscanf(fd, "%d %d %d", race_side, race_low_ps, race_high_ps);
+                if (count != 3 || race_side < 0 || race_side > 1)
+                    $fatal(1, "unreadable race_pass_end line");
+                race_window = 1'b1;
             end else if (key == "quiet_first_frame") begin
                 quiet_first_frame = 1'b1;
             end else if (key == "playback") begin
@@ -2580,6 +2590,33 @@ module tb_l1calo;
                                  training_wait_high_ps / 1.0e6));
     endtask
 
+    // The race side's pass end must fall after the low bound and by the high one, and the other
+    // side's by the high one too, since the collection waits for the later pass. Outside it the
+    // stimulus no longer places its SOI against the last training, and the run still passes.
+    task automatic check_race_window();
+        string side_name, other_name;
+        real   own_ps, other_ps;
+        side_name = choose(race_side == 0, "left", "right");
+        other_name = choose(race_side == 0, "right", "left");
+        own_ps = pass_end_ps[race_side];
+        other_ps = pass_end_ps[1 - race_side];
+        if (own_ps < 0.0 || other_ps < 0.0) begin
+            fail_check($sformatf("race window: the %s side never ended a first training pass",
+                                 choose(own_ps < 0.0, side_name, other_name)));
+            return;
+        end
+        $display("race window: %s pass end %0.3f us, %s %0.3f us, window %0.3f to %0.3f us", side_name,
+                 own_ps / 1.0e6, other_name, other_ps / 1.0e6, race_low_ps / 1.0e6, race_high_ps / 1.0e6);
+        if (own_ps <= real'(race_low_ps) || own_ps > real'(race_high_ps))
+            fail_check($sformatf("race window: the %s side ended its first training pass at %0.3f us, outside %0.3f to %0.3f us, so the stimulus no longer races its last training; measure the pass end again and update the generator",
+                                 side_name, own_ps / 1.0e6, race_low_ps / 1.0e6, race_high_ps / 1.0e6));
+        else if (other_ps > real'(race_high_ps))
+            fail_check($sformatf("race window: the %s side ended its first training pass at %0.3f us, after the %s side's window ends at %0.3f us, so the collection no longer waits for the race side",
+                                 other_name, other_ps / 1.0e6, side_name, race_high_ps / 1.0e6));
+        else
+            pass_check();
+    endtask
+
     // frame checker
 
     int     first_image_seen = -1;
@@ -2853,6 +2890,8 @@ module tb_l1calo;
 
     task automatic finish_run();
         judge_latency();
+        if (race_window)
+            check_race_window();
         if (restart_errors[0] + restart_errors[1] > 0) begin
             link_errors += restart_errors[0] + restart_errors[1];
             fail_check("link errors after the last frame of a move window, with no frame after them");

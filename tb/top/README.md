@@ -98,6 +98,7 @@ count, and the other scenarios use the model's count.
 | latency | first bit of the slowest sending lane's CRC word at the pins to the first bit of output word 3 at the pins, printed per image; at most 700 ns, and within the input drift swing (peak to peak, plus 2 ps) of the first frame, or of the reference image where a scenario names one (see Epoch moves) |
 | missing frames | every image whose frame may not be missing |
 | first frame | where a scenario gives bounds (`training_wait`), the slowest CRC word of the first frame's image comes within them after the later end of the two sides' first training passes (see Training dwell) |
+| race window | in `startup_race`, the right side's first training pass ends within the window that the generator assumed (`race_pass_end`), and the left side's no later than its end (see Training dwell) |
 | output link | only idle words between frames, no code error, outside the windows where a disturbance allows them; in a move window also in the gap before a frame that shows an epoch move (see Epoch moves) |
 | setup | map live before the first test image, second bank written before the first disturbance, every register write between images answered with status 0 and on the bus in its window |
 | board frames | preamble and SFD, FCS, 64 to 1,518 bytes, no TX_ER, an inter-frame gap of 12 byte times, the host's addresses, a known kind (register response, echo reply); a readout datagram has its header checked and fails as not expected |
@@ -376,7 +377,24 @@ The pass lasts three image periods more, and the collection waits for the next
 position-0 SOI. The generator takes the end of that training from the pass end
 that the testbench reports at a dwell of 32, less 577 receive cycles, and stops
 when the SOI leaves the window between 41 ns before it and the lane's
-alignment. The join images are upper bounds (a lane trains in about 47.2 us
+alignment.
+
+The 577 cycles are the wait of three image periods (576 receive cycles) that
+the receive section gives after the last training, and the register of
+`first_pass`. The 41 ns (`RACE_LEAD_PS`,
+41.333 ns) is the SOI word and 8 receive cycles to the buffer, less the 2
+receive cycles by which the old pass followed the last training and the 3 core
+cycles of `first_training`. The figure of the pass end is a measurement, so a
+change of the training engine, the clock monitor, the PLL seed or the skews can
+move the training end away from the SOI, and the scenario would then pass
+without testing its case. The generator therefore writes the window of the
+right side's pass end that keeps the race (`race_pass_end 1 <low> <high>`, in
+ps), which is the SOI time plus 577 receive cycles, exclusive, to that time plus
+41.333 ns, inclusive (775.196667 to 775.238000 us at present). The testbench
+fails the run at its end when the right side's first pass ends outside it, or
+when the left side's ends after its high bound, since the collection then waits
+for the left side. The measured pass end (775.237 us) is 1 ns inside the high
+bound, so a pass that ends one receive cycle later fails. The join images are upper bounds (a lane trains in about 47.2 us
 here), so the last lane of a side can still send idle words when the collection
 opens. It joins later, and the generator stops unless such a lane is no later
 than a live lane of its own side, whose words it cannot overtake in the
