@@ -36,3 +36,36 @@ the reference latency of 647.918 ns.
 The end of the last training (771.390 us) that the generator uses was taken
 from the pass end of `startup_skew` at `cf02953`, and both runs above confirm
 it to within a receive cycle. No other PLL seed or dwell was run.
+
+## Window of the pass end
+
+The scenario file now carries the window of the right side's pass end that
+keeps the SOI of image 605 racing the last training (`race_pass_end`, 775.196667
+to 775.238000 us), and the testbench fails the run when the pass ends outside
+it. On the RTL of `7557581` the E and N runs passed with one check more than before, since
+the window is a check of its own:
+
+```
+775.237 us: right side ends a first training pass
+race window: right pass end 775.237 us, left 775.237 us, window 775.197 to 775.238 us
+60 passed, 0 failed
+```
+
+A stimulus written with the training end taken 100 ns later puts the SOI 60 ns
+after the real training end, which no longer tests the race. Every other check
+of that run passed, and the window check failed it:
+
+```
+FAIL 869.050 us: race window: the right side ended its first training pass at 775.237 us, outside 775.297 to 775.338 us, ...
+59 passed, 1 failed
+```
+
+| Stimulus | Variant | Result |
+| --- | --- | --- |
+| generator as committed | E | 60 passed, 0 failed |
+| generator as committed | N | 60 passed, 0 failed |
+| training end taken 100 ns later | E | 59 passed, 1 failed (race window) |
+
+The N run was made with the testbench binary and the generator directly, with
+the arguments of `run.sh`, because its build was completed by a direct make at three jobs.
+The shifted stimulus was not run in variant N, and no other PLL seed was run.

@@ -377,24 +377,7 @@ The pass lasts three image periods more, and the collection waits for the next
 position-0 SOI. The generator takes the end of that training from the pass end
 that the testbench reports at a dwell of 32, less 577 receive cycles, and stops
 when the SOI leaves the window between 41 ns before it and the lane's
-alignment.
-
-The 577 cycles are the wait of three image periods (576 receive cycles) that
-the receive section gives after the last training, and the register of
-`first_pass`. The 41 ns (`RACE_LEAD_PS`,
-41.333 ns) is the SOI word and 8 receive cycles to the buffer, less the 2
-receive cycles by which the old pass followed the last training and the 3 core
-cycles of `first_training`. The figure of the pass end is a measurement, so a
-change of the training engine, the clock monitor, the PLL seed or the skews can
-move the training end away from the SOI, and the scenario would then pass
-without testing its case. The generator therefore writes the window of the
-right side's pass end that keeps the race (`race_pass_end 1 <low> <high>`, in
-ps), which is the SOI time plus 577 receive cycles, exclusive, to that time plus
-41.333 ns, inclusive (775.196667 to 775.238000 us at present). The testbench
-fails the run at its end when the right side's first pass ends outside it, or
-when the left side's ends after its high bound, since the collection then waits
-for the left side. The measured pass end (775.237 us) is 1 ns inside the high
-bound, so a pass that ends one receive cycle later fails. The join images are upper bounds (a lane trains in about 47.2 us
+alignment. The join images are upper bounds (a lane trains in about 47.2 us
 here), so the last lane of a side can still send idle words when the collection
 opens. It joins later, and the generator stops unless such a lane is no later
 than a live lane of its own side, whose words it cannot overtake in the
@@ -402,6 +385,23 @@ crossing, or a core cycle earlier than every live lane, so that it moves
 nothing. Frames may be missing only before the first frame, and every image
 from the position-0 image five images after the first position-0 image of the
 last join on must have its frame.
+
+The 577 cycles are the wait of three image periods (576 receive cycles) that
+the receive section gives after the last training, and the register of
+`first_pass`. The 41 ns (`RACE_LEAD_PS`, 41.333 ns) is the SOI word and 8
+receive cycles to the buffer, less the 2 receive cycles by which the old pass
+followed the last training and the 3 core cycles of `first_training`. The pass
+end is a measured figure, so a change of the training engine, the clock
+monitor, the PLL seed or the skews can move the training end away from the SOI,
+and the scenario would then pass without testing its case. The generator
+therefore writes the window of the right side's pass end that keeps the race
+(`race_pass_end 1 <low> <high>`, in ps). It runs from the SOI time plus 577
+receive cycles, exclusive, to that time plus 41.333 ns, inclusive (775.196667
+to 775.238000 us at present). The testbench fails the run at its end when the
+right side's first pass ends outside the window, or when the left side's ends
+after its high bound, since the collection then waits for the left side. The
+measured pass end (775.237 us) is about 1 ns inside the high bound, so a pass
+that ends one receive cycle later fails.
 
 The testbench takes the end of each side's first training pass (T, the later of
 the two) from `first_pass` of the training engines. `first_training` falls at
