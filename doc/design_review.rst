@@ -275,7 +275,7 @@ table.
      - The first training pass ended when the last lane had finished its training, but that lane aligns up to two image periods later. A collection on a position-0 SOI in that gap left it out, and it then moved the epoch at start-up.
      - high
      - The pass ends three image periods (576 receive cycles) after the side's last lane has trained (receive lanes, Training).
-     - Receive unit testbench: ``first_pass`` high until 577 receive cycles after the last lane's training and the lane trained last aligned before it falls; passes, and fails with the wait set to 1, 575 or 577 cycles. A top-level probe with the last lane's first frame one image after a position-0 SOI 114 ns before the pass end failed at ``088ae5c`` (627.9 to 647.9 ns).
+     - Top-level scenario ``startup_race`` of ``make sim-faults`` (a position-0 SOI 40 ns before the end of the right side's last training, lane 31 the latest lane of the set and sending frames from the next image): no move, every frame at the reference latency; passes in both variants, and fails at ``088ae5c`` (574.6 ns, then 647.9 ns after a move). The run also fails when the measured pass end leaves the window that puts its SOI in that gap. Receive unit testbench: ``first_pass`` high until 577 receive cycles after the last lane's training and the lane trained last aligned before it falls; passes, and fails with the wait set to 1, 575 or 577 cycles.
    * - R7-2
      - Scenario ``startup_training`` still judged a first frame within ten images of left lane 0's first frame, which the wait forbids.
      - high
