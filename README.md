@@ -69,7 +69,7 @@ its output by the content of its inputs, so a rerun redoes only what changed.
 
 The figures below come from the runs recorded under `runs/` and from the
 commits named. Both variants are built end to end at full width from one
-source and are checked against the model. At `e4a4ec7` variant N routes on
+source and are checked against the model. At `6bb7057` variant N routes on
 all four seeds and misses timing on six of its seven timed clocks with hold
 met, and variant E did not finish routing on any seed. The customer's targets
 stand as written; those not met are listed here with their causes.
@@ -82,10 +82,10 @@ stand as written; those not met are listed here with their causes.
 | Register protocol | both Murphi models pass and nine broken rule sets fail as expected (`make model`, `runs/model/summary.md`) |
 | Unit testbenches | receive lane with the end of the first training pass, and the divider edge check, transmit link, clocks and resets with the lock phase check from every lane, shell (settings kept through core and transmit resets, no collection while a side is in its first training pass, the epoch move onto a slowest lane that missed the collection, no move for the collection's own lanes, collection without stored lanes, lower release point), cluster core E and N (bit-exact), Ethernet, readout builder against the model's datagrams: all pass |
 | Top-level testbench | every register access through the RGMII pins; in `make test` for variant E the short scenarios (`images`, `lost_lane`, `rx_resets`, `fwd_clock_stop`, `board_reset`, `ref_loss`, `registers`, `protocol`), for variant N `images`, and for both variants the relock scenarios (`make sim-relock`) and the fault scenarios (`make sim-faults`); all pass in the clean-clone run at `ba3fe43` (the RTL of `e4a4ec7`), with no listed known miss |
-| Synthesis at `e4a4ec7` | E 67,296 LUT4 (carry halves counted), 61,464 flip-flops, 114 block RAMs, 43 multipliers; N 56,553 LUT4, 55,186 flip-flops |
-| Packing at `e4a4ec7` | E 70,038 of 83,640 logic cells (84 %), N 59,367 (71 %) |
-| Place and route of variant E | did not route on four seeds at `e4a4ec7` (17,513 to 20,366 overused wires at best, `runs/pnr/variant-e.md`) |
-| Place and route of variant N | four seeds at `e4a4ec7`: core 66.3 to 71.4 MHz, hold met on every timed clock (`runs/pnr/variant-n.md`) |
+| Synthesis at `6bb7057` | E 67,424 LUT4 (carry halves counted), 62,130 flip-flops, 114 block RAMs, 43 multipliers; N 56,679 LUT4, 55,852 flip-flops |
+| Packing at `6bb7057` | E 70,156 of 83,640 logic cells (84 %), N 59,483 (71 %) |
+| Place and route of variant E | did not route on four seeds at `6bb7057` (18,508 to 22,016 overused wires at best when stopped after 1 h 39 min, `runs/pnr/variant-e.md`) |
+| Place and route of variant N | four seeds at `6bb7057`: core 72.8 to 80.2 MHz, hold met on every timed clock, every crossing within its bound (`runs/pnr/variant-n.md`) |
 
 No ECO script or patch of a placed or routed design exists in this project;
 every place-and-route figure comes from `make pnr` on the committed flow.
@@ -105,22 +105,38 @@ Each check in `tests/known_misses.txt` runs in `make test`, is reported when it
 fails, and stops the run if it passes while still listed. The list is empty at
 present.
 
-- Timing is not met. At `e4a4ec7` variant N routes on seeds 1 to 4 at 66.3 to
-  71.4 MHz on the core clock (93.75 needed), 110.6 to 122.9 MHz on the receive
-  clocks and 126.8 to 133.7 MHz on the transmit clock (150 needed), 107.4 to
-  114.0 MHz on the Ethernet clock (125 needed) and 171.7 to 195.5 MHz on the
+- Timing is not met. At `6bb7057` variant N routes on seeds 1 to 4 at 72.8 to
+  80.2 MHz on the core clock (93.75 needed), 105.3 to 126.4 MHz on the receive
+  clocks and 105.0 to 121.7 MHz on the transmit clock (150 needed), 109.0 to
+  118.4 MHz on the Ethernet clock (125 needed) and 138.6 to 174.5 MHz on the
   reference domain (250 needed), with no hold violation on any of the seven
-  timed clocks. The reference domain's worst path runs inside the lock phase
-  check, from a side mark register to the grid count. Variant E did not finish
-  routing on any seed in 2.25 hours at `e4a4ec7` (17,513 to 20,366 overused
-  wires at best, flat after 30 iterations), nor in two hours at `9e69175`; no
-  routed figure exists for it since `f891a35` (core 84.1 MHz on seed 2). The
-  router heatmaps put the cause in the fill (83.7 % of the logic cells against
-  the placer's 70 % target, 77 % when variant E last routed), which spreads the
-  overuse over the whole die at 6.5 to 10 times that of variant N, and not in a
-  few nets (`runs/pnr/variant-e.md`, Routing demand). Earlier recorded runs of
-  variant E were checked for hold before a timed clock without a result failed
-  the check, and seeds 2 to 4 of `c23cf30` were not checked for hold.
+  timed clocks (`runs/pnr/variant-n.md`). Against the figures of `9e69175` on
+  the same seeds (core 66.7 to 73.6, Ethernet 113.8 to 116.3, transmit 126.4
+  to 132.5 MHz) these falls remain, each on logic that the recent changes did
+  not touch:
+  - transmit clock, every seed: the worst path is the LUT chain of one 8b/10b
+    encoder in the transmit link, whose routing grew by 0.5 to 1.5 ns with the
+    placement; which added registers moved it was not isolated;
+  - Ethernet clock, seed 2 (109.0 against 116.2 MHz): the parser's frame
+    decision (`echo_write` into `request_commit`, 9.17 ns);
+  - left receive clock, seeds 1 and 2, and right receive clock, seed 1: the
+    side's receive reset register into lane 15 (up to 9.50 ns);
+  - reference domain, seed 3 (153.9 against 158.0 MHz, and lower than at
+    `e4a4ec7` on every seed): the lock phase check from a side mark to the grid;
+  - `rgmii_rx_clk`, seeds 1, 2 and 4, still above its 125 MHz.
+  The core clock is higher on every seed; its worst path is now the epoch
+  move's scan of the earliest stored arrival into `round_earliest` (12.5 to
+  13.7 ns on seeds 1 to 3). Variant E did not finish routing on any seed at
+  `6bb7057` (runs stopped after 1 h 39 min at 18,508 to 22,016 overused wires
+  at best), nor at `e4a4ec7` in 2.25 hours (17,513 to 20,366) or at `9e69175`
+  in two hours; no routed figure exists for it since `f891a35` (core 84.1 MHz
+  on seed 2). The router heatmaps put the cause in the fill (83.9 % of the
+  logic cells against the placer's 70 % target, 77 % when variant E last
+  routed), which spreads the overuse over the whole die at 6.5 to 10 times that
+  of variant N, and not in a few nets (`runs/pnr/variant-e.md`, Routing
+  demand). Earlier recorded runs of variant E were checked for hold before a
+  timed clock without a result failed the check, and seeds 2 to 4 of `c23cf30`
+  were not checked for hold.
 - Clock crossings: `make pnr` and the release runs compare the worst routed
   path of every pair of clocks with the period of the receiving clock, or with
   its bound in `constraints/crossings.csv`, and fail when one is over. `make
@@ -128,9 +144,9 @@ present.
   two in each other domain (`flow/tests/clock_probe.sv`) and runs the checks on
   its report. At `ba61629` its 14 pairs are within their bounds and every
   timed clock, the reference and `rgmii_rx_clk` included, has a hold result. On the
-  routed variant N runs at `e4a4ec7` one pair is over its bound on seed 1: the
-  eth reset into the `reset_sync` of the transmit settings, 6.94 ns against
-  6.67 ns (at `9e69175`, into the right receive monitor's, 6.71 ns). The check does not see the
+  routed variant N runs at `6bb7057` every pair is within its bound on every
+  seed (the eth reset into the `reset_sync` of the transmit settings, over its
+  bound on seed 1 at `e4a4ec7` with 6.94 ns, is 4.48 to 5.85 ns). The check does not see the
   phase markers, the PLL locks or the crossings into the edge clocks, which
   nextpnr does not time, nor the skew between clock trees.
 - Floorplan: nextpnr's static placer did not legalise variant E with cells held
@@ -150,7 +166,7 @@ present.
   `0241667` (a third above its clock would be 125 MHz), limited by routing inside
   a sort list from its choice register into its key copies. The variant N core
   reaches 119.4 MHz at `b4c1cbd`, before the sort and rank changes.
-- The design packs to 84 % of the logic cells in variant E and 71 % in variant N at `e4a4ec7`,
+- The design packs to 84 % of the logic cells in variant E and 71 % in variant N at `6bb7057`,
   above the 63 % that the customer's estimate of about 53,000 LUTs implies; the
   cluster processors of variant E are about 30,000 LUT4 against 21,600, and the
   sort with the output link 7,178 LUT4 against 3,900 (`make area`). Design review

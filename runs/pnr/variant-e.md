@@ -1,8 +1,9 @@
 # Variant E, full place and route
 
-At `e4a4ec7` and at `9e69175` variant E did not finish routing on any of its
-four seeds (next two sections, with the routing demand read from the router's
-heatmaps); the routed figures below are those of earlier netlists.
+At `6bb7057`, `e4a4ec7` and `9e69175` variant E did not finish routing on any
+of its four seeds (next three sections, with the routing demand read from the
+router's heatmaps at `e4a4ec7`); the routed figures below are those of earlier
+netlists.
 
 The whole variant E design routes on all four seeds of the committed flow, with
 timing-driven placement, and misses timing on five of its six clocks. The core
@@ -23,6 +24,38 @@ nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json l1calo.json --lpf constra
     --pre-place flow/shell_sites.py --pre-route flow/placement.py --router2-heatmap congestion \
     --report report.json --textcfg l1calo.config --sdf l1calo.sdf
 ```
+
+## Four seeds at `6bb7057` (did not route)
+
+```
+PNR_THREADS=2 PNR_HOURS=2 make pnr VARIANT=E SEED=1   # and SEED=2, 3, 4, side by side with the four variant N runs
+```
+
+The netlist adds to that of `e4a4ec7` the changes listed for variant N at the
+same commit (`variant-n.md`): 67,424 LUT4 (carry halves counted, +128), 62,130
+flip-flops (+666), 114 block RAMs, 43 multipliers, and 70,156 of 83,640 logic
+cells after packing (83.9 %, against 83.7 % at `e4a4ec7` and 82 % at
+`9e69175`). The runs were stopped by hand after 1 hour 39 minutes, at
+iteration 78 to 81, to give their cores to a variant N attribution run; the
+overuse had stopped falling after about 50 iterations, as at `e4a4ec7`. Each
+run therefore fails without a report, and no routed timing, crossing or hold
+result exists for variant E at this commit.
+
+| Seed | Iteration at the stop | Overused wires | Lowest overused | `core_clk` estimate after placement |
+|---|---|---|---|---|
+| 1 | 79 | 22,482 | 22,016 | 73.29 MHz |
+| 2 | 79 | 20,764 | 19,603 | 65.23 MHz |
+| 3 | 81 | 20,020 | 18,508 | 55.56 MHz |
+| 4 | 78 | 21,390 | 21,096 | 56.74 MHz |
+
+The lowest overuse is 18,508 to 22,016 wires, against 17,513 to 20,366 at
+`e4a4ec7` after 102 to 120 iterations, and 10,594 to 17,990 overused wires at
+the stop of the `9e69175` runs after 109 to 175 iterations. The earlier runs
+went on for 20 to 95 more iterations, so part of the difference is their
+length. The rest is put down to the fill, the cause found in the routing
+demand below, and was not isolated by a run: `e4a4ec7` added 852 logic cells and this netlist 118 more to a die that
+variant E already fills far above the placer's target. The placement picture
+(`variant-e-placement.png`) is that of seed 1 at `6bb7057`.
 
 ## Four seeds at `e4a4ec7` (did not route)
 
@@ -49,8 +82,8 @@ so an iteration took 31 to 41 s. At the stop the router stood at:
 The count fell fast for 30 iterations and then stayed between about 17,500 and
 21,800, so more time would not have routed it.
 
-The placement picture (`variant-e-placement.png`) is that of seed 1 at
-`e4a4ec7`.
+The placement picture of seed 1 at `e4a4ec7` was replaced by that of
+`6bb7057`.
 
 ### Routing demand
 
