@@ -310,4 +310,4 @@ table.
      - The synchronizer of ``first_pass`` sat with the side's training engine at the device edge, so its output crossed the device into the collection logic in one core cycle.
      - medium
      - The ``sync_level`` is in the shell core beside the epoch control.
-     - Place and route of both variants (``runs/pnr``).
+     - Place and route of variant N at ``6bb7057`` on four seeds (``runs/pnr``): no worst path of the core clock runs through it. Variant E did not route.

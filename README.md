@@ -40,8 +40,8 @@ of variant N, the relock and fault scenarios of both variants, synthesizes both 
 the planted-bug checks, all side by side. It needs Yosys with `read_slang`,
 nextpnr-ecp5 with the Trellis database, Verilator 5, Icarus Verilog 13 and
 Python 3.11 with pytest. A clean-clone run of `.ci/run` with an empty home
-folder passed in 22.7 minutes (1,363 s) at `ba3fe43`, with the eight
-place-and-route runs of `e4a4ec7` sharing the machine. The top-level
+folder passed in 27.3 minutes (1,639 s) at `7f7b194` (the RTL of `6bb7057`),
+with four place-and-route runs sharing the machine. The top-level
 testbench builds file by file at -O1, one build per variant shared by every
 scenario, and `make sim-short` runs its eight scenarios at once. The synthesis
 of each variant, about 9 minutes, and the testbench runs are the longest
@@ -81,7 +81,7 @@ stand as written; those not met are listed here with their causes.
 | Test images | 71 generated cases with expected results, and 11 protocol replay cases |
 | Register protocol | both Murphi models pass and nine broken rule sets fail as expected (`make model`, `runs/model/summary.md`) |
 | Unit testbenches | receive lane with the end of the first training pass, and the divider edge check, transmit link, clocks and resets with the lock phase check from every lane, shell (settings kept through core and transmit resets, no collection while a side is in its first training pass, the epoch move onto a slowest lane that missed the collection, no move for the collection's own lanes, collection without stored lanes, lower release point), cluster core E and N (bit-exact), Ethernet, readout builder against the model's datagrams: all pass |
-| Top-level testbench | every register access through the RGMII pins; in `make test` for variant E the short scenarios (`images`, `lost_lane`, `rx_resets`, `fwd_clock_stop`, `board_reset`, `ref_loss`, `registers`, `protocol`), for variant N `images`, and for both variants the relock scenarios (`make sim-relock`) and the fault scenarios (`make sim-faults`); all pass in the clean-clone run at `ba3fe43` (the RTL of `e4a4ec7`), with no listed known miss |
+| Top-level testbench | every register access through the RGMII pins; in `make test` for variant E the short scenarios (`images`, `lost_lane`, `rx_resets`, `fwd_clock_stop`, `board_reset`, `ref_loss`, `registers`, `protocol`), for variant N `images`, and for both variants the relock scenarios (`make sim-relock`) and the fault scenarios (`make sim-faults`, with the start-up scenarios `startup_skew`, `startup_training` and `startup_race`); all pass in the clean-clone run at `7f7b194` (the RTL of `6bb7057`), with no listed known miss |
 | Synthesis at `6bb7057` | E 67,424 LUT4 (carry halves counted), 62,130 flip-flops, 114 block RAMs, 43 multipliers; N 56,679 LUT4, 55,852 flip-flops |
 | Packing at `6bb7057` | E 70,156 of 83,640 logic cells (84 %), N 59,483 (71 %) |
 | Place and route of variant E | did not route on four seeds at `6bb7057` (18,508 to 22,016 overused wires at best when stopped after 1 h 39 min, `runs/pnr/variant-e.md`) |
